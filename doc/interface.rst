@@ -1,0 +1,239 @@
+Interface
+=========
+
+Aquamarine-OMU has one clock, ``clk``, and one synchronous reset, ``rst_n``
+(active low). Every port below is sampled or driven on the rising edge of
+``clk``. A transfer on a valid/ready port happens in a cycle where both
+valid and ready are high. Every output is driven by a register, and
+``ray_ready`` and ``qry_req_ready`` depend on no input of the same cycle.
+
+Top-level ports (``omu_top``)
+-----------------------------
+
+All ports are on the west edge.
+
+================  ====  =========  ==================================================
+Port              Bits  Direction  Function
+================  ====  =========  ==================================================
+clk               1     in         Clock, 850 MHz in ``func``, 100 MHz in ``shift``
+rst_n             1     in         Synchronous reset, active low
+ray_valid         1     in         Ray packet valid
+ray_ready         1     out        Ray packet accepted when high with ``ray_valid``
+ray_data          128   in         Ray, configuration or frame-end packet
+qry_req_valid     1     in         Query request valid
+qry_req_ready     1     out        Query request accepted when high with valid
+qry_req_data      64    in         Query request
+qry_rsp_valid     1     out        Query response valid
+qry_rsp_ready     1     in         Planner accepts the response
+qry_rsp_data      64    out        Query response
+stat_idle         1     out        Ray path and every slice empty
+stat_map_full     1     out        Sticky: some slice dropped an update
+scan_en           1     in         Scan shift enable (0 in ``func``)
+scan_in           16    in         Scan chain inputs
+scan_out          16    out        Scan chain outputs
+================  ====  =========  ==================================================
+
+Coordinates
+-----------
+
+World positions are signed 20-bit fixed point numbers with 8 fraction bits
+(units of 1/256 voxel, range about +-2048 voxels). The map origin is the
+world voxel of map voxel (0, 0, 0), a signed 12-bit integer per axis. A
+world position ``w`` becomes the map position ``p = w - 256 * origin``
+(21-bit signed), and lies in map cell ``floor(p / 256)`` on each axis. The
+map holds cells 0 to 127 on each axis. Queries use map cells directly.
+
+Ray packets
+-----------
+
+``ray_data[127:126]`` gives the packet kind.
+
+=====  ===========  ================================================================
+Kind   Packet       Fields
+=====  ===========  ================================================================
+0      ray          [125] max range, [124:120] zero, [119:100] origin x,
+                    [99:80] origin y, [79:60] origin z, [59:40] end x,
+                    [39:20] end y, [19:0] end z (world positions)
+1      config       [125:112] hit increment, [111:98] miss increment,
+                    [97:84] clamp maximum, [83:70] clamp minimum (signed 14-bit
+                    log-odds in 1/256), [69:58] origin x, [57:46] origin y,
+                    [45:34] origin z (signed 12-bit voxels), [33:0] zero
+2      frame end    no fields
+3      reserved     accepted and discarded
+=====  ===========  ================================================================
+
+After reset the configuration is: hit increment +218 (0.85), miss
+increment -102 (-0.40), clamp maximum +896 (3.5), clamp minimum -512
+(-2.0), origin (0, 0, 0).
+
+Voxel traversal
+---------------
+
+Each ray is traversed exactly as follows, and the reference model
+implements the same integer arithmetic. Let ``o`` and ``e`` be the origin
+and end in map positions and ``d = e - o``. A ray with ``|d_a| >= 65536``
+(256 voxels) on any axis is discarded with no update. On each axis ``a``:
+
+* ``step_a`` is +1 if ``d_a > 0``, -1 if ``d_a < 0``, and 0 otherwise.
+* ``dist_a`` is ``256 - (o_a mod 256)`` for a positive step and
+  ``o_a mod 256`` for a negative step (mod gives 0 to 255).
+* ``M_a`` is the product of ``|d_b|`` over the other two axes ``b`` with
+  ``d_b != 0`` (1 if there is none).
+* ``T_a = dist_a * M_a`` and ``D_a = 256 * M_a``. An axis with ``step_a = 0``
+  never steps.
+
+The walk starts at cell ``c = floor(o / 256)`` and makes
+``N = sum_a |floor(e_a / 256) - floor(o_a / 256)|`` steps. Each step takes
+the axis with the smallest ``T_a`` among the axes that step, with ties
+going to x, then y, then z, moves ``c_a`` by ``step_a`` and adds ``D_a`` to
+``T_a``. The cells visited are the start cell and the cell after each step,
+``N + 1`` cells in all; the last one is the end cell.
+
+Every visited cell inside the map gets one miss, except the end cell,
+which gets one hit, or nothing when the max range bit is set. Cells
+outside the map get nothing. The order of the updates of one ray is free.
+The ray setup drops a ray whose bounding box misses the map, and a
+traverser stops a ray once it has left the map.
+
+Updates and frames
+------------------
+
+A voxel starts unknown (observed 0, log-odds 0). Each update sets the
+observed flag and applies ``v = min(max(v + inc, clamp_min), clamp_max)``,
+where ``inc`` is the hit or the miss increment in force when the ray was
+accepted. Updates of one frame to one voxel can be applied in any order
+and coalesced into hit and miss counts, but never across a marker
+(configuration or frame end). The value after a frame therefore lies
+between the result of applying the frame's hits first and the result of
+applying its misses first, starting from the value after the previous
+frame. Where no clamp limit is reached within the frame, it is exact.
+
+Map entries and groups
+----------------------
+
+The map is split into 64 subvolumes of 32 cubed voxels. The subvolume
+index on each axis is ``s_a = cell_a[6:5]``, and its Morton index is
+``{s_z[1], s_y[1], s_x[1], s_z[0], s_y[0], s_x[0]}``. Slice ``k`` owns the
+subvolumes whose Morton index has low bits ``k``, so
+``k = {z[5], y[5], x[5]}`` and the subtree inside the slice is
+``{z[6], y[6], x[6]}``.
+
+A 16-bit entry is a leaf or a child pointer:
+
+=========  ===============================================================
+Entry      Bits
+=========  ===============================================================
+leaf       [15] 0, [14] observed, [13:0] signed log-odds
+pointer    [15] 1, [14:10] zero, [9:0] group index (bank in [9:8], word
+           address in [7:0])
+=========  ===============================================================
+
+A group is eight entries in one 128-bit word, entry ``i`` in bits
+``16i+15:16i``. The child index at tree level ``l`` (0 for the root group,
+4 for the groups of single voxels) is ``{z[4-l], y[4-l], x[4-l]}`` of the
+local voxel. The root group of each subtree is held in flops; groups of
+levels 1 to 4 are bank words. All 1,024 bank words of a slice can be
+allocated.
+
+Queries
+-------
+
+================  =========================================================
+qry_req_data      Field
+================  =========================================================
+[63]              zero
+[62]              status query
+[61:48]           tag, returned in the response
+[20:14]           map cell z
+[13:7]            map cell y
+[6:0]             map cell x
+================  =========================================================
+
+=================  ========================================================
+qry_rsp_data       Field
+=================  ========================================================
+[63:62]            request bits [63:62]
+[61:48]            tag
+[47:32]            voxel query: the leaf entry that covers the voxel
+[20:0]             voxel query: the request's map cell
+[47:0]             status query: six bits per slice ``k`` at [6k+5:6k],
+                   the slice's map-full flag over its drop count
+                   (saturating at 31)
+=================  ========================================================
+
+Other bits of the response are zero. Responses return in issue order. A
+query reads the voxel's entry at a fixed latency and is never held back by
+updates, so its order against in-flight updates to the same voxel is free:
+the value returned is the value before or after any of them.
+
+Status and idle
+---------------
+
+``stat_idle`` is high when the ray path is empty, no request is in any
+link and every slice is idle (no window entry, no active context). Once
+every frame-end marker sent has retired, ``stat_idle`` can rise.
+``stat_map_full`` is set when any slice drops an update and is cleared
+only by reset or a map clear.
+
+Reset
+-----
+
+While ``rst_n`` is low, and until every slice has written its free
+bitmap after reset, ``ray_ready`` and ``qry_req_ready`` are low and
+``qry_rsp_valid`` is low. Reset clears the map to unknown, restores the
+default configuration, drops every packet, update and query in flight and
+clears the status. The reset reaches all eight slices through the same
+number of stages as the request link, so every slice leaves reset on the
+same cycle.
+
+A configuration whose origin differs from the one in force drains the
+unit, then clears the map as a reset does, keeping the new configuration.
+
+Request link (``req_``, top to slice)
+-------------------------------------
+
+=============  ====  ==================================================
+Port           Bits  Function
+=============  ====  ==================================================
+rst_n          1     Staged reset
+req_lane0      32    Older lane: ``{kind[1:0], payload[29:0]}``
+req_lane1      32    Younger lane
+=============  ====  ==================================================
+
+========  =======  ==========================================================
+Kind      Lane     Payload
+========  =======  ==========================================================
+0         none     zero
+1         update   [23:21] miss count, [20:18] hit count (sum 1 to 4),
+                   [17:15] subtree, [14:10] z, [9:5] y, [4:0] x (local)
+2         query    [18] status, [17:0] local voxel as for an update
+3         marker   lane 0 only: [29:28] marker kind (0 frame end,
+                   1 configuration, 2 configuration and map clear),
+                   [27:14] hit increment, [13:0] miss increment; lane 1
+                   carries kind 0 and in payload [27:14] the clamp maximum
+                   and [13:0] the clamp minimum
+========  =======  ==========================================================
+
+Every update and marker takes one credit of the slice's coalescing window
+(24 entries); queries take none. A marker goes to every slice in the same
+cycle and only in a cycle with no update. From the crossbar output
+register to the slice's input queue takes exactly 4 cycles for every
+slice.
+
+Response link (``rsp_``, slice to top)
+--------------------------------------
+
+=============  ====  ==================================================
+Port           Bits  Function
+=============  ====  ==================================================
+rsp_valid      1     Query response
+rsp_data       16    Entry, or ``{map_full, drops[4:0]}`` in [5:0] for status
+rsp_credit     2     Window entries freed this cycle (0 to 2)
+rsp_ready      1     Slice out of reset with its bitmap written
+rsp_idle       1     No window entry and no active context
+rsp_map_full   1     Sticky map-full flag
+=============  ====  ==================================================
+
+A query lane that reaches the slice input register in cycle ``t`` is
+answered on ``rsp_valid`` at the slice's pins in cycle ``t + 12``. From
+the slice output register to the response merge takes exactly 4 cycles.

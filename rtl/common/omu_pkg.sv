@@ -1,0 +1,55 @@
+// Aquamarine-OMU shared definitions
+
+package omu_pkg;
+
+  // map geometry
+  localparam int MAP_BITS = 7;
+  localparam int SLICES = 8;
+  localparam int SUBTREES = 8;
+  localparam int LEVELS = 4;
+  localparam int TRAVERSERS = 4;
+
+  // entries and groups
+  localparam int ENTRY_BITS = 16;
+  localparam int GROUP_BITS = 128;
+  localparam int GROUP_INDEX_BITS = 10;
+  localparam int BANKS = 4;
+  localparam int BANK_WORDS = 256;
+  localparam int BANK_ADDR_BITS = 8;
+  localparam int BITMAP_WORDS = 32;
+  localparam int BITMAP_BITS = 46;
+  localparam int LOG_ODDS_BITS = 14;
+
+  // link lanes
+  localparam int LANE_BITS = 32;
+  localparam int LANE_PAYLOAD_BITS = 30;
+  localparam int LOCAL_VOXEL_BITS = 18;
+  localparam int COUNT_BITS = 3;
+
+  localparam logic [1:0] LANE_NONE = 2'd0;
+  localparam logic [1:0] LANE_UPDATE = 2'd1;
+  localparam logic [1:0] LANE_QUERY = 2'd2;
+  localparam logic [1:0] LANE_MARKER = 2'd3;
+
+  localparam logic [1:0] MARKER_FRAME_END = 2'd0;
+  localparam logic [1:0] MARKER_CONFIG = 2'd1;
+  localparam logic [1:0] MARKER_CONFIG_CLEAR = 2'd2;
+
+  // ray packet kinds
+  localparam logic [1:0] PACKET_RAY = 2'd0;
+  localparam logic [1:0] PACKET_CONFIG = 2'd1;
+  localparam logic [1:0] PACKET_FRAME_END = 2'd2;
+
+  // link timing, in clk cycles
+  localparam int LINK_LATENCY = 4;
+  localparam int SLICE_QUERY_LATENCY = 12;
+  localparam int SLICE_CREDITS = 24;
+  localparam int RSP_BITS = 16;
+
+  // configuration after reset (log-odds in 1/256)
+  localparam logic signed [13:0] DEFAULT_HIT = 14'sd218;
+  localparam logic signed [13:0] DEFAULT_MISS = -14'sd102;
+  localparam logic signed [13:0] DEFAULT_CLAMP_MAX = 14'sd896;
+  localparam logic signed [13:0] DEFAULT_CLAMP_MIN = -14'sd512;
+
+endpackage
