@@ -62,9 +62,18 @@ Kind   Packet       Fields
 3      reserved     accepted and discarded
 =====  ===========  ================================================================
 
-After reset the configuration is: hit increment +218 (0.85), miss
-increment -102 (-0.40), clamp maximum +896 (3.5), clamp minimum -512
-(-2.0), origin (0, 0, 0).
+A configuration packet sets the whole configuration state. After reset
+it holds these values:
+
+===============  ==============================  =================
+Setting          Format                          After reset
+===============  ==============================  =================
+hit increment    signed 14-bit log-odds (1/256)  +218 (0.85)
+miss increment   signed 14-bit log-odds (1/256)  -102 (-0.40)
+clamp maximum    signed 14-bit log-odds (1/256)  +896 (3.5)
+clamp minimum    signed 14-bit log-odds (1/256)  -512 (-2.0)
+origin x, y, z   signed 12-bit voxels            (0, 0, 0)
+===============  ==============================  =================
 
 Voxel traversal
 ---------------
@@ -174,6 +183,17 @@ link and every slice is idle (no window entry, no active context). Once
 every frame-end marker sent has retired, ``stat_idle`` can rise.
 ``stat_map_full`` is set when any slice drops an update and is cleared
 only by reset or a map clear.
+
+=====================  =========================  ==============================
+Status value           Where it is seen           Cleared by
+=====================  =========================  ==============================
+idle                   ``stat_idle``              not sticky
+map full (any slice)   ``stat_map_full``          reset or map clear
+slice ``k`` map full   status response [6k+5]     reset or map clear
+slice ``k`` drops      status response            reset or map clear
+                       [6k+4:6k], saturating
+                       at 31
+=====================  =========================  ==============================
 
 Reset
 -----

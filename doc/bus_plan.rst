@@ -1,0 +1,120 @@
+Bus plan
+========
+
+Every bus between the top and the slices is registered on both sides of
+the partition edge and runs in the channels between partitions, on the
+top's layers. No slice carries a feedthrough. This chapter gives each bus
+its width, layers, stations and latency.
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 18 22 8 10
+
+   * - Bus
+     - Width
+     - Direction
+     - Layers
+     - Stations
+     - Latency
+     - Route
+   * - request link (``req_``)
+     - 2 x 32 lane bits and ``rst_n``, 65 a slice, 520 in all
+     - top to each slice
+     - top M1 to M7, M6 and M7 over the slices, slice pins on M5
+     - 2 in the top, the last beside the slice's pins in the channel, then
+       the slice input register
+     - exactly 4 cycles
+     - channel
+   * - response link (``rsp_``)
+     - 16 + 2 + 1 + 1 + 1 + 1 = 22 a slice, 176 in all
+     - each slice to top
+     - as the request link
+     - the slice output register, then 2 in the top, the first beside the
+       slice's pins in the channel
+     - exactly 4 cycles
+     - channel
+   * - reset
+     - 1 a slice, carried with the request link
+     - top to each slice
+     - as the request link
+     - registered at the west edge, then the request link's stations
+     - as the request link
+     - channel
+   * - scan
+     - 16 chains in, 16 out, and ``scan_en``
+     - top through the slices in floorplan order
+     - top M1 to M7 between neighbouring slices, slice pins on M5
+     - none, each hop runs from a slice's last scan flop to the next one's
+       first
+     - not timed in func, one 10 ns shift cycle a hop
+     - channel
+   * - clock
+     - 1
+     - ``clk`` pin to the eight slice clock pins and the top's logic
+     - spine and tree on M6 and M7 in the central channel, slice pin on M5
+     - none, clock buffers only
+     - 350 ps to a slice pin, 600 ps to any sink
+     - channel
+   * - query port (``qry_``)
+     - request 64 + 2, response 64 + 2
+     - planner to top and back
+     - top M1 to M7, pins on the west edge
+     - skid register in ``omu_qry``, output registers in ``omu_rsp_merge``
+     - valid/ready
+     - top logic
+   * - ray stream (``ray_``)
+     - 128 + 2
+     - front-end to top
+     - top M1 to M7, pins on the west edge
+     - input register in ``omu_ray_in``
+     - valid/ready
+     - top logic
+
+Links and stations
+------------------
+
+The request link of one slice has two 32-bit lanes (older lane 0, younger
+lane 1) and the staged reset. The response link carries the response
+entry (16 bits), the credit return (2), and the ready, idle, map-full and
+response valid bits. The formats are given in the chapter Interface.
+
+Both links take exactly 4 cycles, the same for every slice. On the request
+side the four register stages are the two top stations, the slice's input
+register and the write into its input queue. The response side mirrors it
+from the slice's output register to the response merge.
+
+The far column's pins are at x = 692 um and the crossbar at the east side
+of the top logic, near x = 56 um, so a far link covers about 640 um. Its
+two stations split that into two hops of about 320 um, and the last
+station sits in the central channel within about 20 um of the slice's
+pins. The stations of a near slice stand close to the crossbar and beside
+its pins in the same way, so every slice has the same number of stages
+and the same last hop.
+
+At the west end of the central channel all eight links pass, 8 x (65 + 22)
+= 696 wires. The 12 um channel has 12 / 0.064 = 187 M6 tracks, so the
+links also use the M6 and M7 tracks over the slices, which the top owns.
+The station flops (2 x 87 for each slice, 1,392 in all) take about 500 um2
+as scan flops, a small part of the central channel's 12 x 720 = 8,640 um2.
+
+Channels, not feedthroughs
+--------------------------
+
+Every slice port is registered inside the slice, and every station sits on
+the top's side of the cut. No combinational path crosses a partition edge,
+and each crossing is one short hop from a station flop to a slice
+register, or back.
+
+This follows the view of performance-driven partitioning with retiming in
+Cong and Wu, "Global Clustering-Based Performance-Driven Circuit
+Partitioning", section "Partitioning with Retiming". There a wire between
+blocks costs more delay than one inside a block, and a path's delay is
+counted against the registers placed along it. Placing a register on each
+side of every cut keeps the costly crossing out of any combinational path,
+and the stations take the long distance in equal hops. A feedthrough would
+instead put the far slices' long wires through the near slices, and since
+all eight slices are one instance, every slice would carry those ports in
+the same pin positions. The channels avoid both.

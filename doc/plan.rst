@@ -1,0 +1,559 @@
+Aquamarine-OMU specification
+============================
+
+Aquamarine-OMU is the occupancy mapping unit of a drone and robot
+navigation SoC. It keeps a map of 128 x 128 x 128 voxels, each with an
+observed flag and a clamped log-odds value, and updates it from the depth
+rays that the front-end sends. The planner reads single voxels back through
+a query port. The unit is built in ASAP7 at 850 MHz at the slow corner (SS,
+0.63 V, 100 C) as a top level, ``omu_top``, that holds the ray path and the
+crossbar, and eight copies of one hardened map slice, ``omu_slice``, that
+hold the map.
+
+The ports, packet formats, entry format, link lanes and latencies are
+given in the chapter Interface. This chapter describes how the unit works
+and how it is built.
+
+Normal operation
+----------------
+
+Ray stream
+~~~~~~~~~~
+
+You send ray packets on the 128-bit valid/ready stream (``ray_valid``,
+``ray_ready``, ``ray_data``). A ray packet holds the sensor origin and the
+end point as signed fixed-point world positions. The unit accepts one
+packet a cycle while ``ray_ready`` is high. Configuration and frame-end
+packets share the stream and keep their place in it.
+
+Traversal
+~~~~~~~~~
+
+The ray setup subtracts the map origin, clips the ray to the map and
+computes the step signs and crossing parameters of a 3D DDA. Four
+traversers then walk rays in parallel, each emitting one voxel update a
+cycle. Every visited cell inside the map gets a miss, and the end cell gets
+a hit unless the packet's max range bit is set. The walk is defined to the
+bit in the chapter Interface, section Voxel traversal, and the reference
+model uses the same integer arithmetic, so the set of updates of every ray
+is exact. The order of the updates of one ray is free.
+
+Crossbar and links
+~~~~~~~~~~~~~~~~~~
+
+The map is divided into 64 subvolumes of 32 x 32 x 32 voxels, and slice
+``k`` owns the eight subvolumes whose Morton index has low bits ``k``. The
+crossbar steers up to four updates a cycle to the slices, at most two to
+one slice, and merges updates to the same voxel in the same cycle into hit
+and miss counts. Each update travels on one of the two 32-bit lanes of that
+slice's request link.
+
+The crossbar keeps a credit count for each slice's coalescing window of 24
+entries. The window covers the credit round trip of about 12 cycles (4
+cycles on the request link, 4 on the response link and the registers at
+both ends) at two entries a cycle, so 12 x 2 = 24 entries keep a slice
+busy without a gap.
+
+The request link takes exactly 4 cycles from the crossbar output register
+to the slice's input queue, and the response link exactly 4 cycles from
+the slice output register to the response merge. Both latencies are the
+same for all eight slices, so a broadcast marker lands in every slice in
+the same cycle and responses need no reorder buffer.
+
+Slices
+~~~~~~
+
+Each slice holds eight subtrees, one for each of its subvolumes. A subtree
+is a root group and four levels of groups below it, which cover cubes of
+16, 8, 4 and 2 voxels. A group is eight 16-bit entries in one 128-bit
+word, and an entry is either a leaf (observed flag and a signed 14-bit
+log-odds value in units of 1/256) or a pointer to a child group. The eight
+root groups are held in flops, and every other group is one word of one of
+four banks, so all 1,024 bank words can be allocated.
+
+An update enters the coalescing window, where updates to the same voxel
+are merged into hit and miss counts. A descent context then takes it from
+the root down. Each level takes two cycles. In the first, the bank
+captures the address. In the second, the read data register feeds the
+child select (8 to 1 by the voxel's octant at that level), the pointer's
+bank field, the bank arbitration and the next address. This loop is the
+slice's critical path.
+
+At a leaf, the slice applies the saturating update. If the leaf covers more
+than the one voxel, the slice splits it. A split first checks that the
+bitmap holds a free group for every level still to be built and reserves
+them all. It then writes eight copies of the old leaf into each new group,
+and writes each pointer only after its child group is written.
+
+After a group is written, the slice checks whether its eight entries are
+now equal leaves. If so, it prunes the group. The prune locks and re-reads
+the parent, and commits only if no other descent context holds the group's
+index, which it finds by comparing the group against every context's
+current group index. When the prune commits, the leaf is written into the
+parent entry and the group is freed. Otherwise the prune is skipped and the
+group stays, so that a later update may prune it. A prune examines only the
+group just written, so one update prunes at most one level. A freed group
+is quarantined until every context and query that could hold its index has
+passed.
+
+The group lock table prevents two contexts from changing one group at
+once. A group is locked from the read of its word until its write-back,
+and a context whose next read meets a locked group waits. The parent word
+of a split or prune stays locked from its read to its write.
+
+Each bank is single-ported. Every cycle, each bank serves the query
+pipeline first, then writes, then context reads. With the roots in flops
+and new groups spread evenly over the banks, a full-depth update costs four
+reads and one write, so a slice sustains about 5 accesses / 4 banks = 0.8
+updates a cycle where the accesses spread evenly. Updates along one ray
+through a 16-voxel cube all read the same level-1 word, and one bank would
+then need two accesses per update (0.5 updates a cycle). To avoid this,
+the slice either keeps recently read level-1 groups in a small flop cache
+or lets one bank read serve every context waiting for the same word. The
+choice is recorded with the slice RTL, and the workload run prints each
+bank's use.
+
+Queries
+~~~~~~~
+
+You query a voxel by its map cell (0 to 127 on each axis) on the 64-bit
+query port. The response carries the request's tag and the leaf entry
+that covers the voxel, so an unobserved voxel reads 0x0000. A status query
+returns each slice's map-full flag and drop count instead.
+
+A query lane that reaches a slice's input register is answered at the
+slice's pins exactly 12 cycles later, for voxel and status queries alike,
+and responses return in issue order. Queries take the first bank slot in
+the slice and are never held back by updates, so the value returned for a
+voxel with updates in flight is the value before or after any of them.
+
+``omu_qry`` admits a query to a slice only when that slice has no other
+query in flight on the same cycle parity, which allows at most two queries
+in flight per slice. ``omu_rsp_merge`` holds a response FIFO of 16
+entries. ``omu_qry`` takes one credit for every query it admits, status
+queries too, and gets it back only when you accept the response
+(``qry_rsp_valid`` and ``qry_rsp_ready`` both high). ``qry_req_ready``
+falls while no credit is left, so no response is lost however long you
+hold ``qry_rsp_ready`` low.
+
+Configuration
+-------------
+
+A configuration packet sets the hit increment, the miss increment, the two
+clamp limits and the map origin. Every update uses the configuration that
+was in force when its ray was accepted.
+
+===================  ==========  =============================
+Setting              Bits        Value after reset
+===================  ==========  =============================
+hit increment        signed 14   +218 (0.85)
+miss increment       signed 14   -102 (-0.40)
+clamp maximum        signed 14   +896 (3.5)
+clamp minimum        signed 14   -512 (-2.0)
+map origin x, y, z   signed 12   0, 0, 0
+===================  ==========  =============================
+
+Log-odds values are in units of 1/256, and the origin is in world voxels.
+A configuration with the origin in force changes only the increments and
+limits. A configuration with a new origin also clears the map (see Reset
+and map clear).
+
+Frames and markers
+------------------
+
+Configuration and frame-end packets are ordered markers. A marker waits in
+the ray path until the traversers have emitted every update of the rays
+ahead of it. It then goes down every request link in the same cycle, in a
+cycle with no update, and takes a credit and a window entry in every slice.
+No update is merged across a marker, in the crossbar or in a window. A
+slice applies a configuration only when every entry ahead of it has
+completed.
+
+``stat_idle`` is high when the ray path is empty, no request is on any
+link, every slice has an empty window and no active context, and every
+frame-end marker sent has retired. Wait for ``stat_idle`` before you read
+the result of a frame.
+
+Per-frame update bounds
+-----------------------
+
+The updates of one frame to one voxel can be applied in any order and
+coalesced. Each application is ``v = min(max(v + inc, clamp_min),
+clamp_max)``. Where no clamp limit is reached within the frame, the result
+is exact. Otherwise it lies between the result of applying the frame's
+hits first and that of applying its misses first, each starting from the
+value after the previous frame.
+
+For example, with the default configuration a voxel at 0 that gets one hit
+and one miss in a frame ends at exactly 0 + 218 - 102 = 116. A voxel at
++870 that gets the same pair can end anywhere from 794 (hit first, clamped
+at 896, then 896 - 102) to 896 (miss first to 768, then 768 + 218 = 986,
+clamped at 896). The testbench checks every frame against these bounds.
+
+Reset and map clear
+-------------------
+
+``rst_n`` is synchronous and active low, and the SoC's reset controller
+deasserts it in the ``clk`` domain. The top registers ``rst_n`` at the west
+edge and sends it to every slice through as many stages as the request
+link, so all eight slices and the top leave reset on the same cycle.
+
+Reset clears the map to unknown, restores the default configuration, drops
+every packet, update and query in flight and clears the status. After
+reset, each slice writes its free bitmap (32 words) and only then raises
+``rsp_ready``. ``ray_ready`` and ``qry_req_ready`` are low from the first
+cycle of reset until every slice is ready, and ``qry_rsp_valid`` is low
+meanwhile. No port accepts a transfer while the logic behind it is in
+reset. Wait for ``ray_ready`` rather than count cycles.
+
+A configuration with a new origin drains the unit and then clears the map
+as a reset does, keeping the new configuration. Old voxels then read as
+unknown, so a wall stored under the old origin cannot appear at a shifted
+place under the new one.
+
+Map capacity and map full
+-------------------------
+
+Each slice has 1,024 groups in its banks, 8,192 in the unit. A voxel in an
+unexplored 32-voxel subvolume needs four new groups, one for each level
+below the root, so a slice can hold about 256 such isolated voxels, and
+many more where updates share their upper groups.
+
+A split that cannot reserve every group it needs allocates none. The
+update is dropped, the slice's sticky map-full flag is set and its drop
+count rises (it saturates at 31). ``stat_map_full`` is high while any
+slice's flag is set. Only reset or a map clear clears the flags and counts.
+A status query returns each slice's flag and drop count.
+
+The sustained workload must stay below about 900 groups in any slice, by
+the reference model's count, and the workload run fails on any drop.
+Map-full behaviour is tested in a run of its own.
+
+Units
+-----
+
+Top
+~~~
+
+===================  ===========================================================
+Unit                 Job
+===================  ===========================================================
+``omu_ray_in``       Registers the ray stream, decodes the packet kind and
+                     holds markers until earlier rays are traversed
+``omu_ray_setup``    Subtracts the origin, clips the ray to the map and computes
+                     the DDA's step signs and crossing parameters, one ray a
+                     cycle
+``omu_dda`` (4)      Walks one ray, one voxel update a cycle
+``omu_xbar``         Steers up to four updates a cycle to the slices, at most
+                     two to one slice, merges updates to one voxel and keeps a
+                     credit count per slice
+``omu_link_stage``   Register station of a request or response link
+``omu_qry``          Admits queries through a skid register, routes them,
+                     answers status queries and keeps the response credits
+``omu_rsp_merge``    Collects the eight response links and returns responses
+                     in issue order through a 16-entry FIFO
+===================  ===========================================================
+
+Slice
+~~~~~
+
+=================  ===========================================================
+Unit               Job
+=================  ===========================================================
+``omu_slice_in``   Registers the request link, returns credits and takes
+                   queries aside
+``omu_coalesce``   Input queue and 24-entry coalescing window, merging updates
+                   to one voxel and keeping markers in order
+``omu_hazard``     Group lock table, holding each group from read to
+                   write-back
+``omu_descent``    The descent contexts, each with its voxel, counts, level
+                   and path of group indices
+``omu_bank_arb``   Per-bank choice each cycle of query, write or context read
+``omu_update``     Saturating update, split decision and prune check
+``omu_alloc``      Free-group allocator over the bitmap, spreading new groups
+                   over the four banks
+``omu_slice_out``  Registers the response link
+=================  ===========================================================
+
+The number of descent contexts is the parameter ``DESCENT_CONTEXTS``. It
+is 16 in the plan, and 8 to 24 are accepted after the first synthesis,
+which sets it to bring the slice nearest 22,000 cells.
+
+Memories
+--------
+
+=============  ====================  =============  =========  =====  ====================
+Memory         Macro                 Size (um)      Per slice  Total  Wrapper
+=============  ====================  =============  =========  =====  ====================
+group bank     ``fakeram_256x128``   16.72 x 84.0   4          32     ``omu_sram_256x128``
+free bitmap    ``fakeram_32x46``     6.08 x 11.2    1          8      ``omu_sram_32x46``
+=============  ====================  =============  =========  =====  ====================
+
+A bank word is one group, and the group index holds the bank in bits 9:8
+and the word in bits 7:0. The bitmap holds one free flag for each of the
+1,024 groups in bits 31:0 of its 32 words, and the word's free count in
+bits 45:32.
+
+The wrappers hold chip enable low while ``scan_en`` is high. Read data is
+used only in the cycle after a read. The platform's simulation models OR
+each write into the old word and read X after a cycle without chip enable,
+so the project simulates both macros with its own overwrite models
+(``tb/macros``), which sign-off also uses. The macros have only a typical
+timing view, so every figure that rests on them is an estimate and carries
+a 10% derate.
+
+Throughput
+----------
+
+Sustained, the unit absorbs ``2 + (min(C, 16) - 8) / 8`` voxel updates a
+cycle, where ``C`` is ``DESCENT_CONTEXTS``.
+
+=========  ======================  =====================
+Contexts   Updates per cycle       Updates per kcycle
+=========  ======================  =====================
+8          2.0                     2,000
+12         2.5                     2,500
+16         3.0                     3,000
+24         3.0                     3,000
+=========  ======================  =====================
+
+The target stops at 3.0, because at 24 contexts the formula without the
+bound would ask for 4.0, the four traversers' peak, which no real window
+reaches.
+
+The workload run measures it on frames of depth rays from a moving sensor
+in a synthetic room. The window starts at the first ray of the second
+frame and ends when ``stat_idle`` rises after the last frame. The count is
+the reference model's number of updates emitted by the traversers in that
+window, so coalescing earns no credit. The run prints ``FIGURE
+updates_per_kcycle N`` (1,000 times the count over the window's cycles)
+and ``FIGURE descent_contexts N``, and sign-off holds the first to at least
+``1000 + 125 x min(C, 16)``.
+
+Spread over eight slices, 3.0 updates a cycle is 0.375 per slice, but the
+sensor's slice carries the first cells of every ray and can receive about
+1.0 a cycle. That slice depends on coalescing where rays overlap near the
+sensor, so the workload run also prints each slice's update count and bank
+use.
+
+Size
+----
+
+===================  =================  ==========================================
+Level                Cells (estimate)   Main contributors
+===================  =================  ==========================================
+``omu_slice``        22,000             contexts, root flops, window, lock table,
+                                        bank multiplexers
+``omu_top`` own      15,000             ray setup, four traversers, crossbar,
+                                        link stations
+unit                 191,000            8 x 22,000 + 15,000
+===================  =================  ==========================================
+
+Sign-off's size check allows 1.5 times the specification's planned cell
+counts, which are 44,000 for the slice and 30,000 for the top.
+
+Clock, reset and modes
+----------------------
+
+The unit has one clock domain, ``clk``, and no asynchronous clock. Every
+flop has a synchronous reset or none, and there is no latch outside the
+clock gate cells.
+
+=======  ==========  ===========  =================================================
+Mode     Period      ``scan_en``  Use
+=======  ==========  ===========  =================================================
+func     1.176 ns    0            normal operation (850 MHz) and at-speed capture
+shift    10 ns       1            scan shift (100 MHz)
+=======  ==========  ===========  =================================================
+
+Both modes use 35 ps of setup and 8 ps of hold uncertainty and 5% OCV,
+early and late, on cells and nets. The banks and bitmaps have only a
+typical view and carry a 10% derate. Timing is closed at the slow corner
+for setup and at the fast corner for hold, with extracted parasitics, on
+each level and flat across both.
+
+Floorplan
+---------
+
+The die is a rectangle of 780 x 252 um, about 3.1 to 1, with the top's
+logic at the west end and the slices in two rows of four east of it. All
+top pins are on the west edge, where the depth front-end and the fabric
+bridge abut.
+
+==================  ============================================================
+Item                Placement
+==================  ============================================================
+die                 780 x 252 um, margins 4 um
+top logic           x = 4 to 56 um, full height
+slices              168 x 116 um, columns at x = 68, 248, 428 and 608 um,
+                    rows at y = 4 and 132 um
+orientation         south row R0, north row MX
+channels            12 um, between the top logic and the slices, between
+                    columns and between the rows
+slice pins          north edge in the slice's own frame, on M5, clock pin at
+                    the edge's centre
+slice order         ``u_slice_0`` to ``u_slice_3`` in the south row from west
+                    to east, ``u_slice_4`` to ``u_slice_7`` in the north row
+                    from east to west
+layers              slices M1 to M5, top M1 to M7 with M6 and M7 over the
+                    slices, M8 and M9 for power
+==================  ============================================================
+
+Sizes
+~~~~~
+
+The slice's area comes from its cells and macros at 52% utilization. The
+four banks take 4 x 16.72 x 84.0 = 5,618 um2 and the bitmap 6.08 x 11.2 =
+68 um2, 5,686 um2 in all. The cells of 22,000 are estimated at 4,400 um2
+routed, including scan flops, hold buffers and growth in layout. That
+gives (4,400 + 5,686) / 0.52 = 19,400 um2, and 168 x 116 = 19,488 um2 holds
+it at 51.8%. Utilization is measured on the routed slice as cells, taps
+and macros over the core, and the outline is set again from the measured
+area at RTL freeze.
+
+The width follows the banks. Four columns of 42 um give 168 um, each a bank
+of 16.72 um and a logic column of 25.28 um on its west side, facing the
+bank's pins. The height is the bank's 84 um plus a north band of 32 um for
+the descent core, contexts, lock table, allocator and bitmap, and the link
+pins.
+
+The die follows from the slices and channels::
+
+  width  = 4 + 52 + 12 + 4 x 168 + 3 x 12 + 4 = 780 um
+  height = 4 + 116 + 12 + 116 + 4             = 252 um
+
+The top's 15,000 cells take about 3,000 um2 at the slice's 0.2 um2 a cell,
+about a quarter of its 52 x 244 = 12,688 um2 column. The rest is left for
+the wide ray and query buses at the west edge and for hold buffers.
+
+Slice inside
+~~~~~~~~~~~~
+
+The banks stand along the south edge with their pins on their west edge.
+Each bank's read register, child select, saturating update and write-back
+data sit in the logic column beside its pins, so only the selected entry,
+the group index and the addresses cross the slice. The banks block M1 to
+M4 and the slice routes up to M5, so east-west signals use the north band.
+The banks' address and clock pins are at the north end of their west edge,
+next to the descent core. The bitmap (6.08 x 11.2 um) stands beside the
+allocator in the north band.
+
+Rows and pins
+~~~~~~~~~~~~~
+
+The north row is mirrored (MX), so every slice's pin edge faces the
+central channel at y = 120 or 132 um. The central channel holds the top's
+link stations, repeaters and the clock trunk. Every slice therefore sees
+the same pins at the same distance from its stations, which lets one set
+of port budgets hold in all eight positions (see the chapter Budgets).
+
+A slice has 121 signal pins: ``clk``, ``rst_n``, 64 request lane bits, 22
+response bits, ``scan_en``, and 16 scan inputs and outputs. On its 168 um
+edge they take a small fraction of the M5 tracks at 48 nm pitch. The top
+has 299 signal pins on the 244 um of its west edge, one every 0.8 um.
+
+Clock tree
+----------
+
+The clock enters at the middle of the west edge (y = 126 um). A spine on
+M6 and M7 runs along the central channel to the centre of the slice array
+at x = 422 um, and a balanced tree branches from there to the eight slice
+clock pins and back to the top's own logic.
+
+The slice clock pins are at x = 152, 332, 512 and 692 um on both sides of
+the channel. From the array centre, the tree branches 180 um to x = 242 and
+602 um, then 90 um to each pair of pins, then about 6 um across the
+channel. Every slice clock pin is therefore about 422 + 180 + 90 + 6 = 698
+um of wire from ``clk``.
+
+Every flop and SRAM clock pin of both levels must be reached within 600 ps
+of the ``clk`` pin, with at most 100 ps between the earliest and the
+latest, at the slow corner with extracted parasitics. The neighbours
+share the tree root, so this cap is flat across both levels. It is split
+as follows:
+
+=============================  ===========  ===============================
+Segment                        Budget       Path
+=============================  ===========  ===============================
+``clk`` to a slice clock pin   350 ps       about 700 um of spine and tree
+slice clock pin to a sink      230 ps       up to 84 + 116 = 200 um inside
+total                          580 ps       20 ps left under the 600 ps cap
+=============================  ===========  ===============================
+
+With the latest sink at 580 ps, no sink may be earlier than 480 ps. The
+top's own registers must fall in the same window, which is why their
+branch returns from the array centre rather than tapping the spine near
+the pin. Clock buffers are LVT, with SLVT on the spine where needed. A
+trial tree at the floorplan stage checks the split before placement is
+tuned.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails and M5 straps, which are the slice's
+supply pins and cross the banks' M4 supply stripes. The top's grid has M6
+and M7 straps that join the slices' M5 straps, and an M8 and M9 mesh. The
+top is fed from the SoC's bump array, one bump per rail every 50 um (about
+15 x 5 = 75 bumps per rail over the die), with feed points along the M9
+straps under each 16 um bump pad.
+
+The static drop is at most 2.5% per rail, 15.8 mV of 0.63 V. The levels'
+drops add, so the budget is split:
+
+=========  =======  =========  ================================
+Level      Share    Drop       Measured
+=========  =======  =========  ================================
+top        1.75%    11.0 mV    from the bumps to the slice pins
+slice      0.75%    4.7 mV     from the slice pins to its cells
+=========  =======  =========  ================================
+
+The memories take about 32 x 2.0 + 8 x 0.4 = 67.2 mW, 8.4 mW (13.3 mA) in
+each slice, plus the logic.
+
+Scan
+----
+
+Every flop is a scan flop, and the unit has 16 scan chains. Each slice has
+16 chains of equal length. Top chain ``i`` runs from ``scan_in[i]``
+through the top's own segment ``i``, then through chain ``i`` of
+``u_slice_0`` to ``u_slice_7`` in floorplan order, to ``scan_out[i]``. The
+slice order above keeps every hop between neighbours and brings the
+chains back to the west edge.
+
+The scan ports stand in the RTL of both levels. In the slice RTL
+``scan_out`` is tied low, and the flow swaps the flops for scan flops and
+stitches the chains. In the top RTL, slice ``k`` takes its ``scan_in`` from
+slice ``k - 1`` (slice 0 from the top's segment), and the flow inserts the
+top's segment ahead of slice 0. Clock gates are instantiated only through
+``omu_clock_gate``, whose test enable is ``scan_en``, so every register
+shifts. The scan shift simulation flushes every chain.
+
+Verification
+------------
+
+A Python reference model gives the voxel sequence of every ray bit
+exactly, the per-voxel bounds frame by frame, and the groups each slice
+needs. The self-checking top-level testbench runs the cases below against
+it.
+
+================  ==============================================================
+Run               Checks
+================  ==============================================================
+workload          sustained frames, throughput figures, per-slice and per-bank
+                  use, no drop
+config            configuration changes between rays of a frame, frames back to
+                  back, checked frame by frame
+origin            an origin change mid-stream clears the map
+mapfull           map-full flag, drop counts, free groups after a clear
+queries           back-to-back queries to one slice under update traffic
+splitprune        splits and prunes in one cube, prunes against waiting
+                  contexts
+edges             rays at the map's faces and corners, axis-aligned rays and
+                  ties
+backpressure      ``qry_rsp_ready`` held low while queries go on
+reset             reset mid-traffic and a transfer in the first cycle after it
+================  ==============================================================
+
+A separate link bench measures each slice's request and response latency.
+Two Murphi models check the link messages and the slice pipeline cycle by
+cycle, as described in the chapter on model checking.
