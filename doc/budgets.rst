@@ -56,13 +56,13 @@ Slice
 The slice's ports are not locked by the specification. The project sets
 one budget for every slice port, and it must hold in all eight positions.
 
-=============================  =========  =========  =======
-Ports                          Max        Min        Mode
-=============================  =========  =========  =======
-inputs (``req_*``, ``rst_n``)  0.30 ns    0.0 ns     func
-outputs (``rsp_*``)            0.30 ns    0.0 ns     func
-scan ports, every port         2.0 ns     0.0 ns     shift
-=============================  =========  =========  =======
+==========================================  =========  =========  =======
+Ports                                       Max        Min        Mode
+==========================================  =========  =========  =======
+inputs (``req_*``, ``rst_n``, ``scan_*``)   0.30 ns    0.0 ns     func
+outputs (``rsp_*``, ``scan_out``)           0.30 ns    0.0 ns     func
+every input and output                      2.0 ns     0.0 ns     shift
+==========================================  =========  =========  =======
 
 Derivation
 ~~~~~~~~~~
@@ -97,8 +97,11 @@ registers. Hold across each cut is then checked in flat timing at the fast
 corner, and any hold buffers are placed on the top's side of the cut, in
 the channel.
 
-Shift mode uses 2.0 ns on every slice port, as at the top. A scan hop
-between neighbouring slices has most of the 10 ns cycle.
+The scan ports are not stationed. A slice's ``scan_in`` comes straight
+from the neighbouring slice's last scan flop, about 180 um away, and
+``scan_en`` is held constant by case analysis in both modes. Shift mode
+uses 2.0 ns on every slice port, as at the top, which leaves a scan hop
+most of the 10 ns cycle.
 
 One budget in every position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,10 +81,14 @@ lane 1) and the staged reset. The response link carries the response
 entry (16 bits), the credit return (2), and the ready, idle, map-full and
 response valid bits. The formats are given in the chapter Interface.
 
-Both links take exactly 4 cycles, the same for every slice. On the request
-side the four register stages are the two top stations, the slice's input
-register and the write into its input queue. The response side mirrors it
-from the slice's output register to the response merge.
+Each station (``omu_link_stage``) holds the request and the response
+registers of one slice, so a slice's links have two stations, the first
+on the way from the crossbar and the second beside the slice's pins. Both
+links take exactly 4 cycles, the same for every slice. On the request side
+the four register stages are the two stations, the slice's input register
+and the write into its input queue. The response side mirrors it from the
+slice's output register through the second and then the first station to
+the response merge.
 
 The far column's pins are at x = 692 um and the crossbar at the east side
 of the top logic, near x = 56 um, so a far link covers about 640 um. Its
@@ -110,11 +114,13 @@ register, or back.
 
 This follows the view of performance-driven partitioning with retiming in
 Cong and Wu, "Global Clustering-Based Performance-Driven Circuit
-Partitioning", section "Partitioning with Retiming". There a wire between
-blocks costs more delay than one inside a block, and a path's delay is
-counted against the registers placed along it. Placing a register on each
-side of every cut keeps the costly crossing out of any combinational path,
-and the stations take the long distance in equal hops. A feedthrough would
+Partitioning", section "Partitioning with Retiming". There a connection
+between blocks costs more delay than one inside a block, and a path's
+delay is counted against the registers placed along it, so that the
+registers decide how much of the crossing cost falls into one clock
+period. Placing a register on each side of every cut leaves each crossing
+alone in its cycle, with no logic before or after it, and the stations cut
+the long distance into equal hops. A feedthrough would
 instead put the far slices' long wires through the near slices, and since
 all eight slices are one instance, every slice would carry those ports in
 the same pin positions. The channels avoid both.

@@ -150,7 +150,7 @@ queries, splitprune, edges, backpressure, reset).
 Other checks
 ------------
 
-These runs cover rules of the plan that no finding named. None has run
+These runs cover rules that no finding named. None has run
 yet.
 
 ==================================  ==================================================

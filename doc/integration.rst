@@ -90,7 +90,7 @@ Inside the unit, each request link takes exactly 4 cycles from the
 crossbar to a slice's input queue and each response link exactly 4 cycles
 back to the response merge, equal for every slice. A query is answered at
 the slice's pins exactly 12 cycles after it reaches the slice's input
-register. Responses leave the unit in issue order, and the unit holds up
+register. Responses leave the unit in the order of their requests, and the unit holds up
 to 16 responses while you keep ``qry_rsp_ready`` low.
 
 Power

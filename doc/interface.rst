@@ -170,7 +170,7 @@ qry_rsp_data       Field
                    (saturating at 31)
 =================  ========================================================
 
-Other bits of the response are zero. Responses return in issue order. A
+Other bits of the response are zero. Responses return in the order of their requests. A
 query reads the voxel's entry at a fixed latency and is never held back by
 updates, so its order against in-flight updates to the same voxel is free:
 the value returned is the value before or after any of them.

@@ -30,10 +30,11 @@ Traversal
 ~~~~~~~~~
 
 The ray setup subtracts the map origin, clips the ray to the map and
-computes the step signs and crossing parameters of a 3D DDA. Four
-traversers then walk rays in parallel, each emitting one voxel update a
-cycle. Every visited cell inside the map gets a miss, and the end cell gets
-a hit unless the packet's max range bit is set. The walk is defined to the
+computes the step signs and crossing parameters of a 3D DDA. It drops a
+ray whose bounding box misses the map, and a traverser stops a ray once it
+has left the map. Four traversers walk rays in parallel, each emitting
+one voxel update a cycle. Every visited cell inside the map gets a miss,
+and the end cell gets a hit unless the packet's max range bit is set. The walk is defined to the
 bit in the chapter Interface, section Voxel traversal, and the reference
 model uses the same integer arithmetic, so the set of updates of every ray
 is exact. The order of the updates of one ray is free.
@@ -79,8 +80,9 @@ child select (8 to 1 by the voxel's octant at that level), the pointer's
 bank field, the bank arbitration and the next address. This loop is the
 slice's critical path.
 
-At a leaf, the slice applies the saturating update. If the leaf covers more
-than the one voxel, the slice splits it. A split first checks that the
+At a leaf, the slice applies the saturating update. A leaf that covers
+more voxels than the one updated is first split down to that voxel's own
+entry at level 4. Before it writes anything, the split checks that the
 bitmap holds a free group for every level still to be built and reserves
 them all. It then writes eight copies of the old leaf into each new group,
 and writes each pointer only after its child group is written.
@@ -123,9 +125,10 @@ returns each slice's map-full flag and drop count instead.
 
 A query lane that reaches a slice's input register is answered at the
 slice's pins exactly 12 cycles later, for voxel and status queries alike,
-and responses return in issue order. Queries take the first bank slot in
-the slice and are never held back by updates, so the value returned for a
-voxel with updates in flight is the value before or after any of them.
+and responses return in the order of their requests. Queries take the
+first bank slot in the slice and are never held back by updates, so the
+value returned for a voxel with updates in flight is the value before or
+after any of them.
 
 ``omu_qry`` admits a query to a slice only when that slice has no other
 query in flight on the same cycle parity, which allows at most two queries
@@ -140,23 +143,12 @@ Configuration
 -------------
 
 A configuration packet sets the hit increment, the miss increment, the two
-clamp limits and the map origin. Every update uses the configuration that
-was in force when its ray was accepted.
-
-===================  ==========  =============================
-Setting              Bits        Value after reset
-===================  ==========  =============================
-hit increment        signed 14   +218 (0.85)
-miss increment       signed 14   -102 (-0.40)
-clamp maximum        signed 14   +896 (3.5)
-clamp minimum        signed 14   -512 (-2.0)
-map origin x, y, z   signed 12   0, 0, 0
-===================  ==========  =============================
-
-Log-odds values are in units of 1/256, and the origin is in world voxels.
-A configuration with the origin in force changes only the increments and
-limits. A configuration with a new origin also clears the map (see Reset
-and map clear).
+clamp limits and the map origin. Their formats and their values after
+reset are given in the chapter Interface, section Ray packets. Every
+update uses the configuration that was in force when its ray was
+accepted. A configuration that keeps the origin in force changes only the
+increments and limits. A configuration with a new origin also clears the
+map (see Reset and map clear).
 
 Frames and markers
 ------------------
@@ -214,10 +206,10 @@ place under the new one.
 Map capacity and map full
 -------------------------
 
-Each slice has 1,024 groups in its banks, 8,192 in the unit. A voxel in an
-unexplored 32-voxel subvolume needs four new groups, one for each level
-below the root, so a slice can hold about 256 such isolated voxels, and
-many more where updates share their upper groups.
+Each slice has 1,024 groups in its banks, 8,192 in the unit. The first
+voxel updated in an untouched 16-voxel cube needs four new groups, one for each
+level below the root, so a slice can hold about 1,024 / 4 = 256 such
+isolated voxels, and many more where updates share their upper groups.
 
 A split that cannot reserve every group it needs allocates none. The
 update is dropped, the slice's sticky map-full flag is set and its drop
@@ -251,7 +243,7 @@ Unit                 Job
 ``omu_qry``          Admits queries through a skid register, routes them,
                      answers status queries and keeps the response credits
 ``omu_rsp_merge``    Collects the eight response links and returns responses
-                     in issue order through a 16-entry FIFO
+                     in request order through a 16-entry FIFO
 ===================  ===========================================================
 
 Slice
@@ -276,8 +268,8 @@ Unit               Job
 =================  ===========================================================
 
 The number of descent contexts is the parameter ``DESCENT_CONTEXTS``. It
-is 16 in the plan, and 8 to 24 are accepted after the first synthesis,
-which sets it to bring the slice nearest 22,000 cells.
+is 16 by default, and any value from 8 to 24 is accepted. The first
+synthesis sets it to bring the slice nearest 22,000 cells.
 
 Memories
 --------
@@ -325,7 +317,7 @@ The workload run measures it on frames of depth rays from a moving sensor
 in a synthetic room. The window starts at the first ray of the second
 frame and ends when ``stat_idle`` rises after the last frame. The count is
 the reference model's number of updates emitted by the traversers in that
-window, so coalescing earns no credit. The run prints ``FIGURE
+window, so updates that coalescing merges still count. The run prints ``FIGURE
 updates_per_kcycle N`` (1,000 times the count over the window's cycles)
 and ``FIGURE descent_contexts N``, and sign-off holds the first to at least
 ``1000 + 125 x min(C, 16)``.
@@ -350,7 +342,8 @@ unit                 191,000            8 x 22,000 + 15,000
 ===================  =================  ==========================================
 
 Sign-off's size check allows 1.5 times the specification's planned cell
-counts, which are 44,000 for the slice and 30,000 for the top.
+counts, which are 44,000 for the slice and 30,000 for the top. SLVT cells
+may be at most 35% of the cells, and LVT is not restricted.
 
 Clock, reset and modes
 ----------------------
@@ -368,9 +361,9 @@ shift    10 ns       1            scan shift (100 MHz)
 
 Both modes use 35 ps of setup and 8 ps of hold uncertainty and 5% OCV,
 early and late, on cells and nets. The banks and bitmaps have only a
-typical view and carry a 10% derate. Timing is closed at the slow corner
-for setup and at the fast corner for hold, with extracted parasitics, on
-each level and flat across both.
+typical view and carry a 10% derate. Setup and hold are checked in both
+modes at the slow and the fast corner with extracted parasitics, on each
+level and flat across both.
 
 Floorplan
 ---------
@@ -411,11 +404,11 @@ it at 51.8%. Utilization is measured on the routed slice as cells, taps
 and macros over the core, and the outline is set again from the measured
 area at RTL freeze.
 
-The width follows the banks. Four columns of 42 um give 168 um, each a bank
-of 16.72 um and a logic column of 25.28 um on its west side, facing the
-bank's pins. The height is the bank's 84 um plus a north band of 32 um for
-the descent core, contexts, lock table, allocator and bitmap, and the link
-pins.
+The width follows the banks. Four banks take 4 x 16.72 = 66.9 um of the
+168 um, which leaves 101 um, about 25 um per bank, for the logic columns
+that face their pins. The height is the bank's 84 um plus a north band of
+32 um for the descent core, contexts, lock table, allocator, bitmap and
+the link pins.
 
 The die follows from the slices and channels::
 
@@ -429,12 +422,13 @@ the wide ray and query buses at the west edge and for hold buffers.
 Slice inside
 ~~~~~~~~~~~~
 
-The banks stand along the south edge with their pins on their west edge.
-Each bank's read register, child select, saturating update and write-back
+The banks stand along the south edge. Every pin of a bank is on the
+macro's west edge, and each bank is placed with that edge facing a logic
+column. Each bank's read register, child select, saturating update and write-back
 data sit in the logic column beside its pins, so only the selected entry,
 the group index and the addresses cross the slice. The banks block M1 to
 M4 and the slice routes up to M5, so east-west signals use the north band.
-The banks' address and clock pins are at the north end of their west edge,
+The banks' address and clock pins are at the north end of their pin edge,
 next to the descent core. The bitmap (6.08 x 11.2 um) stands beside the
 allocator in the north band.
 
@@ -445,7 +439,7 @@ The north row is mirrored (MX), so every slice's pin edge faces the
 central channel at y = 120 or 132 um. The central channel holds the top's
 link stations, repeaters and the clock trunk. Every slice therefore sees
 the same pins at the same distance from its stations, which lets one set
-of port budgets hold in all eight positions (see the chapter Budgets).
+of port budgets hold in all eight positions (see the chapter Port budgets).
 
 A slice has 121 signal pins: ``clk``, ``rst_n``, 64 request lane bits, 22
 response bits, ``scan_en``, and 16 scan inputs and outputs. On its 168 um
@@ -480,8 +474,10 @@ slice clock pin to a sink      230 ps       up to 84 + 116 = 200 um inside
 total                          580 ps       20 ps left under the 600 ps cap
 =============================  ===========  ===============================
 
-With the latest sink at 580 ps, no sink may be earlier than 480 ps. The
-top's own registers must fall in the same window, which is why their
+With the latest sink at 580 ps, no sink may be earlier than 480 ps. Inside
+the slice, the sinks should therefore fall between 480 - 350 = 130 ps and
+230 ps after the slice clock pin. The top's own registers must fall in the
+same window, which is why their
 branch returns from the array centre rather than tapping the spine near
 the pin. Clock buffers are LVT, with SLVT on the spine where needed. A
 trial tree at the floorplan stage checks the split before placement is
@@ -548,9 +544,10 @@ mapfull           map-full flag, drop counts, free groups after a clear
 queries           back-to-back queries to one slice under update traffic
 splitprune        splits and prunes in one cube, prunes against waiting
                   contexts
-edges             rays at the map's faces and corners, axis-aligned rays and
-                  ties
-backpressure      ``qry_rsp_ready`` held low while queries go on
+edges             rays clipped at each map face or lying outside, zero length,
+                  axis-aligned and on cell boundaries, with ties
+backpressure      stalls on every port, with long stretches of
+                  ``qry_rsp_ready`` low while queries go on
 reset             reset mid-traffic and a transfer in the first cycle after it
 ================  ==============================================================
 

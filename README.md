@@ -6,7 +6,7 @@ Aquamarine-OMU is the octree occupancy mapping unit of a drone and robot navigat
 
 ## Status
 
-The design is not signed off. No level has been synthesized, placed or routed yet, and no target below has been measured.
+The design is not signed off, and no target below has been measured yet.
 
 ## Targets
 
@@ -35,7 +35,7 @@ Run these from the repository's root.
 
 | Command | What it does |
 | --- | --- |
-| `make` | builds the default targets of the flow |
+| `make` | builds both levels and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs sign-off and the project's own checks |
 | `make ci` | runs the checks that `.ci/run` runs on every landing |
 | `make model` | runs the Murphi models of the link and the slice pipeline, outside CI |
