@@ -99,9 +99,12 @@ the channel.
 
 The scan ports are not stationed. A slice's ``scan_in`` comes straight
 from the neighbouring slice's last scan flop, about 180 um away, and
-``scan_en`` is held constant by case analysis in both modes. Shift mode
-uses 2.0 ns on every slice port, as at the top, which leaves a scan hop
-most of the 10 ns cycle.
+``scan_en`` is held constant by case analysis in both modes. Where a scan
+hop is timed in func mode, it fits the same 0.30 ns, with 60 ps of
+clock-to-output, an estimated 70 ps over 180 um of buffered wire, and the
+skew and OCV above, about 260 ps in all. Shift mode uses 2.0 ns on every
+slice port, as at the top, which leaves a scan hop most of the 10 ns
+cycle.
 
 One budget in every position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
