@@ -1,0 +1,778 @@
+#!/usr/bin/env python3
+"""Aquamarine-OMU bench case generator"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import omu_model as omu
+
+COMMAND_LINE = "python3 model/make_cases.py --out tests/cases"
+
+# bench command codes
+OP_SEND = 0
+OP_CHECK = 1
+OP_MARK = 2
+OP_STATUS = 3
+OP_RESET = 4
+OP_END = 5
+OP_CHECK_NOW = 6
+
+GROUP_LIMIT_WORKLOAD = 900
+PRUNE_PASSES = 7
+
+
+def position(cell):
+    """Map position in 1/256 voxel from cell coordinates in voxels"""
+    return tuple(int(round(value * omu.CELL_UNITS)) for value in cell)
+
+
+def centre(cell):
+    return tuple(value + 0.5 for value in cell)
+
+
+def interleave_by_slice(cells):
+    """Order cells round robin over the slices, so queries spread over them"""
+    queues = [[] for _ in range(omu.SLICES)]
+    for cell in cells:
+        queues[omu.slice_of(cell)].append(cell)
+    ordered = []
+    while any(queues):
+        for queue in queues:
+            if queue:
+                ordered.append(queue.pop(0))
+    return ordered
+
+
+class CaseBuilder:
+    """Command and check streams of one case, kept in step with the model"""
+
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.model = omu.OmuModel(shadow_seed=sum(map(ord, name)))
+        self.commands = []
+        self.blocks = []
+        self.notes = []
+        self.mark_index = None
+        self.mark_total = 0
+        self.packets = 0
+        self.rays = 0
+        self.guarded = set()
+        self.touched = set()
+        self.peak_groups = [0] * omu.SLICES
+        self.bound_groups = [0] * omu.SLICES
+
+    # ray stream
+
+    def send(self, data):
+        self.packets += 1
+        self.commands.append((OP_SEND, data))
+        updates = self.model.packet(data)
+        for cell, _ in updates:
+            if cell in self.guarded:
+                raise RuntimeError(f"{self.name}: update to {cell} while a query block holds it")
+            self.touched.add(cell)
+        self._sample_groups()
+        return updates
+
+    def _sample_groups(self):
+        for slice_index, (_, peak, bound) in enumerate(self.model.group_use()):
+            self.peak_groups[slice_index] = max(self.peak_groups[slice_index], peak)
+            self.bound_groups[slice_index] = max(self.bound_groups[slice_index], bound)
+
+    def world(self, map_position):
+        origin = self.model.config.origin
+        return tuple(map_position[axis] + omu.CELL_UNITS * origin[axis] for axis in range(3))
+
+    def ray(self, start, end, max_range=False):
+        """Send a ray given in map positions (1/256 voxel)"""
+        self.rays += 1
+        return self.send(omu.encode_ray(self.world(start), self.world(end), max_range))
+
+    def ray_cells(self, start, end, max_range=False):
+        """Send a ray given in cell coordinates (voxels, fractions allowed)"""
+        return self.ray(position(start), position(end), max_range)
+
+    def config(self, **fields):
+        config = self.model.config.copy()
+        for key, value in fields.items():
+            setattr(config, key, tuple(value) if key == "origin" else value)
+        self.send(omu.encode_config(config))
+
+    def frame_end(self):
+        self.send(omu.encode_frame_end())
+
+    # checks and control
+
+    def _block(self, cells, allow_open=False):
+        lines = []
+        for cell in cells:
+            cell = tuple(cell)
+            if not self.model.certain(cell):
+                raise RuntimeError(f"{self.name}: check of {cell} in a slice that dropped updates")
+            if allow_open:
+                if cell in self.model.pending:
+                    raise RuntimeError(f"{self.name}: query block holds {cell} of the open frame")
+                observed, low, high = self.model.bounds.get(cell, (False, 0, 0))
+            else:
+                observed, low, high = self.model.voxel(cell)
+            self._cross_check(cell, observed, low, high)
+            lines.append((observed, low, high, cell))
+        if not lines:
+            raise RuntimeError(f"{self.name}: empty check block")
+        self.blocks.append(lines)
+
+    def _cross_check(self, cell, observed, low, high):
+        """Hold the canonical octree and a random order inside the bounds"""
+        entry = self.model.canonical_entry(cell)
+        canonical = omu.leaf_value(entry)
+        if bool(entry >> 14) != observed or not low <= canonical <= high:
+            raise RuntimeError(f"{self.name}: octree entry {entry:04x} of {cell} outside {low}..{high}")
+        shuffled = self.model.shadow.get(cell, 0)
+        if not low <= shuffled <= high:
+            raise RuntimeError(f"{self.name}: random order gives {shuffled} at {cell}, outside {low}..{high}")
+
+    def check(self, cells):
+        self._block(cells)
+        self.commands.append((OP_CHECK, 0))
+        self._synchronize()
+
+    def check_now(self, cells):
+        cells = [tuple(cell) for cell in cells]
+        for cell in cells:
+            if cell in self.model.touched_since_sync:
+                raise RuntimeError(f"{self.name}: query block holds {cell}, updated since the last idle")
+        self._block(cells, allow_open=True)
+        self.guarded.update(cells)
+        self.commands.append((OP_CHECK_NOW, 0))
+
+    def _synchronize(self):
+        self.model.touched_since_sync = set()
+
+    def status(self, require_zero_drops=None):
+        """Status query whose expectation the model derives"""
+        if self.model.pending:
+            raise RuntimeError(f"{self.name}: status with an open frame")
+        set_mask = 0
+        clear_mask = 0
+        for slice_index, tree in enumerate(self.model.trees):
+            if tree.drops > 0:
+                set_mask |= 1 << slice_index
+            elif len(tree.positions) <= omu.GROUPS_PER_SLICE:
+                clear_mask |= 1 << slice_index
+            else:
+                raise RuntimeError(f"{self.name}: slice {slice_index} may or may not drop")
+        full = int(self.model.map_full())
+        zero = int(not self.model.map_full())
+        data = set_mask | (clear_mask << 8) | (full << 16) | (zero << 17)
+        self.commands.append((OP_STATUS, data))
+        self.notes.append(f"status: full slices {set_mask:08b}, clear slices {clear_mask:08b}, "
+                          f"map full {full}, drops all zero {zero}")
+        self._synchronize()
+        return set_mask
+
+    def reset(self, cycles):
+        self.commands.append((OP_RESET, cycles))
+        self.model.reset()
+        self.guarded = set()
+        self.touched = set()
+        self._synchronize()
+
+    def mark(self):
+        self.mark_index = len(self.commands)
+        self.mark_total = sum(self.model.update_counts)
+        self.commands.append((OP_MARK, 0))
+
+    def end(self):
+        self.commands.append((OP_END, 0))
+        if self.mark_index is not None:
+            count = sum(self.model.update_counts) - self.mark_total
+            self.commands[self.mark_index] = (OP_MARK, count)
+            self.mark_count = count
+
+    # output
+
+    def summary(self):
+        updates = sum(self.model.update_counts)
+        voxels = sum(len(block) for block in self.blocks)
+        lines = [
+            f"packets {self.packets} (rays {self.rays}), commands {len(self.commands)}, "
+            f"check blocks {len(self.blocks)} ({voxels} voxels), updates {updates}",
+            "updates per slice " + " ".join(str(count) for count in self.model.update_counts),
+            "peak groups per slice " + " ".join(str(count) for count in self.peak_groups),
+            "group upper bound per slice " + " ".join(str(count) for count in self.bound_groups),
+        ]
+        if self.mark_index is not None:
+            lines.append(f"mark count {self.commands[self.mark_index][1]}")
+        return lines
+
+    def write(self, directory):
+        header = [f"// {self.name}: generated by {COMMAND_LINE}, do not edit"]
+        header += [f"// {line}" for line in self.description]
+        header += [f"// {line}" for line in self.summary()]
+        header += [f"// {line}" for line in self.notes]
+
+        command_path = os.path.join(directory, f"{self.name}.cmd.hex")
+        with open(command_path, "w") as handle:
+            handle.write("\n".join(header) + "\n")
+            for op, data in self.commands:
+                handle.write(f"{op:01x}{data:032x}\n")
+
+        check_path = os.path.join(directory, f"{self.name}.chk.hex")
+        with open(check_path, "w") as handle:
+            handle.write("\n".join(header) + "\n")
+            for block in self.blocks:
+                for position_in_block, (observed, low, high, cell) in enumerate(block):
+                    last = position_in_block == len(block) - 1
+                    word = int(last) << 63
+                    word |= int(observed) << 62
+                    word |= omu.to_unsigned(low, 14) << 48
+                    word |= omu.to_unsigned(high, 14) << 34
+                    word |= omu.cell_word(cell)
+                    handle.write(f"{word:016x}\n")
+
+
+# synthetic room
+
+class Room:
+    """Room interior with solid boxes, in cell coordinates"""
+
+    def __init__(self, low, high, boxes):
+        self.low = low
+        self.high = high
+        self.boxes = boxes
+
+    def distance(self, origin, direction):
+        """Distance along a unit direction to the first surface"""
+        best = math.inf
+        for axis in range(3):
+            if direction[axis] > 0:
+                best = min(best, (self.high[axis] - origin[axis]) / direction[axis])
+            elif direction[axis] < 0:
+                best = min(best, (self.low[axis] - origin[axis]) / direction[axis])
+        for low, high in self.boxes:
+            entry = 0.0
+            leave = math.inf
+            for axis in range(3):
+                if direction[axis] == 0:
+                    if not low[axis] <= origin[axis] <= high[axis]:
+                        entry = math.inf
+                    continue
+                first = (low[axis] - origin[axis]) / direction[axis]
+                second = (high[axis] - origin[axis]) / direction[axis]
+                entry = max(entry, min(first, second))
+                leave = min(leave, max(first, second))
+            if entry <= leave and entry > 0:
+                best = min(best, entry)
+        return best
+
+
+def workload_room():
+    boxes = [
+        ((84.0, 46.0, 4.0), (92.0, 54.0, 20.0)),
+        ((96.0, 72.0, 4.0), (102.0, 82.0, 30.0)),
+        ((78.0, 80.0, 4.0), (83.0, 86.0, 16.0)),
+        ((98.0, 40.0, 40.0), (104.0, 50.0, 52.0)),
+    ]
+    return Room((4.0, 16.0, 4.0), (108.0, 112.0, 60.0), boxes)
+
+
+def depth_frame(room, sensor, yaw, pitch, columns, rows, field_x, field_y, max_length, generator):
+    """Rays of one depth frame as (start, end, max_range) in cells"""
+    rays = []
+    for row in range(rows):
+        for column in range(columns):
+            azimuth = yaw + field_x * ((column + 0.5) / columns - 0.5) + generator.uniform(-0.004, 0.004)
+            elevation = pitch + field_y * ((row + 0.5) / rows - 0.5) + generator.uniform(-0.004, 0.004)
+            direction = (math.cos(elevation) * math.cos(azimuth),
+                         math.cos(elevation) * math.sin(azimuth),
+                         math.sin(elevation))
+            distance = room.distance(sensor, direction)
+            max_range = distance > max_length
+            length = max_length if max_range else distance + 0.3
+            end = tuple(sensor[axis] + direction[axis] * length for axis in range(3))
+            rays.append((sensor, end, max_range))
+    return rays
+
+
+# cases
+
+def case_workload():
+    case = CaseBuilder("workload", [
+        "Sustained depth frames of a moving sensor in a synthetic room (walls, floor, four boxes).",
+        "Eight frames of 12 x 10 rays from a sensor near map cell (64, 64, 32), where all eight",
+        "slices meet, looking along +x; MARK before the first ray of the second frame.",
+        "The final check block holds a sample of the touched voxels and some untouched ones.",
+    ])
+    generator = random.Random(11)
+    room = workload_room()
+    frames = 8
+    for frame in range(frames):
+        sensor = (63.1 + 0.2 * frame, 63.3 + 0.12 * frame, 31.4 + 0.08 * frame)
+        yaw = math.radians(-2.0 + 0.5 * frame)
+        rays = depth_frame(room, sensor, yaw, 0.0, 12, 10, math.radians(60), math.radians(45), 60.0, generator)
+        if frame == 1:
+            case.mark()
+        for start, end, max_range in rays:
+            case.ray_cells(start, end, max_range)
+        case.frame_end()
+
+    # sample the same number of voxels in every slice, so the queries spread evenly
+    chosen = []
+    for slice_index in range(omu.SLICES):
+        touched = sorted(cell for cell in case.touched if omu.slice_of(cell) == slice_index)
+        chosen.extend(generator.sample(touched, min(len(touched), 375)))
+        untouched = set()
+        while len(untouched) < 35:
+            cell = tuple(generator.randrange(omu.MAP_CELLS) for _ in range(3))
+            if omu.slice_of(cell) == slice_index and cell not in case.touched:
+                untouched.add(cell)
+        chosen.extend(sorted(untouched))
+    case.check(interleave_by_slice(chosen))
+    case.status()
+    case.end()
+
+    # hold every slice below the workload's group limit, in any order
+    if max(case.peak_groups) >= GROUP_LIMIT_WORKLOAD or max(case.bound_groups) > omu.GROUPS_PER_SLICE:
+        raise RuntimeError(f"workload: groups per slice {case.peak_groups}, bound {case.bound_groups}")
+    return case
+
+
+def row_cells(y, z, first, last):
+    return [(x, y, z) for x in range(first, last + 1)]
+
+
+def case_config():
+    case = CaseBuilder("config", [
+        "Configuration changes between rays of one frame (increments, clamp limits, same origin),",
+        "frames back to back, a clamp limit reached across two frames, and mixed hits and misses",
+        "with both limits reached inside one frame. Each check follows a frame end.",
+    ])
+    z = 10
+
+    def forward(y, count=1):
+        for _ in range(count):
+            case.ray_cells((20.5, y + 0.5, z + 0.5), (26.5, y + 0.5, z + 0.5))
+
+    def backward(y, count=1):
+        for _ in range(count):
+            case.ray_cells((26.5, y + 0.5, z + 0.5), (22.5, y + 0.5, z + 0.5))
+
+    # frame 1 with two configuration changes inside
+    for y in range(40, 44):
+        forward(y)
+    case.config(hit=300, miss=-50)
+    forward(40)
+    forward(41)
+    case.config(clamp_max=400, clamp_min=-128)
+    forward(40)
+    forward(42)
+    case.frame_end()
+
+    # frame 2 back to back, default configuration restored inside
+    forward(43, 2)
+    case.config(hit=218, miss=-102, clamp_max=896, clamp_min=-512)
+    forward(41)
+    case.frame_end()
+    region = [cell for y in range(40, 45) for cell in row_cells(y, z, 19, 27)]
+    case.check(region)
+
+    # frame 3 drives a row to the lower limit, frame 4 follows back to back with hits
+    forward(44, 6)
+    case.frame_end()
+    case.ray_cells((26.5, 44.5, z + 0.5), (25.5, 44.5, z + 0.5))
+    case.ray_cells((25.5, 44.5, z + 0.5), (24.5, 44.5, z + 0.5))
+    case.frame_end()
+    case.check(row_cells(44, z, 19, 27))
+
+    # frame 5 mixes hits and misses under tight limits
+    case.config(hit=400, miss=-300, clamp_max=500, clamp_min=-500)
+    for _ in range(2):
+        forward(45)
+        backward(45)
+    case.config(hit=100, miss=-20)
+    forward(46, 3)
+    backward(46)
+    case.frame_end()
+    case.check([cell for y in range(44, 47) for cell in row_cells(y, z, 19, 27)])
+
+    # frame 6 lowers the upper limit below stored values, updating only some of them
+    case.config(hit=218, miss=-102, clamp_max=200, clamp_min=-600)
+    case.ray_cells((20.5, 40.5, z + 0.5), (23.5, 40.5, z + 0.5))
+    case.ray_cells((24.5, 41.5, z + 0.5), (26.5, 41.5, z + 0.5))
+    forward(47, 7)
+    case.frame_end()
+    case.check([cell for y in range(40, 48) for cell in row_cells(y, z, 19, 27)])
+    case.end()
+    return case
+
+
+def case_origin():
+    case = CaseBuilder("origin", [
+        "A wall stored at map x = 100, then a configuration with a new origin (x moved by 32 voxels)",
+        "and new increments in the middle of a frame. Old voxels must read unknown and the same",
+        "world rays must land 32 cells lower in x, with the new increments.",
+    ])
+    wall = []
+    free = []
+
+    def wall_rays():
+        for y in range(60, 66):
+            for z in range(30, 33):
+                case.ray(case.world(position((80.5, y + 0.5, z + 0.5))),
+                         case.world(position((100.5, y + 0.5, z + 0.5))))
+
+    def wall_rays_world(origin_world):
+        # same world rays whatever the origin in force
+        for y in range(60, 66):
+            for z in range(30, 33):
+                start = tuple(position((80.5 + origin_world[0], y + 0.5 + origin_world[1], z + 0.5 + origin_world[2])))
+                end = tuple(position((100.5 + origin_world[0], y + 0.5 + origin_world[1], z + 0.5 + origin_world[2])))
+                case.rays += 1
+                case.send(omu.encode_ray(start, end))
+
+    for y in range(60, 66):
+        for z in range(30, 33):
+            wall.append((100, y, z))
+            free.extend((x, y, z) for x in range(80, 100))
+
+    # frames 1 and 2 store the wall with the default origin
+    wall_rays_world((0, 0, 0))
+    case.frame_end()
+    wall_rays_world((0, 0, 0))
+    case.frame_end()
+    case.check(interleave_by_slice(wall + free[::3] + [(101, 60, 30), (79, 60, 30)]))
+
+    # frame 3 changes the origin in the middle
+    wall_rays_world((0, 0, 0))
+    case.config(hit=150, miss=-60, origin=(32, 0, 0))
+    wall_rays_world((0, 0, 0))
+    case.frame_end()
+    moved_wall = [(x - 32, y, z) for x, y, z in wall]
+    moved_free = [(x - 32, y, z) for x, y, z in free]
+    case.check(interleave_by_slice(wall + free[::4] + moved_wall + moved_free[::2]))
+    case.status()
+
+    # frame 4 uses a negative origin
+    case.config(origin=(-20, 10, -5))
+    wall_rays_world((0, 0, 0))
+    case.frame_end()
+    shifted_wall = [(x + 20, y - 10, z + 5) for x, y, z in wall]
+    shifted_free = [(x + 20, y - 10, z + 5) for x, y, z in free]
+    case.check(interleave_by_slice(shifted_wall + shifted_free[::3] + moved_wall + wall))
+    case.end()
+    return case
+
+
+def case_mapfull():
+    case = CaseBuilder("mapfull", [
+        "Single-voxel hits in scattered 8-cubes of slice 0 need more than 1,024 groups, so the",
+        "slice drops updates. A map clear (origin change) clears the map, every map-full flag,",
+        "stat_map_full and every drop count, as a reset does; the last status expects all clear.",
+    ])
+    generator = random.Random(23)
+    case.status()
+
+    # one hit in each of 420 of the slice's 512 8-cubes
+    cubes = [(x, y, z) for z in range(16) for y in range(16) for x in range(16)
+             if omu.slice_of((x * 8, y * 8, z * 8)) == 0]
+    generator.shuffle(cubes)
+    neighbours = []
+    for cube in cubes[:420]:
+        cell = tuple(8 * cube[axis] + generator.randrange(8) for axis in range(3))
+        if generator.random() < 0.15:
+            # a short ray ending in the chosen cell
+            start = (cell[0] - 0.5 if cell[0] % 8 else cell[0] + 1.5, cell[1] + 0.5, cell[2] + 0.5)
+            case.ray_cells(start, centre(cell))
+        else:
+            case.ray_cells(centre(cell), centre(cell))
+
+    # a few hits in slice 1, which keeps room
+    for index in range(12):
+        cell = (40 + index, 5 + index, 70)
+        case.ray_cells(centre(cell), centre(cell))
+        neighbours.append(cell)
+    case.frame_end()
+    case.check(neighbours + [(40, 6, 70)])
+    full = case.status()
+    if full != 1:
+        raise RuntimeError(f"mapfull: expected slice 0 alone to drop, model gives {full:08b}")
+    tree = case.model.trees[0]
+    case.notes.append(f"slice 0 drops {tree.drops} updates in the model's order, holding {tree.groups} groups")
+
+    # clear by an origin change, then a small frame
+    case.config(origin=(1, 0, 0))
+    small = []
+    for index in range(10):
+        cell = (8 * index + 3, 2 * index + 1, 3 * index + 2)
+        case.ray_cells(centre(cell), (cell[0] + 4.5, cell[1] + 0.5, cell[2] + 0.5))
+        small.extend((x, cell[1], cell[2]) for x in range(cell[0], cell[0] + 5))
+    case.frame_end()
+    case.check(interleave_by_slice(small + [(1, 1, 1), (64, 64, 64)]))
+    case.status()
+    case.end()
+    return case
+
+
+def case_queries():
+    case = CaseBuilder("queries", [
+        "Updates stream into slice 3 while CHECK_NOW blocks query, back to back, voxels of slice 3",
+        "written in the first frame and untouched afterwards.",
+    ])
+
+    # frame 1 writes rows of slice 3
+    written = []
+    for y in range(40, 48):
+        for z in range(10, 14):
+            case.ray_cells((34.5, y + 0.5, z + 0.5), (44.5, y + 0.5, z + 0.5))
+            written.extend((x, y, z) for x in range(34, 45))
+    case.frame_end()
+    case.check(written[::5])
+
+    # frame 2 streams into other voxels of slice 3 between query blocks
+    generator = random.Random(31)
+    blocks = [written[start::7][:24] for start in range(4)]
+    for block_index, block in enumerate(blocks):
+        for y in range(50 + 2 * block_index, 52 + 2 * block_index):
+            for z in range(18, 30):
+                case.ray_cells((33.5, y + 0.5, z + 0.5), (33.5 + generator.randint(12, 29), y + 0.5, z + 0.5))
+        case.check_now(block)
+    case.frame_end()
+    case.check(interleave_by_slice(written[1::3] + sorted(case.touched)[::4]))
+    case.end()
+    return case
+
+
+def case_splitprune():
+    case = CaseBuilder("splitprune", [
+        "Misses in one fresh 16-cube back to back (sensor at 48,48,48, rays ending near 50,49,48),",
+        "two sibling 2-cubes driven to the upper limit so they prune under one parent, and a prune",
+        "followed at once by another update to the same group. Each frame ends with a check.",
+    ])
+
+    # frame 1: rays from one sensor cell into a fresh 16-cube
+    sensor = (48.5, 48.5, 48.5)
+    ends = [(50, 49, 48), (49, 50, 48), (50, 48, 49), (48, 50, 49), (50, 50, 48), (49, 49, 50),
+            (51, 49, 48), (50, 49, 49)]
+    for end in ends:
+        case.ray_cells(sensor, centre(end))
+    case.frame_end()
+    case.check([(x, y, z) for z in range(47, 52) for y in range(47, 52) for x in range(47, 53)])
+
+    # frame 2: four hits on each voxel of two sibling 2-cubes, five on seven voxels of a third
+    first = [(56 + dx, 56 + dy, 40 + dz) for dz in (0, 1) for dy in (0, 1) for dx in (0, 1)]
+    second = [(58 + dx, 56 + dy, 40 + dz) for dz in (0, 1) for dy in (0, 1) for dx in (0, 1)]
+    third = [(60 + dx, 60 + dy, 40 + dz) for dz in (0, 1) for dy in (0, 1) for dx in (0, 1)]
+    for _ in range(4):
+        for cell in first + second + third:
+            case.ray_cells(centre(cell), centre(cell))
+    for cell in third[:7]:
+        case.ray_cells(centre(cell), centre(cell))
+    case.frame_end()
+    parent = [(x, y, z) for z in range(40, 44) for y in range(56, 60) for x in range(56, 60)]
+    around = [(x, y, z) for z in range(40, 42) for y in range(60, 62) for x in range(59, 63)]
+    case.check(parent + around)
+
+    # frame 3: fifth hits interleaved so both siblings prune back to back
+    for cell_first, cell_second in zip(first, second):
+        case.ray_cells(centre(cell_first), centre(cell_first))
+        case.ray_cells(centre(cell_second), centre(cell_second))
+
+    # prune the third group, then update one of its voxels at once
+    case.ray_cells(centre(third[7]), centre(third[7]))
+    case.ray_cells(centre(third[3]), (63.5, 61.5, 40.5), max_range=True)
+    case.ray_cells(centre(third[5]), centre(third[4]))
+    case.frame_end()
+    case.check(parent + around)
+
+    # frame 4: saturate a free 8-cube so groups prune level by level
+    for _ in range(PRUNE_PASSES):
+        for y in range(32, 40):
+            for z in range(32, 40):
+                case.ray_cells((32.5, y + 0.5, z + 0.5), (40.5, y + 0.5, z + 0.5), max_range=True)
+    case.frame_end()
+    cube = [(x, y, z) for z in range(31, 41) for y in range(31, 41) for x in range(31, 42)]
+    case.check(cube[::3])
+    tree = case.model.trees[7]
+    levels = ", ".join(f"level {level} {count}" for level, count in enumerate(tree.prunes_by_level) if level)
+    case.notes.append(f"slice 7 in the model's order: {tree.splits} splits, prunes {levels}")
+    case.end()
+    return case
+
+
+def case_edges():
+    case = CaseBuilder("edges", [
+        "Rays clipped at each map face, starting outside, entirely outside, zero length,",
+        "axis-aligned on each axis, on cell boundaries (including a tie at the end point),",
+        "max range, 255 voxels long and discarded at 256 voxels, under the origin (-4, 3, 2).",
+    ])
+    case.config(origin=(-4, 3, 2))
+    last = omu.MAP_CELLS - 1
+
+    # clipped at each face
+    case.ray_cells((5.5, 60.5, 60.5), (-7.2, 60.5, 60.5))
+    case.ray_cells((120.5, 61.5, 60.5), (133.7, 61.5, 60.5))
+    case.ray_cells((60.5, 4.5, 61.5), (61.3, -9.1, 61.5))
+    case.ray_cells((60.5, 122.5, 62.5), (59.1, 140.2, 62.5))
+    case.ray_cells((70.5, 70.5, 3.5), (72.2, 69.1, -12.6))
+    case.ray_cells((71.5, 70.5, 124.5), (68.4, 73.9, 139.3))
+    case.ray_cells((123.2, 123.7, 122.9), (131.3, 130.6, 133.2))
+
+    # starting outside, ending inside
+    case.ray_cells((-20.3, 30.5, 30.5), (6.5, 30.5, 30.5))
+    case.ray_cells((100.5, 150.2, 20.5), (95.5, 120.5, 22.5))
+    case.ray_cells((-3.3, -2.1, -4.7), (3.5, 2.5, 1.5))
+    case.ray_cells((140.0, 64.5, 64.5), (last + 0.5, 64.5, 64.5))
+
+    # entirely outside: box misses the map, and box overlaps but the line does not
+    case.ray_cells((-30.5, 10.5, 10.5), (-1.5, 50.5, 20.5))
+    case.ray_cells((10.5, 10.5, 130.5), (60.5, 60.5, 200.5))
+    case.ray_cells((-10.5, 120.5, 64.5), (10.5, 141.5, 64.5))
+    case.ray(position((-1, 5, 5)), position((-1, 90, 5)))
+
+    # zero length
+    case.ray_cells((17.3, 18.6, 19.9), (17.3, 18.6, 19.9))
+    case.ray_cells((last + 0.99, last + 0.99, last + 0.99), (last + 0.99, last + 0.99, last + 0.99))
+    case.ray_cells((0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+    case.ray_cells((40.5, 41.5, 42.5), (40.5, 41.5, 42.5), max_range=True)
+    case.ray_cells((-0.01, 50.5, 50.5), (-0.01, 50.5, 50.5))
+
+    # axis-aligned on each axis, both ways
+    case.ray_cells((30.5, 90.5, 90.5), (45.5, 90.5, 90.5))
+    case.ray_cells((45.5, 91.5, 90.5), (30.5, 91.5, 90.5))
+    case.ray_cells((90.5, 30.5, 90.5), (90.5, 45.5, 90.5))
+    case.ray_cells((91.5, 45.5, 90.5), (91.5, 30.5, 90.5))
+    case.ray_cells((90.5, 90.5, 30.5), (90.5, 90.5, 45.5))
+    case.ray_cells((91.5, 90.5, 45.5), (91.5, 90.5, 30.5))
+
+    # on cell boundaries
+    case.ray(position((20, 20, 20)), position((26, 20, 20)))
+    case.ray(position((26, 21, 20)), position((20, 21, 20)))
+    case.ray(position((20, 22, 20)), position((26, 28, 20)))
+    case.ray(position((26, 22, 21)), position((20, 28, 21)))
+    case.ray(position((20, 30, 20)), position((24, 34, 24)))
+    case.ray(position((28, 34, 24)), position((24, 30, 20)))
+    case.ray((1472 + 2560, 1216 + 2560, 1792 + 2560), (1024 + 2560, 1600 + 2560, 2048 + 2560))
+    case.ray(position((0, 10, 10)), position((0, 10, 10)))
+    case.ray(position((128, 10, 12)), position((120, 10, 12)))
+
+    # max range
+    case.ray_cells((50.5, 50.5, 100.5), (50.5, 70.5, 100.5), max_range=True)
+    case.ray_cells((52.5, 50.5, 100.5), (60.3, 62.9, 104.1), max_range=True)
+    case.ray_cells((126.5, 100.5, 100.5), (130.5, 100.5, 100.5), max_range=True)
+
+    # 255 voxels long and discarded at 256
+    case.ray((-100 * 256, 10 * 256 + 128, 100 * 256 + 128), (-100 * 256 + 65535, 10 * 256 + 128, 100 * 256 + 128))
+    case.ray((-64 * 256, -64 * 256, -64 * 256), (-64 * 256 + 65535, -64 * 256 + 65535, -64 * 256 + 65535))
+    case.ray((110 * 256, 150 * 256, 5 * 256 + 100), (110 * 256, 150 * 256 - 65535, 5 * 256 + 100))
+    case.ray((-100 * 256, 12 * 256 + 128, 100 * 256 + 128), (-100 * 256 + 65536, 12 * 256 + 128, 100 * 256 + 128))
+    case.ray((10 * 256, 10 * 256, 200 * 256), (10 * 256 + 300, 10 * 256, 200 * 256 - 65536))
+    case.ray((80 * 256, 200 * 256, 80 * 256), (80 * 256 + 1000, 200 * 256 - 65536, 80 * 256 - 500))
+    case.frame_end()
+
+    # check every touched voxel and the face cells next to them
+    cells = set(case.touched)
+    for cell in list(case.touched):
+        for axis in range(3):
+            for offset in (-1, 1):
+                neighbour = list(cell)
+                neighbour[axis] += offset
+                if omu.in_map(neighbour):
+                    cells.add(tuple(neighbour))
+    chosen = sorted(case.touched) + sorted(cells - case.touched)[::4]
+    chosen += [(0, 0, 0), (last, last, last), (0, last, 0), (12, 10, 100), (80, 127, 80)]
+    case.check(interleave_by_slice(chosen))
+    case.end()
+    return case
+
+
+def case_backpressure():
+    case = CaseBuilder("backpressure", [
+        "A medium mix of room rays, a configuration change and frame ends; the bench adds its own",
+        "random stalls on every port.",
+    ])
+    generator = random.Random(41)
+    room = workload_room()
+    for frame in range(3):
+        sensor = (40.2 + 2.0 * frame, 70.6 - 1.5 * frame, 25.3)
+        rays = depth_frame(room, sensor, math.radians(10.0 * frame - 20.0), math.radians(-5.0),
+                           6, 5, math.radians(60), math.radians(40), 40.0, generator)
+        for index, (start, end, max_range) in enumerate(rays):
+            if frame == 1 and index == 15:
+                case.config(hit=180, miss=-90)
+            case.ray_cells(start, end, max_range)
+        case.frame_end()
+        if frame == 1:
+            case.check(interleave_by_slice(generator.sample(sorted(case.touched), 150)))
+    case.check(interleave_by_slice(generator.sample(sorted(case.touched), 600) + [(1, 2, 3), (100, 100, 100)]))
+    case.end()
+    return case
+
+
+def case_reset():
+    case = CaseBuilder("reset", [
+        "Traffic under a changed configuration, a reset in the middle of a frame, new traffic",
+        "under the default configuration and a check, then a one-cycle reset and a second round.",
+    ])
+
+    # traffic before the reset, with a changed configuration
+    case.config(hit=300, miss=-40)
+    before = []
+    for y in range(10, 20):
+        case.ray_cells((70.5, y + 0.5, 12.5), (90.5, y + 0.5, 12.5))
+        before.extend((x, y, 12) for x in range(70, 91))
+    case.frame_end()
+    for y in range(20, 30):
+        case.ray_cells((70.5, y + 0.5, 12.5), (90.5, y + 0.5, 12.5))
+    case.reset(6)
+
+    # new traffic overlapping part of the old
+    after = []
+    for y in range(15, 25):
+        case.ray_cells((80.5, y + 0.5, 12.5), (95.5, y + 0.5, 12.5))
+        after.extend((x, y, 12) for x in range(80, 96))
+    case.frame_end()
+    case.check(interleave_by_slice(after + before[::2]))
+    case.status()
+
+    # second round after a one-cycle reset
+    for y in range(30, 34):
+        case.ray_cells((10.5, y + 0.5, 100.5), (30.5, y + 0.5, 100.5))
+    case.reset(1)
+    for y in range(31, 33):
+        case.ray_cells((12.5, y + 0.5, 100.5), (20.5, y + 0.5, 100.5))
+    case.frame_end()
+    case.check([(x, y, 100) for y in range(30, 34) for x in range(10, 31)] + after[::5])
+    case.end()
+    return case
+
+
+CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
+         case_edges, case_backpressure, case_reset]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the bench cases from the reference model")
+    parser.add_argument("--out", required=True, help="output directory, normally tests/cases")
+    parser.add_argument("--only", nargs="*", help="generate only these cases")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for build in CASES:
+        name = build.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        print(f"case {name}: building", flush=True)
+        case = build()
+        case.write(arguments.out)
+        for line in case.summary() + case.notes:
+            print(f"case {name}: {line}", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
