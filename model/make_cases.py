@@ -552,7 +552,9 @@ def case_splitprune():
     case = CaseBuilder("splitprune", [
         "Misses in one fresh 16-cube back to back (sensor at 48,48,48, rays ending near 50,49,48),",
         "two sibling 2-cubes driven to the upper limit so they prune under one parent, and a prune",
-        "followed at once by another update to the same group. Each frame ends with a check.",
+        "followed at once by another update to the same group, and a free 8-cube driven to the",
+        "lower limit, where every further update splits a pruned 2-cube and prunes it again.",
+        "Each frame ends with a check.",
     ])
 
     # frame 1: rays from one sensor cell into a fresh 16-cube
@@ -590,7 +592,7 @@ def case_splitprune():
     case.frame_end()
     case.check(parent + around)
 
-    # frame 4: saturate a free 8-cube so groups prune level by level
+    # frame 4: saturate a free 8-cube, so updates at the limit split and prune again
     for _ in range(PRUNE_PASSES):
         for y in range(32, 40):
             for z in range(32, 40):

@@ -218,7 +218,8 @@ def group_position(cell, level):
 class SliceTree:
     """Octree of one slice in the canonical order: roots in flops, levels 1 to 4 in banks"""
 
-    def __init__(self):
+    def __init__(self, split_always=True):
+        self.split_always = split_always
         self.roots = [[0] * 8 for _ in range(SUBTREES)]
         self.groups = 0
         self.peak = 0
@@ -235,25 +236,20 @@ class SliceTree:
         """Apply one update; return False when the slice drops it"""
         for level in range(1, LEVELS + 1):
             self.positions.add(group_position(cell, level))
+
+        # descend to the leaf that covers the voxel
         node = self.roots[subtree_of(cell)]
         path = [node]
-        for level in range(LEVELS + 1):
-            index = child_index(cell, level)
-            entry = node[index]
-            if isinstance(entry, list):
-                node = entry
-                path.append(node)
-                continue
-            new_entry = leaf_entry(True, config.clamp(leaf_value(entry) + increment))
+        level = 0
+        while isinstance(node[child_index(cell, level)], list):
+            node = node[child_index(cell, level)]
+            path.append(node)
+            level += 1
+        entry = node[child_index(cell, level)]
+        new_entry = leaf_entry(True, config.clamp(leaf_value(entry) + increment))
 
-            # write in place and examine the group just written
-            if level == LEVELS or new_entry == entry:
-                node[index] = new_entry
-                if level >= 1:
-                    self._prune(path, cell, level)
-                return True
-
-            # split down to single voxels, all groups or none
+        # split down to the voxel's own entry, all groups or none
+        if level < LEVELS and (self.split_always or new_entry != entry):
             needed = LEVELS - level
             if self.free() < needed:
                 self.drops += 1
@@ -261,13 +257,18 @@ class SliceTree:
             self.groups += needed
             self.peak = max(self.peak, self.groups)
             self.splits += 1
-            for child_level in range(level + 1, LEVELS + 1):
+            while level < LEVELS:
                 group = [entry] * 8
-                node[child_index(cell, child_level - 1)] = group
+                node[child_index(cell, level)] = group
                 node = group
-            node[child_index(cell, LEVELS)] = new_entry
-            return True
-        raise AssertionError("descent passed the voxel level")
+                path.append(node)
+                level += 1
+
+        # write the leaf and examine the group just written
+        node[child_index(cell, level)] = new_entry
+        if level >= 1:
+            self._prune(path, cell, level)
+        return True
 
     def _prune(self, path, cell, level):
         group = path[level]
@@ -310,8 +311,9 @@ def frame_bounds(low, high, hits, misses, config):
 class OmuModel:
     """Map state as the ports see it, with per-frame bounds and the slices' group use"""
 
-    def __init__(self, shadow_seed=None):
+    def __init__(self, shadow_seed=None, split_always=True):
         self.update_counts = [0] * SLICES
+        self.split_always = split_always
         self.shadow_random = random.Random(shadow_seed) if shadow_seed is not None else None
         self.reset()
 
@@ -325,7 +327,7 @@ class OmuModel:
         self.pending = {}
         self.shadow = {}
         self.segment = []
-        self.trees = [SliceTree() for _ in range(SLICES)]
+        self.trees = [SliceTree(self.split_always) for _ in range(SLICES)]
         self.touched_since_sync = set()
 
     # ray stream
@@ -577,6 +579,22 @@ def selftest_tree(report):
     if tree.entry((3, 3, 3)) != leaf_entry(True, 896):
         failures += 1
         report("FAIL pruned cube does not read the clamp maximum")
+
+    # a saturated update still splits the pruned cube, which prunes again at once
+    tree.apply((2, 3, 2), config.hit, config)
+    if tree.groups != 4 or tree.splits != 7 or tree.prunes != 6 or tree.peak != 5:
+        failures += 1
+        report(f"FAIL saturated update: {tree.groups} groups, {tree.splits} splits, {tree.prunes} prunes")
+
+    # with splits only on a change, saturated updates prune one level per update
+    lazy = SliceTree(split_always=False)
+    beam = [(x, y, z) for z in range(4) for y in range(4) for x in range(4)]
+    for _ in range(7):
+        for cell in beam:
+            lazy.apply(cell, config.miss, config)
+    if lazy.prunes_by_level[3] != 1 or lazy.groups != 2:
+        failures += 1
+        report(f"FAIL lazy split: prunes by level {lazy.prunes_by_level}, {lazy.groups} groups")
 
     # fill a slice until it drops
     full = SliceTree()
