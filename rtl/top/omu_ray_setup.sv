@@ -1,0 +1,384 @@
+// Ray setup pipeline
+
+module omu_ray_setup
+  import omu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+
+  // ray from the input register
+  input  logic                ray_valid,
+  output logic                ray_ready,
+  input  logic                ray_max_range,
+  input  logic signed [19:0]  ray_origin_x,
+  input  logic signed [19:0]  ray_origin_y,
+  input  logic signed [19:0]  ray_origin_z,
+  input  logic signed [19:0]  ray_end_x,
+  input  logic signed [19:0]  ray_end_y,
+  input  logic signed [19:0]  ray_end_z,
+  input  logic signed [11:0]  map_origin_x,
+  input  logic signed [11:0]  map_origin_y,
+  input  logic signed [11:0]  map_origin_z,
+
+  // ray to a traverser
+  input  logic [TRAVERSERS-1:0]  traverser_free,
+  output logic [TRAVERSERS-1:0]  traverser_load,
+  output logic signed [42:0]     out_diff_xy,
+  output logic signed [42:0]     out_diff_xz,
+  output logic signed [42:0]     out_diff_yz,
+  output logic [31:0]            out_scale_x,
+  output logic [31:0]            out_scale_y,
+  output logic [31:0]            out_scale_z,
+  output logic signed [9:0]      out_cell_x,
+  output logic signed [9:0]      out_cell_y,
+  output logic signed [9:0]      out_cell_z,
+  output logic [2:0]             out_step_on,
+  output logic [2:0]             out_step_down,
+  output logic [9:0]             out_steps,
+  output logic                   out_max_range,
+  output logic                   empty
+);
+
+  // stage valid flags and advance enables
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+  logic valid_5;
+  logic valid_6;
+  logic ready_1;
+  logic ready_2;
+  logic ready_3;
+  logic ready_4;
+  logic ready_5;
+  logic ready_6;
+  logic handoff;
+
+  // stage 1: map positions and deltas
+  logic signed [20:0] start_x_1;
+  logic signed [20:0] start_y_1;
+  logic signed [20:0] start_z_1;
+  logic signed [12:0] end_cell_x_1;
+  logic signed [12:0] end_cell_y_1;
+  logic signed [12:0] end_cell_z_1;
+  logic signed [20:0] delta_x_1;
+  logic signed [20:0] delta_y_1;
+  logic signed [20:0] delta_z_1;
+  logic               max_range_1;
+  logic signed [20:0] start_x_map;
+  logic signed [20:0] start_y_map;
+  logic signed [20:0] start_z_map;
+  logic signed [20:0] end_x_map;
+  logic signed [20:0] end_y_map;
+  logic signed [20:0] end_z_map;
+
+  // stage 2: magnitudes, signs, distances, counts
+  logic [15:0]        magnitude_x_2;
+  logic [15:0]        magnitude_y_2;
+  logic [15:0]        magnitude_z_2;
+  logic [8:0]         distance_x_2;
+  logic [8:0]         distance_y_2;
+  logic [8:0]         distance_z_2;
+  logic [2:0]         step_on_2;
+  logic [2:0]         step_down_2;
+  logic [8:0]         count_x_2;
+  logic [8:0]         count_y_2;
+  logic [8:0]         count_z_2;
+  logic signed [9:0]  cell_x_2;
+  logic signed [9:0]  cell_y_2;
+  logic signed [9:0]  cell_z_2;
+  logic               max_range_2;
+  logic signed [12:0] start_cell_x;
+  logic signed [12:0] start_cell_y;
+  logic signed [12:0] start_cell_z;
+  logic [20:0]        absolute_x;
+  logic [20:0]        absolute_y;
+  logic [20:0]        absolute_z;
+  logic               too_long;
+  logic               outside_map;
+  logic signed [13:0] span_x;
+  logic signed [13:0] span_y;
+  logic signed [13:0] span_z;
+  logic [13:0]        span_absolute_x;
+  logic [13:0]        span_absolute_y;
+  logic [13:0]        span_absolute_z;
+
+  // stage 3: partial products of the scales
+  logic [23:0]        product_x_low_3;
+  logic [23:0]        product_x_high_3;
+  logic [23:0]        product_y_low_3;
+  logic [23:0]        product_y_high_3;
+  logic [23:0]        product_z_low_3;
+  logic [23:0]        product_z_high_3;
+  logic [8:0]         distance_x_3;
+  logic [8:0]         distance_y_3;
+  logic [8:0]         distance_z_3;
+  logic [2:0]         step_on_3;
+  logic [2:0]         step_down_3;
+  logic [9:0]         steps_3;
+  logic signed [9:0]  cell_x_3;
+  logic signed [9:0]  cell_y_3;
+  logic signed [9:0]  cell_z_3;
+  logic               max_range_3;
+
+  // stage 4: scales
+  logic [31:0]        scale_x_4;
+  logic [31:0]        scale_y_4;
+  logic [31:0]        scale_z_4;
+  logic [8:0]         distance_x_4;
+  logic [8:0]         distance_y_4;
+  logic [8:0]         distance_z_4;
+  logic [2:0]         step_on_4;
+  logic [2:0]         step_down_4;
+  logic [9:0]         steps_4;
+  logic signed [9:0]  cell_x_4;
+  logic signed [9:0]  cell_y_4;
+  logic signed [9:0]  cell_z_4;
+  logic               max_range_4;
+
+  // stage 5: first crossings
+  logic [40:0]        crossing_x_5;
+  logic [40:0]        crossing_y_5;
+  logic [40:0]        crossing_z_5;
+  logic [31:0]        scale_x_5;
+  logic [31:0]        scale_y_5;
+  logic [31:0]        scale_z_5;
+  logic [2:0]         step_on_5;
+  logic [2:0]         step_down_5;
+  logic [9:0]         steps_5;
+  logic signed [9:0]  cell_x_5;
+  logic signed [9:0]  cell_y_5;
+  logic signed [9:0]  cell_z_5;
+  logic               max_range_5;
+
+  // stage 6: crossing differences in units of 256
+  logic signed [42:0] diff_xy_6;
+  logic signed [42:0] diff_xz_6;
+  logic signed [42:0] diff_yz_6;
+  logic [31:0]        scale_x_6;
+  logic [31:0]        scale_y_6;
+  logic [31:0]        scale_z_6;
+  logic [2:0]         step_on_6;
+  logic [2:0]         step_down_6;
+  logic [9:0]         steps_6;
+  logic signed [9:0]  cell_x_6;
+  logic signed [9:0]  cell_y_6;
+  logic signed [9:0]  cell_z_6;
+  logic               max_range_6;
+  logic signed [42:0] difference_xy;
+  logic signed [42:0] difference_xz;
+  logic signed [42:0] difference_yz;
+
+  // advance each stage when the next one can take its ray
+  assign handoff = valid_6 && (traverser_free != '0);
+  assign ready_6 = !valid_6 || handoff;
+  assign ready_5 = !valid_5 || ready_6;
+  assign ready_4 = !valid_4 || ready_5;
+  assign ready_3 = !valid_3 || ready_4;
+  assign ready_2 = !valid_2 || ready_3;
+  assign ready_1 = !valid_1 || ready_2;
+  assign ray_ready = ready_1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
+    end else begin
+      if (ready_1) begin
+        valid_1 <= ray_valid;
+      end
+      if (ready_2) begin
+        valid_2 <= valid_1 && !too_long && !outside_map;
+      end
+      if (ready_3) begin
+        valid_3 <= valid_2;
+      end
+      if (ready_4) begin
+        valid_4 <= valid_3;
+      end
+      if (ready_5) begin
+        valid_5 <= valid_4;
+      end
+      if (ready_6) begin
+        valid_6 <= valid_5;
+      end
+    end
+  end
+
+  // subtract the map origin
+  assign start_x_map = $signed({ray_origin_x[19], ray_origin_x}) - $signed({map_origin_x, 8'd0});
+  assign start_y_map = $signed({ray_origin_y[19], ray_origin_y}) - $signed({map_origin_y, 8'd0});
+  assign start_z_map = $signed({ray_origin_z[19], ray_origin_z}) - $signed({map_origin_z, 8'd0});
+  assign end_x_map = $signed({ray_end_x[19], ray_end_x}) - $signed({map_origin_x, 8'd0});
+  assign end_y_map = $signed({ray_end_y[19], ray_end_y}) - $signed({map_origin_y, 8'd0});
+  assign end_z_map = $signed({ray_end_z[19], ray_end_z}) - $signed({map_origin_z, 8'd0});
+
+  always_ff @(posedge clk) begin
+    if (ready_1) begin
+      start_x_1 <= start_x_map;
+      start_y_1 <= start_y_map;
+      start_z_1 <= start_z_map;
+      end_cell_x_1 <= end_x_map[20:8];
+      end_cell_y_1 <= end_y_map[20:8];
+      end_cell_z_1 <= end_z_map[20:8];
+      delta_x_1 <= $signed({ray_end_x[19], ray_end_x}) - $signed({ray_origin_x[19], ray_origin_x});
+      delta_y_1 <= $signed({ray_end_y[19], ray_end_y}) - $signed({ray_origin_y[19], ray_origin_y});
+      delta_z_1 <= $signed({ray_end_z[19], ray_end_z}) - $signed({ray_origin_z[19], ray_origin_z});
+      max_range_1 <= ray_max_range;
+    end
+  end
+
+  // take magnitudes and discard long rays
+  assign absolute_x = delta_x_1[20] ? 21'(-delta_x_1) : 21'(delta_x_1);
+  assign absolute_y = delta_y_1[20] ? 21'(-delta_y_1) : 21'(delta_y_1);
+  assign absolute_z = delta_z_1[20] ? 21'(-delta_z_1) : 21'(delta_z_1);
+  assign too_long = (absolute_x[20:16] != 5'd0) || (absolute_y[20:16] != 5'd0) || (absolute_z[20:16] != 5'd0);
+
+  // discard rays whose cell box misses the map
+  assign start_cell_x = start_x_1[20:8];
+  assign start_cell_y = start_y_1[20:8];
+  assign start_cell_z = start_z_1[20:8];
+  assign outside_map = ((start_cell_x < 0) && (end_cell_x_1 < 0))
+                    || ((start_cell_y < 0) && (end_cell_y_1 < 0))
+                    || ((start_cell_z < 0) && (end_cell_z_1 < 0))
+                    || ((start_cell_x > 127) && (end_cell_x_1 > 127))
+                    || ((start_cell_y > 127) && (end_cell_y_1 > 127))
+                    || ((start_cell_z > 127) && (end_cell_z_1 > 127));
+
+  // count the cell steps on each axis
+  assign span_x = $signed({end_cell_x_1[12], end_cell_x_1}) - $signed({start_cell_x[12], start_cell_x});
+  assign span_y = $signed({end_cell_y_1[12], end_cell_y_1}) - $signed({start_cell_y[12], start_cell_y});
+  assign span_z = $signed({end_cell_z_1[12], end_cell_z_1}) - $signed({start_cell_z[12], start_cell_z});
+  assign span_absolute_x = span_x[13] ? 14'(-span_x) : 14'(span_x);
+  assign span_absolute_y = span_y[13] ? 14'(-span_y) : 14'(span_y);
+  assign span_absolute_z = span_z[13] ? 14'(-span_z) : 14'(span_z);
+
+  always_ff @(posedge clk) begin
+    if (ready_2) begin
+      magnitude_x_2 <= (absolute_x == 21'd0) ? 16'd1 : absolute_x[15:0];
+      magnitude_y_2 <= (absolute_y == 21'd0) ? 16'd1 : absolute_y[15:0];
+      magnitude_z_2 <= (absolute_z == 21'd0) ? 16'd1 : absolute_z[15:0];
+      step_on_2 <= {absolute_z != 21'd0, absolute_y != 21'd0, absolute_x != 21'd0};
+      step_down_2 <= {delta_z_1[20], delta_y_1[20], delta_x_1[20]};
+      distance_x_2 <= delta_x_1[20] ? {1'b0, start_x_1[7:0]} : 9'd256 - {1'b0, start_x_1[7:0]};
+      distance_y_2 <= delta_y_1[20] ? {1'b0, start_y_1[7:0]} : 9'd256 - {1'b0, start_y_1[7:0]};
+      distance_z_2 <= delta_z_1[20] ? {1'b0, start_z_1[7:0]} : 9'd256 - {1'b0, start_z_1[7:0]};
+      count_x_2 <= span_absolute_x[8:0];
+      count_y_2 <= span_absolute_y[8:0];
+      count_z_2 <= span_absolute_z[8:0];
+      cell_x_2 <= start_cell_x[9:0];
+      cell_y_2 <= start_cell_y[9:0];
+      cell_z_2 <= start_cell_z[9:0];
+      max_range_2 <= max_range_1;
+    end
+  end
+
+  // multiply the other axes' magnitudes in two halves
+  always_ff @(posedge clk) begin
+    if (ready_3) begin
+      product_x_low_3 <= magnitude_y_2 * magnitude_z_2[7:0];
+      product_x_high_3 <= magnitude_y_2 * magnitude_z_2[15:8];
+      product_y_low_3 <= magnitude_x_2 * magnitude_z_2[7:0];
+      product_y_high_3 <= magnitude_x_2 * magnitude_z_2[15:8];
+      product_z_low_3 <= magnitude_x_2 * magnitude_y_2[7:0];
+      product_z_high_3 <= magnitude_x_2 * magnitude_y_2[15:8];
+      distance_x_3 <= distance_x_2;
+      distance_y_3 <= distance_y_2;
+      distance_z_3 <= distance_z_2;
+      step_on_3 <= step_on_2;
+      step_down_3 <= step_down_2;
+      steps_3 <= 10'(count_x_2) + 10'(count_y_2) + 10'(count_z_2);
+      cell_x_3 <= cell_x_2;
+      cell_y_3 <= cell_y_2;
+      cell_z_3 <= cell_z_2;
+      max_range_3 <= max_range_2;
+    end
+  end
+
+  // add the halves
+  always_ff @(posedge clk) begin
+    if (ready_4) begin
+      scale_x_4 <= 32'(product_x_low_3) + {product_x_high_3, 8'd0};
+      scale_y_4 <= 32'(product_y_low_3) + {product_y_high_3, 8'd0};
+      scale_z_4 <= 32'(product_z_low_3) + {product_z_high_3, 8'd0};
+      distance_x_4 <= distance_x_3;
+      distance_y_4 <= distance_y_3;
+      distance_z_4 <= distance_z_3;
+      step_on_4 <= step_on_3;
+      step_down_4 <= step_down_3;
+      steps_4 <= steps_3;
+      cell_x_4 <= cell_x_3;
+      cell_y_4 <= cell_y_3;
+      cell_z_4 <= cell_z_3;
+      max_range_4 <= max_range_3;
+    end
+  end
+
+  // multiply distance by scale
+  always_ff @(posedge clk) begin
+    if (ready_5) begin
+      crossing_x_5 <= 41'(distance_x_4) * 41'(scale_x_4);
+      crossing_y_5 <= 41'(distance_y_4) * 41'(scale_y_4);
+      crossing_z_5 <= 41'(distance_z_4) * 41'(scale_z_4);
+      scale_x_5 <= scale_x_4;
+      scale_y_5 <= scale_y_4;
+      scale_z_5 <= scale_z_4;
+      step_on_5 <= step_on_4;
+      step_down_5 <= step_down_4;
+      steps_5 <= steps_4;
+      cell_x_5 <= cell_x_4;
+      cell_y_5 <= cell_y_4;
+      cell_z_5 <= cell_z_4;
+      max_range_5 <= max_range_4;
+    end
+  end
+
+  // keep only the sign-bearing part of each difference; the low 8 bits never change in the walk
+  assign difference_xy = $signed({2'b00, crossing_y_5}) - $signed({2'b00, crossing_x_5});
+  assign difference_xz = $signed({2'b00, crossing_z_5}) - $signed({2'b00, crossing_x_5});
+  assign difference_yz = $signed({2'b00, crossing_z_5}) - $signed({2'b00, crossing_y_5});
+
+  always_ff @(posedge clk) begin
+    if (ready_6) begin
+      diff_xy_6 <= difference_xy >>> 8;
+      diff_xz_6 <= difference_xz >>> 8;
+      diff_yz_6 <= difference_yz >>> 8;
+      scale_x_6 <= scale_x_5;
+      scale_y_6 <= scale_y_5;
+      scale_z_6 <= scale_z_5;
+      step_on_6 <= step_on_5;
+      step_down_6 <= step_down_5;
+      steps_6 <= steps_5;
+      cell_x_6 <= cell_x_5;
+      cell_y_6 <= cell_y_5;
+      cell_z_6 <= cell_z_5;
+      max_range_6 <= max_range_5;
+    end
+  end
+
+  // hand the ray to the lowest free traverser
+  assign traverser_load[0] = handoff && traverser_free[0];
+  assign traverser_load[1] = handoff && traverser_free[1] && !traverser_free[0];
+  assign traverser_load[2] = handoff && traverser_free[2] && (traverser_free[1:0] == 2'b00);
+  assign traverser_load[3] = handoff && traverser_free[3] && (traverser_free[2:0] == 3'b000);
+
+  assign out_diff_xy = diff_xy_6;
+  assign out_diff_xz = diff_xz_6;
+  assign out_diff_yz = diff_yz_6;
+  assign out_scale_x = scale_x_6;
+  assign out_scale_y = scale_y_6;
+  assign out_scale_z = scale_z_6;
+  assign out_cell_x = cell_x_6;
+  assign out_cell_y = cell_y_6;
+  assign out_cell_z = cell_z_6;
+  assign out_step_on = step_on_6;
+  assign out_step_down = step_down_6;
+  assign out_steps = steps_6;
+  assign out_max_range = max_range_6;
+  assign empty = !(valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6);
+
+endmodule

@@ -1,0 +1,32 @@
+// Reset staging
+
+module omu_reset_stage (
+  input  logic  clk,
+  input  logic  rst_n,
+  output logic  west_rst_n,
+  output logic  reset
+);
+
+  localparam int HOLD_CYCLES = 12;
+
+  logic [3:0] hold;
+
+  // register the reset pin at the west edge
+  always_ff @(posedge clk) begin
+    west_rst_n <= rst_n;
+  end
+
+  // hold the top in reset until responses sent before the slices' reset have drained
+  always_ff @(posedge clk) begin
+    if (!west_rst_n) begin
+      hold <= 4'(HOLD_CYCLES);
+    end else if (hold != 4'd0) begin
+      hold <= hold - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset <= !west_rst_n || (hold != 4'd0);
+  end
+
+endmodule

@@ -1,0 +1,165 @@
+// Response merge
+
+module omu_rsp_merge
+  import omu_pkg::*;
+#(
+  parameter int QUERY_CREDITS = 16
+)
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          reset,
+
+  // response links after the last station
+  input  logic [SLICES-1:0]             link_valid,
+  input  logic [SLICES-1:0][15:0]       link_data,
+  input  logic [SLICES-1:0][1:0]        link_credit,
+  input  logic [SLICES-1:0]             link_ready,
+  input  logic [SLICES-1:0]             link_idle,
+  input  logic [SLICES-1:0]             link_map_full,
+
+  // admitted query
+  input  logic                          admit,
+  input  logic                          admit_status,
+  input  logic [13:0]                   admit_tag,
+  input  logic [20:0]                   admit_cell,
+
+  // slice state
+  output logic [SLICES-1:0][1:0]        credit_return,
+  output logic                          slices_ready,
+  output logic                          slices_idle,
+  output logic                          map_full,
+
+  // query response port
+  output logic                          qry_rsp_valid,
+  input  logic                          qry_rsp_ready,
+  output logic [63:0]                   qry_rsp_data,
+  output logic                          response_taken
+);
+
+  localparam int POINTER_BITS = $clog2(QUERY_CREDITS);
+
+  // merge input register
+  logic [SLICES-1:0]                    input_valid;
+  logic [SLICES-1:0][15:0]              input_data;
+  logic [SLICES-1:0][1:0]               input_credit;
+  logic [SLICES-1:0]                    input_ready;
+  logic [SLICES-1:0]                    input_idle;
+  logic [SLICES-1:0]                    input_map_full;
+
+  // response store, one entry per query credit
+  logic [QUERY_CREDITS-1:0]             entry_status;
+  logic [QUERY_CREDITS-1:0][13:0]       entry_tag;
+  logic [QUERY_CREDITS-1:0][47:0]       entry_payload;
+  logic [QUERY_CREDITS-1:0]             entry_filled;
+  logic [POINTER_BITS-1:0]              reserve_pointer;
+  logic [POINTER_BITS-1:0]              fill_pointer;
+  logic [POINTER_BITS-1:0]              read_pointer;
+  logic                                 arrived;
+  logic [15:0]                          voxel_entry;
+  logic [47:0]                          status_word;
+  logic                                 output_load;
+
+  // register the response links
+  always_ff @(posedge clk) begin
+    input_valid <= link_valid;
+    input_data <= link_data;
+    input_credit <= link_credit;
+    input_ready <= link_ready;
+    input_idle <= link_idle;
+    input_map_full <= link_map_full;
+  end
+
+  // slice state
+  assign credit_return = input_credit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slices_ready <= 1'b0;
+      slices_idle <= 1'b0;
+      map_full <= 1'b0;
+    end else begin
+      slices_ready <= (input_ready == '1);
+      slices_idle <= (input_idle == '1);
+      map_full <= (input_map_full != '0);
+    end
+  end
+
+  // combine the responses of one cycle
+  assign arrived = (input_valid != '0);
+
+  always_comb begin
+    voxel_entry = 16'd0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (input_valid[s]) begin
+        voxel_entry = voxel_entry | input_data[s];
+      end
+      status_word[6*s +: 6] = input_data[s][5:0];
+    end
+  end
+
+  // reserve an entry at admission and fill it in issue order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_pointer <= '0;
+      fill_pointer <= '0;
+      entry_filled <= '0;
+    end else begin
+      if (admit) begin
+        reserve_pointer <= reserve_pointer + POINTER_BITS'(1);
+      end
+      if (arrived) begin
+        fill_pointer <= fill_pointer + POINTER_BITS'(1);
+      end
+      for (int e = 0; e < QUERY_CREDITS; e++) begin
+        if (arrived && (fill_pointer == POINTER_BITS'(e))) begin
+          entry_filled[e] <= 1'b1;
+        end else if (output_load && (read_pointer == POINTER_BITS'(e))) begin
+          entry_filled[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUERY_CREDITS; e++) begin
+      if (admit && (reserve_pointer == POINTER_BITS'(e))) begin
+        entry_status[e] <= admit_status;
+        entry_tag[e] <= admit_tag;
+        entry_payload[e] <= {27'd0, admit_cell};
+      end else if (arrived && (fill_pointer == POINTER_BITS'(e))) begin
+        if (entry_status[e]) begin
+          entry_payload[e] <= status_word;
+        end else begin
+          entry_payload[e][47:32] <= voxel_entry;
+        end
+      end
+    end
+  end
+
+  // response output register
+  assign output_load = entry_filled[read_pointer] && (!qry_rsp_valid || qry_rsp_ready);
+  assign response_taken = qry_rsp_valid && qry_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+    end else if (output_load) begin
+      read_pointer <= read_pointer + POINTER_BITS'(1);
+    end
+  end
+
+  // drop the response valid in the first reset cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      qry_rsp_valid <= 1'b0;
+      qry_rsp_data <= '0;
+    end else if (output_load) begin
+      qry_rsp_valid <= 1'b1;
+      qry_rsp_data <= {1'b0, entry_status[read_pointer], entry_tag[read_pointer], entry_payload[read_pointer]};
+    end else if (qry_rsp_ready) begin
+      qry_rsp_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,240 @@
+// Update crossbar
+
+module omu_xbar
+  import omu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // traverser updates
+  input  logic [TRAVERSERS-1:0]             update_valid,
+  input  logic [TRAVERSERS-1:0][20:0]       update_cell,
+  input  logic [TRAVERSERS-1:0]             update_hit,
+  output logic [TRAVERSERS-1:0]             update_grant,
+
+  // admitted query
+  input  logic                              query_valid,
+  input  logic                              query_status,
+  input  logic [20:0]                       query_cell,
+
+  // marker from the ray input
+  input  logic                              marker_request,
+  input  logic [LANE_BITS-1:0]              marker_lane0,
+  input  logic [LANE_BITS-1:0]              marker_lane1,
+  output logic                              marker_sent,
+
+  // credit return from the response merge
+  input  logic [SLICES-1:0][1:0]            credit_return,
+  output logic                              credits_full,
+
+  // crossbar output register
+  output logic [SLICES-1:0][LANE_BITS-1:0]  lane0,
+  output logic [SLICES-1:0][LANE_BITS-1:0]  lane1,
+  output logic                              busy
+);
+
+  localparam int CREDIT_BITS = 5;
+
+  logic [SLICES-1:0][CREDIT_BITS-1:0]       credits;
+  logic [1:0]                               rotation;
+
+  logic [TRAVERSERS-1:0][2:0]               target;
+  logic [TRAVERSERS-1:0][TRAVERSERS-1:0]    same_voxel;
+  logic [TRAVERSERS-1:0][TRAVERSERS-1:0]    same_slice;
+  logic [TRAVERSERS-1:0][TRAVERSERS-1:0]    precedes;
+  logic [TRAVERSERS-1:0][1:0]               order;
+  logic [TRAVERSERS-1:0]                    leader;
+  logic [TRAVERSERS-1:0][2:0]               hits;
+  logic [TRAVERSERS-1:0][2:0]               misses;
+  logic [TRAVERSERS-1:0][1:0]               ahead;
+  logic [TRAVERSERS-1:0]                    win;
+  logic [TRAVERSERS-1:0][LANE_BITS-1:0]     update_lane;
+  logic [SLICES-1:0]                        query_here;
+  logic [SLICES-1:0][1:0]                   budget;
+  logic [SLICES-1:0][1:0]                   used;
+  logic [SLICES-1:0][LANE_BITS-1:0]         first_update;
+  logic [SLICES-1:0][LANE_BITS-1:0]         second_update;
+  logic [LANE_BITS-1:0]                     query_lane;
+  logic [2:0]                               query_target;
+  logic                                     credits_for_marker;
+
+  // decode each traverser's slice and compare voxels
+  always_comb begin
+    for (int j = 0; j < TRAVERSERS; j++) begin
+      target[j] = {update_cell[j][19], update_cell[j][12], update_cell[j][5]};
+      order[j] = 2'(j) - rotation;
+    end
+    for (int i = 0; i < TRAVERSERS; i++) begin
+      for (int j = 0; j < TRAVERSERS; j++) begin
+        same_voxel[i][j] = update_valid[i] && update_valid[j] && (update_cell[i] == update_cell[j]);
+        same_slice[i][j] = (target[i] == target[j]);
+        precedes[i][j] = (order[i] < order[j]);
+      end
+    end
+  end
+
+  // merge updates to one voxel into the lowest traverser that holds it
+  always_comb begin
+    for (int j = 0; j < TRAVERSERS; j++) begin
+      leader[j] = update_valid[j];
+      hits[j] = 3'd0;
+      misses[j] = 3'd0;
+      for (int i = 0; i < j; i++) begin
+        if (same_voxel[i][j]) begin
+          leader[j] = 1'b0;
+        end
+      end
+      for (int k = j; k < TRAVERSERS; k++) begin
+        if (same_voxel[j][k] && update_hit[k]) begin
+          hits[j] = hits[j] + 3'd1;
+        end
+        if (same_voxel[j][k] && !update_hit[k]) begin
+          misses[j] = misses[j] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // reserve a lane for an admitted query
+  assign query_target = {query_cell[19], query_cell[12], query_cell[5]};
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      query_here[s] = query_valid && (query_status || (query_target == 3'(s)));
+    end
+  end
+
+  // allow two lanes a slice, fewer for a query or few credits
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (credits[s] == 5'd0) begin
+        budget[s] = 2'd0;
+      end else if ((credits[s] == 5'd1) || query_here[s]) begin
+        budget[s] = 2'd1;
+      end else begin
+        budget[s] = 2'd2;
+      end
+    end
+  end
+
+  // rank leaders of one slice in rotating order
+  always_comb begin
+    for (int j = 0; j < TRAVERSERS; j++) begin
+      ahead[j] = 2'd0;
+      for (int i = 0; i < TRAVERSERS; i++) begin
+        if ((i != j) && leader[i] && same_slice[i][j] && precedes[i][j]) begin
+          ahead[j] = ahead[j] + 2'd1;
+        end
+      end
+      win[j] = leader[j] && (ahead[j] < budget[target[j]]) && !marker_request;
+    end
+  end
+
+  // grant a leader that won and every traverser merged into it
+  always_comb begin
+    for (int j = 0; j < TRAVERSERS; j++) begin
+      update_grant[j] = win[j];
+      for (int i = 0; i < j; i++) begin
+        if (same_voxel[i][j] && win[i]) begin
+          update_grant[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // pack update lanes
+  always_comb begin
+    for (int j = 0; j < TRAVERSERS; j++) begin
+      update_lane[j] = {LANE_UPDATE, 6'd0, misses[j], hits[j], update_cell[j][20], update_cell[j][13], update_cell[j][6], update_cell[j][18:14], update_cell[j][11:7], update_cell[j][4:0]};
+    end
+  end
+
+  assign query_lane = {LANE_QUERY, 11'd0, query_status, query_cell[20], query_cell[13], query_cell[6], query_cell[18:14], query_cell[11:7], query_cell[4:0]};
+
+  // select the first and second update of each slice
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      first_update[s] = '0;
+      second_update[s] = '0;
+      used[s] = 2'd0;
+      for (int j = 0; j < TRAVERSERS; j++) begin
+        if (win[j] && (target[j] == 3'(s)) && (ahead[j] == 2'd0)) begin
+          first_update[s] = first_update[s] | update_lane[j];
+        end
+        if (win[j] && (target[j] == 3'(s)) && (ahead[j] == 2'd1)) begin
+          second_update[s] = second_update[s] | update_lane[j];
+        end
+        if (win[j] && (target[j] == 3'(s))) begin
+          used[s] = used[s] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // send a marker to every slice at once
+  always_comb begin
+    credits_for_marker = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (credits[s] == 5'd0) begin
+        credits_for_marker = 1'b0;
+      end
+    end
+  end
+
+  assign marker_sent = marker_request && credits_for_marker;
+
+  // crossbar output register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane0 <= '0;
+      lane1 <= '0;
+      busy <= 1'b0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (marker_sent) begin
+          lane0[s] <= marker_lane0;
+          lane1[s] <= marker_lane1;
+        end else if (query_here[s]) begin
+          lane0[s] <= query_lane;
+          lane1[s] <= first_update[s];
+        end else begin
+          lane0[s] <= first_update[s];
+          lane1[s] <= second_update[s];
+        end
+      end
+      busy <= (win != '0) || query_valid || marker_sent;
+    end
+  end
+
+  // slice credits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < SLICES; s++) begin
+        credits[s] <= CREDIT_BITS'(SLICE_CREDITS);
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        credits[s] <= credits[s] - CREDIT_BITS'(used[s]) - CREDIT_BITS'(marker_sent) + CREDIT_BITS'(credit_return[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (credits[s] != CREDIT_BITS'(SLICE_CREDITS)) begin
+        credits_full = 1'b0;
+      end
+    end
+  end
+
+  // rotate traverser priority every cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotation <= 2'd0;
+    end else begin
+      rotation <= rotation + 2'd1;
+    end
+  end
+
+endmodule
