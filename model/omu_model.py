@@ -4,6 +4,7 @@
 import argparse
 import random
 import sys
+from fractions import Fraction
 
 # map geometry
 MAP_CELLS = 128
@@ -483,6 +484,12 @@ SELFTEST_RAYS = [
          ((6, 6, 4), True)],
     ),
     (
+        "negative axis ending on a boundary, tie at the end point",
+        (1472, 1216, 1792), (1024, 1600, 2048), False,
+        [((5, 4, 7), False), ((5, 5, 7), False), ((4, 5, 7), False), ((4, 6, 7), False),
+         ((3, 6, 7), True)],
+    ),
+    (
         "start outside the map",
         (-640, 1408, 1408), (640, 1408, 1408), False,
         [((0, 5, 5), False), ((1, 5, 5), False), ((2, 5, 5), True)],
@@ -511,9 +518,56 @@ def selftest_traversal(report):
         got = ray_updates(start, end, max_range)
         if got != expected:
             failures += 1
-            report(f"FAIL traversal {name}: got {got[:12]}, expected {expected[:12]}")
+            first = next((index for index, pair in enumerate(zip(got, expected)) if pair[0] != pair[1]),
+                         min(len(got), len(expected)))
+            report(f"FAIL traversal {name}: update {first} is {got[first:first + 1]}, "
+                   f"expected {expected[first:first + 1]} ({len(got)} updates, expected {len(expected)})")
         else:
             report(f"ok   traversal {name}: {len(got)} updates")
+    return failures
+
+
+def geometric_cells(start, end):
+    """Cells crossed by the segment, from exact crossing times, and whether they are free of ties"""
+    events = []
+    for axis in range(3):
+        delta = end[axis] - start[axis]
+        if delta > 0:
+            for boundary in range(start[axis] // CELL_UNITS + 1, end[axis] // CELL_UNITS + 1):
+                events.append((Fraction(boundary * CELL_UNITS - start[axis], delta), axis, 1))
+        elif delta < 0:
+            for boundary in range(end[axis] // CELL_UNITS + 1, start[axis] // CELL_UNITS + 1):
+                events.append((Fraction(start[axis] - boundary * CELL_UNITS, -delta), axis, -1))
+    events.sort()
+
+    # a negative axis that ends on a boundary crosses it again at t = 1, where the walk may take it
+    if any(end[axis] < start[axis] and end[axis] % CELL_UNITS == 0 for axis in range(3)):
+        return None, False
+    cell = [start[axis] // CELL_UNITS for axis in range(3)]
+    cells = [tuple(cell)]
+    for _, axis, direction in events:
+        cell[axis] += direction
+        cells.append(tuple(cell))
+    return cells, len({time for time, _, _ in events}) == len(events)
+
+
+def selftest_geometry(report):
+    """The integer walk matches exact crossing times on random rays without ties"""
+    failures = 0
+    compared = 0
+    generator = random.Random(3)
+    while compared < 2000:
+        start = tuple(generator.randint(-2000, 34000) for _ in range(3))
+        end = tuple(value + generator.randint(-12000, 12000) for value in start)
+        cells, distinct = geometric_cells(start, end)
+        if not distinct:
+            continue
+        compared += 1
+        if traverse(start, end) != cells:
+            failures += 1
+            if failures <= 3:
+                report(f"FAIL traversal of {start} to {end} differs from the exact crossings")
+    report(f"{'ok  ' if failures == 0 else 'FAIL'} traversal matches exact crossings on {compared} rays")
     return failures
 
 
@@ -633,7 +687,7 @@ def selftest_map(report):
 
 def selftest():
     failures = 0
-    for check in (selftest_traversal, selftest_packets, selftest_bounds, selftest_tree, selftest_map):
+    for check in (selftest_traversal, selftest_geometry, selftest_packets, selftest_bounds, selftest_tree, selftest_map):
         failures += check(print)
     print(f"SELFTEST {'PASS' if failures == 0 else 'FAIL'} ({failures} failures)")
     return failures
