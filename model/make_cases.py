@@ -102,6 +102,10 @@ class CaseBuilder:
         config = self.model.config.copy()
         for key, value in fields.items():
             setattr(config, key, tuple(value) if key == "origin" else value)
+
+        # keep to the signs for which the frame bounds hold
+        if config.hit < 0 or config.miss > 0 or config.clamp_min > config.clamp_max:
+            raise RuntimeError(f"{self.name}: configuration {config} outside the bounded range")
         self.send(omu.encode_config(config))
 
     def frame_end(self):
@@ -204,7 +208,8 @@ class CaseBuilder:
             f"packets {self.packets} (rays {self.rays}), commands {len(self.commands)}, "
             f"check blocks {len(self.blocks)} ({voxels} voxels), updates {updates}",
             "updates per slice " + " ".join(str(count) for count in self.model.update_counts),
-            "peak groups per slice " + " ".join(str(count) for count in self.peak_groups),
+            "peak groups per slice over the case " + " ".join(str(count) for count in self.peak_groups),
+            "final groups per slice " + " ".join(str(tree.groups) for tree in self.model.trees),
             "group upper bound per slice " + " ".join(str(count) for count in self.bound_groups),
         ]
         if self.mark_index is not None:
@@ -531,7 +536,8 @@ def case_mapfull():
 def case_queries():
     case = CaseBuilder("queries", [
         "Updates stream into slice 3 while CHECK_NOW blocks query, back to back, voxels of slice 3",
-        "written in the first frame and untouched afterwards.",
+        "written in the first frame and untouched afterwards. Right after each block starts, rays",
+        "update the queried voxels' siblings in the same 2-cubes (odd z).",
     ])
 
     # frame 1 writes rows of slice 3
@@ -543,14 +549,20 @@ def case_queries():
     case.frame_end()
     case.check(written[::8])
 
-    # frame 2 streams into other voxels of slice 3 between query blocks
+    # frame 2 streams into slice 3 around query blocks of even-z voxels
     generator = random.Random(31)
-    blocks = [written[start::7][:24] for start in range(4)]
+    steady = [cell for cell in written if cell[2] % 2 == 0]
+    blocks = [steady[start::7][:24] for start in range(4)]
     for block_index, block in enumerate(blocks):
         for y in range(50 + 2 * block_index, 52 + 2 * block_index):
             for z in range(18, 30):
                 case.ray_cells((33.5, y + 0.5, z + 0.5), (33.5 + generator.randint(12, 29), y + 0.5, z + 0.5))
         case.check_now(block)
+
+        # update odd-z siblings in the same 2-cubes while the block is read
+        for y in range(40 + 2 * block_index, 42 + 2 * block_index):
+            for z in (11, 13):
+                case.ray_cells((34.5, y + 0.5, z + 0.5), (44.5, y + 0.5, z + 0.5))
     case.frame_end()
     fresh = sorted(case.touched - set(written))
     case.check(written[1::9] + fresh[::25])
