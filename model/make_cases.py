@@ -288,10 +288,12 @@ class Room:
 
 def workload_room():
     boxes = [
-        ((84.0, 46.0, 4.0), (92.0, 54.0, 20.0)),
-        ((96.0, 72.0, 4.0), (102.0, 82.0, 30.0)),
-        ((78.0, 80.0, 4.0), (83.0, 86.0, 16.0)),
-        ((98.0, 40.0, 40.0), (104.0, 50.0, 52.0)),
+        ((84.0, 70.0, 4.0), (92.0, 78.0, 20.0)),
+        ((96.0, 44.0, 4.0), (102.0, 54.0, 30.0)),
+        ((78.0, 40.0, 4.0), (83.0, 46.0, 16.0)),
+        ((98.0, 76.0, 40.0), (104.0, 86.0, 52.0)),
+        ((76.0, 66.0, 4.0), (79.0, 70.0, 36.0)),
+        ((72.0, 52.0, 4.0), (77.0, 58.0, 22.0)),
     ]
     return Room((4.0, 16.0, 4.0), (108.0, 112.0, 60.0), boxes)
 
@@ -318,7 +320,8 @@ def depth_frame(room, sensor, yaw, pitch, columns, rows, field_x, field_y, max_l
 
 def case_workload():
     case = CaseBuilder("workload", [
-        "Sustained depth frames of a moving sensor in a synthetic room (walls, floor, four boxes).",
+        "Sustained depth frames of a moving sensor in a synthetic room (walls, floor, six boxes),",
+        "rays of 12 to 52 cells, the longest with the max range bit.",
         "Eight frames of 12 x 10 rays from a sensor near map cell (64, 64, 32), where all eight",
         "slices meet, looking along +x; MARK before the first ray of the second frame.",
         "The final check block holds a sample of the touched voxels and some untouched ones.",
@@ -327,9 +330,9 @@ def case_workload():
     room = workload_room()
     frames = 8
     for frame in range(frames):
-        sensor = (63.1 + 0.2 * frame, 63.3 + 0.12 * frame, 31.4 + 0.08 * frame)
+        sensor = (63.3 + 0.2 * frame, 63.6 + 0.12 * frame, 31.6 + 0.08 * frame)
         yaw = math.radians(-2.0 + 0.5 * frame)
-        rays = depth_frame(room, sensor, yaw, 0.0, 12, 10, math.radians(60), math.radians(45), 60.0, generator)
+        rays = depth_frame(room, sensor, yaw, 0.0, 12, 10, math.radians(60), math.radians(45), 52.0, generator)
         if frame == 1:
             case.mark()
         for start, end, max_range in rays:
@@ -776,6 +779,82 @@ def case_reset():
     return case
 
 
+def read_hex(path, digits):
+    """Data lines of a case file, skipping comments"""
+    values = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            if len(line) != digits or any(character not in "0123456789abcdefABCDEF" for character in line):
+                raise RuntimeError(f"{path} line {number}: malformed line {line!r}")
+            values.append(int(line, 16))
+    return values
+
+
+def replay(directory, name):
+    """Replay a case's files through a fresh model; return a list of mismatches"""
+    commands = read_hex(os.path.join(directory, f"{name}.cmd.hex"), 33)
+    lines = read_hex(os.path.join(directory, f"{name}.chk.hex"), 16)
+    model = omu.OmuModel()
+    errors = []
+    line_index = 0
+    mark_total = None
+    mark_count = None
+    ended = False
+    for command_number, command in enumerate(commands, 1):
+        op = command >> 128
+        data = command & ((1 << 128) - 1)
+        if op == OP_SEND:
+            model.packet(data)
+        elif op in (OP_CHECK, OP_CHECK_NOW):
+            while True:
+                if line_index >= len(lines):
+                    errors.append(f"command {command_number}: check file ends inside a block")
+                    break
+                word = lines[line_index]
+                line_index += 1
+                cell = (word & 0x7F, (word >> 7) & 0x7F, (word >> 14) & 0x7F)
+                got = (bool((word >> 62) & 1), omu.to_signed(word >> 48, 14), omu.to_signed(word >> 34, 14))
+                if op == OP_CHECK:
+                    expected = model.voxel(cell)
+                else:
+                    expected = model.bounds.get(cell, (False, 0, 0))
+                if (word >> 21) & 0x1FFF or got != expected:
+                    errors.append(f"check line {line_index}: {cell} holds {got}, model gives {expected}")
+                if word >> 63:
+                    break
+        elif op == OP_MARK:
+            mark_total = sum(model.update_counts)
+            mark_count = data & 0xFFFFFFFF
+        elif op == OP_STATUS:
+            status = model.status()
+            for slice_index, (flag, _) in enumerate(status):
+                if (data >> slice_index) & 1 and not flag:
+                    errors.append(f"command {command_number}: slice {slice_index} expected full, model has no drop")
+                if (data >> (8 + slice_index)) & 1 and flag:
+                    errors.append(f"command {command_number}: slice {slice_index} expected clear, model drops")
+            if (data >> 16) & 1 != int(model.map_full()):
+                errors.append(f"command {command_number}: stat_map_full expectation differs from the model")
+            if (data >> 17) & 1 and model.map_full():
+                errors.append(f"command {command_number}: drop counts expected zero, model drops")
+        elif op == OP_RESET:
+            model.reset()
+        elif op == OP_END:
+            ended = True
+            break
+        else:
+            errors.append(f"command {command_number}: unknown op {op}")
+    if not ended:
+        errors.append("no END command")
+    if line_index != len(lines):
+        errors.append(f"{len(lines) - line_index} check lines follow the last block")
+    if mark_count is not None and sum(model.update_counts) - mark_total != mark_count:
+        errors.append(f"MARK says {mark_count} updates, model counts {sum(model.update_counts) - mark_total}")
+    return errors
+
+
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
          case_edges, case_backpressure, case_reset]
 
@@ -784,11 +863,28 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the bench cases from the reference model")
     parser.add_argument("--out", required=True, help="output directory, normally tests/cases")
     parser.add_argument("--only", nargs="*", help="generate only these cases")
+    parser.add_argument("--verify", action="store_true",
+                        help="replay the files already in the output directory instead of writing them")
     arguments = parser.parse_args()
+    names = [build.__name__[len("case_"):] for build in CASES]
+    names = [name for name in names if not arguments.only or name in arguments.only]
+
+    # replay existing files through a fresh model
+    if arguments.verify:
+        failures = 0
+        for name in names:
+            errors = replay(arguments.out, name)
+            for error in errors[:10]:
+                print(f"case {name}: FAIL {error}", flush=True)
+            print(f"case {name}: replay {'FAIL' if errors else 'ok'} ({len(errors)} mismatches)", flush=True)
+            failures += len(errors)
+        print(f"VERIFY {'FAIL' if failures else 'PASS'}")
+        return 1 if failures else 0
+
     os.makedirs(arguments.out, exist_ok=True)
     for build in CASES:
         name = build.__name__[len("case_"):]
-        if arguments.only and name not in arguments.only:
+        if name not in names:
             continue
         print(f"case {name}: building", flush=True)
         case = build()
