@@ -183,7 +183,7 @@ module omu_top_tb;
       return;
     end
     failed = 1'b1;
-    $display("BENCH FAIL: %s (cycle %0d, case line %0d, test %s)", reason, cycle, command_index + 1, test_name);
+    $display("BENCH FAIL: %s (cycle %0d, command %0d, test %s)", reason, cycle, command_index + 1, test_name);
     $error("%s", reason);
     $finish;
   endtask
@@ -426,16 +426,16 @@ module omu_top_tb;
         end
         if (!front.observed) begin
           if (entry !== 16'h0000) begin
-            fail($sformatf("voxel x %0d y %0d z %0d reads %h, expected unobserved 0000 (case line %0d)",
+            fail($sformatf("voxel x %0d y %0d z %0d reads %h, expected unobserved 0000 (check entry %0d)",
                            front.map_cell[6:0], front.map_cell[13:7], front.map_cell[20:14], entry, front.line));
           end
         end else begin
           if (entry[15:14] !== 2'b01) begin
-            fail($sformatf("voxel x %0d y %0d z %0d reads %h, expected an observed leaf (case line %0d)",
+            fail($sformatf("voxel x %0d y %0d z %0d reads %h, expected an observed leaf (check entry %0d)",
                            front.map_cell[6:0], front.map_cell[13:7], front.map_cell[20:14], entry, front.line));
           end
           if (value < front.low || value > front.high) begin
-            fail($sformatf("voxel x %0d y %0d z %0d reads %0d, expected %0d to %0d (case line %0d)",
+            fail($sformatf("voxel x %0d y %0d z %0d reads %0d, expected %0d to %0d (check entry %0d)",
                            front.map_cell[6:0], front.map_cell[13:7], front.map_cell[20:14], value, front.low, front.high, front.line));
           end
         end
@@ -665,7 +665,7 @@ module omu_top_tb;
       end
       line = checks[check_index];
       if ($isunknown(line) || line[33:21] !== '0) begin
-        fail($sformatf("check file line %0d is malformed or missing: %h", check_index + 1, line));
+        fail($sformatf("check entry %0d is malformed or missing: %h", check_index + 1, line));
       end
       query = '0;
       query.map_cell = line[20:0];
@@ -674,7 +674,7 @@ module omu_top_tb;
       query.high = line[47:34];
       query.line = check_index + 1;
       if (!query.observed && (query.low != 0 || query.high != 0)) begin
-        fail($sformatf("check file line %0d: unobserved voxel with bounds %0d to %0d", check_index + 1, query.low, query.high));
+        fail($sformatf("check entry %0d: unobserved voxel with bounds %0d to %0d", check_index + 1, query.low, query.high));
       end
       query_queue.push_back(query);
       check_index++;
@@ -701,7 +701,7 @@ module omu_top_tb;
 
   // Print the counters so far
   task automatic show_progress(input string what);
-    $display("progress: %s at case line %0d, cycle %0d: rays %0d accepted, queries %0d, responses %0d (voxels %0d, status %0d)",
+    $display("progress: %s at command %0d, cycle %0d: rays %0d accepted, queries %0d, responses %0d (voxels %0d, status %0d)",
              what, command_index + 1, cycle, rays_accepted, queries_accepted, responses_checked, voxels_checked, status_checked);
   endtask
 

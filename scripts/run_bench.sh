@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Top-level testbench runs
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+work=${BENCH_WORK:-build/bench}
+file_list=${BENCH_FILES:-tb/bench.f}
+period_ns=1.176
+run_seconds=${BENCH_RUN_SECONDS:-120}
+
+# list the runs, one plusargs entry each, or the ones named on the command line
+runs=(
+  "+test=workload"
+  "+test=config"
+  "+test=origin"
+  "+test=mapfull"
+  "+test=queries"
+  "+test=splitprune"
+  "+test=edges"
+  "+test=backpressure"
+  "+test=reset"
+)
+if [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
+fi
+
+# check the tools and inputs
+if ! command -v verilator > /dev/null; then
+  echo "run_bench: verilator not found"
+  exit 1
+fi
+for file in $(grep -v '^\s*$' "$file_list"); do
+  if [ ! -f "$file" ]; then
+    echo "run_bench: missing source $file"
+    exit 1
+  fi
+done
+
+# build the bench
+mkdir -p "$work"
+echo "run_bench: building the bench"
+build_start=$(date +%s)
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module omu_top_tb -f "$file_list" \
+    --Mdir "$work/obj" -o omu_top_tb > "$work/build.log" 2>&1; then
+  echo "run_bench: build failed, see $work/build.log"
+  grep -m 10 '%Error' "$work/build.log"
+  exit 1
+fi
+echo "run_bench: built in $(( $(date +%s) - build_start )) s"
+
+# run each entry and judge its log
+passed=0
+failed=0
+total_start=$(date +%s%N)
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$work/${name//[^A-Za-z0-9_=,.-]/_}.log"
+  start=$(date +%s%N)
+  # shellcheck disable=SC2086
+  timeout "$run_seconds" "$work/obj/omu_top_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  status=$?
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  reason=""
+  if [ "$status" -ne 0 ]; then
+    reason="exit status $status"
+  fi
+  if grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+    reason=$(grep -m 1 'BENCH FAIL\|%Error\|Assertion failed' "$log")
+  elif [ "$last" != "BENCH PASS" ]; then
+    reason=${reason:-"last line is not BENCH PASS: $last"}
+  fi
+  if [ -z "$reason" ]; then
+    passed=$((passed + 1))
+    figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    printf 'PASS  %-20s %4d.%03d s  %s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000)) "$figures"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-20s %4d.%03d s  %s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000)) "$reason"
+  fi
+done
+total=$(( ($(date +%s%N) - total_start) / 1000000 ))
+printf 'run_bench: all runs took %d.%03d s (logs in %s)\n' $((total / 1000)) $((total % 1000)) "$work"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
