@@ -103,13 +103,17 @@ class CaseBuilder:
         for key, value in fields.items():
             setattr(config, key, tuple(value) if key == "origin" else value)
 
-        # keep to the signs for which the frame bounds hold
-        if config.hit < 0 or config.miss > 0 or config.clamp_min > config.clamp_max:
-            raise RuntimeError(f"{self.name}: configuration {config} outside the bounded range")
+        # keep the clamp limits in order
+        if config.clamp_min > config.clamp_max:
+            raise RuntimeError(f"{self.name}: configuration {config} has crossed clamp limits")
         self.send(omu.encode_config(config))
 
     def frame_end(self):
         self.send(omu.encode_frame_end())
+
+    def reserved(self, payload):
+        """Send a packet of the reserved kind, which the unit discards"""
+        self.send((omu.PACKET_RESERVED << 126) | (payload & ((1 << 126) - 1)))
 
     # checks and control
 
@@ -367,8 +371,10 @@ def row_cells(y, z, first, last):
 def case_config():
     case = CaseBuilder("config", [
         "Configuration changes between rays of one frame (increments, clamp limits, same origin),",
-        "frames back to back, a clamp limit reached across two frames, and mixed hits and misses",
-        "with both limits reached inside one frame. Each check follows a frame end.",
+        "frames back to back, a clamp limit reached across two frames, mixed hits and misses",
+        "with both limits reached inside one frame (with reserved packets between the rays),",
+        "stored values left above a lowered limit, and a negative hit with a positive miss",
+        "increment. Each check follows a frame end.",
     ])
     z = 10
 
@@ -411,6 +417,7 @@ def case_config():
     case.config(hit=400, miss=-300, clamp_max=500, clamp_min=-500)
     for _ in range(2):
         forward(45)
+        case.reserved(0x2A5A5A5A5A5A5A5A5A5A5A5A5A5A5A5A)
         backward(45)
     case.config(hit=100, miss=-20)
     forward(46, 3)
@@ -425,6 +432,14 @@ def case_config():
     forward(47, 7)
     case.frame_end()
     case.check([cell for y in range(40, 48) for cell in row_cells(y, z, 19, 27)])
+
+    # frame 7 uses a negative hit increment and a positive miss increment
+    case.config(hit=-60, miss=40, clamp_max=896, clamp_min=-512)
+    forward(48, 3)
+    backward(48)
+    forward(40)
+    case.frame_end()
+    case.check([cell for y in (40, 48) for cell in row_cells(y, z, 19, 27)])
     case.end()
     return case
 
@@ -636,7 +651,8 @@ def case_edges():
     case = CaseBuilder("edges", [
         "Rays clipped at each map face, starting outside, entirely outside, zero length,",
         "axis-aligned on each axis, on cell boundaries (including a tie at the end point),",
-        "max range, 255 voxels long and discarded at 256 voxels, under the origin (-4, 3, 2).",
+        "max range, 255 voxels long and discarded at 256 voxels, and reserved packets, under the",
+        "origin (-4, 3, 2).",
     ])
     case.config(origin=(-4, 3, 2))
     last = omu.MAP_CELLS - 1
@@ -687,6 +703,10 @@ def case_edges():
     case.ray((1472 + 2560, 1216 + 2560, 1792 + 2560), (1024 + 2560, 1600 + 2560, 2048 + 2560))
     case.ray(position((0, 10, 10)), position((0, 10, 10)))
     case.ray(position((128, 10, 12)), position((120, 10, 12)))
+
+    # reserved packets between rays
+    case.reserved(0)
+    case.reserved((1 << 126) - 1)
 
     # max range
     case.ray_cells((50.5, 50.5, 100.5), (50.5, 70.5, 100.5), max_range=True)

@@ -595,7 +595,7 @@ def selftest_bounds(report):
     failures = 0
     generator = random.Random(2)
     for _ in range(300):
-        config = Config(hit=generator.randint(0, 400), miss=-generator.randint(0, 400),
+        config = Config(hit=generator.randint(-400, 400), miss=generator.randint(-400, 400),
                         clamp_max=generator.randint(0, 900), clamp_min=-generator.randint(0, 900))
         start = generator.randint(-1000, 1000)
         hits = generator.randint(0, 4)
