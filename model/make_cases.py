@@ -592,8 +592,8 @@ def case_splitprune():
     case = CaseBuilder("splitprune", [
         "Misses in one fresh 16-cube back to back (sensor at 48,48,48, rays ending near 50,49,48),",
         "two sibling 2-cubes driven to the upper limit so they prune under one parent, and a prune",
-        "followed at once by another update to the same group, and a free 8-cube driven to the",
-        "lower limit, where every further update splits a pruned 2-cube and prunes it again.",
+        "followed at once by another update to the same group, and a free 8 x 4 x 4 block driven to",
+        "the lower limit, where every further update splits a pruned 2-cube and prunes it again.",
         "Each frame ends with a check.",
     ])
 
@@ -632,14 +632,14 @@ def case_splitprune():
     case.frame_end()
     case.check(parent + around)
 
-    # frame 4: saturate a free 8-cube, so updates at the limit split and prune again
+    # frame 4: saturate a free 8 x 4 x 4 block, so updates at the limit split and prune again
     for _ in range(PRUNE_PASSES):
-        for y in range(32, 40):
-            for z in range(32, 40):
+        for y in range(32, 36):
+            for z in range(32, 36):
                 case.ray_cells((32.5, y + 0.5, z + 0.5), (40.5, y + 0.5, z + 0.5), max_range=True)
     case.frame_end()
-    cube = [(x, y, z) for z in range(31, 41) for y in range(31, 41) for x in range(31, 42)]
-    case.check(cube[::9])
+    block = [(x, y, z) for z in range(31, 37) for y in range(31, 37) for x in range(31, 42)]
+    case.check(block[::3])
     tree = case.model.trees[7]
     levels = ", ".join(f"level {level} {count}" for level, count in enumerate(tree.prunes_by_level) if level)
     case.notes.append(f"slice 7 in the model's order: {tree.splits} splits, prunes {levels}")
