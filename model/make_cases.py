@@ -453,20 +453,12 @@ def case_origin():
     wall = []
     free = []
 
-    def wall_rays():
+    def world_rays():
+        # send the same world rays whatever origin is in force
         for y in range(60, 66):
             for z in range(30, 33):
-                case.ray(case.world(position((80.5, y + 0.5, z + 0.5))),
-                         case.world(position((100.5, y + 0.5, z + 0.5))))
-
-    def wall_rays_world(origin_world):
-        # same world rays whatever the origin in force
-        for y in range(60, 66):
-            for z in range(30, 33):
-                start = tuple(position((80.5 + origin_world[0], y + 0.5 + origin_world[1], z + 0.5 + origin_world[2])))
-                end = tuple(position((100.5 + origin_world[0], y + 0.5 + origin_world[1], z + 0.5 + origin_world[2])))
                 case.rays += 1
-                case.send(omu.encode_ray(start, end))
+                case.send(omu.encode_ray(position((80.5, y + 0.5, z + 0.5)), position((100.5, y + 0.5, z + 0.5))))
 
     for y in range(60, 66):
         for z in range(30, 33):
@@ -474,16 +466,16 @@ def case_origin():
             free.extend((x, y, z) for x in range(80, 100))
 
     # frames 1 and 2 store the wall with the default origin
-    wall_rays_world((0, 0, 0))
+    world_rays()
     case.frame_end()
-    wall_rays_world((0, 0, 0))
+    world_rays()
     case.frame_end()
     case.check(interleave_by_slice(wall + free[::3] + [(101, 60, 30), (79, 60, 30)]))
 
     # frame 3 changes the origin in the middle
-    wall_rays_world((0, 0, 0))
+    world_rays()
     case.config(hit=150, miss=-60, origin=(32, 0, 0))
-    wall_rays_world((0, 0, 0))
+    world_rays()
     case.frame_end()
     moved_wall = [(x - 32, y, z) for x, y, z in wall]
     moved_free = [(x - 32, y, z) for x, y, z in free]
@@ -492,7 +484,7 @@ def case_origin():
 
     # frame 4 uses a negative origin
     case.config(origin=(-20, 10, -5))
-    wall_rays_world((0, 0, 0))
+    world_rays()
     case.frame_end()
     shifted_wall = [(x + 20, y - 10, z + 5) for x, y, z in wall]
     shifted_free = [(x + 20, y - 10, z + 5) for x, y, z in free]
