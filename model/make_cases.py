@@ -162,7 +162,7 @@ class CaseBuilder:
     def _synchronize(self):
         self.model.touched_since_sync = set()
 
-    def status(self, require_zero_drops=None):
+    def status(self):
         """Status query whose expectation the model derives"""
         if self.model.pending:
             raise RuntimeError(f"{self.name}: status with an open frame")
@@ -201,7 +201,6 @@ class CaseBuilder:
         if self.mark_index is not None:
             count = sum(self.model.update_counts) - self.mark_total
             self.commands[self.mark_index] = (OP_MARK, count)
-            self.mark_count = count
 
     # output
 
