@@ -8,12 +8,12 @@ module omu_dda
 
   // ray from setup
   input  logic                load_valid,
-  input  logic signed [42:0]  load_diff_xy,
-  input  logic signed [42:0]  load_diff_xz,
-  input  logic signed [42:0]  load_diff_yz,
-  input  logic [31:0]         load_scale_x,
-  input  logic [31:0]         load_scale_y,
-  input  logic [31:0]         load_scale_z,
+  input  logic signed [25:0]  load_diff_xy,
+  input  logic signed [25:0]  load_diff_xz,
+  input  logic signed [25:0]  load_diff_yz,
+  input  logic [15:0]         load_magnitude_x,
+  input  logic [15:0]         load_magnitude_y,
+  input  logic [15:0]         load_magnitude_z,
   input  logic signed [9:0]   load_cell_x,
   input  logic signed [9:0]   load_cell_y,
   input  logic signed [9:0]   load_cell_z,
@@ -33,12 +33,12 @@ module omu_dda
 
   // pending ray
   logic                pending_valid;
-  logic signed [42:0]  pending_diff_xy;
-  logic signed [42:0]  pending_diff_xz;
-  logic signed [42:0]  pending_diff_yz;
-  logic [31:0]         pending_scale_x;
-  logic [31:0]         pending_scale_y;
-  logic [31:0]         pending_scale_z;
+  logic signed [25:0]  pending_diff_xy;
+  logic signed [25:0]  pending_diff_xz;
+  logic signed [25:0]  pending_diff_yz;
+  logic [15:0]         pending_magnitude_x;
+  logic [15:0]         pending_magnitude_y;
+  logic [15:0]         pending_magnitude_z;
   logic signed [9:0]   pending_cell_x;
   logic signed [9:0]   pending_cell_y;
   logic signed [9:0]   pending_cell_z;
@@ -49,12 +49,12 @@ module omu_dda
 
   // active ray
   logic                active;
-  logic signed [42:0]  diff_xy;
-  logic signed [42:0]  diff_xz;
-  logic signed [42:0]  diff_yz;
-  logic [31:0]         scale_x;
-  logic [31:0]         scale_y;
-  logic [31:0]         scale_z;
+  logic signed [25:0]  diff_xy;
+  logic signed [25:0]  diff_xz;
+  logic signed [25:0]  diff_yz;
+  logic [15:0]         magnitude_x;
+  logic [15:0]         magnitude_y;
+  logic [15:0]         magnitude_z;
   logic signed [9:0]   cell_x;
   logic signed [9:0]   cell_y;
   logic signed [9:0]   cell_z;
@@ -78,15 +78,15 @@ module omu_dda
   logic z_first;
 
   // candidate differences
-  logic signed [42:0] diff_xy_after_x;
-  logic signed [42:0] diff_xy_after_y;
-  logic signed [42:0] diff_xz_after_x;
-  logic signed [42:0] diff_xz_after_z;
-  logic signed [42:0] diff_yz_after_y;
-  logic signed [42:0] diff_yz_after_z;
-  logic signed [42:0] diff_xy_next;
-  logic signed [42:0] diff_xz_next;
-  logic signed [42:0] diff_yz_next;
+  logic signed [25:0] diff_xy_after_x;
+  logic signed [25:0] diff_xy_after_y;
+  logic signed [25:0] diff_xz_after_x;
+  logic signed [25:0] diff_xz_after_z;
+  logic signed [25:0] diff_yz_after_y;
+  logic signed [25:0] diff_yz_after_z;
+  logic signed [25:0] diff_xy_next;
+  logic signed [25:0] diff_xz_next;
+  logic signed [25:0] diff_yz_next;
   logic signed [9:0]  cell_x_next;
   logic signed [9:0]  cell_y_next;
   logic signed [9:0]  cell_z_next;
@@ -102,17 +102,17 @@ module omu_dda
   assign step = active && !finish && advance;
 
   // choose the axis with the smallest crossing, ties to x then y
-  assign x_first = step_on[0] && (!step_on[1] || !diff_xy[42]) && (!step_on[2] || !diff_xz[42]);
-  assign y_first = step_on[1] && (!step_on[0] || diff_xy[42]) && (!step_on[2] || !diff_yz[42]);
+  assign x_first = step_on[0] && (!step_on[1] || !diff_xy[25]) && (!step_on[2] || !diff_xz[25]);
+  assign y_first = step_on[1] && (!step_on[0] || diff_xy[25]) && (!step_on[2] || !diff_yz[25]);
   assign z_first = step_on[2] && !x_first && !y_first;
 
   // compute every candidate from registers, so the loop is one add and a select
-  assign diff_xy_after_x = diff_xy - $signed({11'd0, scale_x});
-  assign diff_xy_after_y = diff_xy + $signed({11'd0, scale_y});
-  assign diff_xz_after_x = diff_xz - $signed({11'd0, scale_x});
-  assign diff_xz_after_z = diff_xz + $signed({11'd0, scale_z});
-  assign diff_yz_after_y = diff_yz - $signed({11'd0, scale_y});
-  assign diff_yz_after_z = diff_yz + $signed({11'd0, scale_z});
+  assign diff_xy_after_x = diff_xy - $signed({10'd0, magnitude_y});
+  assign diff_xy_after_y = diff_xy + $signed({10'd0, magnitude_x});
+  assign diff_xz_after_x = diff_xz - $signed({10'd0, magnitude_z});
+  assign diff_xz_after_z = diff_xz + $signed({10'd0, magnitude_x});
+  assign diff_yz_after_y = diff_yz - $signed({10'd0, magnitude_z});
+  assign diff_yz_after_z = diff_yz + $signed({10'd0, magnitude_y});
 
   // select the stepped state
   assign diff_xy_next = x_first ? diff_xy_after_x : (y_first ? diff_xy_after_y : diff_xy);
@@ -136,9 +136,9 @@ module omu_dda
       pending_diff_xy <= load_diff_xy;
       pending_diff_xz <= load_diff_xz;
       pending_diff_yz <= load_diff_yz;
-      pending_scale_x <= load_scale_x;
-      pending_scale_y <= load_scale_y;
-      pending_scale_z <= load_scale_z;
+      pending_magnitude_x <= load_magnitude_x;
+      pending_magnitude_y <= load_magnitude_y;
+      pending_magnitude_z <= load_magnitude_z;
       pending_cell_x <= load_cell_x;
       pending_cell_y <= load_cell_y;
       pending_cell_z <= load_cell_z;
@@ -163,9 +163,9 @@ module omu_dda
       diff_xy <= pending_diff_xy;
       diff_xz <= pending_diff_xz;
       diff_yz <= pending_diff_yz;
-      scale_x <= pending_scale_x;
-      scale_y <= pending_scale_y;
-      scale_z <= pending_scale_z;
+      magnitude_x <= pending_magnitude_x;
+      magnitude_y <= pending_magnitude_y;
+      magnitude_z <= pending_magnitude_z;
       cell_x <= pending_cell_x;
       cell_y <= pending_cell_y;
       cell_z <= pending_cell_z;

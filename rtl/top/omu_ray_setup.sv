@@ -23,12 +23,12 @@ module omu_ray_setup
   // ray to a traverser
   input  logic [TRAVERSERS-1:0]  traverser_free,
   output logic [TRAVERSERS-1:0]  traverser_load,
-  output logic signed [42:0]     out_diff_xy,
-  output logic signed [42:0]     out_diff_xz,
-  output logic signed [42:0]     out_diff_yz,
-  output logic [31:0]            out_scale_x,
-  output logic [31:0]            out_scale_y,
-  output logic [31:0]            out_scale_z,
+  output logic signed [25:0]     out_diff_xy,
+  output logic signed [25:0]     out_diff_xz,
+  output logic signed [25:0]     out_diff_yz,
+  output logic [15:0]            out_magnitude_x,
+  output logic [15:0]            out_magnitude_y,
+  output logic [15:0]            out_magnitude_z,
   output logic signed [9:0]      out_cell_x,
   output logic signed [9:0]      out_cell_y,
   output logic signed [9:0]      out_cell_z,
@@ -44,14 +44,10 @@ module omu_ray_setup
   logic valid_2;
   logic valid_3;
   logic valid_4;
-  logic valid_5;
-  logic valid_6;
   logic ready_1;
   logic ready_2;
   logic ready_3;
   logic ready_4;
-  logic ready_5;
-  logic ready_6;
   logic handoff;
 
   // stage 1: map positions and deltas
@@ -103,16 +99,16 @@ module omu_ray_setup
   logic [13:0]        span_absolute_y;
   logic [13:0]        span_absolute_z;
 
-  // stage 3: partial products of the scales
-  logic [23:0]        product_x_low_3;
-  logic [23:0]        product_x_high_3;
-  logic [23:0]        product_y_low_3;
-  logic [23:0]        product_y_high_3;
-  logic [23:0]        product_z_low_3;
-  logic [23:0]        product_z_high_3;
-  logic [8:0]         distance_x_3;
-  logic [8:0]         distance_y_3;
-  logic [8:0]         distance_z_3;
+  // stage 3: cross products of distance and magnitude
+  logic [24:0]        product_y_by_x_3;
+  logic [24:0]        product_x_by_y_3;
+  logic [24:0]        product_z_by_x_3;
+  logic [24:0]        product_x_by_z_3;
+  logic [24:0]        product_z_by_y_3;
+  logic [24:0]        product_y_by_z_3;
+  logic [15:0]        magnitude_x_3;
+  logic [15:0]        magnitude_y_3;
+  logic [15:0]        magnitude_z_3;
   logic [2:0]         step_on_3;
   logic [2:0]         step_down_3;
   logic [9:0]         steps_3;
@@ -121,13 +117,13 @@ module omu_ray_setup
   logic signed [9:0]  cell_z_3;
   logic               max_range_3;
 
-  // stage 4: scales
-  logic [31:0]        scale_x_4;
-  logic [31:0]        scale_y_4;
-  logic [31:0]        scale_z_4;
-  logic [8:0]         distance_x_4;
-  logic [8:0]         distance_y_4;
-  logic [8:0]         distance_z_4;
+  // stage 4: crossing differences in units of 256
+  logic signed [25:0] diff_xy_4;
+  logic signed [25:0] diff_xz_4;
+  logic signed [25:0] diff_yz_4;
+  logic [15:0]        magnitude_x_4;
+  logic [15:0]        magnitude_y_4;
+  logic [15:0]        magnitude_z_4;
   logic [2:0]         step_on_4;
   logic [2:0]         step_down_4;
   logic [9:0]         steps_4;
@@ -135,45 +131,13 @@ module omu_ray_setup
   logic signed [9:0]  cell_y_4;
   logic signed [9:0]  cell_z_4;
   logic               max_range_4;
-
-  // stage 5: first crossings
-  logic [40:0]        crossing_x_5;
-  logic [40:0]        crossing_y_5;
-  logic [40:0]        crossing_z_5;
-  logic [31:0]        scale_x_5;
-  logic [31:0]        scale_y_5;
-  logic [31:0]        scale_z_5;
-  logic [2:0]         step_on_5;
-  logic [2:0]         step_down_5;
-  logic [9:0]         steps_5;
-  logic signed [9:0]  cell_x_5;
-  logic signed [9:0]  cell_y_5;
-  logic signed [9:0]  cell_z_5;
-  logic               max_range_5;
-
-  // stage 6: crossing differences in units of 256
-  logic signed [42:0] diff_xy_6;
-  logic signed [42:0] diff_xz_6;
-  logic signed [42:0] diff_yz_6;
-  logic [31:0]        scale_x_6;
-  logic [31:0]        scale_y_6;
-  logic [31:0]        scale_z_6;
-  logic [2:0]         step_on_6;
-  logic [2:0]         step_down_6;
-  logic [9:0]         steps_6;
-  logic signed [9:0]  cell_x_6;
-  logic signed [9:0]  cell_y_6;
-  logic signed [9:0]  cell_z_6;
-  logic               max_range_6;
-  logic signed [42:0] difference_xy;
-  logic signed [42:0] difference_xz;
-  logic signed [42:0] difference_yz;
+  logic signed [25:0] difference_xy;
+  logic signed [25:0] difference_xz;
+  logic signed [25:0] difference_yz;
 
   // advance each stage when the next one can take its ray
-  assign handoff = valid_6 && (traverser_free != '0);
-  assign ready_6 = !valid_6 || handoff;
-  assign ready_5 = !valid_5 || ready_6;
-  assign ready_4 = !valid_4 || ready_5;
+  assign handoff = valid_4 && (traverser_free != '0);
+  assign ready_4 = !valid_4 || handoff;
   assign ready_3 = !valid_3 || ready_4;
   assign ready_2 = !valid_2 || ready_3;
   assign ready_1 = !valid_1 || ready_2;
@@ -185,8 +149,6 @@ module omu_ray_setup
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
-      valid_6 <= 1'b0;
     end else begin
       if (ready_1) begin
         valid_1 <= ray_valid;
@@ -199,12 +161,6 @@ module omu_ray_setup
       end
       if (ready_4) begin
         valid_4 <= valid_3;
-      end
-      if (ready_5) begin
-        valid_5 <= valid_4;
-      end
-      if (ready_6) begin
-        valid_6 <= valid_5;
       end
     end
   end
@@ -259,9 +215,9 @@ module omu_ray_setup
 
   always_ff @(posedge clk) begin
     if (ready_2) begin
-      magnitude_x_2 <= (absolute_x == 21'd0) ? 16'd1 : absolute_x[15:0];
-      magnitude_y_2 <= (absolute_y == 21'd0) ? 16'd1 : absolute_y[15:0];
-      magnitude_z_2 <= (absolute_z == 21'd0) ? 16'd1 : absolute_z[15:0];
+      magnitude_x_2 <= absolute_x[15:0];
+      magnitude_y_2 <= absolute_y[15:0];
+      magnitude_z_2 <= absolute_z[15:0];
       step_on_2 <= {absolute_z != 21'd0, absolute_y != 21'd0, absolute_x != 21'd0};
       step_down_2 <= {delta_z_1[20], delta_y_1[20], delta_x_1[20]};
       distance_x_2 <= delta_x_1[20] ? {1'b0, start_x_1[7:0]} : 9'd256 - {1'b0, start_x_1[7:0]};
@@ -277,18 +233,18 @@ module omu_ray_setup
     end
   end
 
-  // multiply the other axes' magnitudes in two halves
+  // compare crossings pairwise: the third axis' magnitude is a common positive factor of both crossings
   always_ff @(posedge clk) begin
     if (ready_3) begin
-      product_x_low_3 <= magnitude_y_2 * magnitude_z_2[7:0];
-      product_x_high_3 <= magnitude_y_2 * magnitude_z_2[15:8];
-      product_y_low_3 <= magnitude_x_2 * magnitude_z_2[7:0];
-      product_y_high_3 <= magnitude_x_2 * magnitude_z_2[15:8];
-      product_z_low_3 <= magnitude_x_2 * magnitude_y_2[7:0];
-      product_z_high_3 <= magnitude_x_2 * magnitude_y_2[15:8];
-      distance_x_3 <= distance_x_2;
-      distance_y_3 <= distance_y_2;
-      distance_z_3 <= distance_z_2;
+      product_y_by_x_3 <= distance_y_2 * magnitude_x_2;
+      product_x_by_y_3 <= distance_x_2 * magnitude_y_2;
+      product_z_by_x_3 <= distance_z_2 * magnitude_x_2;
+      product_x_by_z_3 <= distance_x_2 * magnitude_z_2;
+      product_z_by_y_3 <= distance_z_2 * magnitude_y_2;
+      product_y_by_z_3 <= distance_y_2 * magnitude_z_2;
+      magnitude_x_3 <= magnitude_x_2;
+      magnitude_y_3 <= magnitude_y_2;
+      magnitude_z_3 <= magnitude_z_2;
       step_on_3 <= step_on_2;
       step_down_3 <= step_down_2;
       steps_3 <= 10'(count_x_2) + 10'(count_y_2) + 10'(count_z_2);
@@ -299,15 +255,19 @@ module omu_ray_setup
     end
   end
 
-  // add the halves
+  // keep only the sign-bearing part of each difference; its low 8 bits never change in the walk
+  assign difference_xy = $signed({1'b0, product_y_by_x_3}) - $signed({1'b0, product_x_by_y_3});
+  assign difference_xz = $signed({1'b0, product_z_by_x_3}) - $signed({1'b0, product_x_by_z_3});
+  assign difference_yz = $signed({1'b0, product_z_by_y_3}) - $signed({1'b0, product_y_by_z_3});
+
   always_ff @(posedge clk) begin
     if (ready_4) begin
-      scale_x_4 <= 32'(product_x_low_3) + {product_x_high_3, 8'd0};
-      scale_y_4 <= 32'(product_y_low_3) + {product_y_high_3, 8'd0};
-      scale_z_4 <= 32'(product_z_low_3) + {product_z_high_3, 8'd0};
-      distance_x_4 <= distance_x_3;
-      distance_y_4 <= distance_y_3;
-      distance_z_4 <= distance_z_3;
+      diff_xy_4 <= difference_xy >>> 8;
+      diff_xz_4 <= difference_xz >>> 8;
+      diff_yz_4 <= difference_yz >>> 8;
+      magnitude_x_4 <= magnitude_x_3;
+      magnitude_y_4 <= magnitude_y_3;
+      magnitude_z_4 <= magnitude_z_3;
       step_on_4 <= step_on_3;
       step_down_4 <= step_down_3;
       steps_4 <= steps_3;
@@ -318,67 +278,25 @@ module omu_ray_setup
     end
   end
 
-  // multiply distance by scale
-  always_ff @(posedge clk) begin
-    if (ready_5) begin
-      crossing_x_5 <= 41'(distance_x_4) * 41'(scale_x_4);
-      crossing_y_5 <= 41'(distance_y_4) * 41'(scale_y_4);
-      crossing_z_5 <= 41'(distance_z_4) * 41'(scale_z_4);
-      scale_x_5 <= scale_x_4;
-      scale_y_5 <= scale_y_4;
-      scale_z_5 <= scale_z_4;
-      step_on_5 <= step_on_4;
-      step_down_5 <= step_down_4;
-      steps_5 <= steps_4;
-      cell_x_5 <= cell_x_4;
-      cell_y_5 <= cell_y_4;
-      cell_z_5 <= cell_z_4;
-      max_range_5 <= max_range_4;
-    end
-  end
-
-  // keep only the sign-bearing part of each difference; the low 8 bits never change in the walk
-  assign difference_xy = $signed({2'b00, crossing_y_5}) - $signed({2'b00, crossing_x_5});
-  assign difference_xz = $signed({2'b00, crossing_z_5}) - $signed({2'b00, crossing_x_5});
-  assign difference_yz = $signed({2'b00, crossing_z_5}) - $signed({2'b00, crossing_y_5});
-
-  always_ff @(posedge clk) begin
-    if (ready_6) begin
-      diff_xy_6 <= difference_xy >>> 8;
-      diff_xz_6 <= difference_xz >>> 8;
-      diff_yz_6 <= difference_yz >>> 8;
-      scale_x_6 <= scale_x_5;
-      scale_y_6 <= scale_y_5;
-      scale_z_6 <= scale_z_5;
-      step_on_6 <= step_on_5;
-      step_down_6 <= step_down_5;
-      steps_6 <= steps_5;
-      cell_x_6 <= cell_x_5;
-      cell_y_6 <= cell_y_5;
-      cell_z_6 <= cell_z_5;
-      max_range_6 <= max_range_5;
-    end
-  end
-
   // hand the ray to the lowest free traverser
   assign traverser_load[0] = handoff && traverser_free[0];
   assign traverser_load[1] = handoff && traverser_free[1] && !traverser_free[0];
   assign traverser_load[2] = handoff && traverser_free[2] && (traverser_free[1:0] == 2'b00);
   assign traverser_load[3] = handoff && traverser_free[3] && (traverser_free[2:0] == 3'b000);
 
-  assign out_diff_xy = diff_xy_6;
-  assign out_diff_xz = diff_xz_6;
-  assign out_diff_yz = diff_yz_6;
-  assign out_scale_x = scale_x_6;
-  assign out_scale_y = scale_y_6;
-  assign out_scale_z = scale_z_6;
-  assign out_cell_x = cell_x_6;
-  assign out_cell_y = cell_y_6;
-  assign out_cell_z = cell_z_6;
-  assign out_step_on = step_on_6;
-  assign out_step_down = step_down_6;
-  assign out_steps = steps_6;
-  assign out_max_range = max_range_6;
-  assign empty = !(valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6);
+  assign out_diff_xy = diff_xy_4;
+  assign out_diff_xz = diff_xz_4;
+  assign out_diff_yz = diff_yz_4;
+  assign out_magnitude_x = magnitude_x_4;
+  assign out_magnitude_y = magnitude_y_4;
+  assign out_magnitude_z = magnitude_z_4;
+  assign out_cell_x = cell_x_4;
+  assign out_cell_y = cell_y_4;
+  assign out_cell_z = cell_z_4;
+  assign out_step_on = step_on_4;
+  assign out_step_down = step_down_4;
+  assign out_steps = steps_4;
+  assign out_max_range = max_range_4;
+  assign empty = !(valid_1 || valid_2 || valid_3 || valid_4);
 
 endmodule

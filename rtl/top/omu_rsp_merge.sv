@@ -58,6 +58,7 @@ module omu_rsp_merge
   logic                                 arrived;
   logic [15:0]                          voxel_entry;
   logic [47:0]                          status_word;
+  logic                                 output_free;
   logic                                 output_load;
 
   // register the response links
@@ -137,8 +138,9 @@ module omu_rsp_merge
     end
   end
 
-  // response output register
-  assign output_load = entry_filled[read_pointer] && (!qry_rsp_valid || qry_rsp_ready);
+  // response output register; the planner's ready only selects between two registered values
+  assign output_free = !qry_rsp_valid || qry_rsp_ready;
+  assign output_load = output_free && entry_filled[read_pointer];
   assign response_taken = qry_rsp_valid && qry_rsp_ready;
 
   always_ff @(posedge clk) begin
@@ -153,12 +155,16 @@ module omu_rsp_merge
   always_ff @(posedge clk) begin
     if (!rst_n || reset) begin
       qry_rsp_valid <= 1'b0;
+    end else if (output_free) begin
+      qry_rsp_valid <= entry_filled[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       qry_rsp_data <= '0;
-    end else if (output_load) begin
-      qry_rsp_valid <= 1'b1;
+    end else if (output_free) begin
       qry_rsp_data <= {1'b0, entry_status[read_pointer], entry_tag[read_pointer], entry_payload[read_pointer]};
-    end else if (qry_rsp_ready) begin
-      qry_rsp_valid <= 1'b0;
     end
   end
 

@@ -60,12 +60,12 @@ module omu_top
   logic [TRAVERSERS-1:0]  traverser_free;
   logic [TRAVERSERS-1:0]  traverser_load;
   logic [TRAVERSERS-1:0]  traverser_idle;
-  logic signed [42:0]     setup_diff_xy;
-  logic signed [42:0]     setup_diff_xz;
-  logic signed [42:0]     setup_diff_yz;
-  logic [31:0]            setup_scale_x;
-  logic [31:0]            setup_scale_y;
-  logic [31:0]            setup_scale_z;
+  logic signed [25:0]     setup_diff_xy;
+  logic signed [25:0]     setup_diff_xz;
+  logic signed [25:0]     setup_diff_yz;
+  logic [15:0]            setup_magnitude_x;
+  logic [15:0]            setup_magnitude_y;
+  logic [15:0]            setup_magnitude_z;
   logic signed [9:0]      setup_cell_x;
   logic signed [9:0]      setup_cell_y;
   logic signed [9:0]      setup_cell_z;
@@ -190,9 +190,9 @@ module omu_top
     .out_diff_xy     (setup_diff_xy),
     .out_diff_xz     (setup_diff_xz),
     .out_diff_yz     (setup_diff_yz),
-    .out_scale_x     (setup_scale_x),
-    .out_scale_y     (setup_scale_y),
-    .out_scale_z     (setup_scale_z),
+    .out_magnitude_x     (setup_magnitude_x),
+    .out_magnitude_y     (setup_magnitude_y),
+    .out_magnitude_z     (setup_magnitude_z),
     .out_cell_x      (setup_cell_x),
     .out_cell_y      (setup_cell_y),
     .out_cell_z      (setup_cell_z),
@@ -210,9 +210,9 @@ module omu_top
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
     .load_diff_yz    (setup_diff_yz),
-    .load_scale_x    (setup_scale_x),
-    .load_scale_y    (setup_scale_y),
-    .load_scale_z    (setup_scale_z),
+    .load_magnitude_x    (setup_magnitude_x),
+    .load_magnitude_y    (setup_magnitude_y),
+    .load_magnitude_z    (setup_magnitude_z),
     .load_cell_x     (setup_cell_x),
     .load_cell_y     (setup_cell_y),
     .load_cell_z     (setup_cell_z),
@@ -235,9 +235,9 @@ module omu_top
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
     .load_diff_yz    (setup_diff_yz),
-    .load_scale_x    (setup_scale_x),
-    .load_scale_y    (setup_scale_y),
-    .load_scale_z    (setup_scale_z),
+    .load_magnitude_x    (setup_magnitude_x),
+    .load_magnitude_y    (setup_magnitude_y),
+    .load_magnitude_z    (setup_magnitude_z),
     .load_cell_x     (setup_cell_x),
     .load_cell_y     (setup_cell_y),
     .load_cell_z     (setup_cell_z),
@@ -260,9 +260,9 @@ module omu_top
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
     .load_diff_yz    (setup_diff_yz),
-    .load_scale_x    (setup_scale_x),
-    .load_scale_y    (setup_scale_y),
-    .load_scale_z    (setup_scale_z),
+    .load_magnitude_x    (setup_magnitude_x),
+    .load_magnitude_y    (setup_magnitude_y),
+    .load_magnitude_z    (setup_magnitude_z),
     .load_cell_x     (setup_cell_x),
     .load_cell_y     (setup_cell_y),
     .load_cell_z     (setup_cell_z),
@@ -285,9 +285,9 @@ module omu_top
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
     .load_diff_yz    (setup_diff_yz),
-    .load_scale_x    (setup_scale_x),
-    .load_scale_y    (setup_scale_y),
-    .load_scale_z    (setup_scale_z),
+    .load_magnitude_x    (setup_magnitude_x),
+    .load_magnitude_y    (setup_magnitude_y),
+    .load_magnitude_z    (setup_magnitude_z),
     .load_cell_x     (setup_cell_x),
     .load_cell_y     (setup_cell_y),
     .load_cell_z     (setup_cell_z),

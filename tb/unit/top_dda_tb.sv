@@ -20,12 +20,12 @@ module top_dda_tb;
   logic [TRAVERSERS-1:0]  traverser_free;
   logic [TRAVERSERS-1:0]  traverser_load;
   logic [TRAVERSERS-1:0]  traverser_idle;
-  logic signed [42:0]     diff_xy;
-  logic signed [42:0]     diff_xz;
-  logic signed [42:0]     diff_yz;
-  logic [31:0]            scale_x;
-  logic [31:0]            scale_y;
-  logic [31:0]            scale_z;
+  logic signed [25:0]     diff_xy;
+  logic signed [25:0]     diff_xz;
+  logic signed [25:0]     diff_yz;
+  logic [15:0]            magnitude_x;
+  logic [15:0]            magnitude_y;
+  logic [15:0]            magnitude_z;
   logic signed [9:0]      cell_x;
   logic signed [9:0]      cell_y;
   logic signed [9:0]      cell_z;
@@ -85,9 +85,9 @@ module top_dda_tb;
     .out_diff_xy     (diff_xy),
     .out_diff_xz     (diff_xz),
     .out_diff_yz     (diff_yz),
-    .out_scale_x     (scale_x),
-    .out_scale_y     (scale_y),
-    .out_scale_z     (scale_z),
+    .out_magnitude_x     (magnitude_x),
+    .out_magnitude_y     (magnitude_y),
+    .out_magnitude_z     (magnitude_z),
     .out_cell_x      (cell_x),
     .out_cell_y      (cell_y),
     .out_cell_z      (cell_z),
@@ -106,9 +106,9 @@ module top_dda_tb;
       .load_diff_xy    (diff_xy),
       .load_diff_xz    (diff_xz),
       .load_diff_yz    (diff_yz),
-      .load_scale_x    (scale_x),
-      .load_scale_y    (scale_y),
-      .load_scale_z    (scale_z),
+      .load_magnitude_x    (magnitude_x),
+      .load_magnitude_y    (magnitude_y),
+      .load_magnitude_z    (magnitude_z),
       .load_cell_x     (cell_x),
       .load_cell_y     (cell_y),
       .load_cell_z     (cell_z),
@@ -196,8 +196,53 @@ module top_dda_tb;
     sent_rays.push_back(ray);
   endtask
 
-  // follow each ray from setup to its traverser
+  function automatic bit start_seen(int k);
+    case (k)
+      0: return g_dda[0].u_dda.start;
+      1: return g_dda[1].u_dda.start;
+      2: return g_dda[2].u_dda.start;
+      default: return g_dda[3].u_dda.start;
+    endcase
+  endfunction
+
+  // random stalls of the crossbar
   always @(posedge clk) begin
+    #1;
+    for (int k = 0; k < TRAVERSERS; k++) begin
+      update_grant[k] = ($urandom_range(0, 99) >= stall_percent);
+    end
+  end
+
+  // check granted updates, then follow rays from setup to their traversers, in that order
+  always @(posedge clk) begin
+    check_updates();
+    follow_rays();
+  end
+
+  task automatic check_updates();
+    if (!reset) begin
+      for (int k = 0; k < TRAVERSERS; k++) begin
+        if (update_valid[k] && update_grant[k]) begin
+          int found;
+          found = -1;
+          for (int i = 0; i < active_rays[k].updates.size(); i++) begin
+            if (found < 0 && active_rays[k].updates[i].voxel == update_cell[k] && active_rays[k].updates[i].hit == update_hit[k]) begin
+              found = i;
+            end
+          end
+          if (found < 0) begin
+            $error("traverser %0d: unexpected update cell %h hit %0d in ray %0d", k, update_cell[k], update_hit[k], active_rays[k].number);
+            errors++;
+          end else begin
+            active_rays[k].updates.delete(found);
+            updates_checked++;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic follow_rays();
     if (!reset) begin
       for (int k = 0; k < TRAVERSERS; k++) begin
         if (start_seen(k)) begin
@@ -227,48 +272,7 @@ module top_dda_tb;
         end
       end
     end
-  end
-
-  function automatic bit start_seen(int k);
-    case (k)
-      0: return g_dda[0].u_dda.start;
-      1: return g_dda[1].u_dda.start;
-      2: return g_dda[2].u_dda.start;
-      default: return g_dda[3].u_dda.start;
-    endcase
-  endfunction
-
-  // random stalls of the crossbar
-  always @(posedge clk) begin
-    #1;
-    for (int k = 0; k < TRAVERSERS; k++) begin
-      update_grant[k] = ($urandom_range(0, 99) >= stall_percent);
-    end
-  end
-
-  // check every granted update against the ray its traverser holds
-  always @(posedge clk) begin
-    if (!reset) begin
-      for (int k = 0; k < TRAVERSERS; k++) begin
-        if (update_valid[k] && update_grant[k]) begin
-          int found;
-          found = -1;
-          for (int i = 0; i < active_rays[k].updates.size(); i++) begin
-            if (found < 0 && active_rays[k].updates[i].voxel == update_cell[k] && active_rays[k].updates[i].hit == update_hit[k]) begin
-              found = i;
-            end
-          end
-          if (found < 0) begin
-            $error("traverser %0d: unexpected update cell %h hit %0d in ray %0d", k, update_cell[k], update_hit[k], active_rays[k].number);
-            errors++;
-          end else begin
-            active_rays[k].updates.delete(found);
-            updates_checked++;
-          end
-        end
-      end
-    end
-  end
+  endtask
 
   initial begin
     int rays;

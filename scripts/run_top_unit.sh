@@ -1,0 +1,86 @@
+#!/bin/bash
+# Top-level unit tests
+#
+# Builds and runs every tb/unit/top_*_tb.sv bench with Verilator and with the
+# four-state simulator. The benches that hold the whole top need omu_slice: the
+# slice RTL in rtl/slice/ when it is there, else the file named by
+# OMU_SLICE_MODEL. Without either, those benches fail.
+
+set -u
+cd "$(dirname "$0")/.."
+
+work=build/top_unit
+mkdir -p "$work"
+failures=0
+
+# slice sources for the benches that hold the whole top
+slice_files=()
+if [ -f rtl/slice/omu_slice.sv ]; then
+  for file in rtl/common/*.sv rtl/slice/*.sv tb/macros/*.v; do
+    [ "$file" = rtl/common/omu_pkg.sv ] || slice_files+=("$file")
+  done
+  echo "run_top_unit: slice from rtl/slice"
+elif [ -n "${OMU_SLICE_MODEL:-}" ] && [ -f "$OMU_SLICE_MODEL" ]; then
+  slice_files=("$OMU_SLICE_MODEL")
+  echo "run_top_unit: slice from $OMU_SLICE_MODEL"
+else
+  echo "run_top_unit: no slice RTL and no OMU_SLICE_MODEL; the top benches will fail"
+fi
+
+top_files=(rtl/top/*.sv)
+
+# run one bench in both simulators
+run_bench() {
+  local bench=$1
+  shift
+  local files=("$@")
+  local log
+  local absolute=()
+  local file
+
+  for file in "${files[@]}"; do
+    absolute+=("$(realpath "$file")")
+  done
+
+  echo "run_top_unit: $bench: building with Verilator"
+  log=$work/$bench.verilator.log
+  if verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module "$bench" \
+      -Mdir "$work/$bench.obj" "${files[@]}" > "$log" 2>&1 \
+      && "$work/$bench.obj/V$bench" ${BENCH_ARGS:-} >> "$log" 2>&1 \
+      && grep -q "^$bench: PASS" "$log"; then
+    echo "run_top_unit: $bench: Verilator PASS"
+  else
+    echo "run_top_unit: $bench: Verilator FAIL (see $log)"
+    failures=$((failures + 1))
+  fi
+
+  echo "run_top_unit: $bench: running the four-state simulator"
+  log=$work/$bench.poppy.log
+  if (cd "$work" && poppy sim --threads 4 --build-threads 4 --top "$bench" \
+      "${absolute[@]}" ${BENCH_ARGS:-}) > "$log" 2>&1 \
+      && grep -q "^$bench: PASS" "$log"; then
+    echo "run_top_unit: $bench: four-state PASS"
+  else
+    echo "run_top_unit: $bench: four-state FAIL (see $log)"
+    failures=$((failures + 1))
+  fi
+}
+
+run_bench top_dda_tb rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv rtl/top/omu_ray_setup.sv rtl/top/omu_dda.sv tb/unit/top_dda_tb.sv
+run_bench top_xbar_tb rtl/common/omu_pkg.sv rtl/top/omu_xbar.sv tb/unit/top_xbar_tb.sv
+
+if [ ${#slice_files[@]} -eq 0 ]; then
+  echo "run_top_unit: top_link_tb: FAIL, no slice"
+  echo "run_top_unit: top_path_tb: FAIL, no slice"
+  failures=$((failures + 4))
+else
+  run_bench top_link_tb rtl/common/omu_pkg.sv "${slice_files[@]}" "${top_files[@]}" tb/unit/top_link_tb.sv
+  run_bench top_path_tb rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv "${slice_files[@]}" "${top_files[@]}" tb/unit/top_path_tb.sv
+fi
+
+if [ $failures -eq 0 ]; then
+  echo "run_top_unit: PASS"
+  exit 0
+fi
+echo "run_top_unit: FAIL, $failures runs failed"
+exit 1
