@@ -1,0 +1,117 @@
+# Place-and-route flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+SLICE_DIR := build/omu_slice
+TOP_DIR := build/omu_top
+SLICE_NETLIST ?= $(SLICE_DIR)/synth.v
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+SLICE_SDC ?= constraints/omu_slice.func.sdc
+TOP_SDC ?= constraints/omu_top.func.sdc
+
+FLOW_COMMON := flow/common.tcl
+SLICE_SETTINGS := flow/slice/settings.tcl
+TOP_SETTINGS := flow/top/settings.tcl
+
+.PHONY: floorplan-slice place-slice cts-trial-slice views-slice floorplan-check-slice
+.PHONY: floorplan-top place-top cts-trial-top floorplan-check-top
+.PHONY: flow-stamp-force
+
+floorplan-slice: $(SLICE_DIR)/3_scan.odb
+place-slice: $(SLICE_DIR)/4_place.odb
+cts-trial-slice: $(SLICE_DIR)/5_cts_trial.odb
+views-slice: $(SLICE_DIR)/omu_slice.lef
+
+floorplan-top: $(TOP_DIR)/3_scan.odb
+place-top: $(TOP_DIR)/4_place.odb
+cts-trial-top: $(TOP_DIR)/5_cts_trial.odb
+
+floorplan-check-slice: $(SLICE_DIR)/4_place.odb
+	$(PYTHON) scripts/floorplan_check.py slice $(SLICE_DIR)/4_place.def $(SLICE_SETTINGS)
+
+floorplan-check-top: $(TOP_DIR)/4_place.odb
+	$(PYTHON) scripts/floorplan_check.py top $(TOP_DIR)/4_place.def $(TOP_SETTINGS)
+
+# Content stamps: a stage's .stamp changes only when the content of its inputs does
+# Write the stamp of a stage from the sums of its inputs
+define flow_stamp
+	@mkdir -p $(@D)/logs
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Run one stage script, keep its log and time, and drop its outputs if it fails
+# scan_en is left free, so that its buffer tree is built and shift paths are timed
+# usage: $(call flow_run,LEVEL,DIR,NETLIST,SDC,SCRIPT,STAGE)
+define flow_run
+	@test -n "$(strip $(PNR))" || { echo "flow: PNR is not set (tools/tools.mk)"; exit 1; }
+	@echo "flow: $(2) $(6)"
+	@start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
+	FLOW_STAGE=$(7) FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef \
+	SDC_SCAN_ENABLE_FREE=1 $(PNR) $(PNR_OPTIONS) $(5) > $(2)/logs/$(6).log 2>&1 || \
+	{ echo "flow: $(6) failed, see $(2)/logs/$(6).log"; rm -f $(2)/$(6).odb $(2)/$(6).def; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(6) $$seconds s" >> $(2)/logs/times.txt; \
+	echo "flow: $(6) done in $$seconds s"
+endef
+
+# Slice stages
+$(SLICE_DIR)/1_floorplan.stamp: flow-stamp-force
+	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_NETLIST) $(SLICE_SDC))
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/1_floorplan.stamp
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/floorplan.tcl,1_floorplan,floorplan)
+
+$(SLICE_DIR)/2_pdn.stamp: $(SLICE_DIR)/1_floorplan.odb flow-stamp-force
+	$(call flow_stamp,flow/pdn.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/1_floorplan.odb)
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_pdn.stamp
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/pdn.tcl,2_pdn,pdn)
+
+$(SLICE_DIR)/3_scan.stamp: $(SLICE_DIR)/2_pdn.odb flow-stamp-force
+	$(call flow_stamp,flow/scan.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/2_pdn.odb)
+$(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/3_scan.stamp
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/scan.tcl,3_scan,scan)
+
+$(SLICE_DIR)/4_place.stamp: $(SLICE_DIR)/3_scan.odb flow-stamp-force
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/3_scan.odb)
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.stamp
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/place.tcl,4_place,place)
+
+$(SLICE_DIR)/5_cts_trial.stamp: $(SLICE_DIR)/4_place.odb flow-stamp-force
+	$(call flow_stamp,flow/cts_trial.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/4_place.odb)
+$(SLICE_DIR)/5_cts_trial.odb: $(SLICE_DIR)/5_cts_trial.stamp
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/cts_trial.tcl,5_cts_trial,cts_trial)
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/4_place.odb flow-stamp-force
+	$(call flow_stamp,flow/write_views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/4_place.odb)
+$(SLICE_DIR)/omu_slice.lef: $(SLICE_DIR)/views.stamp
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/write_views.tcl,views,views)
+
+# Top stages, on the slice's abstract
+$(TOP_DIR)/1_floorplan.stamp: $(SLICE_DIR)/omu_slice.lef flow-stamp-force
+	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/omu_slice.lef)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
+	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/floorplan.tcl,1_floorplan,floorplan)
+
+$(TOP_DIR)/2_pdn.stamp: $(TOP_DIR)/1_floorplan.odb flow-stamp-force
+	$(call flow_stamp,flow/pdn.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR)/1_floorplan.odb)
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.stamp
+	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/pdn.tcl,2_pdn,pdn)
+
+$(TOP_DIR)/3_scan.stamp: $(TOP_DIR)/2_pdn.odb flow-stamp-force
+	$(call flow_stamp,flow/scan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR)/2_pdn.odb)
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.stamp
+	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/scan.tcl,3_scan,scan)
+
+$(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_scan.odb flow-stamp-force
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
+	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/place.tcl,4_place,place)
+
+$(TOP_DIR)/5_cts_trial.stamp: $(TOP_DIR)/4_place.odb flow-stamp-force
+	$(call flow_stamp,flow/cts_trial.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR)/4_place.odb)
+$(TOP_DIR)/5_cts_trial.odb: $(TOP_DIR)/5_cts_trial.stamp
+	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/cts_trial.tcl,5_cts_trial,cts_trial)
+
+flow-stamp-force:

@@ -1,0 +1,173 @@
+# Scan insertion
+
+# Swap every flop for its scan twin, tying scan enable to scan_en
+# ASAP7's scan flops have only QN: a DFFHQN keeps its output net, and a
+# DFFHQx4 gets an inverter behind QN to rebuild Q.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set inverted 0
+  set missing {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    if {[regexp {^ICG} $master_name]} {
+      continue
+    }
+    if {[regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+      set scan_name SDFH${drive}_ASAP7_75t_$vt
+      set output QN
+    } elseif {[regexp {^DFFHQ(x\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+      set scan_name SDFH${drive}_ASAP7_75t_$vt
+      set output Q
+    } else {
+      lappend missing "[$inst getName] ($master_name)"
+      continue
+    }
+
+    # Record the old connections
+    set name [$inst getName]
+    set data_net [[$inst findITerm D] getNet]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set output_net [[$inst findITerm $output] getNet]
+    odb::dbInst_destroy $inst
+
+    # Build the scan flop in its place
+    set flop [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+    [$flop findITerm D] connect $data_net
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm SE] connect $enable_net
+    if {$output eq "QN"} {
+      if {$output_net ne "NULL"} {
+        [$flop findITerm QN] connect $output_net
+      }
+    } else {
+      set inverse_net [odb::dbNet_create $block ${name}_scan_inverse]
+      [$flop findITerm QN] connect $inverse_net
+      set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] ${name}_scan_inverter]
+      [$inverter findITerm A] connect $inverse_net
+      if {$output_net ne "NULL"} {
+        [$inverter findITerm Y] connect $output_net
+      }
+      incr inverted
+    }
+    incr swapped
+  }
+  if {[llength $missing] > 0} {
+    error "flops without a scan twin: [join $missing {, }]"
+  }
+  puts "scan: swapped $swapped flops, $inverted with an inverter for Q"
+}
+
+# Give the instance's centre in microns
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Stitch the scan flops into chains by location
+# The flops are cut into strips by x, one a chain with equal counts. Each
+# chain runs south along the west half of its strip and back north along the
+# east half, so it starts and ends at the north edge where the scan pins are.
+# A chain's head is the port scan_in[i]; its tail is the port scan_out[i] in
+# a slice, or the scan_in[i] pin of the first slice at the top.
+proc stitch_scan_chains {chains tail_instance report_file} {
+  set block [ord::get_db_block]
+
+  # Collect the scan flops and their places
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      lassign [centre_of $inst] x y
+      lappend flops [list [$inst getName] $x $y]
+    }
+  }
+  set count [llength $flops]
+  if {$count < $chains} {
+    error "only $count scan flops for $chains chains"
+  }
+  set flops [lsort -integer -index 1 $flops]
+
+  set report [open $report_file w]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    # Take this chain's strip
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set strip [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # Order it down the west half and up the east half
+    set half [expr {$length / 2}]
+    set west [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set order [concat $west $east]
+
+    # Connect each scan input to the one before
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set names {}
+    foreach item $order {
+      set flop [$block findInst [lindex $item 0]]
+      [$flop findITerm SI] connect $previous_net
+      set output [$flop findITerm QN]
+      set previous_net [$output getNet]
+      if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block [lindex $item 0]_scan_out]
+        $output connect $previous_net
+      }
+      lappend names [lindex $item 0]
+    }
+
+    # Move the tail onto the last flop's output
+    if {$tail_instance eq ""} {
+      set tail [$block findBTerm "scan_out\[$chain\]"]
+    } else {
+      set tail [[$block findInst $tail_instance] findITerm "scan_in\[$chain\]"]
+    }
+    set old_net [$tail getNet]
+    $tail disconnect
+    $tail connect $previous_net
+    remove_dead_ties $old_net
+
+    puts $report "chain $chain length $length [join $names { }]"
+  }
+  close $report
+  puts "scan: stitched $count flops into $chains chains"
+}
+
+# Remove a net that drives nothing any more, with the tie cells on it
+proc remove_dead_ties {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  foreach tie $ties {
+    if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Run the swap as its own stage
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "scan"} {
+  source [file dirname [info script]]/common.tcl
+  load_stage 2_pdn
+  swap_scan_flops
+  save_stage 3_scan
+}

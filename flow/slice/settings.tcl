@@ -1,0 +1,72 @@
+# Map slice settings
+
+set design omu_slice
+
+# Outline
+set die_width 168.0
+set die_height 116.0
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Group banks along the south edge, in pairs that face their logic columns
+set bank_master fakeram_256x128
+set bitmap_master fakeram_32x46
+
+# Link pins on the north edge
+set pin_layer M5
+set pin_edge north
+
+# Supply grid
+set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set supply_pin_layer M5
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M5
+
+# Scan
+set scan_chains 16
+
+# Placement
+set place_density 0.62
+set target_utilization 52.0
+set utilization_tolerance 5.0
+
+# Trial clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set insertion_limit_ps 230
+
+# Floorplan details
+set core_margin 0.0
+set macro_halo 2.0
+set bitmap_offset 8.0
+set pin_tracks {offset 0.012 pitch 0.048}
+set pin_size {0.024 0.5}
+
+# Keep pins off the M5 supply straps, with 0.06 um to spare
+set pin_keep_out {}
+for {set strap $strap_offset} {$strap < $die_width} {set strap [expr {$strap + $strap_pitch}]} {
+  lappend pin_keep_out [expr {$strap - 0.06}] [expr {$strap + 2 * $strap_width + $strap_spacing + 0.06}]
+}
+
+# Pin groups: port pattern, then span along the north edge in um
+# Each chain's scan pins sit over its strip of the slice.
+set pin_groups {}
+set strip_width [expr {$die_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set middle [expr {($chain + 0.5) * $strip_width}]
+  lappend pin_groups [list "scan_in\\\[$chain\\\]" [expr {$middle - 0.6}] $middle]
+  lappend pin_groups [list "scan_out\\\[$chain\\\]" $middle [expr {$middle + 0.6}]]
+}
+lappend pin_groups {clk 83.5 84.5}
+lappend pin_groups {rst_n 81.0 82.0}
+lappend pin_groups {scan_en 86.0 87.0}
+lappend pin_groups {req_lane0* 8.0 44.0}
+lappend pin_groups {req_lane1* 44.0 80.0}
+lappend pin_groups {rsp_* 90.0 130.0}

@@ -1,0 +1,368 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+PLATFORM_LEFS = [
+    "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "lef/fakeram_256x128.lef",
+    "lef/fakeram_32x46.lef",
+]
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+BANK_MASTER = "fakeram_256x128"
+BITMAP_MASTER = "fakeram_32x46"
+SLICE_MASTER = "omu_slice"
+PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+
+
+def read_settings(path):
+    """Read the plain 'set NAME VALUE' lines of a settings file."""
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set (\w+) (.+?)\s*$", line)
+            if match:
+                value = match.group(2).strip("{}")
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    """Give each macro's width and height in microns."""
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    """Read die, rows, components, pins and nets of a placed DEF."""
+    design = {"rows": [], "components": {}, "pins": {}, "supply_pins": {}, "nets": {}, "routed_layers": set()}
+    with open(path) as handle:
+        text = handle.read()
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    dbu = design["dbu"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / dbu for value in die.groups())
+
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, _ = row.groups()
+        x0 = int(x) / dbu
+        y0 = int(y) / dbu
+        design["rows"].append((x0, y0, x0 + int(count_x) * int(step_x) / dbu, y0 + ROW_HEIGHT))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = (master, status, int(x) / dbu, int(y) / dbu, orient)
+        elif re.search(r"-\s+\S+\s+\S+", item):
+            name, master = re.search(r"-\s+(\S+)\s+(\S+)", item).groups()
+            design["components"][name] = (master, "UNPLACED", None, None, None)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for item in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+\+ NET", item)
+        if not match:
+            continue
+        name = match.group(1)
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        if re.search(r"\+ USE (POWER|GROUND)", item):
+            design["supply_pins"][name] = layer.group(1) if layer else None
+            continue
+        design["pins"][name] = (
+            layer.group(1) if layer else None,
+            int(place.group(1)) / dbu if place else None,
+            int(place.group(2)) / dbu if place else None,
+        )
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for item in (section.group(1).split(";\n") if section else []):
+        match = re.search(r"-\s+(\S+)", item)
+        if not match:
+            continue
+        terms = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", item.split("+")[0])
+        design["nets"][match.group(1)] = [(inst, pin) for inst, pin in terms]
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item):
+            design["routed_layers"].add(layer)
+    return design
+
+
+def box_of(component, sizes):
+    """Give a placed component's box, turned as placed."""
+    master, _, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(first, second):
+    return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and \
+        first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-3
+
+
+class Check:
+    def __init__(self):
+        self.misses = 0
+
+    def expect(self, condition, text):
+        print(("  ok    " if condition else "  MISS  ") + text)
+        if not condition:
+            self.misses += 1
+
+
+def trace_chains(design, chains, level):
+    """Follow each chain from scan_in[i] through scan flops, buffers and inverters."""
+    terms_of = defaultdict(dict)
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            terms_of[inst][pin] = net
+    components = design["components"]
+    lengths = []
+    for chain in range(chains):
+        head = "scan_in[%d]" % chain
+        if level == "slice":
+            tail = ("PIN", "scan_out[%d]" % chain)
+        else:
+            tail = ("u_slice_0", "scan_in[%d]" % chain)
+        net = next((n for n, t in design["nets"].items() if ("PIN", head) in t), None)
+        if net is None:
+            lengths.append(None)
+            continue
+        length = 0
+        seen = set()
+        while True:
+            # Search the net and the buffers behind it for the next scan input or the tail
+            frontier = [net]
+            found_flop = None
+            found_tail = False
+            visited = set()
+            while frontier:
+                current = frontier.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in design["nets"].get(current, []):
+                    if (inst, pin) == tail:
+                        found_tail = True
+                    elif inst in components and components[inst][0].startswith("SDFH") and pin == "SI":
+                        found_flop = inst
+                    elif inst in components and PASS_CELLS.match(components[inst][0]) and pin == "A":
+                        output = terms_of[inst].get("Y")
+                        if output:
+                            frontier.append(output)
+            if found_tail and found_flop is None:
+                break
+            if found_flop is None or found_flop in seen:
+                length = None
+                break
+            seen.add(found_flop)
+            length += 1
+            net = terms_of[found_flop].get("QN")
+            if net is None:
+                length = None
+                break
+        lengths.append(length)
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets")
+    parser.add_argument("level", choices=["slice", "top"])
+    parser.add_argument("def_file")
+    parser.add_argument("settings")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the slice abstract")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+    lefs = [os.path.join(platform, path) for path in PLATFORM_LEFS] + args.lef
+    if args.level == "top" and not args.lef:
+        lefs.append("build/omu_slice/omu_slice.lef")
+    for path in [args.def_file, args.settings] + lefs:
+        if not os.path.exists(path):
+            print("floorplan check: missing %s" % path)
+            return 2
+    print("floorplan check: reading %s" % args.def_file)
+    sizes = read_lef_sizes(lefs)
+    design = read_def(args.def_file)
+    check = Check()
+    components = design["components"]
+
+    unknown = sorted({c[0] for c in components.values() if c[0] not in sizes})
+    check.expect(not unknown, "every master has a LEF size %s" % (unknown[:5] if unknown else ""))
+    unplaced = [name for name, c in components.items() if c[1] == "UNPLACED"]
+    check.expect(not unplaced, "every instance is placed (%d unplaced)" % len(unplaced))
+    if unknown or unplaced:
+        print("floorplan check: %d misses" % check.misses)
+        return 1
+
+    # Outline
+    die = design["die"]
+    die_width = float(settings["die_width"])
+    die_height = float(settings["die_height"])
+    print("outline")
+    check.expect(abs(die[2] - die[0] - die_width) < 0.01 and abs(die[3] - die[1] - die_height) < 0.01,
+                 "die %.3f x %.3f um, settings %.3f x %.3f" % (die[2] - die[0], die[3] - die[1], die_width, die_height))
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # Macros
+    print("macros")
+    macro_master = BANK_MASTER if args.level == "slice" else SLICE_MASTER
+    macros = {name: c for name, c in components.items()
+              if c[0] in (BANK_MASTER, BITMAP_MASTER, SLICE_MASTER)}
+    boxes = {name: box_of(c, sizes) for name, c in macros.items()}
+    halo = float(settings["macro_halo"])
+    for name, box in sorted(boxes.items()):
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and \
+            box[2] <= core[2] + 0.06 and box[3] <= core[3] + 0.3
+        grid = on_grid(box[0] - core[0], SITE_WIDTH) and on_grid(box[1] - core[1], ROW_HEIGHT)
+        check.expect(inside and grid, "%s inside the core and on the placement grid at (%.3f, %.3f)" % (name, box[0], box[1]))
+        clashes = [other for other in boxes if other != name and overlap(box, boxes[other])]
+        check.expect(not clashes, "%s overlaps no macro" % name)
+
+    # Keep-outs
+    print("keep-outs")
+    halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    intruders = []
+    for name, component in components.items():
+        if name in macros:
+            continue
+        box = box_of(component, sizes)
+        if any(overlap(box, keep_out) for keep_out in halos):
+            intruders.append(name)
+    check.expect(not intruders, "no cell within %.1f um of a macro (%d inside, e.g. %s)" % (halo, len(intruders), intruders[:3]))
+
+    # Utilization
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in components.items() if n not in macros)
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
+    if args.level == "slice":
+        print("utilization")
+        utilization = 100.0 * (cell_area + macro_area) / core_area
+        target = float(settings["target_utilization"])
+        tolerance = float(settings["utilization_tolerance"])
+        check.expect(abs(utilization - target) <= tolerance,
+                     "cells %.0f um2 and macros %.0f um2 over core %.0f um2: %.1f%%, target %.1f +- %.1f"
+                     % (cell_area, macro_area, core_area, utilization, target, tolerance))
+
+    # Bank and slice placement
+    if args.level == "slice":
+        print("banks")
+        banks = sorted((boxes[n][0], n) for n in macros if macros[n][0] == BANK_MASTER)
+        check.expect(len(banks) == 4, "four banks (%d)" % len(banks))
+        bank_height = sizes[BANK_MASTER][1]
+        for _, name in banks:
+            box = boxes[name]
+            orient = macros[name][4]
+            check.expect(abs(box[1] - core[1]) < 1e-3, "%s on the south edge (y %.3f)" % (name, box[1]))
+            # R0 has the pins on the west edge, MY on the east edge
+            if orient == "N":
+                edge, step = box[0], -1
+            elif orient == "FN":
+                edge, step = box[2], 1
+            else:
+                check.expect(False, "%s turned %s, pins not on a vertical edge" % (name, orient))
+                continue
+            probe = (min(edge, edge + 10 * step), box[1] + 1, max(edge, edge + 10 * step), box[3] - 1)
+            blocked = probe[0] < core[0] - 1e-6 or probe[2] > core[2] + 1e-6 or \
+                any(overlap(probe, boxes[other]) for other in boxes if other != name)
+            check.expect(not blocked, "%s (%s) pin edge at x %.2f faces 10 um of logic column" % (name, orient, edge))
+        bitmaps = [n for n in macros if macros[n][0] == BITMAP_MASTER]
+        check.expect(len(bitmaps) == 1, "one bitmap (%d)" % len(bitmaps))
+        for name in bitmaps:
+            check.expect(boxes[name][1] >= core[1] + bank_height, "%s in the north band (y %.2f)" % (name, boxes[name][1]))
+    else:
+        print("slices")
+        columns = [float(v) for v in settings["slice_columns"].split()]
+        rows = [float(v) for v in settings["slice_rows"].split()]
+        slices = {n: macros[n] for n in macros if macros[n][0] == SLICE_MASTER}
+        check.expect(len(slices) == 8, "eight slices (%d)" % len(slices))
+        for name, component in sorted(slices.items()):
+            box = boxes[name]
+            south = abs(box[1] - rows[0]) < 0.1
+            north = abs(box[1] - rows[1]) < 0.1
+            column = any(abs(box[0] - x) < 0.1 for x in columns)
+            expected = "N" if south else "FS"
+            check.expect(column and (south or north) and component[4] == expected,
+                         "%s at (%.2f, %.2f) %s, %s row wants %s" % (name, box[0], box[1], component[4],
+                                                                   "south" if south else "north", expected))
+
+    # Pins
+    print("pins")
+    edge = settings["pin_edge"]
+    layer = settings["pin_layer"]
+    bad_pins = []
+    for name, (pin_layer, x, y) in design["pins"].items():
+        if x is None or pin_layer != layer:
+            bad_pins.append(name)
+        elif edge == "north" and abs(y - die[3]) > 1e-3:
+            bad_pins.append(name)
+        elif edge == "west" and abs(x - die[0]) > 1e-3:
+            bad_pins.append(name)
+    check.expect(not bad_pins and design["pins"],
+                 "%d pins on the %s edge on %s (%d elsewhere, e.g. %s)" % (len(design["pins"]), edge, layer, len(bad_pins), bad_pins[:3]))
+    supply_layer = settings["supply_pin_layer"]
+    check.expect(sorted(design["supply_pins"]) == ["VDD", "VSS"] and
+                 all(value == supply_layer for value in design["supply_pins"].values()),
+                 "supply pins VDD and VSS on %s (%s)" % (supply_layer, design["supply_pins"]))
+    if "clk" in design["pins"] and edge == "north":
+        x = design["pins"]["clk"][1]
+        check.expect(x is not None and abs(x - (die[0] + die[2]) / 2) <= 1.0, "clk at the edge's centre (x %s)" % x)
+
+    # Scan chains
+    print("scan chains")
+    chains = int(settings["scan_chains"])
+    lengths = trace_chains(design, chains, args.level)
+    traced = [length for length in lengths if length is not None]
+    check.expect(len(traced) == chains, "%d of %d chains traced from scan_in to their end" % (len(traced), chains))
+    if traced:
+        check.expect(max(traced) - min(traced) <= 1 and min(traced) > 0,
+                     "chain lengths %d to %d flops" % (min(traced), max(traced)))
+    if args.level == "top":
+        for chain in range(chains):
+            for index in range(1, 8):
+                net_in = [n for n, t in design["nets"].items() if ("u_slice_%d" % index, "scan_in[%d]" % chain) in t]
+                net_out = [n for n, t in design["nets"].items() if ("u_slice_%d" % (index - 1), "scan_out[%d]" % chain) in t]
+                if net_in != net_out or not net_in:
+                    check.expect(False, "u_slice_%d scan_in[%d] comes from u_slice_%d" % (index, chain, index - 1))
+
+    # Routing layers
+    print("routing layers")
+    top_layer = {"slice": "M5", "top": "M7"}[args.level]
+    check.expect(settings["max_routing_layer"] == top_layer,
+                 "settings route up to %s (%s)" % (top_layer, settings["max_routing_layer"]))
+    limit = LAYER_ORDER.index(top_layer)
+    high = sorted(layer for layer in design["routed_layers"] if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit)
+    high_pins = [n for n, p in design["pins"].items() if p[0] in LAYER_ORDER and LAYER_ORDER.index(p[0]) > limit]
+    check.expect(not high and not high_pins, "no signal wire or pin above %s %s" % (top_layer, high + high_pins[:3]))
+
+    print("floorplan check: %d misses" % check.misses)
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
