@@ -42,17 +42,26 @@ for file in $(grep -v '^\s*$' "$file_list"); do
   fi
 done
 
-# build the bench
+# build the bench unless it is newer than every source
 mkdir -p "$work"
-echo "run_bench: building the bench"
-build_start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module omu_top_tb -f "$file_list" \
-    --Mdir "$work/obj" -o omu_top_tb > "$work/build.log" 2>&1; then
-  echo "run_bench: build failed, see $work/build.log"
-  grep -m 10 '%Error' "$work/build.log"
-  exit 1
+binary="$work/obj/omu_top_tb"
+stale=1
+if [ -x "$binary" ] && [ -z "$(find $(cat "$file_list") -newer "$binary" 2>/dev/null)" ] && [ "$binary" -nt "$file_list" ]; then
+  stale=0
 fi
-echo "run_bench: built in $(( $(date +%s) - build_start )) s"
+if [ "$stale" -eq 1 ]; then
+  echo "run_bench: building the bench"
+  build_start=$(date +%s)
+  if ! verilator --binary --timing -Wno-fatal -j 4 --top-module omu_top_tb -f "$file_list" \
+      --Mdir "$work/obj" -o omu_top_tb > "$work/build.log" 2>&1; then
+    echo "run_bench: build failed, see $work/build.log"
+    grep -m 10 '%Error' "$work/build.log"
+    exit 1
+  fi
+  echo "run_bench: built in $(( $(date +%s) - build_start )) s"
+else
+  echo "run_bench: bench is up to date"
+fi
 
 # run each entry and judge its log
 passed=0
@@ -63,7 +72,7 @@ for plusargs in "${runs[@]}"; do
   log="$work/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  timeout "$run_seconds" "$work/obj/omu_top_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  timeout "$run_seconds" "$binary" $plusargs +period_ns=$period_ns > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)

@@ -566,19 +566,22 @@ module omu_top_tb;
     // no ready and no response in reset or while the bitmaps are written
     if (cycle - first_low_cycle >= RESET_GRACE_EDGES && cycle - last_low_cycle <= READY_HOLD_EDGES) begin
       assert (ray_ready === 1'b0)
-        else fail($sformatf("ray_ready is %b during reset or within %0d cycles after it", ray_ready, READY_HOLD_EDGES));
+        else fail($sformatf("ray_ready is %b at edge %0d after rst_n was first sampled low, %0d after it was last sampled low (%0d low)",
+                            ray_ready, cycle - first_low_cycle, cycle - last_low_cycle, last_low_cycle - first_low_cycle + 1));
       assert (qry_req_ready === 1'b0)
-        else fail($sformatf("qry_req_ready is %b during reset or within %0d cycles after it", qry_req_ready, READY_HOLD_EDGES));
+        else fail($sformatf("qry_req_ready is %b at edge %0d after rst_n was first sampled low, %0d after it was last sampled low (%0d low)",
+                            qry_req_ready, cycle - first_low_cycle, cycle - last_low_cycle, last_low_cycle - first_low_cycle + 1));
       assert (qry_rsp_valid === 1'b0)
-        else fail($sformatf("qry_rsp_valid is %b during reset or within %0d cycles after it", qry_rsp_valid, READY_HOLD_EDGES));
+        else fail($sformatf("qry_rsp_valid is %b at edge %0d after rst_n was first sampled low, %0d after it was last sampled low (%0d low)",
+                            qry_rsp_valid, cycle - first_low_cycle, cycle - last_low_cycle, last_low_cycle - first_low_cycle + 1));
     end
 
     // accept nothing until the bitmaps are written, grace edges included
     if (rst_n === 1'b1 && cycle - last_low_cycle <= READY_HOLD_EDGES) begin
       assert (!(ray_valid === 1'b1 && ray_ready !== 1'b0))
-        else fail($sformatf("ray packet accepted %0d cycles after reset, before the design came out of reset", cycle - last_low_cycle));
+        else fail($sformatf("ray packet accepted at edge %0d after rst_n was last sampled low, before the design came out of reset", cycle - last_low_cycle));
       assert (!(qry_req_valid === 1'b1 && qry_req_ready !== 1'b0))
-        else fail($sformatf("query accepted %0d cycles after reset, before the design came out of reset", cycle - last_low_cycle));
+        else fail($sformatf("query accepted at edge %0d after rst_n was last sampled low, before the design came out of reset", cycle - last_low_cycle));
     end
 
     // no unknown control output once reset has acted
