@@ -1,0 +1,54 @@
+# Map slice, functional mode
+
+# Units are ps and fF, as in the kit's Liberty
+
+# clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10%, because their only timing view is typical
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Hold scan_en low, because at-speed capture runs with scan off
+# The flow may set SDC_SCAN_ENABLE_FREE to time shift paths as well, for hold repair.
+if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port drivers and loads
+# Views for the top are written without drivers, or every arc would carry the driver's delay.
+if {![info exists ::env(SDC_NO_PORT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# request link and staged reset
+set request_ports [get_ports {rst_n req_lane0[*] req_lane1[*]}]
+set_input_delay {*}$outside -max 300 $request_ports
+set_input_delay {*}$outside -min 0 $request_ports
+
+# response link
+set response_ports [get_ports {rsp_*}]
+set_output_delay {*}$outside -max 300 $response_ports
+set_output_delay {*}$outside -min 0 $response_ports
+
+# scan chains
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 300 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 300 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
