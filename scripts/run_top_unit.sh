@@ -16,7 +16,7 @@ failures=0
 # slice sources for the benches that hold the whole top
 slice_files=()
 if [ -f rtl/slice/omu_slice.sv ]; then
-  for file in rtl/common/*.sv rtl/slice/*.sv tb/macros/*.v; do
+  for file in rtl/common/*.sv rtl/slice/*.sv tb/macros/*.v tb/unit/slice_cells.sv; do
     [ "$file" = rtl/common/omu_pkg.sv ] || slice_files+=("$file")
   done
   echo "run_top_unit: slice from rtl/slice"
@@ -29,10 +29,12 @@ fi
 
 top_files=(rtl/top/*.sv)
 
-# run one bench in both simulators
+# run one bench in both simulators: run name, bench module, plusargs, files
 run_bench() {
-  local bench=$1
-  shift
+  local run=$1
+  local bench=$2
+  local arguments=$3
+  shift 3
   local files=("$@")
   local log
   local absolute=()
@@ -42,40 +44,51 @@ run_bench() {
     absolute+=("$(realpath "$file")")
   done
 
-  echo "run_top_unit: $bench: building with Verilator"
-  log=$work/$bench.verilator.log
+  echo "run_top_unit: $run: building with Verilator"
+  log=$work/$run.verilator.log
   if verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module "$bench" \
       -Mdir "$work/$bench.obj" "${files[@]}" > "$log" 2>&1 \
-      && "$work/$bench.obj/V$bench" ${BENCH_ARGS:-} >> "$log" 2>&1 \
+      && "$work/$bench.obj/V$bench" $arguments >> "$log" 2>&1 \
       && grep -q "^$bench: PASS" "$log"; then
-    echo "run_top_unit: $bench: Verilator PASS"
+    echo "run_top_unit: $run: Verilator PASS"
   else
-    echo "run_top_unit: $bench: Verilator FAIL (see $log)"
+    echo "run_top_unit: $run: Verilator FAIL (see $log)"
     failures=$((failures + 1))
   fi
 
-  echo "run_top_unit: $bench: running the four-state simulator"
-  log=$work/$bench.poppy.log
+  echo "run_top_unit: $run: running the four-state simulator"
+  log=$work/$run.poppy.log
   if (cd "$work" && poppy sim --threads 4 --build-threads 4 --top "$bench" \
-      "${absolute[@]}" ${BENCH_ARGS:-}) > "$log" 2>&1 \
+      "${absolute[@]}" $arguments) > "$log" 2>&1 \
       && grep -q "^$bench: PASS" "$log"; then
-    echo "run_top_unit: $bench: four-state PASS"
+    echo "run_top_unit: $run: four-state PASS"
   else
-    echo "run_top_unit: $bench: four-state FAIL (see $log)"
+    echo "run_top_unit: $run: four-state FAIL (see $log)"
     failures=$((failures + 1))
   fi
 }
 
-run_bench top_dda_tb rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv rtl/top/omu_ray_setup.sv rtl/top/omu_dda.sv tb/unit/top_dda_tb.sv
-run_bench top_xbar_tb rtl/common/omu_pkg.sv rtl/top/omu_xbar.sv tb/unit/top_xbar_tb.sv
+dda_files=(rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv rtl/top/omu_ray_setup.sv rtl/top/omu_dda.sv tb/unit/top_dda_tb.sv)
+run_bench top_dda_random top_dda_tb "+rays=4000 +seed=1" "${dda_files[@]}"
+
+# compare the traversers with the reference model's walk
+echo "run_top_unit: writing ray vectors from the reference model"
+if python3 tb/unit/top_dda_vectors.py --rays 3000 --seed 2 --out "$PWD/$work/model"; then
+  run_bench top_dda_model top_dda_tb "+rays=3000 +vectors=$PWD/$work/model" "${dda_files[@]}"
+else
+  echo "run_top_unit: top_dda_model: FAIL, no vectors"
+  failures=$((failures + 2))
+fi
+
+run_bench top_xbar top_xbar_tb "+cycles=20000" rtl/common/omu_pkg.sv rtl/top/omu_xbar.sv tb/unit/top_xbar_tb.sv
 
 if [ ${#slice_files[@]} -eq 0 ]; then
-  echo "run_top_unit: top_link_tb: FAIL, no slice"
-  echo "run_top_unit: top_path_tb: FAIL, no slice"
+  echo "run_top_unit: top_link: FAIL, no slice"
+  echo "run_top_unit: top_path: FAIL, no slice"
   failures=$((failures + 4))
 else
-  run_bench top_link_tb rtl/common/omu_pkg.sv "${slice_files[@]}" "${top_files[@]}" tb/unit/top_link_tb.sv
-  run_bench top_path_tb rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv "${slice_files[@]}" "${top_files[@]}" tb/unit/top_path_tb.sv
+  run_bench top_link top_link_tb "" rtl/common/omu_pkg.sv "${slice_files[@]}" "${top_files[@]}" tb/unit/top_link_tb.sv
+  run_bench top_path top_path_tb "+frames=8" rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv "${slice_files[@]}" "${top_files[@]}" tb/unit/top_path_tb.sv
 fi
 
 if [ $failures -eq 0 ]; then

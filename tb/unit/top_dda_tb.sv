@@ -59,6 +59,13 @@ module top_dda_tb;
   int stall_percent = 30;
   int max_cells_seen = 0;
 
+  // vectors from the reference model
+  bit vector_mode = 1'b0;
+  logic [163:0] vector_rays [0:19999];
+  logic [31:0] vector_updates [0:2097151];
+  int vector_position = 0;
+  int model_mismatches = 0;
+
   always #5 clk = !clk;
 
   always @(posedge clk) begin
@@ -146,23 +153,37 @@ module top_dda_tb;
     bit flag;
     bit discarded;
     ray_t ray;
-    shape = $urandom_range(0, 9);
-    style = $urandom_range(0, 3);
-    flag = ($urandom_range(0, 3) == 0);
-    for (int a = 0; a < 3; a++) begin
-      start_position[a] = pick_position(style);
-      case (shape)
-        0: end_position[a] = start_position[a];
-        1: end_position[a] = (a == number % 3) ? start_position[a] + longint'($urandom_range(0, 16000)) - 8000 : start_position[a];
-        2: end_position[a] = (a == number % 3) ? start_position[a] : start_position[a] + longint'($urandom_range(0, 16000)) - 8000;
-        3: end_position[a] = (start_position[a] & ~longint'(255)) + longint'($urandom_range(0, 40)) * 256 - 5120;
-        4: end_position[a] = start_position[a] + longint'($urandom_range(0, 131071)) - 65535;
-        5: end_position[a] = start_position[a] + ((a == 0) ? 65536 : 100);
-        6: end_position[a] = start_position[a] + longint'($urandom_range(0, 600)) - 300;
-        default: end_position[a] = start_position[a] + longint'($urandom_range(0, 30000)) - 15000;
-      endcase
+    if (vector_mode) begin
+      logic [163:0] line;
+      line = vector_rays[number];
+      for (int a = 0; a < 3; a++) begin
+        map_origin[a] = line[161 - 12 * a -: 12];
+        start_position[a] = longint'($signed(line[119 - 20 * a -: 20])) - 256 * longint'(map_origin[a]);
+        end_position[a] = longint'($signed(line[59 - 20 * a -: 20])) - 256 * longint'(map_origin[a]);
+      end
+      flag = line[125];
+    end else begin
+      shape = $urandom_range(0, 9);
+      style = $urandom_range(0, 3);
+      flag = ($urandom_range(0, 3) == 0);
+      for (int a = 0; a < 3; a++) begin
+        start_position[a] = pick_position(style);
+        case (shape)
+          0: end_position[a] = start_position[a];
+          1: end_position[a] = (a == number % 3) ? start_position[a] + longint'($urandom_range(0, 16000)) - 8000 : start_position[a];
+          2: end_position[a] = (a == number % 3) ? start_position[a] : start_position[a] + longint'($urandom_range(0, 16000)) - 8000;
+          3: end_position[a] = (start_position[a] & ~longint'(255)) + longint'($urandom_range(0, 40)) * 256 - 5120;
+          4: end_position[a] = start_position[a] + longint'($urandom_range(0, 131071)) - 65535;
+          5: end_position[a] = start_position[a] + ((a == 0) ? 65536 : 100);
+          6: end_position[a] = start_position[a] + longint'($urandom_range(0, 600)) - 300;
+          default: end_position[a] = start_position[a] + longint'($urandom_range(0, 30000)) - 15000;
+        endcase
+      end
     end
     walk(start_position, end_position, flag, ray.updates, discarded);
+    if (vector_mode) begin
+      take_model_updates(ray.updates, ray.updates, number);
+    end
     ray.number = number;
     ray.loads = !discarded;
     for (int a = 0; a < 3; a++) begin
@@ -194,6 +215,34 @@ module top_dda_tb;
       rays_discarded++;
     end
     sent_rays.push_back(ray);
+  endtask
+
+  // replace the bench's own walk by the model's updates, after comparing the two
+  task automatic take_model_updates(input update_t updates[$], output update_t result[$], input int number);
+    update_t model[$];
+    update_t update;
+    int count;
+    count = int'(vector_updates[vector_position]);
+    vector_position++;
+    for (int n = 0; n < count; n++) begin
+      update.voxel = vector_updates[vector_position][20:0];
+      update.hit = vector_updates[vector_position][21];
+      model.push_back(update);
+      vector_position++;
+    end
+    if (model.size() != updates.size()) begin
+      $error("ray %0d: the model gives %0d updates, the bench's walk %0d", number, model.size(), updates.size());
+      model_mismatches++;
+    end else begin
+      foreach (model[n]) begin
+        if (model[n].voxel != updates[n].voxel || model[n].hit != updates[n].hit) begin
+          $error("ray %0d: update %0d differs between the model and the bench's walk", number, n);
+          model_mismatches++;
+          break;
+        end
+      end
+    end
+    result = model;
   endtask
 
   function automatic bit start_seen(int k);
@@ -277,6 +326,7 @@ module top_dda_tb;
   initial begin
     int rays;
     int seed;
+    string vector_prefix;
     if (!$value$plusargs("rays=%d", rays)) begin
       rays = 4000;
     end
@@ -285,6 +335,12 @@ module top_dda_tb;
     end
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 30;
+    end
+    if ($value$plusargs("vectors=%s", vector_prefix)) begin
+      vector_mode = 1'b1;
+      $readmemh({vector_prefix, ".rays.hex"}, vector_rays);
+      $readmemh({vector_prefix, ".updates.hex"}, vector_updates);
+      $display("top_dda_tb: rays and updates from %s", vector_prefix);
     end
     for (int a = 0; a < 3; a++) begin
       map_origin[a] = 12'sd0;
@@ -297,7 +353,7 @@ module top_dda_tb;
     $display("top_dda_tb: sending %0d rays, stall %0d%%", rays, stall_percent);
     for (int number = 0; number < rays; number++) begin
       if (number % 500 == 0) begin
-        for (int a = 0; a < 3; a++) begin
+        for (int a = 0; a < 3 && !vector_mode; a++) begin
           map_origin[a] = (number == 0) ? 12'sd0 : 12'($urandom_range(0, 255)) - 12'sd128;
         end
         wait (setup_empty && (traverser_idle == '1));
@@ -322,6 +378,10 @@ module top_dda_tb;
       errors++;
     end
     $display("top_dda_tb: %0d rays, %0d without updates, %0d updates checked, longest %0d", rays_sent, rays_discarded, updates_checked, max_cells_seen);
+    if (vector_mode) begin
+      $display("top_dda_tb: %0d rays where the model and the bench's walk differ", model_mismatches);
+      errors += model_mismatches;
+    end
     if (errors == 0) begin
       $display("top_dda_tb: PASS");
     end else begin

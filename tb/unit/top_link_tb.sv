@@ -31,7 +31,6 @@ module top_link_tb;
   longint pin_time[SLICES][$];
   longint slice_response_time[SLICES][$];
   longint merge_response_time[SLICES][$];
-  longint query_accept_time[$];
   longint round_trip_min = 1000;
   longint round_trip_max = 0;
   int request_latency[SLICES];
@@ -81,6 +80,19 @@ module top_link_tb;
       if (dut.u_rsp_merge.input_valid[s]) begin
         merge_response_time[s].push_back(cycle);
       end
+    end
+  end
+
+  // record transfers at the ports
+  longint last_accept = 0;
+  longint last_response = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && qry_req_valid && qry_req_ready) begin
+      last_accept <= cycle;
+    end
+    if (rst_n && qry_rsp_valid && qry_rsp_ready) begin
+      last_response <= cycle;
     end
   end
 
@@ -156,7 +168,6 @@ module top_link_tb;
     do begin
       @(posedge clk);
     end while (!qry_req_ready);
-    query_accept_time.push_back(cycle);
     #1;
     qry_req_valid = 1'b0;
     if (status) begin
@@ -174,16 +185,15 @@ module top_link_tb;
       slice_response_time[s] = {};
       merge_response_time[s] = {};
     end
-    query_accept_time = {};
     for (int s = 0; s < SLICES; s++) begin
       longint accepted;
       longint answered;
       send_query(1'b0, 14'(100 + s), slice_cell(s, s));
-      accepted = query_accept_time[query_accept_time.size() - 1];
-      wait (qry_rsp_valid);
-      answered = cycle;
+      wait (expected.size() == 0);
       @(posedge clk);
       #1;
+      accepted = last_accept;
+      answered = last_response;
       if (answered - accepted < round_trip_min) begin
         round_trip_min = answered - accepted;
       end
@@ -354,7 +364,7 @@ module top_link_tb;
       $error("%0d responses missing", expected.size());
       errors++;
     end
-    $display("top_link_tb: %0d responses checked, round trip %0d to %0d cycles from the accepting edge to qry_rsp_valid", responses_seen, round_trip_min, round_trip_max);
+    $display("top_link_tb: %0d responses checked, round trip %0d to %0d cycles from the request transfer to the response transfer", responses_seen, round_trip_min, round_trip_max);
     if (errors == 0) begin
       $display("top_link_tb: PASS");
     end else begin

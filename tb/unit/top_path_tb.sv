@@ -215,13 +215,16 @@ module top_path_tb;
     send_packet(packet);
   endtask
 
-  // send a frame of rays from one sensor position
-  task automatic send_frame(input int rays);
+  // send a frame of short rays from a sensor at the corner shared by all eight slices, or at the map's west edge
+  task automatic send_frame(input int rays, input bit at_edge);
     longint sensor[3];
     longint start_position[3];
     longint end_position[3];
     for (int a = 0; a < 3; a++) begin
-      sensor[a] = longint'($urandom_range(20 * 256, 108 * 256));
+      sensor[a] = longint'($urandom_range(29 * 256, 35 * 256));
+    end
+    if (at_edge) begin
+      sensor[0] = longint'($urandom_range(0, 511)) - 128;
     end
     for (int n = 0; n < rays; n++) begin
       int shape;
@@ -229,11 +232,11 @@ module top_path_tb;
       for (int a = 0; a < 3; a++) begin
         start_position[a] = sensor[a] + longint'($urandom_range(0, 255)) - 128;
         case (shape)
-          0: end_position[a] = start_position[a] + longint'($urandom_range(0, 140000)) - 70000;
+          0: end_position[a] = start_position[a] + ((a == n % 3) ? 65536 + longint'($urandom_range(0, 255)) : 300);
           1: end_position[a] = start_position[a];
-          2: end_position[a] = (a == n % 3) ? start_position[a] + longint'($urandom_range(0, 20000)) - 10000 : start_position[a];
-          3: end_position[a] = longint'($urandom_range(0, 8)) * 256 * 16;
-          default: end_position[a] = start_position[a] + longint'($urandom_range(0, 16000)) - 8000;
+          2: end_position[a] = (a == n % 3) ? start_position[a] + longint'($urandom_range(0, 6000)) - 3000 : start_position[a];
+          3: end_position[a] = (sensor[a] & ~longint'(255)) + longint'($urandom_range(0, 16)) * 256 - 2048;
+          default: end_position[a] = start_position[a] + longint'($urandom_range(0, 6000)) - 3000;
         endcase
       end
       send_ray(start_position, end_position, shape == 5);
@@ -317,11 +320,15 @@ module top_path_tb;
 
   initial begin
     int frames;
+    int rays;
     int origin[3];
     longint window_start;
     int window_updates;
     if (!$value$plusargs("frames=%d", frames)) begin
-      frames = 8;
+      frames = 6;
+    end
+    if (!$value$plusargs("rays=%d", rays)) begin
+      rays = 60;
     end
     fork
       begin
@@ -353,26 +360,63 @@ module top_path_tb;
     window_start = cycle;
     window_updates = updates_emitted;
     for (int f = 0; f < frames; f++) begin
-      send_frame(150);
+      send_frame(rays, f == 3);
       send_frame_end();
     end
     wait (stat_idle);
-    $display("top_path_tb: %0d updates in %0d cycles", updates_emitted - window_updates, cycle - window_start);
+    $display("top_path_tb: %0d traverser updates in %0d cycles, %0d per kilocycle", updates_emitted - window_updates, cycle - window_start, (updates_emitted - window_updates) * 1000 / (cycle - window_start));
     check_map();
 
     // a configuration change in the middle of a frame
-    send_frame(60);
+    send_frame(rays / 2, 1'b0);
     origin = '{0, 0, 0};
     send_config(300, -150, 1200, -900, origin);
-    send_frame(60);
+    send_frame(rays / 2, 1'b0);
     send_frame_end();
     check_map();
 
     // a new map origin clears the map
-    send_frame(40);
+    send_frame(rays / 2, 1'b0);
     origin = '{-3, 5, 2};
     send_config(218, -102, 896, -512, origin);
-    send_frame(100);
+    send_frame(rays, 1'b0);
+    send_frame_end();
+    check_map();
+
+    // reset in mid-frame, then a ray in the first cycle after reset
+    fork
+      begin
+        send_frame(rays * 4, 1'b0);
+      end
+      begin
+        repeat (300) @(posedge clk);
+        #1;
+      end
+    join_any
+    disable fork;
+    $display("top_path_tb: reset in mid-frame at cycle %0d", cycle);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    known.delete();
+    segment.delete();
+    hit_increment = DEFAULT_HIT;
+    miss_increment = DEFAULT_MISS;
+    clamp_maximum = DEFAULT_CLAMP_MAX;
+    clamp_minimum = DEFAULT_CLAMP_MIN;
+    for (int a = 0; a < 3; a++) begin
+      map_origin[a] = 0;
+    end
+    if (ray_ready || qry_req_ready || stat_idle) begin
+      $error("ready or idle high in the first cycle after reset");
+      errors++;
+    end
+    send_frame(rays / 2, 1'b1);
+    if (dut.slice_ready != '1) begin
+      $error("a ray was accepted before every slice was ready");
+      errors++;
+    end
     send_frame_end();
     check_map();
 
