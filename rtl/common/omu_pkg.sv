@@ -52,4 +52,18 @@ package omu_pkg;
   localparam logic signed [13:0] DEFAULT_CLAMP_MAX = 14'sd896;
   localparam logic signed [13:0] DEFAULT_CLAMP_MIN = -14'sd512;
 
+  // slice internals
+  localparam int SLICE_PORTS = 5;
+  localparam int ROOT_PORT = 4;
+  localparam int QUARANTINE_CYCLES = 16;
+  localparam logic [1:0] OWNER_NONE = 2'd0;
+  localparam logic [1:0] OWNER_QUERY = 2'd1;
+  localparam logic [1:0] OWNER_CONTEXT = 2'd2;
+  localparam logic [1:0] OWNER_PRUNE = 2'd3;
+  localparam logic OP_DESCEND = 1'b0;
+  localparam logic OP_REPLACE = 1'b1;
+  localparam logic [1:0] RESULT_DONE = 2'd0;
+  localparam logic [1:0] RESULT_SPLIT = 2'd1;
+  localparam logic [1:0] RESULT_WRITE = 2'd2;
+
 endpackage

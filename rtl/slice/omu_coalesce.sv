@@ -1,0 +1,364 @@
+// Coalescing window and dispatch
+
+module omu_coalesce
+  import omu_pkg::*;
+#(
+  parameter int CONTEXTS = 16,
+  localparam int ENTRIES = SLICE_CREDITS,
+  localparam int INDEX_BITS = $clog2(ENTRIES),
+  localparam int CONTEXT_COUNT_BITS = $clog2(CONTEXTS + 1)
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [1:0]  update_valid,
+  input  logic [1:0][17:0] update_voxel,
+  input  logic [1:0][2:0]  update_hits,
+  input  logic [1:0][2:0]  update_misses,
+  input  logic        marker_valid,
+  input  logic [1:0]  marker_kind,
+  input  logic [55:0] marker_config,
+  input  logic signed [13:0] hit_increment,
+  input  logic signed [13:0] miss_increment,
+  input  logic        dispatch_enable,
+  input  logic [CONTEXT_COUNT_BITS-1:0] contexts_released,
+  input  logic        descent_busy,
+  output logic        dispatch_valid,
+  output logic [17:0] dispatch_voxel,
+  output logic signed [19:0] dispatch_delta,
+  output logic        marker_apply,
+  output logic [1:0]  marker_apply_kind,
+  output logic [55:0] marker_apply_config,
+  output logic [1:0]  credit,
+  output logic        window_busy
+);
+
+  // Entry state
+  logic [ENTRIES-1:0] entry_valid_q;
+  logic [ENTRIES-1:0] entry_marker_q;
+  logic [ENTRIES-1:0] entry_claimed_q;
+  logic [ENTRIES-1:0] entry_open_q;
+  logic [ENTRIES-1:0][4:0] entry_epoch_q;
+  logic [ENTRIES-1:0][57:0] entry_payload_q;
+  logic [ENTRIES-1:0][57:0] entry_payload_d;
+  logic [ENTRIES-1:0] entry_write;
+
+  // Epochs split the window at markers
+  logic [4:0] arrival_epoch_q;
+  logic [4:0] applied_epoch_q;
+
+  // Arrival stage
+  logic [1:0][ENTRIES-1:0] match_a;
+  logic [1:0] arrival_update_q;
+  logic [1:0][17:0] arrival_voxel_q;
+  logic [1:0][2:0] arrival_hits_q;
+  logic [1:0][2:0] arrival_misses_q;
+  logic [1:0][ENTRIES-1:0] arrival_match_q;
+  logic arrival_marker_q;
+  logic [1:0] arrival_kind_q;
+  logic [55:0] arrival_config_q;
+
+  // Merge and allocation
+  logic [ENTRIES-1:0] mergeable;
+  logic [ENTRIES-1:0] candidates0;
+  logic [ENTRIES-1:0] candidates1;
+  logic merge0;
+  logic merge1;
+  logic [INDEX_BITS-1:0] merge_index0;
+  logic [INDEX_BITS-1:0] merge_index1;
+  logic [ENTRIES-1:0] free_entries;
+  logic [INDEX_BITS-1:0] free_first;
+  logic [INDEX_BITS-1:0] free_second;
+  logic allocate0;
+  logic allocate1;
+  logic [INDEX_BITS-1:0] slot0;
+  logic [INDEX_BITS-1:0] slot1;
+
+  // Dispatch pipeline
+  logic [ENTRIES-1:0] current_epoch;
+  logic [ENTRIES-1:0] dispatchable;
+  logic [ENTRIES-1:0] pending_updates;
+  logic [ENTRIES-1:0] current_markers;
+  logic dispatch_go;
+  logic [INDEX_BITS-1:0] dispatch_index;
+  logic [INDEX_BITS-1:0] dispatch_start_q;
+  logic [CONTEXT_COUNT_BITS-1:0] context_credit_q;
+  logic read_valid_q;
+  logic [INDEX_BITS-1:0] read_index_q;
+  logic product_valid_q;
+  logic [17:0] product_voxel_q;
+  logic [4:0] product_hits_q;
+  logic [4:0] product_misses_q;
+  logic sum_valid_q;
+  logic [17:0] sum_voxel_q;
+  logic signed [19:0] sum_hit_q;
+  logic signed [19:0] sum_miss_q;
+  logic [57:0] read_payload;
+
+  // Marker retirement
+  logic marker_go;
+  logic [INDEX_BITS-1:0] marker_index;
+
+  // Credit return
+  logic [5:0] credit_pending_q;
+  logic [2:0] credit_incoming;
+  logic [1:0] credit_out;
+
+  // Find the lowest set bit
+  function automatic logic [INDEX_BITS-1:0] first_set(input logic [ENTRIES-1:0] bits);
+    first_set = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_set = INDEX_BITS'(i);
+      end
+    end
+  endfunction
+
+  // Compare arriving voxels against the window
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        match_a[lane][i] = entry_valid_q[i] & ~entry_marker_q[i] & (entry_payload_q[i][27:10] == update_voxel[lane]);
+      end
+    end
+  end
+
+  // Register the arrival stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_update_q <= '0;
+      arrival_marker_q <= 1'b0;
+    end else begin
+      arrival_update_q <= update_valid;
+      arrival_marker_q <= marker_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_voxel_q <= update_voxel;
+    arrival_hits_q <= update_hits;
+    arrival_misses_q <= update_misses;
+    arrival_match_q <= match_a;
+    arrival_kind_q <= marker_kind;
+    arrival_config_q <= marker_config;
+  end
+
+  // Pick merge targets
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      mergeable[i] = entry_valid_q[i] & ~entry_marker_q[i] & entry_open_q[i] & ~entry_claimed_q[i]
+                     & (entry_payload_q[i][9:7] != 3'b111) & (entry_payload_q[i][4:2] != 3'b111);
+    end
+    candidates0 = arrival_match_q[0] & mergeable & {ENTRIES{arrival_update_q[0]}};
+    merge0 = |candidates0;
+    merge_index0 = first_set(candidates0);
+    candidates1 = arrival_match_q[1] & mergeable & {ENTRIES{arrival_update_q[1]}};
+    if (merge0) begin
+      candidates1[merge_index0] = 1'b0;
+    end
+    merge1 = |candidates1;
+    merge_index1 = first_set(candidates1);
+  end
+
+  // Pick free entries
+  always_comb begin
+    free_entries = ~entry_valid_q;
+    free_first = first_set(free_entries);
+    free_entries[free_first] = 1'b0;
+    free_second = first_set(free_entries);
+    allocate0 = (arrival_update_q[0] & ~merge0) | arrival_marker_q;
+    allocate1 = arrival_update_q[1] & ~merge1;
+    slot0 = free_first;
+    slot1 = allocate0 ? free_second : free_first;
+  end
+
+  // Build each entry's next payload
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_payload_d[i] = entry_payload_q[i];
+      entry_write[i] = 1'b0;
+      if (allocate0 && slot0 == INDEX_BITS'(i)) begin
+        entry_write[i] = 1'b1;
+        if (arrival_marker_q) begin
+          entry_payload_d[i] = {arrival_kind_q, arrival_config_q};
+        end else begin
+          entry_payload_d[i] = {30'd0, arrival_voxel_q[0], 2'd0, arrival_hits_q[0], 2'd0, arrival_misses_q[0]};
+        end
+      end else if (allocate1 && slot1 == INDEX_BITS'(i)) begin
+        entry_write[i] = 1'b1;
+        entry_payload_d[i] = {30'd0, arrival_voxel_q[1], 2'd0, arrival_hits_q[1], 2'd0, arrival_misses_q[1]};
+      end else if (merge0 && merge_index0 == INDEX_BITS'(i)) begin
+        entry_write[i] = 1'b1;
+        entry_payload_d[i][9:5] = entry_payload_q[i][9:5] + 5'(arrival_hits_q[0]);
+        entry_payload_d[i][4:0] = entry_payload_q[i][4:0] + 5'(arrival_misses_q[0]);
+      end else if (merge1 && merge_index1 == INDEX_BITS'(i)) begin
+        entry_write[i] = 1'b1;
+        entry_payload_d[i][9:5] = entry_payload_q[i][9:5] + 5'(arrival_hits_q[1]);
+        entry_payload_d[i][4:0] = entry_payload_q[i][4:0] + 5'(arrival_misses_q[1]);
+      end
+    end
+  end
+
+  // Store payloads behind one clock gate per entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic gated_clk;
+
+    omu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [57:0] payload_q;
+
+    always_ff @(posedge gated_clk) begin
+      payload_q <= entry_payload_d[i];
+    end
+
+    assign entry_payload_q[i] = payload_q;
+  end
+
+  // Select the next update to dispatch
+  always_comb begin
+    logic [ENTRIES-1:0] upper;
+    for (int i = 0; i < ENTRIES; i++) begin
+      current_epoch[i] = entry_epoch_q[i] == applied_epoch_q;
+      upper[i] = INDEX_BITS'(i) >= dispatch_start_q;
+    end
+    pending_updates = entry_valid_q & ~entry_marker_q & current_epoch;
+    dispatchable = pending_updates & ~entry_claimed_q;
+    dispatch_go = dispatch_enable & (context_credit_q != '0) & (|dispatchable);
+    if (|(dispatchable & upper)) begin
+      dispatch_index = first_set(dispatchable & upper);
+    end else begin
+      dispatch_index = first_set(dispatchable);
+    end
+  end
+
+  // Retire a marker once everything ahead of it has completed
+  always_comb begin
+    current_markers = entry_valid_q & entry_marker_q & current_epoch;
+    marker_index = first_set(current_markers);
+    marker_go = (|current_markers) & ~(|pending_updates) & ~read_valid_q & ~product_valid_q & ~sum_valid_q
+                & ~dispatch_valid & ~descent_busy;
+  end
+
+  // Update entry state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid_q <= '0;
+      entry_marker_q <= '0;
+      entry_claimed_q <= '0;
+      entry_open_q <= '0;
+      entry_epoch_q <= '0;
+      arrival_epoch_q <= '0;
+      applied_epoch_q <= '0;
+      dispatch_start_q <= '0;
+    end else begin
+      // Close every open entry at a marker
+      if (arrival_marker_q) begin
+        entry_open_q <= '0;
+        arrival_epoch_q <= arrival_epoch_q + 5'd1;
+      end
+      if (allocate0) begin
+        entry_valid_q[slot0] <= 1'b1;
+        entry_marker_q[slot0] <= arrival_marker_q;
+        entry_claimed_q[slot0] <= 1'b0;
+        entry_open_q[slot0] <= ~arrival_marker_q;
+        entry_epoch_q[slot0] <= arrival_epoch_q;
+      end
+      if (allocate1) begin
+        entry_valid_q[slot1] <= 1'b1;
+        entry_marker_q[slot1] <= 1'b0;
+        entry_claimed_q[slot1] <= 1'b0;
+        entry_open_q[slot1] <= 1'b1;
+        entry_epoch_q[slot1] <= arrival_epoch_q;
+      end
+      if (dispatch_go) begin
+        entry_claimed_q[dispatch_index] <= 1'b1;
+        entry_open_q[dispatch_index] <= 1'b0;
+        dispatch_start_q <= (dispatch_index == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_index + 1'b1;
+      end
+      if (read_valid_q) begin
+        entry_valid_q[read_index_q] <= 1'b0;
+      end
+      if (marker_go) begin
+        entry_valid_q[marker_index] <= 1'b0;
+        applied_epoch_q <= applied_epoch_q + 5'd1;
+      end
+    end
+  end
+
+  // Count free contexts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_credit_q <= CONTEXT_COUNT_BITS'(CONTEXTS);
+    end else begin
+      context_credit_q <= context_credit_q - CONTEXT_COUNT_BITS'(dispatch_go) + contexts_released;
+    end
+  end
+
+  assign read_payload = entry_payload_q[read_index_q];
+
+  // Read, scale and sum the dispatched counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+      sum_valid_q <= 1'b0;
+      dispatch_valid <= 1'b0;
+    end else begin
+      read_valid_q <= dispatch_go;
+      product_valid_q <= read_valid_q;
+      sum_valid_q <= product_valid_q;
+      dispatch_valid <= sum_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_index_q <= dispatch_index;
+    product_voxel_q <= read_payload[27:10];
+    product_hits_q <= read_payload[9:5];
+    product_misses_q <= read_payload[4:0];
+    sum_voxel_q <= product_voxel_q;
+    sum_hit_q <= $signed({1'b0, product_hits_q}) * hit_increment;
+    sum_miss_q <= $signed({1'b0, product_misses_q}) * miss_increment;
+    dispatch_voxel <= sum_voxel_q;
+    dispatch_delta <= sum_hit_q + sum_miss_q;
+  end
+
+  // Register the marker for the configuration
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marker_apply <= 1'b0;
+    end else begin
+      marker_apply <= marker_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marker_apply_kind <= entry_payload_q[marker_index][57:56];
+    marker_apply_config <= entry_payload_q[marker_index][55:0];
+  end
+
+  // Return credits, at most two a cycle
+  always_comb begin
+    credit_incoming = 3'(merge0) + 3'(merge1) + 3'(read_valid_q) + 3'(marker_go);
+    credit_out = (credit_pending_q >= 6'd2) ? 2'd2 : credit_pending_q[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_pending_q <= '0;
+    end else begin
+      credit_pending_q <= credit_pending_q + 6'(credit_incoming) - 6'(credit_out);
+    end
+  end
+
+  assign credit = credit_out;
+
+  assign window_busy = (|entry_valid_q) | (|arrival_update_q) | arrival_marker_q | read_valid_q | product_valid_q
+                       | sum_valid_q | dispatch_valid;
+
+endmodule

@@ -1,0 +1,334 @@
+// Descent contexts
+
+module omu_descent
+  import omu_pkg::*;
+#(
+  parameter int CONTEXTS = 16,
+  localparam int PORTS = 5,
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS),
+  localparam int CONTEXT_COUNT_BITS = $clog2(CONTEXTS + 1)
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // dispatch
+  input  logic        dispatch_valid,
+  input  logic [17:0] dispatch_voxel,
+  input  logic signed [19:0] dispatch_delta,
+  output logic [CONTEXT_COUNT_BITS-1:0] contexts_released,
+  output logic        busy,
+
+  // read requests
+  output logic [CONTEXTS-1:0] request_valid,
+  input  logic [CONTEXTS-1:0] request_grant,
+
+  // context fields
+  output logic [CONTEXTS-1:0][10:0] context_target,
+  output logic [CONTEXTS-1:0][2:0]  context_level,
+  output logic [CONTEXTS-1:0][2:0]  context_octant,
+  output logic [CONTEXTS-1:0][2:0]  context_next_octant,
+  output logic [CONTEXTS-1:0][2:0]  context_parent_octant,
+  output logic [CONTEXTS-1:0][19:0] context_delta,
+  output logic [CONTEXTS-1:0][9:0]  context_parent,
+  output logic [CONTEXTS-1:0][15:0] context_old,
+  output logic [CONTEXTS-1:0][14:0] context_voxel,
+  output logic [CONTEXTS-1:0]       context_locked,
+  output logic [CONTEXTS-1:0]       context_active,
+
+  // data cycle of each port
+  input  logic [PORTS-1:0] data_descend,
+  input  logic [PORTS-1:0][CONTEXT_BITS-1:0] data_context,
+  input  logic [PORTS-1:0] data_conflict,
+  input  logic [PORTS-1:0][CONTEXT_BITS-1:0] data_holder,
+  input  logic [PORTS-1:0] data_pointer,
+  input  logic [PORTS-1:0][9:0] data_next,
+  input  logic [PORTS-1:0] fast_grant,
+
+  // update results of each port
+  input  logic [PORTS-1:0] result_valid,
+  input  logic [PORTS-1:0][CONTEXT_BITS-1:0] result_context,
+  input  logic [PORTS-1:0][1:0] result_kind,
+  input  logic [PORTS-1:0][15:0] result_old,
+  input  logic [PORTS-1:0][15:0] result_new,
+  input  logic [PORTS-1:0] result_uniform,
+
+  // completed writes of each port
+  input  logic [PORTS-1:0] write_done,
+  input  logic [PORTS-1:0][CONTEXT_BITS-1:0] write_context,
+
+  // split and prune engines
+  output logic [CONTEXTS-1:0] split_request,
+  input  logic split_drop,
+  input  logic [CONTEXT_BITS-1:0] split_drop_context,
+  output logic [CONTEXTS-1:0] prune_request,
+  input  logic [CONTEXTS-1:0] prune_accept,
+  input  logic prune_done,
+  input  logic [CONTEXT_BITS-1:0] prune_done_context
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_REQUEST,
+    STATE_DATA,
+    STATE_UPDATE,
+    STATE_SPLIT,
+    STATE_WRITE,
+    STATE_PRUNE_REQUEST,
+    STATE_PRUNE
+  } state_t;
+
+
+  state_t [CONTEXTS-1:0] state_q;
+  logic [CONTEXTS-1:0][17:0] voxel_q;
+  logic [CONTEXTS-1:0][19:0] delta_q;
+  logic [CONTEXTS-1:0][2:0]  level_q;
+  logic [CONTEXTS-1:0][10:0] target_q;
+  logic [CONTEXTS-1:0][9:0]  parent_q;
+  logic [CONTEXTS-1:0][15:0] old_q;
+  logic [CONTEXTS-1:0]       locked_q;
+  logic [CONTEXTS-1:0]       uniform_q;
+  logic [CONTEXTS-1:0]       waiting_q;
+  logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] holder_q;
+  logic [CONTEXTS-1:0][2:0]  backoff_q;
+  logic [CONTEXTS-1:0]       release_now;
+  logic [CONTEXTS-1:0]       idle;
+  logic [CONTEXT_BITS-1:0]   intake_index;
+
+  // Give the octant of a local voxel at a level
+  function automatic logic [2:0] octant(input logic [14:0] voxel, input logic [2:0] level);
+    octant = '0;
+    for (int l = 0; l <= LEVELS; l++) begin
+      if (level == 3'(l)) begin
+        octant = {voxel[14 - l], voxel[9 - l], voxel[4 - l]};
+      end
+    end
+  endfunction
+
+  // Pick the first idle context for a dispatch
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      idle[c] = state_q[c] == STATE_IDLE;
+    end
+    intake_index = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (idle[c]) begin
+        intake_index = CONTEXT_BITS'(c);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic data_here;
+    logic result_here;
+    logic write_here;
+    logic [PORTS-1:0] data_match;
+    logic [PORTS-1:0] result_match;
+    logic [PORTS-1:0] write_match;
+    logic data_conflict_here;
+    logic [CONTEXT_BITS-1:0] data_holder_here;
+    logic data_pointer_here;
+    logic [9:0] data_next_here;
+    logic fast_grant_here;
+    logic [1:0] result_kind_here;
+    logic [15:0] result_old_here;
+    logic [15:0] result_new_here;
+    logic result_uniform_here;
+    logic holder_free;
+    logic prune_unchanged;
+
+    // Collect the events of this context from every port
+    always_comb begin
+      data_conflict_here = 1'b0;
+      data_holder_here = '0;
+      data_pointer_here = 1'b0;
+      data_next_here = '0;
+      fast_grant_here = 1'b0;
+      result_kind_here = '0;
+      result_old_here = '0;
+      result_new_here = '0;
+      result_uniform_here = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        data_match[p] = data_descend[p] & (data_context[p] == CONTEXT_BITS'(c));
+        result_match[p] = result_valid[p] & (result_context[p] == CONTEXT_BITS'(c));
+        write_match[p] = write_done[p] & (write_context[p] == CONTEXT_BITS'(c));
+        if (data_match[p]) begin
+          data_conflict_here = data_conflict[p];
+          data_holder_here = data_holder[p];
+          data_pointer_here = data_pointer[p];
+          data_next_here = data_next[p];
+          fast_grant_here = fast_grant[p];
+        end
+        if (result_match[p]) begin
+          result_kind_here = result_kind[p];
+          result_old_here = result_old[p];
+          result_new_here = result_new[p];
+          result_uniform_here = result_uniform[p];
+        end
+      end
+      data_here = |data_match;
+      result_here = |result_match;
+      write_here = |write_match;
+      holder_free = ~locked_q[holder_q[c]] | (backoff_q[c] == 3'd7);
+      // An unchanged leaf in a uniform group of single voxels can still be pruned
+      prune_unchanged = result_uniform_here & (level_q[c] == 3'(LEVELS));
+    end
+
+    // Decide when the context lets go of its work
+    always_comb begin
+      release_now[c] = 1'b0;
+      case (state_q[c])
+        STATE_UPDATE: release_now[c] = result_here & (result_kind_here == RESULT_DONE) & ~prune_unchanged;
+        STATE_SPLIT: release_now[c] = write_here | (split_drop & (split_drop_context == CONTEXT_BITS'(c)));
+        STATE_WRITE: release_now[c] = write_here & ~(uniform_q[c] & (level_q[c] == 3'(LEVELS)));
+        STATE_PRUNE_REQUEST: release_now[c] = ~prune_accept[c];
+        STATE_PRUNE: release_now[c] = prune_done & (prune_done_context == CONTEXT_BITS'(c));
+        default: release_now[c] = 1'b0;
+      endcase
+    end
+
+    // Step the context
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state_q[c] <= STATE_IDLE;
+        locked_q[c] <= 1'b0;
+        waiting_q[c] <= 1'b0;
+      end else begin
+        case (state_q[c])
+          STATE_IDLE: begin
+            if (dispatch_valid && intake_index == CONTEXT_BITS'(c)) begin
+              state_q[c] <= STATE_REQUEST;
+              voxel_q[c] <= dispatch_voxel;
+              delta_q[c] <= dispatch_delta;
+              level_q[c] <= 3'd0;
+              target_q[c] <= {3'd4, 5'd0, dispatch_voxel[17:15]};
+              parent_q[c] <= '0;
+              locked_q[c] <= 1'b0;
+              waiting_q[c] <= 1'b0;
+            end
+          end
+          STATE_REQUEST: begin
+            if (waiting_q[c]) begin
+              backoff_q[c] <= backoff_q[c] + 3'd1;
+              if (holder_free) begin
+                waiting_q[c] <= 1'b0;
+              end
+            end else if (request_grant[c]) begin
+              state_q[c] <= STATE_DATA;
+              locked_q[c] <= 1'b1;
+            end
+          end
+          STATE_DATA: begin
+            if (data_here) begin
+              if (data_conflict_here) begin
+                // Drop data read under another context's lock and wait for it
+                state_q[c] <= STATE_REQUEST;
+                locked_q[c] <= 1'b0;
+                waiting_q[c] <= 1'b1;
+                holder_q[c] <= data_holder_here;
+                backoff_q[c] <= 3'd0;
+              end else if (data_pointer_here) begin
+                level_q[c] <= level_q[c] + 3'd1;
+                target_q[c] <= {1'b0, data_next_here};
+                parent_q[c] <= target_q[c][9:0];
+                if (fast_grant_here) begin
+                  state_q[c] <= STATE_DATA;
+                  locked_q[c] <= 1'b1;
+                end else begin
+                  state_q[c] <= STATE_REQUEST;
+                  locked_q[c] <= 1'b0;
+                end
+              end else begin
+                state_q[c] <= STATE_UPDATE;
+              end
+            end
+          end
+          STATE_UPDATE: begin
+            if (result_here) begin
+              case (result_kind_here)
+                RESULT_SPLIT: begin
+                  state_q[c] <= STATE_SPLIT;
+                  old_q[c] <= result_old_here;
+                  delta_q[c][15:0] <= result_new_here;
+                end
+                RESULT_WRITE: begin
+                  state_q[c] <= STATE_WRITE;
+                  delta_q[c][15:0] <= result_new_here;
+                  uniform_q[c] <= result_uniform_here;
+                end
+                default: begin
+                  if (prune_unchanged) begin
+                    state_q[c] <= STATE_PRUNE_REQUEST;
+                    delta_q[c][15:0] <= result_new_here;
+                  end else begin
+                    state_q[c] <= STATE_IDLE;
+                    locked_q[c] <= 1'b0;
+                  end
+                end
+              endcase
+            end
+          end
+          STATE_SPLIT: begin
+            if (release_now[c]) begin
+              state_q[c] <= STATE_IDLE;
+              locked_q[c] <= 1'b0;
+            end
+          end
+          STATE_WRITE: begin
+            if (write_here) begin
+              if (release_now[c]) begin
+                state_q[c] <= STATE_IDLE;
+                locked_q[c] <= 1'b0;
+              end else begin
+                state_q[c] <= STATE_PRUNE_REQUEST;
+              end
+            end
+          end
+          STATE_PRUNE_REQUEST: begin
+            if (prune_accept[c]) begin
+              state_q[c] <= STATE_PRUNE;
+            end else begin
+              state_q[c] <= STATE_IDLE;
+              locked_q[c] <= 1'b0;
+            end
+          end
+          STATE_PRUNE: begin
+            if (release_now[c]) begin
+              state_q[c] <= STATE_IDLE;
+              locked_q[c] <= 1'b0;
+            end
+          end
+          default: begin
+            state_q[c] <= STATE_IDLE;
+          end
+        endcase
+      end
+    end
+
+    // Drive the fields
+    assign request_valid[c] = (state_q[c] == STATE_REQUEST) & ~waiting_q[c];
+    assign context_target[c] = target_q[c];
+    assign context_level[c] = level_q[c];
+    assign context_octant[c] = octant(voxel_q[c][14:0], level_q[c]);
+    assign context_next_octant[c] = octant(voxel_q[c][14:0], level_q[c] + 3'd1);
+    assign context_parent_octant[c] = octant(voxel_q[c][14:0], level_q[c] - 3'd1);
+    assign context_delta[c] = delta_q[c];
+    assign context_parent[c] = parent_q[c];
+    assign context_old[c] = old_q[c];
+    assign context_voxel[c] = voxel_q[c][14:0];
+    assign context_locked[c] = locked_q[c];
+    assign context_active[c] = state_q[c] != STATE_IDLE;
+    assign split_request[c] = state_q[c] == STATE_SPLIT;
+    assign prune_request[c] = state_q[c] == STATE_PRUNE_REQUEST;
+  end
+
+  // Count released contexts
+  always_comb begin
+    contexts_released = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      contexts_released = contexts_released + CONTEXT_COUNT_BITS'(release_now[c]);
+    end
+  end
+
+  assign busy = |context_active;
+
+endmodule

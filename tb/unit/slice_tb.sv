@@ -1,0 +1,602 @@
+// Map slice unit testbench
+
+module slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import omu_pkg::*;
+
+  parameter int CONTEXTS = 16;
+
+  logic        clk;
+  logic        rst_n;
+  logic [31:0] req_lane0;
+  logic [31:0] req_lane1;
+  logic        rsp_valid;
+  logic [15:0] rsp_data;
+  logic [1:0]  rsp_credit;
+  logic        rsp_ready;
+  logic        rsp_idle;
+  logic        rsp_map_full;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  omu_slice #(
+    .DESCENT_CONTEXTS (CONTEXTS)
+  ) dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_lane0    (req_lane0),
+    .req_lane1    (req_lane1),
+    .rsp_valid    (rsp_valid),
+    .rsp_data     (rsp_data),
+    .rsp_credit   (rsp_credit),
+    .rsp_ready    (rsp_ready),
+    .rsp_idle     (rsp_idle),
+    .rsp_map_full (rsp_map_full),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Clock
+  initial begin
+    clk = 1'b0;
+    forever #0.588 clk = ~clk;
+  end
+
+  // Bench state
+  int cycle;
+  int credits;
+  int errors;
+  int checks;
+  int prunes;
+
+  // Behavioural map: bounds per voxel, counts since the last fold
+  int lower [int];
+  int upper [int];
+  bit observed [int];
+  int pending_hits [int];
+  int pending_misses [int];
+  int hit_increment;
+  int miss_increment;
+  int clamp_max;
+  int clamp_min;
+  int expected_drops;
+  bit fill_mode;
+  int fill_stored;
+  int fill_dropped;
+
+  // Expected responses; a lane driven after the edge that follows negedge N is on the
+  // pins in cycle N + 1, in the input register in cycle N + 2 and answered in cycle N + 14
+  int expect_cycle [$];
+  int expect_key [$];
+  bit expect_status [$];
+
+  // Watchdog
+  initial begin
+    #(1.176 * 400000);
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $fatal(1, "watchdog");
+  end
+
+  // Number the cycles, count credits and check responses in the middle of each cycle
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+    if (rst_n) begin
+      credits = credits + int'(rsp_credit);
+    end
+    if (rsp_valid) begin
+      if (expect_cycle.size() == 0) begin
+        report_error($sformatf("response 0x%04h with none expected", rsp_data));
+      end else begin
+        int due;
+        int key;
+        bit status;
+        due = expect_cycle.pop_front();
+        key = expect_key.pop_front();
+        status = expect_status.pop_front();
+        if (due != cycle) begin
+          report_error($sformatf("response in cycle %0d, expected in cycle %0d", cycle, due));
+        end
+        if (status) begin
+          check_status(rsp_data);
+        end else begin
+          check_entry(key, rsp_data);
+        end
+      end
+    end else if (expect_cycle.size() != 0 && expect_cycle[0] < cycle) begin
+      report_error($sformatf("response due in cycle %0d missing", expect_cycle[0]));
+      void'(expect_cycle.pop_front());
+      void'(expect_key.pop_front());
+      void'(expect_status.pop_front());
+    end
+  end
+
+  // Count prunes through the quarantine
+  always @(negedge clk) begin
+    if (dut.u_prune.state_q == 2'd2 && dut.u_prune.write_done) begin
+      prunes = prunes + 1;
+    end
+  end
+
+  function automatic void report_error(string text);
+    errors++;
+    if (errors < 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic int clamp(int value);
+    if (value > clamp_max) begin
+      return clamp_max;
+    end
+    if (value < clamp_min) begin
+      return clamp_min;
+    end
+    return value;
+  endfunction
+
+  function automatic int hits_first(int value, int hits, int misses);
+    for (int i = 0; i < hits; i++) value = clamp(value + hit_increment);
+    for (int i = 0; i < misses; i++) value = clamp(value + miss_increment);
+    return value;
+  endfunction
+
+  function automatic int misses_first(int value, int hits, int misses);
+    for (int i = 0; i < misses; i++) value = clamp(value + miss_increment);
+    for (int i = 0; i < hits; i++) value = clamp(value + hit_increment);
+    return value;
+  endfunction
+
+  // Fold pending counts into the bounds, as at a frame end
+  function automatic void fold();
+    foreach (pending_hits[key]) begin
+      int low;
+      int high;
+      int h;
+      int m;
+      h = pending_hits[key];
+      m = pending_misses[key];
+      if (!lower.exists(key)) begin
+        lower[key] = 0;
+        upper[key] = 0;
+      end
+      low = hits_first(lower[key], h, m);
+      if (misses_first(lower[key], h, m) < low) low = misses_first(lower[key], h, m);
+      high = hits_first(upper[key], h, m);
+      if (misses_first(upper[key], h, m) > high) high = misses_first(upper[key], h, m);
+      lower[key] = low;
+      upper[key] = high;
+      observed[key] = 1'b1;
+    end
+    pending_hits.delete();
+    pending_misses.delete();
+  endfunction
+
+  function automatic void forget_map();
+    lower.delete();
+    upper.delete();
+    observed.delete();
+    pending_hits.delete();
+    pending_misses.delete();
+    expected_drops = 0;
+  endfunction
+
+  function automatic void check_entry(int key, logic [15:0] entry);
+    int value;
+    checks++;
+    if (fill_mode) begin
+      if (entry == 16'h0000) begin
+        fill_dropped++;
+      end else if (entry == {2'b01, 14'(DEFAULT_HIT)}) begin
+        fill_stored++;
+      end else begin
+        report_error($sformatf("filled voxel %05h reads 0x%04h", key, entry));
+      end
+      return;
+    end
+    if (!observed.exists(key)) begin
+      if (entry != 16'h0000) begin
+        report_error($sformatf("voxel %05h unknown but reads 0x%04h", key, entry));
+      end
+      return;
+    end
+    value = int'($signed(entry[13:0]));
+    if (entry[15] != 1'b0 || entry[14] != 1'b1 || value < lower[key] || value > upper[key]) begin
+      report_error($sformatf("voxel %05h reads 0x%04h (%0d), expected observed leaf in %0d..%0d",
+                             key, entry, value, lower[key], upper[key]));
+    end
+  endfunction
+
+  function automatic void check_status(logic [15:0] data);
+    int drops;
+    checks++;
+    drops = (expected_drops > 31) ? 31 : expected_drops;
+    if (data[15:6] != 0 || data[5] != (expected_drops != 0) || int'(data[4:0]) != drops) begin
+      report_error($sformatf("status 0x%04h, expected map-full %0d drops %0d", data, expected_drops != 0, drops));
+    end
+  endfunction
+
+  // Give a lane voxel from a subtree and local coordinates
+  function automatic logic [17:0] voxel_of(int subtree, int z, int y, int x);
+    return {3'(subtree), 5'(z), 5'(y), 5'(x)};
+  endfunction
+
+  // Move to just after the next rising edge, so that inputs change away from it
+  task automatic step();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic idle_cycle();
+    req_lane0 <= '0;
+    req_lane1 <= '0;
+    step();
+  endtask
+
+  task automatic wait_credits(int need);
+    while (credits < need) begin
+      idle_cycle();
+    end
+  endtask
+
+  // Send one or two updates in one cycle
+  task automatic send_updates(logic [17:0] voxel0, int hits0, int misses0, bit two,
+                              logic [17:0] voxel1, int hits1, int misses1);
+    wait_credits(two ? 2 : 1);
+    req_lane0 <= {LANE_UPDATE, 6'd0, 3'(misses0), 3'(hits0), voxel0};
+    req_lane1 <= two ? {LANE_UPDATE, 6'd0, 3'(misses1), 3'(hits1), voxel1} : 32'd0;
+    credits = credits - (two ? 2 : 1);
+    pending_hits[int'(voxel0)] += hits0;
+    pending_misses[int'(voxel0)] += misses0;
+    if (two) begin
+      pending_hits[int'(voxel1)] += hits1;
+      pending_misses[int'(voxel1)] += misses1;
+    end
+    step();
+    req_lane0 <= '0;
+    req_lane1 <= '0;
+  endtask
+
+  task automatic send_update(logic [17:0] voxel, int hits, int misses);
+    send_updates(voxel, hits, misses, 1'b0, '0, 0, 0);
+  endtask
+
+  // Send a marker; a configuration takes effect for later updates
+  task automatic send_marker(int kind, int hit, int miss, int maximum, int minimum);
+    wait_credits(1);
+    req_lane0 <= {LANE_MARKER, 2'(kind), 14'(hit), 14'(miss)};
+    req_lane1 <= {LANE_NONE, 2'd0, 14'(maximum), 14'(minimum)};
+    credits = credits - 1;
+    fold();
+    if (kind == 1 || kind == 2) begin
+      hit_increment = hit;
+      miss_increment = miss;
+      clamp_max = maximum;
+      clamp_min = minimum;
+    end
+    if (kind == 2) begin
+      forget_map();
+    end
+    step();
+    req_lane0 <= '0;
+    req_lane1 <= '0;
+  endtask
+
+  // Send a query in the current cycle, optionally beside an update on lane 1
+  task automatic send_query(logic [17:0] voxel, bit status);
+    req_lane0 <= {LANE_QUERY, 11'd0, status, voxel};
+    req_lane1 <= '0;
+    expect_cycle.push_back(cycle + 14);
+    expect_key.push_back(int'(voxel));
+    expect_status.push_back(status);
+    step();
+    req_lane0 <= '0;
+  endtask
+
+  task automatic wait_responses();
+    while (expect_cycle.size() != 0) begin
+      idle_cycle();
+    end
+  endtask
+
+  // Wait until the slice is idle with every credit back, then fold
+  task automatic wait_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 4) begin
+      idle_cycle();
+      if (rsp_idle && credits == SLICE_CREDITS) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    fold();
+    if (rsp_map_full && !fill_mode && expected_drops == 0) begin
+      report_error("map-full flag set unexpectedly");
+    end
+  endtask
+
+  // Query a list of voxels two at a time on opposite parities
+  task automatic query_list(int keys [$]);
+    int index;
+    index = 0;
+    while (index < keys.size()) begin
+      send_query(18'(keys[index]), 1'b0);
+      index++;
+      if (index < keys.size()) begin
+        send_query(18'(keys[index]), 1'b0);
+        index++;
+      end
+      repeat (10) idle_cycle();
+    end
+    wait_responses();
+  endtask
+
+  task automatic query_all_known();
+    int keys [$];
+    foreach (observed[key]) begin
+      keys.push_back(key);
+    end
+    query_list(keys);
+  endtask
+
+  task automatic query_status();
+    send_query('0, 1'b1);
+    wait_responses();
+  endtask
+
+  // Reset the slice and wait for it to be ready
+  task automatic reset_slice(int cycles);
+    int waited;
+    rst_n <= 1'b0;
+    req_lane0 <= '0;
+    req_lane1 <= '0;
+    repeat (cycles) step();
+    rst_n <= 1'b1;
+    expect_cycle.delete();
+    expect_key.delete();
+    expect_status.delete();
+    credits = SLICE_CREDITS;
+    hit_increment = DEFAULT_HIT;
+    miss_increment = DEFAULT_MISS;
+    clamp_max = DEFAULT_CLAMP_MAX;
+    clamp_min = DEFAULT_CLAMP_MIN;
+    forget_map();
+    waited = 0;
+    step();
+    while (!rsp_ready) begin
+      waited++;
+      step();
+    end
+    $display("  ready %0d cycles after reset", waited);
+    if (waited < BITMAP_WORDS) begin
+      report_error($sformatf("ready after %0d cycles, before the bitmap was written", waited));
+    end
+  endtask
+
+  task automatic section(string name);
+    $display("[%0d] %s", cycle, name);
+  endtask
+
+  // Random updates inside one subtree region, with queries of stable voxels beside them
+  task automatic random_traffic(int count, int subtree, int span, int stable [$]);
+    int last_query [2];
+    int next_stable;
+    last_query[0] = -100;
+    last_query[1] = -100;
+    next_stable = 0;
+    for (int i = 0; i < count; i++) begin
+      logic [17:0] voxel0;
+      logic [17:0] voxel1;
+      bit hit0;
+      bit hit1;
+      bit two;
+      wait_credits(2);
+      if (stable.size() != 0 && cycle - last_query[cycle % 2] >= 12) begin
+        logic [17:0] voxel;
+        voxel = voxel_of(subtree, $urandom_range(span - 1), $urandom_range(span - 1), $urandom_range(span - 1));
+        last_query[cycle % 2] = cycle;
+        req_lane0 <= {LANE_UPDATE, 6'd0, 3'd1, 3'd0, voxel};
+        req_lane1 <= {LANE_QUERY, 12'd0, 18'(stable[next_stable])};
+        credits = credits - 1;
+        pending_misses[int'(voxel)] += 1;
+        pending_hits[int'(voxel)] += 0;
+        expect_cycle.push_back(cycle + 14);
+        expect_key.push_back(stable[next_stable]);
+        expect_status.push_back(1'b0);
+        next_stable = (next_stable + 1) % stable.size();
+        step();
+        req_lane0 <= '0;
+        req_lane1 <= '0;
+        continue;
+      end
+      voxel0 = voxel_of(subtree, $urandom_range(span - 1), $urandom_range(span - 1), $urandom_range(span - 1));
+      voxel1 = voxel_of(subtree, $urandom_range(span - 1), $urandom_range(span - 1), $urandom_range(span - 1));
+      hit0 = $urandom_range(3) == 0;
+      hit1 = $urandom_range(3) == 0;
+      two = ($urandom_range(1) == 1) && (voxel1 != voxel0);
+      send_updates(voxel0, hit0 ? 1 : 0, hit0 ? 0 : 1, two, voxel1, hit1 ? 1 : 0, hit1 ? 0 : 1);
+      if ($urandom_range(3) == 0) begin
+        idle_cycle();
+      end
+    end
+  endtask
+
+  initial begin
+    int keys [$];
+    int no_stable [$];
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    prunes = 0;
+    fill_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    req_lane0 = '0;
+    req_lane1 = '0;
+    $display("slice unit bench, %0d descent contexts", CONTEXTS);
+
+    section("reset and ready");
+    reset_slice(5);
+
+    section("unknown voxel and empty status");
+    query_list('{int'(voxel_of(0, 0, 0, 0)), int'(voxel_of(7, 31, 31, 31))});
+    query_status();
+
+    section("single hit and saturation");
+    send_update(voxel_of(1, 3, 4, 5), 1, 0);
+    wait_idle();
+    query_list('{int'(voxel_of(1, 3, 4, 5)), int'(voxel_of(1, 3, 4, 4))});
+    for (int i = 0; i < 6; i++) begin
+      send_update(voxel_of(1, 3, 4, 5), 1, 0);
+    end
+    wait_idle();
+    query_list('{int'(voxel_of(1, 3, 4, 5))});
+    send_update(voxel_of(1, 3, 4, 5), 4, 0);
+    send_update(voxel_of(1, 3, 4, 5), 4, 0);
+    wait_idle();
+    query_list('{int'(voxel_of(1, 3, 4, 5))});
+
+    section("two updates in one fresh 16-cube, same cycle and back to back");
+    send_updates(voxel_of(2, 0, 0, 0), 0, 1, 1'b1, voxel_of(2, 2, 1, 0), 0, 1);
+    send_update(voxel_of(2, 3, 3, 3), 1, 0);
+    send_update(voxel_of(2, 15, 15, 15), 0, 1);
+    wait_idle();
+    query_all_known();
+
+    section("splits to full depth over a subtree");
+    random_traffic(300, 3, 16, no_stable);
+    random_traffic(100, 3, 32, no_stable);
+    wait_idle();
+    query_all_known();
+
+    section("repeated hits in a small region");
+    random_traffic(800, 4, 4, no_stable);
+    wait_idle();
+    query_all_known();
+
+    section("prune of a saturated 2-cube");
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        send_update(voxel_of(5, 8 + i[2], 8 + i[1], 8 + i[0]), 0, 4);
+      end
+    end
+    wait_idle();
+    keys.delete();
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back(int'(voxel_of(5, 8 + i[2], 8 + i[1], 8 + i[0])));
+    end
+    query_list(keys);
+    $display("  prunes so far %0d", prunes);
+    if (prunes == 0) begin
+      report_error("no prune of the saturated 2-cube");
+    end
+    send_update(voxel_of(5, 9, 9, 9), 1, 0);
+    wait_idle();
+    query_list(keys);
+
+    section("queries on both parities against updates");
+    random_traffic(600, 6, 8, '{int'(voxel_of(1, 3, 4, 5)), int'(voxel_of(5, 9, 9, 9)), int'(voxel_of(5, 8, 8, 8)),
+                               int'(voxel_of(0, 0, 0, 0)), int'(voxel_of(3, 7, 7, 7))});
+    wait_idle();
+    wait_responses();
+    query_all_known();
+
+    section("markers and configuration changes");
+    send_update(voxel_of(0, 5, 5, 5), 1, 0);
+    send_marker(0, 0, 0, 0, 0);
+    send_update(voxel_of(0, 5, 5, 5), 0, 1);
+    send_marker(1, 100, -50, 1500, -1000);
+    send_update(voxel_of(0, 5, 5, 5), 2, 0);
+    send_update(voxel_of(0, 5, 5, 6), 0, 3);
+    send_marker(0, 0, 0, 0, 0);
+    send_update(voxel_of(0, 5, 5, 6), 1, 0);
+    wait_idle();
+    query_list('{int'(voxel_of(0, 5, 5, 5)), int'(voxel_of(0, 5, 5, 6))});
+    query_all_known();
+
+    section("map clear");
+    send_marker(2, DEFAULT_HIT, DEFAULT_MISS, DEFAULT_CLAMP_MAX, DEFAULT_CLAMP_MIN);
+    wait_idle();
+    while (!rsp_ready) idle_cycle();
+    wait_idle();
+    query_list('{int'(voxel_of(1, 3, 4, 5)), int'(voxel_of(3, 1, 1, 1)), int'(voxel_of(5, 9, 9, 9))});
+    query_status();
+    send_update(voxel_of(1, 3, 4, 5), 1, 0);
+    wait_idle();
+    query_list('{int'(voxel_of(1, 3, 4, 5))});
+
+    section("map full");
+    fill_mode = 1'b1;
+    keys.delete();
+    for (int i = 0; i < 1200; i++) begin
+      logic [17:0] voxel;
+      voxel = voxel_of(i % 8, 2 * ((i / 8) % 16), 2 * ((i / 128) % 16), 2 * ((i / 2048) % 16));
+      keys.push_back(int'(voxel));
+      send_update(voxel, 1, 0);
+    end
+    wait_idle();
+    if (!rsp_map_full) begin
+      report_error("map-full flag not set");
+    end
+    // Each dropped update leaves its voxel unknown
+    foreach (keys[i]) begin
+      observed.delete(keys[i]);
+    end
+    fill_mode = 1'b1;
+    fill_stored = 0;
+    fill_dropped = 0;
+    query_list(keys);
+    fill_mode = 1'b0;
+    expected_drops = fill_dropped;
+    $display("  %0d updates stored, %0d dropped", fill_stored, fill_dropped);
+    if (fill_dropped == 0 || fill_stored > 1024) begin
+      report_error("map-full run stored or dropped the wrong number of updates");
+    end
+    query_status();
+    section("map clear after map full");
+    send_marker(2, DEFAULT_HIT, DEFAULT_MISS, DEFAULT_CLAMP_MAX, DEFAULT_CLAMP_MIN);
+    wait_idle();
+    while (!rsp_ready) idle_cycle();
+    if (rsp_map_full) begin
+      report_error("map-full flag still set after a clear");
+    end
+    query_status();
+    random_traffic(200, 2, 32, no_stable);
+    wait_idle();
+    query_all_known();
+
+    section("reset in mid-traffic");
+    fork
+      begin
+        random_traffic(300, 0, 32, no_stable);
+      end
+      begin
+        repeat (150) step();
+        rst_n <= 1'b0;
+      end
+    join_any
+    disable fork;
+    reset_slice(3);
+    query_list('{int'(voxel_of(0, 1, 1, 1)), int'(voxel_of(2, 2, 2, 2))});
+    query_status();
+    random_traffic(300, 0, 16, no_stable);
+    wait_idle();
+    query_all_known();
+
+    $display("checks %0d, errors %0d, prunes %0d, cycles %0d", checks, errors, prunes, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
