@@ -109,6 +109,7 @@ module omu_top_tb;
   int command_index;
   int check_index;
   int last_send_index;
+  logic has_check_now;
 
   // traffic queues
   packet_t ray_queue [$];
@@ -264,6 +265,7 @@ module omu_top_tb;
     command_index = 0;
     check_index = 0;
     last_send_index = -1;
+    has_check_now = 1'b0;
     ray_pending = 1'b0;
     query_pending = 1'b0;
     ray_current = '0;
@@ -347,6 +349,9 @@ module omu_top_tb;
       end
       if (commands[index][131:128] === OP_SEND) begin
         last_send_index = index;
+      end
+      if (commands[index][131:128] === OP_CHECK_NOW) begin
+        has_check_now = 1'b1;
       end
     end
 
@@ -526,11 +531,14 @@ module omu_top_tb;
       end
     end
 
-    // planner stalls
-    if (long_stall_cycles > 0 && !long_stall_done && query_queue.size() >= LONG_STALL_QUEUE) begin
+    // Start the long planner stall once enough queries wait, and in a case
+    // with CHECK_NOW blocks only while ray packets are also on their way.
+    if (long_stall_cycles > 0 && !long_stall_done && query_queue.size() >= LONG_STALL_QUEUE
+        && (!has_check_now || ray_pending || ray_queue.size() > 0)) begin
       long_stall_left = long_stall_cycles;
       long_stall_done = 1'b1;
-      $display("planner: holds qry_rsp_ready low for %0d cycles with %0d queries waiting", long_stall_cycles, query_queue.size());
+      $display("planner: holds qry_rsp_ready low for %0d cycles with %0d queries waiting and ray packets in flight %b",
+               long_stall_cycles, query_queue.size(), ray_pending || ray_queue.size() > 0);
     end
     if (long_stall_left > 0) begin
       long_stall_left--;
