@@ -56,11 +56,21 @@ module omu_link_tb;
   logic [SLICES-1:0]                output_valid;
   logic [SLICES-1:0]                merge_valid;
   logic                             merge_store;
+  logic [SLICES-1:0]                slice_reset_done;
 
   assign crossbar_lane = dut.crossbar_lane0;
   assign output_valid = dut.slice_valid;
   assign merge_valid = dut.u_rsp_merge.input_valid;
   assign merge_store = dut.u_rsp_merge.arrived;
+
+  assign slice_reset_done[0] = dut.u_slice_0.u_in.rst_n_q;
+  assign slice_reset_done[1] = dut.u_slice_1.u_in.rst_n_q;
+  assign slice_reset_done[2] = dut.u_slice_2.u_in.rst_n_q;
+  assign slice_reset_done[3] = dut.u_slice_3.u_in.rst_n_q;
+  assign slice_reset_done[4] = dut.u_slice_4.u_in.rst_n_q;
+  assign slice_reset_done[5] = dut.u_slice_5.u_in.rst_n_q;
+  assign slice_reset_done[6] = dut.u_slice_6.u_in.rst_n_q;
+  assign slice_reset_done[7] = dut.u_slice_7.u_in.rst_n_q;
 
   assign input_lane0[0] = dut.u_slice_0.u_in.lane0_q;
   assign input_lane0[1] = dut.u_slice_1.u_in.lane0_q;
@@ -135,6 +145,8 @@ module omu_link_tb;
 
   int cycle;
   int errors;
+  int release_cycle;
+  int reset_latency [SLICES];
 
   // Note one latency sample
   task automatic note(inout int low, inout int high, inout int count, input int latency);
@@ -190,6 +202,17 @@ module omu_link_tb;
   // link monitor
   always @(posedge clk) begin : monitor
     cycle = cycle + 1;
+
+    // time each slice's own reset release from the release at the pin
+    if (rst_n && release_cycle < 0) begin
+      release_cycle = cycle;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (release_cycle >= 0 && reset_latency[s] < 0 && slice_reset_done[s] === 1'b1) begin
+        reset_latency[s] = cycle - release_cycle;
+      end
+    end
+
     if (rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
         // record update lanes leaving the crossbar output register
@@ -267,6 +290,7 @@ module omu_link_tb;
     end
     cycle = 0;
     errors = 0;
+    release_cycle = -1;
     for (int s = 0; s < SLICES; s++) begin
       request_head[s] = 0;
       request_tail[s] = 0;
@@ -283,6 +307,7 @@ module omu_link_tb;
       response_max[s] = 0;
       query_min[s] = 0;
       query_max[s] = 0;
+      reset_latency[s] = -1;
     end
     rst_n = 1'b0;
     ray_valid = 1'b0;
@@ -358,15 +383,19 @@ module omu_link_tb;
 
     // print the table
     pass = (errors == 0);
-    $display("link latency in cycles, expected %0d on both links and %0d through the slice", expected_latency, SLICE_QUERY_LATENCY);
-    $display("| slice | request | response | slice query | samples |");
-    $display("| ----- | ------- | -------- | ----------- | ------- |");
+    $display("link latency in cycles, expected %0d on both links, %0d through the slice and one reset release time for all slices",
+             expected_latency, SLICE_QUERY_LATENCY);
+    $display("| slice | request | response | slice query | reset release | samples |");
+    $display("| ----- | ------- | -------- | ----------- | ------------- | ------- |");
     for (int s = 0; s < SLICES; s++) begin
-      $display("| %0d | %s | %s | %s | %0d / %0d / %0d |", s,
+      $display("| %0d | %s | %s | %s | %0d | %0d / %0d / %0d |", s,
                range_text(request_min[s], request_max[s], request_count[s]),
                range_text(response_min[s], response_max[s], response_count[s]),
                range_text(query_min[s], query_max[s], query_count[s]),
-               request_count[s], response_count[s], query_count[s]);
+               reset_latency[s], request_count[s], response_count[s], query_count[s]);
+      if (reset_latency[s] < 0 || reset_latency[s] != reset_latency[0]) begin
+        pass = 1'b0;
+      end
       if (request_count[s] == 0 || request_min[s] != expected_latency || request_max[s] != expected_latency) begin
         pass = 1'b0;
       end

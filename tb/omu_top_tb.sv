@@ -744,6 +744,9 @@ module omu_top_tb;
     int send_count;
 
     send_count = 0;
+
+    // Start after the first rising edge, when every time-zero setting is done
+    @(posedge clk);
     @(negedge clk);
 
     forever begin
