@@ -11,7 +11,9 @@ file_list=${BENCH_FILES:-tb/bench.f}
 period_ns=1.176
 run_seconds=${BENCH_RUN_SECONDS:-120}
 
-# list the runs, one plusargs entry each, or the ones named on the command line
+# List the runs, one plusargs entry each: the design description's list,
+# this copy of it without one, or the runs named on the command line
+design=designs/omu_top.json
 runs=(
   "+test=workload"
   "+test=config"
@@ -23,6 +25,13 @@ runs=(
   "+test=backpressure"
   "+test=reset"
 )
+if [ -f "$design" ]; then
+  if ! listed=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design"); then
+    echo "run_bench: cannot read the runs from $design"
+    exit 1
+  fi
+  mapfile -t runs <<< "$listed"
+fi
 if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do
@@ -38,6 +47,14 @@ fi
 for file in $(grep -v '^\s*$' "$file_list"); do
   if [ ! -f "$file" ]; then
     echo "run_bench: missing source $file"
+    exit 1
+  fi
+done
+
+# see that the list names every RTL source and macro model
+for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/macros/*.v; do
+  if ! grep -qx "$file" "$file_list"; then
+    echo "run_bench: $file_list does not list $file"
     exit 1
   fi
 done
