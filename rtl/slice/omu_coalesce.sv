@@ -75,10 +75,10 @@ module omu_coalesce
   logic [INDEX_BITS-1:0] slot1;
 
   // Dispatch pipeline
-  logic [ENTRIES-1:0] current_epoch;
+  logic [ENTRIES-1:0] pending_q;
+  logic [ENTRIES-1:0] markers_q;
   logic [ENTRIES-1:0] dispatchable;
-  logic [ENTRIES-1:0] pending_updates;
-  logic [ENTRIES-1:0] current_markers;
+  logic marker_read_q;
   logic dispatch_go;
   logic [INDEX_BITS-1:0] dispatch_index;
   logic [INDEX_BITS-1:0] dispatch_start_q;
@@ -219,15 +219,26 @@ module omu_coalesce
     assign entry_payload_q[i] = payload_q;
   end
 
+  // Register the epoch checks; claims and frees are applied live on top of them
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q <= '0;
+      markers_q <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        pending_q[i] <= entry_valid_q[i] & ~entry_marker_q[i] & (entry_epoch_q[i] == applied_epoch_q);
+        markers_q[i] <= entry_valid_q[i] & entry_marker_q[i] & (entry_epoch_q[i] == applied_epoch_q);
+      end
+    end
+  end
+
   // Select the next update to dispatch
   always_comb begin
     logic [ENTRIES-1:0] upper;
     for (int i = 0; i < ENTRIES; i++) begin
-      current_epoch[i] = entry_epoch_q[i] == applied_epoch_q;
       upper[i] = INDEX_BITS'(i) >= dispatch_start_q;
     end
-    pending_updates = entry_valid_q & ~entry_marker_q & current_epoch;
-    dispatchable = pending_updates & ~entry_claimed_q;
+    dispatchable = pending_q & entry_valid_q & ~entry_claimed_q & {ENTRIES{~marker_read_q}};
     dispatch_go = dispatch_enable & (context_credit_q != '0) & (|dispatchable);
     if (|(dispatchable & upper)) begin
       dispatch_index = first_set(dispatchable & upper);
@@ -238,10 +249,9 @@ module omu_coalesce
 
   // Retire a marker once everything ahead of it has completed
   always_comb begin
-    current_markers = entry_valid_q & entry_marker_q & current_epoch;
-    marker_index = first_set(current_markers);
-    marker_go = (|current_markers) & ~(|pending_updates) & ~read_valid_q & ~product_valid_q & ~sum_valid_q
-                & ~dispatch_valid & ~descent_busy;
+    marker_index = first_set(markers_q);
+    marker_go = (|markers_q) & ~(|pending_q) & ~read_valid_q & ~product_valid_q & ~sum_valid_q
+                & ~dispatch_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
   end
 
   // Update entry state
@@ -280,11 +290,10 @@ module omu_coalesce
         entry_open_q[dispatch_index] <= 1'b0;
         dispatch_start_q <= (dispatch_index == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_index + 1'b1;
       end
-      if (read_valid_q) begin
+      if (read_valid_q || marker_read_q) begin
         entry_valid_q[read_index_q] <= 1'b0;
       end
-      if (marker_go) begin
-        entry_valid_q[marker_index] <= 1'b0;
+      if (marker_read_q) begin
         applied_epoch_q <= applied_epoch_q + 5'd1;
       end
     end
@@ -317,7 +326,7 @@ module omu_coalesce
   end
 
   always_ff @(posedge clk) begin
-    read_index_q <= dispatch_index;
+    read_index_q <= marker_go ? marker_index : dispatch_index;
     product_voxel_q <= read_payload[27:10];
     product_hits_q <= read_payload[9:5];
     product_misses_q <= read_payload[4:0];
@@ -328,23 +337,25 @@ module omu_coalesce
     dispatch_delta <= sum_hit_q + sum_miss_q;
   end
 
-  // Register the marker for the configuration
+  // Read the marker's payload, then apply it
   always_ff @(posedge clk) begin
     if (reset) begin
+      marker_read_q <= 1'b0;
       marker_apply <= 1'b0;
     end else begin
-      marker_apply <= marker_go;
+      marker_read_q <= marker_go;
+      marker_apply <= marker_read_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    marker_apply_kind <= entry_payload_q[marker_index][57:56];
-    marker_apply_config <= entry_payload_q[marker_index][55:0];
+    marker_apply_kind <= read_payload[57:56];
+    marker_apply_config <= read_payload[55:0];
   end
 
   // Return credits, at most two a cycle
   always_comb begin
-    credit_incoming = 3'(merge0) + 3'(merge1) + 3'(read_valid_q) + 3'(marker_go);
+    credit_incoming = 3'(merge0) + 3'(merge1) + 3'(read_valid_q) + 3'(marker_read_q);
     credit_out = (credit_pending_q >= 6'd2) ? 2'd2 : credit_pending_q[1:0];
   end
 
@@ -359,6 +370,6 @@ module omu_coalesce
   assign credit = credit_out;
 
   assign window_busy = (|entry_valid_q) | (|arrival_update_q) | arrival_marker_q | read_valid_q | product_valid_q
-                       | sum_valid_q | dispatch_valid;
+                       | sum_valid_q | dispatch_valid | marker_read_q | marker_apply;
 
 endmodule

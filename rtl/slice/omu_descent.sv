@@ -21,6 +21,13 @@ module omu_descent
   // read requests
   output logic [CONTEXTS-1:0] request_valid,
   input  logic [CONTEXTS-1:0] request_grant,
+  output logic [CONTEXTS-1:0] context_requesting,
+  input  logic [CONTEXTS-1:0] share_selected,
+
+  // pointers taken from reads shared with another context
+  input  logic [PORTS-1:0] share_event,
+  input  logic [PORTS-1:0][CONTEXT_BITS-1:0] share_event_context,
+  input  logic [PORTS-1:0][9:0] share_next,
 
   // context fields
   output logic [CONTEXTS-1:0][10:0] context_target,
@@ -135,6 +142,8 @@ module omu_descent
     logic result_uniform_here;
     logic holder_free;
     logic prune_unchanged;
+    logic share_here;
+    logic [9:0] share_next_here;
 
     // Collect the events of this context from every port
     always_comb begin
@@ -163,6 +172,14 @@ module omu_descent
           result_old_here = result_old[p];
           result_new_here = result_new[p];
           result_uniform_here = result_uniform[p];
+        end
+      end
+      share_here = 1'b0;
+      share_next_here = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (share_event[p] && share_event_context[p] == CONTEXT_BITS'(c)) begin
+          share_here = 1'b1;
+          share_next_here = share_next[p];
         end
       end
       data_here = |data_match;
@@ -212,6 +229,11 @@ module omu_descent
               if (holder_free) begin
                 waiting_q[c] <= 1'b0;
               end
+            end else if (share_here) begin
+              // Follow the pointer that another context's read brought back
+              level_q[c] <= level_q[c] + 3'd1;
+              target_q[c] <= {1'b0, share_next_here};
+              parent_q[c] <= target_q[c][9:0];
             end else if (request_grant[c]) begin
               state_q[c] <= STATE_DATA;
               locked_q[c] <= 1'b1;
@@ -305,7 +327,8 @@ module omu_descent
     end
 
     // Drive the fields
-    assign request_valid[c] = (state_q[c] == STATE_REQUEST) & ~waiting_q[c];
+    assign context_requesting[c] = (state_q[c] == STATE_REQUEST) & ~waiting_q[c] & ~share_here;
+    assign request_valid[c] = context_requesting[c] & ~share_selected[c];
     assign context_target[c] = target_q[c];
     assign context_level[c] = level_q[c];
     assign context_octant[c] = octant(voxel_q[c][14:0], level_q[c]);

@@ -22,7 +22,12 @@ module omu_hazard
   input  logic [PORTS-1:0][10:0] data_group,
   output logic [PORTS-1:0] data_conflict,
   output logic [PORTS-1:0][CONTEXT_BITS-1:0] data_holder,
-  output logic prune_blocked
+  output logic prune_blocked,
+  input  logic [CONTEXTS-1:0] context_requesting,
+  input  logic [PORTS-1:0] data_descend,
+  output logic [PORTS-1:0] share_valid,
+  output logic [PORTS-1:0][CONTEXT_BITS-1:0] share_context,
+  output logic [CONTEXTS-1:0] share_selected
 );
 
   // Check each returning read against every lock held by someone else
@@ -39,6 +44,28 @@ module omu_hazard
         if (hits[c]) begin
           data_holder[p] = CONTEXT_BITS'(c);
         end
+      end
+    end
+  end
+
+  // Find a context waiting for the word a port returns, to share the read
+  always_comb begin
+    share_selected = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [CONTEXTS-1:0] waiting;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        waiting[c] = context_requesting[c] & (context_target[c] == data_group[p])
+                     & (data_context[p] != CONTEXT_BITS'(c));
+      end
+      share_valid[p] = data_descend[p] & (|waiting);
+      share_context[p] = '0;
+      for (int c = CONTEXTS - 1; c >= 0; c--) begin
+        if (waiting[c]) begin
+          share_context[p] = CONTEXT_BITS'(c);
+        end
+      end
+      if (share_valid[p]) begin
+        share_selected[share_context[p]] = 1'b1;
       end
     end
   end

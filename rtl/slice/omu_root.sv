@@ -15,7 +15,7 @@ module omu_root
 );
 
   logic [SUBTREES-1:0][127:0] root_q;
-  logic read_gated_clk;
+  logic [2:0] read_address_q;
 
   // Keep each root group behind its own clock gate
   for (genvar r = 0; r < SUBTREES; r++) begin : g_root
@@ -44,16 +44,13 @@ module omu_root
     assign root_q[r] = word_q;
   end
 
-  // Register the read word as a bank macro does
-  omu_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read),
-    .test_enable (scan_en),
-    .gated_clk   (read_gated_clk)
-  );
-
-  always_ff @(posedge read_gated_clk) begin
-    read_word <= root_q[address];
+  // Register the read address; the word is selected in the cycle after the read, as a bank returns it
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_address_q <= address;
+    end
   end
+
+  assign read_word = root_q[read_address_q];
 
 endmodule

@@ -73,6 +73,16 @@ module omu_slice
   logic [CONTEXTS-1:0]       split_request;
   logic [CONTEXTS-1:0]       prune_request;
   logic [CONTEXTS-1:0]       prune_accept;
+  logic [CONTEXTS-1:0]       context_requesting;
+  logic [CONTEXTS-1:0]       share_selected;
+  logic [PORTS-1:0]          share_valid;
+  logic [PORTS-1:0][CONTEXT_BITS-1:0] share_context;
+  logic [PORTS-1:0][2:0]     share_octant;
+  logic [PORTS-1:0][15:0]    share_entry;
+  logic [PORTS-1:0]          share_take;
+  logic [PORTS-1:0]          share_event_q;
+  logic [PORTS-1:0][CONTEXT_BITS-1:0] share_event_context_q;
+  logic [PORTS-1:0][9:0]     share_next_q;
 
   // Ports
   logic [PORTS-1:0]        query_request_valid;
@@ -254,6 +264,11 @@ module omu_slice
     .busy                  (descent_busy),
     .request_valid         (request_valid),
     .request_grant         (request_grant),
+    .context_requesting    (context_requesting),
+    .share_selected        (share_selected),
+    .share_event           (share_event_q),
+    .share_event_context   (share_event_context_q),
+    .share_next            (share_next_q),
     .context_target        (context_target),
     .context_level         (context_level),
     .context_octant        (context_octant),
@@ -307,7 +322,12 @@ module omu_slice
     .data_group       (data_group),
     .data_conflict    (data_conflict),
     .data_holder      (data_holder),
-    .prune_blocked    (prune_blocked)
+    .prune_blocked    (prune_blocked),
+    .context_requesting (context_requesting),
+    .data_descend     (data_descend),
+    .share_valid      (share_valid),
+    .share_context    (share_context),
+    .share_selected   (share_selected)
   );
 
   omu_query u_query (
@@ -334,6 +354,24 @@ module omu_slice
       fast_level[q] = data_level[q] + 3'd1;
       fast_octant[q] = context_next_octant[data_context[q]];
       data_delta[q] = context_delta[data_context[q]];
+      share_octant[q] = context_octant[share_context[q]];
+      share_take[q] = share_valid[q] & ~data_conflict[q] & share_entry[q][15] & (data_level[q] != 3'(LEVELS));
+    end
+  end
+
+  // Pass a shared pointer to the waiting context in the next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      share_event_q <= '0;
+    end else begin
+      share_event_q <= share_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    share_event_context_q <= share_context;
+    for (int q = 0; q < PORTS; q++) begin
+      share_next_q[q] <= share_entry[q][9:0];
     end
   end
 
@@ -424,6 +462,8 @@ module omu_slice
       .data_pointer       (data_pointer[p]),
       .data_conflict      (data_conflict[p]),
       .data_delta         (data_delta[p]),
+      .share_octant       (share_octant[p]),
+      .share_entry        (share_entry[p]),
       .clamp_max          (clamp_max_q),
       .clamp_min          (clamp_min_q),
       .prune_blocked      (prune_blocked),

@@ -32,6 +32,8 @@ module omu_update
   output logic        data_pointer,
   input  logic        data_conflict,
   input  logic signed [19:0] data_delta,
+  input  logic [2:0]  share_octant,
+  output logic [15:0] share_entry,
 
   // update stage
   input  logic signed [13:0] clamp_max,
@@ -84,7 +86,6 @@ module omu_update
   logic [2:0]  stage_octant_q;
   logic [7:0]  stage_address_q;
   logic [15:0] stage_entry_q;
-  logic [127:0] stage_word_q;
   logic signed [19:0] stage_delta_q;
   logic        stage_commit_q;
   logic        stage_others_equal_q;
@@ -135,8 +136,9 @@ module omu_update
       entries[i] = read_word[16 * i +: 16];
     end
     data_entry = entries[tag_octant_q];
+    share_entry = entries[share_octant];
     reference_entry = (tag_octant_q == 3'd0) ? entries[1] : entries[0];
-    others_equal = 1'b1;
+    others_equal = PORT != ROOT_PORT;
     for (int i = 0; i < 8; i++) begin
       if (3'(i) != tag_octant_q && entries[i] != reference_entry) begin
         others_equal = 1'b0;
@@ -180,20 +182,6 @@ module omu_update
     stage_reference_q <= reference_entry;
   end
 
-  // Hold the word to modify behind a clock gate
-  logic stage_gated_clk;
-
-  omu_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (word_load),
-    .test_enable (scan_en),
-    .gated_clk   (stage_gated_clk)
-  );
-
-  always_ff @(posedge stage_gated_clk) begin
-    stage_word_q <= read_word;
-  end
-
   // Apply the saturating update
   always_comb begin
     value = {{7{stage_entry_q[13]}}, stage_entry_q[13:0]};
@@ -217,7 +205,7 @@ module omu_update
     end else begin
       replace_entry = leaf_new;
     end
-    new_word = stage_word_q;
+    new_word = buffer_word_q;
     new_word[16 * stage_octant_q +: 16] = replace_entry;
   end
 
@@ -274,17 +262,23 @@ module omu_update
     end
   end
 
+  // Hold the word to modify in the write buffer, behind a clock gate: it takes the read word in
+  // the data cycle and the modified word in the update stage
   logic buffer_gated_clk;
 
   omu_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (buffer_load),
+    .enable      (word_load | buffer_load),
     .test_enable (scan_en),
     .gated_clk   (buffer_gated_clk)
   );
 
   always_ff @(posedge buffer_gated_clk) begin
-    buffer_word_q <= new_word;
+    if (word_load) begin
+      buffer_word_q <= read_word;
+    end else begin
+      buffer_word_q <= new_word;
+    end
   end
 
   assign write_pending = buffer_valid_q;

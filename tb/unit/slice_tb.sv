@@ -115,6 +115,21 @@ module slice_tb;
     end
   end
 
+  // Count shared reads and bank accesses
+  int shares;
+  int bank_accesses [5];
+
+  always @(negedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (dut.share_event_q[p]) begin
+        shares = shares + 1;
+      end
+      if (dut.memory_read[p] || dut.memory_write[p]) begin
+        bank_accesses[p] = bank_accesses[p] + 1;
+      end
+    end
+  end
+
   // Count prunes through the quarantine
   always @(negedge clk) begin
     if (dut.u_prune.state_q == 2'd2 && dut.u_prune.write_done) begin
@@ -379,6 +394,75 @@ module slice_tb;
     end
   endtask
 
+  // Read a word of a bank model
+  function automatic logic [127:0] bank_word(int group);
+    case (group / 256)
+      0: return dut.u_bank_0.u_macro.mem[group % 256];
+      1: return dut.u_bank_1.u_macro.mem[group % 256];
+      2: return dut.u_bank_2.u_macro.mem[group % 256];
+      default: return dut.u_bank_3.u_macro.mem[group % 256];
+    endcase
+  endfunction
+
+  // Mark every group reachable below a word
+  function automatic void walk(logic [127:0] word, int level, ref int owners [1024]);
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] entry;
+      entry = word[16 * i +: 16];
+      if (entry[15]) begin
+        if (level >= LEVELS) begin
+          report_error($sformatf("pointer %04h below the last level", entry));
+        end else begin
+          owners[int'(entry[9:0])]++;
+          if (owners[int'(entry[9:0])] == 1) begin
+            walk(bank_word(int'(entry[9:0])), level + 1, owners);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Check that every group is referenced once, free, pooled or quarantined, and never two of these
+  task automatic check_groups();
+    int owners [1024];
+    int used;
+    int free;
+    while (dut.u_alloc.state_q != 2'd1 || dut.u_alloc.refill || dut.u_prune.quarantine_valid_q) begin
+      idle_cycle();
+    end
+    foreach (owners[g]) owners[g] = 0;
+    for (int r = 0; r < SUBTREES; r++) begin
+      walk(dut.u_root.root_q[r], 0, owners);
+    end
+    used = 0;
+    free = 0;
+    for (int w = 0; w < BITMAP_WORDS; w++) begin
+      logic [45:0] bits;
+      bits = dut.u_bitmap.u_macro.mem[w];
+      if (int'(bits[45:32]) != $countones(bits[31:0])) begin
+        report_error($sformatf("bitmap word %0d counts %0d for %0d free flags", w, bits[45:32], $countones(bits[31:0])));
+      end
+      if (dut.u_alloc.summary_q[w] != (bits[31:0] != 0)) begin
+        report_error($sformatf("bitmap summary bit %0d disagrees with its word", w));
+      end
+      for (int b = 0; b < 32; b++) begin
+        if (bits[b]) begin
+          owners[32 * w + b]++;
+          free++;
+        end
+      end
+    end
+    for (int i = 0; i < int'(dut.u_alloc.pool_count_q); i++) begin
+      owners[int'(dut.u_alloc.pool_q[i])]++;
+    end
+    foreach (owners[g]) begin
+      if (owners[g] != 1) begin
+        report_error($sformatf("group %03h has %0d owners", g, owners[g]));
+      end
+    end
+    $display("  groups: %0d free in the bitmap, %0d pooled, every group owned once", free, dut.u_alloc.pool_count_q);
+  endtask
+
   task automatic section(string name);
     $display("[%0d] %s", cycle, name);
   endtask
@@ -434,6 +518,8 @@ module slice_tb;
     errors = 0;
     checks = 0;
     prunes = 0;
+    shares = 0;
+    foreach (bank_accesses[p]) bank_accesses[p] = 0;
     fill_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -475,6 +561,7 @@ module slice_tb;
     random_traffic(100, 3, 32, no_stable);
     wait_idle();
     query_all_known();
+    check_groups();
 
     section("repeated hits in a small region");
     random_traffic(800, 4, 4, no_stable);
@@ -500,6 +587,35 @@ module slice_tb;
     send_update(voxel_of(5, 9, 9, 9), 1, 0);
     wait_idle();
     query_list(keys);
+    check_groups();
+
+    section("split and prune churn with frame ends");
+    begin
+      int prunes_before;
+      prunes_before = prunes;
+      for (int round = 0; round < 6; round++) begin
+        for (int pass = 0; pass < 3; pass++) begin
+          for (int i = 0; i < 8; i++) begin
+            for (int cube = 0; cube < 4; cube++) begin
+              send_updates(voxel_of(7, 2 * cube + i[2], 20 + i[1], 6 + i[0]), 0, 4, 1'b1,
+                           voxel_of(7, 2 * cube + i[2], 22 + i[1], 6 + i[0]), 0, 4);
+            end
+          end
+        end
+        send_marker(0, 0, 0, 0, 0);
+        for (int cube = 0; cube < 4; cube++) begin
+          send_updates(voxel_of(7, 2 * cube, 20 + round[0], 6), 2, 0, 1'b1, voxel_of(7, 2 * cube + 1, 23, 7), 1, 1);
+        end
+        send_marker(0, 0, 0, 0, 0);
+      end
+      wait_idle();
+      query_all_known();
+      check_groups();
+      $display("  %0d prunes in the churn", prunes - prunes_before);
+      if (prunes - prunes_before < 8) begin
+        report_error("too few prunes in the churn");
+      end
+    end
 
     section("queries on both parities against updates");
     random_traffic(600, 6, 8, '{int'(voxel_of(1, 3, 4, 5)), int'(voxel_of(5, 9, 9, 9)), int'(voxel_of(5, 8, 8, 8)),
@@ -590,6 +706,9 @@ module slice_tb;
     wait_idle();
     query_all_known();
 
+    check_groups();
+    $display("bank accesses %0d %0d %0d %0d, root reads and writes %0d, shared reads %0d",
+             bank_accesses[0], bank_accesses[1], bank_accesses[2], bank_accesses[3], bank_accesses[4], shares);
     $display("checks %0d, errors %0d, prunes %0d, cycles %0d", checks, errors, prunes, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
