@@ -26,8 +26,10 @@ module omu_top_tb;
   localparam int LONG_STALL_QUEUE = 20;
   localparam int TRAILING_CYCLES = 64;
 
-  // Readies may stay high for two edges after rst_n falls, because the design
-  // registers rst_n once and drives the readies from registers.
+  // A ready may still be high at the first edge that samples rst_n low, and at
+  // the next one, because the design registers rst_n once and drives the
+  // readies from registers. The bench holds its valids low in reset, so no
+  // transfer can happen at those edges.
   localparam int RESET_GRACE_EDGES = 2;
 
   // After reset every slice writes its 32-word free bitmap before it reports
@@ -519,7 +521,7 @@ module omu_top_tb;
     if (reset_left > 0 || reset_request > 0 || (!rst_n && !releasing)) begin
       qry_req_valid <= 1'b0;
     end else if (!query_pending) begin
-      if (query_queue.size() > 0) begin
+      if (query_queue.size() > 0 && (releasing || !chance(gap_percent))) begin
         query_current = query_queue.pop_front();
         query_current.tag = next_tag;
         next_tag = next_tag + 14'd1;
