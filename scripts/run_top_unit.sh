@@ -21,7 +21,7 @@ if [ -f rtl/slice/omu_slice.sv ]; then
   done
   echo "run_top_unit: slice from rtl/slice"
 elif [ -n "${OMU_SLICE_MODEL:-}" ] && [ -f "$OMU_SLICE_MODEL" ]; then
-  slice_files=("$OMU_SLICE_MODEL")
+  slice_files=("$OMU_SLICE_MODEL" rtl/common/omu_clock_gate.sv tb/unit/slice_cells.sv)
   echo "run_top_unit: slice from $OMU_SLICE_MODEL"
 else
   echo "run_top_unit: no slice RTL and no OMU_SLICE_MODEL; the top benches will fail"
@@ -68,7 +68,10 @@ run_bench() {
   fi
 }
 
-dda_files=(rtl/common/omu_pkg.sv tb/unit/top_walk_pkg.sv rtl/top/omu_ray_setup.sv rtl/top/omu_dda.sv tb/unit/top_dda_tb.sv)
+# the kit's clock gate cell in a behavioural model
+gate_files=(rtl/common/omu_clock_gate.sv tb/unit/slice_cells.sv)
+
+dda_files=(rtl/common/omu_pkg.sv "${gate_files[@]}" tb/unit/top_walk_pkg.sv rtl/top/omu_ray_setup.sv rtl/top/omu_dda.sv tb/unit/top_dda_tb.sv)
 run_bench top_dda_random top_dda_tb "+rays=4000 +seed=1" "${dda_files[@]}"
 
 # compare the traversers with the reference model's walk

@@ -5,6 +5,7 @@ module omu_dda
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // ray from setup
   input  logic                load_valid,
@@ -63,6 +64,11 @@ module omu_dda
   logic [9:0]          remaining;
   logic                max_range;
   logic                entered;
+
+  // gated clocks
+  logic pending_clk;
+  logic start_clk;
+  logic walk_clk;
 
   // walk control
   logic in_map;
@@ -131,22 +137,28 @@ module omu_dda
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      pending_diff_xy <= load_diff_xy;
-      pending_diff_xz <= load_diff_xz;
-      pending_diff_yz <= load_diff_yz;
-      pending_magnitude_x <= load_magnitude_x;
-      pending_magnitude_y <= load_magnitude_y;
-      pending_magnitude_z <= load_magnitude_z;
-      pending_cell_x <= load_cell_x;
-      pending_cell_y <= load_cell_y;
-      pending_cell_z <= load_cell_z;
-      pending_step_on <= load_step_on;
-      pending_step_down <= load_step_down;
-      pending_steps <= load_steps;
-      pending_max_range <= load_max_range;
-    end
+  // pending ray clock
+  omu_clock_gate u_pending_gate (
+    .clk          (clk),
+    .enable       (load_valid),
+    .test_enable  (scan_en),
+    .gated_clk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_diff_xy <= load_diff_xy;
+    pending_diff_xz <= load_diff_xz;
+    pending_diff_yz <= load_diff_yz;
+    pending_magnitude_x <= load_magnitude_x;
+    pending_magnitude_y <= load_magnitude_y;
+    pending_magnitude_z <= load_magnitude_z;
+    pending_cell_x <= load_cell_x;
+    pending_cell_y <= load_cell_y;
+    pending_cell_z <= load_cell_z;
+    pending_step_on <= load_step_on;
+    pending_step_down <= load_step_down;
+    pending_steps <= load_steps;
+    pending_max_range <= load_max_range;
   end
 
   // active ray state
@@ -158,23 +170,42 @@ module omu_dda
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the fixed ray fields at the start only
+  omu_clock_gate u_start_gate (
+    .clk          (clk),
+    .enable       (start),
+    .test_enable  (scan_en),
+    .gated_clk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    magnitude_x <= pending_magnitude_x;
+    magnitude_y <= pending_magnitude_y;
+    magnitude_z <= pending_magnitude_z;
+    step_on <= pending_step_on;
+    step_down <= pending_step_down;
+    max_range <= pending_max_range;
+  end
+
+  // clock the walk only when it starts or steps
+  omu_clock_gate u_walk_gate (
+    .clk          (clk),
+    .enable       (start || step),
+    .test_enable  (scan_en),
+    .gated_clk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (start) begin
       diff_xy <= pending_diff_xy;
       diff_xz <= pending_diff_xz;
       diff_yz <= pending_diff_yz;
-      magnitude_x <= pending_magnitude_x;
-      magnitude_y <= pending_magnitude_y;
-      magnitude_z <= pending_magnitude_z;
       cell_x <= pending_cell_x;
       cell_y <= pending_cell_y;
       cell_z <= pending_cell_z;
-      step_on <= pending_step_on;
-      step_down <= pending_step_down;
       remaining <= pending_steps;
-      max_range <= pending_max_range;
       entered <= 1'b0;
-    end else if (step) begin
+    end else begin
       diff_xy <= diff_xy_next;
       diff_xz <= diff_xz_next;
       diff_yz <= diff_yz_next;

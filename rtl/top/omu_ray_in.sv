@@ -6,6 +6,7 @@ module omu_ray_in
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // ray stream port
   input  logic                  ray_valid,
@@ -52,6 +53,10 @@ module omu_ray_in
   logic          head_free;
   logic          head_valid_next;
   logic          skid_valid_next;
+  logic          head_load;
+  logic          skid_load;
+  logic          head_clk;
+  logic          skid_clk;
 
   // configuration in force
   logic signed [13:0]  hit_increment;
@@ -95,13 +100,30 @@ module omu_ray_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_data <= skid_valid ? skid_data : ray_data;
-    end
-    if (accept && (skid_valid || !head_free)) begin
-      skid_data <= ray_data;
-    end
+  // clock a packet register only when it takes a packet
+  assign head_load = head_free && (skid_valid || accept);
+  assign skid_load = accept && (skid_valid || !head_free);
+
+  omu_clock_gate u_head_gate (
+    .clk          (clk),
+    .enable       (head_load),
+    .test_enable  (scan_en),
+    .gated_clk    (head_clk)
+  );
+
+  omu_clock_gate u_skid_gate (
+    .clk          (clk),
+    .enable       (skid_load),
+    .test_enable  (scan_en),
+    .gated_clk    (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : ray_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= ray_data;
   end
 
   // ready only when a slot stays free, out of reset, with every slice ready

@@ -5,6 +5,7 @@ module omu_ray_setup
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // ray from the input register
   input  logic                ray_valid,
@@ -49,6 +50,10 @@ module omu_ray_setup
   logic ready_3;
   logic ready_4;
   logic handoff;
+  logic stage_1_clk;
+  logic stage_2_clk;
+  logic stage_3_clk;
+  logic stage_4_clk;
 
   // stage 1: map positions and deltas
   logic signed [20:0] start_x_1;
@@ -117,6 +122,13 @@ module omu_ray_setup
   logic signed [9:0]  cell_z_3;
   logic               max_range_3;
 
+  logic [24:0]        scaled_y_by_x;
+  logic [24:0]        scaled_x_by_y;
+  logic [24:0]        scaled_z_by_x;
+  logic [24:0]        scaled_x_by_z;
+  logic [24:0]        scaled_z_by_y;
+  logic [24:0]        scaled_y_by_z;
+
   // stage 4: crossing differences in units of 256
   logic signed [25:0] diff_xy_4;
   logic signed [25:0] diff_xz_4;
@@ -135,7 +147,7 @@ module omu_ray_setup
   logic signed [25:0] difference_xz;
   logic signed [25:0] difference_yz;
 
-  // advance each stage when the next one can take its ray
+  // advance each stage when the next one can take its ray; a stage's clock runs only when it takes one
   assign handoff = valid_4 && (traverser_free != '0);
   assign ready_4 = !valid_4 || handoff;
   assign ready_3 = !valid_3 || ready_4;
@@ -173,19 +185,24 @@ module omu_ray_setup
   assign end_y_map = $signed({ray_end_y[19], ray_end_y}) - $signed({map_origin_y, 8'd0});
   assign end_z_map = $signed({ray_end_z[19], ray_end_z}) - $signed({map_origin_z, 8'd0});
 
-  always_ff @(posedge clk) begin
-    if (ready_1) begin
-      start_x_1 <= start_x_map;
-      start_y_1 <= start_y_map;
-      start_z_1 <= start_z_map;
-      end_cell_x_1 <= end_x_map[20:8];
-      end_cell_y_1 <= end_y_map[20:8];
-      end_cell_z_1 <= end_z_map[20:8];
-      delta_x_1 <= $signed({ray_end_x[19], ray_end_x}) - $signed({ray_origin_x[19], ray_origin_x});
-      delta_y_1 <= $signed({ray_end_y[19], ray_end_y}) - $signed({ray_origin_y[19], ray_origin_y});
-      delta_z_1 <= $signed({ray_end_z[19], ray_end_z}) - $signed({ray_origin_z[19], ray_origin_z});
-      max_range_1 <= ray_max_range;
-    end
+  omu_clock_gate u_stage_1_gate (
+    .clk          (clk),
+    .enable       (ready_1 && ray_valid),
+    .test_enable  (scan_en),
+    .gated_clk    (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
+    start_x_1 <= start_x_map;
+    start_y_1 <= start_y_map;
+    start_z_1 <= start_z_map;
+    end_cell_x_1 <= end_x_map[20:8];
+    end_cell_y_1 <= end_y_map[20:8];
+    end_cell_z_1 <= end_z_map[20:8];
+    delta_x_1 <= $signed({ray_end_x[19], ray_end_x}) - $signed({ray_origin_x[19], ray_origin_x});
+    delta_y_1 <= $signed({ray_end_y[19], ray_end_y}) - $signed({ray_origin_y[19], ray_origin_y});
+    delta_z_1 <= $signed({ray_end_z[19], ray_end_z}) - $signed({ray_origin_z[19], ray_origin_z});
+    max_range_1 <= ray_max_range;
   end
 
   // take magnitudes and discard long rays
@@ -213,46 +230,64 @@ module omu_ray_setup
   assign span_absolute_y = span_y[13] ? 14'(-span_y) : 14'(span_y);
   assign span_absolute_z = span_z[13] ? 14'(-span_z) : 14'(span_z);
 
-  always_ff @(posedge clk) begin
-    if (ready_2) begin
-      magnitude_x_2 <= absolute_x[15:0];
-      magnitude_y_2 <= absolute_y[15:0];
-      magnitude_z_2 <= absolute_z[15:0];
-      step_on_2 <= {absolute_z != 21'd0, absolute_y != 21'd0, absolute_x != 21'd0};
-      step_down_2 <= {delta_z_1[20], delta_y_1[20], delta_x_1[20]};
-      distance_x_2 <= delta_x_1[20] ? {1'b0, start_x_1[7:0]} : 9'd256 - {1'b0, start_x_1[7:0]};
-      distance_y_2 <= delta_y_1[20] ? {1'b0, start_y_1[7:0]} : 9'd256 - {1'b0, start_y_1[7:0]};
-      distance_z_2 <= delta_z_1[20] ? {1'b0, start_z_1[7:0]} : 9'd256 - {1'b0, start_z_1[7:0]};
-      count_x_2 <= span_absolute_x[8:0];
-      count_y_2 <= span_absolute_y[8:0];
-      count_z_2 <= span_absolute_z[8:0];
-      cell_x_2 <= start_cell_x[9:0];
-      cell_y_2 <= start_cell_y[9:0];
-      cell_z_2 <= start_cell_z[9:0];
-      max_range_2 <= max_range_1;
-    end
+  omu_clock_gate u_stage_2_gate (
+    .clk          (clk),
+    .enable       (ready_2 && valid_1),
+    .test_enable  (scan_en),
+    .gated_clk    (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
+    magnitude_x_2 <= absolute_x[15:0];
+    magnitude_y_2 <= absolute_y[15:0];
+    magnitude_z_2 <= absolute_z[15:0];
+    step_on_2 <= {absolute_z != 21'd0, absolute_y != 21'd0, absolute_x != 21'd0};
+    step_down_2 <= {delta_z_1[20], delta_y_1[20], delta_x_1[20]};
+    distance_x_2 <= delta_x_1[20] ? {1'b0, start_x_1[7:0]} : 9'd256 - {1'b0, start_x_1[7:0]};
+    distance_y_2 <= delta_y_1[20] ? {1'b0, start_y_1[7:0]} : 9'd256 - {1'b0, start_y_1[7:0]};
+    distance_z_2 <= delta_z_1[20] ? {1'b0, start_z_1[7:0]} : 9'd256 - {1'b0, start_z_1[7:0]};
+    count_x_2 <= span_absolute_x[8:0];
+    count_y_2 <= span_absolute_y[8:0];
+    count_z_2 <= span_absolute_z[8:0];
+    cell_x_2 <= start_cell_x[9:0];
+    cell_y_2 <= start_cell_y[9:0];
+    cell_z_2 <= start_cell_z[9:0];
+    max_range_2 <= max_range_1;
   end
 
+  // a distance of 256 only occurs with zero low bits, so its product is a shift ORed with an 8 by 16 product
+  assign scaled_y_by_x = {(distance_y_2[8] ? magnitude_x_2 : 16'd0), 8'd0} | (25'(distance_y_2[7:0]) * 25'(magnitude_x_2));
+  assign scaled_x_by_y = {(distance_x_2[8] ? magnitude_y_2 : 16'd0), 8'd0} | (25'(distance_x_2[7:0]) * 25'(magnitude_y_2));
+  assign scaled_z_by_x = {(distance_z_2[8] ? magnitude_x_2 : 16'd0), 8'd0} | (25'(distance_z_2[7:0]) * 25'(magnitude_x_2));
+  assign scaled_x_by_z = {(distance_x_2[8] ? magnitude_z_2 : 16'd0), 8'd0} | (25'(distance_x_2[7:0]) * 25'(magnitude_z_2));
+  assign scaled_z_by_y = {(distance_z_2[8] ? magnitude_y_2 : 16'd0), 8'd0} | (25'(distance_z_2[7:0]) * 25'(magnitude_y_2));
+  assign scaled_y_by_z = {(distance_y_2[8] ? magnitude_z_2 : 16'd0), 8'd0} | (25'(distance_y_2[7:0]) * 25'(magnitude_z_2));
+
   // compare crossings pairwise: the third axis' magnitude is a common positive factor of both crossings
-  always_ff @(posedge clk) begin
-    if (ready_3) begin
-      product_y_by_x_3 <= distance_y_2 * magnitude_x_2;
-      product_x_by_y_3 <= distance_x_2 * magnitude_y_2;
-      product_z_by_x_3 <= distance_z_2 * magnitude_x_2;
-      product_x_by_z_3 <= distance_x_2 * magnitude_z_2;
-      product_z_by_y_3 <= distance_z_2 * magnitude_y_2;
-      product_y_by_z_3 <= distance_y_2 * magnitude_z_2;
-      magnitude_x_3 <= magnitude_x_2;
-      magnitude_y_3 <= magnitude_y_2;
-      magnitude_z_3 <= magnitude_z_2;
-      step_on_3 <= step_on_2;
-      step_down_3 <= step_down_2;
-      steps_3 <= 10'(count_x_2) + 10'(count_y_2) + 10'(count_z_2);
-      cell_x_3 <= cell_x_2;
-      cell_y_3 <= cell_y_2;
-      cell_z_3 <= cell_z_2;
-      max_range_3 <= max_range_2;
-    end
+  omu_clock_gate u_stage_3_gate (
+    .clk          (clk),
+    .enable       (ready_3 && valid_2),
+    .test_enable  (scan_en),
+    .gated_clk    (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk) begin
+    product_y_by_x_3 <= scaled_y_by_x;
+    product_x_by_y_3 <= scaled_x_by_y;
+    product_z_by_x_3 <= scaled_z_by_x;
+    product_x_by_z_3 <= scaled_x_by_z;
+    product_z_by_y_3 <= scaled_z_by_y;
+    product_y_by_z_3 <= scaled_y_by_z;
+    magnitude_x_3 <= magnitude_x_2;
+    magnitude_y_3 <= magnitude_y_2;
+    magnitude_z_3 <= magnitude_z_2;
+    step_on_3 <= step_on_2;
+    step_down_3 <= step_down_2;
+    steps_3 <= 10'(count_x_2) + 10'(count_y_2) + 10'(count_z_2);
+    cell_x_3 <= cell_x_2;
+    cell_y_3 <= cell_y_2;
+    cell_z_3 <= cell_z_2;
+    max_range_3 <= max_range_2;
   end
 
   // keep only the sign-bearing part of each difference; its low 8 bits never change in the walk
@@ -260,22 +295,27 @@ module omu_ray_setup
   assign difference_xz = $signed({1'b0, product_z_by_x_3}) - $signed({1'b0, product_x_by_z_3});
   assign difference_yz = $signed({1'b0, product_z_by_y_3}) - $signed({1'b0, product_y_by_z_3});
 
-  always_ff @(posedge clk) begin
-    if (ready_4) begin
-      diff_xy_4 <= difference_xy >>> 8;
-      diff_xz_4 <= difference_xz >>> 8;
-      diff_yz_4 <= difference_yz >>> 8;
-      magnitude_x_4 <= magnitude_x_3;
-      magnitude_y_4 <= magnitude_y_3;
-      magnitude_z_4 <= magnitude_z_3;
-      step_on_4 <= step_on_3;
-      step_down_4 <= step_down_3;
-      steps_4 <= steps_3;
-      cell_x_4 <= cell_x_3;
-      cell_y_4 <= cell_y_3;
-      cell_z_4 <= cell_z_3;
-      max_range_4 <= max_range_3;
-    end
+  omu_clock_gate u_stage_4_gate (
+    .clk          (clk),
+    .enable       (ready_4 && valid_3),
+    .test_enable  (scan_en),
+    .gated_clk    (stage_4_clk)
+  );
+
+  always_ff @(posedge stage_4_clk) begin
+    diff_xy_4 <= difference_xy >>> 8;
+    diff_xz_4 <= difference_xz >>> 8;
+    diff_yz_4 <= difference_yz >>> 8;
+    magnitude_x_4 <= magnitude_x_3;
+    magnitude_y_4 <= magnitude_y_3;
+    magnitude_z_4 <= magnitude_z_3;
+    step_on_4 <= step_on_3;
+    step_down_4 <= step_down_3;
+    steps_4 <= steps_3;
+    cell_x_4 <= cell_x_3;
+    cell_y_4 <= cell_y_3;
+    cell_z_4 <= cell_z_3;
+    max_range_4 <= max_range_3;
   end
 
   // hand the ray to the lowest free traverser

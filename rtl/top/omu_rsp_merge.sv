@@ -9,6 +9,7 @@ module omu_rsp_merge
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   // response links after the last station
   input  logic [SLICES-1:0]             link_valid,
@@ -58,6 +59,11 @@ module omu_rsp_merge
   logic                                 arrived;
   logic [15:0]                          voxel_entry;
   logic [47:0]                          status_word;
+  logic [QUERY_CREDITS-1:0]             reserve_here;
+  logic [QUERY_CREDITS-1:0]             fill_here;
+  logic [QUERY_CREDITS-1:0]             request_clk;
+  logic [QUERY_CREDITS-1:0]             payload_clk;
+  logic                                 output_clk;
   logic                                 output_free;
   logic                                 output_load;
 
@@ -122,32 +128,67 @@ module omu_rsp_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUERY_CREDITS; e++) begin
-      if (admit && (reserve_pointer == POINTER_BITS'(e))) begin
-        entry_status[e] <= admit_status;
-        entry_tag[e] <= admit_tag;
-        entry_payload[e] <= {27'd0, admit_cell};
-      end else if (arrived && (fill_pointer == POINTER_BITS'(e))) begin
-        if (entry_status[e]) begin
-          entry_payload[e] <= status_word;
-        end else begin
-          entry_payload[e][47:32] <= voxel_entry;
-        end
+  // clock each entry only when it is reserved or filled
+  for (genvar e = 0; e < QUERY_CREDITS; e++) begin : g_entry
+    assign reserve_here[e] = admit && (reserve_pointer == POINTER_BITS'(e));
+    assign fill_here[e] = arrived && (fill_pointer == POINTER_BITS'(e));
+
+    omu_clock_gate u_request_gate (
+      .clk          (clk),
+      .enable       (reserve_here[e]),
+      .test_enable  (scan_en),
+      .gated_clk    (request_clk[e])
+    );
+
+    omu_clock_gate u_payload_gate (
+      .clk          (clk),
+      .enable       (reserve_here[e] || fill_here[e]),
+      .test_enable  (scan_en),
+      .gated_clk    (payload_clk[e])
+    );
+
+    logic         status;
+    logic [13:0]  tag;
+    logic [47:0]  payload;
+
+    always_ff @(posedge request_clk[e]) begin
+      status <= admit_status;
+      tag <= admit_tag;
+    end
+
+    always_ff @(posedge payload_clk[e]) begin
+      if (reserve_here[e]) begin
+        payload <= {27'd0, admit_cell};
+      end else if (status) begin
+        payload <= status_word;
+      end else begin
+        payload <= {voxel_entry, payload[31:0]};
       end
     end
+
+    assign entry_status[e] = status;
+    assign entry_tag[e] = tag;
+    assign entry_payload[e] = payload;
   end
 
-  // response output register; the planner's ready only selects between two registered values
+  // response output register; the planner's ready drives one clock gate, not every data bit
   assign output_free = !qry_rsp_valid || qry_rsp_ready;
   assign output_load = output_free && entry_filled[read_pointer];
-  assign response_taken = qry_rsp_valid && qry_rsp_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= '0;
     end else if (output_load) begin
       read_pointer <= read_pointer + POINTER_BITS'(1);
+    end
+  end
+
+  // return the query credit a cycle after the planner takes the response, to keep the port's ready off the credit count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_taken <= 1'b0;
+    end else begin
+      response_taken <= qry_rsp_valid && qry_rsp_ready;
     end
   end
 
@@ -160,10 +201,17 @@ module omu_rsp_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  omu_clock_gate u_output_gate (
+    .clk          (clk),
+    .enable       (output_free || reset),
+    .test_enable  (scan_en),
+    .gated_clk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (reset) begin
       qry_rsp_data <= '0;
-    end else if (output_free) begin
+    end else begin
       qry_rsp_data <= {1'b0, entry_status[read_pointer], entry_tag[read_pointer], entry_payload[read_pointer]};
     end
   end

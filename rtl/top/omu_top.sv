@@ -142,6 +142,7 @@ module omu_top
     .clk              (clk),
     .rst_n            (rst_n),
     .reset            (reset),
+    .scan_en          (scan_en),
     .ray_valid        (ray_valid),
     .ray_ready        (ray_ready),
     .ray_data         (ray_data),
@@ -173,6 +174,7 @@ module omu_top
   omu_ray_setup u_ray_setup (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .ray_valid       (ray_in_valid),
     .ray_ready       (ray_in_ready),
     .ray_max_range   (ray_max_range),
@@ -206,6 +208,7 @@ module omu_top
   omu_dda u_dda_0 (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .load_valid      (traverser_load[0]),
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
@@ -231,6 +234,7 @@ module omu_top
   omu_dda u_dda_1 (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .load_valid      (traverser_load[1]),
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
@@ -256,6 +260,7 @@ module omu_top
   omu_dda u_dda_2 (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .load_valid      (traverser_load[2]),
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
@@ -281,6 +286,7 @@ module omu_top
   omu_dda u_dda_3 (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .load_valid      (traverser_load[3]),
     .load_diff_xy    (setup_diff_xy),
     .load_diff_xz    (setup_diff_xz),
@@ -529,6 +535,7 @@ module omu_top
     .clk             (clk),
     .rst_n           (rst_n),
     .reset           (reset),
+    .scan_en         (scan_en),
     .link_valid      (merge_valid),
     .link_data       (merge_data),
     .link_credit     (merge_credit),

@@ -75,6 +75,7 @@ module top_dda_tb;
   omu_ray_setup u_setup (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (1'b0),
     .ray_valid       (ray_valid),
     .ray_ready       (ray_ready),
     .ray_max_range   (ray_max_range),
@@ -109,6 +110,7 @@ module top_dda_tb;
     omu_dda u_dda (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (1'b0),
       .load_valid      (traverser_load[k]),
       .load_diff_xy    (diff_xy),
       .load_diff_xz    (diff_xz),
