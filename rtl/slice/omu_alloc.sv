@@ -136,9 +136,19 @@ module omu_alloc
     endcase
   end
 
-  // Take groups all at once or report the map full
-  assign take_ok = take_request & ready & (pool_count_q >= take_count);
-  assign take_full = take_request & ready & ~take_ok & ~(|summary_q) & (state_q == STATE_IDLE) & ~free_request;
+  // Decide a take a cycle ahead; only pushes can happen in between, so the groups are still there
+  always_ff @(posedge clk) begin
+    logic asking;
+    asking = take_request & ready & ~take_ok & ~take_full;
+    if (reset || clear) begin
+      take_ok <= 1'b0;
+      take_full <= 1'b0;
+    end else begin
+      take_ok <= asking & (pool_count_q >= take_count);
+      take_full <= asking & (pool_count_q < take_count) & ~(|summary_q) & (state_q == STATE_IDLE) & ~free_request;
+    end
+  end
+
   assign pop_count = take_ok ? take_count : 3'd0;
   assign pool_groups = pool_q;
 

@@ -32,6 +32,7 @@ module omu_bank_arb
   input  logic [PORTS-1:0][2:0] fast_level,
   input  logic [PORTS-1:0][2:0] fast_octant,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] fast_context,
+  input  logic [PORTS-1:0] fast_conflict,
   input  logic [CONTEXTS-1:0] context_valid,
   input  logic [CONTEXTS-1:0][10:0] context_target,
   input  logic [CONTEXTS-1:0][2:0] context_level,
@@ -60,7 +61,8 @@ module omu_bank_arb
   output logic        tag_op,
   output logic [2:0]  tag_level,
   output logic [2:0]  tag_octant,
-  output logic [7:0]  tag_address
+  output logic [7:0]  tag_address,
+  output logic        tag_orphan
 );
 
   logic split_write_here;
@@ -119,7 +121,9 @@ module omu_bank_arb
     context_any = |context_here;
   end
 
-  // Grant by priority: query, writes, engine reads, fast reads, waiting reads
+  // Grant by priority: query, writes, engine reads, fast reads, waiting reads. A fast read is
+  // issued before the read it follows is known to be valid; when that read proves invalid, the
+  // fast read is marked as an orphan in its tag and its data is ignored.
   always_comb begin
     grant_query = 1'b0;
     grant_buffer = 1'b0;
@@ -135,6 +139,7 @@ module omu_bank_arb
     tag_level = '0;
     tag_octant = '0;
     tag_address = '0;
+    tag_orphan = 1'b0;
     memory_read = 1'b0;
     memory_write = 1'b0;
     memory_address = '0;
@@ -175,6 +180,7 @@ module omu_bank_arb
       tag_level = fast_level[fast_pick];
       tag_octant = fast_octant[fast_pick];
       tag_address = fast_group[fast_pick][7:0];
+      tag_orphan = fast_conflict[fast_pick];
     end else if (context_any) begin
       grant_context[context_pick] = 1'b1;
       tag_owner = OWNER_CONTEXT;

@@ -41,6 +41,10 @@ module omu_coalesce
   logic [ENTRIES-1:0][4:0] entry_epoch_q;
   logic [ENTRIES-1:0][57:0] entry_payload_q;
   logic [ENTRIES-1:0][57:0] entry_payload_d;
+  logic [1:0] lane_write;
+  logic [1:0][INDEX_BITS-1:0] lane_index;
+  logic [1:0][9:0] old_counts;
+  logic [1:0][57:0] lane_data;
   logic [ENTRIES-1:0] entry_write;
 
   // Epochs split the window at markers
@@ -91,8 +95,14 @@ module omu_coalesce
   logic [4:0] product_misses_q;
   logic sum_valid_q;
   logic [17:0] sum_voxel_q;
-  logic signed [19:0] sum_hit_q;
-  logic signed [19:0] sum_miss_q;
+  logic signed [16:0] hit_low_q;
+  logic signed [17:0] hit_high_q;
+  logic signed [16:0] miss_low_q;
+  logic signed [17:0] miss_high_q;
+  logic total_valid_q;
+  logic [17:0] total_voxel_q;
+  logic signed [19:0] total_hit_q;
+  logic signed [19:0] total_miss_q;
   logic [57:0] read_payload;
 
   // Marker retirement
@@ -110,6 +120,16 @@ module omu_coalesce
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (bits[i]) begin
         first_set = INDEX_BITS'(i);
+      end
+    end
+  endfunction
+
+  // Find the highest set bit
+  function automatic logic [INDEX_BITS-1:0] last_set(input logic [ENTRIES-1:0] bits);
+    last_set = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (bits[i]) begin
+        last_set = INDEX_BITS'(i);
       end
     end
   endfunction
@@ -143,7 +163,7 @@ module omu_coalesce
     arrival_config_q <= marker_config;
   end
 
-  // Pick merge targets
+  // Pick merge targets, lane 0 from the bottom and lane 1 from the top
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       mergeable[i] = entry_valid_q[i] & ~entry_marker_q[i] & entry_open_q[i] & ~entry_claimed_q[i]
@@ -153,49 +173,49 @@ module omu_coalesce
     merge0 = |candidates0;
     merge_index0 = first_set(candidates0);
     candidates1 = arrival_match_q[1] & mergeable & {ENTRIES{arrival_update_q[1]}};
-    if (merge0) begin
-      candidates1[merge_index0] = 1'b0;
-    end
-    merge1 = |candidates1;
-    merge_index1 = first_set(candidates1);
+    merge_index1 = last_set(candidates1);
+    merge1 = (|candidates1) & ~(merge0 & (merge_index0 == merge_index1));
   end
 
-  // Pick free entries
+  // Pick free entries, one from each end; with a single free entry only one lane can need it
   always_comb begin
     free_entries = ~entry_valid_q;
     free_first = first_set(free_entries);
-    free_entries[free_first] = 1'b0;
-    free_second = first_set(free_entries);
+    free_second = last_set(free_entries);
     allocate0 = (arrival_update_q[0] & ~merge0) | arrival_marker_q;
     allocate1 = arrival_update_q[1] & ~merge1;
     slot0 = free_first;
-    slot1 = allocate0 ? free_second : free_first;
+    slot1 = free_second;
   end
 
-  // Build each entry's next payload
+  // Form one write for each lane: a new entry or a merge into an existing one
+  always_comb begin
+    lane_write[0] = allocate0 | merge0;
+    lane_write[1] = allocate1 | merge1;
+    lane_index[0] = merge0 ? merge_index0 : slot0;
+    lane_index[1] = merge1 ? merge_index1 : slot1;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic merge;
+      merge = (lane == 0) ? merge0 : merge1;
+      old_counts[lane] = merge ? entry_payload_q[lane_index[lane]][9:0] : 10'd0;
+      lane_data[lane] = {30'd0, arrival_voxel_q[lane],
+                         old_counts[lane][9:5] + 5'(arrival_hits_q[lane]),
+                         old_counts[lane][4:0] + 5'(arrival_misses_q[lane])};
+    end
+    if (arrival_marker_q) begin
+      lane_data[0] = {arrival_kind_q, arrival_config_q};
+    end
+  end
+
+  // Steer the lane writes to the entries
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_payload_d[i] = entry_payload_q[i];
-      entry_write[i] = 1'b0;
-      if (allocate0 && slot0 == INDEX_BITS'(i)) begin
-        entry_write[i] = 1'b1;
-        if (arrival_marker_q) begin
-          entry_payload_d[i] = {arrival_kind_q, arrival_config_q};
-        end else begin
-          entry_payload_d[i] = {30'd0, arrival_voxel_q[0], 2'd0, arrival_hits_q[0], 2'd0, arrival_misses_q[0]};
-        end
-      end else if (allocate1 && slot1 == INDEX_BITS'(i)) begin
-        entry_write[i] = 1'b1;
-        entry_payload_d[i] = {30'd0, arrival_voxel_q[1], 2'd0, arrival_hits_q[1], 2'd0, arrival_misses_q[1]};
-      end else if (merge0 && merge_index0 == INDEX_BITS'(i)) begin
-        entry_write[i] = 1'b1;
-        entry_payload_d[i][9:5] = entry_payload_q[i][9:5] + 5'(arrival_hits_q[0]);
-        entry_payload_d[i][4:0] = entry_payload_q[i][4:0] + 5'(arrival_misses_q[0]);
-      end else if (merge1 && merge_index1 == INDEX_BITS'(i)) begin
-        entry_write[i] = 1'b1;
-        entry_payload_d[i][9:5] = entry_payload_q[i][9:5] + 5'(arrival_hits_q[1]);
-        entry_payload_d[i][4:0] = entry_payload_q[i][4:0] + 5'(arrival_misses_q[1]);
-      end
+      logic write0;
+      logic write1;
+      write0 = lane_write[0] & (lane_index[0] == INDEX_BITS'(i));
+      write1 = lane_write[1] & (lane_index[1] == INDEX_BITS'(i));
+      entry_write[i] = write0 | write1;
+      entry_payload_d[i] = write0 ? lane_data[0] : lane_data[1];
     end
   end
 
@@ -251,7 +271,7 @@ module omu_coalesce
   always_comb begin
     marker_index = first_set(markers_q);
     marker_go = (|markers_q) & ~(|pending_q) & ~read_valid_q & ~product_valid_q & ~sum_valid_q
-                & ~dispatch_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
+                & ~total_valid_q & ~dispatch_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
   end
 
   // Update entry state
@@ -288,7 +308,7 @@ module omu_coalesce
       if (dispatch_go) begin
         entry_claimed_q[dispatch_index] <= 1'b1;
         entry_open_q[dispatch_index] <= 1'b0;
-        dispatch_start_q <= (dispatch_index == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_index + 1'b1;
+        dispatch_start_q <= (dispatch_start_q == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_start_q + 1'b1;
       end
       if (read_valid_q || marker_read_q) begin
         entry_valid_q[read_index_q] <= 1'b0;
@@ -310,31 +330,46 @@ module omu_coalesce
 
   assign read_payload = entry_payload_q[read_index_q];
 
-  // Read, scale and sum the dispatched counts
+  // Read, scale and sum the dispatched counts over three stages
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
       sum_valid_q <= 1'b0;
+      total_valid_q <= 1'b0;
       dispatch_valid <= 1'b0;
     end else begin
       read_valid_q <= dispatch_go;
       product_valid_q <= read_valid_q;
       sum_valid_q <= product_valid_q;
-      dispatch_valid <= sum_valid_q;
+      total_valid_q <= sum_valid_q;
+      dispatch_valid <= total_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    logic signed [19:0] hit_low;
+    logic signed [19:0] hit_high;
+    logic signed [19:0] miss_low;
+    logic signed [19:0] miss_high;
     read_index_q <= marker_go ? marker_index : dispatch_index;
     product_voxel_q <= read_payload[27:10];
     product_hits_q <= read_payload[9:5];
     product_misses_q <= read_payload[4:0];
     sum_voxel_q <= product_voxel_q;
-    sum_hit_q <= $signed({1'b0, product_hits_q}) * hit_increment;
-    sum_miss_q <= $signed({1'b0, product_misses_q}) * miss_increment;
-    dispatch_voxel <= sum_voxel_q;
-    dispatch_delta <= sum_hit_q + sum_miss_q;
+    hit_low_q <= $signed({1'b0, product_hits_q[1:0]}) * hit_increment;
+    hit_high_q <= $signed({1'b0, product_hits_q[4:2]}) * hit_increment;
+    miss_low_q <= $signed({1'b0, product_misses_q[1:0]}) * miss_increment;
+    miss_high_q <= $signed({1'b0, product_misses_q[4:2]}) * miss_increment;
+    total_voxel_q <= sum_voxel_q;
+    hit_low = {{3{hit_low_q[16]}}, hit_low_q};
+    hit_high = {hit_high_q, 2'b00};
+    miss_low = {{3{miss_low_q[16]}}, miss_low_q};
+    miss_high = {miss_high_q, 2'b00};
+    total_hit_q <= hit_low + hit_high;
+    total_miss_q <= miss_low + miss_high;
+    dispatch_voxel <= total_voxel_q;
+    dispatch_delta <= total_hit_q + total_miss_q;
   end
 
   // Read the marker's payload, then apply it
@@ -370,6 +405,6 @@ module omu_coalesce
   assign credit = credit_out;
 
   assign window_busy = (|entry_valid_q) | (|arrival_update_q) | arrival_marker_q | read_valid_q | product_valid_q
-                       | sum_valid_q | dispatch_valid | marker_read_q | marker_apply;
+                       | sum_valid_q | total_valid_q | dispatch_valid | marker_read_q | marker_apply;
 
 endmodule

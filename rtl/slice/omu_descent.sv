@@ -22,7 +22,6 @@ module omu_descent
   output logic [CONTEXTS-1:0] request_valid,
   input  logic [CONTEXTS-1:0] request_grant,
   output logic [CONTEXTS-1:0] context_requesting,
-  input  logic [CONTEXTS-1:0] share_selected,
 
   // pointers taken from reads shared with another context
   input  logic [PORTS-1:0] share_event,
@@ -49,7 +48,6 @@ module omu_descent
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] data_holder,
   input  logic [PORTS-1:0] data_pointer,
   input  logic [PORTS-1:0][9:0] data_next,
-  input  logic [PORTS-1:0] fast_grant,
 
   // update results of each port
   input  logic [PORTS-1:0] result_valid,
@@ -135,7 +133,6 @@ module omu_descent
     logic [CONTEXT_BITS-1:0] data_holder_here;
     logic data_pointer_here;
     logic [9:0] data_next_here;
-    logic fast_grant_here;
     logic [1:0] result_kind_here;
     logic [15:0] result_old_here;
     logic [15:0] result_new_here;
@@ -151,7 +148,6 @@ module omu_descent
       data_holder_here = '0;
       data_pointer_here = 1'b0;
       data_next_here = '0;
-      fast_grant_here = 1'b0;
       result_kind_here = '0;
       result_old_here = '0;
       result_new_here = '0;
@@ -165,7 +161,6 @@ module omu_descent
           data_holder_here = data_holder[p];
           data_pointer_here = data_pointer[p];
           data_next_here = data_next[p];
-          fast_grant_here = fast_grant[p];
         end
         if (result_match[p]) begin
           result_kind_here = result_kind[p];
@@ -249,19 +244,16 @@ module omu_descent
                 holder_q[c] <= data_holder_here;
                 backoff_q[c] <= 3'd0;
               end else if (data_pointer_here) begin
+                // Stay waiting for data; the next cycle shows whether the fast read was granted
                 level_q[c] <= level_q[c] + 3'd1;
                 target_q[c] <= {1'b0, data_next_here};
                 parent_q[c] <= target_q[c][9:0];
-                if (fast_grant_here) begin
-                  state_q[c] <= STATE_DATA;
-                  locked_q[c] <= 1'b1;
-                end else begin
-                  state_q[c] <= STATE_REQUEST;
-                  locked_q[c] <= 1'b0;
-                end
               end else begin
                 state_q[c] <= STATE_UPDATE;
               end
+            end else begin
+              state_q[c] <= STATE_REQUEST;
+              locked_q[c] <= 1'b0;
             end
           end
           STATE_UPDATE: begin
@@ -328,7 +320,7 @@ module omu_descent
 
     // Drive the fields
     assign context_requesting[c] = (state_q[c] == STATE_REQUEST) & ~waiting_q[c] & ~share_here;
-    assign request_valid[c] = context_requesting[c] & ~share_selected[c];
+    assign request_valid[c] = context_requesting[c];
     assign context_target[c] = target_q[c];
     assign context_level[c] = level_q[c];
     assign context_octant[c] = octant(voxel_q[c][14:0], level_q[c]);
@@ -344,11 +336,17 @@ module omu_descent
     assign prune_request[c] = state_q[c] == STATE_PRUNE_REQUEST;
   end
 
-  // Count released contexts
-  always_comb begin
-    contexts_released = '0;
+  // Count released contexts, a cycle late
+  always_ff @(posedge clk) begin
+    logic [CONTEXT_COUNT_BITS-1:0] count;
+    count = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      contexts_released = contexts_released + CONTEXT_COUNT_BITS'(release_now[c]);
+      count = count + CONTEXT_COUNT_BITS'(release_now[c]);
+    end
+    if (reset) begin
+      contexts_released <= '0;
+    end else begin
+      contexts_released <= count;
     end
   end
 

@@ -26,8 +26,7 @@ module omu_hazard
   input  logic [CONTEXTS-1:0] context_requesting,
   input  logic [PORTS-1:0] data_descend,
   output logic [PORTS-1:0] share_valid,
-  output logic [PORTS-1:0][CONTEXT_BITS-1:0] share_context,
-  output logic [CONTEXTS-1:0] share_selected
+  output logic [PORTS-1:0][CONTEXT_BITS-1:0] share_context
 );
 
   // Check each returning read against every lock held by someone else
@@ -48,9 +47,9 @@ module omu_hazard
     end
   end
 
-  // Find a context waiting for the word a port returns, to share the read
+  // Find a context waiting for the word a port returns, to share the read. A context granted
+  // its own read in the same cycle keeps that read and ignores the shared pointer.
   always_comb begin
-    share_selected = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [CONTEXTS-1:0] waiting;
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -63,9 +62,6 @@ module omu_hazard
         if (waiting[c]) begin
           share_context[p] = CONTEXT_BITS'(c);
         end
-      end
-      if (share_valid[p]) begin
-        share_selected[share_context[p]] = 1'b1;
       end
     end
   end

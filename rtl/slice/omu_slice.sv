@@ -74,7 +74,6 @@ module omu_slice
   logic [CONTEXTS-1:0]       prune_request;
   logic [CONTEXTS-1:0]       prune_accept;
   logic [CONTEXTS-1:0]       context_requesting;
-  logic [CONTEXTS-1:0]       share_selected;
   logic [PORTS-1:0]          share_valid;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] share_context;
   logic [PORTS-1:0][2:0]     share_octant;
@@ -98,7 +97,6 @@ module omu_slice
   logic [PORTS-1:0]        grant_split_write;
   logic [PORTS-1:0]        grant_split_read;
   logic [PORTS-1:0]        grant_prune_read;
-  logic [PORTS-1:0][PORTS-1:0] grant_fast;
   logic [PORTS-1:0][CONTEXTS-1:0] grant_context;
   logic [PORTS-1:0]        tag_valid;
   logic [PORTS-1:0][1:0]   tag_owner;
@@ -107,6 +105,7 @@ module omu_slice
   logic [PORTS-1:0][2:0]   tag_level;
   logic [PORTS-1:0][2:0]   tag_octant;
   logic [PORTS-1:0][7:0]   tag_address;
+  logic [PORTS-1:0]        tag_orphan;
   logic [PORTS-1:0]        data_valid;
   logic [PORTS-1:0][1:0]   data_owner;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] data_context;
@@ -122,7 +121,6 @@ module omu_slice
   logic [PORTS-1:0][9:0]   fast_group;
   logic [PORTS-1:0][2:0]   fast_level;
   logic [PORTS-1:0][2:0]   fast_octant;
-  logic [PORTS-1:0]        fast_grant;
   logic [PORTS-1:0]        result_valid;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] result_context;
   logic [PORTS-1:0][1:0]   result_kind;
@@ -265,7 +263,6 @@ module omu_slice
     .request_valid         (request_valid),
     .request_grant         (request_grant),
     .context_requesting    (context_requesting),
-    .share_selected        (share_selected),
     .share_event           (share_event_q),
     .share_event_context   (share_event_context_q),
     .share_next            (share_next_q),
@@ -286,7 +283,6 @@ module omu_slice
     .data_holder           (data_holder),
     .data_pointer          (data_pointer),
     .data_next             (fast_group),
-    .fast_grant            (fast_grant),
     .result_valid          (result_valid),
     .result_context        (result_context),
     .result_kind           (result_kind),
@@ -326,8 +322,7 @@ module omu_slice
     .context_requesting (context_requesting),
     .data_descend     (data_descend),
     .share_valid      (share_valid),
-    .share_context    (share_context),
-    .share_selected   (share_selected)
+    .share_context    (share_context)
   );
 
   omu_query u_query (
@@ -349,7 +344,7 @@ module omu_slice
   // Form the fast requests from each port's returning pointer
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      fast_valid[q] = data_descend[q] & ~data_conflict[q] & data_pointer[q];
+      fast_valid[q] = data_descend[q] & data_pointer[q];
       fast_group[q] = data_entry[q][9:0];
       fast_level[q] = data_level[q] + 3'd1;
       fast_octant[q] = context_next_octant[data_context[q]];
@@ -378,10 +373,8 @@ module omu_slice
   // Collect grants over the ports
   always_comb begin
     request_grant = '0;
-    fast_grant = '0;
     for (int p = 0; p < PORTS; p++) begin
       request_grant = request_grant | grant_context[p];
-      fast_grant = fast_grant | grant_fast[p];
     end
   end
 
@@ -412,6 +405,7 @@ module omu_slice
       .fast_level         (fast_level),
       .fast_octant        (fast_octant),
       .fast_context       (data_context),
+      .fast_conflict      (data_conflict),
       .context_valid      (request_valid),
       .context_target     (context_target),
       .context_level      (context_level),
@@ -426,7 +420,7 @@ module omu_slice
       .grant_split_write  (grant_split_write[p]),
       .grant_split_read   (grant_split_read[p]),
       .grant_prune_read   (grant_prune_read[p]),
-      .grant_fast         (grant_fast[p]),
+      .grant_fast         (),
       .grant_context      (grant_context[p]),
       .tag_valid          (tag_valid[p]),
       .tag_owner          (tag_owner[p]),
@@ -434,7 +428,8 @@ module omu_slice
       .tag_op             (tag_op[p]),
       .tag_level          (tag_level[p]),
       .tag_octant         (tag_octant[p]),
-      .tag_address        (tag_address[p])
+      .tag_address        (tag_address[p]),
+      .tag_orphan         (tag_orphan[p])
     );
 
     omu_update #(
@@ -451,6 +446,7 @@ module omu_slice
       .grant_level        (tag_level[p]),
       .grant_octant       (tag_octant[p]),
       .grant_address      (tag_address[p]),
+      .grant_orphan       (tag_orphan[p]),
       .read_word          (read_word[p]),
       .data_valid         (data_valid[p]),
       .data_owner         (data_owner[p]),

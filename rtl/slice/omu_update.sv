@@ -19,6 +19,7 @@ module omu_update
   input  logic [2:0]  grant_level,
   input  logic [2:0]  grant_octant,
   input  logic [7:0]  grant_address,
+  input  logic        grant_orphan,
   input  logic [127:0] read_word,
 
   // data cycle
@@ -68,6 +69,7 @@ module omu_update
   logic [2:0]  tag_level_q;
   logic [2:0]  tag_octant_q;
   logic [7:0]  tag_address_q;
+  logic        tag_orphan_q;
   logic        tag_modify;
 
   // Data cycle
@@ -126,6 +128,7 @@ module omu_update
     tag_level_q <= grant_level;
     tag_octant_q <= grant_octant;
     tag_address_q <= grant_address;
+    tag_orphan_q <= grant_orphan;
   end
 
   assign tag_modify = (tag_op_q == OP_REPLACE) | (tag_level_q == 3'(LEVELS));
@@ -151,11 +154,12 @@ module omu_update
   assign data_context = tag_context_q;
   assign data_level = tag_level_q;
   assign data_group = {3'(PORT), tag_address_q};
-  assign data_descend = tag_valid_q & (tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_DESCEND);
+  // A read that followed a pointer from an invalid read is ignored
+  assign data_descend = tag_valid_q & (tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_DESCEND) & ~tag_orphan_q;
   assign data_pointer = data_entry[15] & (tag_level_q != 3'(LEVELS));
 
   // Send leaves, replacements and prunes to the update stage
-  assign update_load = tag_valid_q & (((tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_DESCEND) & ~data_conflict & ~data_pointer)
+  assign update_load = tag_valid_q & ((data_descend & ~data_conflict & ~data_pointer)
                                       | ((tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_REPLACE))
                                       | (tag_owner_q == OWNER_PRUNE));
   assign word_load = update_load & tag_modify;
