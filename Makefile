@@ -1,0 +1,165 @@
+# Aquamarine-OMU build
+
+include tools/tools.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := help
+.PHONY: help synth-slice synth-top model bench equiv equiv-slice equiv-slice-synth equiv-top-synth
+.PHONY: lock design-slice design-top early early-slice early-top ci signoff signoff-slice signoff-top
+.PHONY: content-stamp-force tools-check
+
+# RTL file lists, from the design descriptions
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))' $(1))
+SLICE_RTL := $(call design_files,designs/omu_slice.json)
+TOP_RTL := $(call design_files,designs/omu_top.json)
+
+# synthesis outputs, also read by the flow
+SLICE_SYNTH_DIR := build/omu_slice/synth
+TOP_SYNTH_DIR := build/omu_top/synth
+SLICE_NETLIST := $(SLICE_SYNTH_DIR)/omu_slice.v
+TOP_NETLIST := $(TOP_SYNTH_DIR)/omu_top.v
+SLICE_SDC := constraints/omu_slice.func.sdc
+TOP_SDC := constraints/omu_top.func.sdc
+
+# Content stamps: a stage runs again when the content of its inputs changes, whatever their dates.
+# Each output keeps the sums of its inputs beside it as OUTPUT.sha256, and that file is rewritten
+# only when a sum differs.
+# usage: $(call content_stamp,INPUT FILES,VERSION COMMAND)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && $(2); } > $@.new || { rm -f $@.new; echo "stamp: cannot read the inputs of $(@F)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(@F) changed"; fi
+endef
+
+help:
+	@echo "targets: synth-slice synth-top model bench place-slice place-top equiv early ci signoff"
+
+# check that every tool is installed
+tools-check:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF) verilator sha256sum $(PYTHON); do \
+	  if command -v $$command > /dev/null; then echo "tools: $$command found"; \
+	  else echo "tools: $$command missing"; exit 1; fi; \
+	done
+
+# slice synthesis
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SLICE_SCRIPT) tools/synth_common.tcl tools/tools.mk
+
+$(SLICE_NETLIST).sha256: content-stamp-force
+	$(call content_stamp,$(SLICE_SYNTH_INPUTS),$(SYNTH) --version)
+
+$(SLICE_NETLIST): $(SLICE_NETLIST).sha256
+	@echo "synth: omu_slice with $(SYNTH_THREADS) threads"
+	@rm -f $@
+	@$(SYNTH_ENV) $(SYNTH) $(SYNTH_SLICE_SCRIPT) $(SLICE_SYNTH_DIR) $(SLICE_SDC) $(SLICE_RTL) \
+	  > $(SLICE_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(SLICE_SYNTH_DIR)/synth.log; echo "synth: omu_slice failed"; rm -f $@; exit 1; }
+	@cat $(SLICE_SYNTH_DIR)/summary.txt
+
+synth-slice: $(SLICE_NETLIST)
+	@scripts/check_synth.sh $(SLICE_NETLIST)
+
+# top synthesis, with the slice as a black box
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(SYNTH_TOP_SCRIPT) tools/synth_common.tcl tools/tools.mk
+
+$(TOP_NETLIST).sha256: content-stamp-force
+	$(call content_stamp,$(TOP_SYNTH_INPUTS),$(SYNTH) --version)
+
+$(TOP_NETLIST): $(TOP_NETLIST).sha256
+	@echo "synth: omu_top with $(SYNTH_THREADS) threads"
+	@rm -f $@
+	@$(SYNTH_ENV) $(SYNTH) $(SYNTH_TOP_SCRIPT) $(TOP_SYNTH_DIR) $(TOP_SDC) $(TOP_RTL) \
+	  > $(TOP_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(TOP_SYNTH_DIR)/synth.log; echo "synth: omu_top failed"; rm -f $@; exit 1; }
+	@cat $(TOP_SYNTH_DIR)/summary.txt
+
+synth-top: $(TOP_NETLIST)
+	@scripts/check_synth.sh $(TOP_NETLIST)
+
+# protocol models, outside CI
+-include murphi/model.mk
+
+# testbench runs on the RTL
+bench:
+	scripts/run_bench.sh
+
+# floorplan, scan, placement and later stages
+-include flow/flow.mk
+
+# Start the flow from the netlists above
+build/omu_slice/1_floorplan.stamp: $(SLICE_NETLIST)
+build/omu_top/1_floorplan.stamp: $(TOP_NETLIST)
+
+# equivalence of the netlists with the RTL
+SLICE_PLACED_DB := build/omu_slice/4_place.odb
+SLICE_SCAN_NETLIST := build/omu_slice/equiv/omu_slice.scan.v
+SLICE_EQUIV_DIR := build/omu_slice/equiv
+
+$(SLICE_SCAN_NETLIST).sha256: $(SLICE_PLACED_DB) content-stamp-force
+	$(call content_stamp,$(SLICE_PLACED_DB) tools/write_netlist.tcl,$(PNR) -version)
+
+$(SLICE_SCAN_NETLIST): $(SLICE_SCAN_NETLIST).sha256
+	@echo "equiv: netlist of $(SLICE_PLACED_DB)"
+	@NETLIST_DB=$(SLICE_PLACED_DB) NETLIST_OUT=$@ NETLIST_LIBS="$(SLOW_LIBS)" \
+	  $(PNR) $(PNR_OPTIONS) tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	  { tail -20 $(@D)/write_netlist.log; echo "equiv: netlist not written"; rm -f $@; exit 1; }
+
+equiv-slice: $(SLICE_SCAN_NETLIST) $(SLICE_NETLIST)
+	@$(EQUIV_ENV) $(EQUIV_SCRIPT) scan omu_slice $(SLICE_SCAN_NETLIST) $(SLICE_SYNTH_DIR)/stages \
+	  $(SLICE_EQUIV_DIR)/scan $(SLICE_RTL)
+
+equiv-slice-synth: $(SLICE_NETLIST)
+	@$(EQUIV_ENV) $(EQUIV_SCRIPT) synth omu_slice $(SLICE_NETLIST) $(SLICE_SYNTH_DIR)/stages \
+	  $(SLICE_EQUIV_DIR)/synth $(SLICE_RTL)
+
+equiv: equiv-slice
+
+# sign-off configuration checks
+lock:
+	$(SIGNOFF) lock
+
+design-slice:
+	$(SIGNOFF) run signoff/omu_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+
+design-top:
+	$(SIGNOFF) run signoff/omu_top.toml --only lock,design,bench --out build/signoff/ci_top
+
+# constraints before routing: the placed slice, the synthesized top
+early-slice: place-slice
+	$(SIGNOFF) run signoff/omu_slice.toml --early build/omu_slice/4_place.def --out build/signoff/early_slice
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/omu_top.toml --early $(TOP_NETLIST) --out build/signoff/early_top
+
+early: early-slice early-top
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := tools-check lock design-slice design-top synth-slice synth-top place-slice equiv-slice \
+  early-slice early-top floorplan-check-slice
+
+ci:
+	@passed=0; failed=0; failed_steps=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed_steps" ]; then echo "ci: failed:$$failed_steps"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# full sign-off of every level, outside CI
+signoff-slice:
+	$(SIGNOFF) run signoff/omu_slice.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/omu_top.toml
+
+signoff: signoff-slice signoff-top
+
+content-stamp-force:
