@@ -25,8 +25,9 @@ module omu_reset_stage (
     end
   end
 
+  // enter reset on the first edge that samples the pin low, so a one-cycle pulse leaves no ready cycle
   always_ff @(posedge clk) begin
-    reset <= !west_rst_n || (hold != 4'd0);
+    reset <= !rst_n || !west_rst_n || (hold != 4'd0);
   end
 
 endmodule

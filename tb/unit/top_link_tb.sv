@@ -245,6 +245,10 @@ module top_link_tb;
           seen[s] = n;
         end
       end
+      if (ray_ready || qry_req_ready || qry_rsp_valid) begin
+        $error("ready or response valid high %0d cycles into a reset of %0d cycles", n + 1, length);
+        errors++;
+      end
       @(posedge clk);
       #1;
     end
@@ -348,6 +352,8 @@ module top_link_tb;
     disable fork;
     qry_req_valid = 1'b0;
     expected = {};
+    reset_pulse(1);
+    wait_ready();
     reset_pulse(3);
     qry_req_valid = 1'b1;
     qry_req_data = {1'b0, 1'b0, 14'd5000, 27'd0, slice_cell(5, 1)};
