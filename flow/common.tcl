@@ -27,6 +27,9 @@ foreach vt {LVT RVT SLVT} {
 lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x128.lib
 lappend liberty_files $platform_dir/lib/NLDM/fakeram_32x46.lib
 
+if {$level eq "top"} {
+  lappend liberty_files $::env(FLOW_SLICE_LIB)
+}
 foreach lib $liberty_files {
   read_liberty $lib
 }

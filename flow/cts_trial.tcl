@@ -5,13 +5,13 @@ load_stage 4_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Take the macros' clock pins off the tree
-# The tree builder gives macros a tree of their own and clocks them well
-# ahead of the flops, so each macro is hung on a leaf of the register tree
-# afterwards instead.
+# Take the SRAMs' clock pins off the tree
+# The tree builder gives SRAMs a tree of their own and clocks them well
+# ahead of the flops, so each SRAM is hung on a leaf of the register tree
+# afterwards instead. Slices at the top stay on the tree as its sinks.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 
 # Build the tree with LVT buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Give the root net of a clock net, following tree buffers upward
 proc tree_root {net} {
@@ -45,7 +46,7 @@ proc tree_root {net} {
   }
 }
 
-# Hang each macro on the nearest leaf of its own clock's tree
+# Hang each SRAM on the nearest leaf of its own clock's tree
 foreach item $macro_clocks {
   lassign $item iterm root_name
   lassign [$iterm getAvgXY] found x y

@@ -22,9 +22,9 @@ set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
 
-# Snap a length in microns down to the placement grid
+# Round a length in microns to the nearest multiple of a step
 proc snap {value step} {
-  return [expr {floor($value / $step + 1e-6) * $step}]
+  return [expr {round($value / $step) * $step}]
 }
 
 # Find instances of a master, ordered by the first number in their names
@@ -50,18 +50,19 @@ proc master_size {master_name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Place one macro with its lower left corner on the placement grid
+# Place one macro with its lower left corner on the macro grid
 proc place_on_grid {name x y orientation} {
-  set x [expr {$::core_x0 + [snap [expr {$x - $::core_x0}] $::site_width]}]
-  set y [expr {$::core_y0 + [snap [expr {$y - $::core_y0}] $::row_height]}]
+  set x [snap $x $::macro_x_step]
+  set y [snap $y $::macro_y_step]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$::block findInst $name] setPlacementStatus FIRM
   puts [format "macro %-40s %8.3f %8.3f %s" $name $x $y $orientation]
 }
 
 # Outline and rows
+lassign $core_margin margin_bottom margin_top margin_left margin_right
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -core_area [list $margin_left $margin_bottom [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]] \
   -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
@@ -77,12 +78,12 @@ if {$level eq "slice"} {
   # touch the core edges, so no narrow row is left beside a bank.
   lassign [master_size $bank_master] bank_width bank_height
   set bank_sites [expr {int(ceil($bank_width / $site_width))}]
-  set centre_x [expr {$core_x0 + [snap [expr {($core_x1 - $core_x0) / 2.0}] $site_width]}]
+  set centre_x [snap [expr {($core_x0 + $core_x1) / 2.0}] $macro_x_step]
   set bank_slots [list \
     [list $core_x0 MY] \
     [list [expr {$centre_x - $bank_sites * $site_width}] R0] \
     [list $centre_x MY] \
-    [list [expr {$core_x1 - $bank_width}] R0]]
+    [list [expr {$core_x1 - $bank_sites * $site_width}] R0]]
   set banks [instances_of $bank_master]
   if {[llength $banks] != [llength $bank_slots]} {
     error "expected [llength $bank_slots] instances of $bank_master, found [llength $banks]"
@@ -91,14 +92,17 @@ if {$level eq "slice"} {
     place_on_grid $name [lindex $slot 0] $core_y0 [lindex $slot 1]
   }
 
-  # Place the bitmap in the north band east of the centre, pins facing the allocator
+  # Place the bitmap at the east end of the north band, pins facing west
+  # The middle of the north band is the only east-west corridor over the
+  # banks, so the bitmap sits at its east end, where it blocks no through route.
   lassign [master_size $bitmap_master] bitmap_width bitmap_height
   set bitmaps [instances_of $bitmap_master]
   if {[llength $bitmaps] != 1} {
     error "expected one instance of $bitmap_master, found [llength $bitmaps]"
   }
-  set bitmap_y [expr {$core_y0 + $bank_height + 2 * $macro_halo}]
-  place_on_grid [lindex $bitmaps 0] [expr {$centre_x + $bitmap_offset}] $bitmap_y R0
+  set bitmap_sites [expr {int(ceil($bitmap_width / $site_width))}]
+  set bitmap_y [expr {$core_y0 + $bank_height + $macro_halo}]
+  place_on_grid [lindex $bitmaps 0] [expr {$core_x1 - $bitmap_sites * $site_width}] $bitmap_y R0
 } else {
   # Place the slices in two rows; the north row is mirrored so every pin edge faces the channel
   # Slices 0 to 3 run west to east in the south row and 4 to 7 east to west

@@ -49,7 +49,7 @@ define flow_run
 	@echo "flow: $(2) $(6)"
 	@start=$$(date +%s); \
 	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
-	FLOW_STAGE=$(7) FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef \
+	FLOW_STAGE=$(7) FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef FLOW_SLICE_LIB=$(SLICE_DIR)/omu_slice_trial.lib \
 	SDC_SCAN_ENABLE_FREE=1 $(PNR) $(PNR_OPTIONS) $(5) > $(2)/logs/$(6).log 2>&1 || \
 	{ echo "flow: $(6) failed, see $(2)/logs/$(6).log"; rm -f $(2)/$(6).odb $(2)/$(6).def; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -90,7 +90,7 @@ $(SLICE_DIR)/omu_slice.lef: $(SLICE_DIR)/views.stamp
 
 # Top stages, on the slice's abstract
 $(TOP_DIR)/1_floorplan.stamp: $(SLICE_DIR)/omu_slice.lef flow-stamp-force
-	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/omu_slice.lef)
+	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/omu_slice.lef $(SLICE_DIR)/omu_slice_trial.lib)
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/floorplan.tcl,1_floorplan,floorplan)
 

@@ -24,16 +24,19 @@ if {$level eq "slice"} {
     -cells [list $bank_master $bitmap_master] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_connect -grid macro_grid -layers {M4 M5}
 } else {
-  # Rails, M6 and M7 straps, and the M8 and M9 mesh
+  # Rails, M5 straps between the slices, M6 and M7 straps, and the M8 and M9 mesh
   define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
   add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
   add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+  add_pdn_stripe -grid core_grid -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
   add_pdn_stripe -grid core_grid -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
   add_pdn_stripe -grid core_grid -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset 1.0
   add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 10.0
   add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 10.0
   add_pdn_connect -grid core_grid -layers {M1 M2}
-  add_pdn_connect -grid core_grid -layers {M2 M7}
+  add_pdn_connect -grid core_grid -layers {M2 M5}
+  add_pdn_connect -grid core_grid -layers {M5 M6}
   # Space the M6 to M7 and M8 to M9 vias out, or their cuts break the spacing rules
   add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
   add_pdn_connect -grid core_grid -layers {M7 M8}

@@ -133,12 +133,37 @@ class Check:
             self.misses += 1
 
 
-def trace_chains(design, chains, level):
-    """Follow each chain from scan_in[i] through scan flops, buffers and inverters."""
+def net_map(design):
+    """Give each instance's pins with their nets."""
     terms_of = defaultdict(dict)
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             terms_of[inst][pin] = net
+    return terms_of
+
+
+def reached(design, terms_of, net):
+    """Give the pins that a net reaches through buffers and inverters."""
+    components = design["components"]
+    frontier = [net]
+    visited = set()
+    ends = []
+    while frontier:
+        current = frontier.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for inst, pin in design["nets"].get(current, []):
+            if inst in components and PASS_CELLS.match(components[inst][0]):
+                if pin == "A" and terms_of[inst].get("Y"):
+                    frontier.append(terms_of[inst]["Y"])
+            else:
+                ends.append((inst, pin))
+    return ends
+
+
+def trace_chains(design, terms_of, chains, level):
+    """Follow each chain from scan_in[i] through scan flops, buffers and inverters."""
     components = design["components"]
     lengths = []
     for chain in range(chains):
@@ -148,43 +173,21 @@ def trace_chains(design, chains, level):
         else:
             tail = ("u_slice_0", "scan_in[%d]" % chain)
         net = next((n for n, t in design["nets"].items() if ("PIN", head) in t), None)
-        if net is None:
-            lengths.append(None)
-            continue
         length = 0
         seen = set()
-        while True:
-            # Search the net and the buffers behind it for the next scan input or the tail
-            frontier = [net]
-            found_flop = None
-            found_tail = False
-            visited = set()
-            while frontier:
-                current = frontier.pop()
-                if current in visited:
-                    continue
-                visited.add(current)
-                for inst, pin in design["nets"].get(current, []):
-                    if (inst, pin) == tail:
-                        found_tail = True
-                    elif inst in components and components[inst][0].startswith("SDFH") and pin == "SI":
-                        found_flop = inst
-                    elif inst in components and PASS_CELLS.match(components[inst][0]) and pin == "A":
-                        output = terms_of[inst].get("Y")
-                        if output:
-                            frontier.append(output)
-            if found_tail and found_flop is None:
+        while net is not None:
+            ends = reached(design, terms_of, net)
+            flops = [inst for inst, pin in ends
+                     if pin == "SI" and inst in components and components[inst][0].startswith("SDFH")]
+            if tail in ends and not flops:
                 break
-            if found_flop is None or found_flop in seen:
-                length = None
+            if len(flops) != 1 or flops[0] in seen:
+                net = None
                 break
-            seen.add(found_flop)
+            seen.add(flops[0])
             length += 1
-            net = terms_of[found_flop].get("QN")
-            if net is None:
-                length = None
-                break
-        lengths.append(length)
+            net = terms_of[flops[0]].get("QN")
+        lengths.append(length if net is not None else None)
     return lengths
 
 
@@ -303,9 +306,9 @@ def main():
         check.expect(len(slices) == 8, "eight slices (%d)" % len(slices))
         for name, component in sorted(slices.items()):
             box = boxes[name]
-            south = abs(box[1] - rows[0]) < 0.1
-            north = abs(box[1] - rows[1]) < 0.1
-            column = any(abs(box[0] - x) < 0.1 for x in columns)
+            south = abs(box[1] - rows[0]) < 0.25
+            north = abs(box[1] - rows[1]) < 0.25
+            column = any(abs(box[0] - x) < 0.25 for x in columns)
             expected = "N" if south else "FS"
             check.expect(column and (south or north) and component[4] == expected,
                          "%s at (%.2f, %.2f) %s, %s row wants %s" % (name, box[0], box[1], component[4],
@@ -336,19 +339,22 @@ def main():
     # Scan chains
     print("scan chains")
     chains = int(settings["scan_chains"])
-    lengths = trace_chains(design, chains, args.level)
+    terms_of = net_map(design)
+    lengths = trace_chains(design, terms_of, chains, args.level)
     traced = [length for length in lengths if length is not None]
     check.expect(len(traced) == chains, "%d of %d chains traced from scan_in to their end" % (len(traced), chains))
     if traced:
         check.expect(max(traced) - min(traced) <= 1 and min(traced) > 0,
                      "chain lengths %d to %d flops" % (min(traced), max(traced)))
     if args.level == "top":
+        broken = []
         for chain in range(chains):
-            for index in range(1, 8):
-                net_in = [n for n, t in design["nets"].items() if ("u_slice_%d" % index, "scan_in[%d]" % chain) in t]
-                net_out = [n for n, t in design["nets"].items() if ("u_slice_%d" % (index - 1), "scan_out[%d]" % chain) in t]
-                if net_in != net_out or not net_in:
-                    check.expect(False, "u_slice_%d scan_in[%d] comes from u_slice_%d" % (index, chain, index - 1))
+            for index in range(1, 9):
+                source = terms_of["u_slice_%d" % (index - 1)].get("scan_out[%d]" % chain)
+                target = ("u_slice_%d" % index, "scan_in[%d]" % chain) if index < 8 else ("PIN", "scan_out[%d]" % chain)
+                if source is None or target not in reached(design, terms_of, source):
+                    broken.append("%s %s" % target)
+        check.expect(not broken, "each chain runs through u_slice_0 to u_slice_7 to scan_out %s" % broken[:3])
 
     # Routing layers
     print("routing layers")

@@ -38,14 +38,19 @@ set target_utilization 52.0
 set utilization_tolerance 5.0
 
 # Trial clock tree
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 60
 set insertion_limit_ps 230
 
 # Floorplan details
-set core_margin 0.0
+set core_margin {0 0 0 0}
+# Macros sit on a 2.16 um grid in y, where rows (0.27) and M4 tracks (0.048)
+# meet, so the SRAMs' M4 pins lie on tracks.
+set macro_x_step 0.054
+set macro_y_step 2.16
 set macro_halo 2.0
-set bitmap_offset 8.0
 set pin_tracks {offset 0.012 pitch 0.048}
 set pin_size {0.024 0.5}
 

@@ -5,11 +5,18 @@ set design omu_top
 # Outline
 set die_width 780.0
 set die_height 252.0
-set core_margin 4.0
+# Margins bottom, top, left and right
+# 14 rows at the bottom and the top, so both slice rows and the 12 um
+# channel between them fit the row grid inside the 252 um die.
+set core_margin {3.78 3.78 4.0 4.0}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.0
+# Slices sit on a 0.432 um grid in x, where sites (0.054) and the slice's M5
+# tracks (0.048) meet, so its pins lie on the top's tracks.
+set macro_x_step 0.432
+set macro_y_step 0.27
 
 # Slices: two rows of four, 12 um channels
 set slice_master omu_slice
@@ -45,10 +52,14 @@ set pin_groups {
 
 # Supply grid
 set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 50.0
 set supply_pin_layer M9
@@ -69,4 +80,6 @@ set place_density 0.6
 # Trial clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50
 set insertion_limit_ps 350
