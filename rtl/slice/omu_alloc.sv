@@ -41,6 +41,8 @@ module omu_alloc
   logic [31:0] summary_q;
   logic [3:0][9:0] pool_q;
   logic [2:0]  pool_count_q;
+  logic [1:0]  pool_head_q;
+  logic [1:0]  pool_tail_q;
   logic [1:0]  next_bank_q;
   logic        operation_free_q;
   logic [4:0]  word_q;
@@ -150,7 +152,12 @@ module omu_alloc
   end
 
   assign pop_count = take_ok ? take_count : 3'd0;
-  assign pool_groups = pool_q;
+  // Present the pool from its head
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pool_groups[i] = pool_q[2'(pool_head_q + 2'(i))];
+    end
+  end
 
   // Step the allocator
   always_ff @(posedge clk) begin
@@ -159,6 +166,8 @@ module omu_alloc
       init_address_q <= '0;
       summary_q <= '0;
       pool_count_q <= '0;
+      pool_head_q <= '0;
+      pool_tail_q <= '0;
       next_bank_q <= '0;
       ready <= 1'b0;
       operation_free_q <= 1'b0;
@@ -198,15 +207,12 @@ module omu_alloc
         end
       endcase
 
-      // Pop taken groups from the head and push new ones at the tail
+      // Pop taken groups at the head and push new ones at the tail of the ring
       pool_count_q <= pool_count_q - pop_count + 3'(push);
-      for (int i = 0; i < 4; i++) begin
-        if (3'(i) + pop_count < 3'd4) begin
-          pool_q[i] <= pool_q[3'(i) + pop_count];
-        end
-      end
+      pool_head_q <= pool_head_q + 2'(pop_count);
       if (push) begin
-        pool_q[2'(pool_count_q - pop_count)] <= push_group;
+        pool_q[pool_tail_q] <= push_group;
+        pool_tail_q <= pool_tail_q + 2'd1;
       end
     end
   end

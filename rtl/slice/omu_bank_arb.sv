@@ -30,6 +30,7 @@ module omu_bank_arb
   input  logic [PORTS-1:0] fast_valid,
   input  logic [PORTS-1:0][9:0] fast_group,
   input  logic [PORTS-1:0][2:0] fast_level,
+  input  logic [PORTS-1:0] fast_modify,
   input  logic [PORTS-1:0][2:0] fast_octant,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] fast_context,
   input  logic [PORTS-1:0] fast_conflict,
@@ -70,13 +71,27 @@ module omu_bank_arb
   logic prune_read_here;
   logic [PORTS-1:0] fast_here;
   logic [CONTEXTS-1:0] context_here;
-  logic [CONTEXTS-1:0] upper;
+  logic [CONTEXTS-1:0] upper_q;
+  logic [CONTEXTS-1:0] last_pick_q;
   logic [CONTEXTS-1:0] upper_requests;
-  logic [CONTEXT_BITS-1:0] start_q;
-  logic [CONTEXT_BITS-1:0] context_pick;
+  logic [CONTEXTS-1:0] context_pick;
+  logic [CONTEXT_BITS-1:0] context_index;
+  logic [10:0] context_pick_target;
+  logic [2:0] context_pick_level;
+  logic [2:0] context_pick_octant;
   logic context_any;
   logic [2:0] fast_pick;
   logic fast_any;
+
+  // Keep only the lowest set bit, through a prefix OR of logarithmic depth
+  function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
+    logic [CONTEXTS-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < CONTEXTS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    lowest_one = bits & ~below;
+  endfunction
 
   // Filter requests for this port
   always_comb begin
@@ -85,12 +100,11 @@ module omu_bank_arb
     prune_read_here = prune_read_valid & (prune_read_group[10:8] == 3'(PORT)) & modify_free;
     for (int q = 0; q < PORTS; q++) begin
       fast_here[q] = fast_valid[q] & ({1'b0, fast_group[q][9:8]} == 3'(PORT))
-                     & (modify_free | (fast_level[q] != 3'(LEVELS)));
+                     & (modify_free | ~fast_modify[q]);
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       context_here[c] = context_valid[c] & (context_target[c][10:8] == 3'(PORT))
                         & (modify_free | (context_level[c] != 3'(LEVELS)));
-      upper[c] = CONTEXT_BITS'(c) >= start_q;
     end
   end
 
@@ -103,19 +117,22 @@ module omu_bank_arb
       end
     end
     fast_any = |fast_here;
-    upper_requests = context_here & upper;
-    context_pick = '0;
+    upper_requests = context_here & upper_q;
     if (|upper_requests) begin
-      for (int c = CONTEXTS - 1; c >= 0; c--) begin
-        if (upper_requests[c]) begin
-          context_pick = CONTEXT_BITS'(c);
-        end
-      end
+      context_pick = lowest_one(upper_requests);
     end else begin
-      for (int c = CONTEXTS - 1; c >= 0; c--) begin
-        if (context_here[c]) begin
-          context_pick = CONTEXT_BITS'(c);
-        end
+      context_pick = lowest_one(context_here);
+    end
+    context_index = '0;
+    context_pick_target = '0;
+    context_pick_level = '0;
+    context_pick_octant = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_pick[c]) begin
+        context_index = context_index | CONTEXT_BITS'(c);
+        context_pick_target = context_pick_target | context_target[c];
+        context_pick_level = context_pick_level | context_level[c];
+        context_pick_octant = context_pick_octant | context_octant[c];
       end
     end
     context_any = |context_here;
@@ -182,12 +199,12 @@ module omu_bank_arb
       tag_address = fast_group[fast_pick][7:0];
       tag_orphan = fast_conflict[fast_pick];
     end else if (context_any) begin
-      grant_context[context_pick] = 1'b1;
+      grant_context = context_pick;
       tag_owner = OWNER_CONTEXT;
-      tag_context = context_pick;
-      tag_level = context_level[context_pick];
-      tag_octant = context_octant[context_pick];
-      tag_address = context_target[context_pick][7:0];
+      tag_context = context_index;
+      tag_level = context_pick_level;
+      tag_octant = context_pick_octant;
+      tag_address = context_pick_target[7:0];
     end
     if (tag_owner != OWNER_NONE) begin
       tag_valid = 1'b1;
@@ -196,12 +213,19 @@ module omu_bank_arb
     end
   end
 
-  // Rotate the waiting-context priority
+  // Rotate the waiting-context priority a cycle after each grant: contexts above the last one
+  // granted come first
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_q <= '0;
-    end else if (|grant_context) begin
-      start_q <= (context_pick == CONTEXT_BITS'(CONTEXTS - 1)) ? '0 : context_pick + 1'b1;
+      last_pick_q <= '0;
+      upper_q <= '1;
+    end else begin
+      last_pick_q <= grant_context;
+      if (|last_pick_q) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          upper_q[c] <= |(last_pick_q & ((CONTEXTS'(1) << c) - 1'b1));
+        end
+      end
     end
   end
 

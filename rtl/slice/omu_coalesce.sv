@@ -41,9 +41,9 @@ module omu_coalesce
   logic [ENTRIES-1:0][4:0] entry_epoch_q;
   logic [ENTRIES-1:0][57:0] entry_payload_q;
   logic [ENTRIES-1:0][57:0] entry_payload_d;
-  logic [1:0] lane_write;
-  logic [1:0][INDEX_BITS-1:0] lane_index;
+  logic [1:0][ENTRIES-1:0] lane_select;
   logic [1:0][9:0] old_counts;
+  logic [1:0][9:0] merged_counts;
   logic [1:0][57:0] lane_data;
   logic [ENTRIES-1:0] entry_write;
 
@@ -57,26 +57,23 @@ module omu_coalesce
   logic [1:0][17:0] arrival_voxel_q;
   logic [1:0][2:0] arrival_hits_q;
   logic [1:0][2:0] arrival_misses_q;
-  logic [1:0][ENTRIES-1:0] arrival_match_q;
+  logic [1:0][ENTRIES-1:0] target_a;
+  logic [1:0][ENTRIES-1:0] arrival_target_q;
   logic arrival_marker_q;
   logic [1:0] arrival_kind_q;
   logic [55:0] arrival_config_q;
 
   // Merge and allocation
   logic [ENTRIES-1:0] mergeable;
-  logic [ENTRIES-1:0] candidates0;
-  logic [ENTRIES-1:0] candidates1;
   logic merge0;
   logic merge1;
-  logic [INDEX_BITS-1:0] merge_index0;
-  logic [INDEX_BITS-1:0] merge_index1;
+  logic [ENTRIES-1:0] target0;
+  logic [ENTRIES-1:0] target1;
   logic [ENTRIES-1:0] free_entries;
-  logic [INDEX_BITS-1:0] free_first;
-  logic [INDEX_BITS-1:0] free_second;
   logic allocate0;
   logic allocate1;
-  logic [INDEX_BITS-1:0] slot0;
-  logic [INDEX_BITS-1:0] slot1;
+  logic [ENTRIES-1:0] slot0;
+  logic [ENTRIES-1:0] slot1;
 
   // Dispatch pipeline
   logic [ENTRIES-1:0] pending_q;
@@ -95,10 +92,12 @@ module omu_coalesce
   logic [4:0] product_misses_q;
   logic sum_valid_q;
   logic [17:0] sum_voxel_q;
-  logic signed [16:0] hit_low_q;
-  logic signed [17:0] hit_high_q;
-  logic signed [16:0] miss_low_q;
-  logic signed [17:0] miss_high_q;
+  logic signed [19:0] hit_low_q;
+  logic signed [19:0] hit_high_q;
+  logic signed [19:0] hit_top_q;
+  logic signed [19:0] miss_low_q;
+  logic signed [19:0] miss_high_q;
+  logic signed [19:0] miss_top_q;
   logic total_valid_q;
   logic [17:0] total_voxel_q;
   logic signed [19:0] total_hit_q;
@@ -124,23 +123,44 @@ module omu_coalesce
     end
   endfunction
 
-  // Find the highest set bit
-  function automatic logic [INDEX_BITS-1:0] last_set(input logic [ENTRIES-1:0] bits);
-    last_set = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (bits[i]) begin
-        last_set = INDEX_BITS'(i);
-      end
+  // Keep only the lowest set bit, through a prefix OR of logarithmic depth
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      below = below | (below << shift);
     end
+    lowest_one = bits & ~below;
   endfunction
 
-  // Compare arriving voxels against the window
+  // Keep only the highest set bit
+  function automatic logic [ENTRIES-1:0] highest_one(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] above;
+    above = bits >> 1;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      above = above | (above >> shift);
+    end
+    highest_one = bits & ~above;
+  endfunction
+
+  // Tell which entries can take a merge now
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      mergeable[i] = entry_valid_q[i] & ~entry_marker_q[i] & entry_open_q[i] & ~entry_claimed_q[i]
+                     & (entry_payload_q[i][9:7] != 3'b111) & (entry_payload_q[i][4:2] != 3'b111);
+    end
+  end
+
+  // Compare arriving voxels against the window and pick a merge target for each lane,
+  // lane 0 from the bottom and lane 1 from the top
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match_a[lane][i] = entry_valid_q[i] & ~entry_marker_q[i] & (entry_payload_q[i][27:10] == update_voxel[lane]);
+        match_a[lane][i] = mergeable[i] & (entry_payload_q[i][27:10] == update_voxel[lane]);
       end
     end
+    target_a[0] = lowest_one(match_a[0]);
+    target_a[1] = highest_one(match_a[1]);
   end
 
   // Register the arrival stage
@@ -158,49 +178,50 @@ module omu_coalesce
     arrival_voxel_q <= update_voxel;
     arrival_hits_q <= update_hits;
     arrival_misses_q <= update_misses;
-    arrival_match_q <= match_a;
+    arrival_target_q <= target_a;
     arrival_kind_q <= marker_kind;
     arrival_config_q <= marker_config;
   end
 
-  // Pick merge targets, lane 0 from the bottom and lane 1 from the top
+  // Merge into the chosen targets if they can still take it
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      mergeable[i] = entry_valid_q[i] & ~entry_marker_q[i] & entry_open_q[i] & ~entry_claimed_q[i]
-                     & (entry_payload_q[i][9:7] != 3'b111) & (entry_payload_q[i][4:2] != 3'b111);
-    end
-    candidates0 = arrival_match_q[0] & mergeable & {ENTRIES{arrival_update_q[0]}};
-    merge0 = |candidates0;
-    merge_index0 = first_set(candidates0);
-    candidates1 = arrival_match_q[1] & mergeable & {ENTRIES{arrival_update_q[1]}};
-    merge_index1 = last_set(candidates1);
-    merge1 = (|candidates1) & ~(merge0 & (merge_index0 == merge_index1));
+    target0 = arrival_target_q[0];
+    target1 = arrival_target_q[1];
+    merge0 = arrival_update_q[0] & (|(target0 & mergeable));
+    merge1 = arrival_update_q[1] & (|(target1 & mergeable)) & ~(|(target0 & target1));
   end
 
   // Pick free entries, one from each end; with a single free entry only one lane can need it
   always_comb begin
     free_entries = ~entry_valid_q;
-    free_first = first_set(free_entries);
-    free_second = last_set(free_entries);
+    slot0 = lowest_one(free_entries);
+    slot1 = highest_one(free_entries);
     allocate0 = (arrival_update_q[0] & ~merge0) | arrival_marker_q;
     allocate1 = arrival_update_q[1] & ~merge1;
-    slot0 = free_first;
-    slot1 = free_second;
   end
 
   // Form one write for each lane: a new entry or a merge into an existing one
   always_comb begin
-    lane_write[0] = allocate0 | merge0;
-    lane_write[1] = allocate1 | merge1;
-    lane_index[0] = merge0 ? merge_index0 : slot0;
-    lane_index[1] = merge1 ? merge_index1 : slot1;
+    lane_select[0] = merge0 ? target0 : (slot0 & {ENTRIES{allocate0}});
+    lane_select[1] = merge1 ? target1 : (slot1 & {ENTRIES{allocate1}});
+    old_counts = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (target0[i]) begin
+        old_counts[0] = old_counts[0] | entry_payload_q[i][9:0];
+      end
+      if (target1[i]) begin
+        old_counts[1] = old_counts[1] | entry_payload_q[i][9:0];
+      end
+    end
     for (int lane = 0; lane < 2; lane++) begin
       logic merge;
       merge = (lane == 0) ? merge0 : merge1;
-      old_counts[lane] = merge ? entry_payload_q[lane_index[lane]][9:0] : 10'd0;
-      lane_data[lane] = {30'd0, arrival_voxel_q[lane],
-                         old_counts[lane][9:5] + 5'(arrival_hits_q[lane]),
-                         old_counts[lane][4:0] + 5'(arrival_misses_q[lane])};
+      merged_counts[lane] = {old_counts[lane][9:5] + 5'(arrival_hits_q[lane]),
+                             old_counts[lane][4:0] + 5'(arrival_misses_q[lane])};
+      lane_data[lane] = {30'd0, arrival_voxel_q[lane], 2'd0, arrival_hits_q[lane], 2'd0, arrival_misses_q[lane]};
+      if (merge) begin
+        lane_data[lane][9:0] = merged_counts[lane];
+      end
     end
     if (arrival_marker_q) begin
       lane_data[0] = {arrival_kind_q, arrival_config_q};
@@ -210,12 +231,8 @@ module omu_coalesce
   // Steer the lane writes to the entries
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      logic write0;
-      logic write1;
-      write0 = lane_write[0] & (lane_index[0] == INDEX_BITS'(i));
-      write1 = lane_write[1] & (lane_index[1] == INDEX_BITS'(i));
-      entry_write[i] = write0 | write1;
-      entry_payload_d[i] = write0 ? lane_data[0] : lane_data[1];
+      entry_write[i] = lane_select[0][i] | lane_select[1][i];
+      entry_payload_d[i] = lane_select[0][i] ? lane_data[0] : lane_data[1];
     end
   end
 
@@ -291,19 +308,14 @@ module omu_coalesce
         entry_open_q <= '0;
         arrival_epoch_q <= arrival_epoch_q + 5'd1;
       end
-      if (allocate0) begin
-        entry_valid_q[slot0] <= 1'b1;
-        entry_marker_q[slot0] <= arrival_marker_q;
-        entry_claimed_q[slot0] <= 1'b0;
-        entry_open_q[slot0] <= ~arrival_marker_q;
-        entry_epoch_q[slot0] <= arrival_epoch_q;
-      end
-      if (allocate1) begin
-        entry_valid_q[slot1] <= 1'b1;
-        entry_marker_q[slot1] <= 1'b0;
-        entry_claimed_q[slot1] <= 1'b0;
-        entry_open_q[slot1] <= 1'b1;
-        entry_epoch_q[slot1] <= arrival_epoch_q;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if ((allocate0 && slot0[i]) || (allocate1 && slot1[i])) begin
+          entry_valid_q[i] <= 1'b1;
+          entry_marker_q[i] <= allocate0 & slot0[i] & arrival_marker_q;
+          entry_claimed_q[i] <= 1'b0;
+          entry_open_q[i] <= ~(allocate0 & slot0[i] & arrival_marker_q);
+          entry_epoch_q[i] <= arrival_epoch_q;
+        end
       end
       if (dispatch_go) begin
         entry_claimed_q[dispatch_index] <= 1'b1;
@@ -347,27 +359,34 @@ module omu_coalesce
     end
   end
 
+  // Scale a count by an increment as three partial sums of shifted increments
+  function automatic logic signed [19:0] scaled(input logic [4:0] count, input logic signed [13:0] increment,
+                                                 input int first, input int last);
+    logic signed [19:0] wide;
+    wide = {{6{increment[13]}}, increment};
+    scaled = '0;
+    for (int b = first; b <= last; b++) begin
+      if (count[b]) begin
+        scaled = scaled + (wide <<< b);
+      end
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic signed [19:0] hit_low;
-    logic signed [19:0] hit_high;
-    logic signed [19:0] miss_low;
-    logic signed [19:0] miss_high;
     read_index_q <= marker_go ? marker_index : dispatch_index;
     product_voxel_q <= read_payload[27:10];
     product_hits_q <= read_payload[9:5];
     product_misses_q <= read_payload[4:0];
     sum_voxel_q <= product_voxel_q;
-    hit_low_q <= $signed({1'b0, product_hits_q[1:0]}) * hit_increment;
-    hit_high_q <= $signed({1'b0, product_hits_q[4:2]}) * hit_increment;
-    miss_low_q <= $signed({1'b0, product_misses_q[1:0]}) * miss_increment;
-    miss_high_q <= $signed({1'b0, product_misses_q[4:2]}) * miss_increment;
+    hit_low_q <= scaled(product_hits_q, hit_increment, 0, 1);
+    hit_high_q <= scaled(product_hits_q, hit_increment, 2, 3);
+    hit_top_q <= scaled(product_hits_q, hit_increment, 4, 4);
+    miss_low_q <= scaled(product_misses_q, miss_increment, 0, 1);
+    miss_high_q <= scaled(product_misses_q, miss_increment, 2, 3);
+    miss_top_q <= scaled(product_misses_q, miss_increment, 4, 4);
     total_voxel_q <= sum_voxel_q;
-    hit_low = {{3{hit_low_q[16]}}, hit_low_q};
-    hit_high = {hit_high_q, 2'b00};
-    miss_low = {{3{miss_low_q[16]}}, miss_low_q};
-    miss_high = {miss_high_q, 2'b00};
-    total_hit_q <= hit_low + hit_high;
-    total_miss_q <= miss_low + miss_high;
+    total_hit_q <= hit_low_q + hit_high_q + hit_top_q;
+    total_miss_q <= miss_low_q + miss_high_q + miss_top_q;
     dispatch_voxel <= total_voxel_q;
     dispatch_delta <= total_hit_q + total_miss_q;
   end

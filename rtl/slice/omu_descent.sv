@@ -25,6 +25,7 @@ module omu_descent
 
   // pointers taken from reads shared with another context
   input  logic [PORTS-1:0] share_event,
+  input  logic [CONTEXTS-1:0] share_hit,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] share_event_context,
   input  logic [PORTS-1:0][9:0] share_next,
 
@@ -97,6 +98,7 @@ module omu_descent
   logic [CONTEXTS-1:0][2:0]  backoff_q;
   logic [CONTEXTS-1:0]       release_now;
   logic [CONTEXTS-1:0]       idle;
+  logic [CONTEXTS-1:0]       idle_q;
   logic [CONTEXT_BITS-1:0]   intake_index;
 
   // Give the octant of a local voxel at a level
@@ -169,11 +171,10 @@ module omu_descent
           result_uniform_here = result_uniform[p];
         end
       end
-      share_here = 1'b0;
+      share_here = share_hit[c];
       share_next_here = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (share_event[p] && share_event_context[p] == CONTEXT_BITS'(c)) begin
-          share_here = 1'b1;
           share_next_here = share_next[p];
         end
       end
@@ -336,17 +337,21 @@ module omu_descent
     assign prune_request[c] = state_q[c] == STATE_PRUNE_REQUEST;
   end
 
-  // Count released contexts, a cycle late
+  // Count the contexts that became idle in the last cycle
   always_ff @(posedge clk) begin
-    logic [CONTEXT_COUNT_BITS-1:0] count;
-    count = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      count = count + CONTEXT_COUNT_BITS'(release_now[c]);
-    end
     if (reset) begin
-      contexts_released <= '0;
+      idle_q <= '1;
     end else begin
-      contexts_released <= count;
+      idle_q <= idle;
+    end
+  end
+
+  always_comb begin
+    logic [CONTEXTS-1:0] newly_idle;
+    newly_idle = idle & ~idle_q;
+    contexts_released = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      contexts_released = contexts_released + CONTEXT_COUNT_BITS'(newly_idle[c]);
     end
   end
 

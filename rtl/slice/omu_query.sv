@@ -4,7 +4,8 @@ module omu_query
   import omu_pkg::*;
 #(
   localparam int PORTS = SLICE_PORTS,
-  localparam int STAGES = SLICE_QUERY_LATENCY - 1
+  localparam int STAGES = SLICE_QUERY_LATENCY - 1,
+  localparam int READ_STAGES = 2 * LEVELS
 ) (
   input  logic clk,
   input  logic reset,
@@ -30,12 +31,12 @@ module omu_query
   logic [2:0]  port [0:STAGES];
   logic [7:0]  address [0:STAGES];
   logic        valid_q [1:STAGES];
-  logic        done_q [1:STAGES];
-  logic        issued_q [1:STAGES];
-  logic [17:0] voxel_q [1:STAGES];
+  logic        done_q [1:READ_STAGES];
+  logic        issued_q [1:READ_STAGES+1];
+  logic [17:0] voxel_q [1:READ_STAGES];
   logic [15:0] entry_q [1:STAGES];
-  logic [2:0]  port_q [1:STAGES];
-  logic [7:0]  address_q [1:STAGES];
+  logic [2:0]  port_q [1:READ_STAGES+1];
+  logic [7:0]  address_q [1:READ_STAGES];
   logic        requesting [0:STAGES];
   logic        granted [0:STAGES];
 
@@ -48,12 +49,23 @@ module omu_query
   always_comb begin
     for (int i = 1; i <= STAGES; i++) begin
       valid[i] = valid_q[i];
-      done[i] = done_q[i];
-      issued[i] = issued_q[i];
-      voxel[i] = voxel_q[i];
       entry[i] = entry_q[i];
-      port[i] = port_q[i];
-      address[i] = address_q[i];
+      done[i] = 1'b1;
+      issued[i] = 1'b0;
+      voxel[i] = '0;
+      port[i] = '0;
+      address[i] = '0;
+      if (i <= READ_STAGES) begin
+        done[i] = done_q[i];
+        voxel[i] = voxel_q[i];
+        address[i] = address_q[i];
+      end
+      if (i <= READ_STAGES + 1) begin
+        port[i] = port_q[i];
+      end
+      if (i <= READ_STAGES + 1 && i % 2 == 1) begin
+        issued[i] = issued_q[i];
+      end
     end
     valid[0] = query_valid;
     voxel[0] = query_voxel;
@@ -106,20 +118,33 @@ module omu_query
     end
   end
 
+  // Keep the read fields only as far as the stages that use them
   always_ff @(posedge clk) begin
     for (int i = 1; i <= STAGES; i++) begin
-      voxel_q[i] <= voxel[i - 1];
-      issued_q[i] <= (i % 2 == 1) ? requesting[i - 1] & granted[i - 1] : 1'b0;
       if (issued[i - 1]) begin
         entry_q[i] <= data_entry[port[i - 1]];
-        done_q[i] <= ~data_entry[port[i - 1]][15] | (i == 2 * LEVELS + 2);
-        port_q[i] <= {1'b0, data_entry[port[i - 1]][9:8]};
-        address_q[i] <= data_entry[port[i - 1]][7:0];
       end else begin
         entry_q[i] <= entry[i - 1];
-        done_q[i] <= done[i - 1];
-        port_q[i] <= port[i - 1];
-        address_q[i] <= address[i - 1];
+      end
+      if (i <= READ_STAGES) begin
+        voxel_q[i] <= voxel[i - 1];
+        if (issued[i - 1]) begin
+          done_q[i] <= ~data_entry[port[i - 1]][15];
+          address_q[i] <= data_entry[port[i - 1]][7:0];
+        end else begin
+          done_q[i] <= done[i - 1];
+          address_q[i] <= address[i - 1];
+        end
+      end
+      if (i <= READ_STAGES + 1) begin
+        if (issued[i - 1]) begin
+          port_q[i] <= {1'b0, data_entry[port[i - 1]][9:8]};
+        end else begin
+          port_q[i] <= port[i - 1];
+        end
+      end
+      if (i <= READ_STAGES + 1 && i % 2 == 1) begin
+        issued_q[i] <= requesting[i - 1] & granted[i - 1];
       end
     end
   end

@@ -82,6 +82,7 @@ module omu_slice
   logic [PORTS-1:0]          share_event_q;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] share_event_context_q;
   logic [PORTS-1:0][9:0]     share_next_q;
+  logic [CONTEXTS-1:0]       share_hit_q;
 
   // Ports
   logic [PORTS-1:0]        query_request_valid;
@@ -120,6 +121,7 @@ module omu_slice
   logic [PORTS-1:0]        fast_valid;
   logic [PORTS-1:0][9:0]   fast_group;
   logic [PORTS-1:0][2:0]   fast_level;
+  logic [PORTS-1:0]        fast_modify;
   logic [PORTS-1:0][2:0]   fast_octant;
   logic [PORTS-1:0]        result_valid;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] result_context;
@@ -264,6 +266,7 @@ module omu_slice
     .request_grant         (request_grant),
     .context_requesting    (context_requesting),
     .share_event           (share_event_q),
+    .share_hit             (share_hit_q),
     .share_event_context   (share_event_context_q),
     .share_next            (share_next_q),
     .context_target        (context_target),
@@ -347,6 +350,7 @@ module omu_slice
       fast_valid[q] = data_descend[q] & data_pointer[q];
       fast_group[q] = data_entry[q][9:0];
       fast_level[q] = data_level[q] + 3'd1;
+      fast_modify[q] = data_level[q] == 3'(LEVELS - 1);
       fast_octant[q] = context_next_octant[data_context[q]];
       data_delta[q] = context_delta[data_context[q]];
       share_octant[q] = context_octant[share_context[q]];
@@ -358,8 +362,17 @@ module omu_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       share_event_q <= '0;
+      share_hit_q <= '0;
     end else begin
       share_event_q <= share_take;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        share_hit_q[c] <= 1'b0;
+        for (int q = 0; q < PORTS; q++) begin
+          if (share_take[q] && share_context[q] == CONTEXT_BITS'(c)) begin
+            share_hit_q[c] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -403,6 +416,7 @@ module omu_slice
       .fast_valid         (fast_valid),
       .fast_group         (fast_group),
       .fast_level         (fast_level),
+      .fast_modify        (fast_modify),
       .fast_octant        (fast_octant),
       .fast_context       (data_context),
       .fast_conflict      (data_conflict),

@@ -117,9 +117,11 @@ module slice_tb;
 
   // Count shared reads and bank accesses
   int shares;
+  int merges;
   int bank_accesses [5];
 
   always @(negedge clk) begin
+    merges = merges + int'(dut.u_coalesce.merge0) + int'(dut.u_coalesce.merge1);
     for (int p = 0; p < 5; p++) begin
       if (dut.share_event_q[p]) begin
         shares = shares + 1;
@@ -453,7 +455,7 @@ module slice_tb;
       end
     end
     for (int i = 0; i < int'(dut.u_alloc.pool_count_q); i++) begin
-      owners[int'(dut.u_alloc.pool_q[i])]++;
+      owners[int'(dut.u_alloc.pool_groups[i])]++;
     end
     foreach (owners[g]) begin
       if (owners[g] != 1) begin
@@ -519,6 +521,7 @@ module slice_tb;
     checks = 0;
     prunes = 0;
     shares = 0;
+    merges = 0;
     foreach (bank_accesses[p]) bank_accesses[p] = 0;
     fill_mode = 1'b0;
     scan_en = 1'b0;
@@ -624,6 +627,30 @@ module slice_tb;
     wait_responses();
     query_all_known();
 
+    section("mixed frames over several subtrees");
+    send_marker(2, DEFAULT_HIT, DEFAULT_MISS, DEFAULT_CLAMP_MAX, DEFAULT_CLAMP_MIN);
+    for (int frame = 0; frame < 12; frame++) begin
+      for (int i = 0; i < 150; i++) begin
+        logic [17:0] voxel0;
+        logic [17:0] voxel1;
+        voxel0 = voxel_of($urandom_range(7), 8 + $urandom_range(7), $urandom_range(7), 16 + $urandom_range(7));
+        voxel1 = voxel_of($urandom_range(7), 8 + $urandom_range(7), $urandom_range(7), 16 + $urandom_range(7));
+        if (voxel1 == voxel0) begin
+          send_update(voxel0, $urandom_range(2), 1 + $urandom_range(2));
+        end else begin
+          send_updates(voxel0, $urandom_range(4), 0, 1'b1, voxel1, 0, 1 + $urandom_range(3));
+        end
+      end
+      if (frame == 6) begin
+        send_marker(1, 150, -70, 896, -512);
+      end else begin
+        send_marker(0, 0, 0, 0, 0);
+      end
+    end
+    wait_idle();
+    query_all_known();
+    check_groups();
+
     section("markers and configuration changes");
     send_update(voxel_of(0, 5, 5, 5), 1, 0);
     send_marker(0, 0, 0, 0, 0);
@@ -707,8 +734,8 @@ module slice_tb;
     query_all_known();
 
     check_groups();
-    $display("bank accesses %0d %0d %0d %0d, root reads and writes %0d, shared reads %0d",
-             bank_accesses[0], bank_accesses[1], bank_accesses[2], bank_accesses[3], bank_accesses[4], shares);
+    $display("bank accesses %0d %0d %0d %0d, root reads and writes %0d, shared reads %0d, merged updates %0d",
+             bank_accesses[0], bank_accesses[1], bank_accesses[2], bank_accesses[3], bank_accesses[4], shares, merges);
     $display("checks %0d, errors %0d, prunes %0d, cycles %0d", checks, errors, prunes, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
