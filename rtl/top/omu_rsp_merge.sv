@@ -203,7 +203,7 @@ module omu_rsp_merge
 
   omu_clock_gate u_output_gate (
     .clk          (clk),
-    .enable       (output_free || reset),
+    .enable       (output_load || reset),
     .test_enable  (scan_en),
     .gated_clk    (output_clk)
   );

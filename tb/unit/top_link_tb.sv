@@ -96,6 +96,16 @@ module top_link_tb;
     end
   end
 
+  // no output is unknown once the first reset has acted
+  bit outputs_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (outputs_checked && $isunknown({ray_ready, qry_req_ready, qry_rsp_valid, qry_rsp_data, stat_idle, stat_map_full})) begin
+      $error("an output is unknown after reset: ready %b %b response %b idle %b full %b data %h", ray_ready, qry_req_ready, qry_rsp_valid, stat_idle, stat_map_full, qry_rsp_data);
+      errors++;
+    end
+  end
+
   // count admissions while the planner stalls
   always @(posedge clk) begin
     if (stalled && dut.admit) begin
@@ -291,6 +301,7 @@ module top_link_tb;
     repeat (3) @(posedge clk);
     #1;
     reset_pulse(5);
+    outputs_checked = 1'b1;
     wait_ready();
     $display("top_link_tb: ready at cycle %0d", cycle);
     measure_links();
