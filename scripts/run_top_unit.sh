@@ -2,9 +2,10 @@
 # Top-level unit tests
 #
 # Builds and runs every tb/unit/top_*_tb.sv bench with Verilator and with the
-# four-state simulator. The benches that hold the whole top need omu_slice: the
-# slice RTL in rtl/slice/ when it is there, else the file named by
-# OMU_SLICE_MODEL. Without either, those benches fail.
+# project's four-state simulator, whose command comes from the SIM and
+# SIM_OPTIONS variables of tools/tools.mk. The benches that hold the whole top
+# need omu_slice: the slice RTL in rtl/slice/ when it is there, else the file
+# named by OMU_SLICE_MODEL. Without either, those benches fail.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -12,6 +13,20 @@ cd "$(dirname "$0")/.."
 work=build/top_unit
 mkdir -p "$work"
 failures=0
+
+# take the simulator command from the tool settings
+simulator=""
+if [ -f tools/tools.mk ]; then
+  simulator=$(make --no-print-directory -s -f tools/tools.mk -f - print-simulator <<'MAKE'
+print-simulator:
+	@echo $(SIM) sim $(SIM_OPTIONS)
+MAKE
+)
+fi
+if [ -z "$simulator" ]; then
+  echo "run_top_unit: FAIL, no simulator command in tools/tools.mk"
+  exit 1
+fi
 
 # slice sources for the benches that hold the whole top
 slice_files=()
@@ -57,8 +72,8 @@ run_bench() {
   fi
 
   echo "run_top_unit: $run: running the four-state simulator"
-  log=$work/$run.poppy.log
-  if (cd "$work" && poppy sim --threads 4 --build-threads 4 --top "$bench" \
+  log=$work/$run.four_state.log
+  if (cd "$work" && $simulator --top "$bench" \
       "${absolute[@]}" $arguments) > "$log" 2>&1 \
       && grep -q "^$bench: PASS" "$log"; then
     echo "run_top_unit: $run: four-state PASS"

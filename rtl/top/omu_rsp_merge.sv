@@ -105,7 +105,7 @@ module omu_rsp_merge
     end
   end
 
-  // reserve an entry at admission and fill it in issue order
+  // reserve an entry at admission and fill it in request order
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve_pointer <= '0;

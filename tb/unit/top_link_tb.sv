@@ -23,7 +23,7 @@ module top_link_tb;
   longint cycle = 0;
   int errors = 0;
 
-  // expected responses in issue order
+  // expected responses in request order
   logic [63:0] expected[$];
 
   // lane timestamps per slice
@@ -139,7 +139,7 @@ module top_link_tb;
     end
   end
 
-  // check responses in issue order
+  // check responses in request order
   always @(posedge clk) begin
     if (rst_n && qry_rsp_valid && qry_rsp_ready) begin
       if (expected.size() == 0) begin

@@ -215,7 +215,7 @@ module top_path_tb;
     send_packet(packet);
   endtask
 
-  // send a frame of short rays from a sensor at the corner shared by all eight slices, or at the map's west edge
+  // send a frame of short rays from a sensor at the corner common to all eight slices, or at the map's west edge
   task automatic send_frame(input int rays, input bit at_edge);
     longint sensor[3];
     longint start_position[3];
@@ -243,7 +243,7 @@ module top_path_tb;
     end
   endtask
 
-  // issue queries without waiting for responses
+  // send queries without waiting for responses
   task automatic send_query(input bit status, input logic [20:0] voxel);
     query_t query;
     query.status = status;
