@@ -44,11 +44,15 @@ judge() {
 for contexts in $contexts_list; do
   echo "building the slice bench in Verilator, $contexts contexts"
   rm -rf "$work/verilator_$contexts"
-  verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCALEMOD \
-    --top-module slice_tb -GCONTEXTS="$contexts" -Mdir "$work/verilator_$contexts" \
-    -f tb/unit/slice_files.f > "$work/verilator_$contexts.build.log" 2>&1
-  echo "running the slice bench in Verilator, $contexts contexts"
-  "$work/verilator_$contexts/Vslice_tb" > "$work/verilator_$contexts.log" 2>&1 || true
+  : > "$work/verilator_$contexts.log"
+  if verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-TIMESCALEMOD \
+      --top-module slice_tb -GCONTEXTS="$contexts" -Mdir "$work/verilator_$contexts" \
+      -f tb/unit/slice_files.f > "$work/verilator_$contexts.build.log" 2>&1; then
+    echo "running the slice bench in Verilator, $contexts contexts"
+    "$work/verilator_$contexts/Vslice_tb" > "$work/verilator_$contexts.log" 2>&1 || true
+  else
+    echo "the Verilator build failed (see $work/verilator_$contexts.build.log)"
+  fi
   judge "slice bench, Verilator, $contexts contexts" "$work/verilator_$contexts.log"
 done
 

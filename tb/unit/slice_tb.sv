@@ -249,8 +249,8 @@ module slice_tb;
   endtask
 
   task automatic idle_cycle();
-    req_lane0 <= '0;
-    req_lane1 <= '0;
+    req_lane0 = '0;
+    req_lane1 = '0;
     step();
   endtask
 
@@ -264,8 +264,8 @@ module slice_tb;
   task automatic send_updates(logic [17:0] voxel0, int hits0, int misses0, bit two,
                               logic [17:0] voxel1, int hits1, int misses1);
     wait_credits(two ? 2 : 1);
-    req_lane0 <= {LANE_UPDATE, 6'd0, 3'(misses0), 3'(hits0), voxel0};
-    req_lane1 <= two ? {LANE_UPDATE, 6'd0, 3'(misses1), 3'(hits1), voxel1} : 32'd0;
+    req_lane0 = {LANE_UPDATE, 6'd0, 3'(misses0), 3'(hits0), voxel0};
+    req_lane1 = two ? {LANE_UPDATE, 6'd0, 3'(misses1), 3'(hits1), voxel1} : 32'd0;
     credits = credits - (two ? 2 : 1);
     pending_hits[int'(voxel0)] += hits0;
     pending_misses[int'(voxel0)] += misses0;
@@ -274,8 +274,8 @@ module slice_tb;
       pending_misses[int'(voxel1)] += misses1;
     end
     step();
-    req_lane0 <= '0;
-    req_lane1 <= '0;
+    req_lane0 = '0;
+    req_lane1 = '0;
   endtask
 
   task automatic send_update(logic [17:0] voxel, int hits, int misses);
@@ -285,8 +285,8 @@ module slice_tb;
   // Send a marker; a configuration takes effect for later updates
   task automatic send_marker(int kind, int hit, int miss, int maximum, int minimum);
     wait_credits(1);
-    req_lane0 <= {LANE_MARKER, 2'(kind), 14'(hit), 14'(miss)};
-    req_lane1 <= {LANE_NONE, 2'd0, 14'(maximum), 14'(minimum)};
+    req_lane0 = {LANE_MARKER, 2'(kind), 14'(hit), 14'(miss)};
+    req_lane1 = {LANE_NONE, 2'd0, 14'(maximum), 14'(minimum)};
     credits = credits - 1;
     fold();
     if (kind == 1 || kind == 2) begin
@@ -299,19 +299,19 @@ module slice_tb;
       forget_map();
     end
     step();
-    req_lane0 <= '0;
-    req_lane1 <= '0;
+    req_lane0 = '0;
+    req_lane1 = '0;
   endtask
 
   // Send a query in the current cycle, optionally beside an update on lane 1
   task automatic send_query(logic [17:0] voxel, bit status);
-    req_lane0 <= {LANE_QUERY, 11'd0, status, voxel};
-    req_lane1 <= '0;
+    req_lane0 = {LANE_QUERY, 11'd0, status, voxel};
+    req_lane1 = '0;
     expect_cycle.push_back(cycle + 14);
     expect_key.push_back(int'(voxel));
     expect_status.push_back(status);
     step();
-    req_lane0 <= '0;
+    req_lane0 = '0;
   endtask
 
   task automatic wait_responses();
@@ -370,19 +370,19 @@ module slice_tb;
   // Reset the slice and wait for it to be ready
   task automatic reset_slice(int cycles);
     int waited;
-    rst_n <= 1'b0;
-    req_lane0 <= '0;
-    req_lane1 <= '0;
+    rst_n = 1'b0;
+    req_lane0 = '0;
+    req_lane1 = '0;
     repeat (cycles) step();
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     expect_cycle.delete();
     expect_key.delete();
     expect_status.delete();
     credits = SLICE_CREDITS;
-    hit_increment = DEFAULT_HIT;
-    miss_increment = DEFAULT_MISS;
-    clamp_max = DEFAULT_CLAMP_MAX;
-    clamp_min = DEFAULT_CLAMP_MIN;
+    hit_increment = int'(DEFAULT_HIT);
+    miss_increment = int'(DEFAULT_MISS);
+    clamp_max = int'(DEFAULT_CLAMP_MAX);
+    clamp_min = int'(DEFAULT_CLAMP_MIN);
     forget_map();
     waited = 0;
     step();
@@ -487,8 +487,8 @@ module slice_tb;
         logic [17:0] voxel;
         voxel = voxel_of(subtree, $urandom_range(span - 1), $urandom_range(span - 1), $urandom_range(span - 1));
         last_query[cycle % 2] = cycle;
-        req_lane0 <= {LANE_UPDATE, 6'd0, 3'd1, 3'd0, voxel};
-        req_lane1 <= {LANE_QUERY, 12'd0, 18'(stable[next_stable])};
+        req_lane0 = {LANE_UPDATE, 6'd0, 3'd1, 3'd0, voxel};
+        req_lane1 = {LANE_QUERY, 12'd0, 18'(stable[next_stable])};
         credits = credits - 1;
         pending_misses[int'(voxel)] += 1;
         pending_hits[int'(voxel)] += 0;
@@ -497,8 +497,8 @@ module slice_tb;
         expect_status.push_back(1'b0);
         next_stable = (next_stable + 1) % stable.size();
         step();
-        req_lane0 <= '0;
-        req_lane1 <= '0;
+        req_lane0 = '0;
+        req_lane1 = '0;
         continue;
       end
       voxel0 = voxel_of(subtree, $urandom_range(span - 1), $urandom_range(span - 1), $urandom_range(span - 1));
@@ -628,7 +628,7 @@ module slice_tb;
     query_all_known();
 
     section("mixed frames over several subtrees");
-    send_marker(2, DEFAULT_HIT, DEFAULT_MISS, DEFAULT_CLAMP_MAX, DEFAULT_CLAMP_MIN);
+    send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
     for (int frame = 0; frame < 12; frame++) begin
       for (int i = 0; i < 150; i++) begin
         logic [17:0] voxel0;
@@ -665,7 +665,7 @@ module slice_tb;
     query_all_known();
 
     section("map clear");
-    send_marker(2, DEFAULT_HIT, DEFAULT_MISS, DEFAULT_CLAMP_MAX, DEFAULT_CLAMP_MIN);
+    send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
     wait_idle();
     while (!rsp_ready) idle_cycle();
     wait_idle();
@@ -704,7 +704,7 @@ module slice_tb;
     end
     query_status();
     section("map clear after map full");
-    send_marker(2, DEFAULT_HIT, DEFAULT_MISS, DEFAULT_CLAMP_MAX, DEFAULT_CLAMP_MIN);
+    send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
     wait_idle();
     while (!rsp_ready) idle_cycle();
     if (rsp_map_full) begin
@@ -722,7 +722,7 @@ module slice_tb;
       end
       begin
         repeat (150) step();
-        rst_n <= 1'b0;
+        rst_n = 1'b0;
       end
     join_any
     disable fork;
