@@ -27,6 +27,14 @@ if ! command -v verilator > /dev/null; then
   exit 1
 fi
 mkdir -p "$work"
+
+# Take the work folder for this run alone: two builds in one folder break
+# each other's object files
+exec 9> "$work/lock"
+if ! flock -n 9; then
+  echo "link_latency: waiting for another run in $work"
+  flock 9
+fi
 grep -v 'omu_top_tb.sv' tb/bench.f > "$work/files.new"
 echo "tb/omu_link_tb.sv" >> "$work/files.new"
 if ! cmp -s "$work/files.new" "$work/files.f"; then

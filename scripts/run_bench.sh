@@ -59,8 +59,16 @@ for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/macros/*.v; do
   fi
 done
 
-# build the bench unless it is newer than every source
+# Take the work folder for this run alone: two builds in one folder break
+# each other's object files
 mkdir -p "$work"
+exec 9> "$work/lock"
+if ! flock -n 9; then
+  echo "run_bench: waiting for another run in $work"
+  flock 9
+fi
+
+# build the bench unless it is newer than every source
 binary="$work/obj/omu_top_tb"
 stale=1
 if [ -x "$binary" ] && [ -z "$(find $(cat "$file_list") -newer "$binary" 2>/dev/null)" ] && [ "$binary" -nt "$file_list" ]; then
