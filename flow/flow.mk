@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+OPENROAD ?= openroad
 
 SLICE_DIR := build/omu_slice
 TOP_DIR := build/omu_top
@@ -16,7 +17,7 @@ TOP_SETTINGS := flow/top/settings.tcl
 
 .PHONY: floorplan-slice place-slice cts-trial-slice views-slice floorplan-check-slice
 .PHONY: floorplan-top place-top cts-trial-top floorplan-check-top
-.PHONY: flow-stamp-force
+.PHONY: picture-slice picture-top flow-stamp-force
 
 floorplan-slice: $(SLICE_DIR)/3_scan.odb
 place-slice: $(SLICE_DIR)/4_place.odb
@@ -31,7 +32,19 @@ floorplan-check-slice: $(SLICE_DIR)/4_place.odb
 	$(PYTHON) scripts/floorplan_check.py slice $(SLICE_DIR)/4_place.def $(SLICE_SETTINGS)
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
-	$(PYTHON) scripts/floorplan_check.py top $(TOP_DIR)/4_place.def $(TOP_SETTINGS)
+	$(PYTHON) scripts/floorplan_check.py top $(TOP_DIR)/4_place.def $(TOP_SETTINGS) --lef $(SLICE_DIR)/omu_slice.lef
+
+# Draw the placed layout, off screen
+picture-slice: $(SLICE_DIR)/4_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(SLICE_DIR) FLOW_PICTURE_STAGE=4_place \
+	  $(OPENROAD) -threads 4 -no_splash -exit flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
+	@echo "picture: $(SLICE_DIR)/4_place.png"
+
+picture-top: $(TOP_DIR)/4_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(TOP_DIR) FLOW_PICTURE_STAGE=4_place \
+	  FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef $(OPENROAD) -threads 4 -no_splash -exit flow/picture.tcl \
+	  > $(TOP_DIR)/logs/picture.log 2>&1
+	@echo "picture: $(TOP_DIR)/4_place.png"
 
 # Content stamps: a stage's .stamp changes only when the content of its inputs does
 # Write the stamp of a stage from the sums of its inputs

@@ -43,4 +43,5 @@ report_wns
 report_tns
 
 # Route globally to judge congestion, outside the checkpoint
+file delete -force $results_dir/reports/4_place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $results_dir/reports/4_place_congestion.rpt
