@@ -651,6 +651,31 @@ module slice_tb;
     query_all_known();
     check_groups();
 
+    section("update rate on split space");
+    begin
+      int start_cycle;
+      int updates;
+      start_cycle = cycle;
+      updates = 0;
+      for (int i = 0; i < 1000; i++) begin
+        logic [17:0] voxel0;
+        logic [17:0] voxel1;
+        voxel0 = voxel_of($urandom_range(7), 8 + $urandom_range(7), $urandom_range(7), 16 + $urandom_range(7));
+        voxel1 = voxel_of($urandom_range(7), 8 + $urandom_range(7), $urandom_range(7), 16 + $urandom_range(7));
+        if (voxel1 == voxel0) begin
+          send_update(voxel0, 0, 1);
+          updates = updates + 1;
+        end else begin
+          send_updates(voxel0, 0, 1, 1'b1, voxel1, 0, 1);
+          updates = updates + 2;
+        end
+      end
+      wait_idle();
+      $display("  %0d updates in %0d cycles, %0d per kilocycle", updates, cycle - start_cycle,
+               1000 * updates / (cycle - start_cycle));
+      query_all_known();
+    end
+
     section("markers and configuration changes");
     send_update(voxel_of(0, 5, 5, 5), 1, 0);
     send_marker(0, 0, 0, 0, 0);
