@@ -1,0 +1,250 @@
+Model checking
+==============
+
+Two Murphi models check the protocols of Aquamarine-OMU before the RTL is
+relied on. ``murphi/link.m`` models the messages between the top and the
+slices, and ``murphi/slice_pipeline.m`` models one slice's pipeline cycle by
+cycle. Both are synchronous: one rule firing is one ``clk`` cycle, every
+register takes its predecessor's value at the same edge, and only the
+inputs (traversers, planner, drain rate, query slots) are free. The link
+model has to be synchronous because responses come back in issue order
+only by equal fixed latency, so a model with free message delays would
+check a different design.
+
+Running the models
+------------------
+
+You need the Debian package ``rumur`` and a C compiler. ``make model``
+generates each verifier, compiles it with ``cc -std=c11 -O2 -mcx16`` and
+``-lpthread``, runs it on 4 threads for at most 300 s and fails on any
+error, on a time-out or when the verifier does not report "No error found".
+It installs nothing and stops with a message when ``rumur`` is missing.
+``make model-faults`` turns on each fault switch in turn (a constant named
+``FAULT_...`` at the top of a model) and fails unless the verifier reports
+the expected counterexample. Logs go to ``build/model/``. Neither target
+runs in CI.
+
+Idle fields are undefined (``undefine``) in both models, so that an empty
+lane, window entry, context or free group has one state only.
+
+Link model
+----------
+
+The model holds the crossbar with its credit counter per slice, the query
+skid register and admission, the request stations with the staged reset,
+two slices with their input register, window and query pipeline, the
+response stations, and the response merge with its FIFO and the planner's
+``qry_rsp_ready``. A message that a state does not expect is an error: a
+lane at a slice that is not ready, an entry at a full window, a credit
+that would overflow the counter, a response with no query waiting, a
+status answer that arrives without the other slices' answers.
+
+================================  ======  ============
+Item                              Model   Design
+================================  ======  ============
+Slices                            2       8
+Request and response stations     1 each  3 each
+Window entries (credits)          2       24
+Slice query latency (cycles)      3       12
+Response FIFO (query credits)     2       16
+Query tags kept                   2       request fields
+New requests per cycle            1       up to 4 updates and 1 query
+Requests between two resets       3       unbounded
+================================  ======  ============
+
+It checks:
+
+* credits never go negative and never overflow, and no window overflows,
+* every update is applied under the marker that was in force when it was
+  sent (each entry carries the parity of the markers before it),
+* responses reach the merge and the planner in issue order, and a status
+  query's answers from every slice arrive in one cycle,
+* after a reset no lane reaches a slice that is not ready,
+* drain: after 12 cycles with no new request, a ready planner and full
+  window drain, every update, marker and credit has drained and every
+  query is answered. A second start state holds ``qry_rsp_ready`` low
+  forever, and then updates and markers must still drain.
+
+It leaves out the lane payloads (voxel, counts, marker fields), the
+crossbar's merging of updates to one voxel in one cycle, the parity rule
+of ``omu_qry`` (a bank matter inside the slice), ``stat_idle``,
+``stat_map_full`` and every map value.
+
+Slice pipeline model
+--------------------
+
+The model holds the coalescing window, the descent contexts, the group
+lock table, two single-ported banks with the query slot first, the root
+group in flops, the free-group state (free, reserved, quarantined, in the
+tree), split with all-or-nothing reservation, prune under the rule of
+second-review case 1 and quarantine. Bank arbitration each cycle gives the
+query its slot, then writes, then reads, each class in context order, and
+each context takes one step a cycle (two cycles a level).
+
+=========================  ====================  ===================
+Item                       Model                 Design
+=========================  ====================  ===================
+Tree                       root and 2 levels     root and 4 levels
+Entries per group          2                     8
+Bank groups                3                     1,024
+Banks                      2                     4
+Descent contexts           2                     8 to 24
+Window entries             2                     24
+Voxels updated             3 (one root entry)    every voxel
+Log-odds                   -1 to +1, steps of 1  14 bits
+Requests in a run          4, one marker open    unbounded
+=========================  ====================  ===================
+
+It checks:
+
+* ownership: every group in the tree is named by exactly one pointer, and
+  a free, reserved or quarantined group by none,
+* data: whenever the slice is idle, and at every marker, each voxel's leaf
+  lies between the frame's hits-first and misses-first results from the
+  value at the frame's start, so no update is lost (design review R1 and
+  second-review case 1),
+* order: no context applies an update after a later marker has been
+  applied, and a marker waits for every context,
+* no lock is left held when the slice is idle, and a prune finds its
+  parent unchanged under the two locks,
+* drain: after 48 cycles with no new request and no query the window is
+  empty and every context idle.
+
+It leaves out the voxel and status queries' results (a query only takes a
+bank slot, at most every other cycle), the quarantine of groups that a
+query holds, the bitmap macro's own timing and its summary flops, the
+level-1 group cache of second-review case 4, reset, and map-full on a
+second subtree.
+
+Results
+-------
+
+Both runs use 4 threads on the project machine.
+
+================  ==========  ===========  ========
+Model             States      Rules fired  Time (s)
+================  ==========  ===========  ========
+link              154,175     23,588,775   61
+slice_pipeline    1,504,106   31,803,088   137
+================  ==========  ===========  ========
+
+Each fault switch gives its counterexample in ``make model-faults``:
+
+=================================  ===========================================  ======
+Switch                             Error                                        Cycles
+=================================  ===========================================  ======
+link ``FAULT_QUERY_CREDIT``        response FIFO overflow                       5
+link ``FAULT_MARKER_CREDIT``       credit counter went negative                 4
+link ``FAULT_MARKER_PASS``         update applied under the wrong marker        8
+link ``FAULT_MARKER_RETURN``       updates and markers never drain              14
+link ``FAULT_RESET_HOLD``          request lane reached a slice not ready       6
+slice ``FAULT_PRUNE_WAITING``      voxel outside its frame bounds (lost hit)    21
+slice ``FAULT_NO_LOCK``            voxel outside its frame bounds (lost write)  23
+slice ``FAULT_MARKER_EARLY``       voxel outside the bounds at a marker         3
+=================================  ===========================================  ======
+
+The traces, in short:
+
+* ``FAULT_QUERY_CREDIT``: the planner holds ``qry_rsp_ready`` low from the
+  start and sends three voxel queries to slice 0 on cycles 2 to 4.
+  Admission that ignores the FIFO takes the third into a full FIFO, so its
+  response would have no place. This is second-review case 3.
+* ``FAULT_MARKER_CREDIT``: two updates to slice 0 use both its credits,
+  then a marker is sent because slice 1 has a credit, and slice 0's counter
+  goes below zero.
+* ``FAULT_MARKER_PASS``: an update to slice 0, then a marker. The slice
+  applies the marker at its input, the update is still in the window, and
+  it retires under the new configuration (design review R4).
+* ``FAULT_MARKER_RETURN``: a marker whose credit the window never returns
+  leaves each slice one credit short, and 12 cycles of full drain do not
+  restore the counters.
+* ``FAULT_RESET_HOLD``: a reset, then an update offered at once. The top
+  takes the pre-reset ``rsp_ready`` still in the response station as ready
+  and sends the update into the slice that the staged reset has just
+  reached.
+* ``FAULT_PRUNE_WAITING``: context 0 takes a miss of voxel 0 and context 1
+  a miss of voxel 1. Context 0 splits root entry 0 and then the new level-1
+  group, writes voxel 0, and takes a hit of voxel 0, which waits on the
+  lock of level-2 group 1. Context 1 writes voxel 1, finds group 1 uniform
+  and prunes it although context 0 holds its index. Context 0 then reads
+  the quarantined group, adds its hit and writes it back where nothing
+  points, so the hit is lost. This is second-review case 1.
+* ``FAULT_NO_LOCK``: without the lock table two contexts read one group
+  word and both write it back, and the later write undoes the earlier
+  update (design review R1).
+* ``FAULT_MARKER_EARLY``: a miss of voxel 0 is dispatched, a marker
+  follows at once and is applied while the context is still reading, so
+  the frame closes without its update.
+
+Findings and decisions
+----------------------
+
+Writing and running the models settled the rules below. The RTL and the
+testbench follow them, and each row names the bench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Finding or decision
+     - Rule
+     - Bench run
+   * - After a top reset the response stations and the slices still carry
+       pre-reset ``rsp_ready``, credits and responses for a round trip
+       (``FAULT_RESET_HOLD``)
+     - The top ignores the response link until the staged reset has
+       reached every slice and the response link has flushed. The model
+       holds 2 x stations + 2 cycles; the top RTL derives its count from
+       its own reset and link stages (about 2 x ``LINK_LATENCY`` + 2)
+     - reset
+   * - A marker fills both lanes of every slice
+     - A marker goes in a cycle with no update and no query. The query in
+       the skid register waits one cycle, which keeps its order because its
+       FIFO entry is taken at admission
+     - config
+   * - A marker takes one credit in every slice (``FAULT_MARKER_CREDIT``),
+       and the window returns it when the marker retires
+       (``FAULT_MARKER_RETURN``)
+     - The crossbar sends a marker only when every slice holds a credit
+     - config, workload
+   * - A configuration applied at the slice input overtakes older updates
+       (``FAULT_MARKER_PASS``, ``FAULT_MARKER_EARLY``)
+     - A marker is applied only at the head of the window with every
+       context idle
+     - config, origin
+   * - The response FIFO overflows when the planner stalls
+       (``FAULT_QUERY_CREDIT``, second-review case 3)
+     - One FIFO of ``QUERY_CREDITS`` entries holds each admitted query's
+       request fields from admission; the arriving slice data fills the
+       oldest unfilled entry; a status entry needs every slice's answer in
+       one cycle
+     - backpressure, queries
+   * - Updates must not wait for the planner
+     - Query admission never blocks update lanes; with ``qry_rsp_ready``
+       low forever, updates and markers still drain
+     - backpressure
+   * - A prune can lose an update of a waiting context
+       (``FAULT_PRUNE_WAITING``, second-review case 1)
+     - A prune commits only if no other context's current group is the
+       pruned group, checked when the parent is written; the parent is
+       locked and re-read, and it was never found changed
+     - splitprune
+   * - Two contexts writing one group word lose an update
+       (``FAULT_NO_LOCK``, design review R1)
+     - A group is locked from its read to its write-back, or to the read
+       of the next level when the entry is a pointer
+     - splitprune
+   * - A split needs several groups
+     - A split reserves every group it needs or none, builds one level at
+       a time (child word, then pointer, then it reads the new child), and
+       a drop subtracts the update from the frame
+     - mapfull
+   * - Clamps make the order of one frame's hits and misses matter
+     - Hits first gives the low end of the frame's range and misses first
+       the high end; a checker takes the two as an unordered pair
+     - edges, workload
+   * - Contexts contend for banks and locks
+     - With 4 requests the slice model drains within 48 cycles, and a
+       bound of 24 cycles was too few; no deadlock and no lock left held
+       was found
+     - workload, splitprune
