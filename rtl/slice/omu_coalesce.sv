@@ -25,6 +25,7 @@ module omu_coalesce
   input  logic        descent_busy,
   output logic        dispatch_valid,
   output logic [17:0] dispatch_voxel,
+  output logic        delta_valid,
   output logic signed [19:0] dispatch_delta,
   output logic        marker_apply,
   output logic [1:0]  marker_apply_kind,
@@ -91,7 +92,6 @@ module omu_coalesce
   logic [4:0] product_hits_q;
   logic [4:0] product_misses_q;
   logic sum_valid_q;
-  logic [17:0] sum_voxel_q;
   logic signed [19:0] hit_low_q;
   logic signed [19:0] hit_high_q;
   logic signed [19:0] hit_top_q;
@@ -99,7 +99,6 @@ module omu_coalesce
   logic signed [19:0] miss_high_q;
   logic signed [19:0] miss_top_q;
   logic total_valid_q;
-  logic [17:0] total_voxel_q;
   logic signed [19:0] total_hit_q;
   logic signed [19:0] total_miss_q;
   logic [57:0] read_payload;
@@ -288,7 +287,7 @@ module omu_coalesce
   always_comb begin
     marker_index = first_set(markers_q);
     marker_go = (|markers_q) & ~(|pending_q) & ~read_valid_q & ~product_valid_q & ~sum_valid_q
-                & ~total_valid_q & ~dispatch_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
+                & ~total_valid_q & ~delta_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
   end
 
   // Update entry state
@@ -349,13 +348,13 @@ module omu_coalesce
       product_valid_q <= 1'b0;
       sum_valid_q <= 1'b0;
       total_valid_q <= 1'b0;
-      dispatch_valid <= 1'b0;
+      delta_valid <= 1'b0;
     end else begin
       read_valid_q <= dispatch_go;
       product_valid_q <= read_valid_q;
       sum_valid_q <= product_valid_q;
       total_valid_q <= sum_valid_q;
-      dispatch_valid <= total_valid_q;
+      delta_valid <= total_valid_q;
     end
   end
 
@@ -377,19 +376,20 @@ module omu_coalesce
     product_voxel_q <= read_payload[27:10];
     product_hits_q <= read_payload[9:5];
     product_misses_q <= read_payload[4:0];
-    sum_voxel_q <= product_voxel_q;
     hit_low_q <= scaled(product_hits_q, hit_increment, 0, 1);
     hit_high_q <= scaled(product_hits_q, hit_increment, 2, 3);
     hit_top_q <= scaled(product_hits_q, hit_increment, 4, 4);
     miss_low_q <= scaled(product_misses_q, miss_increment, 0, 1);
     miss_high_q <= scaled(product_misses_q, miss_increment, 2, 3);
     miss_top_q <= scaled(product_misses_q, miss_increment, 4, 4);
-    total_voxel_q <= sum_voxel_q;
     total_hit_q <= hit_low_q + hit_high_q + hit_top_q;
     total_miss_q <= miss_low_q + miss_high_q + miss_top_q;
-    dispatch_voxel <= total_voxel_q;
     dispatch_delta <= total_hit_q + total_miss_q;
   end
+
+  // Start the context with the voxel at once; its delta follows three cycles later
+  assign dispatch_valid = product_valid_q;
+  assign dispatch_voxel = product_voxel_q;
 
   // Read the marker's payload, then apply it
   always_ff @(posedge clk) begin
@@ -424,6 +424,6 @@ module omu_coalesce
   assign credit = credit_out;
 
   assign window_busy = (|entry_valid_q) | (|arrival_update_q) | arrival_marker_q | read_valid_q | product_valid_q
-                       | sum_valid_q | total_valid_q | dispatch_valid | marker_read_q | marker_apply;
+                       | sum_valid_q | total_valid_q | delta_valid | marker_read_q | marker_apply;
 
 endmodule

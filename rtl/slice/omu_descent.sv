@@ -14,7 +14,9 @@ module omu_descent
   // dispatch
   input  logic        dispatch_valid,
   input  logic [17:0] dispatch_voxel,
+  input  logic        delta_valid,
   input  logic signed [19:0] dispatch_delta,
+  output logic [CONTEXTS-1:0] context_ready,
   output logic [CONTEXT_COUNT_BITS-1:0] contexts_released,
   output logic        busy,
 
@@ -27,7 +29,7 @@ module omu_descent
   input  logic [PORTS-1:0] share_event,
   input  logic [CONTEXTS-1:0] share_hit,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] share_event_context,
-  input  logic [PORTS-1:0][9:0] share_next,
+  input  logic [PORTS-1:0][10:0] share_next,
 
   // context fields
   output logic [CONTEXTS-1:0][10:0] context_target,
@@ -100,6 +102,8 @@ module omu_descent
   logic [CONTEXTS-1:0]       idle;
   logic [CONTEXTS-1:0]       idle_q;
   logic [CONTEXT_BITS-1:0]   intake_index;
+  logic [2:0][CONTEXT_BITS-1:0] delta_index_q;
+  logic [CONTEXTS-1:0]       ready_q;
 
   // Give the octant of a local voxel at a level
   function automatic logic [2:0] octant(input logic [14:0] voxel, input logic [2:0] level);
@@ -124,6 +128,13 @@ module omu_descent
     end
   end
 
+  // Follow each intake until its delta arrives
+  always_ff @(posedge clk) begin
+    delta_index_q[0] <= intake_index;
+    delta_index_q[1] <= delta_index_q[0];
+    delta_index_q[2] <= delta_index_q[1];
+  end
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic data_here;
     logic result_here;
@@ -142,7 +153,7 @@ module omu_descent
     logic holder_free;
     logic prune_unchanged;
     logic share_here;
-    logic [9:0] share_next_here;
+    logic [10:0] share_next_here;
 
     // Collect the events of this context from every port
     always_comb begin
@@ -211,7 +222,6 @@ module omu_descent
             if (dispatch_valid && intake_index == CONTEXT_BITS'(c)) begin
               state_q[c] <= STATE_REQUEST;
               voxel_q[c] <= dispatch_voxel;
-              delta_q[c] <= dispatch_delta;
               level_q[c] <= 3'd0;
               target_q[c] <= {3'd4, 5'd0, dispatch_voxel[17:15]};
               parent_q[c] <= '0;
@@ -226,10 +236,12 @@ module omu_descent
                 waiting_q[c] <= 1'b0;
               end
             end else if (share_here) begin
-              // Follow the pointer that another context's read brought back
-              level_q[c] <= level_q[c] + 3'd1;
-              target_q[c] <= {1'b0, share_next_here};
-              parent_q[c] <= target_q[c][9:0];
+              // Follow a pointer that another context's read brought back; a leaf is read again
+              if (share_next_here[10]) begin
+                level_q[c] <= level_q[c] + 3'd1;
+                target_q[c] <= {1'b0, share_next_here[9:0]};
+                parent_q[c] <= target_q[c][9:0];
+              end
             end else if (request_grant[c]) begin
               state_q[c] <= STATE_DATA;
               locked_q[c] <= 1'b1;
@@ -249,8 +261,12 @@ module omu_descent
                 level_q[c] <= level_q[c] + 3'd1;
                 target_q[c] <= {1'b0, data_next_here};
                 parent_q[c] <= target_q[c][9:0];
-              end else begin
+              end else if (ready_q[c]) begin
                 state_q[c] <= STATE_UPDATE;
+              end else begin
+                // Read the leaf again once the delta has arrived
+                state_q[c] <= STATE_REQUEST;
+                locked_q[c] <= 1'b0;
               end
             end else begin
               state_q[c] <= STATE_REQUEST;
@@ -263,17 +279,14 @@ module omu_descent
                 RESULT_SPLIT: begin
                   state_q[c] <= STATE_SPLIT;
                   old_q[c] <= result_old_here;
-                  delta_q[c][15:0] <= result_new_here;
                 end
                 RESULT_WRITE: begin
                   state_q[c] <= STATE_WRITE;
-                  delta_q[c][15:0] <= result_new_here;
                   uniform_q[c] <= result_uniform_here;
                 end
                 default: begin
                   if (prune_unchanged) begin
                     state_q[c] <= STATE_PRUNE_REQUEST;
-                    delta_q[c][15:0] <= result_new_here;
                   end else begin
                     state_q[c] <= STATE_IDLE;
                     locked_q[c] <= 1'b0;
@@ -319,6 +332,26 @@ module omu_descent
       end
     end
 
+    // Take the delta three cycles after the voxel
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_q[c] <= 1'b0;
+      end else if (state_q[c] == STATE_IDLE && dispatch_valid && intake_index == CONTEXT_BITS'(c)) begin
+        ready_q[c] <= 1'b0;
+      end else if (delta_valid && delta_index_q[2] == CONTEXT_BITS'(c)) begin
+        ready_q[c] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (delta_valid && delta_index_q[2] == CONTEXT_BITS'(c)) begin
+        delta_q[c] <= dispatch_delta;
+      end else if (state_q[c] == STATE_UPDATE && result_here) begin
+        // Keep the new leaf for a split or a prune; the delta is no longer needed
+        delta_q[c][15:0] <= result_new_here;
+      end
+    end
+
     // Drive the fields
     assign context_requesting[c] = (state_q[c] == STATE_REQUEST) & ~waiting_q[c] & ~share_here;
     assign request_valid[c] = context_requesting[c];
@@ -328,6 +361,7 @@ module omu_descent
     assign context_next_octant[c] = octant(voxel_q[c][14:0], level_q[c] + 3'd1);
     assign context_parent_octant[c] = octant(voxel_q[c][14:0], level_q[c] - 3'd1);
     assign context_delta[c] = delta_q[c];
+    assign context_ready[c] = ready_q[c];
     assign context_parent[c] = parent_q[c];
     assign context_old[c] = old_q[c];
     assign context_voxel[c] = voxel_q[c][14:0];

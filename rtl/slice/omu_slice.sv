@@ -53,6 +53,9 @@ module omu_slice
   logic        dispatch_valid;
   logic [17:0] dispatch_voxel;
   logic signed [19:0] dispatch_delta;
+  logic        delta_valid;
+  logic [CONTEXTS-1:0] context_ready;
+  logic [PORTS-1:0]    data_ready;
   logic [1:0]  credit;
   logic        window_busy;
   logic [CONTEXT_COUNT_BITS-1:0] contexts_released;
@@ -81,7 +84,7 @@ module omu_slice
   logic [PORTS-1:0]          share_take;
   logic [PORTS-1:0]          share_event_q;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] share_event_context_q;
-  logic [PORTS-1:0][9:0]     share_next_q;
+  logic [PORTS-1:0][10:0]    share_next_q;
   logic [CONTEXTS-1:0]       share_hit_q;
 
   // Ports
@@ -244,6 +247,7 @@ module omu_slice
     .descent_busy        (descent_busy),
     .dispatch_valid      (dispatch_valid),
     .dispatch_voxel      (dispatch_voxel),
+    .delta_valid         (delta_valid),
     .dispatch_delta      (dispatch_delta),
     .marker_apply        (marker_apply),
     .marker_apply_kind   (marker_apply_kind),
@@ -259,7 +263,9 @@ module omu_slice
     .reset                 (reset),
     .dispatch_valid        (dispatch_valid),
     .dispatch_voxel        (dispatch_voxel),
+    .delta_valid           (delta_valid),
     .dispatch_delta        (dispatch_delta),
+    .context_ready         (context_ready),
     .contexts_released     (contexts_released),
     .busy                  (descent_busy),
     .request_valid         (request_valid),
@@ -353,8 +359,9 @@ module omu_slice
       fast_modify[q] = data_level[q] == 3'(LEVELS - 1);
       fast_octant[q] = context_next_octant[data_context[q]];
       data_delta[q] = context_delta[data_context[q]];
+      data_ready[q] = context_ready[data_context[q]];
       share_octant[q] = context_octant[share_context[q]];
-      share_take[q] = share_valid[q] & ~data_conflict[q] & share_entry[q][15] & (data_level[q] != 3'(LEVELS));
+      share_take[q] = share_valid[q] & ~data_conflict[q] & (data_level[q] != 3'(LEVELS));
     end
   end
 
@@ -379,7 +386,7 @@ module omu_slice
   always_ff @(posedge clk) begin
     share_event_context_q <= share_context;
     for (int q = 0; q < PORTS; q++) begin
-      share_next_q[q] <= share_entry[q][9:0];
+      share_next_q[q] <= {share_entry[q][15], share_entry[q][9:0]};
     end
   end
 
@@ -471,6 +478,7 @@ module omu_slice
       .data_descend       (data_descend[p]),
       .data_pointer       (data_pointer[p]),
       .data_conflict      (data_conflict[p]),
+      .data_ready         (data_ready[p]),
       .data_delta         (data_delta[p]),
       .share_octant       (share_octant[p]),
       .share_entry        (share_entry[p]),

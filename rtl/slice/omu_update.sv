@@ -32,6 +32,7 @@ module omu_update
   output logic        data_descend,
   output logic        data_pointer,
   input  logic        data_conflict,
+  input  logic        data_ready,
   input  logic signed [19:0] data_delta,
   input  logic [2:0]  share_octant,
   output logic [15:0] share_entry,
@@ -159,7 +160,7 @@ module omu_update
   assign data_pointer = data_entry[15] & (tag_level_q != 3'(LEVELS));
 
   // Send leaves, replacements and prunes to the update stage
-  assign update_load = tag_valid_q & ((data_descend & ~data_conflict & ~data_pointer)
+  assign update_load = tag_valid_q & ((data_descend & ~data_conflict & ~data_pointer & data_ready)
                                       | ((tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_REPLACE))
                                       | (tag_owner_q == OWNER_PRUNE));
   assign word_load = update_load & tag_modify;
