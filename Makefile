@@ -4,6 +4,7 @@ include tools/tools.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_RUN := $(SIGNOFF) run -j $(TOOL_THREADS)
 SHELL := /bin/bash
 
 .DEFAULT_GOAL := help
@@ -121,17 +122,17 @@ lock:
 	$(SIGNOFF) lock
 
 design-slice:
-	$(SIGNOFF) run signoff/omu_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+	$(SIGNOFF_RUN) signoff/omu_slice.toml --only lock,design,bench --out build/signoff/ci_slice
 
 design-top:
-	$(SIGNOFF) run signoff/omu_top.toml --only lock,design,bench --out build/signoff/ci_top
+	$(SIGNOFF_RUN) signoff/omu_top.toml --only lock,design,bench --out build/signoff/ci_top
 
 # constraints before routing: the placed slice, the synthesized top
 early-slice: place-slice
-	$(SIGNOFF) run signoff/omu_slice.toml --early build/omu_slice/4_place.def --out build/signoff/early_slice
+	$(SIGNOFF_RUN) signoff/omu_slice.toml --early build/omu_slice/4_place.def --out build/signoff/early_slice
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/omu_top.toml --early $(TOP_NETLIST) --out build/signoff/early_top
+	$(SIGNOFF_RUN) signoff/omu_top.toml --early $(TOP_NETLIST) --out build/signoff/early_top
 
 early: early-slice early-top
 
@@ -153,12 +154,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# full sign-off of every level, outside CI
-signoff-slice:
-	$(SIGNOFF) run signoff/omu_slice.toml
+# Full sign-off of every level, outside CI
+# The flow ends at global placement for now, so these runs fail on the missing final layout.
+signoff-slice: synth-slice place-slice
+	$(SIGNOFF_RUN) signoff/omu_slice.toml
 
-signoff-top:
-	$(SIGNOFF) run signoff/omu_top.toml
+signoff-top: synth-top
+	$(SIGNOFF_RUN) signoff/omu_top.toml
 
 signoff: signoff-slice signoff-top
 
