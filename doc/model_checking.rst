@@ -119,16 +119,19 @@ second subtree.
 Results
 -------
 
-Both runs use 4 threads on the project machine.
+Both runs use 4 threads on the project machine (``make model``).
 
 ================  ==========  ===========  ========
 Model             States      Rules fired  Time (s)
 ================  ==========  ===========  ========
-link              154,175     23,588,775   61
-slice_pipeline    1,504,106   31,803,088   137
+link              154,175     23,588,775   47
+slice_pipeline    1,504,106   31,803,088   126
 ================  ==========  ===========  ========
 
-Each fault switch gives its counterexample in ``make model-faults``:
+Each fault switch gives its counterexample in ``make model-faults``. The
+verifier's threads can reach a different counterexample of the same fault
+first, so the cycle counts below are those of the traces described here,
+other runs give other counts, and two faults accept either of two errors.
 
 =================================  ===========================================  ======
 Switch                             Error                                        Cycles
@@ -137,9 +140,11 @@ link ``FAULT_QUERY_CREDIT``        response FIFO overflow                       
 link ``FAULT_MARKER_CREDIT``       credit counter went negative                 4
 link ``FAULT_MARKER_PASS``         update applied under the wrong marker        8
 link ``FAULT_MARKER_RETURN``       updates and markers never drain              14
-link ``FAULT_RESET_HOLD``          request lane reached a slice not ready       6
+link ``FAULT_RESET_HOLD``          lane at a slice not ready, or credit         6
+                                   counter overflow
 slice ``FAULT_PRUNE_WAITING``      voxel outside its frame bounds (lost hit)    21
-slice ``FAULT_NO_LOCK``            voxel outside its frame bounds (lost write)  23
+slice ``FAULT_NO_LOCK``            group not referenced once, or voxel          12
+                                   outside its frame bounds
 slice ``FAULT_MARKER_EARLY``       voxel outside the bounds at a marker         3
 =================================  ===========================================  ======
 
@@ -161,7 +166,8 @@ The traces, in short:
 * ``FAULT_RESET_HOLD``: a reset, then an update offered at once. The top
   takes the pre-reset ``rsp_ready`` still in the response station as ready
   and sends the update into the slice that the staged reset has just
-  reached.
+  reached. Another run finds two resets in a row, after which a stale
+  credit return overflows the restored counter.
 * ``FAULT_PRUNE_WAITING``: context 0 takes a miss of voxel 0 and context 1
   a miss of voxel 1. Context 0 splits root entry 0 and then the new level-1
   group, writes voxel 0, and takes a hit of voxel 0, which waits on the
@@ -169,9 +175,12 @@ The traces, in short:
   and prunes it although context 0 holds its index. Context 0 then reads
   the quarantined group, adds its hit and writes it back where nothing
   points, so the hit is lost. This is second-review case 1.
-* ``FAULT_NO_LOCK``: without the lock table two contexts read one group
-  word and both write it back, and the later write undoes the earlier
-  update (design review R1).
+* ``FAULT_NO_LOCK``: two hits of voxel 1 go to two contexts. Without the
+  lock table both read the leaf entry of the new level-1 group before
+  either writes it, both split it, and the later pointer write orphans the
+  first context's new group (design review R1). Another run finds two
+  contexts writing back one group word, the later write undoing the
+  earlier update.
 * ``FAULT_MARKER_EARLY``: a miss of voxel 0 is dispatched, a marker
   follows at once and is applied while the context is still reading, so
   the frame closes without its update.
@@ -220,8 +229,9 @@ testbench follow them, and each row names the bench run that covers it.
        one cycle
      - backpressure, queries
    * - Updates must not wait for the planner
-     - Query admission never blocks update lanes; with ``qry_rsp_ready``
-       low forever, updates and markers still drain
+     - A query takes lane 0 of its slice ahead of updates but never holds
+       them longer; with ``qry_rsp_ready`` low forever, updates and
+       markers still drain
      - backpressure
    * - A prune can lose an update of a waiting context
        (``FAULT_PRUNE_WAITING``, second-review case 1)

@@ -7,15 +7,16 @@ MODEL_SECONDS := 300
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection off
 MODEL_CC := cc -std=c11 -O2 -mcx16
 
-# Each fault switch and the error it must raise
+# Each fault switch and the error it must raise (+ separates alternatives,
+# because the verifier's threads may reach either counterexample first)
 MODEL_FAULTS := \
   link:FAULT_QUERY_CREDIT:response_FIFO_overflow \
   link:FAULT_MARKER_CREDIT:credit_counter_went_negative \
   link:FAULT_MARKER_PASS:update_applied_under_the_wrong_marker \
   link:FAULT_MARKER_RETURN:updates_and_markers_drain \
-  link:FAULT_RESET_HOLD:request_lane_reached_a_slice_that_is_not_ready \
+  link:FAULT_RESET_HOLD:slice_that_is_not_ready+credit_counter_overflow \
   slice_pipeline:FAULT_PRUNE_WAITING:within_its_frame_bounds \
-  slice_pipeline:FAULT_NO_LOCK:within_its_frame_bounds \
+  slice_pipeline:FAULT_NO_LOCK:referenced_exactly_once+within_its_frame_bounds \
   slice_pipeline:FAULT_MARKER_EARLY:outside_the_frame_bounds_at_a_marker
 
 .PHONY: model model-faults model-tool
@@ -50,7 +51,7 @@ model: model-tool
 model-faults: model-tool
 	@mkdir -p $(MODEL_DIR)
 	@for item in $(MODEL_FAULTS); do \
-	  name=$${item%%:*}; rest=$${item#*:}; fault=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr '_' ' '); \
+	  name=$${item%%:*}; rest=$${item#*:}; fault=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr '_+' ' |'); \
 	  variant=$(MODEL_DIR)/$${name}_$$fault; \
 	  echo "model: checking $$name with $$fault"; \
 	  sed "s/^  $$fault : 0;/  $$fault : 1;/" murphi/$$name.m > $$variant.m; \
@@ -60,7 +61,7 @@ model-faults: model-tool
 	  timeout $(MODEL_SECONDS) stdbuf -oL $$variant > $$variant.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "model: $$fault FAIL, time-out"; exit 1; fi; \
-	  if grep -A2 "following is the error" $$variant.log | grep -q "$$expect"; then \
+	  if grep -A2 "following is the error" $$variant.log | grep -q -E "$$expect"; then \
 	    steps=$$(grep -c "^Rule" $$variant.log); \
 	    echo "model: $$fault caught as expected ($$expect, $$steps cycles)"; \
 	  else \
