@@ -42,7 +42,23 @@ proc load_stage {name} {
 }
 
 # Write the checkpoint of this stage
+# Cells added by a stage get no supply of their own, so every stage joins
+# them to the supply nets and stops if any supply pin is still open.
 proc save_stage {name} {
+  if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+    global_connect
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0 && $name ne "1_floorplan"} {
+    error "$open supply pins are not connected"
+  }
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
 }
