@@ -99,6 +99,11 @@ module omu_coalesce
   logic signed [19:0] miss_high_q;
   logic signed [19:0] miss_top_q;
   logic total_valid_q;
+  logic signed [19:0] pair_hit_q;
+  logic signed [19:0] pair_miss_q;
+  logic signed [19:0] top_hit_q;
+  logic signed [19:0] top_miss_q;
+  logic scaled_valid_q;
   logic signed [19:0] total_hit_q;
   logic signed [19:0] total_miss_q;
   logic [57:0] read_payload;
@@ -287,7 +292,7 @@ module omu_coalesce
   always_comb begin
     marker_index = first_set(markers_q);
     marker_go = (|markers_q) & ~(|pending_q) & ~read_valid_q & ~product_valid_q & ~sum_valid_q
-                & ~total_valid_q & ~delta_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
+                & ~total_valid_q & ~scaled_valid_q & ~delta_valid & ~descent_busy & ~marker_read_q & ~marker_apply;
   end
 
   // Update entry state
@@ -341,20 +346,22 @@ module omu_coalesce
 
   assign read_payload = entry_payload_q[read_index_q];
 
-  // Read, scale and sum the dispatched counts over three stages
+  // Read, scale and sum the dispatched counts over four stages
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
       sum_valid_q <= 1'b0;
       total_valid_q <= 1'b0;
+      scaled_valid_q <= 1'b0;
       delta_valid <= 1'b0;
     end else begin
       read_valid_q <= dispatch_go;
       product_valid_q <= read_valid_q;
       sum_valid_q <= product_valid_q;
       total_valid_q <= sum_valid_q;
-      delta_valid <= total_valid_q;
+      scaled_valid_q <= total_valid_q;
+      delta_valid <= scaled_valid_q;
     end
   end
 
@@ -382,12 +389,16 @@ module omu_coalesce
     miss_low_q <= scaled(product_misses_q, miss_increment, 0, 1);
     miss_high_q <= scaled(product_misses_q, miss_increment, 2, 3);
     miss_top_q <= scaled(product_misses_q, miss_increment, 4, 4);
-    total_hit_q <= hit_low_q + hit_high_q + hit_top_q;
-    total_miss_q <= miss_low_q + miss_high_q + miss_top_q;
+    pair_hit_q <= hit_low_q + hit_high_q;
+    pair_miss_q <= miss_low_q + miss_high_q;
+    top_hit_q <= hit_top_q;
+    top_miss_q <= miss_top_q;
+    total_hit_q <= pair_hit_q + top_hit_q;
+    total_miss_q <= pair_miss_q + top_miss_q;
     dispatch_delta <= total_hit_q + total_miss_q;
   end
 
-  // Start the context with the voxel at once; its delta follows three cycles later
+  // Start the context with the voxel at once; its delta follows four cycles later
   assign dispatch_valid = product_valid_q;
   assign dispatch_voxel = product_voxel_q;
 
@@ -424,6 +435,6 @@ module omu_coalesce
   assign credit = credit_out;
 
   assign window_busy = (|entry_valid_q) | (|arrival_update_q) | arrival_marker_q | read_valid_q | product_valid_q
-                       | sum_valid_q | total_valid_q | delta_valid | marker_read_q | marker_apply;
+                       | sum_valid_q | total_valid_q | scaled_valid_q | delta_valid | marker_read_q | marker_apply;
 
 endmodule

@@ -102,7 +102,7 @@ module omu_descent
   logic [CONTEXTS-1:0]       idle;
   logic [CONTEXTS-1:0]       idle_q;
   logic [CONTEXT_BITS-1:0]   intake_index;
-  logic [2:0][CONTEXT_BITS-1:0] delta_index_q;
+  logic [3:0][CONTEXT_BITS-1:0] delta_index_q;
   logic [CONTEXTS-1:0]       ready_q;
 
   // Give the octant of a local voxel at a level
@@ -133,6 +133,7 @@ module omu_descent
     delta_index_q[0] <= intake_index;
     delta_index_q[1] <= delta_index_q[0];
     delta_index_q[2] <= delta_index_q[1];
+    delta_index_q[3] <= delta_index_q[2];
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
@@ -278,7 +279,6 @@ module omu_descent
               case (result_kind_here)
                 RESULT_SPLIT: begin
                   state_q[c] <= STATE_SPLIT;
-                  old_q[c] <= result_old_here;
                 end
                 RESULT_WRITE: begin
                   state_q[c] <= STATE_WRITE;
@@ -332,23 +332,30 @@ module omu_descent
       end
     end
 
-    // Take the delta three cycles after the voxel
+    // Take the delta four cycles after the voxel
     always_ff @(posedge clk) begin
       if (reset) begin
         ready_q[c] <= 1'b0;
       end else if (state_q[c] == STATE_IDLE && dispatch_valid && intake_index == CONTEXT_BITS'(c)) begin
         ready_q[c] <= 1'b0;
-      end else if (delta_valid && delta_index_q[2] == CONTEXT_BITS'(c)) begin
+      end else if (delta_valid && delta_index_q[3] == CONTEXT_BITS'(c)) begin
         ready_q[c] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (delta_valid && delta_index_q[2] == CONTEXT_BITS'(c)) begin
+      if (delta_valid && delta_index_q[3] == CONTEXT_BITS'(c)) begin
         delta_q[c] <= dispatch_delta;
       end else if (state_q[c] == STATE_UPDATE && result_here) begin
         // Keep the new leaf for a split or a prune; the delta is no longer needed
         delta_q[c][15:0] <= result_new_here;
+      end
+    end
+
+    // Keep the old leaf of every update result, for a split
+    always_ff @(posedge clk) begin
+      if (state_q[c] == STATE_UPDATE && result_here) begin
+        old_q[c] <= result_old_here;
       end
     end
 

@@ -163,7 +163,9 @@ module omu_update
   assign update_load = tag_valid_q & ((data_descend & ~data_conflict & ~data_pointer & data_ready)
                                       | ((tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_REPLACE))
                                       | (tag_owner_q == OWNER_PRUNE));
-  assign word_load = update_load & tag_modify;
+  // Take every word read for a modification; the buffer is free in that cycle, and a word that
+  // is not modified is never written
+  assign word_load = tag_valid_q & tag_modify;
 
   always_ff @(posedge clk) begin
     if (reset) begin
