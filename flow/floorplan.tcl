@@ -92,17 +92,18 @@ if {$level eq "slice"} {
     place_on_grid $name [lindex $slot 0] $core_y0 [lindex $slot 1]
   }
 
-  # Place the bitmap at the east end of the north band, pins facing west
+  # Place the bitmap over the east logic columns, pins facing west
   # The middle of the north band is the only east-west corridor over the
-  # banks, so the bitmap sits at its east end, where it blocks no through route.
+  # banks: a bitmap there overflowed global routing (295% at its pin edge),
+  # and one at the east end slowed the bitmap port's paths to the descent
+  # core, so it stands between the two.
   lassign [master_size $bitmap_master] bitmap_width bitmap_height
   set bitmaps [instances_of $bitmap_master]
   if {[llength $bitmaps] != 1} {
     error "expected one instance of $bitmap_master, found [llength $bitmaps]"
   }
-  set bitmap_sites [expr {int(ceil($bitmap_width / $site_width))}]
   set bitmap_y [expr {$core_y0 + $bank_height + $macro_halo}]
-  place_on_grid [lindex $bitmaps 0] [expr {$core_x1 - $bitmap_sites * $site_width}] $bitmap_y R0
+  place_on_grid [lindex $bitmaps 0] [expr {$centre_x + $bitmap_offset}] $bitmap_y R0
 } else {
   # Place the slices in two rows; the north row is mirrored so every pin edge faces the channel
   # Slices 0 to 3 run west to east in the south row and 4 to 7 east to west

@@ -51,6 +51,8 @@ set core_margin {0 0 0 0}
 set macro_x_step 0.054
 set macro_y_step 2.16
 set macro_halo 2.0
+# Bitmap west edge, east of the slice centre
+set bitmap_offset 36.0
 set pin_tracks {offset 0.012 pitch 0.048}
 set pin_size {0.024 0.5}
 
