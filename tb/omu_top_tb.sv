@@ -245,9 +245,9 @@ module omu_top_tb;
     void'($value$plusargs("long_stall=%d", long_stall_cycles));
 
     // The bench cannot read the design's DESCENT_CONTEXTS parameter, so the
-    // figure is taken from +contexts=N and is 16, the planned value, without it.
+    // figure is taken from +contexts=N and is 8, the design's setting, without it.
     if (!$value$plusargs("contexts=%d", contexts)) begin
-      contexts = 16;
+      contexts = 8;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

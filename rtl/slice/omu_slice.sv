@@ -3,7 +3,7 @@
 module omu_slice
   import omu_pkg::*;
 #(
-  parameter int DESCENT_CONTEXTS = 16
+  parameter int DESCENT_CONTEXTS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
