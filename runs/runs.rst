@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow or the bench that decided something. WNS,
+TNS and hold are at the slow corner (hold at the fast corner where a tree
+exists), in ps and ns. Overflow is global routing's count of short gcell
+edges. A dash means the run did not reach the step that gives the figure.
+
+=====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
+Run    Commit   Level  Stage reached    WNS (ps)  TNS (ns)  Hold    Overflow  DRC   Area (um2)     Record
+=====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
+r01    1b9bfb5  slice  synthesis        -36.4     -2.6      \-      \-        \-    10,720         r01_first_synthesis
+r01    1b9bfb5  top    synthesis        -53.6     \-        \-      \-        \-    3,050          r01_first_synthesis
+r02    d124af7  slice  trial tree       -171.8    -7.30     -9.9    0         \-    11,675 (60%)   r02_slice_first_placement
+r03    d124af7  top    trial tree       -671      -172      \-      \-        \-    \-             r03_top_first_placement
+r04    1b9bfb5  both   RTL bench        \-        \-        \-      \-        \-    \-             r04_first_throughput
+r05    979f2d4  top    mutant baseline  \-        \-        \-      \-        \-    \-             r05_mutant_baseline
+=====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
