@@ -166,10 +166,11 @@ proc place_pin_span {ports low high} {
     # Keep one empty track on each side of a pin
     lappend ::used_tracks [expr {$track - 1}] $track [expr {$track + 1}]
     set position [expr {$::pin_track_offset + $track * $::pin_track_pitch}]
+    # Keep the pin shape inside the die, flush with its edge
     if {$::pin_edge eq "north"} {
-      set location [list $position $::die_height]
+      set location [list $position [expr {$::die_height - [lindex $::pin_size 1] / 2.0}]]
     } else {
-      set location [list 0 $position]
+      set location [list [expr {[lindex $::pin_size 0] / 2.0}] $position]
     }
     place_pin -pin_name $port -layer $::pin_layer -location $location -pin_size $::pin_size
     incr index

@@ -24,6 +24,16 @@ repair_design
 
 # Legalize
 detailed_placement
+
+# Repair setup, then hold with a margin, where the level asks for it
+# Hold is repaired against ideal clocks here, so the margin stands in for
+# the skew that the tree adds.
+if {[info exists place_setup_margin]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $place_setup_margin
+  repair_timing -hold -hold_margin $place_hold_margin
+  detailed_placement
+}
 check_placement -verbose
 
 save_stage 4_place
@@ -41,7 +51,29 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   >> $results_dir/reports/4_place_timing.rpt
 report_wns
 report_tns
+report_worst_slack -min
+
+# Count cells by threshold voltage, against the SLVT share
+array set vt_count {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    incr vt_count($vt)
+  }
+}
+set vt_total [expr {$vt_count(L) + $vt_count(R) + $vt_count(SL)}]
+set vt_line [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $vt_total $vt_count(L) $vt_count(R) \
+  $vt_count(SL) [expr {100.0 * $vt_count(SL) / $vt_total}]]
+puts $vt_line
+set area_report [open $results_dir/reports/4_place_area.rpt a]
+puts $area_report $vt_line
+close $area_report
+
+# Write the worst paths with the clock expanded
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $results_dir/reports/4_place_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  >> $results_dir/reports/4_place_paths.rpt
 
 # Route globally to judge congestion, outside the checkpoint
 file delete -force $results_dir/reports/4_place_congestion.rpt
-global_route -allow_congestion -congestion_report_file $results_dir/reports/4_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/reports/4_place_congestion.rpt

@@ -87,10 +87,16 @@ def read_def(path):
         if re.search(r"\+ USE (POWER|GROUND)", item):
             design["supply_pins"][name] = layer.group(1) if layer else None
             continue
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        box = None
+        if place and shape:
+            box = pin_box([int(value) for value in shape.groups()], int(place.group(1)), int(place.group(2)),
+                          place.group(3), dbu)
         design["pins"][name] = (
             layer.group(1) if layer else None,
             int(place.group(1)) / dbu if place else None,
             int(place.group(2)) / dbu if place else None,
+            box,
         )
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
@@ -103,6 +109,19 @@ def read_def(path):
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item):
             design["routed_layers"].add(layer)
     return design
+
+
+def pin_box(shape, x, y, orient, dbu):
+    """Give a pin shape's box on the die, turned as placed."""
+    x0, y0, x1, y1 = shape
+    turns = {
+        "N": lambda u, v: (u, v), "S": lambda u, v: (-u, -v), "E": lambda u, v: (v, -u), "W": lambda u, v: (-v, u),
+        "FN": lambda u, v: (-u, v), "FS": lambda u, v: (u, -v), "FE": lambda u, v: (v, u), "FW": lambda u, v: (-v, -u),
+    }
+    corners = [turns[orient](u, v) for u, v in ((x0, y0), (x1, y1))]
+    xs = sorted(x + u for u, _ in corners)
+    ys = sorted(y + v for _, v in corners)
+    return (xs[0] / dbu, ys[0] / dbu, xs[1] / dbu, ys[1] / dbu)
 
 
 def box_of(component, sizes):
@@ -319,15 +338,20 @@ def main():
     edge = settings["pin_edge"]
     layer = settings["pin_layer"]
     bad_pins = []
-    for name, (pin_layer, x, y) in design["pins"].items():
-        if x is None or pin_layer != layer:
+    outside = []
+    for name, (pin_layer, x, y, box) in design["pins"].items():
+        if box is None or pin_layer != layer:
             bad_pins.append(name)
-        elif edge == "north" and abs(y - die[3]) > 1e-3:
+            continue
+        if box[0] < die[0] - 1e-3 or box[1] < die[1] - 1e-3 or box[2] > die[2] + 1e-3 or box[3] > die[3] + 1e-3:
+            outside.append(name)
+        if edge == "north" and abs(box[3] - die[3]) > 1e-3:
             bad_pins.append(name)
-        elif edge == "west" and abs(x - die[0]) > 1e-3:
+        elif edge == "west" and abs(box[0] - die[0]) > 1e-3:
             bad_pins.append(name)
     check.expect(not bad_pins and design["pins"],
                  "%d pins on the %s edge on %s (%d elsewhere, e.g. %s)" % (len(design["pins"]), edge, layer, len(bad_pins), bad_pins[:3]))
+    check.expect(not outside, "every pin shape inside the die (%d outside, e.g. %s)" % (len(outside), outside[:3]))
     supply_layer = settings["supply_pin_layer"]
     check.expect(sorted(design["supply_pins"]) == ["VDD", "VSS"] and
                  all(value == supply_layer for value in design["supply_pins"].values()),

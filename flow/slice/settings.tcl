@@ -3,8 +3,8 @@
 set design omu_slice
 
 # Outline
-set die_width 168.0
-set die_height 116.0
+set die_width 180.0
+set die_height 124.0
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -34,6 +34,9 @@ set scan_chains 16
 
 # Placement
 set place_density 0.62
+# Slack margins of the placement repair, ps
+set place_setup_margin 0
+set place_hold_margin 20
 set target_utilization 52.0
 set utilization_tolerance 5.0
 
@@ -71,9 +74,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend pin_groups [list "scan_in\\\[$chain\\\]" [expr {$middle - 0.6}] $middle]
   lappend pin_groups [list "scan_out\\\[$chain\\\]" $middle [expr {$middle + 0.6}]]
 }
-lappend pin_groups {clk 83.5 84.5}
-lappend pin_groups {rst_n 81.0 82.0}
-lappend pin_groups {scan_en 86.0 87.0}
-lappend pin_groups {req_lane0* 8.0 44.0}
-lappend pin_groups {req_lane1* 44.0 80.0}
-lappend pin_groups {rsp_* 90.0 130.0}
+# Interface spans are offsets from the edge's centre, where clk sits
+set centre [expr {$die_width / 2.0}]
+lappend pin_groups [list clk [expr {$centre - 0.5}] [expr {$centre + 0.5}]]
+lappend pin_groups [list rst_n [expr {$centre - 3.0}] [expr {$centre - 2.0}]]
+lappend pin_groups [list scan_en [expr {$centre + 2.0}] [expr {$centre + 3.0}]]
+lappend pin_groups [list req_lane0* [expr {$centre - 82.0}] [expr {$centre - 43.0}]]
+lappend pin_groups [list req_lane1* [expr {$centre - 43.0}] [expr {$centre - 4.0}]]
+lappend pin_groups [list rsp_* [expr {$centre + 6.0}] [expr {$centre + 50.0}]]
