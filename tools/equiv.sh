@@ -36,13 +36,17 @@ work=$(realpath "$out_dir")
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
-# write the reference without the scan outputs
-echo "equiv: reference of $top"
+# Write the reference without the scan outputs, and with any hardened block as a black box
+echo "equiv: reference of $top${EQUIV_BLACKBOXES:+, black boxes: $EQUIV_BLACKBOXES}"
 lib_args=()
 for library in $EQUIV_LIBS; do
   lib_args+=(--lib "$library")
 done
-"$SYNTH" ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+box_args=()
+for box in ${EQUIV_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$box")
+done
+"$SYNTH" ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
   --threads "$EQUIV_THREADS" --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 || {
   tail -20 "$work/ref.log"
