@@ -9,7 +9,8 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := help
 .PHONY: help synth-slice synth-top model bench equiv equiv-slice equiv-slice-synth equiv-top-synth
-.PHONY: lock design-slice design-top early early-slice early-top ci signoff signoff-slice signoff-top
+.PHONY: lock design-slice design-top mutants-slice mutants-top early early-slice early-top
+.PHONY: scan-shift-slice scan-shift-top reset-xprop ci signoff signoff-slice signoff-top
 .PHONY: content-stamp-force tools-check
 
 # RTL file lists, from the design descriptions
@@ -36,7 +37,8 @@ define content_stamp
 endef
 
 help:
-	@echo "targets: synth-slice synth-top model bench place-slice place-top equiv early ci signoff"
+	@echo "targets: synth-slice synth-top model bench place-slice place-top equiv early mutants-slice mutants-top"
+	@echo "         scan-shift-slice scan-shift-top reset-xprop ci signoff"
 
 # check that every tool is installed
 tools-check:
@@ -115,7 +117,38 @@ equiv-slice-synth: $(SLICE_NETLIST)
 	@$(EQUIV_ENV) $(EQUIV_SCRIPT) synth omu_slice $(SLICE_NETLIST) $(SLICE_SYNTH_DIR)/stages \
 	  $(SLICE_EQUIV_DIR)/synth $(SLICE_RTL)
 
-equiv: equiv-slice
+# Prove the top's synthesized netlist, with the slices as black boxes
+TOP_EQUIV_DIR := build/omu_top/equiv
+
+equiv-top-synth: $(TOP_NETLIST)
+	@$(EQUIV_ENV) EQUIV_BLACKBOXES=omu_slice $(EQUIV_SCRIPT) synth omu_top $(TOP_NETLIST) $(TOP_SYNTH_DIR)/stages \
+	  $(TOP_EQUIV_DIR)/synth $(TOP_RTL)
+
+equiv: equiv-slice equiv-top-synth
+
+# netlist of the placed top, with the top's own scan segment stitched
+TOP_PLACED_DB := build/omu_top/4_place.odb
+TOP_SCAN_NETLIST := $(TOP_EQUIV_DIR)/omu_top.scan.v
+
+$(TOP_SCAN_NETLIST).sha256: $(TOP_PLACED_DB) content-stamp-force
+	$(call content_stamp,$(TOP_PLACED_DB) tools/write_netlist.tcl,$(PNR) -version)
+
+$(TOP_SCAN_NETLIST): $(TOP_SCAN_NETLIST).sha256
+	@echo "scan: netlist of $(TOP_PLACED_DB)"
+	@NETLIST_DB=$(TOP_PLACED_DB) NETLIST_OUT=$@ NETLIST_LIBS="$(SLOW_LIBS)" \
+	  $(PNR) $(PNR_OPTIONS) tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	  { tail -20 $(@D)/write_netlist.log; echo "scan: netlist not written"; rm -f $@; exit 1; }
+
+# Shift through every scan chain of the placed netlists
+scan-shift-slice: $(SLICE_SCAN_NETLIST)
+	@scripts/scan_shift.sh slice
+
+scan-shift-top: $(SLICE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
+	@scripts/scan_shift.sh top
+
+# check the control outputs after reset, in four states
+reset-xprop:
+	@scripts/reset_xprop.sh
 
 # sign-off configuration checks
 lock:
@@ -127,34 +160,44 @@ design-slice:
 design-top:
 	$(SIGNOFF_RUN) signoff/omu_top.toml --only lock,design,bench --out build/signoff/ci_top
 
-# constraints before routing: the placed slice, the synthesized top
+# coverage and mutants of the bench, at each level
+mutants-slice:
+	$(SIGNOFF_RUN) signoff/omu_slice.toml --only coverage,mutants --out build/signoff/ci_mutants_slice
+
+mutants-top:
+	$(SIGNOFF_RUN) signoff/omu_top.toml --only coverage,mutants --out build/signoff/ci_mutants_top
+
+# constraints before routing, on the placed DEF of each level
 early-slice: place-slice
 	$(SIGNOFF_RUN) signoff/omu_slice.toml --early build/omu_slice/4_place.def --out build/signoff/early_slice
 
-early-top: $(TOP_NETLIST)
-	$(SIGNOFF_RUN) signoff/omu_top.toml --early $(TOP_NETLIST) --out build/signoff/early_top
+early-top: place-top
+	$(SIGNOFF_RUN) signoff/omu_top.toml --early build/omu_top/4_place.def --out build/signoff/early_top
 
 early: early-slice early-top
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := tools-check lock design-slice design-top synth-slice synth-top place-slice equiv-slice \
-  early-slice early-top floorplan-check-slice
+CI_STEPS := tools-check lock design-slice design-top mutants-slice mutants-top reset-xprop \
+  synth-slice synth-top equiv-top-synth place-slice equiv-slice scan-shift-slice early-slice \
+  floorplan-check-slice place-top scan-shift-top early-top
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step started $$(date -u +%H:%M:%S)"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; echo "ci: $$step FAILED"; \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; \
+	    echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed_steps" ]; then echo "ci: failed:$$failed_steps"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off of every level, outside CI
+# Full sign-off of every level and the project's own checks, outside CI
 # The flow ends at global placement for now, so these runs fail on the missing final layout.
 signoff-slice: synth-slice place-slice
 	$(SIGNOFF_RUN) signoff/omu_slice.toml
@@ -162,6 +205,6 @@ signoff-slice: synth-slice place-slice
 signoff-top: synth-top
 	$(SIGNOFF_RUN) signoff/omu_top.toml
 
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top scan-shift-slice scan-shift-top reset-xprop
 
 content-stamp-force:
