@@ -62,6 +62,8 @@ SIM := poppy
 SIM_THREADS := $(TOOL_THREADS)
 SIM_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_VERILATE_OPTIONS := -j $(SIM_THREADS)
+# netlists run on the kit's cell models without their timing
+SIM_NETLIST_OPTIONS := -nospecify
 
 # equivalence
 EQUIV := eqcheck
