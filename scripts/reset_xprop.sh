@@ -196,7 +196,7 @@ echo "reset_xprop: running the four-state simulator"
 bench=$(realpath "$work/reset_xprop_tb.sv")
 start=$(date +%s)
 # shellcheck disable=SC2086
-(cd "$work" && $simulator --top reset_xprop_tb --timescale 1ns/1ps "${sources[@]}" "$bench") \
+(cd "$work" && $simulator --top reset_xprop_tb "${sources[@]}" "$bench") \
   > "$work/run.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))

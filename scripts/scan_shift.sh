@@ -26,7 +26,7 @@ simulator=${SCAN_SIMULATOR:-}
 if [ -z "$simulator" ] && [ -f tools/tools.mk ]; then
   simulator=$(make --no-print-directory -s -f tools/tools.mk -f - print-simulator <<'MAKE'
 print-simulator:
-	@echo $(SIM) sim $(SIM_OPTIONS)
+	@echo $(SIM) sim $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS)
 MAKE
 )
 fi
@@ -272,10 +272,10 @@ for file in "${sources[@]}"; do
 done
 
 # Run from all unknown, without cell delays
-echo "scan_shift: running the simulator"
+echo "scan_shift: running the simulator: $simulator"
 start=$(date +%s)
 # shellcheck disable=SC2086
-(cd "$work" && $simulator --top scan_shift_tb -nospecify --timescale 1ns/1ps "${absolute[@]}") > "$work/run.log" 2>&1
+(cd "$work" && $simulator --top scan_shift_tb "${absolute[@]}") > "$work/run.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep '^scan_shift: chain .* \(pass\|FAIL\)\|reads' "$work/run.log"
@@ -283,6 +283,6 @@ if [ "$status" -eq 0 ] && grep -q '^SCAN SHIFT PASS' "$work/run.log"; then
   echo "scan_shift: PASS $level, 16 chains, in $seconds s"
   exit 0
 fi
-tail -5 "$work/run.log"
+grep -m 3 -i 'error' "$work/run.log"
 echo "scan_shift: FAIL $level (exit $status, see $work/run.log)"
 exit 1
