@@ -179,7 +179,7 @@ early: early-slice early-top
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := tools-check lock design-slice design-top mutants-slice mutants-top reset-xprop \
   synth-slice synth-top equiv-top-synth place-slice equiv-slice scan-shift-slice early-slice \
-  floorplan-check-slice place-top scan-shift-top early-top
+  floorplan-check-slice place-top floorplan-check-top scan-shift-top early-top
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
