@@ -98,13 +98,13 @@ corner, and any hold buffers are placed on the top's side of the cut, in
 the channel.
 
 The scan ports are not stationed. A slice's ``scan_in`` comes straight
-from the neighbouring slice's last scan flop, about 180 um away, and
-``scan_en`` is held constant by case analysis in both modes. Where a scan
-hop is timed in func mode, it fits the same 0.30 ns, with 60 ps of
-clock-to-output, an estimated 70 ps over 180 um of buffered wire, and the
-skew and OCV above, about 260 ps in all. Shift mode uses 2.0 ns on every
-slice port, as at the top, which leaves a scan hop most of the 10 ns
-cycle.
+from the neighbouring slice's last scan flop, one column pitch (192 um)
+away in a row, and ``scan_en`` is held constant by case analysis in both
+modes. Where a scan hop is timed in func mode, it fits the same 0.30 ns,
+with 60 ps of clock-to-output, an estimated 75 ps over 192 um of buffered
+wire, and the skew and OCV above, about 265 ps in all. Shift mode uses 2.0
+ns on every slice port, as at the top, which leaves a scan hop most of the
+10 ns cycle.
 
 One budget in every position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -90,19 +90,25 @@ and the write into its input queue. The response side mirrors it from the
 slice's output register through the second and then the first station to
 the response merge.
 
-The far column's pins are at x = 692 um and the crossbar at the east side
-of the top logic, near x = 56 um, so a far link covers about 640 um. Its
-two stations split that into two hops of about 320 um, and the last
-station sits in the central channel within about 20 um of the slice's
-pins. The stations of a near slice stand close to the crossbar and beside
-its pins in the same way, so every slice has the same number of stages
-and the same last hop.
+The far column's link pins lie on both sides of its clock pin at x = 734
+um, and the crossbar at the east side of the top logic, near x = 56 um, so
+a far link covers about 680 um. Its two stations split that into two hops
+of about 340 um, which a buffered wire crosses in about 150 to 190 ps at
+the slow corner, and the last station sits in the central channel within
+about 20 um of the slice's pins. The stations of a near slice stand close
+to the crossbar and beside its pins in the same way, so every slice has
+the same number of stages and the same last hop.
 
 At the west end of the central channel all eight links pass, 8 x (65 + 22)
-= 696 wires. The 12 um channel has 12 / 0.064 = 187 M6 tracks, so the
-links also use the M6 and M7 tracks over the slices, which the top owns.
-The station flops (2 x 87 for each slice, 1,392 in all) take about 500 um2
-as scan flops, a small part of the central channel's 12 x 720 = 8,640 um2.
+= 696 wires. The 12 um channel has 12 / 0.048 = 250 M4 tracks and
+12 / 0.064 = 187 M6 tracks that run along it, fewer than the wires, so
+the links also use the M6 tracks over the slices, which the top owns.
+Each slice row offers 124 / 0.064 = 1,937 of them, less about a tenth for
+the top's M6 straps. The station flops (2 x 87 for each slice, 1,392 in
+all) take about 500 um2 as scan flops, a small part of the central
+channel's 12 x 756 = 9,072 um2. In front of each column the channel holds
+the last stations of two slices, 174 flops or about 65 um2, in a segment
+of 180 x 10 um between the slices' halos.
 
 Channels, not feedthroughs
 --------------------------

@@ -3,13 +3,21 @@ Design review
 
 The architecture of Aquamarine-OMU was reviewed before design work by
 engineers who had no part in it, each fault shown by a concrete case. The
-table keeps each fault, its severity, the fix made to the architecture and
-the test or run that covers it. A second review of the architecture added
-the cases named "second review, case N".
+first table keeps each fault, its severity, the fix made to the
+architecture and the test or run that covers it. A second review of the
+architecture added the cases named "second review, case N". A change of
+the architecture gets the same review, and the second table holds the
+review of the change made after the first synthesis and placement.
 
-A test marked planned has not been run yet. Runs of the top-level
-testbench are named by their run (workload, config, origin, mapfull,
-queries, splitprune, edges, backpressure, reset).
+In the column "Covered by", passes means that the test exists and passed
+on the current design, fails means that it ran and missed, and planned
+means that it has not run yet. Runs of the top-level testbench are named
+by their run (workload, config, origin, mapfull, queries, splitprune,
+edges, backpressure, reset). Run records are named by their number in the
+run table.
+
+Review of the plan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +36,9 @@ queries, splitprune, edges, backpressure, reset).
      - high
      - Group lock table from read to write-back, and a split or prune
        re-reads its parent under the lock.
-     - splitprune run, Murphi slice pipeline model, assertion that no group
-       is allocated twice (planned)
+     - splitprune run (passes). Slice pipeline model, which also catches
+       its fault switch without the lock (passes). The slice bench's
+       check that every group is free or referenced exactly once (passes).
    * - R2
      - Back-to-back queries to one slice need more bank reads than four
        single-ported banks give, a query slips, and its response takes the
@@ -38,7 +47,7 @@ queries, splitprune, edges, backpressure, reset).
      - At most two queries in flight per slice, on opposite cycle parities.
        ``qry_req_ready`` is registered and admission runs on a skid
        register.
-     - queries run, Murphi link model (planned)
+     - queries run (passes). Link model (passes).
    * - R3
      - With the roots in the banks and no bank rule for new groups, every
        update reads one bank and the sensor's slice reaches 0.17 to 0.44
@@ -46,7 +55,9 @@ queries, splitprune, edges, backpressure, reset).
      - high
      - Roots in flops and new groups spread over the four banks, about 0.8
        updates a cycle per slice.
-     - workload run, per-slice update count and bank use (planned)
+     - The slice bench prints each bank's accesses on split space (passes).
+       The workload run does not yet print per-slice update counts and bank
+       use (planned).
    * - R4
      - Configuration and frame end were not ordered against updates, so a
        hit of one frame could pass a miss of the previous one or merge with
@@ -54,13 +65,16 @@ queries, splitprune, edges, backpressure, reset).
      - high
      - Both are markers that drain the traversers, take a credit and a
        window entry in every slice and are never merged across.
-     - config run, Murphi link model (planned)
+     - config run (passes). Link model, with its marker fault switches
+       caught (passes).
    * - R5
      - The throughput formula asked for 4.0 updates a cycle at 24
        contexts, the traversers' peak.
      - medium
      - Target ``2 + (min(C, 16) - 8) / 8``.
-     - workload run against the specification's throughput goal (planned)
+     - workload run against the specification's throughput goal
+       (fails: 1,009 updates per kcycle at 8 contexts against 2,000, see
+       change 1).
    * - R6
      - A slice fills on a wall, and a split that runs out of groups halfway
        leaves groups that nothing frees.
@@ -68,37 +82,40 @@ queries, splitprune, edges, backpressure, reset).
      - A split reserves all its groups or none, and a drop sets map full
        and the drop count. The workload stays below about 900 groups per
        slice.
-     - mapfull run, workload run fails on any drop (planned)
+     - mapfull run (passes). The workload run ends with a status query
+       that requires every drop count to be 0 (passes).
    * - R7
      - Idle, map full and the drop count reached no port, so the bench
        could not end its window and synthesis would remove the logic.
      - high
      - ``stat_idle``, ``stat_map_full`` and the status query.
-     - workload run ends on ``stat_idle``, mapfull run reads the status
-       (planned)
+     - The workload run ends its window on ``stat_idle`` and the mapfull
+       run reads the status (both pass).
    * - R8
      - An origin change left the old map in place, so old walls appeared
        shifted under the new origin.
      - medium
      - An origin change drains the unit and clears the map, and queries
        use map cells.
-     - origin run (planned)
+     - origin run (passes).
    * - R9
      - The platform's macro models OR each write into the old word and
        read X after a cycle without chip enable.
      - medium
      - The project's own overwrite models, named in sign-off, and read
        data used only after a read.
-     - unit test of the macro model that fails on OR writes, bench and
-       gate-level runs on the model (planned)
+     - Unit test of the macro models, which passes on the overwrite models
+       and fails on the platform's (passes). Bench runs on the overwrite
+       models (pass). Gate-level runs (planned).
    * - R10
      - A 150 x 110 um slice held 52% only at synthesis, and reached 55 to
        58% once routed.
      - medium
-     - Slice 168 x 116 um, die about 780 x 252 um, outline set again from
-       the routed area at RTL freeze.
-     - utilization script on the routed slice (planned, script not yet
-       written)
+     - Slice 168 x 116 um, set again from the measured area. Placed at 16
+       contexts it read 60% (r02), so the outline became 180 x 124 um and
+       the die 828 x 268 um (see change 4).
+     - Utilization script on the routed slice (planned, script not
+       written). The placed slice reads 47.4% at 180 x 124 um.
    * - R11
      - The far slice's sinks needed 550 to 700 ps of insertion against the
        600 ps cap.
@@ -106,16 +123,19 @@ queries, splitprune, edges, backpressure, reset).
      - Split cap of 350 ps to the slice clock pin and 230 ps inside, LVT
        clock buffers with SLVT on the spine, a trial tree at the
        floorplan.
-     - flat insertion delay and skew script at the slow corner, trial tree
-       run record (planned, script not yet written)
+     - Flat insertion delay and skew script at the slow corner (planned,
+       script not written). The trial trees miss their shares (fails): 201
+       to 281 ps inside the slice against 230, and 1,013 to 1,606 ps in the
+       top, whose tree had no spine yet (r03). See change 2.
    * - R12
      - The banks block M1 to M4, and two banks' read data and a write group
        crossing the north band took about 65% of its tracks.
      - medium
      - Each bank's read register, child select, update and write-back data
        stay in the logic column beside its pins.
-     - slice global route with no overflow and its congestion picture in
-       the run record (planned)
+     - Global route at placement without overflow, at 168 x 116 um (r02)
+       and at 180 x 124 um (passes). The routed slice and its congestion
+       picture (planned).
    * - second review, case 1
      - A prune frees a group while another context, waiting on its lock,
        still holds its index. That context then updates the freed group
@@ -123,7 +143,8 @@ queries, splitprune, edges, backpressure, reset).
      - high
      - A prune re-reads the parent under its lock and commits only if no
        other context holds the group's index, and is skipped otherwise.
-     - splitprune run, Murphi slice pipeline model (planned)
+     - splitprune run (passes). Slice pipeline model, whose fault switch
+       for a prune against a waiting context shows the lost hit (passes).
    * - second review, case 2
      - Port delays had no stated clock reference. Counted from the ``clk``
        pin, the query output would keep only 21 ps after the insertion
@@ -131,35 +152,173 @@ queries, splitprune, edges, backpressure, reset).
      - high
      - Port budgets count from the mean clock arrival at the registers,
        which sign-off checks.
-     - sign-off timing of both levels, flat timing script (planned)
+     - The constraints of both levels count from the mean arrival. Sign-off
+       timing of both levels and the flat timing script (planned).
    * - second review, case 3
      - With ``qry_rsp_ready`` held low for long, admitted queries keep
        returning responses that no finite buffer holds.
      - high
      - A 16-entry response FIFO, with a credit for every admitted query
        returned only when the planner accepts the response.
-     - backpressure run (planned)
+     - backpressure run (passes). Link model, whose fault switch for the
+       query credit overflows the FIFO (passes).
    * - second review, case 4
      - Updates along one ray through a 16-voxel cube all read one level-1
        word, which limits a slice to about 0.5 updates a cycle.
      - medium
-     - A small flop cache of level-1 groups, or one bank read serving
-       every context waiting for that word.
-     - workload run with per-bank use (planned)
+     - One bank read serves every context waiting for the same word (the
+       slice's choice over a flop cache of level-1 groups).
+     - The slice bench prints shared reads and each bank's accesses
+       (passes). The workload run with per-bank use (planned).
+
+Review of the change after the first synthesis and placement
+------------------------------------------------------------
+
+After the first synthesis and placement, ``DESCENT_CONTEXTS`` was set to 8,
+which brings the slice nearest its estimate (29,037 cells) and sets the
+throughput target to 2.0 updates a cycle. The slice outline became
+180 x 124 um and the die 828 x 268 um, with columns at x = 68, 260, 452
+and 644 um, rows at y = 4 and 140 um and the central channel from y = 128
+to 140 um. The change was worked through for area, pins, channels, link
+and scan hops, the clock, the power grid and the shape, with the figures
+of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 28 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - change 1
+     - At 8 contexts the workload run gives 1,009 updates per kcycle
+       against its target of 2,000. No accepted setting meets its target
+       (1,351 at 16 and 1,517 at 24, against 3,000). The slices free their
+       windows too slowly (r04), because each bank has one
+       read-modify-write in flight and contexts wait on the group lock
+       table.
+     - high
+     - None yet. The work is in the slice's descent pipeline, not in the
+       traversers or the crossbar, and no setting of the contexts is
+       changed to reach the figure.
+     - workload run against the throughput goal (fails).
+   * - change 2
+     - Insertion to the far sinks. A trial tree of the placed slice at
+       180 x 124 um reaches its sinks 201 to 281 ps after the slice clock
+       pin, and its latest sink is the clock pin of bank 3 (the first
+       outline gave 208 to 284 ps, r02). The spine to every slice clock pin
+       is now 740 um. A buffered M6 wire at the slow corner takes about
+       0.45 ps a micron with LVT buffers every 100 to 150 um, 335 ps for
+       the spine or 350 ps with the 5% derate, so the sum is 631 ps. With
+       SLVT buffers (0.39 to 0.43 ps a micron) the spine takes 303 to 334
+       ps with the derate and the sum is 584 to 615 ps, before the branch
+       points' loads.
+     - high
+     - Bring the slice's tree to its 230 ps share, starting with the bank
+       clock pins, which lie within about 120 um of the slice clock pin
+       but at the end of a tree of seven levels. Build the spine with SLVT
+       buffers every 100 to 150 um. The split of 350 and 230 ps stays
+       until trial trees of both levels give measured figures that sum to
+       at most 600 ps.
+     - Trial tree of the slice on the new outline (fails, 281 ps against
+       230). Trial tree of the top with its spine (planned). Flat
+       insertion delay and skew script (planned, script not written).
+   * - change 3
+     - The registers of the top's logic column, on the plan's branch back
+       from the array centre, get their clock after 446 um out, 416 um
+       back and up to 130 um along the column, 992 um or about 450 ps with
+       LVT buffers, before their own tree starts. A tree for their 4,450
+       registers (5,842 less 1,392 station flops) takes about as long as
+       the slice's tree for 6,912 sinks, 201 to 281 ps, so they arrive at
+       650 to 730 ps, over the 600 ps cap.
+     - medium
+     - Tap the logic column's tree from the spine near the ``clk`` pin and
+       add delay buffers that put its registers in the sinks' window of
+       480 to 580 ps. Clock the link stations from their slice's branch,
+       at the depth of its registers.
+     - Flat insertion delay and skew script (planned, script not written),
+       on a top tree with the spine (planned).
+   * - change 4
+     - Utilization of the routed slice. At 8 contexts the placed slice
+       holds 10,576 um2 of cells, taps and macros. The 5 to 8% that timing
+       repair, the clock tree and hold buffers add make 11,100 to 11,400
+       um2, 49.8 to 51.2% of the 22,320 um2 outline, not 52%. The outline
+       reaches 52% only if the layout grows by 10% after placement.
+     - low
+     - None now, because the growth after placement is not measured yet and
+       the project's floorplan check accepts 52% within 5 points. If the
+       routed slice lands under 51%, cut the north band, which moves the
+       utilization by about one point for every 2.4 um of height.
+     - Utilization script on the routed slice (planned, script not
+       written).
+   * - change 5
+     - Channel widths. The flow places the slices on a grid of 0.432 um in
+       x and 0.27 um in y. Rounded to the nearest grid point, the corners
+       at x = 68, 260, 452 and 644 um and y = 4 and 140 um give column
+       channels of 12.24, 11.81 and 12.24 um and a central channel of
+       12.08 um, over the 12 um limit. The first corners (x = 248, 428)
+       already gave 12.14 um.
+     - low
+     - Corners on the grid that keep every channel at most 12 um:
+       x = 67.824, 259.632, 451.44 and 643.248 um, y = 4.05 and 139.86 um,
+       every channel about 11.8 um.
+     - The top's floorplan with these corners gives channels of 11.81 to
+       11.82 um (passes). A check of the channel widths in the floorplan
+       check (planned).
+
+Checked and found to hold:
+
+* The die from the slices and channels, 4 + 52 + 12 + 4 x 180 + 3 x 12 + 4
+  = 828 um by 4 + 124 + 12 + 124 + 4 = 268 um, is 3.09 to 1. The top's
+  own logic (3,050 um2 at synthesis) takes under a quarter of its
+  52 x 260 um column.
+* Pins. The slice's 121 pins, with a free track on each side, take 363 of
+  about 3,450 M5 tracks clear of the straps on its 180 um edge. The top's
+  299 pins sit on 260 um of the west edge (5,400 M4 tracks), and the
+  densest group puts 128 pins in 100 um.
+* Channel tracks. All eight links, 696 wires, pass the west end of the
+  central channel, which has 250 M4 and 187 M6 tracks along it. The rest
+  run on the M6 tracks over the slices, about 1,750 over each row after
+  the top's straps. The last stations of the two slices of a column, 174
+  flops or about 65 um2, fit the 180 x 10 um of channel in front of them.
+* Link hops to the far column. A far link covers about 680 um in two hops
+  of about 340 um, 150 to 190 ps each at the slow corner, well inside the
+  cycle.
+* Scan hops. A hop between neighbouring slices of a row is one column
+  pitch, 192 um, about 265 ps in func mode against the slice's 0.30 ns
+  port budget.
+* Port budgets. The last request station and the first response station
+  stand within about 20 um of the slice's pins in every position, so the
+  slice's budgets of 0.30 ns hold.
+* The north band is 40 um tall instead of 32 um. Global route at
+  placement shows no overflow at 180 x 124 um.
+
+Not decided by the review:
+
+* Static IR drop with the larger die. The bump array keeps one bump per
+  rail every 50 um, 16 x 5 = 80 per rail, so each bump still feeds about
+  2,500 um2, and the slice's path from its M5 straps to its cells is no
+  longer than before. The current per um2 changes, however. The slice's
+  memories (8.4 mW) spread over 14.5% more area, and its logic, with 32%
+  more cells than the estimate, draws about 15% more current per um2 than
+  the plan assumed. No fault is shown, and the split of 1.75% for the top
+  and 0.75% for the slice stands until the IR drop script (planned, script
+  not written) and sign-off's check of the routed levels measure it.
 
 Other checks
 ------------
 
-These runs cover rules that no finding named. None has run
-yet.
+These tests cover rules that no finding named.
 
 ==================================  ==================================================
 Test                                Covers
 ==================================  ==================================================
-link bench (link latency script)    4 cycles each way for every slice (planned)
+link bench (link latency script)    4 cycles each way for every slice (passes)
 reset run                           reset mid-traffic and a transfer in the first
-                                    cycle after it (planned)
-edges run                           the exact traversal at the map's faces (planned)
+                                    cycle after it (passes)
+edges run                           the exact traversal at the map's faces (passes)
 IR drop script                      the 1.75% and 0.75% split of the drop (planned,
-                                    script not yet written)
+                                    script not written)
 ==================================  ==================================================

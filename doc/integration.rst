@@ -2,7 +2,7 @@ Integration
 ===========
 
 Aquamarine-OMU is delivered as a hardened top level, ``omu_top``, of
-780 x 252 um, with eight instances of the hardened slice ``omu_slice``
+828 x 268 um, with eight instances of the hardened slice ``omu_slice``
 inside it. You place it as one macro with its west edge against the depth
 front-end and the fabric bridge. This chapter lists what you receive and
 what the unit expects from the chip around it.
@@ -33,7 +33,8 @@ Pins
 ----
 
 All signal pins of ``omu_top`` are on the west edge, 299 in all over its
-244 um of usable edge. The clock pin ``clk`` is at the middle of the edge.
+260 um of usable edge, on M4. The clock pin ``clk`` is at the middle of
+the edge, 134 um from the south corner.
 
 ==============================================  ====  ====================
 Pins                                            Bits  Budget (func)

@@ -267,9 +267,11 @@ Unit               Job
 ``omu_slice_out``  Registers the response link
 =================  ===========================================================
 
-The number of descent contexts is the parameter ``DESCENT_CONTEXTS``. It
-is 16 by default, and any value from 8 to 24 is accepted. The first
-synthesis sets it to bring the slice nearest 22,000 cells.
+The number of descent contexts is the parameter ``DESCENT_CONTEXTS``. Any
+value from 8 to 24 is accepted, and the design uses 8. The setting is the
+one that brings the slice nearest 22,000 cells. At the first synthesis
+every setting came out larger (29,037 cells at 8, 36,412 at 16 and 44,972
+at 24), so 8 is the nearest.
 
 Memories
 --------
@@ -311,7 +313,8 @@ Contexts   Updates per cycle       Updates per kcycle
 
 The target stops at 3.0, because at 24 contexts the formula without the
 bound would ask for 4.0, the four traversers' peak, which no real window
-reaches.
+reaches. With its 8 descent contexts the design's target is 2.0 updates a
+cycle, 2,000 per kcycle.
 
 The workload run measures it on frames of depth rays from a moving sensor
 in a synthetic room. The window starts at the first ray of the second
@@ -331,19 +334,24 @@ use.
 Size
 ----
 
-===================  =================  ==========================================
-Level                Cells (estimate)   Main contributors
-===================  =================  ==========================================
-``omu_slice``        22,000             contexts, root flops, window, lock table,
-                                        bank multiplexers
-``omu_top`` own      15,000             ray setup, four traversers, crossbar,
-                                        link stations
-unit                 191,000            8 x 22,000 + 15,000
-===================  =================  ==========================================
+===================  ================  ===================  =================================
+Level                Cells (estimate)  Cells (synthesized)  Main contributors
+===================  ================  ===================  =================================
+``omu_slice``        22,000            29,037 at 8          contexts, root flops, window,
+                                       contexts             lock table, bank multiplexers
+``omu_top`` own      15,000            19,921               ray setup, four traversers,
+                                                            crossbar, link stations
+unit                 191,000           252,217              8 x slice + top
+===================  ================  ===================  =================================
 
-Sign-off's size check allows 1.5 times the specification's planned cell
-counts, which are 44,000 for the slice and 30,000 for the top. SLVT cells
-may be at most 35% of the cells, and LVT is not restricted.
+The synthesized counts come from the first synthesis at the slow corner,
+before scan flops and layout. The slice is 7,037 cells over its estimate
+at the smallest accepted setting. Its largest register groups are the
+coalescing window (about 2,000 flops), the root groups (1,024) and the
+contexts, and none of them is cut to reach the estimate. Sign-off's size
+check allows 1.5 times the specification's planned cell counts, which are
+44,000 for the slice and 30,000 for the top, so both levels are within it.
+SLVT cells may be at most 35% of the cells, and LVT is not restricted.
 
 Clock, reset and modes
 ----------------------
@@ -368,7 +376,7 @@ level and flat across both.
 Floorplan
 ---------
 
-The die is a rectangle of 780 x 252 um, about 3.1 to 1, with the top's
+The die is a rectangle of 828 x 268 um, about 3.1 to 1, with the top's
 logic at the west end and the slices in two rows of four east of it. All
 top pins are on the west edge, where the depth front-end and the fabric
 bridge abut.
@@ -376,13 +384,14 @@ bridge abut.
 ==================  ============================================================
 Item                Placement
 ==================  ============================================================
-die                 780 x 252 um, margins 4 um
+die                 828 x 268 um, margins 4 um
 top logic           x = 4 to 56 um, full height
-slices              168 x 116 um, columns at x = 68, 248, 428 and 608 um,
-                    rows at y = 4 and 132 um
+slices              180 x 124 um, columns at x = 68, 260, 452 and 644 um,
+                    rows at y = 4 and 140 um
 orientation         south row R0, north row MX
 channels            12 um, between the top logic and the slices, between
-                    columns and between the rows
+                    columns and between the rows (the central channel,
+                    y = 128 to 140 um)
 slice pins          north edge in the slice's own frame, on M5, clock pin at
                     the edge's centre
 slice order         ``u_slice_0`` to ``u_slice_3`` in the south row from west
@@ -392,32 +401,51 @@ layers              slices M1 to M5, top M1 to M7 with M6 and M7 over the
                     slices, M8 and M9 for power
 ==================  ============================================================
 
+The flow places each slice on the grid where the top's sites and the
+slice's M5 tracks meet, 0.432 um in x and 0.27 um in y. Rounded to the
+nearest grid point, the corners above would open two column channels to
+12.24 um and the central channel to 12.08 um, over the 12 um limit. The
+flow therefore uses x = 67.824, 259.632, 451.44 and 643.248 um and
+y = 4.05 and 139.86 um, which keep every channel at about 11.8 um. The
+figures below use the round values.
+
 Sizes
 ~~~~~
 
-The slice's area comes from its cells and macros at 52% utilization. The
-four banks take 4 x 16.72 x 84.0 = 5,618 um2 and the bitmap 6.08 x 11.2 =
-68 um2, 5,686 um2 in all. The cells of 22,000 are estimated at 4,400 um2
-routed, including scan flops, hold buffers and growth in layout. That
-gives (4,400 + 5,686) / 0.52 = 19,400 um2, and 168 x 116 = 19,488 um2 holds
-it at 51.8%. Utilization is measured on the routed slice as cells, taps
-and macros over the core, and the outline is set again from the measured
-area at RTL freeze.
+The slice's area comes from its measured cells and macros at 52%
+utilization. The four banks take 4 x 16.72 x 84.0 = 5,618 um2 and the
+bitmap 6.08 x 11.2 = 68 um2, 5,686 um2 in all. At 8 descent contexts the
+placed slice holds about 10,600 um2 of cells, taps and macros, with scan
+flops and the repair done at placement (10,576 um2 at the placement of
+this outline). Timing repair after the clock tree, the tree itself and
+hold buffers add a further 5 to 8%::
+
+  routed area = 10,600 x 1.05 to 1.08   = 11,100 to 11,400 um2
+  core at 52% = 11,100 to 11,400 / 0.52 = 21,400 to 22,000 um2
+
+The outline of 180 x 124 = 22,320 um2 holds the routed slice at 49.8 to
+51.2%, and at 52% if the layout grows by 10% after placement. The first
+outline, 168 x 116 um, had been sized from the estimate of 22,000 cells
+and placed at 60% with 16 contexts. Utilization is measured on the routed
+slice as cells, taps and macros over the core.
 
 The width follows the banks. Four banks take 4 x 16.72 = 66.9 um of the
-168 um, which leaves 101 um, about 25 um per bank, for the logic columns
-that face their pins. The height is the bank's 84 um plus a north band of
-32 um for the descent core, contexts, lock table, allocator, bitmap and
-the link pins.
+180 um. They stand in two pairs whose pin edges face each other, banks 0
+and 1 in the west half and banks 2 and 3 in the east half, and each pair
+shares the logic column between them. That leaves 113.1 um for two
+columns of about 56.5 um, 28 um per bank. The height is the bank's 84 um
+plus a north band of 40 um for the descent core, contexts, lock table,
+allocator, bitmap and the link pins.
 
 The die follows from the slices and channels::
 
-  width  = 4 + 52 + 12 + 4 x 168 + 3 x 12 + 4 = 780 um
-  height = 4 + 116 + 12 + 116 + 4             = 252 um
+  width  = 4 + 52 + 12 + 4 x 180 + 3 x 12 + 4 = 828 um
+  height = 4 + 124 + 12 + 124 + 4             = 268 um
 
-The top's 15,000 cells take about 3,000 um2 at the slice's 0.2 um2 a cell,
-about a quarter of its 52 x 244 = 12,688 um2 column. The rest is left for
-the wide ray and query buses at the west edge and for hold buffers.
+That is 3.09 to 1. The top's own logic synthesized to 19,921 cells and
+3,050 um2, under a quarter of its 52 x 260 = 13,520 um2 column. The rest
+is left for the wide ray and query buses at the west edge and for hold
+buffers.
 
 Slice inside
 ~~~~~~~~~~~~
@@ -436,28 +464,36 @@ Rows and pins
 ~~~~~~~~~~~~~
 
 The north row is mirrored (MX), so every slice's pin edge faces the
-central channel at y = 120 or 132 um. The central channel holds the top's
-link stations, repeaters and the clock trunk. Every slice therefore sees
-the same pins at the same distance from its stations, which lets one set
-of port budgets hold in all eight positions (see the chapter Port budgets).
+central channel, at y = 128 um in the south row and 140 um in the north
+row. The central channel holds the top's link stations, repeaters and the
+clock trunk. Every slice therefore sees the same pins at the same distance
+from its stations, which lets one set of port budgets hold in all eight
+positions (see the chapter Port budgets).
 
 A slice has 121 signal pins: ``clk``, ``rst_n``, 64 request lane bits, 22
-response bits, ``scan_en``, and 16 scan inputs and outputs. On its 168 um
-edge they take a small fraction of the M5 tracks at 48 nm pitch. The top
-has 299 signal pins on the 244 um of its west edge, one every 0.8 um.
+response bits, ``scan_en``, and 16 scan inputs and outputs. Its 180 um
+edge has 3,750 M5 tracks at 48 nm pitch, about 3,450 of them clear of the
+supply straps. The flow keeps a free track on each side of every pin, so
+the 121 pins take 363 tracks, about a tenth. The clock pin is at the
+edge's centre, x = 90 um, with the request lanes west of it and the
+response bits east of it.
+
+The top has 299 signal pins on the 260 um of its west edge between the
+margins, one every 0.87 um on average, on M4 at 48 nm pitch (5,400
+tracks). The densest group, ``ray_data``, puts 128 pins in 100 um.
 
 Clock tree
 ----------
 
-The clock enters at the middle of the west edge (y = 126 um). A spine on
-M6 and M7 runs along the central channel to the centre of the slice array
-at x = 422 um, and a balanced tree branches from there to the eight slice
-clock pins and back to the top's own logic.
+The clock enters at the middle of the west edge (y = 134 um), in line
+with the central channel. A spine on M6 and M7 runs along the channel to
+the centre of the slice array at x = 446 um, and a balanced tree branches
+from there to the eight slice clock pins.
 
-The slice clock pins are at x = 152, 332, 512 and 692 um on both sides of
-the channel. From the array centre, the tree branches 180 um to x = 242 and
-602 um, then 90 um to each pair of pins, then about 6 um across the
-channel. Every slice clock pin is therefore about 422 + 180 + 90 + 6 = 698
+The slice clock pins are at x = 158, 350, 542 and 734 um on both sides of
+the channel. From the array centre, the tree branches 192 um to x = 254 and
+638 um, then 96 um to each pair of pins, then about 6 um across the
+channel. Every slice clock pin is therefore about 446 + 192 + 96 + 6 = 740
 um of wire from ``clk``.
 
 Every flop and SRAM clock pin of both levels must be reached within 600 ps
@@ -469,19 +505,32 @@ as follows:
 =============================  ===========  ===============================
 Segment                        Budget       Path
 =============================  ===========  ===============================
-``clk`` to a slice clock pin   350 ps       about 700 um of spine and tree
-slice clock pin to a sink      230 ps       up to 84 + 116 = 200 um inside
+``clk`` to a slice clock pin   350 ps       about 740 um of spine and tree
+slice clock pin to a sink      230 ps       up to 90 + 124 = 214 um inside
 total                          580 ps       20 ps left under the 600 ps cap
 =============================  ===========  ===============================
 
 With the latest sink at 580 ps, no sink may be earlier than 480 ps. Inside
 the slice, the sinks should therefore fall between 480 - 350 = 130 ps and
 230 ps after the slice clock pin. The top's own registers must fall in the
-same window, which is why their
-branch returns from the array centre rather than tapping the spine near
-the pin. Clock buffers are LVT, with SLVT on the spine where needed. A
-trial tree at the floorplan stage checks the split before placement is
-tuned.
+same window. The link stations in the channel are clocked from the branch
+of their slice, at the depth of its registers. The registers in the top's
+logic column are tapped from the spine near the ``clk`` pin, with delay
+buffers that put them in the window. A branch back from the array centre
+would carry their clock 446 + 416 + 130 = 992 um, about 450 ps, before
+their own tree even starts (see the chapter Design review). Clock buffers
+are LVT, with SLVT on the spine where needed. A trial tree at the
+floorplan stage checks the split before placement is tuned.
+
+A buffered M6 wire at the slow corner, with the platform's wire
+resistance and capacitance and a buffer every 100 to 150 um, takes about
+0.45 ps a micron with LVT buffers and 0.39 to 0.43 ps with SLVT. The 740
+um to a slice clock pin therefore take about 335 ps with LVT, 350 ps with
+the 5% derate, and 290 to 320 ps with SLVT. A trial tree of the placed
+slice reaches its sinks 201 to 281 ps after the slice clock pin, over the
+230 ps share. The split stays as above until trial trees of both levels
+give measured figures that sum to at most 600 ps at the slow corner (see
+the chapter Design review).
 
 Power grid
 ----------
@@ -490,7 +539,7 @@ The slice grid has M1 and M2 rails and M5 straps, which are the slice's
 supply pins and cross the banks' M4 supply stripes. The top's grid has M6
 and M7 straps that join the slices' M5 straps, and an M8 and M9 mesh. The
 top is fed from the SoC's bump array, one bump per rail every 50 um (about
-15 x 5 = 75 bumps per rail over the die), with feed points along the M9
+16 x 5 = 80 bumps per rail over the die), with feed points along the M9
 straps under each 16 um bump pad.
 
 The static drop is at most 2.5% per rail, 15.8 mV of 0.63 V. The levels'
