@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the tree with LVT buffers
+# Build the tree with the level's buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
@@ -46,7 +46,11 @@ proc tree_root {net} {
   }
 }
 
-# Hang each SRAM on the nearest leaf of its own clock's tree
+# Give each SRAM a leaf of its own, fed like the nearest leaf of its clock's tree
+# Hung on that leaf itself, an SRAM slowed the leaf's flops and came up to
+# 20 um of wire late, so a copy of the leaf buffer beside the clock pin
+# drives the SRAM alone, from the same parent net.
+set macro_leaf 0
 foreach item $macro_clocks {
   lassign $item iterm root_name
   lassign [$iterm getAvgXY] found x y
@@ -57,9 +61,11 @@ foreach item $macro_clocks {
       continue
     }
     set net [[$inst findITerm Y] getNet]
+    # Take only leaves that drive flops, not those that drive clock gates
     set drives_flop 0
     foreach load [$net getITerms] {
-      if {[[$load getInst] getMaster] ne [$inst getMaster] && ![regexp {^clk} [[$load getInst] getName]]} {
+      set master [[$load getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         set drives_flop 1
         break
       }
@@ -71,28 +77,82 @@ foreach item $macro_clocks {
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $inst
     }
   }
   if {$best eq ""} {
-    set best [$block findNet $root_name]
+    $iterm connect [$block findNet $root_name]
+    puts "clock: [[$iterm getInst] getName] on the root net $root_name"
+    continue
   }
-  $iterm connect $best
-  puts [format "clock: [[$iterm getInst] getName] on %s, %.1f um away" [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+
+  # Copy the leaf buffer next to the SRAM's clock pin
+  set parent [[$best findITerm A] getNet]
+  set leaf [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$macro_leaf]
+  set leaf_net [odb::dbNet_create $block clknet_macro_$macro_leaf]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  incr macro_leaf
+  puts [format "clock: [[$iterm getInst] getName] on [$leaf getName], fed from %s beside [$best getName], %.1f um away" \
+    [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
 detailed_placement
 save_stage 5_cts_trial
+
+# Time the ports against the built tree, as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 # Report insertion delay and skew at the slow corner
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report $results_dir/reports/5_cts_trial_clock.rpt
 report_clock_latency -digits 1 > $report
-report_clock_skew -digits 1 >> $report
 report_clock_latency -digits 1
+report_clock_skew -digits 1 >> $report
+
+# Sum up the rising-edge arrivals at flops and macros, derates included
+# Clock gates are no sinks; the SRAMs and slices are listed apart.
+set arrivals {register {} macro {}}
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+  dict lappend arrivals $kind [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+    [get_full_name $pin]]
+}
+set summary [open $report a]
+set all_late {}
+dict for {kind items} $arrivals {
+  if {[llength $items] == 0} {
+    continue
+  }
+  set early [lsort -real -index 0 $items]
+  set late [lsort -real -index 1 $items]
+  lappend all_late {*}$late
+  set line [format "insertion %s: %d pins, early %.1f to late %.1f ps, latest %s, limit %d ps" $kind \
+    [llength $items] [lindex $early 0 0] [lindex $late end 1] [lindex $late end 2] $insertion_limit_ps]
+  puts $line
+  puts $summary $line
+}
+set all_late [lsort -real -index 1 $all_late]
+set line [format "late arrivals %.1f to %.1f ps, spread %.1f ps" [lindex $all_late 0 1] [lindex $all_late end 1] \
+  [expr {[lindex $all_late end 1] - [lindex $all_late 0 1]}]]
+puts $line
+puts $summary $line
+close $summary
+
 report_clock_skew -digits 1
+report_wns
+report_tns
+report_worst_slack -min
 report_wns >> $report
 report_tns >> $report
 report_worst_slack -min >> $report

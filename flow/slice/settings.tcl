@@ -41,10 +41,12 @@ set target_utilization 52.0
 set utilization_tolerance 5.0
 
 # Trial clock tree
-set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_cluster_size 30
-set clock_cluster_diameter 60
+# SLVT buffers and clusters of 40 took the latest sink from 270 to 226 ps;
+# a hand-placed trunk left the gated branches 160 ps behind the rest.
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 40
+set clock_cluster_diameter 80
 set insertion_limit_ps 230
 
 # Floorplan details
