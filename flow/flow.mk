@@ -96,8 +96,8 @@ $(SLICE_DIR)/5_cts_trial.stamp: $(SLICE_DIR)/4_place.odb flow-stamp-force
 $(SLICE_DIR)/5_cts_trial.odb: $(SLICE_DIR)/5_cts_trial.stamp
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/cts_trial.tcl,5_cts_trial,cts_trial)
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/4_place.odb flow-stamp-force
-	$(call flow_stamp,flow/write_views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/4_place.odb)
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/5_cts_trial.odb flow-stamp-force
+	$(call flow_stamp,flow/write_views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/5_cts_trial.odb)
 $(SLICE_DIR)/omu_slice.lef: $(SLICE_DIR)/views.stamp
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/write_views.tcl,views,views)
 

@@ -4,11 +4,16 @@ source [file dirname [info script]]/common.tcl
 
 # Read the constraints without port drivers, which the top supplies
 set ::env(SDC_NO_PORT_DRIVERS) 1
-load_stage 4_place
+
+# Take the trial tree, so that the model carries the slice's clock latency
+# The top's tree balances its own registers against that latency.
+set ::clock_tree_built 1
+load_stage 5_cts_trial
+set_propagated_clock [all_clocks]
 
 # Write the abstract with every routing layer closed over the core
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 
-# Write a timing model at the slow corner with ideal clocks
+# Write a timing model at the slow corner
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_trial $results_dir/${design}_trial.lib
