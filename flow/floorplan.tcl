@@ -122,6 +122,14 @@ if {$level eq "slice"} {
       place_on_grid $name [lindex $slice_columns [expr {2 * $columns - 1 - $index}]] [lindex $slice_rows 1] MX
     }
   }
+
+  # Keep standard cells off the slices and their halos
+  foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    create_blockage -region [list \
+      [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+  }
 }
 
 # Cut rows around macros, then add taps and end caps

@@ -14,6 +14,7 @@ TOP_SDC ?= constraints/omu_top.func.sdc
 FLOW_COMMON := flow/common.tcl
 SLICE_SETTINGS := flow/slice/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
+TOP_SCRIPTS := $(sort $(wildcard flow/top/*.tcl))
 
 .PHONY: floorplan-slice place-slice cts-trial-slice views-slice floorplan-check-slice
 .PHONY: floorplan-top place-top cts-trial-top floorplan-check-top
@@ -118,12 +119,12 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/scan.tcl,3_scan,scan)
 
 $(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_scan.odb flow-stamp-force
-	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb)
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb)
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/place.tcl,4_place,place)
 
 $(TOP_DIR)/5_cts_trial.stamp: $(TOP_DIR)/4_place.odb flow-stamp-force
-	$(call flow_stamp,flow/cts_trial.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR)/4_place.odb)
+	$(call flow_stamp,flow/cts_trial.tcl $(FLOW_COMMON) $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/4_place.odb)
 $(TOP_DIR)/5_cts_trial.odb: $(TOP_DIR)/5_cts_trial.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/cts_trial.tcl,5_cts_trial,cts_trial)
 

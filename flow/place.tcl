@@ -7,6 +7,13 @@ load_stage 3_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Fence the top's link stations into the channel and its logic to the west end
+if {$level eq "top"} {
+  source $flow_dir/top/stations.tcl
+  fence_link_stations
+  fence_top_logic
+}
+
 # Place for wire length to order the scan chains
 global_placement -density $place_density
 if {$level eq "slice"} {
@@ -28,9 +35,18 @@ detailed_placement
 # Repair setup, then hold with a margin, where the level asks for it
 # Hold is repaired against ideal clocks here, so the margin stands in for
 # the skew that the tree adds.
+# At the top, setup is repaired with scan_en held low, as in the func mode,
+# because the slice's scan enable tree is far longer than a cycle; hold is
+# then repaired with scan_en free, so that shift paths get their buffers.
 if {[info exists place_setup_margin]} {
   estimate_parasitics -placement
+  if {$level eq "top"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   repair_timing -setup -setup_margin $place_setup_margin
+  if {$level eq "top"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_timing -hold -hold_margin $place_hold_margin
   detailed_placement
 }
@@ -40,6 +56,11 @@ save_stage 4_place
 
 # Report area and timing at the slow corner
 estimate_parasitics -placement
+
+# Time the top as the func mode does, with scan_en low
+if {$level eq "top"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 report_design_area > $results_dir/reports/4_place_area.rpt
 report_design_area
 report_wns > $results_dir/reports/4_place_timing.rpt
@@ -73,6 +94,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
   -digits 1 > $results_dir/reports/4_place_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
   >> $results_dir/reports/4_place_paths.rpt
+
+# Report hold at the top with scan_en free as well, for the shift paths
+if {$level eq "top"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "scan_en free:"
+  report_worst_slack -min
+}
 
 # Route globally to judge congestion, outside the checkpoint
 file delete -force $results_dir/reports/4_place_congestion.rpt

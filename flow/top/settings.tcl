@@ -3,12 +3,12 @@
 set design omu_top
 
 # Outline
-set die_width 780.0
-set die_height 252.0
+set die_width 828.0
+set die_height 268.0
 # Margins bottom, top, left and right
-# 14 rows at the bottom and the top, so both slice rows and the 12 um
-# channel between them fit the row grid inside the 252 um die.
-set core_margin {3.78 3.78 4.0 4.0}
+# The rows start at 4.05 um (15 rows, 75 sites), so both slice rows and
+# the central channel fit the row grid inside the 268 um die.
+set core_margin {4.05 3.78 4.0 4.0}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -19,10 +19,12 @@ set macro_x_step 0.432
 set macro_y_step 0.27
 
 # Slices: two rows of four, 12 um channels
+# The planned corners (x 68, 260, 452 and 644 um, y 4 and 140 um) are moved
+# down to the macro grid, so no channel grows past 12 um.
 set slice_master omu_slice
-set slice_columns {68.0 248.0 428.0 608.0}
-set slice_rows {4.0 132.0}
-set top_logic_box {4.0 4.0 56.0 248.0}
+set slice_columns {67.824 259.632 451.44 643.248}
+set slice_rows {4.05 139.86}
+set top_logic_box {4.0 4.05 56.0 264.0}
 
 # Pins on the west edge
 set pin_layer M4
@@ -32,22 +34,24 @@ set pin_size {0.5 0.024}
 set pin_keep_out {}
 
 # Pin groups: port pattern, then span along the west edge in um
+# The clock pin sits at the middle of the edge, in line with the central
+# channel that carries the clock spine.
 set pin_groups {
-  {clk 125.5 126.5}
-  {rst_n 122.0 123.0}
-  {scan_en 129.0 130.0}
-  {stat_* 118.0 121.0}
-  {ray_valid 114.0 115.0}
-  {ray_ready 115.0 116.0}
-  {ray_data* 8.0 96.0}
-  {qry_req_valid 132.0 133.0}
-  {qry_req_ready 133.0 134.0}
-  {qry_req_data* 136.0 186.0}
-  {qry_rsp_valid 188.0 189.0}
-  {qry_rsp_ready 189.0 190.0}
-  {qry_rsp_data* 192.0 242.0}
-  {scan_in* 100.0 104.0}
-  {scan_out* 104.0 108.0}
+  {ray_data* 8.0 108.0}
+  {ray_valid 110.0 111.0}
+  {ray_ready 111.0 112.0}
+  {scan_in* 114.0 118.0}
+  {scan_out* 118.0 122.0}
+  {stat_* 123.0 126.0}
+  {rst_n 128.0 129.0}
+  {clk 133.5 134.5}
+  {scan_en 138.0 139.0}
+  {qry_req_valid 141.0 142.0}
+  {qry_req_ready 142.0 143.0}
+  {qry_req_data* 145.0 198.0}
+  {qry_rsp_valid 200.0 201.0}
+  {qry_rsp_ready 201.0 202.0}
+  {qry_rsp_data* 204.0 260.0}
 }
 
 # Supply grid
@@ -76,6 +80,9 @@ set first_slice u_slice_0
 
 # Placement
 set place_density 0.6
+# Repair timing at placement: setup slack to aim for, and hold slack to keep in ps
+set place_setup_margin 0
+set place_hold_margin 20
 
 # Trial clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
