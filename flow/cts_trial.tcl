@@ -102,14 +102,22 @@ foreach item $macro_clocks {
 }
 
 detailed_placement
-save_stage 5_cts_trial
 
 # Time the ports against the built tree, as sign-off does
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold behind the tree, where the level asks for it
+if {[info exists tree_hold_margin]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $tree_setup_margin
+  repair_timing -hold -hold_margin $tree_hold_margin
+  detailed_placement
+}
+save_stage 5_cts_trial
 
 # Report insertion delay and skew at the slow corner
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report $results_dir/reports/5_cts_trial_clock.rpt
 report_clock_latency -digits 1 > $report
@@ -150,6 +158,8 @@ puts $summary $line
 close $summary
 
 report_clock_skew -digits 1
+report_design_area
+report_design_area >> $report
 report_wns
 report_tns
 report_worst_slack -min

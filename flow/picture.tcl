@@ -16,5 +16,6 @@ if {[info exists ::env(FLOW_SLICE_LEF)] && [file exists $::env(FLOW_SLICE_LEF)]}
 }
 read_def $results_dir/$stage.def
 
-# Draw cells, macros and supply straps
-save_image -resolution 0.1 $results_dir/$stage.png
+# Draw cells, macros and pins, without the supply nets that would hide them
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $results_dir/$stage.png

@@ -48,6 +48,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 40
 set clock_cluster_diameter 80
 set insertion_limit_ps 230
+# Slack margins of the repair behind the tree, ps
+set tree_setup_margin 0
+set tree_hold_margin 10
 
 # Floorplan details
 set core_margin {0 0 0 0}
