@@ -14,10 +14,11 @@ TOP_SDC ?= constraints/omu_top.func.sdc
 FLOW_COMMON := flow/common.tcl
 SLICE_SETTINGS := flow/slice/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
-TOP_SCRIPTS := $(sort $(wildcard flow/top/*.tcl))
+TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/stations.tcl
+TOP_CLOCK_SCRIPTS := $(TOP_SETTINGS) flow/top/clock_tree.tcl
 
 .PHONY: floorplan-slice place-slice cts-trial-slice views-slice floorplan-check-slice
-.PHONY: floorplan-top place-top cts-trial-top floorplan-check-top
+.PHONY: floorplan-top place-top cts-top floorplan-check-top
 .PHONY: picture-slice picture-top flow-stamp-force
 
 floorplan-slice: $(SLICE_DIR)/3_scan.odb
@@ -27,7 +28,7 @@ views-slice: $(SLICE_DIR)/omu_slice.lef
 
 floorplan-top: $(TOP_DIR)/3_scan.odb
 place-top: $(TOP_DIR)/4_place.odb
-cts-trial-top: $(TOP_DIR)/5_cts_trial.odb
+cts-top: $(TOP_DIR)/5_cts.odb
 
 floorplan-check-slice: $(SLICE_DIR)/4_place.odb
 	$(PYTHON) scripts/floorplan_check.py slice $(SLICE_DIR)/4_place.def $(SLICE_SETTINGS)
@@ -119,13 +120,13 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/scan.tcl,3_scan,scan)
 
 $(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_scan.odb flow-stamp-force
-	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb)
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb)
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/place.tcl,4_place,place)
 
-$(TOP_DIR)/5_cts_trial.stamp: $(TOP_DIR)/4_place.odb flow-stamp-force
-	$(call flow_stamp,flow/cts_trial.tcl $(FLOW_COMMON) $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/4_place.odb)
-$(TOP_DIR)/5_cts_trial.odb: $(TOP_DIR)/5_cts_trial.stamp
-	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/cts_trial.tcl,5_cts_trial,cts_trial)
+$(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb flow-stamp-force
+	$(call flow_stamp,$(FLOW_COMMON) $(TOP_CLOCK_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/4_place.odb)
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
+	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/top/clock_tree.tcl,5_cts,cts)
 
 flow-stamp-force:

@@ -84,9 +84,24 @@ set place_density 0.6
 set place_setup_margin 0
 set place_hold_margin 20
 
-# Trial clock tree
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 20
+# Clock tree
+# The spine and its branches are built by script; the tree builder fills
+# in only below the taps and the clock gates.
+set spine_buffer BUFx16f_ASAP7_75t_SL
+set spine_step 110.0
+set pin_driver BUFx12f_ASAP7_75t_SL
+set delay_buffer BUFx4f_ASAP7_75t_L
+# Delay buffers at the head of the top logic's tap and of each column's
+# station tap, trimmed by measurement so the top's registers land within
+# about 60 ps ahead of the slices' registers
+set logic_branch_stage 2
+set logic_delay_buffers 7
+set station_delay_buffers {3 3 4 5}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 30
 set clock_cluster_diameter 50
 set insertion_limit_ps 350
+# Slack margins of the repair behind the tree, ps
+set tree_setup_margin 0
+set tree_hold_margin 10
