@@ -33,7 +33,9 @@ set max_routing_layer M5
 set scan_chains 16
 
 # Placement
-set place_density 0.62
+# A density of 0.55 cut the area that global routing fills past what detailed
+# routing can take from 5.7 to 3.4% of the die, where 0.62 packed the north band
+set place_density 0.55
 # Slack margins of the placement repair, ps
 set place_setup_margin 0
 set place_hold_margin 20
@@ -41,12 +43,13 @@ set target_utilization 52.0
 set utilization_tolerance 5.0
 
 # Trial clock tree
-# SLVT buffers and clusters of 40 took the latest sink from 270 to 226 ps;
-# a hand-placed trunk left the gated branches 160 ps behind the rest.
+# SLVT buffers in clusters of 44 within 60 um took the latest sink from 270
+# to 225 ps in six levels; a hand-placed trunk left the gated branches 160 ps
+# behind the rest.
 set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_cluster_size 40
-set clock_cluster_diameter 80
+set clock_cluster_size 44
+set clock_cluster_diameter 60
 set insertion_limit_ps 230
 # Slack margins of the repair behind the tree, ps
 set tree_setup_margin 0
