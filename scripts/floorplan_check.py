@@ -210,6 +210,86 @@ def trace_chains(design, terms_of, chains, level):
     return lengths
 
 
+def read_link_pin_centre(paths, macro):
+    """Give the mean x of a macro's link pins (req_, rsp_ and rst_n) from its LEF, in its own frame."""
+    centres = []
+    inside = False
+    pin = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    inside = words[1] == macro
+                elif inside and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif inside and pin and words and words[0] == "RECT" and re.match(r"^(req_|rsp_|rst_n$)", pin):
+                    centres.append((float(words[1]) + float(words[3])) / 2)
+                    pin = None
+    return sum(centres) / len(centres) if centres else None
+
+
+def check_top_channels(check, settings, boxes, slices):
+    """Check the channels between the top logic and the slices."""
+    print("channels")
+    logic = [float(v) for v in settings["top_logic_box"].split()]
+    south = sorted((boxes[n] for n in slices if abs(boxes[n][1] - min(b[1] for b in boxes.values())) < 0.25))
+    north = sorted((boxes[n] for n in slices if boxes[n] not in south))
+    gaps = [("top logic to the first column", south[0][0] - logic[2])]
+    for row, name in ((south, "south"), (north, "north")):
+        for left, right in zip(row, row[1:]):
+            gaps.append(("%s row at x %.1f" % (name, left[2]), right[0] - left[2]))
+    gaps.append(("central channel", min(b[1] for b in north) - max(b[3] for b in south)))
+    for name, width in gaps:
+        check.expect(0 < width <= 12.0 + 1e-3, "%s %.3f um wide, at most 12" % (name, width))
+
+
+def check_top_logic(check, settings, components, boxes, slices, sizes, pin_centre):
+    """Check that the top's registers sit in the top logic and the link stations in the central channel."""
+    print("top logic and link stations")
+    logic = [float(v) for v in settings["top_logic_box"].split()]
+    channel_low = max(boxes[n][3] for n in slices if boxes[n][1] < 100)
+    channel_high = min(boxes[n][1] for n in slices if boxes[n][1] > 100)
+    channel_middle = (channel_low + channel_high) / 2
+    station = re.compile(r"^g_link\\?\[(\d+)\\?\]\.u_(first|second)\.")
+    outside = []
+    stations = defaultdict(list)
+    for name, component in components.items():
+        if not component[0].startswith("SDFH"):
+            continue
+        box = box_of(component, sizes)
+        match = station.match(name)
+        if match:
+            stations[(int(match.group(1)), match.group(2))].append(box)
+        elif box[0] < logic[0] - 1e-3 or box[2] > logic[2] + 1e-3 or box[1] < logic[1] - 1e-3 or box[3] > logic[3] + 1e-3:
+            outside.append(name)
+    check.expect(not outside, "every other register inside the top logic %s (%d outside, e.g. %s)"
+                 % (logic, len(outside), outside[:3]))
+    check.expect(len(stations) == 16, "16 link stations (%d)" % len(stations))
+    check.expect(pin_centre is not None, "the slice's LEF gives its link pins")
+    if pin_centre is None:
+        return
+    for (slice_index, kind), flops in sorted(stations.items()):
+        slice_box = boxes.get("u_slice_%d" % slice_index)
+        if slice_box is None:
+            check.expect(False, "u_slice_%d has a box" % slice_index)
+            continue
+        north = slice_box[1] > channel_middle
+        in_channel = all(b[1] >= channel_low - 1e-3 and b[3] <= channel_high + 1e-3 for b in flops)
+        own_half = all((b[1] >= channel_middle - 0.3) if north else (b[3] <= channel_middle + 0.3) for b in flops)
+        middle_x = sum((b[0] + b[2]) / 2 for b in flops) / len(flops)
+        pins_x = slice_box[0] + pin_centre
+        if kind == "second":
+            target = pins_x
+            where = "beside the slice's link pins"
+        else:
+            target = (logic[2] + pins_x) / 2
+            where = "halfway from the crossbar"
+        check.expect(in_channel and own_half and abs(middle_x - target) <= 25.0,
+                     "u_slice_%d %s station: %d flops in the %s half of the central channel, centre x %.1f, "
+                     "%s at %.1f" % (slice_index, kind, len(flops), "north" if north else "south", middle_x, where, target))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets")
     parser.add_argument("level", choices=["slice", "top"])
@@ -332,6 +412,9 @@ def main():
             check.expect(column and (south or north) and component[4] == expected,
                          "%s at (%.2f, %.2f) %s, %s row wants %s" % (name, box[0], box[1], component[4],
                                                                    "south" if south else "north", expected))
+        if len(slices) == 8:
+            check_top_channels(check, settings, boxes, slices)
+            check_top_logic(check, settings, components, boxes, slices, sizes, read_link_pin_centre(lefs, SLICE_MASTER))
 
     # Pins
     print("pins")
@@ -359,6 +442,10 @@ def main():
     if "clk" in design["pins"] and edge == "north":
         x = design["pins"]["clk"][1]
         check.expect(x is not None and abs(x - (die[0] + die[2]) / 2) <= 1.0, "clk at the edge's centre (x %s)" % x)
+    if "clk" in design["pins"] and edge == "west":
+        box = design["pins"]["clk"][3]
+        y = (box[1] + box[3]) / 2 if box else None
+        check.expect(y is not None and abs(y - (die[1] + die[3]) / 2) <= 1.0, "clk at the edge's middle (y %s)" % y)
 
     # Scan chains
     print("scan chains")

@@ -190,11 +190,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# No tree may wait for hold, because the delay chains above set each
+# tap's arrival and hold is repaired afterwards.
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -no_tree_balance
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $clock_buffers \
   -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -no_tree_balance
 foreach inst $spine_cells {
   set_dont_touch [get_cells [$inst getName]]
 }

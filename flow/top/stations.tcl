@@ -1,13 +1,13 @@
 # Link station and top logic regions
 
-# Give the box of a slice's link pins in microns
-proc link_pin_box {slice} {
+# Give the box of a slice's pins whose names match a pattern, in microns
+proc link_pin_box {slice {pattern {^(req_|rsp_|rst_n$)}}} {
   set x0 1e9
   set y0 1e9
   set x1 -1e9
   set y1 -1e9
   foreach iterm [[$::block findInst $slice] getITerms] {
-    if {![regexp {^(req_|rsp_|rst_n$)} [[$iterm getMTerm] getName]]} {
+    if {![regexp $pattern [[$iterm getMTerm] getName]]} {
       continue
     }
     set box [$iterm getBBox]
@@ -63,12 +63,25 @@ proc fence_link_stations {} {
   set crossbar_x [lindex $::top_logic_box 2]
   set channel_west [expr {[lindex $::slice_columns 0] - 12.0 + $halo}]
 
+  # Sort the station flops by slice, station and, in a second station, the pins they serve
+  # A second station is fenced in three parts, each over its own pins (lane
+  # 0, lane 1 with the reset, and the response), so that no flop stands
+  # farther from its pin than the span of its part.
   set stations {}
   foreach inst [$::block getInsts] {
     # Names keep the escapes of the netlist, as in g_link\[3\].u_first
-    if {[regexp {^g_link\\?\[(\d+)\\?\]\.(u_first|u_second)\.} [$inst getName] -> slice station]} {
-      dict lappend stations "$slice $station" $inst
+    if {![regexp {^g_link\\?\[(\d+)\\?\]\.(u_first|u_second)\.(\w+)} [$inst getName] -> slice station port]} {
+      continue
     }
+    set part all
+    if {$station eq "u_second"} {
+      switch -glob $port {
+        request_lane0* {set part lane0}
+        request_lane1* - request_rst_n* {set part lane1}
+        default {set part response}
+      }
+    }
+    dict lappend stations [list $slice $station $part] $inst
   }
 
   # Take along the inverters and buffers that serve one station flop alone
@@ -98,15 +111,17 @@ proc fence_link_stations {} {
     }
   }
 
+  set part_pins {all {^(req_|rsp_|rst_n$)} lane0 {^req_lane0} lane1 {^(req_lane1|rst_n$)} response {^rsp_}}
   foreach key [lsort [dict keys $stations]] {
-    lassign $key slice station
+    lassign $key slice station part
     set name u_slice_$slice
     lassign [link_pin_box $name] pin_x0 pin_y0 pin_x1 pin_y1
     set north [expr {[[$::block findInst $name] getOrient] eq "MX"}]
+    set region station_${slice}_[string range $station 2 end]
     if {$station eq "u_second"} {
-      set x0 $pin_x0
-      set x1 $pin_x1
+      lassign [link_pin_box $name [dict get $part_pins $part]] x0 part_y0 x1 part_y1
       set bands [expr {$north ? {3 4} : {0 1}}]
+      append region _$part
     } else {
       set centre [expr {($crossbar_x + ($pin_x0 + $pin_x1) / 2.0) / 2.0}]
       set half [expr {($pin_x1 - $pin_x0) / 4.0}]
@@ -116,7 +131,7 @@ proc fence_link_stations {} {
     }
     set y0 [row_snap [expr {$channel_low + [lindex $bands 0] * $band}]]
     set y1 [row_snap [expr {$channel_low + [lindex $bands 1] * $band}]]
-    fence_instances station_${slice}_[string range $station 2 end] [list $x0 $y0 $x1 $y1] [dict get $stations $key]
+    fence_instances $region [list $x0 $y0 $x1 $y1] [dict get $stations $key]
   }
 }
 
