@@ -344,7 +344,15 @@ module omu_coalesce
     end
   end
 
-  assign read_payload = entry_payload_q[read_index_q];
+  // Read the entry through a compare per entry; an index past the last entry gives zero
+  always_comb begin
+    read_payload = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_index_q == INDEX_BITS'(i)) begin
+        read_payload = entry_payload_q[i];
+      end
+    end
+  end
 
   // Read, scale and sum the dispatched counts over four stages
   always_ff @(posedge clk) begin

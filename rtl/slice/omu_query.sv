@@ -38,11 +38,31 @@ module omu_query
   logic [2:0]  port_q [1:READ_STAGES+1];
   logic [7:0]  address_q [1:READ_STAGES];
   logic        requesting [0:STAGES];
+  logic [15:0] returned [0:STAGES];
   logic        granted [0:STAGES];
 
   // Give the octant of a local voxel at a level
   function automatic logic [2:0] octant(input logic [14:0] local_voxel, input int level);
     octant = {local_voxel[14 - level], local_voxel[9 - level], local_voxel[4 - level]};
+  endfunction
+
+  // Select a port's field; a port number past the last port gives zero, never an unknown
+  function automatic logic [7:0] port_address(input logic [PORTS-1:0][7:0] fields, input logic [2:0] index);
+    port_address = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (index == 3'(p)) begin
+        port_address = fields[p];
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] port_entry(input logic [PORTS-1:0][15:0] fields, input logic [2:0] index);
+    port_entry = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (index == 3'(p)) begin
+        port_entry = fields[p];
+      end
+    end
   endfunction
 
   // Present the new query and the registered stages
@@ -94,16 +114,25 @@ module omu_query
       requesting[i] = valid[i] & ~done[i];
     end
     for (int i = 0; i <= 2 * LEVELS; i += 2) begin
-      if (requesting[i]) begin
-        request_valid[port[i]] = 1'b1;
-        request_address[port[i]] = address[i];
-        request_octant[port[i]] = octant(voxel[i][14:0], i / 2);
+      for (int p = 0; p < PORTS; p++) begin
+        if (requesting[i] && port[i] == 3'(p)) begin
+          request_valid[p] = 1'b1;
+          request_address[p] = address[i];
+          request_octant[p] = octant(voxel[i][14:0], i / 2);
+        end
       end
     end
     for (int i = 2 * LEVELS; i >= 0; i -= 2) begin
       if (requesting[i]) begin
-        granted[i] = request_address[port[i]] == address[i];
+        granted[i] = port_address(request_address, port[i]) == address[i];
       end
+    end
+  end
+
+  // Take each stage's entry from the port it read
+  always_comb begin
+    for (int i = 0; i <= STAGES; i++) begin
+      returned[i] = port_entry(data_entry, port[i]);
     end
   end
 
@@ -122,15 +151,15 @@ module omu_query
   always_ff @(posedge clk) begin
     for (int i = 1; i <= STAGES; i++) begin
       if (issued[i - 1]) begin
-        entry_q[i] <= data_entry[port[i - 1]];
+        entry_q[i] <= returned[i - 1];
       end else begin
         entry_q[i] <= entry[i - 1];
       end
       if (i <= READ_STAGES) begin
         voxel_q[i] <= voxel[i - 1];
         if (issued[i - 1]) begin
-          done_q[i] <= ~data_entry[port[i - 1]][15];
-          address_q[i] <= data_entry[port[i - 1]][7:0];
+          done_q[i] <= ~returned[i - 1][15];
+          address_q[i] <= returned[i - 1][7:0];
         end else begin
           done_q[i] <= done[i - 1];
           address_q[i] <= address[i - 1];
@@ -138,7 +167,7 @@ module omu_query
       end
       if (i <= READ_STAGES + 1) begin
         if (issued[i - 1]) begin
-          port_q[i] <= {1'b0, data_entry[port[i - 1]][9:8]};
+          port_q[i] <= {1'b0, returned[i - 1][9:8]};
         end else begin
           port_q[i] <= port[i - 1];
         end

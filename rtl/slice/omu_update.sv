@@ -212,8 +212,11 @@ module omu_update
     end else begin
       replace_entry = leaf_new;
     end
-    new_word = buffer_word_q;
-    new_word[16 * stage_octant_q +: 16] = replace_entry;
+    // Place the entry by an octant compare; a variable part-select here was read by synthesis
+    // as a shift of the narrow entry, which the netlist simulation misplaces
+    for (int i = 0; i < 8; i++) begin
+      new_word[16 * i +: 16] = (stage_octant_q == 3'(i)) ? replace_entry : buffer_word_q[16 * i +: 16];
+    end
   end
 
   assign stage_modify = (stage_op_q == OP_REPLACE) | (stage_level_q == 3'(LEVELS));
