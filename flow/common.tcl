@@ -16,22 +16,40 @@ foreach vt {L R SL} {
 }
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_32x46.lef]
 
-set liberty_files {}
-foreach vt {LVT RVT SLVT} {
-  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# Give the kit's Liberty files of one process corner, SS or FF, macros last
+proc corner_libraries {process} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  lappend files $::platform_dir/lib/NLDM/fakeram_256x128.lib
+  lappend files $::platform_dir/lib/NLDM/fakeram_32x46.lib
+  return $files
 }
-lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x128.lib
-lappend liberty_files $platform_dir/lib/NLDM/fakeram_32x46.lib
-
+set liberty_files [corner_libraries SS]
 if {$level eq "top"} {
   lappend liberty_files $::env(FLOW_SLICE_LIB)
 }
-foreach lib $liberty_files {
-  read_liberty $lib
+
+# Read the slow corner alone, or the slow and fast corners where the level
+# asks for both and the stage times more than one view
+# The SRAMs have one typical view, which serves both corners.
+if {[info exists fast_corner] && $fast_corner && ![info exists single_corner]} {
+  define_corners slow fast
+  foreach lib $liberty_files {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [corner_libraries FF] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $liberty_files {
+    read_liberty $lib
+  }
 }
 
 # Read the previous stage's checkpoint

@@ -122,10 +122,16 @@ estimate_parasitics -placement
 set report $results_dir/reports/5_cts_trial_clock.rpt
 report_clock_latency -digits 1 > $report
 report_clock_latency -digits 1
+if {[info exists fast_corner] && $fast_corner && ![info exists single_corner]} {
+  puts "slow corner:"
+  report_clock_latency -corner slow -digits 1
+  report_clock_latency -corner slow -digits 1 >> $report
+}
 report_clock_skew -digits 1 >> $report
 
-# Sum up the rising-edge arrivals at flops and macros, derates included
-# Clock gates are no sinks; the SRAMs and slices are listed apart.
+# Sum up the late rising-edge arrivals at flops and macros, derates included
+# Clock gates are no sinks; the SRAMs and slices are listed apart. The late
+# arrival is the slowest corner's.
 set arrivals {register {} macro {}}
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
@@ -133,8 +139,7 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
     continue
   }
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-  dict lappend arrivals $kind [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
-    [get_full_name $pin]]
+  dict lappend arrivals $kind [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
 }
 set summary [open $report a]
 set all_late {}
@@ -142,17 +147,16 @@ dict for {kind items} $arrivals {
   if {[llength $items] == 0} {
     continue
   }
-  set early [lsort -real -index 0 $items]
-  set late [lsort -real -index 1 $items]
+  set late [lsort -real -index 0 $items]
   lappend all_late {*}$late
-  set line [format "insertion %s: %d pins, early %.1f to late %.1f ps, latest %s, limit %d ps" $kind \
-    [llength $items] [lindex $early 0 0] [lindex $late end 1] [lindex $late end 2] $insertion_limit_ps]
+  set line [format "insertion %s: %d pins, late %.1f to %.1f ps, latest %s, limit %d ps" $kind \
+    [llength $items] [lindex $late 0 0] [lindex $late end 0] [lindex $late end 1] $insertion_limit_ps]
   puts $line
   puts $summary $line
 }
-set all_late [lsort -real -index 1 $all_late]
-set line [format "late arrivals %.1f to %.1f ps, spread %.1f ps" [lindex $all_late 0 1] [lindex $all_late end 1] \
-  [expr {[lindex $all_late end 1] - [lindex $all_late 0 1]}]]
+set all_late [lsort -real -index 0 $all_late]
+set line [format "late arrivals %.1f to %.1f ps, spread %.1f ps" [lindex $all_late 0 0] [lindex $all_late end 0] \
+  [expr {[lindex $all_late end 0] - [lindex $all_late 0 0]}]]
 puts $line
 puts $summary $line
 close $summary

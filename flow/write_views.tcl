@@ -1,5 +1,8 @@
 # Slice views for the top's trial
 
+# Load the slow corner alone, since a view written with several corners loaded
+# takes the slow clock-to-output into its fast arcs too
+set single_corner 1
 source [file dirname [info script]]/common.tcl
 
 # Read the constraints without port drivers, which the top supplies

@@ -25,6 +25,9 @@ set strap_pitch 5.4
 set strap_offset 0.3
 set supply_pin_layer M5
 
+# Time the slow and the fast corner in the repairs, since hold binds at the fast one
+set fast_corner 1
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M5
@@ -43,12 +46,11 @@ set target_utilization 52.0
 set utilization_tolerance 5.0
 
 # Trial clock tree
-# SLVT buffers in clusters of 44 within 60 um took the latest sink from 270
-# to 225 ps in six levels; a hand-placed trunk left the gated branches 160 ps
-# behind the rest.
+# SLVT buffers in clusters of 48 within 60 um took the latest sink from 270
+# to 224 ps; a hand-placed trunk left the gated branches 160 ps behind the rest.
 set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_cluster_size 44
+set clock_cluster_size 48
 set clock_cluster_diameter 60
 set insertion_limit_ps 230
 # Slack margins of the repair behind the tree, ps
