@@ -37,7 +37,9 @@ detailed_placement
 # the skew that the tree adds.
 # At the top, setup is repaired with scan_en held low, as in the func mode,
 # because the slice's scan enable tree is far longer than a cycle; hold is
-# then repaired with scan_en free, so that shift paths get their buffers.
+# then repaired with scan_en free, so that shift paths get their buffers,
+# and with no setup check from scan_en, whose misses would otherwise make
+# hold repair take its buffers back.
 if {[info exists place_setup_margin]} {
   estimate_parasitics -placement
   if {$level eq "top"} {
@@ -46,6 +48,7 @@ if {[info exists place_setup_margin]} {
   repair_timing -setup -setup_margin $place_setup_margin
   if {$level eq "top"} {
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
   }
   repair_timing -hold -hold_margin $place_hold_margin
   detailed_placement

@@ -210,65 +210,95 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup in the func mode, then hold with scan_en free
+# Hold repair runs with no setup check from scan_en, whose func-mode misses
+# into the slices' long scan enable trees would make it take its buffers
+# back; scan_en is constant in the func mode and has 10 ns in shift.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $tree_setup_margin
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement -verbose
 save_stage 5_cts
 
 # Report the arrivals at the slow corner
-estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
+# Write the late arrival at each slice clock pin and the spread of the
+# top's registers, by tap, under a label for the parasitics in use.
 set report [open $results_dir/reports/5_cts_clock.rpt w]
 proc report_line {text} {
   puts $text
   puts $::report $text
 }
-set slice_arrivals {}
-foreach name [lsort [dict keys $slice_pins]] {
-  set pin [get_pins $name/clk]
-  set late [get_property $pin arrival_max_rise]
-  lappend slice_arrivals $late
-  report_line [format "arrival %-10s clk: early %.1f late %.1f ps" $name [get_property $pin arrival_min_rise] $late]
-}
-set groups {}
-foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
+proc report_arrivals {label} {
+  set slice_arrivals {}
+  foreach name [lsort [dict keys $::slice_pins]] {
+    set pin [get_pins $name/clk]
+    set late [get_property $pin arrival_max_rise]
+    lappend slice_arrivals $late
+    report_line [format "%s: %-10s clk early %.1f late %.1f ps" $label $name [get_property $pin arrival_min_rise] $late]
   }
-  if {![[$inst getMaster] isSequential]} {
-    continue
+  set groups {}
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tap 0
+    if {[dict exists $::sink_tap [$inst getName]]} {
+      set tap [dict get $::sink_tap [$inst getName]]
+    }
+    set group [expr {$tap == 0 ? "top logic" : "station tap [expr {$tap - 1}]"}]
+    dict lappend groups $group [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
-  set tap 0
-  if {[dict exists $sink_tap [$inst getName]]} {
-    set tap [dict get $sink_tap [$inst getName]]
+  set slice_arrivals [lsort -real $slice_arrivals]
+  report_line [format "%s: slice clock pins late %.1f to %.1f ps" $label [lindex $slice_arrivals 0] [lindex $slice_arrivals end]]
+  set all_late {}
+  dict for {group items} $groups {
+    set early [lsort -real -index 0 $items]
+    set late [lsort -real -index 1 $items]
+    lappend all_late [lindex $late 0 1] [lindex $late end 1]
+    report_line [format "%s: %s, %d flops, early %.1f, late %.1f to %.1f ps" $label $group [llength $items] \
+      [lindex $early 0 0] [lindex $late 0 1] [lindex $late end 1]]
   }
-  set group [expr {$tap == 0 ? "logic" : "station tap [expr {$tap - 1}]"}]
-  dict lappend groups $group [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  set all_late [lsort -real $all_late]
+  report_line [format "%s: top registers late %.1f to %.1f ps, spread %.1f ps" $label [lindex $all_late 0] \
+    [lindex $all_late end] [expr {[lindex $all_late end] - [lindex $all_late 0]}]]
+  with_output_to_variable text {report_wns; report_tns; report_worst_slack -min}
+  foreach line [split [string trim $text] "\n"] {
+    report_line "$label: $line"
+  }
 }
-set slice_arrivals [lsort -real $slice_arrivals]
-report_line [format "slice clock pins: %.1f to %.1f ps, spread %.1f ps" [lindex $slice_arrivals 0] \
-  [lindex $slice_arrivals end] [expr {[lindex $slice_arrivals end] - [lindex $slice_arrivals 0]}]]
-dict for {group items} $groups {
-  set early [lsort -real -index 0 $items]
-  set late [lsort -real -index 1 $items]
-  report_line [format "%s flops: %d, early %.1f, late %.1f to %.1f ps" $group [llength $items] \
-    [lindex $early 0 0] [lindex $late 0 1] [lindex $late end 1]]
-}
-report_clock_skew -digits 1
-report_wns
-report_tns
-report_worst_slack -min
-with_output_to_variable text {report_wns; report_tns; report_worst_slack -min}
-puts $report $text
-close $report
+
+# Report on placement estimates, in the func mode
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_arrivals placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $results_dir/reports/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
   >> $results_dir/reports/5_cts_paths.rpt
 unset_case_analysis [get_ports scan_en]
-puts "scan_en free:"
-report_worst_slack -min
+with_output_to_variable text {report_worst_slack -min}
+report_line "placement, scan_en free: [string trim $text]"
+
+# Route globally to judge congestion and the spine's layers, outside the checkpoint
+file delete -force $results_dir/reports/5_cts_congestion.rpt
+global_route -allow_congestion -congestion_report_file $results_dir/reports/5_cts_congestion.rpt
+
+# Count the spine's global routes by layer
+set spine_layers {}
+foreach net $spine_nets {
+  foreach guide [$net getGuides] {
+    dict incr spine_layers [[$guide getLayer] getName]
+  }
+}
+report_line "spine guides by layer: $spine_layers"
+
+# Report again on global routes, priced by the kit's extraction rules
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_arrivals "global route"
+close $report

@@ -88,15 +88,15 @@ set place_hold_margin 20
 # The spine and its branches are built by script; the tree builder fills
 # in only below the taps and the clock gates.
 set spine_buffer BUFx16f_ASAP7_75t_SL
-set spine_step 110.0
+set spine_step 150.0
 set pin_driver BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4f_ASAP7_75t_L
 # Delay buffers at the head of the top logic's tap and of each column's
 # station tap, trimmed by measurement so the top's registers land within
 # about 60 ps ahead of the slices' registers
 set logic_branch_stage 2
-set logic_delay_buffers 7
-set station_delay_buffers {3 3 4 5}
+set logic_delay_buffers 5
+set station_delay_buffers {5 5 6 8}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30
