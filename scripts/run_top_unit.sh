@@ -10,7 +10,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-work=build/top_unit
+work=${TOP_UNIT_WORK:-build/top_unit}
 mkdir -p "$work"
 failures=0
 

@@ -66,4 +66,7 @@ package omu_pkg;
   localparam logic [1:0] RESULT_SPLIT = 2'd1;
   localparam logic [1:0] RESULT_WRITE = 2'd2;
 
+  // response store entries, one per admitted query
+  localparam int QUERY_CREDITS = 16;
+
 endpackage

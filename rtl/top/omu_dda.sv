@@ -9,9 +9,9 @@ module omu_dda
 
   // ray from setup
   input  logic                load_valid,
-  input  logic signed [25:0]  load_diff_xy,
-  input  logic signed [25:0]  load_diff_xz,
-  input  logic signed [25:0]  load_diff_yz,
+  input  logic signed [17:0]  load_diff_xy,
+  input  logic signed [17:0]  load_diff_xz,
+  input  logic signed [17:0]  load_diff_yz,
   input  logic [15:0]         load_magnitude_x,
   input  logic [15:0]         load_magnitude_y,
   input  logic [15:0]         load_magnitude_z,
@@ -34,9 +34,9 @@ module omu_dda
 
   // pending ray
   logic                pending_valid;
-  logic signed [25:0]  pending_diff_xy;
-  logic signed [25:0]  pending_diff_xz;
-  logic signed [25:0]  pending_diff_yz;
+  logic signed [17:0]  pending_diff_xy;
+  logic signed [17:0]  pending_diff_xz;
+  logic signed [17:0]  pending_diff_yz;
   logic [15:0]         pending_magnitude_x;
   logic [15:0]         pending_magnitude_y;
   logic [15:0]         pending_magnitude_z;
@@ -50,9 +50,9 @@ module omu_dda
 
   // active ray
   logic                active;
-  logic signed [25:0]  diff_xy;
-  logic signed [25:0]  diff_xz;
-  logic signed [25:0]  diff_yz;
+  logic [18:0]         diff_xy;
+  logic [18:0]         diff_xz;
+  logic [18:0]         diff_yz;
   logic [15:0]         magnitude_x;
   logic [15:0]         magnitude_y;
   logic [15:0]         magnitude_z;
@@ -79,20 +79,26 @@ module omu_dda
   logic done;
   logic start;
   logic step;
-  logic x_first;
-  logic y_first;
-  logic z_first;
+  logic load_select;
+  logic [2:0] start_axis;
+  logic [2:0] next_axis;
+
+  // stepping axis, one copy for each group of state to keep each select's fan-out small
+  logic [2:0] axis_for_cell;
+  logic [1:0] axis_for_xy;
+  logic [1:0] axis_for_xz;
+  logic [1:0] axis_for_yz;
 
   // candidate differences
-  logic signed [25:0] diff_xy_after_x;
-  logic signed [25:0] diff_xy_after_y;
-  logic signed [25:0] diff_xz_after_x;
-  logic signed [25:0] diff_xz_after_z;
-  logic signed [25:0] diff_yz_after_y;
-  logic signed [25:0] diff_yz_after_z;
-  logic signed [25:0] diff_xy_next;
-  logic signed [25:0] diff_xz_next;
-  logic signed [25:0] diff_yz_next;
+  logic [18:0] diff_xy_after_x;
+  logic [18:0] diff_xy_after_y;
+  logic [18:0] diff_xz_after_x;
+  logic [18:0] diff_xz_after_z;
+  logic [18:0] diff_yz_after_y;
+  logic [18:0] diff_yz_after_z;
+  logic [18:0] diff_xy_next;
+  logic [18:0] diff_xz_next;
+  logic [18:0] diff_yz_next;
   logic signed [9:0]  cell_x_next;
   logic signed [9:0]  cell_y_next;
   logic signed [9:0]  cell_z_next;
@@ -107,26 +113,55 @@ module omu_dda
   assign start = pending_valid && (!active || done);
   assign step = active && !finish && advance;
 
-  // choose the axis with the smallest crossing, ties to x then y
-  assign x_first = step_on[0] && (!step_on[1] || !diff_xy[25]) && (!step_on[2] || !diff_xz[25]);
-  assign y_first = step_on[1] && (!step_on[0] || diff_xy[25]) && (!step_on[2] || !diff_yz[25]);
-  assign z_first = step_on[2] && !x_first && !y_first;
+  // Choose the axis with the smallest crossing, ties to x then y. The choice is made when the
+  // differences are loaded and kept in registers, so the loop's wide selects start at a register.
+  function automatic logic [2:0] first_axis(input logic [2:0] on, input logic below_xy, input logic below_xz, input logic below_yz);
+    logic [2:0] axis;
+    axis[0] = on[0] && (!on[1] || !below_xy) && (!on[2] || !below_xz);
+    axis[1] = on[1] && (!on[0] || below_xy) && (!on[2] || !below_yz);
+    axis[2] = on[2] && !axis[0] && !axis[1];
+    return axis;
+  endfunction
 
-  // compute every candidate from registers, so the loop is one add and a select
-  assign diff_xy_after_x = diff_xy - $signed({10'd0, magnitude_y});
-  assign diff_xy_after_y = diff_xy + $signed({10'd0, magnitude_x});
-  assign diff_xz_after_x = diff_xz - $signed({10'd0, magnitude_z});
-  assign diff_xz_after_z = diff_xz + $signed({10'd0, magnitude_x});
-  assign diff_yz_after_y = diff_yz - $signed({10'd0, magnitude_z});
-  assign diff_yz_after_z = diff_yz + $signed({10'd0, magnitude_y});
+  // A walk difference is held as a signed upper part in bits 18:10 and a lower part of 0 to 1023
+  // in bits 9:0, worth upper * 512 + lower. Each step adds bit 9 of the lower part to the upper part
+  // one step late, so no carry chain in the loop is longer than 10 bits.
+  function automatic logic [18:0] add_step(input logic [18:0] held, input logic [17:0] amount, input logic subtract);
+    logic [17:0] operand;
+    logic [9:0]  lower;
+    logic [8:0]  upper;
+    operand = subtract ? ~amount : amount;
+    lower = 10'(held[8:0]) + 10'(operand[8:0]) + 10'(subtract);
+    upper = held[18:10] + operand[17:9] + 9'(held[9]);
+    return {upper, lower};
+  endfunction
+
+  // a held difference is below zero when its upper part is, unless that is -1 and the lower part holds 512 or more
+  function automatic logic below_zero(input logic [18:0] held);
+    return held[18] && !((held[18:10] == 9'h1ff) && held[9]);
+  endfunction
+
+  // Compute every candidate from registers, so the loop is one short add and a select. A difference
+  // steps down only from zero or above and up only from below zero, by at most 65535, so it stays in
+  // -65536 to 65535 and its upper part in -130 to 127.
+  assign diff_xy_after_x = add_step(diff_xy, {2'd0, magnitude_y}, 1'b1);
+  assign diff_xy_after_y = add_step(diff_xy, {2'd0, magnitude_x}, 1'b0);
+  assign diff_xz_after_x = add_step(diff_xz, {2'd0, magnitude_z}, 1'b1);
+  assign diff_xz_after_z = add_step(diff_xz, {2'd0, magnitude_x}, 1'b0);
+  assign diff_yz_after_y = add_step(diff_yz, {2'd0, magnitude_z}, 1'b1);
+  assign diff_yz_after_z = add_step(diff_yz, {2'd0, magnitude_y}, 1'b0);
 
   // select the stepped state
-  assign diff_xy_next = x_first ? diff_xy_after_x : (y_first ? diff_xy_after_y : diff_xy);
-  assign diff_xz_next = x_first ? diff_xz_after_x : (z_first ? diff_xz_after_z : diff_xz);
-  assign diff_yz_next = y_first ? diff_yz_after_y : (z_first ? diff_yz_after_z : diff_yz);
-  assign cell_x_next = x_first ? (step_down[0] ? cell_x - 10'sd1 : cell_x + 10'sd1) : cell_x;
-  assign cell_y_next = y_first ? (step_down[1] ? cell_y - 10'sd1 : cell_y + 10'sd1) : cell_y;
-  assign cell_z_next = z_first ? (step_down[2] ? cell_z - 10'sd1 : cell_z + 10'sd1) : cell_z;
+  assign diff_xy_next = axis_for_xy[0] ? diff_xy_after_x : (axis_for_xy[1] ? diff_xy_after_y : diff_xy);
+  assign diff_xz_next = axis_for_xz[0] ? diff_xz_after_x : (axis_for_xz[1] ? diff_xz_after_z : diff_xz);
+  assign diff_yz_next = axis_for_yz[0] ? diff_yz_after_y : (axis_for_yz[1] ? diff_yz_after_z : diff_yz);
+  assign cell_x_next = axis_for_cell[0] ? (step_down[0] ? cell_x - 10'sd1 : cell_x + 10'sd1) : cell_x;
+  assign cell_y_next = axis_for_cell[1] ? (step_down[1] ? cell_y - 10'sd1 : cell_y + 10'sd1) : cell_y;
+  assign cell_z_next = axis_for_cell[2] ? (step_down[2] ? cell_z - 10'sd1 : cell_z + 10'sd1) : cell_z;
+
+  // choose the first axis of a new ray and the axis after each step
+  assign start_axis = first_axis(pending_step_on, pending_diff_xy[17], pending_diff_xz[17], pending_diff_yz[17]);
+  assign next_axis = first_axis(step_on, below_zero(diff_xy_next), below_zero(diff_xz_next), below_zero(diff_yz_next));
 
   // pending ray register
   always_ff @(posedge clk) begin
@@ -195,16 +230,24 @@ module omu_dda
     .gated_clk    (walk_clk)
   );
 
+  // A clocked walk starts a ray exactly when none is active or the active one finishes, so the load
+  // select needs no grant from the crossbar; only the clock enable does
+  assign load_select = !active || finish;
+
   always_ff @(posedge walk_clk) begin
-    if (start) begin
-      diff_xy <= pending_diff_xy;
-      diff_xz <= pending_diff_xz;
-      diff_yz <= pending_diff_yz;
+    if (load_select) begin
+      diff_xy <= {pending_diff_xy[17:9], 1'b0, pending_diff_xy[8:0]};
+      diff_xz <= {pending_diff_xz[17:9], 1'b0, pending_diff_xz[8:0]};
+      diff_yz <= {pending_diff_yz[17:9], 1'b0, pending_diff_yz[8:0]};
       cell_x <= pending_cell_x;
       cell_y <= pending_cell_y;
       cell_z <= pending_cell_z;
       remaining <= pending_steps;
       entered <= 1'b0;
+      axis_for_cell <= start_axis;
+      axis_for_xy <= {start_axis[1], start_axis[0]};
+      axis_for_xz <= {start_axis[2], start_axis[0]};
+      axis_for_yz <= {start_axis[2], start_axis[1]};
     end else begin
       diff_xy <= diff_xy_next;
       diff_xz <= diff_xz_next;
@@ -214,6 +257,10 @@ module omu_dda
       cell_z <= cell_z_next;
       remaining <= remaining - 10'd1;
       entered <= entered || in_map;
+      axis_for_cell <= next_axis;
+      axis_for_xy <= {next_axis[1], next_axis[0]};
+      axis_for_xz <= {next_axis[2], next_axis[0]};
+      axis_for_yz <= {next_axis[2], next_axis[1]};
     end
   end
 

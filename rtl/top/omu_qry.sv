@@ -2,9 +2,6 @@
 
 module omu_qry
   import omu_pkg::*;
-#(
-  parameter int QUERY_CREDITS = 16
-)
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -73,11 +70,13 @@ module omu_qry
     end
   end
 
+  // Load the skid register whenever it is empty or moves to the head, so its enable does not wait
+  // for the port's valid; a request loaded without a transfer is never marked valid
   always_ff @(posedge clk) begin
     if (head_free) begin
       head_data <= skid_valid ? skid_data : request;
     end
-    if (accept && (skid_valid || !head_free)) begin
+    if (!skid_valid || head_free) begin
       skid_data <= request;
     end
   end

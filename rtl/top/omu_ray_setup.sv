@@ -24,9 +24,9 @@ module omu_ray_setup
   // ray to a traverser
   input  logic [TRAVERSERS-1:0]  traverser_free,
   output logic [TRAVERSERS-1:0]  traverser_load,
-  output logic signed [25:0]     out_diff_xy,
-  output logic signed [25:0]     out_diff_xz,
-  output logic signed [25:0]     out_diff_yz,
+  output logic signed [17:0]     out_diff_xy,
+  output logic signed [17:0]     out_diff_xz,
+  output logic signed [17:0]     out_diff_yz,
   output logic [15:0]            out_magnitude_x,
   output logic [15:0]            out_magnitude_y,
   output logic [15:0]            out_magnitude_z,
@@ -45,15 +45,18 @@ module omu_ray_setup
   logic valid_2;
   logic valid_3;
   logic valid_4;
+  logic valid_5;
   logic ready_1;
   logic ready_2;
   logic ready_3;
   logic ready_4;
+  logic ready_5;
   logic handoff;
   logic stage_1_clk;
   logic stage_2_clk;
   logic stage_3_clk;
   logic stage_4_clk;
+  logic stage_5_clk;
 
   // stage 1: map positions and deltas
   logic signed [20:0] start_x_1;
@@ -104,13 +107,10 @@ module omu_ray_setup
   logic [13:0]        span_absolute_y;
   logic [13:0]        span_absolute_z;
 
-  // stage 3: cross products of distance and magnitude
-  logic [24:0]        product_y_by_x_3;
-  logic [24:0]        product_x_by_y_3;
-  logic [24:0]        product_z_by_x_3;
-  logic [24:0]        product_x_by_z_3;
-  logic [24:0]        product_z_by_y_3;
-  logic [24:0]        product_y_by_z_3;
+  // stage 3: crossing differences as sum and carry words
+  logic [1:0][24:0]   words_xy_3;
+  logic [1:0][24:0]   words_xz_3;
+  logic [1:0][24:0]   words_yz_3;
   logic [15:0]        magnitude_x_3;
   logic [15:0]        magnitude_y_3;
   logic [15:0]        magnitude_z_3;
@@ -122,17 +122,19 @@ module omu_ray_setup
   logic signed [9:0]  cell_z_3;
   logic               max_range_3;
 
-  logic [24:0]        scaled_y_by_x;
-  logic [24:0]        scaled_x_by_y;
-  logic [24:0]        scaled_z_by_x;
-  logic [24:0]        scaled_x_by_z;
-  logic [24:0]        scaled_z_by_y;
-  logic [24:0]        scaled_y_by_z;
-
-  // stage 4: crossing differences in units of 256
-  logic signed [25:0] diff_xy_4;
-  logic signed [25:0] diff_xz_4;
-  logic signed [25:0] diff_yz_4;
+  // stage 4: lower part of each difference, its carry and the upper words
+  logic [4:0]         low_xy_4;
+  logic [4:0]         low_xz_4;
+  logic [4:0]         low_yz_4;
+  logic               carry_xy_4;
+  logic               carry_xz_4;
+  logic               carry_yz_4;
+  logic [1:0][11:0]   high_words_xy_4;
+  logic [1:0][11:0]   high_words_xz_4;
+  logic [1:0][11:0]   high_words_yz_4;
+  logic [13:0]        low_sum_xy;
+  logic [13:0]        low_sum_xz;
+  logic [13:0]        low_sum_yz;
   logic [15:0]        magnitude_x_4;
   logic [15:0]        magnitude_y_4;
   logic [15:0]        magnitude_z_4;
@@ -143,13 +145,29 @@ module omu_ray_setup
   logic signed [9:0]  cell_y_4;
   logic signed [9:0]  cell_z_4;
   logic               max_range_4;
-  logic signed [25:0] difference_xy;
-  logic signed [25:0] difference_xz;
-  logic signed [25:0] difference_yz;
+  logic [11:0]        high_xy;
+  logic [11:0]        high_xz;
+  logic [11:0]        high_yz;
+
+  // stage 5: crossing differences in units of 256
+  logic signed [17:0] diff_xy_5;
+  logic signed [17:0] diff_xz_5;
+  logic signed [17:0] diff_yz_5;
+  logic [15:0]        magnitude_x_5;
+  logic [15:0]        magnitude_y_5;
+  logic [15:0]        magnitude_z_5;
+  logic [2:0]         step_on_5;
+  logic [2:0]         step_down_5;
+  logic [9:0]         steps_5;
+  logic signed [9:0]  cell_x_5;
+  logic signed [9:0]  cell_y_5;
+  logic signed [9:0]  cell_z_5;
+  logic               max_range_5;
 
   // advance each stage when the next one can take its ray; a stage's clock runs only when it takes one
-  assign handoff = valid_4 && (traverser_free != '0);
-  assign ready_4 = !valid_4 || handoff;
+  assign handoff = valid_5 && (traverser_free != '0);
+  assign ready_5 = !valid_5 || handoff;
+  assign ready_4 = !valid_4 || ready_5;
   assign ready_3 = !valid_3 || ready_4;
   assign ready_2 = !valid_2 || ready_3;
   assign ready_1 = !valid_1 || ready_2;
@@ -161,6 +179,7 @@ module omu_ray_setup
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
     end else begin
       if (ready_1) begin
         valid_1 <= ray_valid;
@@ -173,6 +192,9 @@ module omu_ray_setup
       end
       if (ready_4) begin
         valid_4 <= valid_3;
+      end
+      if (ready_5) begin
+        valid_5 <= valid_4;
       end
     end
   end
@@ -255,15 +277,52 @@ module omu_ray_setup
     max_range_2 <= max_range_1;
   end
 
-  // a distance of 256 only occurs with zero low bits, so its product is a shift ORed with an 8 by 16 product
-  assign scaled_y_by_x = {(distance_y_2[8] ? magnitude_x_2 : 16'd0), 8'd0} | (25'(distance_y_2[7:0]) * 25'(magnitude_x_2));
-  assign scaled_x_by_y = {(distance_x_2[8] ? magnitude_y_2 : 16'd0), 8'd0} | (25'(distance_x_2[7:0]) * 25'(magnitude_y_2));
-  assign scaled_z_by_x = {(distance_z_2[8] ? magnitude_x_2 : 16'd0), 8'd0} | (25'(distance_z_2[7:0]) * 25'(magnitude_x_2));
-  assign scaled_x_by_z = {(distance_x_2[8] ? magnitude_z_2 : 16'd0), 8'd0} | (25'(distance_x_2[7:0]) * 25'(magnitude_z_2));
-  assign scaled_z_by_y = {(distance_z_2[8] ? magnitude_y_2 : 16'd0), 8'd0} | (25'(distance_z_2[7:0]) * 25'(magnitude_y_2));
-  assign scaled_y_by_z = {(distance_y_2[8] ? magnitude_z_2 : 16'd0), 8'd0} | (25'(distance_y_2[7:0]) * 25'(magnitude_z_2));
+  // Add three words bit by bit into a sum word and a carry word
+  function automatic logic [1:0][24:0] compress(input logic [24:0] first, input logic [24:0] second, input logic [24:0] third);
+    logic [1:0][24:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = {(first[23:0] & second[23:0]) | (first[23:0] & third[23:0]) | (second[23:0] & third[23:0]), 1'b0};
+    return result;
+  endfunction
 
-  // compare crossings pairwise: the third axis' magnitude is a common positive factor of both crossings
+  // Multiply in carry-save form: one row per distance bit, reduced to a sum and a carry word whose
+  // total equals the product modulo 2^25
+  function automatic logic [1:0][24:0] multiply(input logic [8:0] distance, input logic [15:0] magnitude);
+    logic [8:0][24:0] row;
+    logic [1:0][24:0] level_a;
+    logic [1:0][24:0] level_b;
+    logic [1:0][24:0] level_c;
+    logic [1:0][24:0] level_d;
+    logic [1:0][24:0] level_e;
+    logic [1:0][24:0] level_f;
+    logic [1:0][24:0] level_g;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      row[bit_index] = distance[bit_index] ? (25'(magnitude) << bit_index) : 25'd0;
+    end
+    level_a = compress(row[0], row[1], row[2]);
+    level_b = compress(row[3], row[4], row[5]);
+    level_c = compress(row[6], row[7], row[8]);
+    level_d = compress(level_a[0], level_a[1], level_b[0]);
+    level_e = compress(level_b[1], level_c[0], level_c[1]);
+    level_f = compress(level_d[0], level_d[1], level_e[0]);
+    level_g = compress(level_f[0], level_f[1], level_e[1]);
+    return level_g;
+  endfunction
+
+  // Subtract two carry-save products into a sum and a carry word, modulo 2^25, which is exact
+  // because both products are below 2^24. The subtrahend's words are inverted, and the two ones that
+  // complete their negation enter at the free bit 0 of each carry word.
+  function automatic logic [1:0][24:0] difference(input logic [1:0][24:0] minuend, input logic [1:0][24:0] subtrahend);
+    logic [1:0][24:0] level_a;
+    logic [1:0][24:0] level_b;
+    level_a = compress(minuend[0], minuend[1], ~subtrahend[0]);
+    level_a[1][0] = 1'b1;
+    level_b = compress(level_a[0], level_a[1], ~subtrahend[1]);
+    level_b[1][0] = 1'b1;
+    return level_b;
+  endfunction
+
+  // Compare crossings pairwise: the third axis' magnitude is a common positive factor of both crossings
   omu_clock_gate u_stage_3_gate (
     .clk          (clk),
     .enable       (ready_3 && valid_2),
@@ -272,12 +331,9 @@ module omu_ray_setup
   );
 
   always_ff @(posedge stage_3_clk) begin
-    product_y_by_x_3 <= scaled_y_by_x;
-    product_x_by_y_3 <= scaled_x_by_y;
-    product_z_by_x_3 <= scaled_z_by_x;
-    product_x_by_z_3 <= scaled_x_by_z;
-    product_z_by_y_3 <= scaled_z_by_y;
-    product_y_by_z_3 <= scaled_y_by_z;
+    words_xy_3 <= difference(multiply(distance_y_2, magnitude_x_2), multiply(distance_x_2, magnitude_y_2));
+    words_xz_3 <= difference(multiply(distance_z_2, magnitude_x_2), multiply(distance_x_2, magnitude_z_2));
+    words_yz_3 <= difference(multiply(distance_z_2, magnitude_y_2), multiply(distance_y_2, magnitude_z_2));
     magnitude_x_3 <= magnitude_x_2;
     magnitude_y_3 <= magnitude_y_2;
     magnitude_z_3 <= magnitude_z_2;
@@ -290,10 +346,10 @@ module omu_ray_setup
     max_range_3 <= max_range_2;
   end
 
-  // keep only the sign-bearing part of each difference; its low 8 bits never change in the walk
-  assign difference_xy = $signed({1'b0, product_y_by_x_3}) - $signed({1'b0, product_x_by_y_3});
-  assign difference_xz = $signed({1'b0, product_z_by_x_3}) - $signed({1'b0, product_x_by_z_3});
-  assign difference_yz = $signed({1'b0, product_z_by_y_3}) - $signed({1'b0, product_y_by_z_3});
+  // add the lower 13 bits of each difference
+  assign low_sum_xy = 14'(words_xy_3[0][12:0]) + 14'(words_xy_3[1][12:0]);
+  assign low_sum_xz = 14'(words_xz_3[0][12:0]) + 14'(words_xz_3[1][12:0]);
+  assign low_sum_yz = 14'(words_yz_3[0][12:0]) + 14'(words_yz_3[1][12:0]);
 
   omu_clock_gate u_stage_4_gate (
     .clk          (clk),
@@ -303,9 +359,15 @@ module omu_ray_setup
   );
 
   always_ff @(posedge stage_4_clk) begin
-    diff_xy_4 <= difference_xy >>> 8;
-    diff_xz_4 <= difference_xz >>> 8;
-    diff_yz_4 <= difference_yz >>> 8;
+    low_xy_4 <= low_sum_xy[12:8];
+    low_xz_4 <= low_sum_xz[12:8];
+    low_yz_4 <= low_sum_yz[12:8];
+    carry_xy_4 <= low_sum_xy[13];
+    carry_xz_4 <= low_sum_xz[13];
+    carry_yz_4 <= low_sum_yz[13];
+    high_words_xy_4 <= {words_xy_3[1][24:13], words_xy_3[0][24:13]};
+    high_words_xz_4 <= {words_xz_3[1][24:13], words_xz_3[0][24:13]};
+    high_words_yz_4 <= {words_yz_3[1][24:13], words_yz_3[0][24:13]};
     magnitude_x_4 <= magnitude_x_3;
     magnitude_y_4 <= magnitude_y_3;
     magnitude_z_4 <= magnitude_z_3;
@@ -318,25 +380,54 @@ module omu_ray_setup
     max_range_4 <= max_range_3;
   end
 
+  // add the upper 12 bits with the carry
+  assign high_xy = high_words_xy_4[0] + high_words_xy_4[1] + 12'(carry_xy_4);
+  assign high_xz = high_words_xz_4[0] + high_words_xz_4[1] + 12'(carry_xz_4);
+  assign high_yz = high_words_yz_4[0] + high_words_yz_4[1] + 12'(carry_yz_4);
+
+  omu_clock_gate u_stage_5_gate (
+    .clk          (clk),
+    .enable       (ready_5 && valid_4),
+    .test_enable  (scan_en),
+    .gated_clk    (stage_5_clk)
+  );
+
+  // Keep bits 24:8 of each difference, in -65536 to 65535; its low 8 bits never change in the walk
+  always_ff @(posedge stage_5_clk) begin
+    diff_xy_5 <= 18'($signed({high_xy, low_xy_4}));
+    diff_xz_5 <= 18'($signed({high_xz, low_xz_4}));
+    diff_yz_5 <= 18'($signed({high_yz, low_yz_4}));
+    magnitude_x_5 <= magnitude_x_4;
+    magnitude_y_5 <= magnitude_y_4;
+    magnitude_z_5 <= magnitude_z_4;
+    step_on_5 <= step_on_4;
+    step_down_5 <= step_down_4;
+    steps_5 <= steps_4;
+    cell_x_5 <= cell_x_4;
+    cell_y_5 <= cell_y_4;
+    cell_z_5 <= cell_z_4;
+    max_range_5 <= max_range_4;
+  end
+
   // hand the ray to the lowest free traverser
   assign traverser_load[0] = handoff && traverser_free[0];
   assign traverser_load[1] = handoff && traverser_free[1] && !traverser_free[0];
   assign traverser_load[2] = handoff && traverser_free[2] && (traverser_free[1:0] == 2'b00);
   assign traverser_load[3] = handoff && traverser_free[3] && (traverser_free[2:0] == 3'b000);
 
-  assign out_diff_xy = diff_xy_4;
-  assign out_diff_xz = diff_xz_4;
-  assign out_diff_yz = diff_yz_4;
-  assign out_magnitude_x = magnitude_x_4;
-  assign out_magnitude_y = magnitude_y_4;
-  assign out_magnitude_z = magnitude_z_4;
-  assign out_cell_x = cell_x_4;
-  assign out_cell_y = cell_y_4;
-  assign out_cell_z = cell_z_4;
-  assign out_step_on = step_on_4;
-  assign out_step_down = step_down_4;
-  assign out_steps = steps_4;
-  assign out_max_range = max_range_4;
-  assign empty = !(valid_1 || valid_2 || valid_3 || valid_4);
+  assign out_diff_xy = diff_xy_5;
+  assign out_diff_xz = diff_xz_5;
+  assign out_diff_yz = diff_yz_5;
+  assign out_magnitude_x = magnitude_x_5;
+  assign out_magnitude_y = magnitude_y_5;
+  assign out_magnitude_z = magnitude_z_5;
+  assign out_cell_x = cell_x_5;
+  assign out_cell_y = cell_y_5;
+  assign out_cell_z = cell_z_5;
+  assign out_step_on = step_on_5;
+  assign out_step_down = step_down_5;
+  assign out_steps = steps_5;
+  assign out_max_range = max_range_5;
+  assign empty = !(valid_1 || valid_2 || valid_3 || valid_4 || valid_5);
 
 endmodule

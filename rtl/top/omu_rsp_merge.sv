@@ -2,9 +2,6 @@
 
 module omu_rsp_merge
   import omu_pkg::*;
-#(
-  parameter int QUERY_CREDITS = 16
-)
 (
   input  logic                          clk,
   input  logic                          rst_n,

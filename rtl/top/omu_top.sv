@@ -29,8 +29,6 @@ module omu_top
   output logic [15:0]   scan_out
 );
 
-  localparam int QUERY_CREDITS = 16;
-
   // reset
   logic west_rst_n;
   logic reset;
@@ -60,9 +58,9 @@ module omu_top
   logic [TRAVERSERS-1:0]  traverser_free;
   logic [TRAVERSERS-1:0]  traverser_load;
   logic [TRAVERSERS-1:0]  traverser_idle;
-  logic signed [25:0]     setup_diff_xy;
-  logic signed [25:0]     setup_diff_xz;
-  logic signed [25:0]     setup_diff_yz;
+  logic signed [17:0]     setup_diff_xy;
+  logic signed [17:0]     setup_diff_xz;
+  logic signed [17:0]     setup_diff_yz;
   logic [15:0]            setup_magnitude_x;
   logic [15:0]            setup_magnitude_y;
   logic [15:0]            setup_magnitude_z;
@@ -332,9 +330,7 @@ module omu_top
     .busy            (crossbar_busy)
   );
 
-  omu_qry #(
-    .QUERY_CREDITS  (QUERY_CREDITS)
-  ) u_qry (
+  omu_qry u_qry (
     .clk             (clk),
     .rst_n           (rst_n),
     .reset           (reset),
@@ -529,9 +525,7 @@ module omu_top
 
   assign scan_out = scan_chain[SLICES];
 
-  omu_rsp_merge #(
-    .QUERY_CREDITS  (QUERY_CREDITS)
-  ) u_rsp_merge (
+  omu_rsp_merge u_rsp_merge (
     .clk             (clk),
     .rst_n           (rst_n),
     .reset           (reset),

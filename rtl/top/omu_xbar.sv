@@ -36,6 +36,9 @@ module omu_xbar
   localparam int CREDIT_BITS = 5;
 
   logic [SLICES-1:0][CREDIT_BITS-1:0]       credits;
+  logic [SLICES-1:0][1:0]                   used_last;
+  logic                                     marker_last;
+  logic [SLICES-1:0][CREDIT_BITS-1:0]       available;
   logic [1:0]                               rotation;
 
   logic [TRAVERSERS-1:0][2:0]               target;
@@ -104,12 +107,20 @@ module omu_xbar
     end
   end
 
+  // Subtract last cycle's lanes from the credit count here, from registers, so the lanes granted
+  // this cycle end at a register rather than at the credit adder
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      available[s] = credits[s] - CREDIT_BITS'(used_last[s]) - CREDIT_BITS'(marker_last);
+    end
+  end
+
   // allow two lanes a slice, fewer for a query or few credits
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (credits[s] == 5'd0) begin
+      if (available[s] == 5'd0) begin
         budget[s] = 2'd0;
-      end else if ((credits[s] == 5'd1) || query_here[s]) begin
+      end else if ((available[s] == 5'd1) || query_here[s]) begin
         budget[s] = 2'd1;
       end else begin
         budget[s] = 2'd2;
@@ -175,7 +186,7 @@ module omu_xbar
   always_comb begin
     credits_for_marker = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
-      if (credits[s] == 5'd0) begin
+      if (available[s] == 5'd0) begin
         credits_for_marker = 1'b0;
       end
     end
@@ -206,23 +217,28 @@ module omu_xbar
     end
   end
 
-  // slice credits
+  // Count slice credits with last cycle's lanes; the count runs up to SLICE_CREDITS + 2 before
+  // they are subtracted, which fits its 5 bits
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < SLICES; s++) begin
         credits[s] <= CREDIT_BITS'(SLICE_CREDITS);
       end
+      used_last <= '0;
+      marker_last <= 1'b0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        credits[s] <= credits[s] - CREDIT_BITS'(used[s]) - CREDIT_BITS'(marker_sent) + CREDIT_BITS'(credit_return[s]);
+        credits[s] <= available[s] + CREDIT_BITS'(credit_return[s]);
       end
+      used_last <= used;
+      marker_last <= marker_sent;
     end
   end
 
   always_comb begin
     credits_full = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
-      if (credits[s] != CREDIT_BITS'(SLICE_CREDITS)) begin
+      if (available[s] != CREDIT_BITS'(SLICE_CREDITS)) begin
         credits_full = 1'b0;
       end
     end
