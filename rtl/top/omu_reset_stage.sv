@@ -16,7 +16,9 @@ module omu_reset_stage (
     west_rst_n <= rst_n;
   end
 
-  // hold the top in reset until responses sent before the slices' reset have drained
+  // Hold the top in reset until responses sent before the slices' reset have drained. The last
+  // such word leaves the merge input register 7 edges after the pin is sampled low, well inside the
+  // hold; the link unit bench checks this for resets at every cycle of traffic.
   always_ff @(posedge clk) begin
     if (!west_rst_n) begin
       hold <= 4'(HOLD_CYCLES);

@@ -3,8 +3,6 @@
 module top_link_tb;
   import omu_pkg::*;
 
-  localparam int QUERY_CREDITS = 16;
-
   logic          clk = 1'b0;
   logic          rst_n = 1'b1;
   logic          ray_valid = 1'b0;
@@ -86,6 +84,7 @@ module top_link_tb;
   // record transfers at the ports
   longint last_accept = 0;
   longint last_response = 0;
+  longint last_reset_cycle = 0;
 
   always @(posedge clk) begin
     if (rst_n && qry_req_valid && qry_req_ready) begin
@@ -153,6 +152,91 @@ module top_link_tb;
           errors++;
         end
         responses_seen++;
+      end
+    end
+  end
+
+
+  // Reset hold. Each word of a response link is followed from the slice output register through
+  // the two stations to the merge input register, and marked stale when the slice loaded it while a
+  // reset was on its way to that slice: sampled at the pin, or low at the west register, at the first
+  // station or at the slice pin. A word loaded under the slice's own reset is clear. The top must
+  // never take a stale word, which it does at every edge where its own reset is low. By count, a
+  // reset sampled at edge 0 reaches the slice pins at edge 2, the slice's output register is cleared
+  // at edge 4 and its last stale word leaves the merge input register at edge 7, while the top's
+  // reset, held for 12 cycles after the last low sample, ends at edge 14 at the earliest. The
+  // check runs for resets started at every cycle of the traffic below and for resets in a row.
+  localparam int WORD_BITS = 22;
+
+  logic [SLICES-1:0]                  fresh_output = '0;
+  logic [SLICES-1:0]                  fresh_link [LINK_LATENCY-1];
+  logic [SLICES-1:0][WORD_BITS-1:0]   word_link [LINK_LATENCY-1];
+  bit                                 hold_checks_on = 1'b0;
+  int                                 stale_taken = 0;
+  int                                 fresh_taken = 0;
+
+  initial begin
+    for (int k = 0; k < LINK_LATENCY - 1; k++) begin
+      fresh_link[k] = '0;
+      word_link[k] = '0;
+    end
+  end
+
+  // the slices' own reset at their output registers
+  function automatic logic [SLICES-1:0] output_reset();
+    return {dut.u_slice_7.u_out.reset, dut.u_slice_6.u_out.reset, dut.u_slice_5.u_out.reset, dut.u_slice_4.u_out.reset,
+            dut.u_slice_3.u_out.reset, dut.u_slice_2.u_out.reset, dut.u_slice_1.u_out.reset, dut.u_slice_0.u_out.reset};
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] pin_word(int s);
+    return {dut.slice_valid[s], dut.slice_data[s], dut.slice_credit[s], dut.slice_ready[s], dut.slice_idle[s], dut.slice_map_full[s]};
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] merge_word(int s);
+    return {dut.u_rsp_merge.input_valid[s], dut.u_rsp_merge.input_data[s], dut.u_rsp_merge.input_credit[s],
+            dut.u_rsp_merge.input_ready[s], dut.u_rsp_merge.input_idle[s], dut.u_rsp_merge.input_map_full[s]};
+  endfunction
+
+  always @(posedge clk) begin
+    logic [SLICES-1:0] clearing;
+    logic [SLICES-1:0] on_its_way;
+    if (dut.reset === 1'b1) begin
+      hold_checks_on = 1'b1;
+    end
+    clearing = output_reset();
+    for (int s = 0; s < SLICES; s++) begin
+      on_its_way[s] = !rst_n || !dut.west_rst_n || !dut.first_rst_n[s] || !dut.slice_rst_n[s];
+    end
+
+    // check the words that the merge holds at this edge
+    for (int s = 0; s < SLICES && hold_checks_on; s++) begin
+      if (merge_word(s) !== word_link[LINK_LATENCY - 2][s]) begin
+        $error("slice %0d: merge input %h, but the link model holds %h", s, merge_word(s), word_link[LINK_LATENCY - 2][s]);
+        errors++;
+      end
+      if (dut.reset === 1'b0) begin
+        if (!fresh_link[LINK_LATENCY - 2][s]) begin
+          $error("slice %0d: the top takes a response word sent before the slice's reset, %0d cycles after the reset pin", s, cycle - last_reset_cycle);
+          stale_taken++;
+          errors++;
+        end else begin
+          fresh_taken++;
+        end
+      end
+    end
+
+    // move the words one register on
+    for (int k = LINK_LATENCY - 2; k > 0; k--) begin
+      fresh_link[k] = fresh_link[k - 1];
+      word_link[k] = word_link[k - 1];
+    end
+    fresh_link[0] = fresh_output;
+    for (int s = 0; s < SLICES; s++) begin
+      word_link[0][s] = pin_word(s);
+      if (clearing[s]) begin
+        fresh_output[s] = 1'b1;
+      end else if (on_its_way[s]) begin
+        fresh_output[s] = 1'b0;
       end
     end
   end
@@ -237,6 +321,7 @@ module top_link_tb;
   task automatic reset_pulse(input int length);
     int seen[SLICES];
     rst_n = 1'b0;
+    last_reset_cycle = cycle;
     @(posedge clk);
     #1;
     for (int s = 0; s < SLICES; s++) begin
@@ -272,6 +357,53 @@ module top_link_tb;
     $display("top_link_tb: staged reset reaches every slice pin %0d cycles after the reset pin is sampled", seen[0] + 1);
     if (seen[0] + 1 != 3) begin
       $error("staged reset takes %0d stages, the request link 3", seen[0] + 1);
+      errors++;
+    end
+  endtask
+
+  // ray packet between two random map cells, in world units with the default origin
+  function automatic logic [127:0] random_ray();
+    logic [127:0] packet;
+    packet = '0;
+    packet[127:126] = PACKET_RAY;
+    for (int a = 0; a < 3; a++) begin
+      packet[119 - 20 * a -: 20] = 20'($urandom_range(0, 127) * 256 + 128);
+      packet[59 - 20 * a -: 20] = 20'($urandom_range(0, 127) * 256 + 128);
+    end
+    return packet;
+  endfunction
+
+  // keep rays and queries coming until stopped
+  task automatic send_traffic();
+    fork
+      forever begin
+        ray_data = random_ray();
+        ray_valid = 1'b1;
+        do begin
+          @(posedge clk);
+        end while (!ray_ready);
+        #1;
+        ray_valid = 1'b0;
+      end
+      forever begin
+        send_query($urandom_range(0, 5) == 0, 14'($urandom_range(0, 16383)), slice_cell($urandom_range(0, SLICES - 1), $urandom_range(0, 127)));
+        repeat ($urandom_range(0, 3)) @(posedge clk);
+        #1;
+      end
+    join
+  endtask
+
+  // wait for idle with every credit back
+  task automatic wait_idle(input int phase);
+    int waited;
+    waited = 0;
+    while (!stat_idle && waited < 4000) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (!stat_idle || !dut.credits_full) begin
+      $error("phase %0d: no idle with every credit back after the reset, idle %b credits full %b", phase, stat_idle, dut.credits_full);
       errors++;
     end
   endtask
@@ -374,6 +506,37 @@ module top_link_tb;
     qry_req_valid = 1'b0;
     expected.push_back({2'b00, 14'd5000, 16'h0000, 11'd0, slice_cell(5, 1)});
     wait (expected.size() == 0);
+
+    // resets at every cycle phase of the traffic, some in a row
+    $display("top_link_tb: resets at every phase of ray and query traffic");
+    for (int phase = 0; phase < 48; phase++) begin
+      fork
+        begin
+          fork
+            send_traffic();
+          join_none
+          repeat (60 + phase) @(posedge clk);
+          #1;
+          disable fork;
+        end
+      join
+      ray_valid = 1'b0;
+      qry_req_valid = 1'b0;
+      expected = {};
+      reset_pulse(1 + phase % 4);
+      if (phase % 3 == 0) begin
+        repeat (phase % 16) @(posedge clk);
+        #1;
+        reset_pulse(1 + phase % 2);
+      end
+      wait_ready();
+      wait_idle(phase);
+    end
+    $display("top_link_tb: %0d response words taken after a reset, %0d of them stale", fresh_taken + stale_taken, stale_taken);
+    if (fresh_taken == 0) begin
+      $error("the reset hold check never saw a word taken");
+      errors++;
+    end
     measure_links();
 
     repeat (20) @(posedge clk);
