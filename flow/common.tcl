@@ -36,7 +36,8 @@ if {$level eq "top"} {
 }
 
 # Read the slow corner alone, or the slow and fast corners where the level
-# asks for both and the stage times more than one view
+# asks for both and the stage times more than one view, or the fast corner
+# alone for a fast view
 # The SRAMs have one typical view, which serves both corners.
 if {[info exists fast_corner] && $fast_corner && ![info exists single_corner]} {
   define_corners slow fast
@@ -45,6 +46,10 @@ if {[info exists fast_corner] && $fast_corner && ![info exists single_corner]} {
   }
   foreach lib [corner_libraries FF] {
     read_liberty -corner fast $lib
+  }
+} elseif {[info exists single_corner] && $single_corner eq "fast"} {
+  foreach lib [corner_libraries FF] {
+    read_liberty $lib
   }
 } else {
   foreach lib $liberty_files {

@@ -100,8 +100,10 @@ $(SLICE_DIR)/5_cts_trial.odb: $(SLICE_DIR)/5_cts_trial.stamp
 
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/5_cts_trial.odb flow-stamp-force
 	$(call flow_stamp,flow/write_views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/5_cts_trial.odb)
+# Write the slow views and then the fast timing view, one corner a session
 $(SLICE_DIR)/omu_slice.lef: $(SLICE_DIR)/views.stamp
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/write_views.tcl,views,views)
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/write_views.tcl,views_fast,views_fast)
 
 # Top stages, on the slice's abstract
 $(TOP_DIR)/1_floorplan.stamp: $(SLICE_DIR)/omu_slice.lef flow-stamp-force

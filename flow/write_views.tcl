@@ -1,8 +1,8 @@
 # Slice views for the top's trial
 
-# Load the slow corner alone, since a view written with several corners loaded
+# Load one corner a session, since a view written with several corners loaded
 # takes the slow clock-to-output into its fast arcs too
-set single_corner 1
+set single_corner [expr {$::env(FLOW_STAGE) eq "views_fast" ? "fast" : "slow"}]
 source [file dirname [info script]]/common.tcl
 
 # Read the constraints without port drivers, which the top supplies
@@ -15,8 +15,14 @@ load_stage 5_cts_trial
 set_propagated_clock [all_clocks]
 
 # Write the abstract with every routing layer closed over the core
-write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+if {$single_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+}
 
-# Write a timing model at the slow corner
+# Write the timing model of this corner
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_trial $results_dir/${design}_trial.lib
+if {$single_corner eq "slow"} {
+  write_timing_model -library_name ${design}_trial $results_dir/${design}_trial.lib
+} else {
+  write_timing_model -library_name ${design}_trial_fast $results_dir/${design}_trial_fast.lib
+}

@@ -2,6 +2,9 @@
 
 set design omu_slice
 
+# Timing corners: repair at the fast corner too, where hold binds
+set fast_corner 1
+
 # Outline
 set die_width 180.0
 set die_height 124.0
@@ -24,9 +27,6 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
 set supply_pin_layer M5
-
-# Time the slow and the fast corner in the repairs, since hold binds at the fast one
-set fast_corner 1
 
 # Routing
 set min_routing_layer M2
