@@ -65,6 +65,7 @@ define flow_run
 	@start=$$(date +%s); \
 	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
 	FLOW_STAGE=$(7) FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef FLOW_SLICE_LIB=$(SLICE_DIR)/omu_slice_trial.lib \
+	FLOW_SLICE_FAST_LIB=$(SLICE_DIR)/omu_slice_trial_fast.lib \
 	SDC_SCAN_ENABLE_FREE=1 $(PNR) $(PNR_OPTIONS) $(5) > $(2)/logs/$(6).log 2>&1 || \
 	{ echo "flow: $(6) failed, see $(2)/logs/$(6).log"; rm -f $(2)/$(6).odb $(2)/$(6).def; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
