@@ -20,7 +20,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BANK_MASTER = "fakeram_256x128"
 BITMAP_MASTER = "fakeram_32x46"
 SLICE_MASTER = "omu_slice"
-PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def read_settings(path):
