@@ -47,6 +47,11 @@ if {[info exists fast_corner] && $fast_corner && ![info exists single_corner]} {
   foreach lib [corner_libraries FF] {
     read_liberty -corner fast $lib
   }
+  # The slice's timing view is written at the slow corner alone, so the top
+  # times the slice with it at the fast corner too
+  if {$level eq "top"} {
+    read_liberty -corner fast $::env(FLOW_SLICE_LIB)
+  }
 } elseif {[info exists single_corner] && $single_corner eq "fast"} {
   foreach lib [corner_libraries FF] {
     read_liberty $lib

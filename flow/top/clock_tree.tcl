@@ -12,6 +12,69 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# Collect the fixed cells, taps among them, that a spine buffer must not cover
+set site_width [ord::microns_to_dbu 0.054]
+set row_height [ord::microns_to_dbu 0.27]
+set core [$block getCoreArea]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Tell whether a box overlaps any box in the occupied list
+proc box_free {x0 y0 x1 y1} {
+  foreach box $::occupied {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Put a spine cell on the free site nearest x y, in a row of the channel, and fix it there
+# Fixed on legal sites, the spine keeps its balance through later legalization,
+# which would otherwise push its buffers out of the crowded channel.
+proc place_on_site {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set x_origin [$::core xMin]
+  set y_origin [$::core yMin]
+  set column [expr {round(([ord::microns_to_dbu $x] - $width / 2.0 - $x_origin) / $::site_width)}]
+  set row [expr {round(([ord::microns_to_dbu $y] - $::row_height / 2.0 - $y_origin) / $::row_height)}]
+  foreach column_shift {0 25 -25 50 -50 75 -75 100 -100} {
+    foreach row_shift {0 1 -1 2 -2 3 -3 4 -4} {
+      set x0 [expr {$x_origin + ($column + $column_shift) * $::site_width}]
+      set try_row [expr {$row + $row_shift}]
+      set y0 [expr {$y_origin + $try_row * $::row_height}]
+      set x1 [expr {$x0 + $width}]
+      set y1 [expr {$y0 + $::row_height}]
+      set orient [row_orient $x0 $y0 $width]
+      if {$orient ne "" && [box_free $x0 $y0 $x1 $y1]} {
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus FIRM
+        lappend ::occupied [list $x0 $y0 $x1 $y1]
+        return
+      }
+    }
+  }
+  error "no free site for [$inst getName] near $x $y"
+}
+
+# Give the orientation of the row that covers a cell placed at x0 y0, or nothing
+proc row_orient {x0 y0 width} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x0 + $width} {
+      return [$row getOrient]
+    }
+  }
+  return ""
+}
+
 # Make one clock buffer centred at x y, fed from a net, and give its output net
 set spine_cells {}
 set spine_nets {}
@@ -22,10 +85,7 @@ proc clock_buffer {name master x y input_net} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
-  set x0 [expr {$x - [microns [$cell getWidth]] / 2.0}]
-  set y0 [expr {$y - [microns [$cell getHeight]] / 2.0}]
-  $inst setLocation [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0]
-  $inst setPlacementStatus PLACED
+  place_on_site $inst $x $y
   lappend ::spine_cells $inst
   lappend ::spine_nets $net
   return $net
