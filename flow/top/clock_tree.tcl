@@ -325,6 +325,16 @@ proc report_arrivals {label} {
   set all_late [lsort -real $all_late]
   report_line [format "%s: top registers late %.1f to %.1f ps, spread %.1f ps" $label [lindex $all_late 0] \
     [lindex $all_late end] [expr {[lindex $all_late end] - [lindex $all_late 0]}]]
+  foreach name [lsort [dict keys $::slice_pins]] {
+    set line [format "%s: %-10s link slack" $label $name]
+    foreach {direction pins} [list in [get_pins "$name/req_* $name/rst_n"] out [get_pins $name/rsp_*]] {
+      foreach {check kind} {setup max hold min} {
+        set path [lindex [find_timing_paths -through $pins -path_delay $kind -group_path_count 1] 0]
+        append line [format ", %s %s %.1f" $direction $check [get_property $path slack]]
+      }
+    }
+    report_line "$line ps"
+  }
   with_output_to_variable text {report_wns; report_tns; report_worst_slack -min}
   foreach line [split [string trim $text] "\n"] {
     report_line "$label: $line"
