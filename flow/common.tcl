@@ -47,10 +47,15 @@ if {[info exists fast_corner] && $fast_corner && ![info exists single_corner]} {
   foreach lib [corner_libraries FF] {
     read_liberty -corner fast $lib
   }
-  # The slice's timing view is written at the slow corner alone, so the top
-  # times the slice with it at the fast corner too
+  # Time the slice with its fast view, or with its slow view where no fast one is written
   if {$level eq "top"} {
-    read_liberty -corner fast $::env(FLOW_SLICE_LIB)
+    set slice_fast_lib $::env(FLOW_SLICE_LIB)
+    if {[info exists ::env(FLOW_SLICE_FAST_LIB)] && [file exists $::env(FLOW_SLICE_FAST_LIB)]} {
+      set slice_fast_lib $::env(FLOW_SLICE_FAST_LIB)
+    } else {
+      puts "flow: no fast view of the slice, its slow view stands in at the fast corner"
+    }
+    read_liberty -corner fast $slice_fast_lib
   }
 } elseif {[info exists single_corner] && $single_corner eq "fast"} {
   foreach lib [corner_libraries FF] {

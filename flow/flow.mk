@@ -108,7 +108,7 @@ $(SLICE_DIR)/omu_slice.lef: $(SLICE_DIR)/views.stamp
 
 # Top stages, on the slice's abstract
 $(TOP_DIR)/1_floorplan.stamp: $(SLICE_DIR)/omu_slice.lef flow-stamp-force
-	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/omu_slice.lef $(SLICE_DIR)/omu_slice_trial.lib)
+	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/omu_slice.lef $(SLICE_DIR)/omu_slice_trial.lib $(wildcard $(SLICE_DIR)/omu_slice_trial_fast.lib))
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/floorplan.tcl,1_floorplan,floorplan)
 
