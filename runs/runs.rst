@@ -15,4 +15,6 @@ r02    d124af7  slice  trial tree       -171.8    -7.30     -9.9    0         \-
 r03    d124af7  top    trial tree       -671      -172      \-      \-        \-    \-             r03_top_first_placement
 r04    1b9bfb5  both   RTL bench        \-        \-        \-      \-        \-    \-             r04_first_throughput
 r05    979f2d4  top    mutant baseline  \-        \-        \-      \-        \-    \-             r05_mutant_baseline
+r06    ba1578b  top    placement        +78.0     0         +20.1   0         \-    3,989          r06_top_stations_and_spine
+r06    ba1578b  top    clock tree       +46.8     0         +10.0   0         \-    4,229          r06_top_stations_and_spine
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -355,7 +355,7 @@ report_line "placement, scan_en free: [string trim $text]"
 
 # Route globally to judge congestion and the spine's layers, outside the checkpoint
 file delete -force $results_dir/reports/5_cts_congestion.rpt
-global_route -allow_congestion -congestion_report_file $results_dir/reports/5_cts_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/reports/5_cts_congestion.rpt
 
 # Count the spine's global routes by layer
 set spine_layers {}
