@@ -160,9 +160,9 @@ set root_net [clock_buffer clock_root $spine_buffer $pin_x $spine_y $clock_net]
 set centre_net [clock_run clock_trunk $pin_x $centre_x $spine_y $root_net]
 
 # Split into equal west and east branches, then into the four columns
-# Every way from the centre to a slice clock pin has the same length of
-# wire and the same buffers: 2 x (column pitch) / 2 + pitch / 2 along the
-# channel, then one pin driver.
+# Every way from the centre to a slice clock pin has the same wire and the
+# same buffers: one column pitch to a node, half a pitch to the column,
+# then one pin driver.
 set west_net [clock_run clock_west $centre_x $west_x $spine_y $centre_net]
 set east_net [clock_run clock_east $centre_x $east_x $spine_y $centre_net]
 set column_nets [list \
