@@ -50,9 +50,9 @@ module omu_dda
 
   // active ray
   logic                active;
-  logic [18:0]         diff_xy;
-  logic [18:0]         diff_xz;
-  logic [18:0]         diff_yz;
+  logic [19:0]         diff_xy;
+  logic [19:0]         diff_xz;
+  logic [19:0]         diff_yz;
   logic [15:0]         magnitude_x;
   logic [15:0]         magnitude_y;
   logic [15:0]         magnitude_z;
@@ -79,26 +79,30 @@ module omu_dda
   logic done;
   logic start;
   logic step;
-  logic load_select;
+  logic [3:0] load_select;
+  logic load_select_next;
+  logic in_map_after_step;
+  logic finish_after_step;
   logic [2:0] start_axis;
   logic [2:0] next_axis;
 
-  // stepping axis, one copy for each group of state to keep each select's fan-out small
-  logic [2:0] axis_for_cell;
-  logic [1:0] axis_for_xy;
-  logic [1:0] axis_for_xz;
-  logic [1:0] axis_for_yz;
+  // stepping axis, one copy for each group of state to keep each select's fan-out small; a
+  // difference has one copy for its upper part and one for its lower part
+  logic [2:0]       axis_for_cell;
+  logic [1:0][1:0]  axis_for_xy;
+  logic [1:0][1:0]  axis_for_xz;
+  logic [1:0][1:0]  axis_for_yz;
 
   // candidate differences
-  logic [18:0] diff_xy_after_x;
-  logic [18:0] diff_xy_after_y;
-  logic [18:0] diff_xz_after_x;
-  logic [18:0] diff_xz_after_z;
-  logic [18:0] diff_yz_after_y;
-  logic [18:0] diff_yz_after_z;
-  logic [18:0] diff_xy_next;
-  logic [18:0] diff_xz_next;
-  logic [18:0] diff_yz_next;
+  logic [19:0] diff_xy_after_x;
+  logic [19:0] diff_xy_after_y;
+  logic [19:0] diff_xz_after_x;
+  logic [19:0] diff_xz_after_z;
+  logic [19:0] diff_yz_after_y;
+  logic [19:0] diff_yz_after_z;
+  logic [19:0] diff_xy_next;
+  logic [19:0] diff_xz_next;
+  logic [19:0] diff_yz_next;
   logic signed [9:0]  cell_x_next;
   logic signed [9:0]  cell_y_next;
   logic signed [9:0]  cell_z_next;
@@ -123,27 +127,42 @@ module omu_dda
     return axis;
   endfunction
 
-  // A walk difference is held as a signed upper part in bits 18:10 and a lower part of 0 to 1023
-  // in bits 9:0, worth upper * 512 + lower. Each step adds bit 9 of the lower part to the upper part
-  // one step late, so no carry chain in the loop is longer than 10 bits.
-  function automatic logic [18:0] add_step(input logic [18:0] held, input logic [17:0] amount, input logic subtract);
+  // A walk difference is held as a signed upper part in bits 19:14 and two parts of 0 to 127 in
+  // bits 13:7 and 6:0, worth upper * 4096 + middle * 64 + lower. Each step adds bit 6 of the middle
+  // and of the lower part to the part above one step late, so no carry chain in the loop is longer
+  // than 7 bits.
+  function automatic logic [19:0] add_step(input logic [19:0] held, input logic [17:0] amount, input logic subtract);
     logic [17:0] operand;
-    logic [9:0]  lower;
-    logic [8:0]  upper;
+    logic [6:0]  lower;
+    logic [6:0]  middle;
+    logic [5:0]  upper;
     operand = subtract ? ~amount : amount;
-    lower = 10'(held[8:0]) + 10'(operand[8:0]) + 10'(subtract);
-    upper = held[18:10] + operand[17:9] + 9'(held[9]);
-    return {upper, lower};
+    lower = 7'(held[5:0]) + 7'(operand[5:0]) + 7'(subtract);
+    middle = 7'(held[12:7]) + 7'(operand[11:6]) + 7'(held[6]);
+    upper = held[19:14] + operand[17:12] + 6'(held[13]);
+    return {upper, middle, lower};
   endfunction
 
-  // a held difference is below zero when its upper part is, unless that is -1 and the lower part holds 512 or more
-  function automatic logic below_zero(input logic [18:0] held);
-    return held[18] && !((held[18:10] == 9'h1ff) && held[9]);
+  // Tell whether a held difference is below zero: the middle and lower parts add 0, 1 or 2 to the
+  // upper part, 1 from a middle part of 64 or more or of 63 with a lower part of 64 or more, and 2
+  // from a middle part of 127 with a lower part of 64 or more
+  function automatic logic below_zero(input logic [19:0] held);
+    logic one_up;
+    logic two_up;
+    one_up = held[13] || ((held[13:7] == 7'd63) && held[6]);
+    two_up = (held[13:7] == 7'd127) && held[6];
+    if (held[19:14] == 6'h3f) begin
+      return !one_up;
+    end else if (held[19:14] == 6'h3e) begin
+      return !two_up;
+    end else begin
+      return held[19];
+    end
   endfunction
 
   // Compute every candidate from registers, so the loop is one short add and a select. A difference
   // steps down only from zero or above and up only from below zero, by at most 65535, so it stays in
-  // -65536 to 65535 and its upper part in -130 to 127.
+  // -65536 to 65535 and its upper part in -18 to 15.
   assign diff_xy_after_x = add_step(diff_xy, {2'd0, magnitude_y}, 1'b1);
   assign diff_xy_after_y = add_step(diff_xy, {2'd0, magnitude_x}, 1'b0);
   assign diff_xz_after_x = add_step(diff_xz, {2'd0, magnitude_z}, 1'b1);
@@ -151,10 +170,18 @@ module omu_dda
   assign diff_yz_after_y = add_step(diff_yz, {2'd0, magnitude_z}, 1'b1);
   assign diff_yz_after_z = add_step(diff_yz, {2'd0, magnitude_y}, 1'b0);
 
+  // select each part of a stepped difference by the axis copy that serves it
+  function automatic logic [19:0] select_step(input logic [1:0][1:0] axis, input logic [19:0] first, input logic [19:0] second, input logic [19:0] held);
+    logic [19:0] result;
+    result[19:10] = axis[1][0] ? first[19:10] : (axis[1][1] ? second[19:10] : held[19:10]);
+    result[9:0] = axis[0][0] ? first[9:0] : (axis[0][1] ? second[9:0] : held[9:0]);
+    return result;
+  endfunction
+
   // select the stepped state
-  assign diff_xy_next = axis_for_xy[0] ? diff_xy_after_x : (axis_for_xy[1] ? diff_xy_after_y : diff_xy);
-  assign diff_xz_next = axis_for_xz[0] ? diff_xz_after_x : (axis_for_xz[1] ? diff_xz_after_z : diff_xz);
-  assign diff_yz_next = axis_for_yz[0] ? diff_yz_after_y : (axis_for_yz[1] ? diff_yz_after_z : diff_yz);
+  assign diff_xy_next = select_step(axis_for_xy, diff_xy_after_x, diff_xy_after_y, diff_xy);
+  assign diff_xz_next = select_step(axis_for_xz, diff_xz_after_x, diff_xz_after_z, diff_xz);
+  assign diff_yz_next = select_step(axis_for_yz, diff_yz_after_y, diff_yz_after_z, diff_yz);
   assign cell_x_next = axis_for_cell[0] ? (step_down[0] ? cell_x - 10'sd1 : cell_x + 10'sd1) : cell_x;
   assign cell_y_next = axis_for_cell[1] ? (step_down[1] ? cell_y - 10'sd1 : cell_y + 10'sd1) : cell_y;
   assign cell_z_next = axis_for_cell[2] ? (step_down[2] ? cell_z - 10'sd1 : cell_z + 10'sd1) : cell_z;
@@ -230,37 +257,75 @@ module omu_dda
     .gated_clk    (walk_clk)
   );
 
-  // A clocked walk starts a ray exactly when none is active or the active one finishes, so the load
-  // select needs no grant from the crossbar; only the clock enable does
-  assign load_select = !active || finish;
+  // A clocked walk starts a ray exactly when none is active or the active one finishes. That
+  // select is kept in four equal registers, one for each group of walk registers, so no wide fan-out
+  // waits on the walk's state; the unit bench checks every copy against !active || finish.
+  assign in_map_after_step = (cell_x_next[9:7] == 3'd0) && (cell_y_next[9:7] == 3'd0) && (cell_z_next[9:7] == 3'd0);
+  assign finish_after_step = (remaining == 10'd1) || ((entered || in_map) && !in_map_after_step);
+
+  always_comb begin
+    if (start) begin
+      load_select_next = (pending_steps == 10'd0);
+    end else if (step) begin
+      load_select_next = finish_after_step;
+    end else begin
+      load_select_next = load_select[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_select <= '1;
+    end else begin
+      load_select <= {4{load_select_next}};
+    end
+  end
 
   always_ff @(posedge walk_clk) begin
-    if (load_select) begin
-      diff_xy <= {pending_diff_xy[17:9], 1'b0, pending_diff_xy[8:0]};
-      diff_xz <= {pending_diff_xz[17:9], 1'b0, pending_diff_xz[8:0]};
-      diff_yz <= {pending_diff_yz[17:9], 1'b0, pending_diff_yz[8:0]};
-      cell_x <= pending_cell_x;
-      cell_y <= pending_cell_y;
-      cell_z <= pending_cell_z;
-      remaining <= pending_steps;
-      entered <= 1'b0;
-      axis_for_cell <= start_axis;
-      axis_for_xy <= {start_axis[1], start_axis[0]};
-      axis_for_xz <= {start_axis[2], start_axis[0]};
-      axis_for_yz <= {start_axis[2], start_axis[1]};
+    if (load_select[0]) begin
+      diff_xy <= {pending_diff_xy[17:12], 1'b0, pending_diff_xy[11:6], 1'b0, pending_diff_xy[5:0]};
+      diff_xz <= {pending_diff_xz[17:12], 1'b0, pending_diff_xz[11:6], 1'b0, pending_diff_xz[5:0]};
     end else begin
       diff_xy <= diff_xy_next;
       diff_xz <= diff_xz_next;
+    end
+  end
+
+  always_ff @(posedge walk_clk) begin
+    if (load_select[1]) begin
+      diff_yz <= {pending_diff_yz[17:12], 1'b0, pending_diff_yz[11:6], 1'b0, pending_diff_yz[5:0]};
+      remaining <= pending_steps;
+      entered <= 1'b0;
+    end else begin
       diff_yz <= diff_yz_next;
+      remaining <= remaining - 10'd1;
+      entered <= entered || in_map;
+    end
+  end
+
+  always_ff @(posedge walk_clk) begin
+    if (load_select[2]) begin
+      cell_x <= pending_cell_x;
+      cell_y <= pending_cell_y;
+      cell_z <= pending_cell_z;
+    end else begin
       cell_x <= cell_x_next;
       cell_y <= cell_y_next;
       cell_z <= cell_z_next;
-      remaining <= remaining - 10'd1;
-      entered <= entered || in_map;
+    end
+  end
+
+  always_ff @(posedge walk_clk) begin
+    if (load_select[3]) begin
+      axis_for_cell <= start_axis;
+      axis_for_xy <= {2{start_axis[1], start_axis[0]}};
+      axis_for_xz <= {2{start_axis[2], start_axis[0]}};
+      axis_for_yz <= {2{start_axis[2], start_axis[1]}};
+    end else begin
       axis_for_cell <= next_axis;
-      axis_for_xy <= {next_axis[1], next_axis[0]};
-      axis_for_xz <= {next_axis[2], next_axis[0]};
-      axis_for_yz <= {next_axis[2], next_axis[1]};
+      axis_for_xy <= {2{next_axis[1], next_axis[0]}};
+      axis_for_xz <= {2{next_axis[2], next_axis[0]}};
+      axis_for_yz <= {2{next_axis[2], next_axis[1]}};
     end
   end
 

@@ -44,9 +44,10 @@ module omu_qry
   logic                                  parity;
   logic [SLICES-1:0][1:0][SLOT_BITS-1:0] slot_timer;
   logic [CREDIT_BITS-1:0]                credits_used;
-  logic [2:0]                            head_target;
   logic                                  head_status;
   logic [SLICES-1:0]                     head_slices;
+  logic [SLICES-1:0]                     slot_busy;
+  logic [35:0]                           head_source;
   logic                                  slots_free;
   logic                                  credit_free;
 
@@ -70,11 +71,23 @@ module omu_qry
     end
   end
 
+  // decode a request's slices as it enters the head, so admission starts from registers
+  function automatic logic [SLICES-1:0] slices_of(input logic [35:0] data);
+    logic [SLICES-1:0] slices;
+    for (int s = 0; s < SLICES; s++) begin
+      slices[s] = data[35] || ({data[19], data[12], data[5]} == 3'(s));
+    end
+    return slices;
+  endfunction
+
+  assign head_source = skid_valid ? skid_data : request;
+
   // Load the skid register whenever it is empty or moves to the head, so its enable does not wait
   // for the port's valid; a request loaded without a transfer is never marked valid
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head_data <= skid_valid ? skid_data : request;
+      head_data <= head_source;
+      head_slices <= slices_of(head_source);
     end
     if (!skid_valid || head_free) begin
       skid_data <= request;
@@ -89,21 +102,13 @@ module omu_qry
     end
   end
 
-  // decode the head request
-  assign head_status = head_data[35];
-  assign head_target = {head_data[19], head_data[12], head_data[5]};
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      head_slices[s] = head_status || (head_target == 3'(s));
-    end
-  end
-
   // admit when every target slice has no query on this cycle parity and a response slot is free
+  assign head_status = head_data[35];
+
   always_comb begin
     slots_free = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
-      if (head_slices[s] && (slot_timer[s][parity] != '0)) begin
+      if (head_slices[s] && slot_busy[s]) begin
         slots_free = 1'b0;
       end
     end
@@ -115,14 +120,18 @@ module omu_qry
   assign admit_tag = head_data[34:21];
   assign admit_cell = head_data[20:0];
 
-  // hold a slot for 16 cycles so two queries of one parity never meet in a slice
+  // Hold a slot for 16 cycles so two queries of one parity never meet in a slice. Only the
+  // timer of this cycle's parity changes, so the other parity's timer tells now whether a slice is
+  // busy in the next cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       parity <= 1'b0;
       slot_timer <= '0;
+      slot_busy <= '0;
     end else begin
       parity <= !parity;
       for (int s = 0; s < SLICES; s++) begin
+        slot_busy[s] <= (slot_timer[s][!parity] != '0);
         if (admit && head_slices[s]) begin
           slot_timer[s][parity] <= SLOT_BITS'(7);
         end else if (slot_timer[s][parity] != '0) begin

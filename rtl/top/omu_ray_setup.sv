@@ -65,6 +65,15 @@ module omu_ray_setup
   logic signed [12:0] end_cell_x_1;
   logic signed [12:0] end_cell_y_1;
   logic signed [12:0] end_cell_z_1;
+  logic [11:0]        delta_low_x_1;
+  logic [11:0]        delta_low_y_1;
+  logic [11:0]        delta_low_z_1;
+  logic [9:0]         delta_high_x_1;
+  logic [9:0]         delta_high_y_1;
+  logic [9:0]         delta_high_z_1;
+  logic [9:0]         delta_high_less_x_1;
+  logic [9:0]         delta_high_less_y_1;
+  logic [9:0]         delta_high_less_z_1;
   logic signed [20:0] delta_x_1;
   logic signed [20:0] delta_y_1;
   logic signed [20:0] delta_z_1;
@@ -221,11 +230,23 @@ module omu_ray_setup
     end_cell_x_1 <= end_x_map[20:8];
     end_cell_y_1 <= end_y_map[20:8];
     end_cell_z_1 <= end_z_map[20:8];
-    delta_x_1 <= $signed({ray_end_x[19], ray_end_x}) - $signed({ray_origin_x[19], ray_origin_x});
-    delta_y_1 <= $signed({ray_end_y[19], ray_end_y}) - $signed({ray_origin_y[19], ray_origin_y});
-    delta_z_1 <= $signed({ray_end_z[19], ray_end_z}) - $signed({ray_origin_z[19], ray_origin_z});
+    delta_low_x_1 <= {1'b0, ray_end_x[10:0]} - {1'b0, ray_origin_x[10:0]};
+    delta_low_y_1 <= {1'b0, ray_end_y[10:0]} - {1'b0, ray_origin_y[10:0]};
+    delta_low_z_1 <= {1'b0, ray_end_z[10:0]} - {1'b0, ray_origin_z[10:0]};
+    delta_high_x_1 <= {ray_end_x[19], ray_end_x[19:11]} - {ray_origin_x[19], ray_origin_x[19:11]};
+    delta_high_y_1 <= {ray_end_y[19], ray_end_y[19:11]} - {ray_origin_y[19], ray_origin_y[19:11]};
+    delta_high_z_1 <= {ray_end_z[19], ray_end_z[19:11]} - {ray_origin_z[19], ray_origin_z[19:11]};
+    delta_high_less_x_1 <= {ray_end_x[19], ray_end_x[19:11]} - {ray_origin_x[19], ray_origin_x[19:11]} - 10'd1;
+    delta_high_less_y_1 <= {ray_end_y[19], ray_end_y[19:11]} - {ray_origin_y[19], ray_origin_y[19:11]} - 10'd1;
+    delta_high_less_z_1 <= {ray_end_z[19], ray_end_z[19:11]} - {ray_origin_z[19], ray_origin_z[19:11]} - 10'd1;
     max_range_1 <= ray_max_range;
   end
+
+  // Join each ray delta: the lower 11 bits were subtracted apart from the upper ones, and their
+  // borrow picks the upper difference with or without one taken off
+  assign delta_x_1 = {delta_low_x_1[11] ? delta_high_less_x_1 : delta_high_x_1, delta_low_x_1[10:0]};
+  assign delta_y_1 = {delta_low_y_1[11] ? delta_high_less_y_1 : delta_high_y_1, delta_low_y_1[10:0]};
+  assign delta_z_1 = {delta_low_z_1[11] ? delta_high_less_z_1 : delta_high_z_1, delta_low_z_1[10:0]};
 
   // take magnitudes and discard long rays
   assign absolute_x = delta_x_1[20] ? 21'(-delta_x_1) : 21'(delta_x_1);

@@ -153,8 +153,10 @@ module omu_rsp_merge
       tag <= admit_tag;
     end
 
+    // An entry is never reserved and filled in one cycle, so the fill alone selects the data and
+    // the admission drives only the clock gate
     always_ff @(posedge payload_clk[e]) begin
-      if (reserve_here[e]) begin
+      if (!fill_here[e]) begin
         payload <= {27'd0, admit_cell};
       end else if (status) begin
         payload <= status_word;

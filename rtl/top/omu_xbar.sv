@@ -47,9 +47,10 @@ module omu_xbar
   logic [TRAVERSERS-1:0][TRAVERSERS-1:0]    precedes;
   logic [TRAVERSERS-1:0][1:0]               order;
   logic [TRAVERSERS-1:0]                    leader;
-  logic [TRAVERSERS-1:0][2:0]               hits;
-  logic [TRAVERSERS-1:0][2:0]               misses;
-  logic [TRAVERSERS-1:0][1:0]               ahead;
+  logic [TRAVERSERS-1:0][TRAVERSERS-1:0]    members;
+  logic [TRAVERSERS-1:0][TRAVERSERS-1:0]    leaders_ahead;
+  logic [TRAVERSERS-1:0]                    none_ahead;
+  logic [TRAVERSERS-1:0]                    one_ahead;
   logic [TRAVERSERS-1:0]                    win;
   logic [TRAVERSERS-1:0][LANE_BITS-1:0]     update_lane;
   logic [SLICES-1:0]                        query_here;
@@ -80,23 +81,27 @@ module omu_xbar
   always_comb begin
     for (int j = 0; j < TRAVERSERS; j++) begin
       leader[j] = update_valid[j];
-      hits[j] = 3'd0;
-      misses[j] = 3'd0;
+      members[j] = '0;
       for (int i = 0; i < j; i++) begin
         if (same_voxel[i][j]) begin
           leader[j] = 1'b0;
         end
       end
       for (int k = j; k < TRAVERSERS; k++) begin
-        if (same_voxel[j][k] && update_hit[k]) begin
-          hits[j] = hits[j] + 3'd1;
-        end
-        if (same_voxel[j][k] && !update_hit[k]) begin
-          misses[j] = misses[j] + 3'd1;
-        end
+        members[j][k] = same_voxel[j][k];
       end
     end
   end
+
+  // Count the ones among four flags in plain gates, which synthesis sizes for the sixteen lanes
+  // that each count drives, where an adder cell drives them weakly
+  function automatic logic [2:0] count_of(input logic [3:0] mask);
+    logic all_four;
+    logic at_least_two;
+    all_four = &mask;
+    at_least_two = (mask[0] & mask[1]) | (mask[0] & mask[2]) | (mask[0] & mask[3]) | (mask[1] & mask[2]) | (mask[1] & mask[3]) | (mask[2] & mask[3]);
+    return {all_four, at_least_two & !all_four, ^mask};
+  endfunction
 
   // reserve a lane for an admitted query
   assign query_target = {query_cell[19], query_cell[12], query_cell[5]};
@@ -128,16 +133,17 @@ module omu_xbar
     end
   end
 
-  // rank leaders of one slice in rotating order
+  // Rank leaders of one slice in rotating order. Whether none or exactly one leader is ahead is
+  // written in plain gates rather than as a count, since only those two ranks can win.
   always_comb begin
     for (int j = 0; j < TRAVERSERS; j++) begin
-      ahead[j] = 2'd0;
       for (int i = 0; i < TRAVERSERS; i++) begin
-        if ((i != j) && leader[i] && same_slice[i][j] && precedes[i][j]) begin
-          ahead[j] = ahead[j] + 2'd1;
-        end
+        leaders_ahead[j][i] = (i != j) && leader[i] && same_slice[i][j] && precedes[i][j];
       end
-      win[j] = leader[j] && (ahead[j] < budget[target[j]]) && !marker_request;
+      none_ahead[j] = (leaders_ahead[j] == '0);
+      one_ahead[j] = (leaders_ahead[j] != '0) && !((leaders_ahead[j][0] & leaders_ahead[j][1]) | (leaders_ahead[j][0] & leaders_ahead[j][2]) | (leaders_ahead[j][0] & leaders_ahead[j][3])
+                                          | (leaders_ahead[j][1] & leaders_ahead[j][2]) | (leaders_ahead[j][1] & leaders_ahead[j][3]) | (leaders_ahead[j][2] & leaders_ahead[j][3]));
+      win[j] = leader[j] && !marker_request && (none_ahead[j] ? (budget[target[j]] != 2'd0) : (one_ahead[j] && (budget[target[j]] == 2'd2)));
     end
   end
 
@@ -156,7 +162,7 @@ module omu_xbar
   // pack update lanes
   always_comb begin
     for (int j = 0; j < TRAVERSERS; j++) begin
-      update_lane[j] = {LANE_UPDATE, 6'd0, misses[j], hits[j], update_cell[j][20], update_cell[j][13], update_cell[j][6], update_cell[j][18:14], update_cell[j][11:7], update_cell[j][4:0]};
+      update_lane[j] = {LANE_UPDATE, 6'd0, count_of(members[j] & ~update_hit), count_of(members[j] & update_hit), update_cell[j][20], update_cell[j][13], update_cell[j][6], update_cell[j][18:14], update_cell[j][11:7], update_cell[j][4:0]};
     end
   end
 
@@ -169,10 +175,10 @@ module omu_xbar
       second_update[s] = '0;
       used[s] = 2'd0;
       for (int j = 0; j < TRAVERSERS; j++) begin
-        if (win[j] && (target[j] == 3'(s)) && (ahead[j] == 2'd0)) begin
+        if (win[j] && (target[j] == 3'(s)) && none_ahead[j]) begin
           first_update[s] = first_update[s] | update_lane[j];
         end
-        if (win[j] && (target[j] == 3'(s)) && (ahead[j] == 2'd1)) begin
+        if (win[j] && (target[j] == 3'(s)) && one_ahead[j]) begin
           second_update[s] = second_update[s] | update_lane[j];
         end
         if (win[j] && (target[j] == 3'(s))) begin
@@ -217,7 +223,7 @@ module omu_xbar
     end
   end
 
-  // Count slice credits with last cycle's lanes; the count runs up to SLICE_CREDITS + 2 before
+  // Count slice credits with last cycle's lanes; the count runs up to SLICE_CREDITS + 2 leaders_ahead
   // they are subtracted, which fits its 5 bits
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -134,6 +134,15 @@ module top_dda_tb;
     );
   end
 
+  // every copy of a traverser's load select equals !active || finish
+  for (genvar k = 0; k < TRAVERSERS; k++) begin : g_select_check
+    always @(posedge clk) begin
+      if (!reset && (g_dda[k].u_dda.load_select !== {4{!g_dda[k].u_dda.active || g_dda[k].u_dda.finish}})) begin
+        $error("traverser %0d: load select %b, but active %b finish %b", k, g_dda[k].u_dda.load_select, g_dda[k].u_dda.active, g_dda[k].u_dda.finish);
+        errors++;
+      end
+    end
+  end
 
   // pick a map position for one axis
   function automatic longint pick_position(input int style);
