@@ -34,7 +34,9 @@ module omu_bank_arb
   input  logic [PORTS-1:0][2:0] fast_octant,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] fast_context,
   input  logic [PORTS-1:0] fast_conflict,
+  input  logic [PORTS-1:0] fast_ready,
   input  logic [CONTEXTS-1:0] context_valid,
+  input  logic [CONTEXTS-1:0] context_ready,
   input  logic [CONTEXTS-1:0][10:0] context_target,
   input  logic [CONTEXTS-1:0][2:0] context_level,
   input  logic [CONTEXTS-1:0][2:0] context_octant,
@@ -99,12 +101,13 @@ module omu_bank_arb
     split_read_here = split_read_valid & (split_read_group[10:8] == 3'(PORT)) & modify_free;
     prune_read_here = prune_read_valid & (prune_read_group[10:8] == 3'(PORT)) & modify_free;
     for (int q = 0; q < PORTS; q++) begin
+      // Read a leaf group only when its counts will be there with the data
       fast_here[q] = fast_valid[q] & ({1'b0, fast_group[q][9:8]} == 3'(PORT))
-                     & (modify_free | ~fast_modify[q]);
+                     & ((modify_free & fast_ready[q]) | ~fast_modify[q]);
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       context_here[c] = context_valid[c] & (context_target[c][10:8] == 3'(PORT))
-                        & (modify_free | (context_level[c] != 3'(LEVELS)));
+                        & ((modify_free & context_ready[c]) | (context_level[c] != 3'(LEVELS)));
     end
   end
 

@@ -83,6 +83,8 @@ module omu_coalesce
   logic marker_read_q;
   logic dispatch_go;
   logic [INDEX_BITS-1:0] dispatch_index;
+  logic [ENTRIES-1:0] dispatch_pick;
+  logic [57:0] dispatch_payload;
   logic [INDEX_BITS-1:0] dispatch_start_q;
   logic [CONTEXT_COUNT_BITS-1:0] context_credit_q;
   logic read_valid_q;
@@ -279,12 +281,21 @@ module omu_coalesce
     for (int i = 0; i < ENTRIES; i++) begin
       upper[i] = INDEX_BITS'(i) >= dispatch_start_q;
     end
-    dispatchable = pending_q & entry_valid_q & ~entry_claimed_q & {ENTRIES{~marker_read_q}};
+    // An entry that an arriving lane may merge into waits a cycle, because its payload is read now
+    dispatchable = pending_q & entry_valid_q & ~entry_claimed_q & {ENTRIES{~marker_read_q}}
+                   & ~(arrival_target_q[0] & {ENTRIES{arrival_update_q[0]}})
+                   & ~(arrival_target_q[1] & {ENTRIES{arrival_update_q[1]}});
     dispatch_go = dispatch_enable & (context_credit_q != '0) & (|dispatchable);
     if (|(dispatchable & upper)) begin
       dispatch_index = first_set(dispatchable & upper);
+      dispatch_pick = lowest_one(dispatchable & upper);
     end else begin
       dispatch_index = first_set(dispatchable);
+      dispatch_pick = lowest_one(dispatchable);
+    end
+    dispatch_payload = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      dispatch_payload = dispatch_payload | (entry_payload_q[i] & {58{dispatch_pick[i]}});
     end
   end
 
@@ -365,7 +376,7 @@ module omu_coalesce
       delta_valid <= 1'b0;
     end else begin
       read_valid_q <= dispatch_go;
-      product_valid_q <= read_valid_q;
+      product_valid_q <= dispatch_go;
       sum_valid_q <= product_valid_q;
       total_valid_q <= sum_valid_q;
       scaled_valid_q <= total_valid_q;
@@ -388,9 +399,9 @@ module omu_coalesce
 
   always_ff @(posedge clk) begin
     read_index_q <= marker_go ? marker_index : dispatch_index;
-    product_voxel_q <= read_payload[27:10];
-    product_hits_q <= read_payload[9:5];
-    product_misses_q <= read_payload[4:0];
+    product_voxel_q <= dispatch_payload[27:10];
+    product_hits_q <= dispatch_payload[9:5];
+    product_misses_q <= dispatch_payload[4:0];
     hit_low_q <= scaled(product_hits_q, hit_increment, 0, 1);
     hit_high_q <= scaled(product_hits_q, hit_increment, 2, 3);
     hit_top_q <= scaled(product_hits_q, hit_increment, 4, 4);

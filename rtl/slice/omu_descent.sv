@@ -10,6 +10,7 @@ module omu_descent
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic clear,
 
   // dispatch
   input  logic        dispatch_valid,
@@ -17,6 +18,7 @@ module omu_descent
   input  logic        delta_valid,
   input  logic signed [19:0] dispatch_delta,
   output logic [CONTEXTS-1:0] context_ready,
+  output logic [CONTEXTS-1:0] context_ready_next,
   output logic [CONTEXT_COUNT_BITS-1:0] contexts_released,
   output logic        busy,
 
@@ -47,6 +49,7 @@ module omu_descent
   // data cycle of each port
   input  logic [PORTS-1:0] data_descend,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] data_context,
+  input  logic [PORTS-1:0][2:0] data_level,
   input  logic [PORTS-1:0] data_conflict,
   input  logic [PORTS-1:0][CONTEXT_BITS-1:0] data_holder,
   input  logic [PORTS-1:0] data_pointer,
@@ -105,6 +108,22 @@ module omu_descent
   logic [3:0][CONTEXT_BITS-1:0] delta_index_q;
   logic [CONTEXTS-1:0]       ready_q;
 
+  // Cache of level-3 group indices by 4-voxel cube
+  localparam int CACHE_ENTRIES = 32;
+  logic [CACHE_ENTRIES-1:0]      cache_valid_q;
+  logic [CACHE_ENTRIES-1:0][6:0] cache_tag_q;
+  logic [CACHE_ENTRIES-1:0][9:0] cache_group_q;
+  logic        fill_valid;
+  logic [17:0] fill_voxel;
+  logic [9:0]  fill_group;
+  logic        fill_valid_q;
+  logic [4:0]  fill_index_q;
+  logic [6:0]  fill_tag_q;
+  logic [9:0]  fill_group_q;
+  logic [4:0]  lookup_index;
+  logic        lookup_hit;
+  logic [9:0]  lookup_group;
+
   // Give the octant of a local voxel at a level
   function automatic logic [2:0] octant(input logic [14:0] voxel, input logic [2:0] level);
     octant = '0;
@@ -114,6 +133,60 @@ module omu_descent
       end
     end
   endfunction
+
+  // Place a 4-voxel cube in the cache: low cube bits pick the entry, the rest form its tag
+  function automatic logic [4:0] cache_index(input logic [17:0] voxel);
+    cache_index = {voxel[12], voxel[7], voxel[2], voxel[13], voxel[8]};
+  endfunction
+
+  function automatic logic [6:0] cache_tag(input logic [17:0] voxel);
+    cache_tag = {voxel[17:15], voxel[14], voxel[9], voxel[4], voxel[3]};
+  endfunction
+
+  // Note each pointer read from a level-2 group. A pointer to a level-3 group is never
+  // removed, because a prune frees only groups of single voxels, so an entry stays good
+  // until the map is cleared.
+  always_comb begin
+    fill_valid = 1'b0;
+    fill_voxel = '0;
+    fill_group = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (data_descend[p] && !data_conflict[p] && data_pointer[p] && data_level[p] == 3'd2) begin
+        fill_valid = 1'b1;
+        fill_voxel = voxel_q[data_context[p]];
+        fill_group = data_next[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      fill_valid_q <= 1'b0;
+      cache_valid_q <= '0;
+    end else begin
+      fill_valid_q <= fill_valid;
+      if (fill_valid_q) begin
+        cache_valid_q[fill_index_q] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_index_q <= cache_index(fill_voxel);
+    fill_tag_q <= cache_tag(fill_voxel);
+    fill_group_q <= fill_group;
+    if (fill_valid_q) begin
+      cache_tag_q[fill_index_q] <= fill_tag_q;
+      cache_group_q[fill_index_q] <= fill_group_q;
+    end
+  end
+
+  // Look up the dispatched voxel
+  always_comb begin
+    lookup_index = cache_index(dispatch_voxel);
+    lookup_hit = cache_valid_q[lookup_index] & (cache_tag_q[lookup_index] == cache_tag(dispatch_voxel));
+    lookup_group = cache_group_q[lookup_index];
+  end
 
   // Pick the first idle context for a dispatch
   always_comb begin
@@ -223,11 +296,17 @@ module omu_descent
             if (dispatch_valid && intake_index == CONTEXT_BITS'(c)) begin
               state_q[c] <= STATE_REQUEST;
               voxel_q[c] <= dispatch_voxel;
-              level_q[c] <= 3'd0;
-              target_q[c] <= {3'd4, 5'd0, dispatch_voxel[17:15]};
               parent_q[c] <= '0;
               locked_q[c] <= 1'b0;
               waiting_q[c] <= 1'b0;
+              // Start at the cached level-3 group, or else at the root
+              if (lookup_hit) begin
+                level_q[c] <= 3'd3;
+                target_q[c] <= {1'b0, lookup_group};
+              end else begin
+                level_q[c] <= 3'd0;
+                target_q[c] <= {3'd4, 5'd0, dispatch_voxel[17:15]};
+              end
             end
           end
           STATE_REQUEST: begin
@@ -269,6 +348,9 @@ module omu_descent
                 state_q[c] <= STATE_REQUEST;
                 locked_q[c] <= 1'b0;
               end
+            end else if (request_grant[c]) begin
+              // The fast read was not granted, and the read asked for in its place was
+              locked_q[c] <= 1'b1;
             end else begin
               state_q[c] <= STATE_REQUEST;
               locked_q[c] <= 1'b0;
@@ -361,7 +443,8 @@ module omu_descent
 
     // Drive the fields
     assign context_requesting[c] = (state_q[c] == STATE_REQUEST) & ~waiting_q[c] & ~share_here;
-    assign request_valid[c] = context_requesting[c];
+    // Ask again at once when a fast read brought no data, without a cycle in the request state
+    assign request_valid[c] = context_requesting[c] | ((state_q[c] == STATE_DATA) & ~data_here);
     assign context_target[c] = target_q[c];
     assign context_level[c] = level_q[c];
     assign context_octant[c] = octant(voxel_q[c][14:0], level_q[c]);
@@ -369,6 +452,7 @@ module omu_descent
     assign context_parent_octant[c] = octant(voxel_q[c][14:0], level_q[c] - 3'd1);
     assign context_delta[c] = delta_q[c];
     assign context_ready[c] = ready_q[c];
+    assign context_ready_next[c] = ready_q[c] | (delta_valid & (delta_index_q[3] == CONTEXT_BITS'(c)));
     assign context_parent[c] = parent_q[c];
     assign context_old[c] = old_q[c];
     assign context_voxel[c] = voxel_q[c][14:0];

@@ -55,6 +55,8 @@ module omu_slice
   logic signed [19:0] dispatch_delta;
   logic        delta_valid;
   logic [CONTEXTS-1:0] context_ready;
+  logic [CONTEXTS-1:0] context_ready_next;
+  logic [PORTS-1:0]    fast_ready;
   logic [PORTS-1:0]    data_ready;
   logic [1:0]  credit;
   logic        window_busy;
@@ -265,7 +267,9 @@ module omu_slice
     .dispatch_voxel        (dispatch_voxel),
     .delta_valid           (delta_valid),
     .dispatch_delta        (dispatch_delta),
+    .clear                 (map_clear),
     .context_ready         (context_ready),
+    .context_ready_next    (context_ready_next),
     .contexts_released     (contexts_released),
     .busy                  (descent_busy),
     .request_valid         (request_valid),
@@ -288,6 +292,7 @@ module omu_slice
     .context_active        (context_active),
     .data_descend          (data_descend),
     .data_context          (data_context),
+    .data_level            (data_level),
     .data_conflict         (data_conflict),
     .data_holder           (data_holder),
     .data_pointer          (data_pointer),
@@ -360,6 +365,7 @@ module omu_slice
       fast_octant[q] = context_next_octant[data_context[q]];
       data_delta[q] = context_delta[data_context[q]];
       data_ready[q] = context_ready[data_context[q]];
+      fast_ready[q] = context_ready_next[data_context[q]];
       share_octant[q] = context_octant[share_context[q]];
       share_take[q] = share_valid[q] & ~data_conflict[q] & (data_level[q] != 3'(LEVELS));
     end
@@ -427,7 +433,9 @@ module omu_slice
       .fast_octant        (fast_octant),
       .fast_context       (data_context),
       .fast_conflict      (data_conflict),
+      .fast_ready         (fast_ready),
       .context_valid      (request_valid),
+      .context_ready      (context_ready_next),
       .context_target     (context_target),
       .context_level      (context_level),
       .context_octant     (context_octant),
