@@ -21,6 +21,8 @@ BANK_MASTER = "fakeram_256x128"
 BITMAP_MASTER = "fakeram_32x46"
 SLICE_MASTER = "omu_slice"
 PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
+# Farthest a second link station flop may stand from its slice pin, in um (about 20 in the bus plan)
+SECOND_STATION_REACH = 25.0
 
 
 def read_settings(path):
@@ -210,9 +212,9 @@ def trace_chains(design, terms_of, chains, level):
     return lengths
 
 
-def read_link_pin_centre(paths, macro):
-    """Give the mean x of a macro's link pins (req_, rsp_ and rst_n) from its LEF, in its own frame."""
-    centres = []
+def read_link_pins(paths, macro):
+    """Give the centre of each of a macro's link pins (req_, rsp_ and rst_n) from its LEF, in its own frame."""
+    pins = {}
     inside = False
     pin = None
     for path in paths:
@@ -224,9 +226,32 @@ def read_link_pin_centre(paths, macro):
                 elif inside and len(words) >= 2 and words[0] == "PIN":
                     pin = words[1]
                 elif inside and pin and words and words[0] == "RECT" and re.match(r"^(req_|rsp_|rst_n$)", pin):
-                    centres.append((float(words[1]) + float(words[3])) / 2)
+                    pins[pin] = ((float(words[1]) + float(words[3])) / 2, (float(words[2]) + float(words[4])) / 2)
                     pin = None
-    return sum(centres) / len(centres) if centres else None
+    return pins
+
+
+def served_pin(design, terms_of, components, flop, slice_name):
+    """Give the slice pin that a station flop drives or samples, through buffers and inverters."""
+    # Follow the output forward
+    net = terms_of[flop].get("QN")
+    if net is not None:
+        for inst, pin in reached(design, terms_of, net):
+            if inst == slice_name:
+                return pin
+    # Follow the data input back through drivers that are buffers or inverters
+    net = terms_of[flop].get("D")
+    for _ in range(8):
+        if net is None:
+            break
+        driver = None
+        for inst, pin in design["nets"].get(net, []):
+            if inst == slice_name:
+                return pin
+            if inst != flop and inst in components and PASS_CELLS.match(components[inst][0]) and pin == "Y":
+                driver = inst
+        net = terms_of[driver].get("A") if driver else None
+    return None
 
 
 def check_top_channels(check, settings, boxes, slices):
@@ -244,7 +269,7 @@ def check_top_channels(check, settings, boxes, slices):
         check.expect(0 < width <= 12.0 + 1e-3, "%s %.3f um wide, at most 12" % (name, width))
 
 
-def check_top_logic(check, settings, components, boxes, slices, sizes, pin_centre):
+def check_top_logic(check, settings, design, components, boxes, slices, sizes, link_pins):
     """Check that the top's registers sit in the top logic and the link stations in the central channel."""
     print("top logic and link stations")
     logic = [float(v) for v in settings["top_logic_box"].split()]
@@ -266,9 +291,32 @@ def check_top_logic(check, settings, components, boxes, slices, sizes, pin_centr
     check.expect(not outside, "every other register inside the top logic %s (%d outside, e.g. %s)"
                  % (logic, len(outside), outside[:3]))
     check.expect(len(stations) == 16, "16 link stations (%d)" % len(stations))
-    check.expect(pin_centre is not None, "the slice's LEF gives its link pins")
-    if pin_centre is None:
+    check.expect(bool(link_pins), "the slice's LEF gives its link pins")
+    if not link_pins:
         return
+    pin_centre = sum(x for x, _ in link_pins.values()) / len(link_pins)
+    slice_height = sizes[SLICE_MASTER][1]
+    terms_of = net_map(design)
+    far = []
+    for name, component in components.items():
+        match = station.match(name)
+        if not match or match.group(2) != "second" or not component[0].startswith("SDFH"):
+            continue
+        slice_name = "u_slice_%s" % match.group(1)
+        pin = served_pin(design, terms_of, components, name, slice_name)
+        if pin is None or pin not in link_pins:
+            far.append((None, name))
+            continue
+        x, y = link_pins[pin]
+        slice_box = boxes[slice_name]
+        pin_x = slice_box[0] + x
+        pin_y = slice_box[1] + (slice_height - y if components[slice_name][4] == "FS" else y)
+        box = box_of(component, sizes)
+        distance = abs((box[0] + box[2]) / 2 - pin_x) + abs((box[1] + box[3]) / 2 - pin_y)
+        if distance > SECOND_STATION_REACH:
+            far.append((distance, name))
+    check.expect(not far, "every second station flop within %.0f um of the slice pin it serves (%d beyond, e.g. %s)"
+                 % (SECOND_STATION_REACH, len(far), far[:2]))
     for (slice_index, kind), flops in sorted(stations.items()):
         slice_box = boxes.get("u_slice_%d" % slice_index)
         if slice_box is None:
@@ -414,7 +462,7 @@ def main():
                                                                    "south" if south else "north", expected))
         if len(slices) == 8:
             check_top_channels(check, settings, boxes, slices)
-            check_top_logic(check, settings, components, boxes, slices, sizes, read_link_pin_centre(lefs, SLICE_MASTER))
+            check_top_logic(check, settings, design, components, boxes, slices, sizes, read_link_pins(lefs, SLICE_MASTER))
 
     # Pins
     print("pins")

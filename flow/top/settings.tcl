@@ -80,6 +80,8 @@ set first_slice u_slice_0
 
 # Placement
 set place_density 0.6
+# Flops in each fenced part of a second link station
+set station_part_size 8
 # Repair and report at the slow and the fast corner
 set fast_corner 1
 # Repair timing at placement: setup slack to aim for, and hold slack to keep in ps
@@ -98,7 +100,7 @@ set delay_buffer BUFx4f_ASAP7_75t_L
 # about 60 ps ahead of the slices' registers
 set logic_branch_stage 2
 set logic_delay_buffers 5
-set station_delay_buffers {5 5 6 6}
+set station_delay_buffers {5 5 5 6}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30

@@ -43,6 +43,37 @@ proc fence_instances {name box instances} {
   puts [format "region %-16s %4d cells in %7.2f %7.2f %7.2f %7.2f" $name [llength $instances] $x0 $y0 $x1 $y1]
 }
 
+# Give the x in microns of the slice pin that a station flop drives or samples
+# The pin hangs on the flop's data or output net, or one inverter or buffer away.
+proc served_pin_x {flop} {
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q QN}} {
+      continue
+    }
+    set nets [list $net]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $flop && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+        foreach pin [$cell getITerms] {
+          if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
+    }
+    foreach candidate $nets {
+      foreach pin [$candidate getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+          lassign [$pin getAvgXY] found x y
+          return [ord::dbu_to_microns $x]
+        }
+      }
+    }
+  }
+  error "[$flop getName] drives or samples no slice pin"
+}
+
 # Fence the link stations into the central channel
 # The channel between the slice rows holds four bands: the second stations
 # of the south row next to its pins, the first stations of the south row,
@@ -63,25 +94,49 @@ proc fence_link_stations {} {
   set crossbar_x [lindex $::top_logic_box 2]
   set channel_west [expr {[lindex $::slice_columns 0] - 12.0 + $halo}]
 
-  # Sort the station flops by slice, station and, in a second station, the pins they serve
-  # A second station is fenced in three parts, each over its own pins (lane
-  # 0, lane 1 with the reset, and the response), so that no flop stands
-  # farther from its pin than the span of its part.
+  # Sort the station flops by slice and station, and a second station's flops by the x of their pins
+  # A second station is fenced in parts of up to eight flops, each part over
+  # its own pins, so that every flop stands within a few microns of the pin
+  # it serves.
   set stations {}
+  set seconds {}
   foreach inst [$::block getInsts] {
     # Names keep the escapes of the netlist, as in g_link\[3\].u_first
-    if {![regexp {^g_link\\?\[(\d+)\\?\]\.(u_first|u_second)\.(\w+)} [$inst getName] -> slice station port]} {
+    if {![regexp {^g_link\\?\[(\d+)\\?\]\.(u_first|u_second)\.} [$inst getName] -> slice station]} {
       continue
     }
-    set part all
-    if {$station eq "u_second"} {
-      switch -glob $port {
-        request_lane0* {set part lane0}
-        request_lane1* - request_rst_n* {set part lane1}
-        default {set part response}
+    if {$station eq "u_first"} {
+      dict lappend stations [list $slice u_first 0] $inst
+    } else {
+      dict lappend seconds $slice [list [served_pin_x $inst] $inst]
+    }
+  }
+  set part_span {}
+  dict for {slice flops} $seconds {
+    set flops [lsort -real -index 0 $flops]
+    # Start a new part when one is full or at a gap between pin groups
+    set parts {}
+    set members {}
+    foreach item $flops {
+      if {[llength $members] == $::station_part_size ||
+          ([llength $members] > 0 && [lindex $item 0] - [lindex $members end 0] > 4.0)} {
+        lappend parts $members
+        set members {}
+      }
+      lappend members $item
+    }
+    lappend parts $members
+    for {set part 0} {$part < [llength $parts]} {incr part} {
+      set members [lindex $parts $part]
+      set low [lindex $members 0 0]
+      set high [lindex $members end 0]
+      set x0 [expr {$part == 0 ? $low - 1.0 : ($low + [lindex $parts $part-1 end 0]) / 2.0}]
+      set x1 [expr {$part == [llength $parts] - 1 ? $high + 1.0 : ($high + [lindex $parts $part+1 0 0]) / 2.0}]
+      dict set part_span [list $slice u_second $part] [list $x0 $x1]
+      foreach item $members {
+        dict lappend stations [list $slice u_second $part] [lindex $item 1]
       }
     }
-    dict lappend stations [list $slice $station $part] $inst
   }
 
   # Take along the inverters and buffers that serve one station flop alone
@@ -111,7 +166,6 @@ proc fence_link_stations {} {
     }
   }
 
-  set part_pins {all {^(req_|rsp_|rst_n$)} lane0 {^req_lane0} lane1 {^(req_lane1|rst_n$)} response {^rsp_}}
   foreach key [lsort [dict keys $stations]] {
     lassign $key slice station part
     set name u_slice_$slice
@@ -119,7 +173,7 @@ proc fence_link_stations {} {
     set north [expr {[[$::block findInst $name] getOrient] eq "MX"}]
     set region station_${slice}_[string range $station 2 end]
     if {$station eq "u_second"} {
-      lassign [link_pin_box $name [dict get $part_pins $part]] x0 part_y0 x1 part_y1
+      lassign [dict get $part_span $key] x0 x1
       set bands [expr {$north ? {3 4} : {0 1}}]
       append region _$part
     } else {
