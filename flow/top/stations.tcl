@@ -1,13 +1,13 @@
 # Link station and top logic regions
 
-# Give the box of a slice's pins whose names match a pattern, in microns
-proc link_pin_box {slice {pattern {^(req_|rsp_|rst_n$)}}} {
+# Give the box of a slice's link pins in microns
+proc link_pin_box {slice} {
   set x0 1e9
   set y0 1e9
   set x1 -1e9
   set y1 -1e9
   foreach iterm [[$::block findInst $slice] getITerms] {
-    if {![regexp $pattern [[$iterm getMTerm] getName]]} {
+    if {![regexp {^(req_|rsp_|rst_n$)} [[$iterm getMTerm] getName]]} {
       continue
     }
     set box [$iterm getBBox]
