@@ -188,12 +188,18 @@ module omu_xbar
     end
   end
 
-  // send a marker to every slice at once
-  always_comb begin
-    credits_for_marker = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
-      if (available[s] == 5'd0) begin
-        credits_for_marker = 1'b0;
+  // Send a marker to every slice at once, when a register saw at least 3 credits in every slice a
+  // cycle before: that cycle's lanes took at most 2, so each slice still holds one for the marker.
+  // The marker then starts at registers and does not wait on the credit count.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits_for_marker <= 1'b1;
+    end else begin
+      credits_for_marker <= 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        if ((available[s] + CREDIT_BITS'(credit_return[s])) < CREDIT_BITS'(3)) begin
+          credits_for_marker <= 1'b0;
+        end
       end
     end
   end
