@@ -81,6 +81,7 @@ module omu_dda
   logic step;
   logic [3:0] load_select;
   logic load_select_next;
+  logic load_select_advanced;
   logic in_map_after_step;
   logic finish_after_step;
   logic [2:0] start_axis;
@@ -257,21 +258,37 @@ module omu_dda
     .gated_clk    (walk_clk)
   );
 
-  // A clocked walk starts a ray exactly when none is active or the active one finishes. That
-  // select is kept in four equal registers, one for each group of walk registers, so no wide fan-out
-  // waits on the walk's state; the unit bench checks every copy against !active || finish.
-  assign in_map_after_step = (cell_x_next[9:7] == 3'd0) && (cell_y_next[9:7] == 3'd0) && (cell_z_next[9:7] == 3'd0);
+  // tell from the cell before a step whether the stepped cell lies in the map, without its carry chain
+  function automatic logic in_map_after(input logic signed [9:0] position, input logic moves, input logic down);
+    if (!moves) begin
+      return (position[9:7] == 3'd0);
+    end else if (down) begin
+      return ((position[9:7] == 3'd0) && (position[6:0] != 7'd0)) || (position == 10'sd128);
+    end else begin
+      return ((position[9:7] == 3'd0) && (position[6:0] != 7'd127)) || (position == -10'sd1);
+    end
+  endfunction
+
+  assign in_map_after_step = in_map_after(cell_x, axis_for_cell[0], step_down[0])
+                          && in_map_after(cell_y, axis_for_cell[1], step_down[1])
+                          && in_map_after(cell_z, axis_for_cell[2], step_down[2]);
   assign finish_after_step = (remaining == 10'd1) || ((entered || in_map) && !in_map_after_step);
 
+  // A clocked walk starts a ray exactly when none is active or the active one finishes. That
+  // select is kept in four equal registers, one for each group of walk registers, so no wide fan-out
+  // waits on the walk's state; the unit bench checks every copy against !active || finish. The
+  // select for an advancing walk is worked out first, so the crossbar's grant picks it last.
   always_comb begin
-    if (start) begin
-      load_select_next = (pending_steps == 10'd0);
-    end else if (step) begin
-      load_select_next = finish_after_step;
+    if (pending_valid && (!active || finish)) begin
+      load_select_advanced = (pending_steps == 10'd0);
+    end else if (active && !finish) begin
+      load_select_advanced = finish_after_step;
     end else begin
-      load_select_next = load_select[0];
+      load_select_advanced = load_select[0];
     end
   end
+
+  assign load_select_next = advance ? load_select_advanced : load_select[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -39,6 +39,9 @@ module omu_xbar
   logic [SLICES-1:0][1:0]                   used_last;
   logic                                     marker_last;
   logic [SLICES-1:0][CREDIT_BITS-1:0]       available;
+  logic [SLICES-1:0][1:0]                   taken_last;
+  logic [SLICES-1:0]                        no_credit;
+  logic [SLICES-1:0]                        one_credit;
   logic [1:0]                               rotation;
 
   logic [TRAVERSERS-1:0][2:0]               target;
@@ -120,12 +123,22 @@ module omu_xbar
     end
   end
 
+  // Tell no credit and one credit left by comparing the count with last cycle's lanes, 0 to 2,
+  // rather than through the subtraction; a marker never shares a cycle with lanes
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      taken_last[s] = marker_last ? 2'd1 : used_last[s];
+      no_credit[s] = (credits[s] == CREDIT_BITS'(taken_last[s]));
+      one_credit[s] = (credits[s] == CREDIT_BITS'(taken_last[s]) + CREDIT_BITS'(1));
+    end
+  end
+
   // allow two lanes a slice, fewer for a query or few credits
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (available[s] == 5'd0) begin
+      if (no_credit[s]) begin
         budget[s] = 2'd0;
-      end else if ((available[s] == 5'd1) || query_here[s]) begin
+      end else if (one_credit[s] || query_here[s]) begin
         budget[s] = 2'd1;
       end else begin
         budget[s] = 2'd2;
