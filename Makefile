@@ -7,8 +7,8 @@ SIGNOFF ?= signoff
 SIGNOFF_RUN := $(SIGNOFF) run -j $(TOOL_THREADS)
 SHELL := /bin/bash
 
-.DEFAULT_GOAL := help
-.PHONY: help synth-slice synth-top model bench equiv equiv-slice equiv-slice-synth equiv-top-synth
+.DEFAULT_GOAL := all
+.PHONY: all help synth-slice synth-top model bench equiv equiv-slice equiv-slice-synth equiv-top-synth
 .PHONY: lock design-slice design-top mutants-slice mutants-top early early-slice early-top
 .PHONY: scan-shift-slice scan-shift-top reset-xprop ci signoff signoff-slice signoff-top
 .PHONY: content-stamp-force tools-check
@@ -36,9 +36,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(@F) changed"; fi
 endef
 
+# both levels to GDS with their hand-off views and the layout picture
+all: views-final-slice views-final-top picture-top
+
 help:
-	@echo "targets: synth-slice synth-top model bench place-slice place-top equiv early mutants-slice mutants-top"
-	@echo "         scan-shift-slice scan-shift-top reset-xprop ci signoff"
+	@echo "targets: all synth-slice synth-top model bench place-slice place-top route-slice route-top equiv early"
+	@echo "         mutants-slice mutants-top scan-shift-slice scan-shift-top reset-xprop checks ci signoff"
 
 # check that every tool is installed
 tools-check:
@@ -90,6 +93,9 @@ bench:
 
 # floorplan, scan, placement and later stages
 -include flow/flow.mk
+
+# project checks of the targets that sign-off does not measure
+-include flow/checks.mk
 
 # Start the flow from the netlists above
 build/omu_slice/1_floorplan.stamp: $(SLICE_NETLIST)
@@ -198,13 +204,13 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off of every level and the project's own checks, outside CI
-# The flow ends at global placement for now, so these runs fail on the missing final layout.
-signoff-slice: synth-slice place-slice
+# The slice runs first, since the top's run reads the slice's verdict.
+signoff-slice: views-final-slice
 	$(SIGNOFF_RUN) signoff/omu_slice.toml
 
-signoff-top: synth-top
+signoff-top: views-final-top signoff-slice
 	$(SIGNOFF_RUN) signoff/omu_top.toml
 
-signoff: signoff-slice signoff-top scan-shift-slice scan-shift-top reset-xprop
+signoff: signoff-slice signoff-top scan-shift-slice scan-shift-top reset-xprop checks
 
 content-stamp-force:

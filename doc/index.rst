@@ -13,5 +13,6 @@ slices and updates it from depth rays at 850 MHz in ASAP7.
    bus_plan
    budgets
    integration
+   flow
    design_review
    model_checking

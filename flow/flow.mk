@@ -17,6 +17,20 @@ TOP_SETTINGS := flow/top/settings.tcl
 TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/stations.tcl
 TOP_CLOCK_SCRIPTS := $(TOP_SETTINGS) flow/top/clock_tree.tcl
 
+# Slice views that the top is built on
+# The routed slice's views are the default. CI places the top on the views of
+# the slice's trial tree, which need no routing of the slice.
+SLICE_VIEWS ?= final
+ifeq ($(SLICE_VIEWS),trial)
+SLICE_TOP_LEF := $(SLICE_DIR)/omu_slice_trial.lef
+SLICE_TOP_LIB := $(SLICE_DIR)/omu_slice_trial.lib
+SLICE_TOP_FAST_LIB := $(SLICE_DIR)/omu_slice_trial_fast.lib
+else
+SLICE_TOP_LEF := $(SLICE_DIR)/omu_slice.lef
+SLICE_TOP_LIB := $(SLICE_DIR)/omu_slice_slow.lib
+SLICE_TOP_FAST_LIB := $(SLICE_DIR)/omu_slice_fast.lib
+endif
+
 .PHONY: floorplan-slice place-slice cts-trial-slice views-slice floorplan-check-slice
 .PHONY: floorplan-top place-top cts-top floorplan-check-top
 .PHONY: picture-slice picture-top flow-stamp-force
@@ -24,7 +38,7 @@ TOP_CLOCK_SCRIPTS := $(TOP_SETTINGS) flow/top/clock_tree.tcl
 floorplan-slice: $(SLICE_DIR)/3_scan.odb
 place-slice: $(SLICE_DIR)/4_place.odb
 cts-trial-slice: $(SLICE_DIR)/5_cts_trial.odb
-views-slice: $(SLICE_DIR)/omu_slice.lef
+views-slice: $(SLICE_DIR)/omu_slice_trial.lef
 
 floorplan-top: $(TOP_DIR)/3_scan.odb
 place-top: $(TOP_DIR)/4_place.odb
@@ -34,19 +48,21 @@ floorplan-check-slice: $(SLICE_DIR)/4_place.odb
 	$(PYTHON) scripts/floorplan_check.py slice $(SLICE_DIR)/4_place.def $(SLICE_SETTINGS)
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
-	$(PYTHON) scripts/floorplan_check.py top $(TOP_DIR)/4_place.def $(TOP_SETTINGS) --lef $(SLICE_DIR)/omu_slice.lef
+	$(PYTHON) scripts/floorplan_check.py top $(TOP_DIR)/4_place.def $(TOP_SETTINGS) --lef $(SLICE_TOP_LEF)
 
-# Draw the placed layout, off screen
-picture-slice: $(SLICE_DIR)/4_place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(SLICE_DIR) FLOW_PICTURE_STAGE=4_place \
+# Draw the routed layout of each level, off screen
+# The top's picture is copied to doc/layout.png, which the README shows.
+picture-slice: $(SLICE_DIR)/final.gds
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(SLICE_DIR) FLOW_PICTURE_STAGE=final \
 	  $(OPENROAD) -threads 4 -no_splash -exit flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
-	@echo "picture: $(SLICE_DIR)/4_place.png"
+	@echo "picture: $(SLICE_DIR)/final.png"
 
-picture-top: $(TOP_DIR)/4_place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(TOP_DIR) FLOW_PICTURE_STAGE=4_place \
-	  FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef $(OPENROAD) -threads 4 -no_splash -exit flow/picture.tcl \
+picture-top: $(TOP_DIR)/final.gds
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(TOP_DIR) FLOW_PICTURE_STAGE=final \
+	  FLOW_SLICE_LEF=$(SLICE_TOP_LEF) $(OPENROAD) -threads 4 -no_splash -exit flow/picture.tcl \
 	  > $(TOP_DIR)/logs/picture.log 2>&1
-	@echo "picture: $(TOP_DIR)/4_place.png"
+	cp $(TOP_DIR)/final.png doc/layout.png
+	@echo "picture: $(TOP_DIR)/final.png, copied to doc/layout.png"
 
 # Content stamps: a stage's .stamp changes only when the content of its inputs does
 # Write the stamp of a stage from the sums of its inputs
@@ -64,8 +80,8 @@ define flow_run
 	@echo "flow: $(2) $(6)"
 	@start=$$(date +%s); \
 	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
-	FLOW_STAGE=$(7) FLOW_SLICE_LEF=$(SLICE_DIR)/omu_slice.lef FLOW_SLICE_LIB=$(SLICE_DIR)/omu_slice_trial.lib \
-	FLOW_SLICE_FAST_LIB=$(SLICE_DIR)/omu_slice_trial_fast.lib \
+	FLOW_STAGE=$(7) FLOW_SLICE_LEF=$(SLICE_TOP_LEF) FLOW_SLICE_LIB=$(SLICE_TOP_LIB) \
+	FLOW_SLICE_FAST_LIB=$(SLICE_TOP_FAST_LIB) \
 	SDC_SCAN_ENABLE_FREE=1 $(PNR) $(PNR_OPTIONS) $(5) > $(2)/logs/$(6).log 2>&1 || \
 	{ echo "flow: $(6) failed, see $(2)/logs/$(6).log"; rm -f $(2)/$(6).odb $(2)/$(6).def; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -102,13 +118,13 @@ $(SLICE_DIR)/5_cts_trial.odb: $(SLICE_DIR)/5_cts_trial.stamp
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/5_cts_trial.odb flow-stamp-force
 	$(call flow_stamp,flow/write_views.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/5_cts_trial.odb)
 # Write the slow views and then the fast timing view, one corner a session
-$(SLICE_DIR)/omu_slice.lef: $(SLICE_DIR)/views.stamp
+$(SLICE_DIR)/omu_slice_trial.lef: $(SLICE_DIR)/views.stamp
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/write_views.tcl,views,views)
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/write_views.tcl,views_fast,views_fast)
 
 # Top stages, on the slice's abstract
-$(TOP_DIR)/1_floorplan.stamp: $(SLICE_DIR)/omu_slice.lef flow-stamp-force
-	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/omu_slice.lef $(SLICE_DIR)/omu_slice_trial.lib $(wildcard $(SLICE_DIR)/omu_slice_trial_fast.lib))
+$(TOP_DIR)/1_floorplan.stamp: $(SLICE_TOP_LEF) $(SLICE_TOP_LIB) flow-stamp-force
+	$(call flow_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_TOP_LEF) $(SLICE_TOP_LIB) $(SLICE_TOP_FAST_LIB))
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/floorplan.tcl,1_floorplan,floorplan)
 
@@ -123,13 +139,20 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/scan.tcl,3_scan,scan)
 
 $(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_scan.odb flow-stamp-force
-	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb)
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb $(SLICE_TOP_LIB) $(SLICE_TOP_FAST_LIB))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/place.tcl,4_place,place)
 
 $(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_place.odb flow-stamp-force
-	$(call flow_stamp,$(FLOW_COMMON) $(TOP_CLOCK_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/4_place.odb)
+	$(call flow_stamp,$(FLOW_COMMON) $(TOP_CLOCK_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/4_place.odb $(SLICE_TOP_LIB) $(SLICE_TOP_FAST_LIB))
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/top/clock_tree.tcl,5_cts,cts)
 
 flow-stamp-force:
+
+# Clock tree, routing and hand-off of the slice
+-include flow/route.mk
+
+# Views written together with another
+$(SLICE_DIR)/omu_slice_trial.lib $(SLICE_DIR)/omu_slice_trial_fast.lib: $(SLICE_DIR)/omu_slice_trial.lef ;
+$(SLICE_DIR)/omu_slice.lef $(SLICE_DIR)/omu_slice_typical.lib $(SLICE_DIR)/omu_slice_fast.lib: $(SLICE_DIR)/omu_slice_slow.lib ;

@@ -14,6 +14,9 @@ if {$level eq "top"} {
   fence_top_logic
 }
 
+# Buffer every port but the clock, so that no port meets logic directly
+buffer_ports
+
 # Place for wire length to order the scan chains
 global_placement -density $place_density
 if {$level eq "slice"} {

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # Write the abstract with every routing layer closed over the core
 if {$single_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $results_dir/${design}_trial.lef
 }
 
 # Write the timing model of this corner

@@ -57,13 +57,18 @@ set insertion_limit_ps 230
 set tree_setup_margin 0
 set tree_hold_margin 10
 
+# Routing repair
+set route_design_repair 1
+
 # Floorplan details
 set core_margin {0 0 0 0}
 # Macros sit on a 2.16 um grid in y, where rows (0.27) and M4 tracks (0.048)
 # meet, so the SRAMs' M4 pins lie on tracks.
 set macro_x_step 0.054
 set macro_y_step 2.16
-set macro_halo 2.0
+# A halo of 2 um left the router a short at the top corner of the channel
+# beside a bank's pin edge, which routing its nets again did not clear
+set macro_halo 3.0
 # Bitmap west edge, east of the slice centre
 set bitmap_offset 36.0
 set pin_tracks {offset 0.012 pitch 0.048}
@@ -92,3 +97,9 @@ lappend pin_groups [list scan_en [expr {$centre + 2.0}] [expr {$centre + 3.0}]]
 lappend pin_groups [list req_lane0* [expr {$centre - 82.0}] [expr {$centre - 43.0}]]
 lappend pin_groups [list req_lane1* [expr {$centre - 43.0}] [expr {$centre - 4.0}]]
 lappend pin_groups [list rsp_* [expr {$centre + 6.0}] [expr {$centre + 50.0}]]
+
+# Timing ECO on the routed database, slack margins in ps
+# Flat timing reads hold inside a slice a few ps worse than the slice alone,
+# so hold keeps 10 ps in hand.
+set eco_setup_margin 0
+set eco_hold_margin 10

@@ -109,3 +109,15 @@ set insertion_limit_ps 350
 # Slack margins of the repair behind the tree, ps
 set tree_setup_margin 0
 set tree_hold_margin 10
+
+# Routing repair
+# Design repair on the global routes found 6,237 long wires and 5 slew misses,
+# and its 21,819 buffers overflowed the central channel, where the placed
+# top already met setup; the placement's design repair stands.
+set route_design_repair 0
+
+# Timing ECO on the routed database, slack margins in ps
+# Flat timing reads hold inside a slice a few ps worse than the slice alone,
+# so hold keeps 10 ps in hand.
+set eco_setup_margin 0
+set eco_hold_margin 10

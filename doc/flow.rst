@@ -1,0 +1,100 @@
+Layout flow
+===========
+
+Both levels are built by make from the synthesized netlists, one stage
+script at a time. Each stage reads the previous stage's checkpoint and
+writes its own database and DEF under ``build/omu_slice`` or
+``build/omu_top``. A stage runs again only when the content of its
+inputs changes, so you can edit one stage's script or settings and
+restart from there. The settings of each level are in
+``flow/slice/settings.tcl`` and ``flow/top/settings.tcl``, in the order
+of the stages.
+
+Stages
+------
+
+===========  ===================  ==================================================
+Checkpoint   Script               Work
+===========  ===================  ==================================================
+1_floorplan  floorplan.tcl        outline, macros placed by query, pins by interface,
+                                  taps
+2_pdn        pdn.tcl              supply grid
+3_scan       scan.tcl             scan flop swap
+4_place      place.tcl            port buffers, placement, scan chains stitched by
+                                  location, design repair, setup and hold repair
+5_cts        cts.tcl (slice),     clock tree, SRAM clock leaves, repair behind the
+             top/clock_tree.tcl   tree; the top's spine and branches are scripted
+6_1_global   route.tcl            global routing, repair on global routes, judged
+                                  before any detailed routing
+6_route      route.tcl            detailed routing, antenna check, extraction
+6_2_eco      eco.tcl              timing ECO on the routed database
+final        finish.tcl           fill, final database, netlist and GDS stream
+===========  ===================  ==================================================
+
+``make route-slice`` stops after detailed routing, and ``make
+views-final-slice`` and ``make views-final-top`` go on to the hand-off
+views. ``make`` builds both levels to their views and draws the top's
+layout into ``doc/layout.png``.
+
+Each stage stops on a fault that a later stage can't mend: an open
+supply pin, overflow after global routing, a router violation or an
+antenna violation after detailed routing.
+
+Timing modes in the flow
+------------------------
+
+The flow reads the func SDC with ``scan_en`` free, so that shift paths
+get hold repair. Setup repair and every timing report hold ``scan_en``
+low, as the func mode does, because setup from ``scan_en`` into the
+slices' scan enable trees takes far longer than a func cycle and is
+timed only in the shift mode at 10 ns. Hold repair runs with no setup
+check from ``scan_en``, or it would take its own buffers back. Setup and
+hold are repaired at the slow and fast corners together.
+
+Routing
+-------
+
+Slice signals are routed on M2 to M5 and the top's on M2 to M7, with
+clocks on M4 and above. No global routing capacity is held back.
+Nets named in a marker that the router leaves after its last pass are
+taken up and routed once more. A spacing marker between the abstracts
+of two abutting SRAMs, with no wire in it, comes from the floorplan
+and is listed in the stage's log.
+
+Design repair on the global routes runs at the slice only. At the top
+it buffered more than 6,000 wires for 5 slew misses, and the new
+buffers overflowed the central channel, while the placed top already
+met setup.
+
+ECO
+---
+
+The ECO stage extracts the routed wires, repairs setup and then hold
+with a margin of 10 ps, and legalizes the new and resized cells with
+every other cell locked. It takes up the wires of each net on a new,
+resized or moved cell, and routes those nets again in detail. The
+hold margin covers the few ps by which flat timing reads hold inside a
+slice worse than the slice alone.
+
+GDS
+---
+
+The final DEF is streamed with the kit's cell layouts by
+``flow/stream_gds.py``. At the top, each slice cell is filled from the
+slice's own GDS, and its via cells are renamed, so that none can stand
+in for a top via of the same name. The kit ships no layout of the SRAMs,
+so they stay black boxes in both GDS files.
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` writes each corner's SPEF and timing model in a
+session with that corner alone, from an SDC without port drivers,
+because a view written with several corners loaded takes the slow
+clock-to-output into its fast arcs. The top reads the slice's view of
+the same corner. The abstract is written once, with every routing layer
+closed over the core.
+
+The slice's trial views (``make views-slice``) come from its trial tree
+and let you place the top before the slice is routed
+(``SLICE_VIEWS=trial``).
