@@ -107,8 +107,11 @@ proc stitch_scan_chains {chains tail_instance report_file} {
     set east [lsort -integer -increasing -index 2 [lrange $strip $half end]]
     set order [concat $west $east]
 
-    # Connect each scan input to the one before
-    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Start the chain at a buffer on its scan input port
+    # Chains are stitched after the ports were buffered, and sign-off wants a
+    # buffer between every port and its logic.
+    set previous_net [port_buffer $block [[$block findBTerm "scan_in\[$chain\]"] getNet] \
+      scan_in_buffer_$chain [lindex $order 0 0]]
     set names {}
     foreach item $order {
       set flop [$block findInst [lindex $item 0]]
@@ -130,6 +133,9 @@ proc stitch_scan_chains {chains tail_instance report_file} {
     }
     set old_net [$tail getNet]
     $tail disconnect
+    if {$tail_instance eq ""} {
+      set previous_net [port_buffer $block $previous_net scan_out_buffer_$chain [lindex $order end 0]]
+    }
     $tail connect $previous_net
     remove_dead_ties $old_net
 
@@ -137,6 +143,18 @@ proc stitch_scan_chains {chains tail_instance report_file} {
   }
   close $report
   puts "scan: stitched $count flops into $chains chains"
+}
+
+# Give the output net of a new buffer on a net, placed at a flop
+proc port_buffer {block net name flop_name} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[$block findInst $flop_name] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # Remove a net that drives nothing any more, with the tie cells on it
