@@ -17,5 +17,5 @@ if {[info exists ::env(FLOW_SLICE_LEF)] && [file exists $::env(FLOW_SLICE_LEF)]}
 read_def $results_dir/$stage.def
 
 # Draw cells, macros and pins, without the supply nets that would hide them
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution $::env(FLOW_PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $results_dir/$stage.png
