@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops to scan flops and stitches the 16 chains after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["req_lane1[28]", "req_lane1[29]"]
+reason = "lane 1 never carries a marker kind, and its update, query and clamp payloads end at bit 27, so payload bits 29:28 of lane 1 are always zero and read by nothing"
