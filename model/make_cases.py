@@ -21,9 +21,15 @@ OP_STATUS = 3
 OP_RESET = 4
 OP_END = 5
 OP_CHECK_NOW = 6
+OP_PACE = 7
 
 GROUP_LIMIT_WORKLOAD = 900
 PRUNE_PASSES = 7
+BACKLOG_SPLITS = 16
+PRUNE_SPACING = 9
+PRUNE_MARGIN = 64
+ISOLATED_GROUPS = 940
+BURST_SENSORS = 6
 
 
 def position(cell):
@@ -46,6 +52,17 @@ def interleave_by_slice(cells):
             if queue:
                 ordered.append(queue.pop(0))
     return ordered
+
+
+def subvolume_cells(offset):
+    """One cell in each of the 64 subvolumes, at the same place inside each"""
+    return [(32 * sx + offset[0], 32 * sy + offset[1], 32 * sz + offset[2])
+            for sz in range(4) for sy in range(4) for sx in range(4)]
+
+
+def slice_cell(slice_index, bits):
+    """Map cell of slice slice_index from per-axis bits {6, 4:0}; bit 5 is the slice's"""
+    return tuple((bits[axis] & 0x5F) | (((slice_index >> axis) & 1) << 5) for axis in range(3))
 
 
 class CaseBuilder:
@@ -111,6 +128,10 @@ class CaseBuilder:
     def frame_end(self):
         self.send(omu.encode_frame_end())
 
+    def pace(self, cycles):
+        """Space the following ray packets at least this many cycles apart"""
+        self.commands.append((OP_PACE, cycles))
+
     def reserved(self, payload):
         """Send a packet of the reserved kind, which the unit discards"""
         self.send((omu.PACKET_RESERVED << 126) | (payload & ((1 << 126) - 1)))
@@ -162,8 +183,12 @@ class CaseBuilder:
     def _synchronize(self):
         self.model.touched_since_sync = set()
 
-    def status(self):
-        """Status query whose expectation the model derives"""
+    def status(self, note=True, pruned=False):
+        """Status query whose expectation the model derives
+
+        With pruned set, a slice is expected clear when its peak group count with every prune
+        committed stays PRUNE_MARGIN groups below the limit.
+        """
         if self.model.pending:
             raise RuntimeError(f"{self.name}: status with an open frame")
         set_mask = 0
@@ -171,16 +196,25 @@ class CaseBuilder:
         for slice_index, tree in enumerate(self.model.trees):
             if tree.drops > 0:
                 set_mask |= 1 << slice_index
+            elif pruned and tree.peak + PRUNE_MARGIN <= omu.GROUPS_PER_SLICE:
+                clear_mask |= 1 << slice_index
             elif len(tree.positions) <= omu.GROUPS_PER_SLICE:
                 clear_mask |= 1 << slice_index
             else:
                 raise RuntimeError(f"{self.name}: slice {slice_index} may or may not drop")
         full = int(self.model.map_full())
         zero = int(not self.model.map_full())
-        data = set_mask | (clear_mask << 8) | (full << 16) | (zero << 17)
+
+        # A dropped update leaves at most four of its groups unbuilt, so a full slice has
+        # dropped at least a quarter of its excess in any order
+        saturated = int(full and all(
+            (len(tree.positions) - omu.GROUPS_PER_SLICE) >= 4 * omu.DROP_SATURATION
+            for tree in self.model.trees if tree.drops > 0))
+        data = set_mask | (clear_mask << 8) | (full << 16) | (zero << 17) | (saturated << 18)
         self.commands.append((OP_STATUS, data))
-        self.notes.append(f"status: full slices {set_mask:08b}, clear slices {clear_mask:08b}, "
-                          f"map full {full}, drops all zero {zero}")
+        if note:
+            self.notes.append(f"status: full slices {set_mask:08b}, clear slices {clear_mask:08b}, "
+                              f"map full {full}, drops all zero {zero}, full slices saturated {saturated}")
         self._synchronize()
         return set_mask
 
@@ -373,7 +407,9 @@ def case_config():
         "frames back to back, a clamp limit reached across two frames, mixed hits and misses",
         "with both limits reached inside one frame (with reserved packets between the rays),",
         "stored values left above a lowered limit, and a negative hit with a positive miss",
-        "increment. Each check follows a frame end.",
+        "increment. Each check follows a frame end. Then, for one slice at a time and twice over,",
+        "a backlog of splits with a configuration and three frame ends behind it and hits after",
+        "them, and bursts of rays from a few sensor cells into one slice at a time.",
     ])
     z = 10
 
@@ -439,6 +475,54 @@ def case_config():
     forward(40)
     case.frame_end()
     case.check([cell for y in (40, 48) for cell in row_cells(y, z, 19, 27)])
+
+    # Build a backlog of splits in one slice at a time, then send a configuration and three
+    # frame ends while it drains, and hits after them that must use the new hit increment. The
+    # second pass runs four markers later, so each slice meets the markers at other counts.
+    generator = random.Random(47)
+    unused = [[(x, y, z) for z in range(8) for y in range(8) for x in range(8)
+               if omu.slice_of((x * 16, y * 16, z * 16)) == slice_index] for slice_index in range(omu.SLICES)]
+    for cubes in unused:
+        generator.shuffle(cubes)
+    backlog = []
+    for marker_pass in range(2):
+        if marker_pass:
+            for _ in range(4):
+                case.frame_end()
+        for slice_index in range(omu.SLICES):
+            case.config(hit=218)
+            cells = []
+            for _ in range(BACKLOG_SPLITS + 4):
+                cube = unused[slice_index].pop()
+                cells.append(tuple(16 * cube[axis] + 4 + generator.randrange(8) for axis in range(3)))
+            for cell in cells[:BACKLOG_SPLITS]:
+                case.ray_cells(centre(cell), centre(cell))
+            case.config(hit=120)
+            for _ in range(3):
+                case.frame_end()
+            for cell in cells[BACKLOG_SPLITS:]:
+                case.ray_cells(centre(cell), centre(cell))
+            case.frame_end()
+            backlog.extend(cells)
+    case.check(interleave_by_slice(backlog))
+
+    # Load one slice at a time with rays from a few sensor cells, so updates to one voxel
+    # meet in the crossbar and in a full window, while queries of its backlog voxels take
+    # bank slots
+    case.config(hit=218, miss=-102)
+    burst = []
+    for slice_index in range(omu.SLICES):
+        before = set(case.touched)
+        case.check_now([cell for cell in backlog if omu.slice_of(cell) == slice_index])
+        for _ in range(BURST_SENSORS):
+            cube = unused[slice_index].pop()
+            sensor = tuple(16 * cube[axis] + 8.5 for axis in range(3))
+            for _ in range(5):
+                end = tuple(sensor[axis] + generator.uniform(-6.5, 6.5) for axis in range(3))
+                case.ray_cells(sensor, end)
+        case.frame_end()
+        burst.extend(sorted(case.touched - before))
+    case.check(interleave_by_slice(burst))
     case.end()
     return case
 
@@ -447,7 +531,11 @@ def case_origin():
     case = CaseBuilder("origin", [
         "A wall stored at map x = 100, then a configuration with a new origin (x moved by 32 voxels)",
         "and new increments in the middle of a frame. Old voxels must read unknown and the same",
-        "world rays must land 32 cells lower in x, with the new increments.",
+        "world rays must land 32 cells lower in x, with the new increments. One voxel in each",
+        "subvolume must read unknown after the change. Then rounds of aliased pairs in slice 0,",
+        "each under a fresh origin: a voxel in every 4-cube of a 16-cube is hit in two frames,",
+        "then a partner that differs in one address bit (bit 3 or 4 of an axis or a subtree",
+        "bit, each way) is hit once, and the partners must read one hit.",
     ])
     wall = []
     free = []
@@ -464,12 +552,15 @@ def case_origin():
             wall.append((100, y, z))
             free.extend((x, y, z) for x in range(80, 100))
 
-    # frames 1 and 2 store the wall with the default origin
+    # frames 1 and 2 store the wall with the default origin, and one voxel in every subvolume
     world_rays()
     case.frame_end()
     world_rays()
+    corners = subvolume_cells((3, 5, 7))
+    for cell in corners:
+        case.ray_cells(centre(cell), centre(cell))
     case.frame_end()
-    case.check(interleave_by_slice(wall + free[::3] + [(101, 60, 30), (79, 60, 30)]))
+    case.check(interleave_by_slice(wall + free[::3] + [(101, 60, 30), (79, 60, 30)] + corners))
 
     # frame 3 changes the origin in the middle
     world_rays()
@@ -478,7 +569,7 @@ def case_origin():
     case.frame_end()
     moved_wall = [(x - 32, y, z) for x, y, z in wall]
     moved_free = [(x - 32, y, z) for x, y, z in free]
-    case.check(interleave_by_slice(wall + free[::4] + moved_wall + moved_free[::2]))
+    case.check(interleave_by_slice(wall + free[::4] + moved_wall + moved_free[::2] + corners))
     case.status()
 
     # frame 4 uses a negative origin
@@ -488,15 +579,68 @@ def case_origin():
     shifted_wall = [(x + 20, y - 10, z + 5) for x, y, z in wall]
     shifted_free = [(x + 20, y - 10, z + 5) for x, y, z in free]
     case.check(interleave_by_slice(shifted_wall + shifted_free[::3] + moved_wall + wall))
+
+    # Aliased pairs in slice 0, each round under a fresh origin. A table that keeps
+    # groups by part of the voxel address and mistook the partner for the first
+    # voxel would land the partner's hit on the first voxel.
+    generator = random.Random(53)
+    rounds = 0
+    for axis, bit in ALIAS_BITS:
+        for direction in (0, 1):
+            rounds += 1
+            case.config(origin=(rounds, 0, 0))
+            first, partner = alias_pairs(generator, axis, bit, direction)
+            for cell in first:
+                case.ray_cells(centre(cell), centre(cell))
+            case.frame_end()
+            for cell in first:
+                case.ray_cells(centre(cell), centre(cell))
+            case.frame_end()
+            case.status(note=False)
+            for cell in partner:
+                case.ray_cells(centre(cell), centre(cell))
+            case.frame_end()
+            case.check(partner + first[::8])
+    case.notes.append(f"{rounds} rounds of aliased pairs in slice 0")
     case.end()
     return case
+
+
+# address bits (axis, bit) flipped between aliased voxels; bit 6 is the subtree's
+ALIAS_BITS = [(axis, bit) for bit in (3, 4, 6) for axis in range(3)]
+
+
+def alias_pairs(generator, axis, bit, direction):
+    """Voxels of slice 0 in every 4-cube of a 16-cube, bit of axis at direction, and partners"""
+    free = [(free_axis, free_bit) for free_bit in (2, 3) for free_axis in range(3)
+            if (free_axis, free_bit) != (axis, bit)]
+    base = [generator.randrange(128) for _ in range(3)]
+    first = []
+    partner = []
+    for combination in range(1 << len(free)):
+        bits = list(base)
+        for position, (free_axis, free_bit) in enumerate(free):
+            value = (combination >> position) & 1
+            bits[free_axis] = (bits[free_axis] & ~(1 << free_bit)) | (value << free_bit)
+        for low_axis in range(3):
+            bits[low_axis] = (bits[low_axis] & ~3) | generator.randrange(4)
+        bits[axis] = (bits[axis] & ~(1 << bit)) | (direction << bit)
+        first.append(slice_cell(0, bits))
+        flipped = list(bits)
+        flipped[axis] ^= 1 << bit
+        partner.append(slice_cell(0, flipped))
+    return first, partner
 
 
 def case_mapfull():
     case = CaseBuilder("mapfull", [
         "Single-voxel hits in scattered 8-cubes of slice 0 need more than 1,024 groups, so the",
         "slice drops updates. A map clear (origin change) clears the map, every map-full flag,",
-        "stat_map_full and every drop count, as a reset does; the last status expects all clear.",
+        "stat_map_full and every drop count, as a reset does. Then every slice overflows at once,",
+        "with 400 scattered hits each, and a second clear that must leave all clear. Last, every",
+        "2-cube of a 16-cube of slice 0 is split and pruned, with the ray packets spaced so each",
+        "prune can commit, and isolated voxels fill the slice to 940 groups, which fit only if the",
+        "pruned groups came back; the slice must not drop.",
     ])
     generator = random.Random(23)
     case.status()
@@ -538,6 +682,63 @@ def case_mapfull():
     case.frame_end()
     case.check(interleave_by_slice(small + [(1, 1, 1), (64, 64, 64)]))
     case.status()
+
+    # overflow every slice at once, then clear again
+    case.config(origin=(0, 0, 0))
+    streams = []
+    for slice_index in range(omu.SLICES):
+        cubes = [(x, y, z) for z in range(16) for y in range(16) for x in range(16)
+                 if omu.slice_of((x * 8, y * 8, z * 8)) == slice_index]
+        generator.shuffle(cubes)
+        streams.append([tuple(8 * cube[axis] + generator.randrange(8) for axis in range(3)) for cube in cubes[:400]])
+    for cells in zip(*streams):
+        for cell in cells:
+            case.ray_cells(centre(cell), centre(cell))
+    case.frame_end()
+    full = case.status()
+    if full != (1 << omu.SLICES) - 1:
+        raise RuntimeError(f"mapfull: expected every slice to drop, model gives {full:08b}")
+    case.notes.append("drops per slice in the model's order "
+                      + " ".join(str(tree.drops) for tree in case.model.trees))
+    case.config(origin=(1, 0, 0))
+    case.frame_end()
+    case.status()
+
+    # Split and prune every 2-cube of a 16-cube of slice 0 once. The four rays of a 2-cube
+    # are spaced so that each prune finds the prune engine free, and the 2-cubes of one
+    # 4-cube lie far apart in the stream, so no prune meets another update of its parent.
+    case.config(origin=(2, 0, 0))
+    pairs = [(x, y, z) for z in range(0, 16, 2) for y in range(0, 16, 2) for x in range(0, 16, 2)]
+    pairs.sort(key=lambda cell: ((cell[0] >> 1) & 1, (cell[1] >> 1) & 1, (cell[2] >> 1) & 1,
+                                 cell[0] >> 2, cell[1] >> 2, cell[2] >> 2))
+    case.pace(PRUNE_SPACING)
+    for x, y, z in pairs:
+        for dz in (0, 1):
+            for dy in (0, 1):
+                case.ray_cells((x + 0.5, y + dy + 0.5, z + dz + 0.5), (x + 2.5, y + dy + 0.5, z + dz + 0.5),
+                               max_range=True)
+    case.pace(0)
+    case.frame_end()
+    pruned_groups = case.model.trees[0].groups
+
+    # fill slice 0 with isolated voxels, which fit only if the pruned groups came back
+    isolated = []
+    cubes = [(x, y, z) for z in range(8) for y in range(8) for x in range(8)
+             if omu.slice_of((x * 16, y * 16, z * 16)) == 0 and (x, y, z) != (0, 0, 0)]
+    generator.shuffle(cubes)
+    while case.model.trees[0].groups < ISOLATED_GROUPS:
+        cube = cubes[len(isolated) % len(cubes)]
+        corner = len(isolated) // len(cubes)
+        cell = (16 * cube[0] + 8 * (corner & 1) + generator.randrange(4),
+                16 * cube[1] + 4 * ((corner >> 1) & 1) + generator.randrange(4),
+                16 * cube[2] + 4 * ((corner >> 2) & 1) + generator.randrange(4))
+        case.ray_cells(centre(cell), centre(cell))
+        isolated.append(cell)
+    case.frame_end()
+    case.status(pruned=True)
+    case.check(interleave_by_slice(isolated[::3] + pairs[::16]))
+    case.notes.append(f"the pruned 16-cube keeps {pruned_groups} groups in slice 0, and {len(isolated)} isolated "
+                      f"voxels bring it to {case.model.trees[0].groups}")
     case.end()
     return case
 
@@ -546,8 +747,16 @@ def case_queries():
     case = CaseBuilder("queries", [
         "Updates stream into slice 3 while CHECK_NOW blocks query, back to back, voxels of slice 3",
         "written in the first frame and untouched afterwards. Right after each block starts, rays",
-        "update the queried voxels' siblings in the same 2-cubes (odd z).",
+        "update the queried voxels' siblings in the same 2-cubes (odd z). First, one voxel of",
+        "every 16-cube of the empty map is queried, so every root entry of every slice reads",
+        "unknown.",
     ])
+
+    # query every root entry of the empty map
+    generator = random.Random(37)
+    cubes = [(16 * x + generator.randrange(16), 16 * y + generator.randrange(16), 16 * z + generator.randrange(16))
+             for z in range(8) for y in range(8) for x in range(8)]
+    case.check(interleave_by_slice(cubes))
 
     # frame 1 writes rows of slice 3
     written = []
@@ -756,6 +965,7 @@ def case_reset():
     case = CaseBuilder("reset", [
         "Traffic under a changed configuration, a reset in the middle of a frame, new traffic",
         "under the default configuration and a check, then a one-cycle reset and a second round.",
+        "Before each reset one voxel in every subvolume is hit, and reads unknown after it.",
     ])
 
     # traffic before the reset, with a changed configuration
@@ -764,6 +974,9 @@ def case_reset():
     for y in range(10, 20):
         case.ray_cells((70.5, y + 0.5, 12.5), (90.5, y + 0.5, 12.5))
         before.extend((x, y, 12) for x in range(70, 91))
+    corners = subvolume_cells((3, 5, 7))
+    for cell in corners:
+        case.ray_cells(centre(cell), centre(cell))
     case.frame_end()
     for y in range(20, 30):
         case.ray_cells((70.5, y + 0.5, 12.5), (90.5, y + 0.5, 12.5))
@@ -775,17 +988,20 @@ def case_reset():
         case.ray_cells((80.5, y + 0.5, 12.5), (95.5, y + 0.5, 12.5))
         after.extend((x, y, 12) for x in range(80, 96))
     case.frame_end()
-    case.check(interleave_by_slice(after[::2] + before[::4]))
+    case.check(interleave_by_slice(after[::2] + before[::4] + corners))
     case.status()
 
     # second round after a one-cycle reset
     for y in range(30, 34):
         case.ray_cells((10.5, y + 0.5, 100.5), (30.5, y + 0.5, 100.5))
+    corners = subvolume_cells((9, 11, 13))
+    for cell in corners:
+        case.ray_cells(centre(cell), centre(cell))
     case.reset(1)
     for y in range(31, 33):
         case.ray_cells((12.5, y + 0.5, 100.5), (20.5, y + 0.5, 100.5))
     case.frame_end()
-    case.check([(x, y, 100) for y in range(30, 34) for x in range(10, 31)] + after[::5])
+    case.check([(x, y, 100) for y in range(30, 34) for x in range(10, 31)] + after[::5] + corners)
     case.end()
     return case
 
@@ -852,6 +1068,8 @@ def replay(directory, name):
                 errors.append(f"command {command_number}: drop counts expected zero, model drops")
         elif op == OP_RESET:
             model.reset()
+        elif op == OP_PACE:
+            pass
         elif op == OP_END:
             ended = True
             break

@@ -18,6 +18,7 @@ module omu_top_tb;
   localparam logic [3:0] OP_RESET = 4'd4;
   localparam logic [3:0] OP_END = 4'd5;
   localparam logic [3:0] OP_CHECK_NOW = 4'd6;
+  localparam logic [3:0] OP_PACE = 4'd7;
 
   // bench timing, in clk cycles
   localparam int START_RESET_CYCLES = 10;
@@ -36,8 +37,15 @@ module omu_top_tb;
   // ready, so no ready can rise within that many edges of the release.
   localparam int READY_HOLD_EDGES = BITMAP_WORDS;
 
+  // A query taken by an idle unit sits in the crossbar output register and in
+  // the two stations of its request link, so stat_idle must read low for at
+  // least that many cycles in a row (bus plan, Links and stations).
+  localparam int LINK_BUSY_CYCLES = 3;
+  localparam int LONE_QUERY_WINDOW = 16;
+
   typedef struct packed {
     logic        mark;
+    logic [7:0]  spacing;
     logic [31:0] line;
     logic [127:0] data;
   } packet_t;
@@ -53,6 +61,7 @@ module omu_top_tb;
     logic [7:0]         full_set;
     logic [7:0]         full_clear;
     logic               drops_zero;
+    logic               drops_saturated;
     logic [31:0]        line;
   } query_t;
 
@@ -135,6 +144,8 @@ module omu_top_tb;
   int cycle;
   int last_progress;
   int last_ray_cycle;
+  int last_offer_cycle;
+  int pace_cycles;
   int rays_sent;
   int rays_accepted;
   int queries_accepted;
@@ -152,6 +163,12 @@ module omu_top_tb;
   int long_stall_blocked;
   int long_stall_accepted;
   int unsigned random_state;
+
+  // lone query watch
+  int lone_left;
+  int lone_run;
+  int lone_longest;
+  int lone_checked;
 
   // throughput window
   logic mark_armed;
@@ -282,6 +299,8 @@ module omu_top_tb;
     cycle = 0;
     last_progress = 0;
     last_ray_cycle = 0;
+    last_offer_cycle = 0;
+    pace_cycles = 0;
     rays_sent = 0;
     rays_accepted = 0;
     queries_accepted = 0;
@@ -296,6 +315,10 @@ module omu_top_tb;
     long_stall_done = 1'b0;
     long_stall_blocked = 0;
     long_stall_accepted = 0;
+    lone_left = 0;
+    lone_run = 0;
+    lone_longest = 0;
+    lone_checked = 0;
     mark_armed = 1'b0;
     mark_seen = 1'b0;
     window_open = 1'b0;
@@ -374,6 +397,26 @@ module omu_top_tb;
     progress = 1'b0;
     releasing = 1'b0;
 
+    // follow stat_idle behind a lone query, and give up on other traffic
+    if (lone_left > 0) begin
+      if ((ray_valid && ray_ready) || (qry_req_valid && qry_req_ready) || !rst_n) begin
+        lone_left = 0;
+      end else begin
+        lone_run = (stat_idle === 1'b0) ? lone_run + 1 : 0;
+        if (lone_run > lone_longest) begin
+          lone_longest = lone_run;
+        end
+        lone_left--;
+        if (lone_left == 0) begin
+          lone_checked++;
+          if (lone_longest < LINK_BUSY_CYCLES) begin
+            fail($sformatf("stat_idle was low for %0d cycles in a row behind a lone query, expected at least %0d",
+                           lone_longest, LINK_BUSY_CYCLES));
+          end
+        end
+      end
+    end
+
     // ray transfer
     if (ray_valid && ray_ready && rst_n) begin
       rays_accepted++;
@@ -393,6 +436,11 @@ module omu_top_tb;
 
     // query transfer
     if (qry_req_valid && qry_req_ready && rst_n) begin
+      if (stat_idle === 1'b1 && expected.size() == 0 && !ray_pending && ray_queue.size() == 0 && query_queue.size() == 0) begin
+        lone_left = LONE_QUERY_WINDOW;
+        lone_run = 0;
+        lone_longest = 0;
+      end
       queries_accepted++;
       query_pending = 1'b0;
       progress = 1'b1;
@@ -456,6 +504,9 @@ module omu_top_tb;
           if (front.full_clear[slice] && slice_status[5] !== 1'b0) begin
             fail($sformatf("status: slice %0d map-full flag set, expected clear (status %h)", slice, qry_rsp_data[47:0]));
           end
+          if (front.drops_saturated && front.full_set[slice] && slice_status[4:0] !== 5'd31) begin
+            fail($sformatf("status: slice %0d drop count %0d, expected saturated at 31 (status %h)", slice, slice_status[4:0], qry_rsp_data[47:0]));
+          end
           if (front.drops_zero && slice_status[4:0] !== 5'd0) begin
             fail($sformatf("status: slice %0d drop count %0d, expected 0 (status %h)", slice, slice_status[4:0], qry_rsp_data[47:0]));
           end
@@ -507,9 +558,10 @@ module omu_top_tb;
     if (reset_left > 0 || reset_request > 0 || (!rst_n && !releasing)) begin
       ray_valid <= 1'b0;
     end else if (!ray_pending) begin
-      if (ray_queue.size() > 0 && (releasing || !chance(gap_percent))) begin
+      if (ray_queue.size() > 0 && (releasing || !chance(gap_percent)) && cycle - last_offer_cycle >= int'(ray_queue[0].spacing)) begin
         ray_current = ray_queue.pop_front();
         ray_pending = 1'b1;
+        last_offer_cycle = cycle;
         ray_valid <= 1'b1;
         ray_data <= ray_current.data;
       end else begin
@@ -699,7 +751,7 @@ module omu_top_tb;
 
   // Queue one status query
   task automatic queue_status(input logic [7:0] full_set, input logic [7:0] full_clear, input logic drops_zero,
-                              input logic after_reset);
+                              input logic drops_saturated, input logic after_reset);
     query_t query;
 
     query = '0;
@@ -708,6 +760,7 @@ module omu_top_tb;
     query.full_set = full_set;
     query.full_clear = full_clear;
     query.drops_zero = drops_zero;
+    query.drops_saturated = drops_saturated;
     query.line = command_index + 1;
     query_queue.push_back(query);
   endtask
@@ -765,7 +818,7 @@ module omu_top_tb;
           while (ray_queue.size() >= RAY_LOOKAHEAD || reset_left > 0 || reset_request > 0) begin
             @(negedge clk);
           end
-          ray_queue.push_back('{mark: mark_armed, line: command_index + 1, data: data});
+          ray_queue.push_back('{mark: mark_armed, spacing: 8'(pace_cycles), line: command_index + 1, data: data});
           mark_armed = 1'b0;
           rays_sent++;
           send_count++;
@@ -786,6 +839,11 @@ module omu_top_tb;
           show_progress("check block started without waiting");
         end
 
+        OP_PACE: begin
+          pace_cycles = int'(data[7:0]);
+          show_progress($sformatf("ray packets at least %0d cycles apart", pace_cycles));
+        end
+
         OP_MARK: begin
           if (mark_seen) begin
             fail("second MARK in one case");
@@ -801,7 +859,7 @@ module omu_top_tb;
           if (stat_map_full !== data[16]) begin
             fail($sformatf("stat_map_full is %b, expected %b", stat_map_full, data[16]));
           end
-          queue_status(data[7:0], data[15:8], data[17], 1'b0);
+          queue_status(data[7:0], data[15:8], data[17], data[18], 1'b0);
           wait_responses();
           show_progress($sformatf("status passed (map full %b)", data[16]));
         end
@@ -819,11 +877,11 @@ module omu_top_tb;
           // offer the next packet and a status query in the first cycle after reset
           if (commands[command_index + 1][131:128] === OP_SEND) begin
             command_index++;
-            ray_queue.push_back('{mark: 1'b0, line: command_index + 1, data: commands[command_index][127:0]});
+            ray_queue.push_back('{mark: 1'b0, spacing: 8'(pace_cycles), line: command_index + 1, data: commands[command_index][127:0]});
             rays_sent++;
             after_reset_ray = 1'b1;
           end
-          queue_status(8'h00, 8'hff, 1'b1, 1'b1);
+          queue_status(8'h00, 8'hff, 1'b1, 1'b0, 1'b1);
           after_reset_watch = 1'b1;
           waiting_for = "the first transfers after reset";
           while (reset_left > 0 || after_reset_watch || after_reset_ray) begin
@@ -849,7 +907,8 @@ module omu_top_tb;
             fail("workload case has no MARK");
           end
           show_progress("end");
-          $display("bench: %0d check blocks, %0d resets, most queries outstanding %0d", blocks_checked, resets_done, max_outstanding);
+          $display("bench: %0d check blocks, %0d resets, most queries outstanding %0d, %0d lone queries watched",
+                   blocks_checked, resets_done, max_outstanding, lone_checked);
           $display("BENCH PASS");
           $finish;
         end
