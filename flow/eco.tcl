@@ -25,9 +25,55 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# Buffer each net whose slew breaks its limit, halfway between its driver and loads
+# Design repair on the top's routes would buffer thousands of channel wires
+# that meet their limits, so only the nets that break one get a buffer.
+with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set slew_nets [dict create]
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco: slew report names a pin that is not found: $pin_name"
+    }
+    dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set slew_buffers 0
+foreach net_name [dict keys $slew_nets] {
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    puts "eco: net $net_name breaks its slew limit and has no cell driver, left as it is"
+    continue
+  }
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    set load_x [expr {$load_x + [lindex $load 0]}]
+    set load_y [expr {$load_y + [lindex $load 1]}]
+  }
+  set middle_x [ord::dbu_to_microns [expr {([lindex $driver 0] + $load_x / [llength $loads]) / 2}]]
+  set middle_y [ord::dbu_to_microns [expr {([lindex $driver 1] + $load_y / [llength $loads]) / 2}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net_name -location [list $middle_x $middle_y] \
+    -buffer_name eco_slew -net_name eco_slew
+  incr slew_buffers
+}
+puts "eco: $slew_buffers buffers on nets over their slew limit"
+
 # Repair setup in the func mode, then hold with scan_en free
 # As at global routing, hold repair runs with no setup check from scan_en.
-global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
