@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops to scan flops and stitches the top's own segment ahead of slice 0 after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["qry_req_data[63]", "qry_req_data[47]", "qry_req_data[46]", "qry_req_data[45]", "qry_req_data[44]", "qry_req_data[43]", "qry_req_data[42]", "qry_req_data[41]", "qry_req_data[40]", "qry_req_data[39]", "qry_req_data[38]", "qry_req_data[37]", "qry_req_data[36]", "qry_req_data[35]", "qry_req_data[34]", "qry_req_data[33]", "qry_req_data[32]", "qry_req_data[31]", "qry_req_data[30]", "qry_req_data[29]", "qry_req_data[28]", "qry_req_data[27]", "qry_req_data[26]", "qry_req_data[25]", "qry_req_data[24]", "qry_req_data[23]", "qry_req_data[22]", "qry_req_data[21]"]
+reason = "the query request format leaves bits 47:21 unused and holds bit 63 at zero, so the unit reads neither"
+
 # supply feed points, written by scripts/bump_sources.py from the routed top's DEF
 [power]
 sources.VDD = [["M9", 817.250, 5.000], ["M9", 817.250, 9.000], ["M9", 817.250, 13.000], ["M9", 817.250, 17.000], ["M9", 817.250, 51.000], ["M9", 817.250, 55.000], ["M9", 817.250, 59.000], ["M9", 817.250, 63.000], ["M9", 817.250, 67.000], ["M9", 817.250, 101.000], ["M9", 817.250, 105.000], ["M9", 817.250, 109.000], ["M9", 817.250, 113.000], ["M9", 817.250, 117.000], ["M9", 817.250, 151.000], ["M9", 817.250, 155.000], ["M9", 817.250, 159.000], ["M9", 817.250, 163.000], ["M9", 817.250, 167.000], ["M9", 817.250, 201.000], ["M9", 817.250, 205.000], ["M9", 817.250, 209.000], ["M9", 817.250, 213.000], ["M9", 817.250, 217.000], ["M9", 817.250, 251.000], ["M9", 817.250, 255.000], ["M9", 817.250, 259.000], ["M9", 817.250, 263.000], ["M9", 767.250, 5.000], ["M9", 767.250, 9.000], ["M9", 767.250, 13.000], ["M9", 767.250, 17.000], ["M9", 767.250, 51.000], ["M9", 767.250, 55.000], ["M9", 767.250, 59.000], ["M9", 767.250, 63.000], ["M9", 767.250, 67.000], ["M9", 767.250, 101.000], ["M9", 767.250, 105.000], ["M9", 767.250, 109.000], ["M9", 767.250, 113.000], ["M9", 767.250, 117.000], ["M9", 767.250, 151.000], ["M9", 767.250, 155.000], ["M9", 767.250, 159.000], ["M9", 767.250, 163.000], ["M9", 767.250, 167.000], ["M9", 767.250, 201.000], ["M9", 767.250, 205.000], ["M9", 767.250, 209.000], ["M9", 767.250, 213.000], ["M9", 767.250, 217.000], ["M9", 767.250, 251.000], ["M9", 767.250, 255.000], ["M9", 767.250, 259.000], ["M9", 767.250, 263.000], ["M9", 717.250, 5.000], ["M9", 717.250, 9.000], ["M9", 717.250, 13.000], ["M9", 717.250, 17.000], ["M9", 717.250, 51.000], ["M9", 717.250, 55.000], ["M9", 717.250, 59.000], ["M9", 717.250, 63.000], ["M9", 717.250, 67.000], ["M9", 717.250, 101.000], ["M9", 717.250, 105.000], ["M9", 717.250, 109.000], ["M9", 717.250, 113.000], ["M9", 717.250, 117.000], ["M9", 717.250, 151.000], ["M9", 717.250, 155.000], ["M9", 717.250, 159.000], ["M9", 717.250, 163.000], ["M9", 717.250, 167.000], ["M9", 717.250, 201.000], ["M9", 717.250, 205.000], ["M9", 717.250, 209.000], ["M9", 717.250, 213.000], ["M9", 717.250, 217.000], ["M9", 717.250, 251.000], ["M9", 717.250, 255.000], ["M9", 717.250, 259.000], ["M9", 717.250, 263.000], ["M9", 667.250, 5.000], ["M9", 667.250, 9.000], ["M9", 667.250, 13.000], ["M9", 667.250, 17.000], ["M9", 667.250, 51.000], ["M9", 667.250, 55.000], ["M9", 667.250, 59.000], ["M9", 667.250, 63.000], ["M9", 667.250, 67.000], ["M9", 667.250, 101.000], ["M9", 667.250, 105.000], ["M9", 667.250, 109.000], ["M9", 667.250, 113.000], ["M9", 667.250, 117.000], ["M9", 667.250, 151.000], ["M9", 667.250, 155.000], ["M9", 667.250, 159.000], ["M9", 667.250, 163.000], ["M9", 667.250, 167.000], ["M9", 667.250, 201.000], ["M9", 667.250, 205.000], ["M9", 667.250, 209.000], ["M9", 667.250, 213.000], ["M9", 667.250, 217.000], ["M9", 667.250, 251.000], ["M9", 667.250, 255.000], ["M9", 667.250, 259.000], ["M9", 667.250, 263.000], ["M9", 617.250, 5.000], ["M9", 617.250, 9.000], ["M9", 617.250, 13.000], ["M9", 617.250, 17.000], ["M9", 617.250, 51.000], ["M9", 617.250, 55.000], ["M9", 617.250, 59.000], ["M9", 617.250, 63.000], ["M9", 617.250, 67.000], ["M9", 617.250, 101.000], ["M9", 617.250, 105.000], ["M9", 617.250, 109.000], ["M9", 617.250, 113.000], ["M9", 617.250, 117.000], ["M9", 617.250, 151.000], ["M9", 617.250, 155.000], ["M9", 617.250, 159.000], ["M9", 617.250, 163.000], ["M9", 617.250, 167.000], ["M9", 617.250, 201.000], ["M9", 617.250, 205.000], ["M9", 617.250, 209.000], ["M9", 617.250, 213.000], ["M9", 617.250, 217.000], ["M9", 617.250, 251.000], ["M9", 617.250, 255.000], ["M9", 617.250, 259.000], ["M9", 617.250, 263.000], ["M9", 567.250, 5.000], ["M9", 567.250, 9.000], ["M9", 567.250, 13.000], ["M9", 567.250, 17.000], ["M9", 567.250, 51.000], ["M9", 567.250, 55.000], ["M9", 567.250, 59.000], ["M9", 567.250, 63.000], ["M9", 567.250, 67.000], ["M9", 567.250, 101.000], ["M9", 567.250, 105.000], ["M9", 567.250, 109.000], ["M9", 567.250, 113.000], ["M9", 567.250, 117.000], ["M9", 567.250, 151.000], ["M9", 567.250, 155.000], ["M9", 567.250, 159.000], ["M9", 567.250, 163.000], ["M9", 567.250, 167.000], ["M9", 567.250, 201.000], ["M9", 567.250, 205.000], ["M9", 567.250, 209.000], ["M9", 567.250, 213.000], ["M9", 567.250, 217.000], ["M9", 567.250, 251.000], ["M9", 567.250, 255.000], ["M9", 567.250, 259.000], ["M9", 567.250, 263.000], ["M9", 517.250, 5.000], ["M9", 517.250, 9.000], ["M9", 517.250, 13.000], ["M9", 517.250, 17.000], ["M9", 517.250, 51.000], ["M9", 517.250, 55.000], ["M9", 517.250, 59.000], ["M9", 517.250, 63.000], ["M9", 517.250, 67.000], ["M9", 517.250, 101.000], ["M9", 517.250, 105.000], ["M9", 517.250, 109.000], ["M9", 517.250, 113.000], ["M9", 517.250, 117.000], ["M9", 517.250, 151.000], ["M9", 517.250, 155.000], ["M9", 517.250, 159.000], ["M9", 517.250, 163.000], ["M9", 517.250, 167.000], ["M9", 517.250, 201.000], ["M9", 517.250, 205.000], ["M9", 517.250, 209.000], ["M9", 517.250, 213.000], ["M9", 517.250, 217.000], ["M9", 517.250, 251.000], ["M9", 517.250, 255.000], ["M9", 517.250, 259.000], ["M9", 517.250, 263.000], ["M9", 467.250, 5.000], ["M9", 467.250, 9.000], ["M9", 467.250, 13.000], ["M9", 467.250, 17.000], ["M9", 467.250, 51.000], ["M9", 467.250, 55.000], ["M9", 467.250, 59.000], ["M9", 467.250, 63.000], ["M9", 467.250, 67.000], ["M9", 467.250, 101.000], ["M9", 467.250, 105.000], ["M9", 467.250, 109.000], ["M9", 467.250, 113.000], ["M9", 467.250, 117.000], ["M9", 467.250, 151.000], ["M9", 467.250, 155.000], ["M9", 467.250, 159.000], ["M9", 467.250, 163.000], ["M9", 467.250, 167.000], ["M9", 467.250, 201.000], ["M9", 467.250, 205.000], ["M9", 467.250, 209.000], ["M9", 467.250, 213.000], ["M9", 467.250, 217.000], ["M9", 467.250, 251.000], ["M9", 467.250, 255.000], ["M9", 467.250, 259.000], ["M9", 467.250, 263.000], ["M9", 417.250, 5.000], ["M9", 417.250, 9.000], ["M9", 417.250, 13.000], ["M9", 417.250, 17.000], ["M9", 417.250, 51.000], ["M9", 417.250, 55.000], ["M9", 417.250, 59.000], ["M9", 417.250, 63.000], ["M9", 417.250, 67.000], ["M9", 417.250, 101.000], ["M9", 417.250, 105.000], ["M9", 417.250, 109.000], ["M9", 417.250, 113.000], ["M9", 417.250, 117.000], ["M9", 417.250, 151.000], ["M9", 417.250, 155.000], ["M9", 417.250, 159.000], ["M9", 417.250, 163.000], ["M9", 417.250, 167.000], ["M9", 417.250, 201.000], ["M9", 417.250, 205.000], ["M9", 417.250, 209.000], ["M9", 417.250, 213.000], ["M9", 417.250, 217.000], ["M9", 417.250, 251.000], ["M9", 417.250, 255.000], ["M9", 417.250, 259.000], ["M9", 417.250, 263.000], ["M9", 367.250, 5.000], ["M9", 367.250, 9.000], ["M9", 367.250, 13.000], ["M9", 367.250, 17.000], ["M9", 367.250, 51.000], ["M9", 367.250, 55.000], ["M9", 367.250, 59.000], ["M9", 367.250, 63.000], ["M9", 367.250, 67.000], ["M9", 367.250, 101.000], ["M9", 367.250, 105.000], ["M9", 367.250, 109.000], ["M9", 367.250, 113.000], ["M9", 367.250, 117.000], ["M9", 367.250, 151.000], ["M9", 367.250, 155.000], ["M9", 367.250, 159.000], ["M9", 367.250, 163.000], ["M9", 367.250, 167.000], ["M9", 367.250, 201.000], ["M9", 367.250, 205.000], ["M9", 367.250, 209.000], ["M9", 367.250, 213.000], ["M9", 367.250, 217.000], ["M9", 367.250, 251.000], ["M9", 367.250, 255.000], ["M9", 367.250, 259.000], ["M9", 367.250, 263.000], ["M9", 317.250, 5.000], ["M9", 317.250, 9.000], ["M9", 317.250, 13.000], ["M9", 317.250, 17.000], ["M9", 317.250, 51.000], ["M9", 317.250, 55.000], ["M9", 317.250, 59.000], ["M9", 317.250, 63.000], ["M9", 317.250, 67.000], ["M9", 317.250, 101.000], ["M9", 317.250, 105.000], ["M9", 317.250, 109.000], ["M9", 317.250, 113.000], ["M9", 317.250, 117.000], ["M9", 317.250, 151.000], ["M9", 317.250, 155.000], ["M9", 317.250, 159.000], ["M9", 317.250, 163.000], ["M9", 317.250, 167.000], ["M9", 317.250, 201.000], ["M9", 317.250, 205.000], ["M9", 317.250, 209.000], ["M9", 317.250, 213.000], ["M9", 317.250, 217.000], ["M9", 317.250, 251.000], ["M9", 317.250, 255.000], ["M9", 317.250, 259.000], ["M9", 317.250, 263.000], ["M9", 267.250, 5.000], ["M9", 267.250, 9.000], ["M9", 267.250, 13.000], ["M9", 267.250, 17.000], ["M9", 267.250, 51.000], ["M9", 267.250, 55.000], ["M9", 267.250, 59.000], ["M9", 267.250, 63.000], ["M9", 267.250, 67.000], ["M9", 267.250, 101.000], ["M9", 267.250, 105.000], ["M9", 267.250, 109.000], ["M9", 267.250, 113.000], ["M9", 267.250, 117.000], ["M9", 267.250, 151.000], ["M9", 267.250, 155.000], ["M9", 267.250, 159.000], ["M9", 267.250, 163.000], ["M9", 267.250, 167.000], ["M9", 267.250, 201.000], ["M9", 267.250, 205.000], ["M9", 267.250, 209.000], ["M9", 267.250, 213.000], ["M9", 267.250, 217.000], ["M9", 267.250, 251.000], ["M9", 267.250, 255.000], ["M9", 267.250, 259.000], ["M9", 267.250, 263.000], ["M9", 217.250, 5.000], ["M9", 217.250, 9.000], ["M9", 217.250, 13.000], ["M9", 217.250, 17.000], ["M9", 217.250, 51.000], ["M9", 217.250, 55.000], ["M9", 217.250, 59.000], ["M9", 217.250, 63.000], ["M9", 217.250, 67.000], ["M9", 217.250, 101.000], ["M9", 217.250, 105.000], ["M9", 217.250, 109.000], ["M9", 217.250, 113.000], ["M9", 217.250, 117.000], ["M9", 217.250, 151.000], ["M9", 217.250, 155.000], ["M9", 217.250, 159.000], ["M9", 217.250, 163.000], ["M9", 217.250, 167.000], ["M9", 217.250, 201.000], ["M9", 217.250, 205.000], ["M9", 217.250, 209.000], ["M9", 217.250, 213.000], ["M9", 217.250, 217.000], ["M9", 217.250, 251.000], ["M9", 217.250, 255.000], ["M9", 217.250, 259.000], ["M9", 217.250, 263.000], ["M9", 167.250, 5.000], ["M9", 167.250, 9.000], ["M9", 167.250, 13.000], ["M9", 167.250, 17.000], ["M9", 167.250, 51.000], ["M9", 167.250, 55.000], ["M9", 167.250, 59.000], ["M9", 167.250, 63.000], ["M9", 167.250, 67.000], ["M9", 167.250, 101.000], ["M9", 167.250, 105.000], ["M9", 167.250, 109.000], ["M9", 167.250, 113.000], ["M9", 167.250, 117.000], ["M9", 167.250, 151.000], ["M9", 167.250, 155.000], ["M9", 167.250, 159.000], ["M9", 167.250, 163.000], ["M9", 167.250, 167.000], ["M9", 167.250, 201.000], ["M9", 167.250, 205.000], ["M9", 167.250, 209.000], ["M9", 167.250, 213.000], ["M9", 167.250, 217.000], ["M9", 167.250, 251.000], ["M9", 167.250, 255.000], ["M9", 167.250, 259.000], ["M9", 167.250, 263.000], ["M9", 117.250, 5.000], ["M9", 117.250, 9.000], ["M9", 117.250, 13.000], ["M9", 117.250, 17.000], ["M9", 117.250, 51.000], ["M9", 117.250, 55.000], ["M9", 117.250, 59.000], ["M9", 117.250, 63.000], ["M9", 117.250, 67.000], ["M9", 117.250, 101.000], ["M9", 117.250, 105.000], ["M9", 117.250, 109.000], ["M9", 117.250, 113.000], ["M9", 117.250, 117.000], ["M9", 117.250, 151.000], ["M9", 117.250, 155.000], ["M9", 117.250, 159.000], ["M9", 117.250, 163.000], ["M9", 117.250, 167.000], ["M9", 117.250, 201.000], ["M9", 117.250, 205.000], ["M9", 117.250, 209.000], ["M9", 117.250, 213.000], ["M9", 117.250, 217.000], ["M9", 117.250, 251.000], ["M9", 117.250, 255.000], ["M9", 117.250, 259.000], ["M9", 117.250, 263.000], ["M9", 67.250, 5.000], ["M9", 67.250, 9.000], ["M9", 67.250, 13.000], ["M9", 67.250, 17.000], ["M9", 67.250, 51.000], ["M9", 67.250, 55.000], ["M9", 67.250, 59.000], ["M9", 67.250, 63.000], ["M9", 67.250, 67.000], ["M9", 67.250, 101.000], ["M9", 67.250, 105.000], ["M9", 67.250, 109.000], ["M9", 67.250, 113.000], ["M9", 67.250, 117.000], ["M9", 67.250, 151.000], ["M9", 67.250, 155.000], ["M9", 67.250, 159.000], ["M9", 67.250, 163.000], ["M9", 67.250, 167.000], ["M9", 67.250, 201.000], ["M9", 67.250, 205.000], ["M9", 67.250, 209.000], ["M9", 67.250, 213.000], ["M9", 67.250, 217.000], ["M9", 67.250, 251.000], ["M9", 67.250, 255.000], ["M9", 67.250, 259.000], ["M9", 67.250, 263.000], ["M9", 17.250, 5.000], ["M9", 17.250, 9.000], ["M9", 17.250, 13.000], ["M9", 17.250, 17.000], ["M9", 17.250, 51.000], ["M9", 17.250, 55.000], ["M9", 17.250, 59.000], ["M9", 17.250, 63.000], ["M9", 17.250, 67.000], ["M9", 17.250, 101.000], ["M9", 17.250, 105.000], ["M9", 17.250, 109.000], ["M9", 17.250, 113.000], ["M9", 17.250, 117.000], ["M9", 17.250, 151.000], ["M9", 17.250, 155.000], ["M9", 17.250, 159.000], ["M9", 17.250, 163.000], ["M9", 17.250, 167.000], ["M9", 17.250, 201.000], ["M9", 17.250, 205.000], ["M9", 17.250, 209.000], ["M9", 17.250, 213.000], ["M9", 17.250, 217.000], ["M9", 17.250, 251.000], ["M9", 17.250, 255.000], ["M9", 17.250, 259.000], ["M9", 17.250, 263.000]]
