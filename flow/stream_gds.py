@@ -1,8 +1,10 @@
 """Stream a routed DEF to GDS with the kit's cell layouts."""
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -20,13 +22,36 @@ def main():
     parser.add_argument("--out", required=True, help="GDS file to write")
     args = parser.parse_args()
 
+    # Give each hardened block's macro an origin at 0 0
+    # The reader places a flipped block whose abstract has no ORIGIN at the
+    # DEF point itself, not at the far edge of its SIZE, which put the
+    # mirrored slices of the top 124 um too low.
+    blocks = [spec.split("=", 1)[0] for spec in args.block]
+    temporary = tempfile.mkdtemp(prefix="stream_lef_")
+    lef_files = []
+    for path in args.lef:
+        with open(path) as handle:
+            text = handle.read()
+        fixed = text
+        for name in blocks:
+            found = re.search(r"MACRO %s\n(.*?)\nEND %s\b" % (re.escape(name), re.escape(name)), text, re.S)
+            if found and "ORIGIN" not in found.group(1):
+                body = re.sub(r"\n(\s*)SIZE ", r"\n\1ORIGIN 0 0 ;\n\1SIZE ", found.group(1), count=1)
+                fixed = fixed.replace(found.group(1), body, 1)
+        if fixed != text:
+            path = os.path.join(temporary, os.path.basename(path))
+            with open(path, "w") as handle:
+                handle.write(fixed)
+            print(f"stream: read a copy of {os.path.basename(path)} with each block's origin at 0 0")
+        lef_files.append(path)
+
     # Read the DEF with the kit's layer map and every LEF by its full path
     # The technology file names its LEF relative to the DEF's folder, and a
     # DEF read without it loses its signal vias with only a warning.
     technology = db.Technology()
     technology.load(f"{args.platform}/KLayout/asap7.lyt")
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = lef_files
     layout = db.Layout()
     print(f"stream: reading {args.def_file}")
     layout.read(args.def_file, options)
@@ -120,7 +145,10 @@ def main():
         print("stream: the DEF's vias were not read")
         return 1
 
-    result.write(args.out)
+    # Write no timestamps, so the same layout always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     print(f"stream: wrote {args.out} with {result.cells()} cells, {vias} via cells")
     return 0
 
