@@ -30,6 +30,7 @@ PRUNE_SPACING = 9
 PRUNE_MARGIN = 64
 ISOLATED_GROUPS = 940
 BURST_SENSORS = 6
+STREAM_PACES = range(100, 119)
 
 
 def position(cell):
@@ -966,6 +967,8 @@ def case_reset():
         "Traffic under a changed configuration, a reset in the middle of a frame, new traffic",
         "under the default configuration and a check, then a one-cycle reset and a second round.",
         "Before each reset one voxel in every subvolume is hit, and reads unknown after it.",
+        "Last, a reset lands while queries stream into every slice, one cycle later in each of",
+        "19 rounds.",
     ])
 
     # traffic before the reset, with a changed configuration
@@ -1002,6 +1005,22 @@ def case_reset():
         case.ray_cells((12.5, y + 0.5, 100.5), (20.5, y + 0.5, 100.5))
     case.frame_end()
     case.check([(x, y, 100) for y in range(30, 34) for x in range(10, 31)] + after[::5] + corners)
+
+    # Reset while queries stream into every slice, one cycle later in each round. A slice takes
+    # two queries in about 18 cycles, so only a sweep of the reset over that period finds a
+    # query in every stage of every slice's query pipeline at some reset.
+    stream = interleave_by_slice([slice_cell(slice_index, (x, 8, 20))
+                                  for slice_index in range(omu.SLICES) for x in range(16)])
+    for pace in STREAM_PACES:
+        case.pace(0)
+        case.reserved(0)
+        case.check_now(stream)
+        case.pace(pace)
+        case.reserved(0)
+        case.reset(4)
+    case.pace(0)
+    case.frame_end()
+    case.check(subvolume_cells((9, 11, 13)))
     case.end()
     return case
 

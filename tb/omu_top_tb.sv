@@ -43,6 +43,10 @@ module omu_top_tb;
   localparam int LINK_BUSY_CYCLES = 3;
   localparam int LONE_QUERY_WINDOW = 16;
 
+  // The design measures 1168 updates per kcycle on the workload at 8 contexts; the
+  // floor lies 1% below it, so a change that only slows the unit fails the run.
+  localparam int UPDATES_FLOOR_PER_KCYCLE = 1156;
+
   typedef struct packed {
     logic        mark;
     logic [7:0]  spacing;
@@ -113,6 +117,7 @@ module omu_top_tb;
   int seed;
   int watchdog_cycles;
   int max_cycles;
+  int updates_floor;
 
   // case data
   logic [131:0] commands [COMMAND_DEPTH];
@@ -274,6 +279,9 @@ module omu_top_tb;
     end
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 4000000;
+    end
+    if (!$value$plusargs("updates_floor=%d", updates_floor)) begin
+      updates_floor = UPDATES_FLOOR_PER_KCYCLE;
     end
     random_state = 32'h9e3779b9 ^ seed;
     if (random_state == 0) begin
@@ -536,6 +544,8 @@ module omu_top_tb;
 
     // reset sequencing
     if (reset_request > 0) begin
+      $display("reset: asserted at cycle %0d with %0d queries outstanding and %0d waiting, all dropped",
+               cycle, expected.size(), query_queue.size());
       reset_left = reset_request;
       reset_request = 0;
       rst_n <= 1'b0;
@@ -774,6 +784,7 @@ module omu_top_tb;
   // Print the throughput figures
   task automatic show_figures();
     int window_cycles;
+    int updates_per_kcycle;
 
     if (!window_closed) begin
       fail("throughput window never closed: no idle after the last ray packet");
@@ -784,11 +795,22 @@ module omu_top_tb;
     end
     $display("workload: %0d updates by the model in %0d cycles, from cycle %0d to %0d",
              mark_updates, window_cycles, window_start, window_end);
-    $display("FIGURE updates_per_kcycle %0d", (longint'(mark_updates) * 1000) / longint'(window_cycles));
+    updates_per_kcycle = int'((longint'(mark_updates) * 1000) / longint'(window_cycles));
+    $display("FIGURE updates_per_kcycle %0d", updates_per_kcycle);
     $display("FIGURE descent_contexts %0d", contexts);
     $display("FIGURE cycles %0d", window_cycles);
     $display("FIGURE window_start_ns %0d", longint'(window_start_time));
     $display("FIGURE window_end_ns %0d", longint'(window_end_time));
+
+    // Hold the throughput floor only at 8 contexts without ray gaps, where it was measured
+    if (contexts != 8 || gap_percent != 0) begin
+      $display("workload: throughput floor not checked, it holds for 8 contexts and no ray gaps (contexts %0d, gaps %0d%%)",
+               contexts, gap_percent);
+    end else if (updates_per_kcycle < updates_floor) begin
+      fail($sformatf("throughput %0d updates per kcycle is below the floor of %0d", updates_per_kcycle, updates_floor));
+    end else begin
+      $display("workload: throughput %0d updates per kcycle meets the floor of %0d", updates_per_kcycle, updates_floor);
+    end
   endtask
 
   // command sequencer
