@@ -14,5 +14,6 @@ slices and updates it from depth rays at 850 MHz in ASAP7.
    budgets
    integration
    flow
+   checks
    design_review
    model_checking

@@ -1,0 +1,98 @@
+Project checks
+==============
+
+The sign-off command judges each level alone. It does not time the slices
+and the top as one design, it counts the top's clock latency at the top's
+own registers only, and it judges each level's static drop against that
+level's own share. The checks in this chapter cover the targets of the
+specification that fall between the levels, and the floorplan and
+threshold voltage targets that no check of the command measures. They read
+the routed views of both levels, and they build nothing, so run them after
+both levels are routed and their views are written.
+
+``make checks`` runs every check, prints its figures and ends with a count
+of the checks that passed and failed. Each check also has a target of its
+own, and keeps its log and report under ``build/checks/``. A check fails on
+a miss, and also on a file it cannot find or a line it cannot read.
+
+===========================  ==============================================  ====================
+Target                       Measures                                        Limit
+===========================  ==============================================  ====================
+``checks-flat-timing``       Setup and hold slack of both levels as one      no negative slack
+                             design, in ``func`` and ``shift`` mode at the
+                             slow and the fast corner
+``checks-flat-clock``        Clock latency from ``clk`` to every flop and    600 ps, 100 ps skew,
+                             SRAM clock pin, at the slow corner              350 ps to each slice,
+                                                                             230 ps inside it
+``checks-utilization``       Cells, taps and macros of the routed slice      52% within the
+                             over its core                                   flow's tolerance
+``checks-channels``          Width of every plain channel between the top    12 um
+                             logic and the slices and between slices
+``checks-thresholds``        SLVT share of the cells of each level and of    35%
+                             the whole unit
+``checks-ir-split``          Static drop of the top and of the slice, added  2.5% per rail
+                             for each rail
+``checks-link-latency``      Request and response latency of every slice     4 cycles each way
+                             in the link bench
+===========================  ==============================================  ====================
+
+Flat timing
+-----------
+
+Each flat session links the top's routed netlist over the slice's routed
+netlist, reads the slice's extracted parasitics under each of the eight
+instances and the top's own, and applies the top's SDC of the mode with
+propagated clocks. One corner is loaded in a session. The session stops if
+a reading step warns, if a slice is not linked to its netlist, or if any
+driver with a load lacks parasitics.
+
+The report gives the worst setup and hold slack and the total negative
+slack of the paths that end in each slice, in the top's own logic and at
+the top's output ports, and the worst slack of the paths that cross into
+and out of each slice. The port budgets are taken from the mean clock
+arrival over the registers of both levels, so the port paths can differ
+from the top's own sign-off, which averages over the top's registers
+alone.
+
+Flat clock latency
+------------------
+
+Each latency is taken midway between the early and the late arrival, as
+the sign-off command takes its own clock figures, so the 5% derate widens
+neither the latency nor the skew. The part to a slice is measured at the
+input of the cell that the slice's ``clk`` port drives, so the short wire
+from the slice's pin to that cell counts in the top's part. The inside part
+of a slice is its latest sink less that entry. Clock gates are cells of the
+tree and are not counted as sinks.
+
+Static drop
+-----------
+
+``checks-ir-split`` reads the ``ir`` figures of the last whole sign-off run
+of each level and adds the two drops of each supply net. It fails when
+either report is missing or was written by a run that left out the ``ir``
+check.
+
+Failing inputs
+--------------
+
+``make checks-selftest`` runs each check on a bad input and passes only
+when the check fails with the expected miss. The inputs stand in
+``tests/cases/checks``. The flat cases run on the routed views with an SDC
+or a parasitics file that is wrong on purpose, so they need both levels
+routed.
+
+=============================  ======================================================
+Case                           Bad input
+=============================  ======================================================
+``flat-timing-uncertainty``    400 ps of setup and 150 ps of hold uncertainty
+``flat-timing-missing-spef``   a slice parasitics file that does not exist
+``flat-timing-wrong-spef``     the slice's parasitics given as the top's
+``flat-clock-slice-load``      300 fF more on the clock pin of a far slice
+``utilization-crowded``        a small core filled to 78%
+``channels-wide``              the east column moved 8 um further east
+``thresholds-fast-cells``      a slice netlist with half its cells in SLVT
+``ir-split-over``              a top drop of 2.2% beside a slice drop of 0.4%
+``ir-split-not-run``           a top report without the ``ir`` check
+``link-latency-short``         a link bench run that expects 3 cycles
+=============================  ======================================================
