@@ -267,6 +267,21 @@ of the specification.
      - The top's floorplan with these corners gives channels of 11.81 to
        11.82 um (passes). A check of the channel widths in the floorplan
        check (planned).
+   * - change 6
+     - Scan order at the top. With the top's own segment stitched ahead of
+       slice 0, the scan inputs of ``u_slice_0`` are driven by the top's
+       last scan flops in the layout but by the ``scan_in`` ports in the
+       RTL and the synthesized netlist. The sign-off comparison of the
+       final netlist then finds 16 slice inputs that differ, and an
+       inserted-scan entry can name only ports.
+     - low
+     - Stitch the top's own segment behind slice 7, which stands next to
+       the top's logic, so each chain runs from ``scan_in`` through the
+       eight slices and the top's segment to ``scan_out``, and every slice
+       pin keeps its RTL connection. Chain lengths and hops are unchanged.
+     - The top's sign-off equivalence and RTL checks (r09). The scan shift
+       simulation of the top, which counts the whole chain (passes on the
+       placed netlist).
 
 Checked and found to hold:
 

@@ -560,18 +560,21 @@ Scan
 
 Every flop is a scan flop, and the unit has 16 scan chains. Each slice has
 16 chains of equal length. Top chain ``i`` runs from ``scan_in[i]``
-through the top's own segment ``i``, then through chain ``i`` of
-``u_slice_0`` to ``u_slice_7`` in floorplan order, to ``scan_out[i]``. The
-slice order above keeps every hop between neighbours and brings the
-chains back to the west edge.
+through chain ``i`` of ``u_slice_0`` to ``u_slice_7`` in floorplan order,
+then through the top's own segment ``i``, to ``scan_out[i]``. The slice
+order keeps every hop between neighbours, and the last slice, ``u_slice_7``,
+stands next to the top's logic, so the chains end at the west edge.
 
 The scan ports stand in the RTL of both levels. In the slice RTL
 ``scan_out`` is tied low, and the flow swaps the flops for scan flops and
-stitches the chains. In the top RTL, slice ``k`` takes its ``scan_in`` from
-slice ``k - 1`` (slice 0 from the top's segment), and the flow inserts the
-top's segment ahead of slice 0. Clock gates are instantiated only through
-``omu_clock_gate``, whose test enable is ``scan_en``, so every register
-shifts. The scan shift simulation flushes every chain.
+stitches the chains. In the top RTL, slice 0 takes its ``scan_in`` from the
+ports, slice ``k`` from slice ``k - 1``, and ``scan_out`` comes from slice
+7. The flow inserts the top's segment between slice 7 and ``scan_out``, so
+that every slice pin keeps the connection that the RTL gives it, and the
+equivalence check compares the slices' scan inputs too. Clock gates are
+instantiated only through ``omu_clock_gate``, whose test enable is
+``scan_en``, so every register shifts. The scan shift simulation flushes
+every chain.
 
 Verification
 ------------

@@ -22,7 +22,7 @@ global_placement -density $place_density
 if {$level eq "slice"} {
   stitch_scan_chains $scan_chains "" $results_dir/reports/scan_chains.txt
 } else {
-  stitch_scan_chains $scan_chains $first_slice $results_dir/reports/scan_chains.txt
+  stitch_scan_chains $scan_chains $last_slice $results_dir/reports/scan_chains.txt
 }
 
 # Place again with timing and routing demand in view

@@ -74,9 +74,9 @@ proc centre_of {inst} {
 # The flops are cut into strips by x, one a chain with equal counts. Each
 # chain runs south along the west half of its strip and back north along the
 # east half, so it starts and ends at the north edge where the scan pins are.
-# A chain's head is the port scan_in[i]; its tail is the port scan_out[i] in
-# a slice, or the scan_in[i] pin of the first slice at the top.
-proc stitch_scan_chains {chains tail_instance report_file} {
+# A chain's head is the port scan_in[i] in a slice, or the scan_out[i] pin of
+# the last slice at the top; its tail is the port scan_out[i].
+proc stitch_scan_chains {chains head_instance report_file} {
   set block [ord::get_db_block]
 
   # Collect the scan flops and their places
@@ -107,11 +107,16 @@ proc stitch_scan_chains {chains tail_instance report_file} {
     set east [lsort -integer -increasing -index 2 [lrange $strip $half end]]
     set order [concat $west $east]
 
-    # Start the chain at a buffer on its scan input port
+    # Start the chain at a buffer on its scan input port, or at the last slice
     # Chains are stitched after the ports were buffered, and sign-off wants a
-    # buffer between every port and its logic.
-    set previous_net [port_buffer $block [[$block findBTerm "scan_in\[$chain\]"] getNet] \
-      scan_in_buffer_$chain [lindex $order 0 0]]
+    # buffer between every port and its logic. The top's own segment follows
+    # the slices, so that slice 0 keeps the scan input ports as the RTL has it.
+    if {$head_instance eq ""} {
+      set previous_net [port_buffer $block [[$block findBTerm "scan_in\[$chain\]"] getNet] \
+        scan_in_buffer_$chain [lindex $order 0 0]]
+    } else {
+      set previous_net [[[$block findInst $head_instance] findITerm "scan_out\[$chain\]"] getNet]
+    }
     set names {}
     foreach item $order {
       set flop [$block findInst [lindex $item 0]]
@@ -125,17 +130,11 @@ proc stitch_scan_chains {chains tail_instance report_file} {
       lappend names [lindex $item 0]
     }
 
-    # Move the tail onto the last flop's output
-    if {$tail_instance eq ""} {
-      set tail [$block findBTerm "scan_out\[$chain\]"]
-    } else {
-      set tail [[$block findInst $tail_instance] findITerm "scan_in\[$chain\]"]
-    }
+    # Move the scan output port onto a buffer after the last flop
+    set tail [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$tail getNet]
     $tail disconnect
-    if {$tail_instance eq ""} {
-      set previous_net [port_buffer $block $previous_net scan_out_buffer_$chain [lindex $order end 0]]
-    }
+    set previous_net [port_buffer $block $previous_net scan_out_buffer_$chain [lindex $order end 0]]
     $tail connect $previous_net
     remove_dead_ties $old_net
 

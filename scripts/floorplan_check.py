@@ -184,16 +184,20 @@ def reached(design, terms_of, net):
 
 
 def trace_chains(design, terms_of, chains, level):
-    """Follow each chain from scan_in[i] through scan flops, buffers and inverters."""
+    """Follow each chain through scan flops, buffers and inverters to scan_out[i].
+
+    A slice's chain starts at its scan_in[i] port, the top's own segment at
+    the scan_out[i] pin of the last slice.
+    """
     components = design["components"]
     lengths = []
     for chain in range(chains):
-        head = "scan_in[%d]" % chain
+        tail = ("PIN", "scan_out[%d]" % chain)
         if level == "slice":
-            tail = ("PIN", "scan_out[%d]" % chain)
+            head = ("PIN", "scan_in[%d]" % chain)
         else:
-            tail = ("u_slice_0", "scan_in[%d]" % chain)
-        net = next((n for n, t in design["nets"].items() if ("PIN", head) in t), None)
+            head = ("u_slice_7", "scan_out[%d]" % chain)
+        net = next((n for n, t in design["nets"].items() if head in t), None)
         length = 0
         seen = set()
         while net is not None:
@@ -508,12 +512,15 @@ def main():
     if args.level == "top":
         broken = []
         for chain in range(chains):
-            for index in range(1, 9):
+            port = next((n for n, t in design["nets"].items() if ("PIN", "scan_in[%d]" % chain) in t), None)
+            if port is None or ("u_slice_0", "scan_in[%d]" % chain) not in reached(design, terms_of, port):
+                broken.append("u_slice_0 scan_in[%d]" % chain)
+            for index in range(1, 8):
                 source = terms_of["u_slice_%d" % (index - 1)].get("scan_out[%d]" % chain)
-                target = ("u_slice_%d" % index, "scan_in[%d]" % chain) if index < 8 else ("PIN", "scan_out[%d]" % chain)
+                target = ("u_slice_%d" % index, "scan_in[%d]" % chain)
                 if source is None or target not in reached(design, terms_of, source):
                     broken.append("%s %s" % target)
-        check.expect(not broken, "each chain runs through u_slice_0 to u_slice_7 to scan_out %s" % broken[:3])
+        check.expect(not broken, "each chain runs from scan_in through u_slice_0 to u_slice_7 %s" % broken[:3])
 
     # Routing layers
     print("routing layers")

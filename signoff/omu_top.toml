@@ -35,7 +35,7 @@ model = ["tb/macros/fakeram_32x46.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops to scan flops and stitches the top's own segment ahead of slice 0 after synthesis"
+reason = "the flow swaps the flops to scan flops after synthesis and stitches the top's own segment behind slice 7, ahead of the scan output ports"
 
 [[allow]]
 what = "unread_input"

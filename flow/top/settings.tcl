@@ -76,7 +76,7 @@ set max_routing_layer M7
 
 # Scan
 set scan_chains 16
-set first_slice u_slice_0
+set last_slice u_slice_7
 
 # Placement
 set place_density 0.6
@@ -96,11 +96,12 @@ set spine_step 150.0
 set pin_driver BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4f_ASAP7_75t_L
 # Delay buffers at the head of the top logic's tap and of each column's
-# station tap, trimmed by measurement so the top's registers land within
-# about 60 ps ahead of the slices' registers
+# station tap, trimmed by measurement so the top's registers land among the
+# slices' registers. With 5 and 6 buffers, flat timing of the routed views
+# put the top's registers at 547 to 621 ps, the slices' at 541 to 578 ps.
 set logic_branch_stage 2
-set logic_delay_buffers 5
-set station_delay_buffers {5 5 5 6}
+set logic_delay_buffers 3
+set station_delay_buffers {3 3 3 4}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30
@@ -119,5 +120,8 @@ set route_design_repair 0
 # Timing ECO on the routed database, slack margins in ps
 # Flat timing reads hold inside a slice a few ps worse than the slice alone,
 # so hold keeps 10 ps in hand.
-set eco_setup_margin 0
+# The top's chains end at station flops up to 600 um from the scan output
+# pins, and those wires came out of an ECO with no setup margin 3.4 ps short
+# at extraction, so setup keeps 15 ps in hand.
+set eco_setup_margin 15
 set eco_hold_margin 10
