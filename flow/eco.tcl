@@ -27,7 +27,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Repair setup in the func mode, then hold with scan_en free
+# As at global routing, hold repair runs with no setup check from scan_en.
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "6_2_eco repair" $timing_report
+
 # Buffer each net whose slew breaks its limit, halfway between its driver and loads
+# This follows hold repair, whose delay cells can leave a long net over its limit.
 # Design repair on the top's routes would buffer thousands of channel wires
 # that meet their limits, so only the nets that break one get a buffer.
 with_output_to_variable slew_text {report_check_types -max_slew -violators}
@@ -71,15 +81,7 @@ foreach net_name [dict keys $slew_nets] {
   incr slew_buffers
 }
 puts "eco: $slew_buffers buffers on nets over their slew limit"
-
-# Repair setup in the func mode, then hold with scan_en free
-# As at global routing, hold repair runs with no setup check from scan_en.
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
-report_corner_slack "6_2_eco repair" $timing_report
+report_corner_slack "6_2_eco slew repair" $timing_report
 
 # Legalize the new and resized cells alone
 # Every other cell is locked, so that its wires stay good.

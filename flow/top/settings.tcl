@@ -124,4 +124,6 @@ set route_design_repair 0
 # pins, and those wires came out of an ECO with no setup margin 3.4 ps short
 # at extraction, so setup keeps 15 ps in hand.
 set eco_setup_margin 15
-set eco_hold_margin 10
+# Sign-off's extraction read one hold path 12 ps worse than the ECO's with a
+# margin of 10 ps, so the top keeps 20 ps of hold in hand.
+set eco_hold_margin 20
