@@ -211,6 +211,6 @@ signoff-slice: views-final-slice
 signoff-top: views-final-top signoff-slice
 	$(SIGNOFF_RUN) signoff/omu_top.toml
 
-signoff: signoff-slice signoff-top scan-shift-slice scan-shift-top reset-xprop checks
+signoff: signoff-slice signoff-top scan-shift-slice scan-shift-top reset-xprop checks-selftest checks
 
 content-stamp-force:

@@ -56,8 +56,8 @@ Review of the plan
      - Roots in flops and new groups spread over the four banks, about 0.8
        updates a cycle per slice.
      - The slice bench prints each bank's accesses on split space (passes).
-       The workload run does not yet print per-slice update counts and bank
-       use (planned).
+       The workload run prints each slice's update count and bank use
+       (passes).
    * - R4
      - Configuration and frame end were not ordered against updates, so a
        hit of one frame could pass a miss of the previous one or merge with
@@ -106,7 +106,8 @@ Review of the plan
        data used only after a read.
      - Unit test of the macro models, which passes on the overwrite models
        and fails on the platform's (passes). Bench runs on the overwrite
-       models (pass). Gate-level runs (planned).
+       models (pass). Gate-level runs of sign-off on the synthesized and
+       final netlists of both levels (pass, r08, r09).
    * - R10
      - A 150 x 110 um slice held 52% only at synthesis, and reached 55 to
        58% once routed.
@@ -114,8 +115,9 @@ Review of the plan
      - Slice 168 x 116 um, set again from the measured area. Placed at 16
        contexts it read 60% (r02), so the outline became 180 x 124 um and
        the die 828 x 268 um (see change 4).
-     - Utilization script on the routed slice (planned, script not
-       written). The placed slice reads 47.4% at 180 x 124 um.
+     - Utilization check on the routed slice: 50.9% at 180 x 124 um
+       (r08, r10), under 52%; the 180 x 121.23 um outline that gives 52%
+       is recorded in r08 and not built (fails).
    * - R11
      - The far slice's sinks needed 550 to 700 ps of insertion against the
        600 ps cap.
@@ -123,10 +125,10 @@ Review of the plan
      - Split cap of 350 ps to the slice clock pin and 230 ps inside, LVT
        clock buffers with SLVT on the spine, a trial tree at the
        floorplan.
-     - Flat insertion delay and skew script at the slow corner (planned,
-       script not written). The trial trees miss their shares (fails): 201
-       to 281 ps inside the slice against 230, and 1,013 to 1,606 ps in the
-       top, whose tree had no spine yet (r03). See change 2.
+     - Flat clock check at the slow corner on the routed views (r10):
+       562.6 ps and 62.2 ps of skew (passes). The split misses at the
+       top's part, 361 to 382 ps against 350, with 181 ps inside the slice
+       (fails, listed). See change 2.
    * - R12
      - The banks block M1 to M4, and two banks' read data and a write group
        crossing the north band took about 65% of its tracks.
@@ -134,8 +136,8 @@ Review of the plan
      - Each bank's read register, child select, update and write-back data
        stay in the logic column beside its pins.
      - Global route at placement without overflow, at 168 x 116 um (r02)
-       and at 180 x 124 um (passes). The routed slice and its congestion
-       picture (planned).
+       and at 180 x 124 um (passes). The routed slice, with no router
+       violation (passes, r07, r08).
    * - second review, case 1
      - A prune frees a group while another context, waiting on its lock,
        still holds its index. That context then updates the freed group
@@ -153,7 +155,9 @@ Review of the plan
      - Port budgets count from the mean clock arrival at the registers,
        which sign-off checks.
      - The constraints of both levels count from the mean arrival. Sign-off
-       timing of both levels and the flat timing script (planned).
+       timing of both levels passes (r08, r09). Flat timing reads -6.4 ps
+       of hold at one query output, with the mean taken over both levels'
+       registers (r10, fails, listed).
    * - second review, case 3
      - With ``qry_rsp_ready`` held low for long, admitted queries keep
        returning responses that no finite buffer holds.
@@ -169,7 +173,8 @@ Review of the plan
      - One bank read serves every context waiting for the same word (the
        slice's choice over a flop cache of level-1 groups).
      - The slice bench prints shared reads and each bank's accesses
-       (passes). The workload run with per-bank use (planned).
+       (passes). The workload run against the throughput goal, 1,168
+       updates per kcycle against 2,000 (fails, listed).
 
 Review of the change after the first synthesis and placement
 ------------------------------------------------------------
@@ -222,9 +227,9 @@ of the specification.
        buffers every 100 to 150 um. The split of 350 and 230 ps stays
        until trial trees of both levels give measured figures that sum to
        at most 600 ps.
-     - Trial tree of the slice on the new outline (fails, 281 ps against
-       230). Trial tree of the top with its spine (planned). Flat
-       insertion delay and skew script (planned, script not written).
+     - Routed slice tree, 181 ps inside (passes). Top tree with its
+       spine, 361 to 382 ps to the slice pins (fails the split, listed).
+       Flat clock check, 562.6 ps and 62.2 ps of skew (passes, r10).
    * - change 3
      - The registers of the top's logic column, on the plan's branch back
        from the array centre, get their clock after 446 um out, 416 um
@@ -238,8 +243,8 @@ of the specification.
        add delay buffers that put its registers in the sinks' window of
        480 to 580 ps. Clock the link stations from their slice's branch,
        at the depth of its registers.
-     - Flat insertion delay and skew script (planned, script not written),
-       on a top tree with the spine (planned).
+     - Flat clock check on the routed views: the top's registers at 500
+       to 553 ps and the slices' at 523 to 563 ps (passes, r10).
    * - change 4
      - Utilization of the routed slice. At 8 contexts the placed slice
        holds 10,576 um2 of cells, taps and macros. The 5 to 8% that timing
@@ -251,8 +256,8 @@ of the specification.
        the project's floorplan check accepts 52% within 5 points. If the
        routed slice lands under 51%, cut the north band, which moves the
        utilization by about one point for every 2.4 um of height.
-     - Utilization script on the routed slice (planned, script not
-       written).
+     - Utilization check on the routed slice, 50.9% (r10). The outline
+       was not cut, so the slice stays under 52% (fails, listed).
    * - change 5
      - Channel widths. The flow places the slices on a grid of 0.432 um in
        x and 0.27 um in y. Rounded to the nearest grid point, the corners
@@ -265,8 +270,8 @@ of the specification.
        x = 67.824, 259.632, 451.44 and 643.248 um, y = 4.05 and 139.86 um,
        every channel about 11.8 um.
      - The top's floorplan with these corners gives channels of 11.81 to
-       11.82 um (passes). A check of the channel widths in the floorplan
-       check (planned).
+       11.82 um, and the channel check reads 11.824 um at most on the
+       routed top (passes, r10).
    * - change 6
      - Scan order at the top. With the top's own segment stitched ahead of
        slice 0, the scan inputs of ``u_slice_0`` are driven by the top's
@@ -279,7 +284,7 @@ of the specification.
        the top's logic, so each chain runs from ``scan_in`` through the
        eight slices and the top's segment to ``scan_out``, and every slice
        pin keeps its RTL connection. Chain lengths and hops are unchanged.
-     - The top's sign-off equivalence and RTL checks (r09). The scan shift
+     - The top's sign-off equivalence and RTL checks (passes, r09). The scan shift
        simulation of the top, which counts the whole chain (passes on the
        placed netlist).
 
@@ -319,8 +324,9 @@ Not decided by the review:
   memories (8.4 mW) spread over 14.5% more area, and its logic, with 32%
   more cells than the estimate, draws about 15% more current per um2 than
   the plan assumed. No fault is shown, and the split of 1.75% for the top
-  and 0.75% for the slice stands until the IR drop script (planned, script
-  not written) and sign-off's check of the routed levels measure it.
+  and 0.75% for the slice was then measured by sign-off on the routed
+  levels: the slice drops 0.39% (passes, r08), and the top, fed at the
+  bump array, drops 0.95% on VDD but 3.32% on VSS (fails, r09, listed).
 
 Other checks
 ------------
@@ -334,6 +340,6 @@ link bench (link latency script)    4 cycles each way for every slice (passes)
 reset run                           reset mid-traffic and a transfer in the first
                                     cycle after it (passes)
 edges run                           the exact traversal at the map's faces (passes)
-IR drop script                      the 1.75% and 0.75% split of the drop (planned,
-                                    script not written)
+IR split check                      the 1.75% and 0.75% split of the drop; VSS
+                                    misses at the top (fails, r09, r10)
 ==================================  ==================================================
