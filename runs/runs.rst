@@ -17,4 +17,10 @@ r04    1b9bfb5  both   RTL bench        \-        \-        \-      \-        \-
 r05    979f2d4  top    mutant baseline  \-        \-        \-      \-        \-    \-             r05_mutant_baseline
 r06    ba1578b  top    placement        +78.0     0         +20.1   0         \-    3,989          r06_top_stations_and_spine
 r06    ba1578b  top    clock tree       +46.8     0         +10.0   0         \-    4,229          r06_top_stations_and_spine
+r07    dd18ddf  slice  detailed route   +42.3     0         +11.5   0         0     11,087 (50%)   r07_first_routing
+r07    dd18ddf  top    global route     -1,417.7  -1,113    \-      failed    \-    \-             r07_first_routing
+r07    dd18ddf  top    detailed route   +89.1     0         -8.2    0         0     \-             r07_first_routing
+r08    fc7f8d3  slice  sign-off         +38.8     0         +11.6   0         0     11,349 (51%)   r08_slice_signoff
+r09    1402a2a  top    sign-off         +43.0     0         +7.4    0         0     \-             r09_top_signoff
+r10    1402a2a  both   project checks   +24.9     0         -6.4    \-        \-    \-             r10_project_checks
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
