@@ -29,6 +29,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give the clock gates the tree buffers' threshold flavour
+# Synthesis maps each gate to the RVT cell, which was the slowest stage of
+# the latest branch (39 ps of its 200 ps).
+set gate_swaps 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG.*_ASAP7_75t)_(R|L|SL)$} [[$inst getMaster] getName] -> base flavour]
+      && $flavour ne $clock_gate_flavour} {
+    set master [[ord::get_db] findMaster ${base}_$clock_gate_flavour]
+    if {$master eq "NULL"} {
+      error "cts: no cell ${base}_$clock_gate_flavour"
+    }
+    $inst swapMaster $master
+    incr gate_swaps
+  }
+}
+puts "clock: $gate_swaps clock gates given the $clock_gate_flavour flavour"
+
 # Build the register tree
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \

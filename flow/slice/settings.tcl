@@ -56,6 +56,8 @@ set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 48
 set clock_cluster_diameter 60
+# Threshold flavour of the clock gates, as of the tree's buffers
+set clock_gate_flavour SL
 set insertion_limit_ps 200
 # Slack margins of the repair behind the tree, ps
 set tree_setup_margin 0

@@ -161,23 +161,29 @@ set centre_net [clock_run clock_trunk $pin_x $centre_x $spine_y $root_net]
 
 # Split into equal west and east branches, then into the four columns
 # Every way from the centre to a slice clock pin has the same wire and the
-# same buffers: one column pitch to a node, half a pitch to the column,
-# then one pin driver.
-set west_net [clock_run clock_west $centre_x $west_x $spine_y $centre_net]
-set east_net [clock_run clock_east $centre_x $east_x $spine_y $centre_net]
+# same buffers: one column pitch to a node, then half a pitch to the column.
+# The trunk, the branches, the column runs and the logic run each keep a
+# lane of their own, so that the router lays them side by side rather than
+# weaving them round each other's buffers. On one lane the west way read
+# 30 to 40 ps slower than the east one.
+set branch_y [expr {$spine_y + $spine_lane}]
+set column_y [expr {$spine_y - $spine_lane}]
+set west_net [clock_run clock_west $centre_x $west_x $branch_y $centre_net]
+set east_net [clock_run clock_east $centre_x $east_x $branch_y $centre_net]
 set column_nets [list \
-  [clock_run clock_column_0 $west_x $column_0 $spine_y $west_net] \
-  [clock_run clock_column_1 $west_x $column_1 $spine_y $west_net] \
-  [clock_run clock_column_2 $east_x $column_2 $spine_y $east_net] \
-  [clock_run clock_column_3 $east_x $column_3 $spine_y $east_net]]
+  [clock_run clock_column_0 $west_x $column_0 $column_y $west_net] \
+  [clock_run clock_column_1 $west_x $column_1 $column_y $west_net] \
+  [clock_run clock_column_2 $east_x $column_2 $column_y $east_net] \
+  [clock_run clock_column_3 $east_x $column_3 $column_y $east_net]]
 
-# Drive each slice clock pin from its own buffer beside it
+# Drive the two slice clock pins of each column from the column's buffer
+# The pins lie within 8 um of it, so a driver at each pin would only add a
+# stage. Without that stage the pins keep a margin under their budget for
+# the spine's routed delay, which moved by up to 15 ps between routings.
 dict for {name pin} $slice_pins {
   lassign $pin iterm x y
   set column [lsearch -exact $columns [format %.3f $x]]
-  set y_driver [expr {$y < $spine_y ? $y + 1.5 : $y - 1.5}]
-  set net [clock_buffer clock_pin_[string range $name 2 end] $pin_driver $x $y_driver [lindex $column_nets $column]]
-  $iterm connect $net
+  $iterm connect [lindex $column_nets $column]
 }
 
 # Branch back from the trunk to the top's own logic
@@ -186,17 +192,18 @@ dict for {name pin} $slice_pins {
 # slices' own registers; a chain of delay buffers trims the arrival.
 lassign [lindex $run_taps(clock_trunk) [expr {$logic_branch_stage - 1}]] branch_x branch_net
 set logic_x [expr {[lindex $top_logic_box 2] - 4.0}]
-set logic_net [clock_run clock_logic $branch_x $logic_x $spine_y $branch_net]
-set logic_net [clock_delay clock_logic_delay $logic_delay_buffers $logic_x $spine_y $logic_net]
+set logic_y [expr {$spine_y - 2 * $spine_lane}]
+set logic_net [clock_run clock_logic $branch_x $logic_x $logic_y $branch_net]
+set logic_net [clock_delay clock_logic_delay $logic_delay_buffers $logic_x $logic_y $logic_net]
 
 # Give each column a station tap behind its own buffer
-# Every column node then drives the same three buffers; a chain of delay
-# buffers behind the tap buffer brings the stations up to the arrival of
-# the slice's own registers.
+# Every column buffer then drives the same load, its two slice clock pins
+# and the tap; a chain of delay buffers behind the tap buffer brings the
+# stations up to the arrival of the slice's own registers.
 set station_nets {}
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {[lindex $columns $column] + 3.0}]
-  set tap [clock_buffer clock_station_$column $pin_driver $x $spine_y [lindex $column_nets $column]]
+  set tap [clock_buffer clock_station_$column $tap_buffer $x $spine_y [lindex $column_nets $column]]
   lappend station_nets [clock_delay clock_station_${column}_delay [lindex $station_delay_buffers $column] $x $spine_y $tap]
 }
 set tap_nets [list $logic_net {*}$station_nets]

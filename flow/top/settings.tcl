@@ -96,15 +96,19 @@ set place_hold_margin 20
 # in only below the taps and the clock gates.
 set spine_buffer BUFx16f_ASAP7_75t_SL
 set spine_step 150.0
-set pin_driver BUFx12f_ASAP7_75t_SL
+# Lane pitch between the spine's runs in the central channel, um (six rows)
+set spine_lane 1.62
+set tap_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4f_ASAP7_75t_L
 # Delay buffers at the head of the top logic's tap and of each column's
 # station tap, trimmed by measurement so the top's registers land among the
 # slices' registers. With 5 and 6 buffers, flat timing of the routed views
-# put the top's registers at 547 to 621 ps, the slices' at 541 to 578 ps.
+# put the top's registers at 547 to 621 ps, the slices' at 541 to 578 ps;
+# with 4 and 1 (2 in the last column), once the slice pins lost their own
+# drivers, at 503 to 543 ps and 509 to 556 ps.
 set logic_branch_stage 2
-set logic_delay_buffers 3
-set station_delay_buffers {3 3 3 4}
+set logic_delay_buffers 4
+set station_delay_buffers {1 1 1 2}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30
