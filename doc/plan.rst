@@ -567,6 +567,20 @@ their own tree even starts (see the chapter Design review). Clock buffers
 are LVT, with SLVT on the spine where needed. A trial tree at the
 floorplan stage checks the split before placement is tuned.
 
+Inside the slice, the tree's buffers and the clock gates are SLVT. The
+gates come from synthesis as RVT cells, and the flow gives them the SLVT
+flavour before the tree is built: the RVT gate was the slowest stage of
+the latest branch, and the swap took the latest sink from 200.5 to about
+184 ps behind the slice clock pin (r16).
+
+At the top, the trunk, the two branches, the column runs and the run to
+the logic column each keep a lane of their own in the channel, 1.62 um
+apart, and each column buffer drives its two slice clock pins directly.
+With every run on one lane, the router wove the runs round each other's
+buffers and the west way read 30 to 40 ps slower than the east one; the
+spine's routed delay also moved by up to 15 ps from one routing to the
+next, which a driver at each slice pin left no room for (r16).
+
 A buffered M6 wire at the slow corner, with the platform's wire
 resistance and capacitance and a buffer every 100 to 150 um, takes about
 0.45 ps a micron with LVT buffers and 0.39 to 0.43 ps with SLVT. The 740
