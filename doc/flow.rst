@@ -22,12 +22,15 @@ Checkpoint   Script               Work
 3_scan       scan.tcl             scan flop swap
 4_place      place.tcl            port buffers, placement, scan chains stitched by
                                   location, design repair, setup and hold repair
-5_cts        cts.tcl (slice),     clock tree, SRAM clock leaves, repair behind the
-             top/clock_tree.tcl   tree; the top's spine and branches are scripted
+5_cts        cts.tcl (slice),     clock gates made SLVT like the tree's buffers,
+             top/clock_tree.tcl   clock tree, SRAM clock leaves, repair behind the
+                                  tree; the top's spine and branches are scripted,
+                                  each run on a lane of its own
 6_1_global   route.tcl            global routing, repair on global routes, judged
                                   before any detailed routing
 6_route      route.tcl            detailed routing, antenna check, extraction
 6_2_eco      eco.tcl              timing ECO on the routed database
+6_3_slew     eco.tcl              second slew round on the routed wires
 final        finish.tcl           fill, final database, netlist and GDS stream
 ===========  ===================  ==================================================
 

@@ -51,8 +51,27 @@ the lock line, which is not applicable in a clean checkout:
 The record check, not applicable in r14 where the figures were written,
 compares them here and passes, so the figures repeat between the two runs.
 
-The top's release run was not made. A whole run of the top took 80
-minutes in r14, most of it in the DRC check, and there was no time left
-for it in the session. Its verdict is therefore not measured. The release
-bars fail any open item, and the top's throughput goal stands open in
-``signoff/pending``, so release 1.0 is not signed off at the top.
+The top's release run on the same build was made afterwards:
+
+::
+
+   signoff run -j 8 --release signoff/omu_top.toml --out build/signoff/release_top
+
+It ends in SIGNOFF FAIL, with 28 checks passed. The release bars turn
+the open throughput goal into a failure, and nothing else fails. Its
+last lines, cut at 160 characters:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1525 s
+   PASS  drc          3 of 3 items passed, 2343 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail throughput_margin_per_kcycle: -402 (at least 0) [open: the workload gives 1598 voxel updates per kcycle at 8 descent contexts, against the specific
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL omu_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+With eight cores the whole run took 39 minutes, DRC 2,343 s of it. The
+layout of 1be2d95 was then replaced by that of r17, whose release runs
+are in r18.
