@@ -118,9 +118,11 @@ Review of the plan
      - Utilization check on the routed slice. At RTL freeze the slice held
        50.9% of 180 x 124 um (r08), and 51.9% of 180 x 121.3 um, the
        outline that 52% gives (r13, passes). The throughput change then
-       added about 250 um2 of cells, and the routed slice holds 53.16%
-       (r14, fails, listed), since the outline for 52%, 180 x 123.93 um,
-       is over the die-area goal.
+       added about 250 um2 of cells, and the routed slice held 53.16%
+       (r14, failed), since the outline for 52%, 180 x 123.93 um, is over
+       the die-area goal. With the clock gates made SLVT before the tree,
+       the tree took fewer cells and the slice holds 52.89%, within the
+       check's point of 52% (r17, passes).
    * - R11
      - The far slice's sinks needed 550 to 700 ps of insertion against the
        600 ps cap.
@@ -130,7 +132,9 @@ Review of the plan
        floorplan.
      - Flat clock check at the slow corner on the routed views: 562.6 ps
        and 62.2 ps of skew (passes, r10), and 581.5 ps and 60.1 ps on the
-       throughput RTL (passes, r14). The split is now 400 and 200 ps (R14).
+       throughput RTL (passes, r14), and 556.4 ps and 53.6 ps with the
+       SLVT clock gates and the spine's lanes (passes, r17). The split is
+       now 400 and 200 ps (R14).
        See change 2.
    * - R12
      - The banks block M1 to M4, and two banks' read data and a write group
@@ -374,7 +378,11 @@ Review of the first full pass
        on the 52% outline: 361.7 to 391.2 ps to the slice pins and 187.2 ps
        inside (passes, r13). On the throughput RTL: 351.6 to 381.0 ps to
        the pins, but 200.5 ps inside the slice, behind the window's gated
-       branches (fails, listed, r14).
+       branches (failed, r14). The RVT clock gates were the slowest stage
+       of the latest branch and are now SLVT like the tree's buffers; the
+       top's spine runs got lanes of their own and the column buffers
+       drive the slice pins (r16). 346.6 to 372.4 ps to the pins and
+       184.0 ps inside (passes, r17).
 
 Other checks
 ------------

@@ -8,8 +8,8 @@ It has one clock, one synchronous reset, 16 scan chains and two supplies.
 This chapter tells you what the block expects from the chip around it and
 what was measured on its layout.
 
-The figures in this chapter come from the layout of commit 1be2d95,
-release 1.0, which the whole sign-off runs and the project checks of r14
+The figures in this chapter come from the layout of commit 53f1311,
+release 1.0, which the whole sign-off runs and the project checks of r17
 read. The slice is signed off. The top's sign-off passes every check but
 the throughput goal, which the chapter Release lists with the other open
 items. The measured tables below are written by scripts from that run, as
@@ -128,8 +128,8 @@ your chip times the ports as sign-off did.
 The specification caps the insertion delay at 600 ps and the skew at
 100 ps over both levels, and the flat figures meet it. The plan splits the
 cap into 400 ps to the slice clock pins and 200 ps inside a slice. The top
-reaches the pins at 352 to 381 ps, and the slices' trees take 200.5 ps to
-their latest sink, 0.5 ps over their share.
+reaches the pins at 346.6 to 372.4 ps, and the slices' trees take 183.3 to
+184.0 ps to their latest sink, so both parts keep within their shares.
 
 Reset
 -----
@@ -180,7 +180,7 @@ The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and
 0.75% to the inside of a slice.
 
-The whole sign-off runs of r14 measured these drops, the top's with the
+The whole sign-off runs of r17 measured these drops, the top's with the
 slices' currents and the feed points above, and the slice's with the
 specification's SRAM power of 2.0 mW a bank and 0.4 mW for the bitmap on
 top of the SRAM views' own power. The SRAMs have only a typical view, so

@@ -12,16 +12,16 @@ Item               Release 1.0
 =================  =============================================================
 Design             ``omu_top`` with eight instances of ``omu_slice``, ASAP7,
                    850 MHz at the slow corner (SS, 0.63 V, 100 C)
-Layout commit      1be2d95, built from a clean checkout by ``make signoff``
-                   (run r14)
-Sign-off           r14: SIGNOFF PASS for ``omu_slice``, SIGNOFF OPEN for
+Layout commit      53f1311, built from a clean checkout by ``make signoff``
+                   (run r17)
+Sign-off           r17: SIGNOFF PASS for ``omu_slice``, SIGNOFF OPEN for
                    ``omu_top`` with the throughput goal open
 =================  =============================================================
 
 The layout, the hand-off views and every measured figure in the chapters
 Integration, Bus plan and Port budgets must come from that one commit. The
-figures in those chapters come from the layout of commit 1be2d95 and run
-r14. Release 1.0 is not signed off at the top, because the throughput goal
+figures in those chapters come from the layout of commit 53f1311 and run
+r17. Release 1.0 is not signed off at the top, because the throughput goal
 stays open, and the open items are listed in the README and in
 ``signoff/pending``.
 

@@ -34,4 +34,10 @@ r14    1be2d95  slice  sign-off         +58.9     0         +14.0   0         0 
 r14    1be2d95  top    sign-off         +93.0     0         +3.7    0         0     \-             r14_final_signoff
 r14    1be2d95  both   project checks   +47.7     0         +14.2   \-        \-    \-             r14_final_signoff
 r15    1be2d95  slice  release bars     +58.9     0         +14.0   0         0     11,599 (53%)   r15_release
+r15    1be2d95  top    release bars     +93.0     0         +3.7    0         0     \-             r15_release
+r16    9a1ecf0  slice  detailed route   +33.0     0         +13.4   0         0     11,540 (53%)   r16_clock_split
+r16    9a1ecf0  top    detailed route   +125.8    0         +23.0   0         0     \-             r16_clock_split
+r17    53f1311  slice  sign-off         +40.7     0         +13.3   0         0     11,540 (53%)   r17_final_signoff
+r17    53f1311  top    sign-off         +117.9    0         +14.9   0         0     \-             r17_final_signoff
+r17    53f1311  both   project checks   +33.0     0         +13.4   \-        \-    \-             r17_final_signoff
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
