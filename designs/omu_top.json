@@ -19,7 +19,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
                  "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset",
-                 "+test=slices"]
+                 "+test=slices", "+test=prunerace"]
   },
   "spec": "doc/interface.rst",
   "model": "model/omu_model.py",

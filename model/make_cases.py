@@ -1244,8 +1244,48 @@ def replay(directory, name):
     return errors
 
 
+def case_prunerace():
+    case = CaseBuilder("prunerace", [
+        "A prune of a 2-cube in slice 7 followed by a miss into the same 2-cube 0 to 16 cycles",
+        "later, so that the miss's descent reads the parent word while the prune holds it. One to",
+        "four groups are taken first, which moves the parent's group across the banks. Each try",
+        "starts from a reset and ends with a check.",
+    ])
+
+    # shift the allocation, then drive a 2-cube to one hit short of its prune
+    cube = [(44 + dx, 40 + dy, 40 + dz) for dz in (0, 1) for dy in (0, 1) for dx in (0, 1)]
+    first_groups = [(40, 40, 40), (42, 40, 40), (40, 42, 40), (42, 42, 40)]
+    for taken in range(1, len(first_groups) + 1):
+        for spacing in range(17):
+            case.reset(PRUNE_MARGIN)
+            case.pace(PATTERN_PACE)
+            for cell in first_groups[:taken]:
+                case.ray_cells(centre(cell), centre(cell))
+            for _ in range(4):
+                for cell in cube:
+                    case.ray_cells(centre(cell), centre(cell))
+            for cell in cube[:7]:
+                case.ray_cells(centre(cell), centre(cell))
+            case.frame_end()
+            case.check(cube)
+
+            # prune with the last hit, then miss the first voxel after the spacing
+            case.frame_end()
+            case.pace(spacing)
+            case.ray_cells(centre(cube[7]), centre(cube[7]))
+            miss = cube[0]
+            case.ray_cells(centre(miss), (miss[0] + 1.5, miss[1] + 0.5, miss[2] + 0.5), max_range=True)
+            case.pace(PATTERN_PACE)
+            case.frame_end()
+            case.check(cube)
+    tree = case.model.trees[7]
+    case.notes.append(f"slice 7 in the model's order: {tree.splits} splits, {tree.prunes} prunes")
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
-         case_edges, case_backpressure, case_reset, case_slices]
+         case_edges, case_backpressure, case_reset, case_slices, case_prunerace]
 
 
 def main():

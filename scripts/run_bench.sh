@@ -24,6 +24,8 @@ runs=(
   "+test=edges"
   "+test=backpressure"
   "+test=reset"
+  "+test=slices"
+  "+test=prunerace"
 )
 if [ -f "$design" ]; then
   if ! listed=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design"); then
