@@ -30,7 +30,8 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": ["+test=workload", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
-                 "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset"]
+                 "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset",
+                 "+test=slices"]
   },
   "spec": "doc/interface.rst",
   "model": "model/omu_model.py",
