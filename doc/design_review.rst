@@ -13,8 +13,8 @@ In the column "Covered by", passes means that the test exists and passed
 on the current design, fails means that it ran and missed, and planned
 means that it has not run yet. Runs of the top-level testbench are named
 by their run (workload, config, origin, mapfull, queries, splitprune,
-edges, backpressure, reset). Run records are named by their number in the
-run table.
+edges, backpressure, reset, slices, prunerace). Run records are named by
+their number in the run table.
 
 Review of the plan
 ------------------
@@ -154,6 +154,9 @@ Review of the plan
        other context holds the group's index, and is skipped otherwise.
      - splitprune run (passes). Slice pipeline model, whose fault switch
        for a prune against a waiting context shows the lost hit (passes).
+       prunerace run, which times a miss into the prune's window in each
+       bank and fails when the lock's compare is held low on any bank
+       port (passes, r19).
    * - second review, case 2
      - Port delays had no stated clock reference. Counted from the ``clk``
        pin, the query output would keep only 21 ps after the insertion

@@ -656,6 +656,8 @@ edges             rays clipped at each map face or lying outside, zero length,
 backpressure      stalls on every port, with long stretches of
                   ``qry_rsp_ready`` low while queries go on
 reset             reset mid-traffic and a transfer in the first cycle after it
+slices            the same traffic in every slice, each burst timed to idle, and
+                  the cycles compared between slices
 prunerace         a miss whose descent reads the parent word while a prune holds
                   it, 0 to 16 cycles after the prune, in each bank
 ================  ==============================================================

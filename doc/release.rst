@@ -114,9 +114,11 @@ Release steps
 5. Run ``signoff run --release`` on each level, and record both verdicts.
 6. Hand over ``build/handoff/`` with its manifest.
 
-For release 1.0, ``make handoff`` ran on the clean checkout of r14 in 50 s.
-Every read-back passed, and the manifest names commit 1be2d95, not dirty,
-with the slice's sign-off report at PASS and the top's at OPEN, both
-judging that layout. With the release bars the slice gives SIGNOFF PASS
-(r15). The top's release run was not made, and its open throughput goal
-would fail those bars.
+For release 1.0, ``make handoff`` ran in 66 s on the clean checkout that
+r17 built, once it stood at commit ab86701, whose changes after 53f1311
+touch only the bench, its cases, the run lists and the documents. Every read-back
+passed, and the manifest names commit ab86701, not dirty, with the
+slice's sign-off report at PASS and the top's at OPEN, both judging that
+layout (the whole runs of r19). With the release bars the slice gives
+SIGNOFF PASS and the top SIGNOFF FAIL, on the open throughput goal alone
+(r18).

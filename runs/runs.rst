@@ -40,4 +40,8 @@ r16    9a1ecf0  top    detailed route   +125.8    0         +23.0   0         0 
 r17    53f1311  slice  sign-off         +40.7     0         +13.3   0         0     11,540 (53%)   r17_final_signoff
 r17    53f1311  top    sign-off         +117.9    0         +14.9   0         0     \-             r17_final_signoff
 r17    53f1311  both   project checks   +33.0     0         +13.4   \-        \-    \-             r17_final_signoff
+r18    53f1311  slice  release bars     +40.7     0         +13.3   0         0     11,540 (53%)   r18_release
+r18    53f1311  top    release bars     +117.9    0         +14.9   0         0     \-             r18_release
+r19    ab86701  slice  sign-off         +40.7     0         +13.3   0         0     11,540 (53%)   r19_mutant_survivors
+r19    cf8a17c  top    sign-off         +117.9    0         +14.9   0         0     \-             r19_mutant_survivors
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -8,13 +8,19 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-The design is not signed off. Both levels are built at full size from a clean checkout by one `make signoff` run (r14, layout of commit 1be2d95, release 1.0). The slice's sign-off ends in SIGNOFF PASS. The top's ends in SIGNOFF OPEN: every check passes except the throughput goal, which stands in `signoff/pending`. Two of the project's own checks miss, as listed below.
+The design is not signed off. Both levels are built at full size from a clean checkout by one `make signoff` run (r17, layout of commit 53f1311, release 1.0). The slice's sign-off ends in SIGNOFF PASS. The top's ends in SIGNOFF OPEN: every check passes except the throughput goal, which stands in `signoff/pending`. The project's own checks pass, 7 of 7. Whole runs of both levels on the same layout with the bench's new runs (r19, commits cf8a17c and ab86701) give the same verdicts.
 
-Open items, each with its figure and cause in `signoff/pending`:
+Open item, with its figure and cause in `signoff/pending`:
 
 * Throughput. The sustained workload gives 1,598 voxel updates per kcycle at 8 descent contexts, against the specification's 2,000. This was the third attempt. The busiest slice (slice 2, 23% of the updates) absorbs at most 744 a kcycle when fed without limit, where 2,000 needs about 950, because its window is full 97% of the time and a third of the updates handed to a context meet another active context on the same leaf group (r11).
-* The plan's clock split inside the slice. The slices' trees take 200.5 ps from the slice clock pin to the latest sink, against the plan's 200 ps, behind the window's gated branches that the throughput change grew. The top's part (352 to 381 ps against 400), the flat insertion of 581.5 ps and the skew of 60.1 ps meet their limits (r14).
-* Slice utilization. The routed slice holds 53.16% of its 180 x 121.3 um core after the throughput change added about 250 um2 of cells. The outline that 52% gives for the new area, 180 x 123.93 um or 22,307 um2, is over the specification's die-area goal of 21,900 um2, so the goal's outline stands (r14).
+
+Weaknesses that pass but are thin or estimated:
+
+* The slice utilization of 52.89% passes only through the check's tolerance of one point around 52%. The throughput change added about 250 um2 of cells, and the outline that 52% would give, 180 x 123.93 um, is over the specification's die-area goal of 21,900 um2, so the goal's outline of 180 x 121.3 um stands.
+* The top's spine is routed at minimum width, and its delay to the slice pins moved by up to 15 ps between routings of the same design (r16). The pins keep 27.6 ps in hand under 400 ps.
+* The SRAMs have typical views only, so their paths, power and drop are estimates.
+* Six of the top's mutants survive. Each was read against the RTL and the bench and cannot reach a port (r19). A seventh, a race between a prune and a descent, now fails the prunerace run (r19). Three of the slice's mutants survive (r19). The idle context's voxel reload cannot reach a port. The share compare of `share_hit_q` changes only a slice's cycles, and bank 0's leaf wait in the update stage can by reading of the code lose a leaf's write when a query follows a cycle later; neither is caught by any bench run yet, and both stand as misses of the bench.
+* A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). `make signoff` runs the slice first, so the whole runs are not affected.
 
 ## Targets
 
@@ -22,24 +28,24 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns), one domain | slice +58.9 ps setup and +14.0 ps hold; top +93.0 ps setup and +3.7 ps hold, at sign-off over every mode and corner | r14 1be2d95 |
-| Flat timing of both levels | no negative slack | setup +47.7 ps and hold +14.2 ps at worst, over every mode and corner | r14 1be2d95 |
+| Clock | 850 MHz (1.176 ns), one domain | slice +40.7 ps setup and +13.3 ps hold; top +117.9 ps setup and +14.9 ps hold, at sign-off over every mode and corner | r17 53f1311 |
+| Flat timing of both levels | no negative slack | setup +33.0 ps and hold +13.4 ps at worst, over every mode and corner | r17 53f1311 |
 | Clock uncertainty | 35 ps setup, 8 ps hold | applied in the constraints of both modes | |
-| Insertion delay, flat over both levels | at most 600 ps | 581.5 ps | r14 1be2d95 |
-| Clock skew, flat | at most 100 ps | 60.1 ps | r14 1be2d95 |
-| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 352 to 381 ps to the pins, 200.5 ps inside, misses | r14 1be2d95 |
-| Ray input delay | 470 ps | met at the top's sign-off | r14 1be2d95 |
-| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r14 1be2d95 |
-| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r14 1be2d95 |
-| Slice utilization | 52% | 53.16%, misses | r14 1be2d95 |
-| Die area goals | slice at most 21,900 um2, die at most 217,500 um2 | 21,834 um2 (180 x 121.3 um) and 217,176 um2 (828 x 262.29 um) | r14 1be2d95 |
-| Channels between partitions | at most 12 um | 11.82 um widest | r14 1be2d95 |
-| SLVT share of cells | at most 35% | 2.97% slice, 2.71% top, 2.95% in all | r14 1be2d95 |
-| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.47% on VDD and 0.39% on VSS; top 1.45% on VDD and 1.24% on VSS fed at the bump array, 1.92% and 1.63% over both levels | r14 1be2d95 |
-| Size | about 30,000 cells a slice, 15,000 in the top | 32,849 a slice and 20,584 in the top at synthesis | r14 |
-| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 1,598 per kcycle in the workload run, fails | r14 |
-| Mutants caught | 85% of all, 70% in control logic | slice 93.3% and 95%; top 86.7% and 85% | r14 |
-| Coverage | 90% of lines and branches | slice 98.7% and 97.1%; top 99.1% and 98.1% | r14 |
+| Insertion delay, flat over both levels | at most 600 ps | 556.4 ps | r17 53f1311 |
+| Clock skew, flat | at most 100 ps | 53.6 ps | r17 53f1311 |
+| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 346.6 to 372.4 ps to the pins, 184.0 ps inside | r17 53f1311 |
+| Ray input delay | 470 ps | met at the top's sign-off | r17 53f1311 |
+| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r17 53f1311 |
+| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r17 53f1311 |
+| Slice utilization | 52% | 52.89%, within the check's one point | r17 53f1311 |
+| Die area goals | slice at most 21,900 um2, die at most 217,500 um2 | 21,834 um2 (180 x 121.3 um) and 217,176 um2 (828 x 262.29 um) | r17 53f1311 |
+| Channels between partitions | at most 12 um | 11.82 um widest | r17 53f1311 |
+| SLVT share of cells | at most 35% | 3.98% slice, 2.59% top, 3.85% in all | r17 53f1311 |
+| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.45% on VDD and 0.39% on VSS; top 1.43% on VDD and 1.22% on VSS fed at the bump array, 1.88% and 1.61% over both levels | r17 53f1311 |
+| Size | about 30,000 cells a slice, 15,000 in the top | 32,849 a slice and 20,584 in the top at synthesis | r17 |
+| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 1,598 per kcycle in the workload run, fails | r17 |
+| Mutants caught | 85% of all, 70% in control logic | slice 93.3% and 95%; top 86.7% and 90% with the prunerace run | r19 |
+| Coverage | 90% of lines and branches | slice 98.7% and 97.1%; top 99.1% and 98.1% | r17 |
 
 ## RTL freeze
 
@@ -47,7 +53,7 @@ The RTL is frozen at commit 4d26ebb, the last commit that changed `rtl/`, which 
 
 ## Release
 
-Release 1.0 is the layout of commit 1be2d95, built and judged by run r14. With the release bars (`signoff run --release`) the slice gives SIGNOFF PASS (r15). The top's release run was not made for lack of time, and its open throughput goal would fail those bars. `doc/release.rst` lists the hand-off views that `make handoff` builds from it and how to rebuild them.
+Release 1.0 is the layout of commit 53f1311, built and judged by run r17. With the release bars (`signoff run --release`) the slice gives SIGNOFF PASS and the top SIGNOFF FAIL, on the open throughput goal alone (r18). `doc/release.rst` lists the hand-off views that `make handoff` builds from it and how to rebuild them. The earlier layout of commit 1be2d95 (r14, r15) is superseded.
 
 ## Tools
 
