@@ -13,12 +13,14 @@ module top_ceiling_tb;
   longint window_cycles;
   longint traverser_stalls;
   longint credit_tight [SLICES];
+  int most_queued [SLICES];
 
   initial begin
     window_cycles = 0;
     traverser_stalls = 0;
     for (int s = 0; s < SLICES; s++) begin
       credit_tight[s] = 0;
+      most_queued[s] = 0;
     end
   end
 
@@ -29,6 +31,11 @@ module top_ceiling_tb;
       traverser_stalls += $countones(bench.dut.u_xbar.update_valid & ~bench.dut.u_xbar.update_grant);
       for (int s = 0; s < SLICES; s++) begin
         credit_tight[s] += longint'(bench.dut.u_xbar.available[s] < 2);
+`ifdef QUEUED_XBAR
+        if (int'(bench.dut.u_xbar.occupancy[s]) > most_queued[s]) begin
+          most_queued[s] = int'(bench.dut.u_xbar.occupancy[s]);
+        end
+`endif
       end
     end
   end
@@ -42,6 +49,11 @@ module top_ceiling_tb;
     for (int s = 0; s < SLICES; s++) begin
       $display("FIGURE credit_tight_percent_slice_%0d %0d", s, (credit_tight[s] * 100) / window_cycles);
     end
+`ifdef QUEUED_XBAR
+    for (int s = 0; s < SLICES; s++) begin
+      $display("FIGURE queue_most_slice_%0d %0d", s, most_queued[s]);
+    end
+`endif
     $display("BENCH PASS");
     $finish;
   end
