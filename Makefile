@@ -223,7 +223,16 @@ signoff-slice: views-final-slice
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS) signoff/omu_slice.toml
 
 signoff-top: views-final-top signoff-slice
+	$(TOP_FEED_POINTS) --check
 	$(SIGNOFF_RUN) $(SIGNOFF_OPTIONS) signoff/omu_top.toml
+
+# Supply feed points of the top's sign-off, under the bump rows of its grid
+# The top's sign-off first checks that they match the routed top, since they
+# move with the outline; make bump-sources writes them again.
+TOP_FEED_POINTS = $(PYTHON) scripts/bump_sources.py build/omu_top/final.def signoff/omu_top.toml --settings flow/top/settings.tcl
+.PHONY: bump-sources
+bump-sources: finish-top
+	$(TOP_FEED_POINTS)
 
 signoff: signoff-slice signoff-top scan-shift-slice scan-shift-top reset-xprop checks-selftest checks
 

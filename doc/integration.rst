@@ -61,21 +61,7 @@ All 299 signal pins are on the west edge, on M4, each 0.5 x 0.024 um on the
 M4 track grid. The supply pins are the M9 straps, 17 for each rail, 1.6 um
 wide and 50 um apart, each over the height of the core.
 
-==========================================  ====  ===============  ==================
-Pins                                        Bits  Span in y (um)   Direction
-==========================================  ====  ===============  ==================
-``ray_data``                                128   8 to 108         in
-``ray_valid``, ``ray_ready``                2     110 to 112       in, out
-``scan_in``, ``scan_out``                   32    114 to 122       in, out
-``stat_idle``, ``stat_map_full``            2     123 to 126       out
-``rst_n``                                   1     128 to 129       in
-``clk``                                     1     133.5 to 134.5   in
-``scan_en``                                 1     138 to 139       in
-``qry_req_valid``, ``qry_req_ready``        2     141 to 143       in, out
-``qry_req_data``                            64    145 to 198       in
-``qry_rsp_valid``, ``qry_rsp_ready``        2     200 to 202       out, in
-``qry_rsp_data``                            64    204 to 260       out
-==========================================  ====  ===============  ==================
+.. include:: generated/integration_pins.inc
 
 Interfaces on the west edge
 ---------------------------

@@ -410,22 +410,24 @@ level and flat across both.
 Floorplan
 ---------
 
-The die is a rectangle of 828 x 262.29 um, about 3.2 to 1, with the top's
-logic at the west end and the slices in two rows of four east of it. All
-top pins are on the west edge, where the depth front-end and the fabric
-bridge abut.
+The die is a rectangle of about 3.2 to 1, with the top's logic at the
+west end and the slices in two rows of four east of it. All top pins are
+on the west edge, where the depth front-end and the fabric bridge abut.
+
+The top's outline follows the slice's. ``flow/top/settings.tcl`` reads the
+slice's width and height from ``flow/slice/settings.tcl`` and derives the
+die, the core, the slice positions, the top logic's region and the pin
+spans from them, with 12 um channels and a top logic 52 um wide. The
+floorplan stage stops if the slice's abstract has another size. The table
+and the arithmetic below are written from the settings by
+``make doc-outline``.
+
+.. include:: generated/plan_outline.inc
 
 ==================  ============================================================
 Item                Placement
 ==================  ============================================================
-die                 828 x 262.29 um, margins 4 um
-top logic           x = 4 to 56 um, full height
-slices              180 x 121.3 um, columns at x = 68, 260, 452 and 644 um,
-                    rows at y = 4 and 137.3 um
 orientation         south row R0, north row MX
-channels            12 um, between the top logic and the slices, between
-                    columns and between the rows (the central channel,
-                    y = 125.3 to 137.3 um)
 slice pins          north edge in the slice's own frame, on M5, clock pin at
                     the edge's centre
 slice order         ``u_slice_0`` to ``u_slice_3`` in the south row from west
@@ -437,11 +439,12 @@ layers              slices M1 to M5, top M1 to M7 with M6 and M7 over the
 
 The flow places each slice on the grid where the top's sites and the
 slice's M5 tracks meet, 0.432 um in x and 0.27 um in y. Rounded to the
-nearest grid point, the corners above would open two column channels to
-12.24 um and the central channel to 12.08 um, over the 12 um limit. The
-flow therefore uses x = 67.824, 259.632, 451.44 and 643.248 um and
-y = 4.05 and 137.16 um, which keep every channel at 11.8 to 11.9 um. The
-figures below use the round values.
+nearest grid point, the planned corners (x = 68, 260, 452 and 644 um)
+would open two column channels to 12.24 um, over the 12 um limit. The
+first column and the column pitch of 192 um are therefore moved down to
+the grid, to 67.824 and 191.808 um, and the north row down to the row
+grid, which keeps every channel under 12 um. The figures below use round
+values.
 
 Sizes
 ~~~~~

@@ -59,6 +59,14 @@ proc place_on_grid {name x y orientation} {
   puts [format "macro %-40s %8.3f %8.3f %s" $name $x $y $orientation]
 }
 
+# Check the slice's abstract against the slice settings that the top's outline follows
+if {$level eq "top"} {
+  lassign [master_size $slice_master] abstract_width abstract_height
+  if {abs($abstract_width - $slice_width) > 0.001 || abs($abstract_height - $slice_height) > 0.001} {
+    error "the slice's abstract is $abstract_width x $abstract_height um, its settings give $slice_width x $slice_height um"
+  }
+}
+
 # Outline and rows
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -157,11 +157,15 @@ handoff-selftest:
 # make doc-figures FIGURES_CHECKS_RUN=r11 FIGURES_SIGNOFF_RUN=r11 FIGURES_LAYOUT_RUN="r11 (layout of abc1234)"
 # FIGURES_SIGNOFF_RUN=none writes the drop include without sign-off figures,
 # where no whole sign-off run of the layout is at hand.
-.PHONY: doc-figures
+.PHONY: doc-figures doc-outline
 
-doc-figures:
+doc-figures: doc-outline
 	@test -n "$(FIGURES_CHECKS_RUN)" -a -n "$(FIGURES_SIGNOFF_RUN)" -a -n "$(FIGURES_LAYOUT_RUN)" || \
 	  { echo "doc-figures: FAIL, set FIGURES_CHECKS_RUN, FIGURES_SIGNOFF_RUN and FIGURES_LAYOUT_RUN"; exit 1; }
 	$(PYTHON) scripts/station_figures.py --run "$(FIGURES_LAYOUT_RUN)" --out-dir doc/generated
 	$(PYTHON) scripts/integration_figures.py --checks-run "$(FIGURES_CHECKS_RUN)" --out-dir doc/generated \
 	  $(if $(filter none,$(FIGURES_SIGNOFF_RUN)),--no-signoff,--signoff-run "$(FIGURES_SIGNOFF_RUN)")
+
+# Outline tables of the plan and the integration notes, from the settings alone
+doc-outline:
+	$(PYTHON) scripts/outline_figures.py --out-dir doc/generated

@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--step", type=float, default=4.0, help="spacing of feed points under a pad, um")
     parser.add_argument("--first", nargs=2, type=float, default=[9.0, 34.0], metavar=("VDD", "VSS"),
                         help="centre of each rail's first bump row, um")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the configuration's feed points differ from the DEF's, and write nothing")
     args = parser.parse_args()
 
     # Take the bump rows from the grid settings, which put each rail's M8 straps under them
@@ -123,6 +125,15 @@ def main():
         config = head + block + ("\n" + tail if tail else "")
     else:
         config = config.rstrip("\n") + "\n\n" + block
+
+    # Compare with the configuration as it stands, or write it
+    if args.check:
+        with open(args.config) as handle:
+            if handle.read() == config:
+                print("bump sources: %s has the feed points of %s" % (args.config, args.def_file))
+                return 0
+        print("bump sources: FAIL, the feed points in %s differ from those of %s" % (args.config, args.def_file))
+        return 1
     with open(args.config, "w") as handle:
         handle.write(config)
     print("bump sources: wrote %s" % args.config)

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -20,20 +21,36 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BANK_MASTER = "fakeram_256x128"
 BITMAP_MASTER = "fakeram_32x46"
 SLICE_MASTER = "omu_slice"
+TCL_SHELL = "tclsh"
 PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 # Farthest a second link station flop may stand from its slice pin, in um (about 20 in the bus plan)
 SECOND_STATION_REACH = 25.0
 
 
 def read_settings(path):
-    """Read the plain 'set NAME VALUE' lines of a settings file."""
+    """Give every scalar a settings file sets, as Tcl evaluates it, so that derived values read as the flow uses them."""
+    script = "\n".join([
+        "if {[catch {source $env(SETTINGS_FILE)} message]} {",
+        "  puts stderr $message",
+        "  exit 1",
+        "}",
+        "foreach name [lsort [info globals]] {",
+        "  if {![array exists ::$name]} {",
+        "    puts \"$name\\t[string map {\\n { }} [set ::$name]]\"",
+        "  }",
+        "}",
+    ])
+    try:
+        result = subprocess.run([TCL_SHELL], input=script, capture_output=True, text=True,
+                                env=dict(os.environ, SETTINGS_FILE=os.path.abspath(path)))
+    except OSError as error:
+        raise ValueError("cannot run %s to read %s (%s)" % (TCL_SHELL, path, error.strerror))
+    if result.returncode != 0:
+        raise ValueError("%s does not evaluate: %s" % (path, result.stderr.strip() or result.stdout.strip()))
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set (\w+) (.+?)\s*$", line)
-            if match:
-                value = match.group(2).strip("{}")
-                settings[match.group(1)] = value
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value.strip()
     return settings
 
 
@@ -277,8 +294,9 @@ def check_top_logic(check, settings, design, components, boxes, slices, sizes, l
     """Check that the top's registers sit in the top logic and the link stations in the central channel."""
     print("top logic and link stations")
     logic = [float(v) for v in settings["top_logic_box"].split()]
-    channel_low = max(boxes[n][3] for n in slices if boxes[n][1] < 100)
-    channel_high = min(boxes[n][1] for n in slices if boxes[n][1] > 100)
+    south_row = float(settings["slice_rows"].split()[0])
+    channel_low = max(boxes[n][3] for n in slices if abs(boxes[n][1] - south_row) < 0.25)
+    channel_high = min(boxes[n][1] for n in slices if abs(boxes[n][1] - south_row) >= 0.25)
     channel_middle = (channel_low + channel_high) / 2
     station = re.compile(r"^g_link\\?\[(\d+)\\?\]\.u_(first|second)\.")
     outside = []
@@ -294,6 +312,24 @@ def check_top_logic(check, settings, design, components, boxes, slices, sizes, l
             outside.append(name)
     check.expect(not outside, "every other register inside the top logic %s (%d outside, e.g. %s)"
                  % (logic, len(outside), outside[:3]))
+
+    # Measure the room left in the top logic, against the placement density
+    logic_area = (logic[2] - logic[0]) * (logic[3] - logic[1])
+    used = 0.0
+    count = 0
+    for name, component in components.items():
+        if name in slices:
+            continue
+        box = box_of(component, sizes)
+        middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if logic[0] <= middle[0] <= logic[2] and logic[1] <= middle[1] <= logic[3]:
+            used += (box[2] - box[0]) * (box[3] - box[1])
+            count += 1
+    density = 100.0 * float(settings["place_density"])
+    print("FIGURE top_logic_utilization_pct %.2f" % (100.0 * used / logic_area))
+    check.expect(100.0 * used / logic_area <= density,
+                 "top logic holds %d cells of %.0f um2 in %.0f um2: %.1f%%, at most the placement density of %.0f%%"
+                 % (count, used, logic_area, 100.0 * used / logic_area, density))
     check.expect(len(stations) == 16, "16 link stations (%d)" % len(stations))
     check.expect(bool(link_pins), "the slice's LEF gives its link pins")
     if not link_pins:
@@ -350,7 +386,11 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the slice abstract")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    try:
+        settings = read_settings(args.settings)
+    except ValueError as error:
+        print("floorplan check: %s" % error)
+        return 2
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
     lefs = [os.path.join(platform, path) for path in PLATFORM_LEFS] + args.lef
     if args.level == "top" and not args.lef:
@@ -451,6 +491,11 @@ def main():
             check.expect(boxes[name][1] >= core[1] + bank_height, "%s in the north band (y %.2f)" % (name, boxes[name][1]))
     else:
         print("slices")
+        outline = (float(settings["slice_width"]), float(settings["slice_height"]))
+        check.expect(abs(sizes[SLICE_MASTER][0] - outline[0]) < 1e-3 and abs(sizes[SLICE_MASTER][1] - outline[1]) < 1e-3,
+                     "slice abstract %.3f x %.3f um, slice settings %.3f x %.3f" % (sizes[SLICE_MASTER] + outline))
+        check.expect(float(settings["channel_width"]) <= 12.0 + 1e-6,
+                     "settings' channel width %s um, at most 12" % settings["channel_width"])
         columns = [float(v) for v in settings["slice_columns"].split()]
         rows = [float(v) for v in settings["slice_rows"].split()]
         slices = {n: macros[n] for n in macros if macros[n][0] == SLICE_MASTER}

@@ -3,28 +3,64 @@
 set design omu_top
 
 # Outline
-set die_width 828.0
-set die_height 262.29
-# Margins bottom, top, left and right
-# The rows start at 4.05 um (15 rows, 75 sites) and end 943 rows up, just
-# over the north slice row's top edge.
-set core_margin {4.05 3.63 4.0 4.0}
+# The die follows the slice's outline, read from the slice's settings, the
+# width of the channels between partitions and the width of the top logic.
+set slice_master omu_slice
+set slice_reader [interp create]
+$slice_reader eval [list source [file join [file dirname [file normalize [info script]]] .. slice settings.tcl]]
+set slice_width [$slice_reader eval {set die_width}]
+set slice_height [$slice_reader eval {set die_height}]
+interp delete $slice_reader
+set channel_width 12.0
+set top_logic_width 52.0
+set edge_margin 4.0
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.0
+set row_height 0.27
 # Slices sit on a 0.432 um grid in x, where sites (0.054) and the slice's M5
 # tracks (0.048) meet, so its pins lie on the top's tracks.
 set macro_x_step 0.432
 set macro_y_step 0.27
 
-# Slices: two rows of four, 12 um channels
-# The planned corners (x 68, 260, 452 and 644 um, y 4 and 137.28 um) are
-# moved down to the macro grid, so no channel grows past 12 um.
-set slice_master omu_slice
-set slice_columns {67.824 259.632 451.44 643.248}
-set slice_rows {4.05 137.16}
-set top_logic_box {4.0 4.05 56.0 258.66}
+# Round a length to the nanometre, or down or up to a grid
+proc nanometres {value} {
+  return [expr {round($value * 1000.0) / 1000.0}]
+}
+proc grid_floor {value step} {
+  return [nanometres [expr {floor($value / $step + 1e-6) * $step}]]
+}
+proc grid_ceil {value step} {
+  return [nanometres [expr {ceil($value / $step - 1e-6) * $step}]]
+}
+
+# Slices: two rows of four
+# The first column and the column pitch are moved down to the macro grid,
+# so no channel grows past the channel width. The rows start a whole number
+# of rows over the south edge, and the north row is moved down to the row
+# grid.
+set first_column [grid_floor [expr {$edge_margin + $top_logic_width + $channel_width}] $macro_x_step]
+set column_pitch [grid_floor [expr {$slice_width + $channel_width}] $macro_x_step]
+set slice_columns {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend slice_columns [nanometres [expr {$first_column + $column * $column_pitch}]]
+}
+set south_row [grid_ceil $edge_margin $row_height]
+set north_row [grid_floor [expr {$south_row + $slice_height + $channel_width}] $macro_y_step]
+set slice_rows [list $south_row $north_row]
+
+# Die and core
+# The core's rows run from the south row up to the first row boundary over
+# the north slice row's top edge. The die ends 3.63 um over the core, the
+# north margin that the die of 262.29 um had at the 121.3 um slice.
+set north_margin 3.63
+set core_top [nanometres [expr {$south_row + [grid_ceil [expr {$north_row + $slice_height - $south_row}] $row_height]}]]
+set die_width [nanometres [expr {2 * $edge_margin + $top_logic_width + 4 * ($slice_width + $channel_width)}]]
+set die_height [nanometres [expr {$core_top + $north_margin}]]
+# Margins bottom, top, left and right
+set core_margin [list $south_row $north_margin $edge_margin $edge_margin]
+set top_logic_box [list $edge_margin $south_row [nanometres [expr {$edge_margin + $top_logic_width}]] $core_top]
 
 # Pins on the west edge
 set pin_layer M4
@@ -33,25 +69,32 @@ set pin_tracks {offset 0.012 pitch 0.048}
 set pin_size {0.5 0.024}
 set pin_keep_out {}
 
-# Pin groups: port pattern, then span along the west edge in um
-# The clock pin sits at the middle of the edge, in line with the central
-# channel that carries the clock spine.
-set pin_groups {
-  {ray_data* 8.0 108.0}
-  {ray_valid 110.0 111.0}
-  {ray_ready 111.0 112.0}
-  {scan_in* 114.0 118.0}
-  {scan_out* 118.0 122.0}
-  {stat_* 123.0 126.0}
-  {rst_n 128.0 129.0}
-  {clk 130.72 131.72}
-  {scan_en 138.0 139.0}
-  {qry_req_valid 141.0 142.0}
-  {qry_req_ready 142.0 143.0}
-  {qry_req_data* 145.0 198.0}
-  {qry_rsp_valid 200.0 201.0}
-  {qry_rsp_ready 201.0 202.0}
-  {qry_rsp_data* 204.0 260.0}
+# Clock pin at the row boundary nearest the middle of the central channel,
+# in line with the clock spine
+set channel_middle [expr {($south_row + $slice_height + $north_row) / 2.0}]
+set clock_pin_y [nanometres [expr {$south_row + round(($channel_middle - $south_row) / $row_height) * $row_height}]]
+
+# Pin groups: port pattern, then span along the west edge in um from the clock pin
+# The ray ports lie south of the clock pin and the query ports north of it.
+set pin_groups {}
+foreach {pattern low high} {
+  ray_data* -123.22 -23.22
+  ray_valid -21.22 -20.22
+  ray_ready -20.22 -19.22
+  scan_in* -17.22 -13.22
+  scan_out* -13.22 -9.22
+  stat_* -8.22 -5.22
+  rst_n -3.22 -2.22
+  clk -0.5 0.5
+  scan_en 6.78 7.78
+  qry_req_valid 9.78 10.78
+  qry_req_ready 10.78 11.78
+  qry_req_data* 13.78 66.78
+  qry_rsp_valid 68.78 69.78
+  qry_rsp_ready 69.78 70.78
+  qry_rsp_data* 72.78 128.78
+} {
+  lappend pin_groups [list $pattern [nanometres [expr {$clock_pin_y + $low}]] [nanometres [expr {$clock_pin_y + $high}]]]
 }
 
 # Supply grid

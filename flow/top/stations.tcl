@@ -92,7 +92,7 @@ proc fence_link_stations {} {
   set channel_high [row_snap [expr {$north_bottom - $halo}]]
   set band [expr {($channel_high - $channel_low) / 4.0}]
   set crossbar_x [lindex $::top_logic_box 2]
-  set channel_west [expr {[lindex $::slice_columns 0] - 12.0 + $halo}]
+  set channel_west [expr {[lindex $::slice_columns 0] - $::channel_width + $halo}]
 
   # Sort the station flops by slice and station, and a second station's flops by the x of their pins
   # A second station is fenced in parts of up to eight flops, each part over
