@@ -59,6 +59,11 @@ proc place_on_grid {name x y orientation} {
   puts [format "macro %-40s %8.3f %8.3f %s" $name $x $y $orientation]
 }
 
+# Stop on a slice height other than whole rows and 0.07 um, which the last rail's vias need
+if {$level eq "slice" && abs(fmod($die_height - 0.07 + 0.001, $row_height) - 0.001) > 0.0005} {
+  error "slice height $die_height um is not whole rows of $row_height um and 0.07 um"
+}
+
 # Check the slice's abstract against the slice settings that the top's outline follows
 if {$level eq "top"} {
   lassign [master_size $slice_master] abstract_width abstract_height

@@ -6,12 +6,15 @@ set design omu_slice
 set fast_corner 1
 
 # Outline
+# The width follows the four banks and their logic columns. The height is
+# the one number that the top's outline follows: 457 rows of 0.27 um, where
+# the 11,541 um2 of cells, taps and SRAMs of the routed slice of release 1.0
+# fill 52% of a core 179.98 um wide (11,541 / 0.52 / 179.98 = 123.31 um,
+# rounded to whole rows), and 0.07 um over the last rail, so that its vias to
+# the straps fit inside the core (at 121.23 um they were dropped and the top
+# row dropped 2.7% on VDD).
 set die_width 180.0
-# 449 rows of 0.27 um, the outline that 52% utilization gives for the routed
-# area at RTL freeze, and 0.07 um over the last rail, so that its vias to the
-# straps fit inside the core (at 121.23 um they were dropped and the top row
-# dropped 2.7% on VDD)
-set die_height 121.30
+set die_height 123.46
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
