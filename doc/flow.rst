@@ -10,6 +10,16 @@ restart from there. The settings of each level are in
 ``flow/slice/settings.tcl`` and ``flow/top/settings.tcl``, in the order
 of the stages.
 
+The top's settings read the slice's width and height from the slice's
+settings and derive the die, the core, the slice positions, the top
+logic's region and the pin spans from them, so a new slice height moves
+the whole top. The slice's height is whole rows of 0.27 um and 0.07 um,
+and the floorplan stage stops on any other height, and at the top on a
+slice abstract whose size differs from the slice's settings. After an
+outline change, ``make doc-outline`` writes the outline tables of the
+documents again, and ``make bump-sources`` writes the top's bump feed
+points from the routed top.
+
 Stages
 ------
 

@@ -13,7 +13,10 @@ release 1.0, which the whole sign-off runs and the project checks of r17
 read. The slice is signed off. The top's sign-off passes every check but
 the throughput goal, which the chapter Release lists with the other open
 items. The measured tables below are written by scripts from that run, as
-the chapter Release describes.
+the chapter Release describes. The outline, the pin spans and the bump
+feed points follow the flow's settings instead, which now build the slice
+at 180 x 123.46 um and the block at 828 x 266.61 um (r20), where release
+1.0 had 180 x 121.3 and 828 x 262.29 um.
 
 Hand-off views
 --------------
@@ -51,7 +54,7 @@ launching register is clocked as the section Clock asks.
 Outline and pins
 ----------------
 
-The block is 828 x 262.29 um, and each slice 180 x 121.3 um. Its abstract closes every routing layer from M1
+The block is 828 x 266.61 um, and each slice 180 x 123.46 um. Its abstract closes every routing layer from M1
 to M9 over the whole outline, so you route nothing across it. Inside, the
 slices route on M1 to M5, and the top owns M6 and M7 over the slices. The
 slice's abstract closes only M1 to M5, and the read-back of the hand-off
@@ -158,9 +161,11 @@ block's supply pins.
 The block expects your bump array over it, one bump per rail every 50 um
 along each M9 strap, with the VSS bumps 25 um from the VDD ones, and feed
 points every 4 um along the strap under each 16 um bump pad. The M8
-straps of each rail run under its own bump rows. On the 262.29 um height
-that gives each VDD strap six bump rows, the outer two cut by the edges,
-and each VSS strap five. Sign-off feeds the grid at exactly these points.
+straps of each rail run under its own bump rows. On the 266.61 um height
+that gives each VDD strap six bump rows, the outer two cut by the core's
+edges, and each VSS strap five. ``make bump-sources`` writes these points
+from the routed top into the top's sign-off configuration, and the top's
+sign-off first checks that they match the layout. Sign-off feeds the grid at exactly these points.
 
 The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and

@@ -460,36 +460,38 @@ hold buffers add a further 5 to 8%::
   routed area = 10,600 x 1.05 to 1.08   = 11,100 to 11,400 um2
   core at 52% = 11,100 to 11,400 / 0.52 = 21,400 to 22,000 um2
 
-The routed slice at RTL freeze held 11,350 um2 of cells, taps and macros
-(r08), which need a core of 21,825 um2 at 52%. With the width fixed by the
-banks at 180 um, that is 121.23 um of height, or 449 rows of 0.27 um, and
-the outline is 180 x 121.3 = 21,834 um2, where the 0.07 um over the last
-row keeps the vias of its supply rail inside the core. The first outline, 168 x 116 um,
-had been sized from the estimate of 22,000 cells and placed at 60% with
-16 contexts, and the second, 180 x 124 um, held the routed slice at 50.9%.
-Utilization is measured on the routed slice as cells, taps and macros over
-the core.
+The routed slice of release 1.0 held 11,541 um2 of cells, taps and
+macros (r17), which need a core of 22,194 um2 at 52%. The core is 179.98
+um wide (3,333 sites), so that is 123.31 um of height, or 457 rows of 0.27
+um, and the outline is 180 x 123.46 = 22,223 um2, where the 0.07 um over
+the last row keeps the vias of its supply rail inside the core. The routed
+slice at this outline holds 11,590 um2, 52.19% (r20). The height in
+``flow/slice/settings.tcl`` is the one number that the top's outline
+follows, so a change of the slice's area moves the whole top by script.
+
+The first outline, 168 x 116 um, had been sized from the estimate of
+22,000 cells and placed at 60% with 16 contexts. The second, 180 x 124 um,
+held the routed slice at 50.9%, and the third, 180 x 121.3 um, at 51.9%
+at RTL freeze and 52.89% in release 1.0. Utilization is measured on the
+routed slice as cells, taps and macros over the core.
 
 The width follows the banks. Four banks take 4 x 16.72 = 66.9 um of the
 180 um. They stand in two pairs whose pin edges face each other, banks 0
 and 1 in the west half and banks 2 and 3 in the east half, and each pair
 shares the logic column between them. That leaves 113.1 um for two
 columns of about 56.5 um, 28 um per bank. The height is the bank's 84 um
-plus a north band of 37.3 um for the descent core, contexts, lock table,
+plus a north band of 39.46 um for the descent core, contexts, lock table,
 allocator, bitmap and the link pins. The bitmap stands 6 um above the
 banks, since a gap of one 3 um halo left the router shorts between its
 south-west corner and the pin edge of the bank below.
 
-The die follows from the slices and channels::
-
-  width  = 4 + 52 + 12 + 4 x 180 + 3 x 12 + 4 = 828 um
-  height = 4.05 + 121.3 + 11.81 + 121.3 + 3.83 = 262.29 um
-
-That is 3.16 to 1. The margins at the south and north edges follow the row
-grid, and the central channel is 11.81 um. The top's own logic synthesized to 19,921 cells and
-3,050 um2, under a quarter of its 52 x 260 = 13,520 um2 column. The rest
-is left for the wide ray and query buses at the west edge and for hold
-buffers.
+The die's arithmetic is given with the table above, and the die is 3.1
+to 1. The top's own logic synthesized to 20,584 cells and 3,132 um2. As
+placed, its cells, port buffers and taps take 3,120 um2, 23.2% of its
+52 x 258.9 = 13,464 um2 column (r20), well under the placement density of
+60%. The rest is left for the wide ray and query buses at the west edge,
+for hold buffers and for later logic. The floorplan check prints the
+column's placed utilization and fails above the placement density.
 
 Slice inside
 ~~~~~~~~~~~~
@@ -508,8 +510,8 @@ Rows and pins
 ~~~~~~~~~~~~~
 
 The north row is mirrored (MX), so every slice's pin edge faces the
-central channel, at y = 128 um in the south row and 140 um in the north
-row. The central channel holds the top's link stations, repeaters and the
+central channel, at its south and north edges in the table above. The
+central channel holds the top's link stations, repeaters and the
 clock trunk. Every slice therefore sees the same pins at the same distance
 from its stations, which lets one set of port budgets hold in all eight
 positions (see the chapter Port budgets).
@@ -522,15 +524,17 @@ the 121 pins take 363 tracks, about a tenth. The clock pin is at the
 edge's centre, x = 90 um, with the request lanes west of it and the
 response bits east of it.
 
-The top has 299 signal pins on the 260 um of its west edge between the
-margins, one every 0.87 um on average, on M4 at 48 nm pitch (5,400
-tracks). The densest group, ``ray_data``, puts 128 pins in 100 um.
+The top has 299 signal pins on its west edge, within 252 um around the
+clock pin, one every 0.84 um on average, on M4 at 48 nm pitch (5,250
+tracks). The pin spans are set as offsets from the clock pin, so they move
+with it when the outline grows. The densest group, ``ray_data``, puts 128
+pins in 100 um.
 
 Clock tree
 ----------
 
-The clock enters at the middle of the west edge (y = 134 um), in line
-with the central channel. A spine on M6 and M7 runs along the channel to
+The clock enters at the clock pin in the table above, on the row boundary
+nearest the middle of the central channel, in line with it. A spine on M6 and M7 runs along the channel to
 the centre of the slice array at x = 446 um, and a balanced tree branches
 from there to the eight slice clock pins.
 
@@ -550,7 +554,7 @@ as follows:
 Segment                        Budget       Path
 =============================  ===========  ===============================
 ``clk`` to a slice clock pin   400 ps       about 740 um of spine and tree
-slice clock pin to a sink      200 ps       up to 90 + 121 = 211 um inside
+slice clock pin to a sink      200 ps       up to 90 + 123 = 213 um inside
 total                          600 ps       the flat cap
 =============================  ===========  ===============================
 

@@ -44,4 +44,7 @@ r18    53f1311  slice  release bars     +40.7     0         +13.3   0         0 
 r18    53f1311  top    release bars     +117.9    0         +14.9   0         0     \-             r18_release
 r19    ab86701  slice  sign-off         +40.7     0         +13.3   0         0     11,540 (53%)   r19_mutant_survivors
 r19    cf8a17c  top    sign-off         +117.9    0         +14.9   0         0     \-             r19_mutant_survivors
+r20    7ee1c69  slice  detailed route   +56.8     0         +13.7   0         0     11,590 (52%)   r20_outline_52
+r20    7ee1c69  top    detailed route   +101.6    0         +26.5   0         0     \-             r20_outline_52
+r20    7ee1c69  both   project checks   +56.8     0         +13.7   \-        \-    \-             r20_outline_52
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -13,11 +13,11 @@ The design is not signed off. Both levels are built at full size from a clean ch
 Open item, with its figure and cause in `signoff/pending`:
 
 * Throughput. The sustained workload gives 1,598 voxel updates per kcycle at 8 descent contexts, against the specification's 2,000. This was the third attempt. The busiest slice (slice 2, 23% of the updates) absorbs at most 744 a kcycle when fed without limit, where 2,000 needs about 950, because its window is full 97% of the time and a third of the updates handed to a context meet another active context on the same leaf group (r11).
+* Die area. The flow now builds the slice at 52% utilization, 180 x 123.46 um, where its routed cells, taps and SRAMs fill 52.19% (r20), and the top follows by script at 828 x 266.61 um. Both are over the specification's die-area goals of 21,900 and 217,500 um2, which were set for the outline of release 1.0, and both goals stand in `signoff/pending` with the new outline. The figures in the targets table below are still those of release 1.0.
 
 Weaknesses that pass but are thin or estimated:
 
-* The slice utilization of 52.89% passes only through the check's tolerance of one point around 52%. The throughput change added about 250 um2 of cells, and the outline that 52% would give, 180 x 123.93 um, is over the specification's die-area goal of 21,900 um2, so the goal's outline of 180 x 121.3 um stands.
-* The top's spine is routed at minimum width, and its delay to the slice pins moved by up to 15 ps between routings of the same design (r16). The pins keep 27.6 ps in hand under 400 ps.
+* The top's spine is routed at minimum width, and its delay to the slice pins moved by up to 15 ps between routings of the same design (r16). The pins keep 27.6 ps in hand under 400 ps in release 1.0, and 18.3 ps on the outline of r20.
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
 * Six of the top's mutants survive. Each was read against the RTL and the bench and cannot reach a port (r19). A seventh, a race between a prune and a descent, now fails the prunerace run (r19). Three of the slice's mutants survive (r19). The idle context's voxel reload cannot reach a port. The share compare of `share_hit_q` changes only a slice's cycles, and bank 0's leaf wait in the update stage can by reading of the code lose a leaf's write when a query follows a cycle later; neither is caught by any bench run yet, and both stand as misses of the bench.
 * A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). `make signoff` runs the slice first, so the whole runs are not affected.
