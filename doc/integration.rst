@@ -13,7 +13,10 @@ release 1.0, which the whole sign-off runs and the project checks of r17
 read. The slice is signed off. The top's sign-off passes every check but
 the throughput goal, which the chapter Release lists with the other open
 items. The measured tables below are written by scripts from that run, as
-the chapter Release describes.
+the chapter Release describes. The outline, the pin spans and the bump
+feed points follow the flow's settings instead, which now build the slice
+at 180 x 123.46 um and the block at 828 x 266.61 um (r21), where release
+1.0 had 180 x 121.3 and 828 x 262.29 um.
 
 Hand-off views
 --------------
@@ -51,7 +54,7 @@ launching register is clocked as the section Clock asks.
 Outline and pins
 ----------------
 
-The block is 828 x 262.29 um, and each slice 180 x 121.3 um. Its abstract closes every routing layer from M1
+The block is 828 x 266.61 um, and each slice 180 x 123.46 um. Its abstract closes every routing layer from M1
 to M9 over the whole outline, so you route nothing across it. Inside, the
 slices route on M1 to M5, and the top owns M6 and M7 over the slices. The
 slice's abstract closes only M1 to M5, and the read-back of the hand-off
@@ -61,21 +64,7 @@ All 299 signal pins are on the west edge, on M4, each 0.5 x 0.024 um on the
 M4 track grid. The supply pins are the M9 straps, 17 for each rail, 1.6 um
 wide and 50 um apart, each over the height of the core.
 
-==========================================  ====  ===============  ==================
-Pins                                        Bits  Span in y (um)   Direction
-==========================================  ====  ===============  ==================
-``ray_data``                                128   8 to 108         in
-``ray_valid``, ``ray_ready``                2     110 to 112       in, out
-``scan_in``, ``scan_out``                   32    114 to 122       in, out
-``stat_idle``, ``stat_map_full``            2     123 to 126       out
-``rst_n``                                   1     128 to 129       in
-``clk``                                     1     133.5 to 134.5   in
-``scan_en``                                 1     138 to 139       in
-``qry_req_valid``, ``qry_req_ready``        2     141 to 143       in, out
-``qry_req_data``                            64    145 to 198       in
-``qry_rsp_valid``, ``qry_rsp_ready``        2     200 to 202       out, in
-``qry_rsp_data``                            64    204 to 260       out
-==========================================  ====  ===============  ==================
+.. include:: generated/integration_pins.inc
 
 Interfaces on the west edge
 ---------------------------
@@ -172,9 +161,11 @@ block's supply pins.
 The block expects your bump array over it, one bump per rail every 50 um
 along each M9 strap, with the VSS bumps 25 um from the VDD ones, and feed
 points every 4 um along the strap under each 16 um bump pad. The M8
-straps of each rail run under its own bump rows. On the 262.29 um height
-that gives each VDD strap six bump rows, the outer two cut by the edges,
-and each VSS strap five. Sign-off feeds the grid at exactly these points.
+straps of each rail run under its own bump rows. On the 266.61 um height
+that gives each VDD strap six bump rows, the outer two cut by the core's
+edges, and each VSS strap five. ``make bump-sources`` writes these points
+from the routed top into the top's sign-off configuration, and the top's
+sign-off first checks that they match the layout. Sign-off feeds the grid at exactly these points.
 
 The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and

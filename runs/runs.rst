@@ -45,4 +45,7 @@ r18    53f1311  top    release bars     +117.9    0         +14.9   0         0 
 r19    ab86701  slice  sign-off         +40.7     0         +13.3   0         0     11,540 (53%)   r19_mutant_survivors
 r19    cf8a17c  top    sign-off         +117.9    0         +14.9   0         0     \-             r19_mutant_survivors
 r20    5ceab8d  both   RTL ceilings     \-        \-        \-      \-        \-    \-             r20_release11_ceilings
+r21    7ee1c69  slice  detailed route   +56.8     0         +13.7   0         0     11,590 (52%)   r21_outline_52
+r21    7ee1c69  top    detailed route   +101.6    0         +26.5   0         0     \-             r21_outline_52
+r21    7ee1c69  both   project checks   +56.8     0         +13.7   \-        \-    \-             r21_outline_52
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
