@@ -13,8 +13,9 @@ In the column "Covered by", passes means that the test exists and passed
 on the current design, fails means that it ran and missed, and planned
 means that it has not run yet. Runs of the top-level testbench are named
 by their run (workload, config, origin, mapfull, queries, splitprune,
-edges, backpressure, reset, slices, prunerace). Run records are named by
-their number in the run table.
+edges, backpressure, reset, slices, prunerace, markerqueue, samevoxel,
+gatherprune, gathersplit, resetgather, clampboth, bankquery). Run records
+are named by their number in the run table.
 
 Review of the plan
 ------------------

@@ -660,6 +660,20 @@ slices            the same traffic in every slice, each burst timed to idle, and
                   the cycles compared between slices
 prunerace         a miss whose descent reads the parent word while a prune holds
                   it, 0 to 16 cycles after the prune, in each bank
+markerqueue       a frame end, a configuration and an origin change, each right
+                  behind a burst that backs slice 2's updates up in the top
+samevoxel         two updates of one voxel on consecutive cycles beside updates
+                  of its siblings in the same 2-cube
+gatherprune       seven voxels of a 2-cube equal, then close updates of two
+                  voxels that leave the group uneven or make it prune
+gathersplit       two to four updates of one 2-cube while the leaf above it is
+                  split, down from a fresh subtree or a pruned 4-cube
+resetgather       a reset 1 to 32 cycles after a burst into one 2-cube, and a
+                  hit of that 2-cube in the first cycle after it
+clampboth         voxels of one 2-cube updated in one frame across both clamp
+                  limits, with every value exact
+bankquery         a query of a bank one cycle after a leaf write on it, beside
+                  a split's read of the same bank, in each bank
 ================  ==============================================================
 
 A separate link bench measures each slice's request and response latency.

@@ -38,6 +38,18 @@ PATTERN_PACE = 24
 FREED_BANKS = (0, 2, 2)
 BANKS = 4
 FAN_RAYS = 8
+MARKER_FLOOD_ROWS = 24
+SAME_VOXEL_SPACINGS = range(1, 5)
+SAME_VOXEL_DISTANCES = range(1, 4)
+GATHER_SPACINGS = range(1, 5)
+SPLIT_SPACINGS = (1, 2, 4, 7)
+CLAMP_SPACINGS = (1, 2, 3)
+RESET_GATHER_DELAYS = range(1, 33)
+RESET_GATHER_LENGTHS = (1, 3)
+BANK_QUERY_SPACINGS = (7, 8)
+BANK_QUERY_OFFSETS = range(1, 18)
+BANK_QUERY_SETUP_PACE = 12
+BANK_QUERY_GAP = 40
 
 
 def position(cell):
@@ -187,6 +199,9 @@ class CaseBuilder:
         self._block(cells)
         self.commands.append((OP_CHECK, 0))
         self._synchronize()
+
+        # the bench waits for every response before it goes on, so no query holds a voxel now
+        self.guarded = set()
 
     def check_now(self, cells):
         cells = [tuple(cell) for cell in cells]
@@ -1284,8 +1299,509 @@ def case_prunerace():
     return case
 
 
+# helpers of the gather cases
+
+def hit(case, cell):
+    """One hit on a cell, from a ray of zero length"""
+    case.ray_cells(centre(cell), centre(cell))
+
+
+def miss(case, cell):
+    """One miss on a cell, from a max-range ray to the next cell in x"""
+    case.ray_cells(centre(cell), (cell[0] + 1.5, cell[1] + 0.5, cell[2] + 0.5), max_range=True)
+
+
+def line(case, first, last):
+    """A ray from the centre of one cell to another: misses up to the last cell, a hit there"""
+    case.ray_cells(centre(first), centre(last))
+
+
+def children(corner):
+    """The eight voxels of the 2-cube at an even corner, in child order"""
+    return [(corner[0] + dx, corner[1] + dy, corner[2] + dz) for dz in (0, 1) for dy in (0, 1) for dx in (0, 1)]
+
+
+def slice_zero_corners(count, subtree=0):
+    """Corners of 2-cubes of slice 0, each in a 4-cube of its own"""
+    base = tuple(64 * ((subtree >> axis) & 1) for axis in range(3))
+    return [tuple(base[axis] + 4 * ((index >> (3 * axis)) & 7) for axis in range(3)) for index in range(count)]
+
+
+def check_exact(case, cells):
+    """Check a block whose every value is exact, so a lost or doubled update shows"""
+    for cell in cells:
+        _, low, high = case.model.voxel(cell)
+        if low != high:
+            raise RuntimeError(f"{case.name}: {cell} has bounds {low}..{high}, the case needs exact values")
+    case.check(cells)
+
+
+def sixteen_cube(subtree, index):
+    """Low corner of 16-cube index of subtree subtree of slice 0"""
+    return tuple(64 * ((subtree >> axis) & 1) + 16 * ((index >> axis) & 1) for axis in range(3))
+
+
+def slice_two_rows(count, z):
+    """Rows along x of 32 cells inside one subvolume of slice 2, as (y, z)"""
+    return [(32 + row, z) for row in range(count)]
+
+
+def case_markerqueue():
+    case = CaseBuilder("markerqueue", [
+        "Bursts of rays whose cells all lie in slice 2, so that its updates back up in the top, each",
+        "followed at once by a marker: a frame end, a configuration with new increments and clamp",
+        "limits, and a configuration with a new origin. Rays after each marker update the same",
+        "voxels. Increments are small, so values stay away from the limits and a lost, doubled or",
+        "wrongly scaled update shows. Two sentinel voxels of slice 2 sit next to the limits; a hit",
+        "and a miss on either side of a marker give them a value that only the marker's order",
+        "gives. Each check waits for stat_idle, which must not rise while updates wait.",
+    ])
+    rows = slice_two_rows(MARKER_FLOOD_ROWS, 2)
+    upper = (5, 62, 20)
+    lower = (9, 62, 20)
+    sentinels = [upper, lower]
+
+    def flood(chosen, repeats):
+        for _ in range(repeats):
+            for y, z in chosen:
+                case.ray_cells((0.5, y + 0.5, z + 0.5), (31.5, y + 0.5, z + 0.5))
+
+    def row_block(chosen, step, phase=0):
+        return [(x, y, z) for y, z in chosen for x in range(phase, 32, step)]
+
+    # place the sentinels five inside the limits
+    case.config(hit=995, miss=-995, clamp_max=1000, clamp_min=-1000)
+    hit(case, upper)
+    miss(case, lower)
+    case.frame_end()
+    case.config(hit=11, miss=-7)
+    check_exact(case, sentinels)
+
+    # end a frame behind a flood
+    # Each sentinel reaches its limit in the frame and steps back after the marker.
+    flood(rows, 2)
+    hit(case, upper)
+    miss(case, lower)
+    case.frame_end()
+    miss(case, upper)
+    hit(case, lower)
+    flood(rows[:8], 1)
+    case.frame_end()
+    check_exact(case, sentinels + row_block(rows[::2], 4))
+
+    # check at once after a flood
+    flood(rows, 2)
+    case.frame_end()
+    check_exact(case, row_block(rows[1::2], 4, 1))
+
+    # change the increments and limits behind a flood
+    flood(rows, 2)
+    hit(case, upper)
+    miss(case, lower)
+    case.config(hit=5, miss=-3, clamp_max=990, clamp_min=-990)
+    miss(case, upper)
+    hit(case, lower)
+    flood(rows[::3], 1)
+    case.frame_end()
+    check_exact(case, sentinels + row_block(rows[::3], 3, 2) + row_block(rows[1::3], 5))
+
+    # move the origin behind a flood
+    old_rows = slice_two_rows(MARKER_FLOOD_ROWS, 6)
+    flood(old_rows, 2)
+    case.config(origin=(64, 0, 0))
+    new_rows = old_rows[:MARKER_FLOOD_ROWS // 2]
+    flood(new_rows, 1)
+    case.frame_end()
+    cleared = row_block(old_rows[MARKER_FLOOD_ROWS // 2::2], 6) + row_block(rows[::4], 8) + sentinels
+    check_exact(case, row_block(new_rows[::2], 4, 3) + cleared)
+    case.status()
+
+    # move it back behind a flood
+    flood(new_rows, 2)
+    case.config(origin=(0, 0, 0))
+    hit(case, (3, 40, 2))
+    case.frame_end()
+    check_exact(case, row_block(new_rows[1::2], 8) + [(3, 40, 2)] + sentinels)
+    case.status()
+    case.notes.append(f"updates into slice 2: {case.model.update_counts[2]} of {sum(case.model.update_counts)}")
+    case.end()
+    return case
+
+
+def case_samevoxel():
+    case = CaseBuilder("samevoxel", [
+        "Two updates of one voxel on consecutive cycles beside updates of its siblings in the same",
+        "2-cube of slice 0: two misses of the voxel from rays that each end with a hit in a sibling,",
+        "rays from outside the 2-cube through the voxel, two hits of the voxel between a sibling's",
+        "hit and miss, and the voxel's misses on both sides of a configuration with new increments,",
+        "the ray packets 1 to 4 cycles apart. Then a long ray that reaches the voxel after 1 to 3",
+        "steps and a short one that starts there a cycle later, so that two misses of the voxel meet,",
+        "with siblings' updates from the short ray and from a third ray 1 to 4 cycles later. Each",
+        "pattern runs on fresh 2-cubes, then again on the groups it built. Increments are small, so",
+        "a lost or doubled update shows.",
+    ])
+    case.config(hit=37, miss=-23, clamp_max=4000, clamp_min=-4000)
+    corners = slice_zero_corners(4 * len(SAME_VOXEL_SPACINGS))
+
+    # keep the long rays' first cells out of other tries' 4-cubes
+    timed_corners = [corner for corner in slice_zero_corners(128, subtree=1) if corner[1] % 8 == 0]
+
+    def pattern(corner, kind, spacing, distance=0):
+        cells = children(corner)
+        voxel = cells[0]
+        if kind == 0:
+            # miss the voxel twice
+            line(case, voxel, cells[1])
+            line(case, voxel, cells[2])
+            line(case, voxel, cells[4])
+        elif kind == 1:
+            # cross the voxel from outside
+            outside = (corner[0] + 2, corner[1], corner[2])
+            line(case, outside, voxel)
+            line(case, (corner[0] + 3, corner[1], corner[2]), voxel)
+            line(case, voxel, cells[2])
+            hit(case, cells[7])
+        elif kind == 2:
+            # hit the voxel twice
+            hit(case, cells[3])
+            hit(case, voxel)
+            hit(case, voxel)
+            line(case, cells[5], cells[4])
+        elif kind == 3:
+            # miss it across a configuration
+            line(case, voxel, cells[1])
+            line(case, voxel, cells[2])
+            case.config(hit=29, miss=-17)
+            line(case, voxel, cells[4])
+            hit(case, cells[6])
+            case.config(hit=37, miss=-23)
+        else:
+            # time two misses to meet
+            # A long ray reaches the voxel after some steps and a short ray starts there a cycle
+            # later, so for some distance the two misses arrive a cycle apart.
+            start = (voxel[0], voxel[1] + distance, voxel[2])
+            case.pace(1)
+            case.ray_cells(centre(start), (voxel[0] + 0.5, voxel[1] - 0.5, voxel[2] + 0.5), max_range=True)
+            line(case, voxel, cells[1])
+            case.pace(spacing)
+            line(case, cells[7], cells[6])
+
+    def close(corner, others):
+        case.pace(0)
+        case.frame_end()
+        check_exact(case, children(corner) + others)
+
+    for _ in range(2):
+        for kind in range(4):
+            for position, spacing in enumerate(SAME_VOXEL_SPACINGS):
+                corner = corners[kind * len(SAME_VOXEL_SPACINGS) + position]
+                case.pace(spacing)
+                pattern(corner, kind, spacing)
+                close(corner, [(corner[0] + 2, corner[1], corner[2]), (corner[0] + 3, corner[1], corner[2])])
+        for position, spacing in enumerate(SAME_VOXEL_SPACINGS):
+            for distance in SAME_VOXEL_DISTANCES:
+                corner = timed_corners[position * len(SAME_VOXEL_DISTANCES) + distance - 1]
+                pattern(corner, 4, spacing, distance)
+                close(corner, [(corner[0], corner[1] + distance, corner[2])])
+    case.end()
+    return case
+
+
+def case_gatherprune():
+    case = CaseBuilder("gatherprune", [
+        "2-cubes of slice 0 with seven voxels at one value and a voxel A one step away from it, then",
+        "a miss of A and an update of a sibling B, 1 to 4 cycles apart in either order or from one",
+        "ray. In the first form B's hit leaves the group uneven, so a prune decided on A's new value",
+        "alone would lose it. In the second B also starts one step away, and the two updates make",
+        "all eight equal, so the group prunes to their common value; a hit on a third voxel then",
+        "splits it again. Each form runs at a value away from the clamp limits (100) and at the",
+        "lower limit (-300). Increments are +50 and -50.",
+    ])
+    pair_forms = [(spacing, first) for spacing in GATHER_SPACINGS for first in ("A", "B")] + [(None, "A")]
+    corners = slice_zero_corners(2 * 2 * len(pair_forms) * 2)[::2]
+    index = 0
+    for level in ("middle", "lower"):
+        for equal in (False, True):
+            for spacing, first in pair_forms:
+                corner = corners[index]
+                cells = children(corner)
+                index += 1
+
+                # pick A and B beside each other in x
+                slot = (2 * index) % 8
+                a = cells[slot]
+                b = cells[slot + 1]
+
+                # set all eight to the value
+                if level == "middle":
+                    case.config(hit=100, miss=-50, clamp_max=1000, clamp_min=-300)
+                    for cell in cells:
+                        hit(case, cell)
+                else:
+                    case.config(hit=50, miss=-400, clamp_max=1000, clamp_min=-300)
+                    for cell in cells:
+                        miss(case, cell)
+                case.frame_end()
+
+                # step A up, and B away from the value
+                case.config(hit=50, miss=-50)
+                hit(case, a)
+                b_update_is_hit = True
+                if equal and level == "middle":
+                    miss(case, b)
+                elif equal:
+                    hit(case, b)
+                    b_update_is_hit = False
+                case.frame_end()
+                check_exact(case, cells)
+
+                # send the pair
+                if spacing is None:
+                    if b_update_is_hit:
+                        line(case, a, b)
+                    else:
+                        line(case, a, (b[0] + 1, b[1], b[2]))
+                else:
+                    pair = [(miss, a), (hit if b_update_is_hit else miss, b)]
+                    if first == "B":
+                        pair.reverse()
+                    case.pace(spacing)
+                    for update, cell in pair:
+                        update(case, cell)
+                    case.pace(0)
+                case.frame_end()
+                values = {case.model.voxel(cell) for cell in cells}
+                if equal != (len(values) == 1):
+                    raise RuntimeError(f"gatherprune: {corner} ends with {len(values)} values, equal is {equal}")
+                check_exact(case, cells + [(b[0] + 1, b[1], b[2])])
+
+                # split the pruned group
+                if equal:
+                    hit(case, cells[(slot + 3) % 8])
+                    case.frame_end()
+                    check_exact(case, cells)
+    case.notes.append(f"{index} tries; slice 0 in the model's order: {case.model.trees[0].prunes} prunes")
+    case.end()
+    return case
+
+
+def case_gathersplit():
+    case = CaseBuilder("gathersplit", [
+        "Two to four updates of voxels of one 2-cube of slice 0, 1 to 7 cycles apart, that arrive",
+        "while the leaf that covers the 2-cube is split: a fresh subtree, a fresh 8-cube, 4-cube or",
+        "2-cube beside built groups, a pruned 2-cube and a pruned 4-cube holding an observed value.",
+        "In half the tries an update of another 2-cube under the same leaf starts the split first.",
+        "Each try checks the 2-cube and cells that must keep the coarse leaf's value.",
+    ])
+    case.config(hit=60, miss=-35, clamp_max=3000, clamp_min=-3000)
+    regions = ["subtree", "8-cube", "4-cube", "2-cube", "pruned 2-cube", "pruned 4-cube"]
+    tries = 0
+    for region_index, region in enumerate(regions):
+        for try_index, spacing in enumerate(SPLIT_SPACINGS):
+            lead = try_index % 2 == 1
+
+            # take a fresh subtree or 16-cube
+            if region == "subtree":
+                base = sixteen_cube(4 + try_index, 0)
+            else:
+                number = (region_index - 1) * len(SPLIT_SPACINGS) + try_index
+                base = sixteen_cube(number // 8, number % 8)
+            corner = (base[0] + 8 + 4 + 2, base[1] + 8 + 4, base[2] + 8 + 4 + 2)
+            cells = children(corner)
+            keep = []
+
+            # build the region
+            if region == "subtree":
+                keep = [(base[0] + 1, base[1] + 1, base[2] + 1)]
+            elif region == "8-cube":
+                hit(case, (base[0] + 1, base[1] + 2, base[2] + 3))
+                keep = [(base[0] + 9, base[1] + 9, base[2] + 9)]
+            elif region == "4-cube":
+                hit(case, (base[0] + 9, base[1] + 10, base[2] + 9))
+                keep = [(base[0] + 12, base[1] + 15, base[2] + 12)]
+            elif region == "2-cube":
+                hit(case, (base[0] + 13, base[1] + 13, base[2] + 13))
+                keep = [(base[0] + 12, base[1] + 12, base[2] + 14)]
+            elif region == "pruned 2-cube":
+                case.config(hit=200)
+                for cell in cells:
+                    hit(case, cell)
+                case.config(hit=60)
+                keep = cells
+            elif region == "pruned 4-cube":
+                case.config(miss=-150)
+                four = (corner[0] - 2, corner[1], corner[2] - 2)
+                for dy in range(4):
+                    for dz in range(4):
+                        case.ray_cells((four[0] + 0.5, four[1] + dy + 0.5, four[2] + dz + 0.5),
+                                       (four[0] + 4.5, four[1] + dy + 0.5, four[2] + dz + 0.5), max_range=True)
+                case.config(miss=-35)
+                keep = [(four[0], four[1] + 3, four[2]), (four[0] + 3, four[1] + 1, four[2] + 1)]
+            if region != "subtree":
+                case.frame_end()
+                case.check(cells + keep)
+
+            # send the updates
+            case.pace(spacing)
+            if lead:
+                hit(case, (corner[0] - 2, corner[1], corner[2]))
+                keep.append((corner[0] - 2, corner[1], corner[2]))
+            count = 2 + try_index % 3
+            updates = [lambda: hit(case, cells[0]), lambda: line(case, cells[3], cells[2]),
+                       lambda: miss(case, cells[5]), lambda: hit(case, cells[6])]
+            for update in updates[:count]:
+                update()
+            case.pace(0)
+            case.frame_end()
+            check_exact(case, cells + keep)
+            tries += 1
+    case.notes.append(f"{tries} tries; slice 0 in the model's order: {case.model.trees[0].splits} splits, "
+                      f"{case.model.trees[0].prunes} prunes")
+    case.end()
+    return case
+
+
+def case_resetgather():
+    case = CaseBuilder("resetgather", [
+        "A burst of rays into one 2-cube of slice 0, a discarded packet 1 to 32 cycles after its last",
+        "ray, and right behind it a reset one or three cycles long. The bench offers a hit of a voxel",
+        "of the same 2-cube and a status query in the first cycle after reset, then queries the",
+        "other seven voxels, which must read unknown. A check after the frame closes each try.",
+    ])
+    corner = (20, 12, 6)
+    cells = children(corner)
+    for length in RESET_GATHER_LENGTHS:
+        for delay in RESET_GATHER_DELAYS:
+            case.pace(0)
+            line(case, cells[0], cells[1])
+            line(case, cells[2], cells[3])
+            line(case, cells[0], cells[4])
+            hit(case, cells[5])
+            line(case, cells[6], cells[7])
+            hit(case, cells[5])
+            line(case, cells[3], cells[1])
+            hit(case, cells[6])
+            case.pace(delay)
+            case.reserved(0)
+            case.pace(0)
+            case.reset(length)
+            hit(case, cells[(delay + length) % 8])
+            case.check_now([cell for cell in cells if cell != cells[(delay + length) % 8]])
+            case.frame_end()
+            check_exact(case, cells)
+    case.end()
+    return case
+
+
+def case_clampboth():
+    case = CaseBuilder("clampboth", [
+        "2-cubes of slice 0 with four voxels near the upper clamp limit and four near the lower one,",
+        "then one frame of hits and misses to all eight, their ray packets 1 to 3 cycles apart. Two",
+        "hits clamp at the upper limit and two misses at the lower one, while other updates stay",
+        "short of a limit, alone or mixed. The next frame steps every voxel back from its limit.",
+        "Every check is exact, so a lost update or one clamped at the wrong limit shows.",
+    ])
+    generator = random.Random(59)
+    corners = slice_zero_corners(24)[::2]
+    tries = 0
+
+    # give each voxel its hits and misses
+    # Each role's result is the same in any order, so every check is exact.
+    upper_roles = [(2, 0), (0, 1), (1, 1), (1, 0)]
+    lower_roles = [(0, 2), (1, 0), (1, 1), (0, 1)]
+    for spacing in CLAMP_SPACINGS:
+        for _ in range(4):
+            corner = corners[tries]
+            tries += 1
+            cells = children(corner)
+            generator.shuffle(cells)
+            upper = cells[:4]
+            lower = cells[4:]
+
+            # set the start values
+            case.config(hit=350, miss=-220, clamp_max=500, clamp_min=-300)
+            for cell in upper:
+                hit(case, cell)
+            for cell in lower:
+                miss(case, cell)
+            case.frame_end()
+            case.config(hit=100, miss=-60)
+            check_exact(case, children(corner))
+
+            # mix the updates
+            updates = []
+            for cell, (hits, misses) in zip(upper + lower, upper_roles + lower_roles):
+                updates += [(hit, cell)] * hits + [(miss, cell)] * misses
+            generator.shuffle(updates)
+            case.pace(spacing)
+            for update, cell in updates:
+                update(case, cell)
+            case.pace(0)
+            case.frame_end()
+            at_limit = [cell for cell in children(corner) if case.model.voxel(cell)[1] in (500, -300)]
+            if len(at_limit) < 2:
+                raise RuntimeError(f"clampboth: only {len(at_limit)} voxels of {corner} reach a limit")
+            check_exact(case, children(corner))
+
+            # step back from the limits
+            for cell in upper:
+                miss(case, cell)
+            for cell in lower:
+                hit(case, cell)
+            case.frame_end()
+            check_exact(case, children(corner))
+    case.end()
+    return case
+
+
+def case_bankquery():
+    case = CaseBuilder("bankquery", [
+        "Leaf writes of two voxels of one 2-cube of slice 0, from one ray, beside a split whose",
+        "parent read falls in the same bank, and a query of that bank released 1 to 17 cycles after",
+        "the leaf's ray, so that in some try it reads the bank one cycle after a leaf write. A first",
+        "hit builds a 4-cube's groups and zero to three hits take groups to move the banks. The",
+        "allocator takes groups from the banks in turn, and the leaf's 2-cube is built four groups",
+        "after the split's parent, so both lie in bank 0, 1, 2 or 3. The split's ray goes 7 or 8",
+        "cycles ahead of the leaf's. Each try starts from a reset and ends with a check.",
+    ])
+    first = (1, 1, 1)
+    shifts = [(3, 1, 3), (1, 2, 2), (2, 3, 3)]
+    parent = (5, 1, 1)
+    fills = [(2, 1, 0), (1, 3, 1)]
+    leaf = (3, 2, 1)
+    sibling = (2, 2, 1)
+    split = (5, 0, 2)
+    quiet = (4, 0, 0)
+    for shift in range(len(shifts) + 1):
+        for spacing in BANK_QUERY_SPACINGS:
+            for offset in BANK_QUERY_OFFSETS:
+                case.reset(4)
+
+                # build the groups one at a time
+                case.pace(BANK_QUERY_SETUP_PACE)
+                for cell in [first] + shifts[:shift] + [parent] + fills + [leaf]:
+                    hit(case, cell)
+
+                # split, write the leaf, then query
+                case.pace(BANK_QUERY_GAP)
+                hit(case, split)
+                case.pace(spacing)
+                line(case, sibling, leaf)
+                case.pace(offset)
+                case.reserved(0)
+                case.pace(0)
+                for _ in range(4):
+                    case.reserved(0)
+                case.check_now([quiet])
+                case.frame_end()
+                check_exact(case, [leaf, sibling, split, first, parent, quiet, (2, 2, 0), (3, 3, 1), (4, 0, 2)])
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
-         case_edges, case_backpressure, case_reset, case_slices, case_prunerace]
+         case_edges, case_backpressure, case_reset, case_slices, case_prunerace, case_markerqueue,
+         case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather, case_clampboth, case_bankquery]
 
 
 def main():

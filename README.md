@@ -19,7 +19,7 @@ Weaknesses that pass but are thin or estimated:
 * The slice utilization of 52.89% passes only through the check's tolerance of one point around 52%. The throughput change added about 250 um2 of cells, and the outline that 52% would give, 180 x 123.93 um, is over the specification's die-area goal of 21,900 um2, so the goal's outline of 180 x 121.3 um stands.
 * The top's spine is routed at minimum width, and its delay to the slice pins moved by up to 15 ps between routings of the same design (r16). The pins keep 27.6 ps in hand under 400 ps.
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
-* Six of the top's mutants survive. Each was read against the RTL and the bench and cannot reach a port (r19). A seventh, a race between a prune and a descent, now fails the prunerace run (r19). Three of the slice's mutants survive (r19). The idle context's voxel reload cannot reach a port. The share compare of `share_hit_q` changes only a slice's cycles, and bank 0's leaf wait in the update stage can by reading of the code lose a leaf's write when a query follows a cycle later; neither is caught by any bench run yet, and both stand as misses of the bench.
+* Six of the top's mutants survive. Each was read against the RTL and the bench and cannot reach a port (r19). A seventh, a race between a prune and a descent, now fails the prunerace run (r19). Three of the slice's mutants survive (r19). The idle context's voxel reload cannot reach a port. The share compare of `share_hit_q` changes only a slice's cycles and is caught by no bench run yet. Bank 0's leaf wait in the update stage loses a leaf's write when a query follows a cycle later. The bankquery run now fails on a copy of the RTL with that wait held at 0 in any one bank, but the sign-off's mutant check has not run with it yet, so both stand as misses of the bench until it does.
 * A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). `make signoff` runs the slice first, so the whole runs are not affected.
 
 ## Targets
