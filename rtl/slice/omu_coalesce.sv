@@ -28,6 +28,9 @@ module omu_coalesce
   output logic [17:0] dispatch_voxel,
   output logic        delta_valid,
   output logic signed [19:0] dispatch_delta,
+  output logic        dispatch_sibling,
+  output logic [2:0]  dispatch_sibling_octant,
+  output logic signed [19:0] dispatch_sibling_delta,
   output logic        marker_apply,
   output logic [1:0]  marker_apply_kind,
   output logic [55:0] marker_apply_config,
@@ -60,6 +63,8 @@ module omu_coalesce
   logic [1:0][2:0] arrival_hits_q;
   logic [1:0][2:0] arrival_misses_q;
   logic [1:0][ENTRIES-1:0] target_a;
+  logic [1:0][ENTRIES-1:0] sibling_a;
+  logic lanes_sibling;
   logic [1:0][ENTRIES-1:0] arrival_target_q;
   logic arrival_marker_q;
   logic [1:0] arrival_kind_q;
@@ -77,6 +82,17 @@ module omu_coalesce
   logic [ENTRIES-1:0] slot0;
   logic [ENTRIES-1:0] slot1;
 
+  // Sibling pairs: two entries of one leaf group with different voxels
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+  logic [PAIRS-1:0] pair_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0] siblings;
+  logic [1:0][ENTRIES-1:0] new_siblings;
+  logic [1:0][ENTRIES-1:0] new_entries;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] pending_d;
+  logic [ENTRIES-1:0] partner_found_q;
+  logic [ENTRIES-1:0][INDEX_BITS-1:0] partner_index_q;
+
   // Dispatch pipeline
   logic [ENTRIES-1:0] pending_q;
   logic [ENTRIES-1:0] markers_q;
@@ -87,6 +103,27 @@ module omu_coalesce
   logic [INDEX_BITS-1:0] dispatch_index;
   logic [ENTRIES-1:0] dispatch_pick;
   logic [57:0] dispatch_payload;
+  logic [INDEX_BITS-1:0] sibling_index;
+  logic sibling_found;
+  logic [ENTRIES-1:0] sibling_pick;
+  logic sibling_go;
+  logic [57:0] sibling_payload;
+  logic sibling_read_q;
+  logic [INDEX_BITS-1:0] sibling_read_index_q;
+  logic product_sibling_q;
+  logic [2:0] product_sibling_octant_q;
+  logic [4:0] product_sibling_hits_q;
+  logic [4:0] product_sibling_misses_q;
+  logic scaled_sibling_q;
+  logic [2:0] scaled_sibling_octant_q;
+  logic [19:0] sibling_sum_q;
+  logic [19:0] sibling_carry_q;
+  logic [2:0][19:0] sibling_hit_terms;
+  logic [2:0][19:0] sibling_miss_terms;
+  logic [1:0][19:0] sibling_hit_saved;
+  logic [1:0][19:0] sibling_miss_saved;
+  logic [1:0][19:0] sibling_first_saved;
+  logic [1:0][19:0] sibling_all_saved;
   logic [INDEX_BITS-1:0] dispatch_start_q;
   logic read_valid_q;
   logic [INDEX_BITS-1:0] read_index_q;
@@ -142,6 +179,17 @@ module omu_coalesce
       above = above | (above >> shift);
     end
     highest_one = bits & ~above;
+  endfunction
+
+  // Number the pair of entries i < j
+  function automatic int pair_index(input int i, input int j);
+    pair_index = i * ENTRIES - i * (i + 1) / 2 + (j - i - 1);
+  endfunction
+
+  // Tell whether two voxels share a leaf group but differ
+  function automatic logic sibling_voxels(input logic [17:0] a, input logic [17:0] b);
+    sibling_voxels = ({a[17:11], a[9:6], a[4:1]} == {b[17:11], b[9:6], b[4:1]})
+                     & ({a[10], a[5], a[0]} != {b[10], b[5], b[0]});
   endfunction
 
   // Tell which entries can take a merge now
@@ -257,16 +305,84 @@ module omu_coalesce
     assign entry_payload_q[i] = payload_q;
   end
 
-  // Register the epoch checks; claims and frees are applied live on top of them
+  // Compare each arriving voxel with the window's voxels by leaf group, beside the merge, so
+  // that a dispatch only reads stored pairs
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        sibling_a[lane][i] = entry_valid_q[i] & ~entry_marker_q[i]
+                             & sibling_voxels(entry_payload_q[i][27:10], arrival_voxel_q[lane]);
+      end
+    end
+    lanes_sibling = sibling_voxels(arrival_voxel_q[0], arrival_voxel_q[1]);
+    new_siblings[0] = sibling_a[0] | (slot1 & {ENTRIES{allocate1 & lanes_sibling}});
+    new_siblings[1] = sibling_a[1] | (slot0 & {ENTRIES{allocate0 & ~arrival_marker_q & lanes_sibling}});
+  end
+
+  // Write the pairs of each new update entry. A marker entry keeps stale pairs, which no
+  // dispatch reads, because a marker is never a candidate.
+  always_comb begin
+    new_entries[0] = slot0 & {ENTRIES{allocate0 & ~arrival_marker_q}};
+    new_entries[1] = slot1 & {ENTRIES{allocate1}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (new_entries[0][i]) begin
+          pair_q[pair_index(i, j)] <= new_siblings[0][j];
+        end else if (new_entries[1][i]) begin
+          pair_q[pair_index(i, j)] <= new_siblings[1][j];
+        end else if (new_entries[0][j]) begin
+          pair_q[pair_index(i, j)] <= new_siblings[0][i];
+        end else if (new_entries[1][j]) begin
+          pair_q[pair_index(i, j)] <= new_siblings[1][i];
+        end
+      end
+    end
+  end
+
+  // Expand the pairs into a row of siblings for each entry
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (i < j) begin
+          siblings[i][j] = pair_q[pair_index(i, j)];
+        end else if (j < i) begin
+          siblings[i][j] = pair_q[pair_index(j, i)];
+        end else begin
+          siblings[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check the epochs; claims and frees are applied live on top of the registered checks
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      pending_d[i] = entry_valid_q[i] & ~entry_marker_q[i] & (entry_epoch_q[i] == applied_epoch_q);
+    end
+    candidate = pending_d & ~entry_claimed_q;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_q <= '0;
       markers_q <= '0;
     end else begin
+      pending_q <= pending_d;
       for (int i = 0; i < ENTRIES; i++) begin
-        pending_q[i] <= entry_valid_q[i] & ~entry_marker_q[i] & (entry_epoch_q[i] == applied_epoch_q);
         markers_q[i] <= entry_valid_q[i] & entry_marker_q[i] & (entry_epoch_q[i] == applied_epoch_q);
       end
+    end
+  end
+
+  // Choose each entry's partner a cycle ahead, among unclaimed siblings of the applied epoch.
+  // The dispatch checks the choice against its own set, so a partner claimed since is skipped.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      partner_found_q[i] <= |(siblings[i] & candidate);
+      partner_index_q[i] <= first_set(siblings[i] & candidate);
     end
   end
 
@@ -294,6 +410,26 @@ module omu_coalesce
     dispatch_payload = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       dispatch_payload = dispatch_payload | (entry_payload_q[i] & {58{dispatch_pick[i]}});
+    end
+  end
+
+  // Gather the picked entry's chosen partner when a single dispatch could take it now
+  always_comb begin
+    logic [ENTRIES-1:0] sibling_select;
+    sibling_index = '0;
+    sibling_found = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      sibling_index = sibling_index | (partner_index_q[i] & {INDEX_BITS{dispatch_pick[i]}});
+      sibling_found = sibling_found | (partner_found_q[i] & dispatch_pick[i]);
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      sibling_select[i] = sibling_index == INDEX_BITS'(i);
+    end
+    sibling_pick = sibling_select & dispatchable & {ENTRIES{sibling_found}};
+    sibling_go = dispatch_go & (|sibling_pick);
+    sibling_payload = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      sibling_payload = sibling_payload | (entry_payload_q[i] & {58{sibling_select[i]}});
     end
   end
 
@@ -335,8 +471,16 @@ module omu_coalesce
         entry_open_q[dispatch_index] <= 1'b0;
         dispatch_start_q <= (dispatch_start_q == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_start_q + 1'b1;
       end
+      // Claim the partner at the same edge
+      if (sibling_go) begin
+        entry_claimed_q[sibling_index] <= 1'b1;
+        entry_open_q[sibling_index] <= 1'b0;
+      end
       if (read_valid_q || marker_read_q) begin
         entry_valid_q[read_index_q] <= 1'b0;
+      end
+      if (sibling_read_q) begin
+        entry_valid_q[sibling_read_index_q] <= 1'b0;
       end
       if (marker_read_q) begin
         applied_epoch_q <= applied_epoch_q + 5'd1;
@@ -361,11 +505,13 @@ module omu_coalesce
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid_q <= 1'b0;
+      sibling_read_q <= 1'b0;
       product_valid_q <= 1'b0;
       scaled_valid_q <= 1'b0;
       delta_valid <= 1'b0;
     end else begin
       read_valid_q <= dispatch_go;
+      sibling_read_q <= sibling_go;
       product_valid_q <= dispatch_go | (product_valid_q & ~intake);
       scaled_valid_q <= intake;
       delta_valid <= scaled_valid_q;
@@ -408,6 +554,12 @@ module omu_coalesce
     miss_saved = carry_save(miss_terms[0], miss_terms[1], miss_terms[2]);
     first_saved = carry_save(hit_saved[0], hit_saved[1], miss_saved[0]);
     all_saved = carry_save(first_saved[0], first_saved[1], miss_saved[1]);
+    sibling_hit_terms = terms(product_sibling_hits_q, hit_increment, hit_triple);
+    sibling_miss_terms = terms(product_sibling_misses_q, miss_increment, miss_triple);
+    sibling_hit_saved = carry_save(sibling_hit_terms[0], sibling_hit_terms[1], sibling_hit_terms[2]);
+    sibling_miss_saved = carry_save(sibling_miss_terms[0], sibling_miss_terms[1], sibling_miss_terms[2]);
+    sibling_first_saved = carry_save(sibling_hit_saved[0], sibling_hit_saved[1], sibling_miss_saved[0]);
+    sibling_all_saved = carry_save(sibling_first_saved[0], sibling_first_saved[1], sibling_miss_saved[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -418,10 +570,27 @@ module omu_coalesce
       product_voxel_q <= dispatch_payload[27:10];
       product_hits_q <= dispatch_payload[9:5];
       product_misses_q <= dispatch_payload[4:0];
+      product_sibling_q <= |sibling_pick;
+      product_sibling_octant_q <= {sibling_payload[20], sibling_payload[15], sibling_payload[10]};
+      product_sibling_hits_q <= sibling_payload[9:5];
+      product_sibling_misses_q <= sibling_payload[4:0];
     end
     partial_sum_q <= all_saved[0];
     partial_carry_q <= all_saved[1];
     dispatch_delta <= signed'(partial_sum_q + partial_carry_q);
+    sibling_read_index_q <= sibling_index;
+  end
+
+  // Scale the partner's counts with a second set of terms, so its delta reaches the context
+  // with the first
+  always_ff @(posedge clk) begin
+    scaled_sibling_q <= product_sibling_q;
+    scaled_sibling_octant_q <= product_sibling_octant_q;
+    sibling_sum_q <= sibling_all_saved[0];
+    sibling_carry_q <= sibling_all_saved[1];
+    dispatch_sibling <= scaled_sibling_q;
+    dispatch_sibling_octant <= scaled_sibling_octant_q;
+    dispatch_sibling_delta <= signed'(sibling_sum_q + sibling_carry_q);
   end
 
   // Start a context with the voxel at once; its delta follows two cycles later
@@ -446,7 +615,8 @@ module omu_coalesce
 
   // Return credits, at most two a cycle
   always_comb begin
-    credit_incoming = 3'(merge0) + 3'(merge1) + 3'(read_valid_q) + 3'(marker_read_q);
+    // A gather frees two entries at once, so up to four credits can come in a cycle
+    credit_incoming = 3'(merge0) + 3'(merge1) + 3'(read_valid_q) + 3'(marker_read_q) + 3'(sibling_read_q);
     credit_out = (credit_pending_q >= 6'd2) ? 2'd2 : credit_pending_q[1:0];
   end
 

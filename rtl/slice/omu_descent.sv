@@ -16,6 +16,9 @@ module omu_descent
   input  logic [17:0] dispatch_voxel,
   input  logic        delta_valid,
   input  logic signed [19:0] dispatch_delta,
+  input  logic        dispatch_sibling,
+  input  logic [2:0]  dispatch_sibling_octant,
+  input  logic signed [19:0] dispatch_sibling_delta,
   output logic [CONTEXTS-1:0] context_ready,
   output logic [CONTEXTS-1:0] context_ready_next,
   output logic        context_free,
@@ -39,6 +42,9 @@ module omu_descent
   output logic [CONTEXTS-1:0][2:0]  context_next_octant,
   output logic [CONTEXTS-1:0][2:0]  context_parent_octant,
   output logic [CONTEXTS-1:0][19:0] context_delta,
+  output logic [CONTEXTS-1:0]       context_sibling,
+  output logic [CONTEXTS-1:0][2:0]  context_sibling_octant,
+  output logic [CONTEXTS-1:0][19:0] context_sibling_delta,
   output logic [CONTEXTS-1:0][9:0]  context_parent,
   output logic [CONTEXTS-1:0][15:0] context_old,
   output logic [CONTEXTS-1:0][14:0] context_voxel,
@@ -61,6 +67,7 @@ module omu_descent
   input  logic [PORTS-1:0][1:0] result_kind,
   input  logic [PORTS-1:0][15:0] result_old,
   input  logic [PORTS-1:0][15:0] result_new,
+  input  logic [PORTS-1:0][15:0] result_sibling_new,
   input  logic [PORTS-1:0] result_uniform,
 
   // completed writes of each port
@@ -92,6 +99,9 @@ module omu_descent
   state_t [CONTEXTS-1:0] state_q;
   logic [CONTEXTS-1:0][17:0] voxel_q;
   logic [CONTEXTS-1:0][19:0] delta_q;
+  logic [CONTEXTS-1:0]       sibling_q;
+  logic [CONTEXTS-1:0][2:0]  sibling_octant_q;
+  logic [CONTEXTS-1:0][19:0] sibling_delta_q;
   logic [CONTEXTS-1:0][2:0]  level_q;
   logic [CONTEXTS-1:0][10:0] target_q;
   logic [CONTEXTS-1:0][9:0]  parent_q;
@@ -220,6 +230,7 @@ module omu_descent
     logic [1:0] result_kind_here;
     logic [15:0] result_old_here;
     logic [15:0] result_new_here;
+    logic [15:0] result_sibling_new_here;
     logic result_uniform_here;
     logic holder_free;
     logic prune_unchanged;
@@ -235,6 +246,7 @@ module omu_descent
       result_kind_here = '0;
       result_old_here = '0;
       result_new_here = '0;
+      result_sibling_new_here = '0;
       result_uniform_here = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         data_match[p] = data_descend[p] & ~data_cancel[p] & (data_context[p] == CONTEXT_BITS'(c));
@@ -250,6 +262,7 @@ module omu_descent
           result_kind_here = result_kind[p];
           result_old_here = result_old[p];
           result_new_here = result_new[p];
+          result_sibling_new_here = result_sibling_new[p];
           result_uniform_here = result_uniform[p];
         end
       end
@@ -431,6 +444,17 @@ module omu_descent
       end
     end
 
+    // Take the gathered sibling with the delta, and keep its new leaf for a split
+    always_ff @(posedge clk) begin
+      if (delta_valid && delta_index_q[1] == CONTEXT_BITS'(c)) begin
+        sibling_q[c] <= dispatch_sibling;
+        sibling_octant_q[c] <= dispatch_sibling_octant;
+        sibling_delta_q[c] <= dispatch_sibling_delta;
+      end else if (state_q[c] == STATE_UPDATE && result_here) begin
+        sibling_delta_q[c][15:0] <= result_sibling_new_here;
+      end
+    end
+
     // Keep the old leaf of every update result, for a split
     always_ff @(posedge clk) begin
       if (state_q[c] == STATE_UPDATE && result_here) begin
@@ -448,6 +472,9 @@ module omu_descent
     assign context_next_octant[c] = octant(voxel_q[c][14:0], level_q[c] + 3'd1);
     assign context_parent_octant[c] = octant(voxel_q[c][14:0], level_q[c] - 3'd1);
     assign context_delta[c] = delta_q[c];
+    assign context_sibling[c] = sibling_q[c];
+    assign context_sibling_octant[c] = sibling_octant_q[c];
+    assign context_sibling_delta[c] = sibling_delta_q[c];
     assign context_ready[c] = ready_q[c];
     assign context_ready_next[c] = ready_q[c] | (delta_valid & (delta_index_q[1] == CONTEXT_BITS'(c)));
     assign context_parent[c] = parent_q[c];

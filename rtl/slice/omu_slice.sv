@@ -54,6 +54,9 @@ module omu_slice
   logic        dispatch_valid;
   logic [17:0] dispatch_voxel;
   logic signed [19:0] dispatch_delta;
+  logic        dispatch_sibling;
+  logic [2:0]  dispatch_sibling_octant;
+  logic signed [19:0] dispatch_sibling_delta;
   logic        delta_valid;
   logic [CONTEXTS-1:0] context_ready;
   logic [CONTEXTS-1:0] context_ready_next;
@@ -71,6 +74,9 @@ module omu_slice
   logic [CONTEXTS-1:0][2:0]  context_next_octant;
   logic [CONTEXTS-1:0][2:0]  context_parent_octant;
   logic [CONTEXTS-1:0][19:0] context_delta;
+  logic [CONTEXTS-1:0]       context_sibling;
+  logic [CONTEXTS-1:0][2:0]  context_sibling_octant;
+  logic [CONTEXTS-1:0][19:0] context_sibling_delta;
   logic [CONTEXTS-1:0][9:0]  context_parent;
   logic [CONTEXTS-1:0][15:0] context_old;
   logic [CONTEXTS-1:0][14:0] context_voxel;
@@ -125,6 +131,9 @@ module omu_slice
   logic [PORTS-1:0]        data_conflict;
   logic [PORTS-1:0][CONTEXT_BITS-1:0] data_holder;
   logic [PORTS-1:0][19:0]  data_delta;
+  logic [PORTS-1:0]        data_sibling;
+  logic [PORTS-1:0][2:0]   data_sibling_octant;
+  logic [PORTS-1:0][19:0]  data_sibling_delta;
   logic [PORTS-1:0]        fast_valid;
   logic [PORTS-1:0][9:0]   fast_group;
   logic [PORTS-1:0][2:0]   fast_level;
@@ -135,6 +144,7 @@ module omu_slice
   logic [PORTS-1:0][1:0]   result_kind;
   logic [PORTS-1:0][15:0]  result_old;
   logic [PORTS-1:0][15:0]  result_new;
+  logic [PORTS-1:0][15:0]  result_sibling_new;
   logic [PORTS-1:0]        result_uniform;
   logic [PORTS-1:0]        prune_skipped;
   logic [PORTS-1:0]        buffer_pending;
@@ -260,6 +270,9 @@ module omu_slice
     .dispatch_voxel      (dispatch_voxel),
     .delta_valid         (delta_valid),
     .dispatch_delta      (dispatch_delta),
+    .dispatch_sibling    (dispatch_sibling),
+    .dispatch_sibling_octant (dispatch_sibling_octant),
+    .dispatch_sibling_delta  (dispatch_sibling_delta),
     .marker_apply        (marker_apply),
     .marker_apply_kind   (marker_apply_kind),
     .marker_apply_config (marker_apply_config),
@@ -276,6 +289,9 @@ module omu_slice
     .dispatch_voxel        (dispatch_voxel),
     .delta_valid           (delta_valid),
     .dispatch_delta        (dispatch_delta),
+    .dispatch_sibling      (dispatch_sibling),
+    .dispatch_sibling_octant (dispatch_sibling_octant),
+    .dispatch_sibling_delta  (dispatch_sibling_delta),
     .clear                 (map_clear),
     .context_ready         (context_ready),
     .context_ready_next    (context_ready_next),
@@ -294,6 +310,9 @@ module omu_slice
     .context_next_octant   (context_next_octant),
     .context_parent_octant (context_parent_octant),
     .context_delta         (context_delta),
+    .context_sibling       (context_sibling),
+    .context_sibling_octant (context_sibling_octant),
+    .context_sibling_delta (context_sibling_delta),
     .context_parent        (context_parent),
     .context_old           (context_old),
     .context_voxel         (context_voxel),
@@ -312,6 +331,7 @@ module omu_slice
     .result_kind           (result_kind),
     .result_old            (result_old),
     .result_new            (result_new),
+    .result_sibling_new    (result_sibling_new),
     .result_uniform        (result_uniform),
     .write_done            (write_done_context),
     .write_context         (write_context),
@@ -374,6 +394,9 @@ module omu_slice
       fast_modify[q] = data_level[q] == 3'(LEVELS - 1);
       fast_octant[q] = context_next_octant[data_context[q]];
       data_delta[q] = context_delta[data_context[q]];
+      data_sibling[q] = context_sibling[data_context[q]];
+      data_sibling_octant[q] = context_sibling_octant[data_context[q]];
+      data_sibling_delta[q] = context_sibling_delta[data_context[q]];
       data_ready[q] = context_ready[data_context[q]];
       fast_ready[q] = context_ready_next[data_context[q]];
       share_octant[q] = context_octant[share_context[q]];
@@ -500,6 +523,9 @@ module omu_slice
       .data_conflict      (data_conflict[p]),
       .data_ready         (data_ready[p]),
       .data_delta         (data_delta[p]),
+      .data_sibling       (data_sibling[p]),
+      .data_sibling_octant (data_sibling_octant[p]),
+      .data_sibling_delta (data_sibling_delta[p]),
       .share_octant       (share_octant[p]),
       .share_entry        (share_entry[p]),
       .clamp_max          (clamp_max_q),
@@ -512,6 +538,7 @@ module omu_slice
       .result_kind        (result_kind[p]),
       .result_old         (result_old[p]),
       .result_new         (result_new[p]),
+      .result_sibling_new (result_sibling_new[p]),
       .result_uniform     (result_uniform[p]),
       .prune_skipped      (prune_skipped[p]),
       .write_pending      (buffer_pending[p]),
@@ -594,6 +621,9 @@ module omu_slice
     .context_voxel  (context_voxel),
     .context_old    (context_old),
     .context_delta  (context_delta),
+    .context_sibling        (context_sibling),
+    .context_sibling_octant (context_sibling_octant),
+    .context_sibling_delta  (context_sibling_delta),
     .take_request   (take_request),
     .take_count     (take_count),
     .take_ok        (take_ok),

@@ -18,6 +18,9 @@ module omu_split
   input  logic [CONTEXTS-1:0][14:0] context_voxel,
   input  logic [CONTEXTS-1:0][15:0] context_old,
   input  logic [CONTEXTS-1:0][19:0] context_delta,
+  input  logic [CONTEXTS-1:0]       context_sibling,
+  input  logic [CONTEXTS-1:0][2:0]  context_sibling_octant,
+  input  logic [CONTEXTS-1:0][19:0] context_sibling_delta,
 
   // allocator
   output logic        take_request,
@@ -65,6 +68,9 @@ module omu_split
   logic [14:0] voxel_q;
   logic [15:0] old_q;
   logic [15:0] new_q;
+  logic        sibling_q;
+  logic [2:0]  sibling_octant_q;
+  logic [15:0] sibling_new_q;
   logic [3:0][9:0] groups_q;
   logic [2:0]  write_level_q;
   logic [CONTEXT_BITS-1:0] pick;
@@ -102,8 +108,15 @@ module omu_split
     end else begin
       special_entry = {1'b1, 5'd0, groups_q[2'(write_slot + 2'd1)]};
     end
+    // Place both gathered children in the group of single voxels
     for (int i = 0; i < 8; i++) begin
-      write_word[16 * i +: 16] = (write_octant == 3'(i)) ? special_entry : old_q;
+      if (write_octant == 3'(i)) begin
+        write_word[16 * i +: 16] = special_entry;
+      end else if (sibling_q && write_level_q == 3'(LEVELS) && sibling_octant_q == 3'(i)) begin
+        write_word[16 * i +: 16] = sibling_new_q;
+      end else begin
+        write_word[16 * i +: 16] = old_q;
+      end
     end
     write_group = {1'b0, groups_q[write_slot]};
   end
@@ -144,6 +157,9 @@ module omu_split
             voxel_q <= context_voxel[pick];
             old_q <= context_old[pick];
             new_q <= context_delta[pick][15:0];
+            sibling_q <= context_sibling[pick];
+            sibling_octant_q <= context_sibling_octant[pick];
+            sibling_new_q <= context_sibling_delta[pick][15:0];
           end
         end
         STATE_TAKE: begin

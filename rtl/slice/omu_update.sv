@@ -35,6 +35,9 @@ module omu_update
   input  logic        data_conflict,
   input  logic        data_ready,
   input  logic signed [19:0] data_delta,
+  input  logic        data_sibling,
+  input  logic [2:0]  data_sibling_octant,
+  input  logic signed [19:0] data_sibling_delta,
   input  logic [2:0]  share_octant,
   output logic [15:0] share_entry,
 
@@ -49,6 +52,7 @@ module omu_update
   output logic [1:0]  result_kind,
   output logic [15:0] result_old,
   output logic [15:0] result_new,
+  output logic [15:0] result_sibling_new,
   output logic        result_uniform,
   output logic        prune_skipped,
 
@@ -80,6 +84,9 @@ module omu_update
   logic [7:0][15:0] entries;
   logic [15:0] reference_entry;
   logic        others_equal;
+  logic        sibling_here;
+  logic        sibling_leaf;
+  logic [15:0] sibling_entry;
   logic        update_load;
   logic        word_load;
 
@@ -96,6 +103,16 @@ module omu_update
   logic        stage_commit_q;
   logic        stage_others_equal_q;
   logic [15:0] stage_reference_q;
+  logic        stage_sibling_q;
+  logic [2:0]  stage_sibling_octant_q;
+  logic [15:0] stage_sibling_entry_q;
+  logic signed [19:0] stage_sibling_delta_q;
+  logic signed [20:0] sibling_sum;
+  logic signed [20:0] sibling_value;
+  logic signed [20:0] sibling_delta_wide;
+  logic signed [13:0] sibling_clamped;
+  logic [15:0] sibling_new;
+  logic        sibling_place;
   logic        stage_modify;
   logic signed [20:0] sum;
   logic signed [20:0] value;
@@ -137,17 +154,30 @@ module omu_update
 
   assign tag_modify = (tag_op_q == OP_REPLACE) | (tag_level_q == 3'(LEVELS));
 
-  // Select the child entry
+  // Select the child entry, and the gathered sibling's entry where the word holds it
   always_comb begin
+    logic [2:0] reference_octant;
     for (int i = 0; i < 8; i++) begin
       entries[i] = read_word[16 * i +: 16];
     end
     data_entry = entries[tag_octant_q];
     share_entry = entries[share_octant];
-    reference_entry = (tag_octant_q == 3'd0) ? entries[1] : entries[0];
+    sibling_here = data_sibling & (tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_DESCEND);
+    sibling_leaf = sibling_here & (tag_level_q == 3'(LEVELS));
+    // A leaf above the last level covers the sibling as well
+    sibling_entry = sibling_leaf ? entries[data_sibling_octant] : data_entry;
+    // Compare the entries that no gathered child replaces with one of them
+    reference_octant = 3'd2;
+    if (tag_octant_q != 3'd0 && !(sibling_leaf && data_sibling_octant == 3'd0)) begin
+      reference_octant = 3'd0;
+    end else if (tag_octant_q != 3'd1 && !(sibling_leaf && data_sibling_octant == 3'd1)) begin
+      reference_octant = 3'd1;
+    end
+    reference_entry = entries[reference_octant];
     others_equal = PORT != ROOT_PORT;
     for (int i = 0; i < 8; i++) begin
-      if (3'(i) != tag_octant_q && entries[i] != reference_entry) begin
+      if (3'(i) != tag_octant_q && !(sibling_leaf && 3'(i) == data_sibling_octant)
+          && entries[i] != reference_entry) begin
         others_equal = 1'b0;
       end
     end
@@ -197,6 +227,10 @@ module omu_update
     stage_commit_q <= ~data_conflict;
     stage_others_equal_q <= others_equal;
     stage_reference_q <= reference_entry;
+    stage_sibling_q <= sibling_here;
+    stage_sibling_octant_q <= data_sibling_octant;
+    stage_sibling_entry_q <= sibling_entry;
+    stage_sibling_delta_q <= data_sibling_delta;
   end
 
   // Apply the saturating update
@@ -214,7 +248,20 @@ module omu_update
       clamped = sum[13:0];
     end
     leaf_new = {1'b0, 1'b1, clamped};
-    changed = leaf_new != stage_entry_q;
+    // Update the sibling with a second adder beside the first
+    sibling_value = {{7{stage_sibling_entry_q[13]}}, stage_sibling_entry_q[13:0]};
+    sibling_delta_wide = {stage_sibling_delta_q[19], stage_sibling_delta_q};
+    sibling_sum = sibling_value + sibling_delta_wide;
+    if (sibling_sum > max_wide) begin
+      sibling_clamped = clamp_max;
+    end else if (sibling_sum < min_wide) begin
+      sibling_clamped = clamp_min;
+    end else begin
+      sibling_clamped = sibling_sum[13:0];
+    end
+    sibling_new = {1'b0, 1'b1, sibling_clamped};
+    changed = (leaf_new != stage_entry_q) | (stage_sibling_q & (sibling_new != stage_sibling_entry_q));
+    sibling_place = stage_sibling_q & (stage_level_q == 3'(LEVELS));
     if (stage_owner_q == OWNER_PRUNE) begin
       replace_entry = prune_entry;
     end else if (stage_op_q == OP_REPLACE) begin
@@ -225,7 +272,13 @@ module omu_update
     // Place the entry by an octant compare; a variable part-select here was read by synthesis
     // as a shift of the narrow entry, which the netlist simulation misplaces
     for (int i = 0; i < 8; i++) begin
-      new_word[16 * i +: 16] = (stage_octant_q == 3'(i)) ? replace_entry : buffer_word_q[16 * i +: 16];
+      if (stage_octant_q == 3'(i)) begin
+        new_word[16 * i +: 16] = replace_entry;
+      end else if (sibling_place && stage_sibling_octant_q == 3'(i)) begin
+        new_word[16 * i +: 16] = sibling_new;
+      end else begin
+        new_word[16 * i +: 16] = buffer_word_q[16 * i +: 16];
+      end
     end
   end
 
@@ -236,7 +289,10 @@ module omu_update
   assign result_context = stage_context_q;
   assign result_old = stage_entry_q;
   assign result_new = leaf_new;
-  assign result_uniform = stage_others_equal_q & (stage_reference_q == leaf_new);
+  assign result_sibling_new = sibling_new;
+  // Prune only when all eight new entries are equal
+  assign result_uniform = stage_others_equal_q & (stage_reference_q == leaf_new)
+                          & (~sibling_place | (stage_reference_q == sibling_new));
 
   always_comb begin
     if (!changed) begin
