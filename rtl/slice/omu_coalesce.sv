@@ -63,6 +63,11 @@ module omu_coalesce
   logic [1:0][2:0] arrival_hits_q;
   logic [1:0][2:0] arrival_misses_q;
   logic [1:0][ENTRIES-1:0] target_a;
+  logic [1:0][ENTRIES-1:0] sibling_p;
+  logic [1:0][1:0] older_p;
+  logic [1:0][ENTRIES-1:0] arrival_sibling_q;
+  logic [1:0][1:0] arrival_older_q;
+  logic [1:0][ENTRIES-1:0] fresh_q;
   logic [1:0][ENTRIES-1:0] sibling_a;
   logic lanes_sibling;
   logic [1:0][ENTRIES-1:0] arrival_target_q;
@@ -110,6 +115,10 @@ module omu_coalesce
   logic [57:0] sibling_payload;
   logic sibling_read_q;
   logic [INDEX_BITS-1:0] sibling_read_index_q;
+  logic sibling_now;
+  logic [2:0] sibling_octant_now;
+  logic [4:0] sibling_hits_now;
+  logic [4:0] sibling_misses_now;
   logic product_sibling_q;
   logic [2:0] product_sibling_octant_q;
   logic [4:0] product_sibling_hits_q;
@@ -186,10 +195,18 @@ module omu_coalesce
     pair_index = i * ENTRIES - i * (i + 1) / 2 + (j - i - 1);
   endfunction
 
+  // Split a voxel into its leaf group and its place in the group
+  function automatic logic [14:0] leaf_group(input logic [17:0] voxel);
+    leaf_group = {voxel[17:11], voxel[9:6], voxel[4:1]};
+  endfunction
+
+  function automatic logic [2:0] leaf_octant(input logic [17:0] voxel);
+    leaf_octant = {voxel[10], voxel[5], voxel[0]};
+  endfunction
+
   // Tell whether two voxels share a leaf group but differ
   function automatic logic sibling_voxels(input logic [17:0] a, input logic [17:0] b);
-    sibling_voxels = ({a[17:11], a[9:6], a[4:1]} == {b[17:11], b[9:6], b[4:1]})
-                     & ({a[10], a[5], a[0]} != {b[10], b[5], b[0]});
+    sibling_voxels = (leaf_group(a) == leaf_group(b)) & (leaf_octant(a) != leaf_octant(b));
   endfunction
 
   // Tell which entries can take a merge now
@@ -201,11 +218,20 @@ module omu_coalesce
   end
 
   // Compare arriving voxels against the window and pick a merge target for each lane,
-  // lane 0 from the bottom and lane 1 from the top
+  // lane 0 from the bottom and lane 1 from the top. The same compare finds the entries of
+  // the lane's leaf group with other voxels, and the lanes that reach the window at this edge.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match_a[lane][i] = mergeable[i] & (entry_payload_q[i][27:10] == update_voxel[lane]);
+        logic group_equal;
+        logic octant_equal;
+        group_equal = leaf_group(entry_payload_q[i][27:10]) == leaf_group(update_voxel[lane]);
+        octant_equal = leaf_octant(entry_payload_q[i][27:10]) == leaf_octant(update_voxel[lane]);
+        match_a[lane][i] = mergeable[i] & group_equal & octant_equal;
+        sibling_p[lane][i] = entry_valid_q[i] & ~entry_marker_q[i] & group_equal & ~octant_equal;
+      end
+      for (int older = 0; older < 2; older++) begin
+        older_p[lane][older] = sibling_voxels(update_voxel[lane], arrival_voxel_q[older]);
       end
     end
     target_a[0] = lowest_one(match_a[0]);
@@ -228,6 +254,9 @@ module omu_coalesce
     arrival_hits_q <= update_hits;
     arrival_misses_q <= update_misses;
     arrival_target_q <= target_a;
+    arrival_sibling_q <= sibling_p;
+    arrival_older_q <= older_p;
+    fresh_q <= new_entries;
     arrival_kind_q <= marker_kind;
     arrival_config_q <= marker_config;
   end
@@ -305,13 +334,15 @@ module omu_coalesce
     assign entry_payload_q[i] = payload_q;
   end
 
-  // Compare each arriving voxel with the window's voxels by leaf group, beside the merge, so
-  // that a dispatch only reads stored pairs
+  // Complete each lane's siblings: entries written at the last edge were compared as lanes,
+  // and entries freed since drop out
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        sibling_a[lane][i] = entry_valid_q[i] & ~entry_marker_q[i]
-                             & sibling_voxels(entry_payload_q[i][27:10], arrival_voxel_q[lane]);
+        sibling_a[lane][i] = entry_valid_q[i]
+                             & ((arrival_sibling_q[lane][i] & ~fresh_q[0][i] & ~fresh_q[1][i])
+                                | (fresh_q[0][i] & arrival_older_q[lane][0])
+                                | (fresh_q[1][i] & arrival_older_q[lane][1]));
       end
     end
     lanes_sibling = sibling_voxels(arrival_voxel_q[0], arrival_voxel_q[1]);
@@ -319,13 +350,14 @@ module omu_coalesce
     new_siblings[1] = sibling_a[1] | (slot0 & {ENTRIES{allocate0 & ~arrival_marker_q & lanes_sibling}});
   end
 
-  // Write the pairs of each new update entry. A marker entry keeps stale pairs, which no
-  // dispatch reads, because a marker is never a candidate.
+  // Mark the entries that take an update at this edge
   always_comb begin
     new_entries[0] = slot0 & {ENTRIES{allocate0 & ~arrival_marker_q}};
     new_entries[1] = slot1 & {ENTRIES{allocate1}};
   end
 
+  // Write the pairs of each new update entry. A marker entry keeps stale pairs, which no
+  // dispatch reads, because a marker is never a candidate.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = i + 1; j < ENTRIES; j++) begin
@@ -362,7 +394,6 @@ module omu_coalesce
     for (int i = 0; i < ENTRIES; i++) begin
       pending_d[i] = entry_valid_q[i] & ~entry_marker_q[i] & (entry_epoch_q[i] == applied_epoch_q);
     end
-    candidate = pending_d & ~entry_claimed_q;
   end
 
   always_ff @(posedge clk) begin
@@ -377,11 +408,14 @@ module omu_coalesce
     end
   end
 
-  // Choose each entry's partner a cycle ahead, among unclaimed siblings of the applied epoch.
-  // The dispatch checks the choice against its own set, so a partner claimed since is skipped.
+  // Choose each candidate's partner a cycle ahead, among unclaimed siblings of the applied
+  // epoch. The dispatch checks the choice against its own set, so a partner claimed since is
+  // skipped.
+  assign candidate = pending_d & ~entry_claimed_q;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      partner_found_q[i] <= |(siblings[i] & candidate);
+      partner_found_q[i] <= candidate[i] & (|(siblings[i] & candidate));
       partner_index_q[i] <= first_set(siblings[i] & candidate);
     end
   end
@@ -427,9 +461,44 @@ module omu_coalesce
     end
     sibling_pick = sibling_select & dispatchable & {ENTRIES{sibling_found}};
     sibling_go = dispatch_go & (|sibling_pick);
+  end
+
+  // Read the partner's counts in the cycle after the claim, while its entry still holds them,
+  // and keep them beside the product register until its handover
+  always_comb begin
     sibling_payload = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      sibling_payload = sibling_payload | (entry_payload_q[i] & {58{sibling_select[i]}});
+      if (sibling_read_index_q == INDEX_BITS'(i)) begin
+        sibling_payload = entry_payload_q[i];
+      end
+    end
+    sibling_now = sibling_read_q | product_sibling_q;
+    if (sibling_read_q) begin
+      sibling_octant_now = leaf_octant(sibling_payload[27:10]);
+      sibling_hits_now = sibling_payload[9:5];
+      sibling_misses_now = sibling_payload[4:0];
+    end else begin
+      sibling_octant_now = product_sibling_octant_q;
+      sibling_hits_now = product_sibling_hits_q;
+      sibling_misses_now = product_sibling_misses_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_sibling_q <= 1'b0;
+    end else if (intake) begin
+      product_sibling_q <= 1'b0;
+    end else if (sibling_read_q) begin
+      product_sibling_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sibling_read_q) begin
+      product_sibling_octant_q <= sibling_octant_now;
+      product_sibling_hits_q <= sibling_hits_now;
+      product_sibling_misses_q <= sibling_misses_now;
     end
   end
 
@@ -466,15 +535,15 @@ module omu_coalesce
           entry_epoch_q[i] <= arrival_epoch_q;
         end
       end
-      if (dispatch_go) begin
-        entry_claimed_q[dispatch_index] <= 1'b1;
-        entry_open_q[dispatch_index] <= 1'b0;
-        dispatch_start_q <= (dispatch_start_q == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_start_q + 1'b1;
+      // Claim the picked entry and its partner at the same edge
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (dispatch_go && (dispatch_pick[i] || sibling_pick[i])) begin
+          entry_claimed_q[i] <= 1'b1;
+          entry_open_q[i] <= 1'b0;
+        end
       end
-      // Claim the partner at the same edge
-      if (sibling_go) begin
-        entry_claimed_q[sibling_index] <= 1'b1;
-        entry_open_q[sibling_index] <= 1'b0;
+      if (dispatch_go) begin
+        dispatch_start_q <= (dispatch_start_q == INDEX_BITS'(ENTRIES - 1)) ? '0 : dispatch_start_q + 1'b1;
       end
       if (read_valid_q || marker_read_q) begin
         entry_valid_q[read_index_q] <= 1'b0;
@@ -554,8 +623,8 @@ module omu_coalesce
     miss_saved = carry_save(miss_terms[0], miss_terms[1], miss_terms[2]);
     first_saved = carry_save(hit_saved[0], hit_saved[1], miss_saved[0]);
     all_saved = carry_save(first_saved[0], first_saved[1], miss_saved[1]);
-    sibling_hit_terms = terms(product_sibling_hits_q, hit_increment, hit_triple);
-    sibling_miss_terms = terms(product_sibling_misses_q, miss_increment, miss_triple);
+    sibling_hit_terms = terms(sibling_hits_now, hit_increment, hit_triple);
+    sibling_miss_terms = terms(sibling_misses_now, miss_increment, miss_triple);
     sibling_hit_saved = carry_save(sibling_hit_terms[0], sibling_hit_terms[1], sibling_hit_terms[2]);
     sibling_miss_saved = carry_save(sibling_miss_terms[0], sibling_miss_terms[1], sibling_miss_terms[2]);
     sibling_first_saved = carry_save(sibling_hit_saved[0], sibling_hit_saved[1], sibling_miss_saved[0]);
@@ -570,10 +639,6 @@ module omu_coalesce
       product_voxel_q <= dispatch_payload[27:10];
       product_hits_q <= dispatch_payload[9:5];
       product_misses_q <= dispatch_payload[4:0];
-      product_sibling_q <= |sibling_pick;
-      product_sibling_octant_q <= {sibling_payload[20], sibling_payload[15], sibling_payload[10]};
-      product_sibling_hits_q <= sibling_payload[9:5];
-      product_sibling_misses_q <= sibling_payload[4:0];
     end
     partial_sum_q <= all_saved[0];
     partial_carry_q <= all_saved[1];
@@ -584,8 +649,8 @@ module omu_coalesce
   // Scale the partner's counts with a second set of terms, so its delta reaches the context
   // with the first
   always_ff @(posedge clk) begin
-    scaled_sibling_q <= product_sibling_q;
-    scaled_sibling_octant_q <= product_sibling_octant_q;
+    scaled_sibling_q <= sibling_now;
+    scaled_sibling_octant_q <= sibling_octant_now;
     sibling_sum_q <= sibling_all_saved[0];
     sibling_carry_q <= sibling_all_saved[1];
     dispatch_sibling <= scaled_sibling_q;

@@ -163,7 +163,8 @@ module omu_update
     data_entry = entries[tag_octant_q];
     share_entry = entries[share_octant];
     sibling_here = data_sibling & (tag_owner_q == OWNER_CONTEXT) & (tag_op_q == OP_DESCEND);
-    sibling_leaf = sibling_here & (tag_level_q == 3'(LEVELS));
+    // The root port holds no groups of single voxels
+    sibling_leaf = sibling_here & (tag_level_q == 3'(LEVELS)) & (PORT != ROOT_PORT);
     // A leaf above the last level covers the sibling as well
     sibling_entry = sibling_leaf ? entries[data_sibling_octant] : data_entry;
     // Compare the entries that no gathered child replaces with one of them
@@ -261,7 +262,7 @@ module omu_update
     end
     sibling_new = {1'b0, 1'b1, sibling_clamped};
     changed = (leaf_new != stage_entry_q) | (stage_sibling_q & (sibling_new != stage_sibling_entry_q));
-    sibling_place = stage_sibling_q & (stage_level_q == 3'(LEVELS));
+    sibling_place = stage_sibling_q & (stage_level_q == 3'(LEVELS)) & (PORT != ROOT_PORT);
     if (stage_owner_q == OWNER_PRUNE) begin
       replace_entry = prune_entry;
     end else if (stage_op_q == OP_REPLACE) begin
