@@ -132,6 +132,101 @@ module slice_tb;
     end
   end
 
+  // Check each gather against the window's rules: the partner is in the picked entry's leaf
+  // group with another voxel, and a single dispatch could take it in the same cycle
+  int gathers;
+  int gathered_splits;
+  int gathered_prune_checks;
+  int gathered_uniform;
+  int gathered_kept;
+
+  function automatic logic [14:0] leaf_group(logic [17:0] voxel);
+    return {voxel[17:11], voxel[9:6], voxel[4:1]};
+  endfunction
+
+  function automatic logic [2:0] leaf_octant(logic [17:0] voxel);
+    return {voxel[10], voxel[5], voxel[0]};
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_coalesce.sibling_go) begin
+      int pick;
+      int partner;
+      logic [17:0] first;
+      logic [17:0] second;
+      pick = int'(dut.u_coalesce.dispatch_index);
+      partner = int'(dut.u_coalesce.sibling_index);
+      first = dut.u_coalesce.entry_payload_q[pick][27:10];
+      second = dut.u_coalesce.entry_payload_q[partner][27:10];
+      gathers++;
+      if (partner == pick || leaf_group(first) != leaf_group(second) || leaf_octant(first) == leaf_octant(second)) begin
+        report_error($sformatf("gather of entries %0d (%05h) and %0d (%05h) outside one leaf group or on one voxel",
+                               pick, first, partner, second));
+      end
+      if (!dut.u_coalesce.dispatchable[pick] || !dut.u_coalesce.dispatchable[partner]) begin
+        report_error($sformatf("gather of entries %0d and %0d that a dispatch could not take", pick, partner));
+      end
+      if (dut.u_coalesce.entry_epoch_q[pick] != dut.u_coalesce.entry_epoch_q[partner]) begin
+        report_error($sformatf("gather of entries %0d and %0d across a marker", pick, partner));
+      end
+    end
+  end
+
+  // Count gathers that meet a split or a prune check, and see that no claimed entry takes a merge
+  logic [4:0] port_sibling;
+  logic [4:0] port_checks_prune;
+  logic [4:0] port_one_uniform;
+
+  for (genvar p = 0; p < 5; p++) begin : g_port_probe
+    assign port_sibling[p] = dut.g_port[p].u_update.stage_sibling_q;
+    assign port_checks_prune[p] = dut.g_port[p].u_update.sibling_place & dut.g_port[p].u_update.stage_others_equal_q;
+    assign port_one_uniform[p] = (dut.g_port[p].u_update.stage_reference_q == dut.g_port[p].u_update.leaf_new)
+                                   | (dut.g_port[p].u_update.stage_reference_q == dut.g_port[p].u_update.sibling_new);
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 5; p++) begin
+        if (dut.result_valid[p] && port_sibling[p]) begin
+          if (dut.result_kind[p] == RESULT_SPLIT) begin
+            gathered_splits++;
+          end
+          // A check of either child alone would prune a kept group
+          if (port_checks_prune[p]) begin
+            gathered_prune_checks++;
+            if (dut.result_uniform[p]) begin
+              gathered_uniform++;
+            end else if (port_one_uniform[p]) begin
+              gathered_kept++;
+            end
+          end
+        end
+      end
+      for (int i = 0; i < SLICE_CREDITS; i++) begin
+        if (dut.u_coalesce.entry_claimed_q[i] && dut.u_coalesce.entry_valid_q[i]
+            && ((dut.u_coalesce.merge0 && dut.u_coalesce.target0[i]) || (dut.u_coalesce.merge1 && dut.u_coalesce.target1[i]))) begin
+          report_error($sformatf("merge into claimed entry %0d", i));
+        end
+      end
+    end
+  end
+
+  // Check that a split never writes a uniform group of single voxels, which would need a prune
+  always @(negedge clk) begin
+    if (rst_n && dut.u_split.write_valid && |dut.grant_split_write && dut.u_split.write_level_q == 3'(LEVELS)) begin
+      bit uniform;
+      uniform = 1'b1;
+      for (int i = 1; i < 8; i++) begin
+        if (dut.split_write_word[16 * i +: 16] != dut.split_write_word[15:0]) begin
+          uniform = 1'b0;
+        end
+      end
+      if (uniform) begin
+        report_error($sformatf("split wrote a uniform group 0x%032h", dut.split_write_word));
+      end
+    end
+  end
+
   // Count prunes through the quarantine
   always @(negedge clk) begin
     if (dut.u_prune.state_q == 2'd2 && dut.u_prune.write_done) begin
@@ -465,6 +560,14 @@ module slice_tb;
     $display("  groups: %0d free in the bitmap, %0d pooled, every group owned once", free, dut.u_alloc.pool_count_q);
   endtask
 
+  // Occupy the contexts with updates that split fresh space in subtree 1, so that the window
+  // holds what follows long enough for gathers to form
+  task automatic crowd(int count, int round);
+    for (int k = 0; k < count; k++) begin
+      send_update(voxel_of(1, 16 + 2 * (k % 8), 16 + 2 * (k / 8) + 4 * (round % 4), 2 * (round / 4)), 1, 0);
+    end
+  endtask
+
   task automatic section(string name);
     $display("[%0d] %s", cycle, name);
   endtask
@@ -591,6 +694,114 @@ module slice_tb;
     wait_idle();
     query_list(keys);
     check_groups();
+
+    section("two updates of one voxel on consecutive cycles beside a sibling");
+    // Hold the contexts with splits elsewhere, so that the window fills and gathers form
+    for (int round = 0; round < 8; round++) begin
+      logic [17:0] first;
+      logic [17:0] second;
+      first = voxel_of(2, 20, 10 + 2 * round, 10);
+      second = voxel_of(2, 20, 10 + 2 * round, 11);
+      crowd(12, round);
+      send_update(first, 0, 1);
+      if (round[0]) begin
+        send_updates(second, 1, 0, 1'b1, first, 0, 1);
+      end else begin
+        send_updates(first, 0, 1, 1'b1, second, 1, 0);
+      end
+      wait_idle();
+      query_list('{int'(first), int'(second)});
+    end
+
+    section("gathers meeting a prune check");
+    begin
+      int prunes_before;
+      int kept_before;
+      int uniform_before;
+      // Bring four 2-cubes to the lower limit, then lift child 0 of each to one miss above it
+      for (int miss = 0; miss < 6; miss++) begin
+        for (int cube = 0; cube < 4; cube++) begin
+          for (int i = 0; i < 8; i++) begin
+            send_update(voxel_of(4, 20 + i[2], 20 + i[1], 16 + 2 * cube + i[0]), 0, 1);
+          end
+        end
+      end
+      wait_idle();
+      for (int cube = 0; cube < 4; cube++) begin
+        send_update(voxel_of(4, 20, 20, 16 + 2 * cube), 1, 0);
+      end
+      wait_idle();
+      for (int cube = 0; cube < 4; cube++) begin
+        send_update(voxel_of(4, 20, 20, 16 + 2 * cube), 0, 2);
+      end
+      wait_idle();
+      keys.delete();
+      for (int cube = 0; cube < 4; cube++) begin
+        for (int i = 0; i < 8; i++) begin
+          keys.push_back(int'(voxel_of(4, 20 + i[2], 20 + i[1], 16 + 2 * cube + i[0])));
+        end
+      end
+      query_list(keys);
+      // Miss child 0 to the limit and hit child 2 in one cycle: no group may be pruned, and
+      // both orders of the two lanes are sent
+      prunes_before = prunes;
+      kept_before = gathered_kept;
+      crowd(12, 8);
+      for (int cube = 0; cube < 4; cube++) begin
+        if (cube[0]) begin
+          send_updates(voxel_of(4, 20, 21, 16 + 2 * cube), 1, 0, 1'b1, voxel_of(4, 20, 20, 16 + 2 * cube), 0, 1);
+        end else begin
+          send_updates(voxel_of(4, 20, 20, 16 + 2 * cube), 0, 1, 1'b1, voxel_of(4, 20, 21, 16 + 2 * cube), 1, 0);
+        end
+      end
+      wait_idle();
+      query_list(keys);
+      if (prunes != prunes_before) begin
+        report_error("prune on a gather whose second child left the limit");
+      end
+      if (gathered_kept == kept_before) begin
+        report_error("no miss to the limit met the prune check in one gather with a sibling's hit");
+      end
+      // Lift child 1 to child 2's value, take both to one miss above the limit, then miss both
+      // in one cycle: all eight new entries are equal and the groups are pruned
+      for (int cube = 0; cube < 4; cube++) begin
+        send_update(voxel_of(4, 20, 20, 17 + 2 * cube), 1, 0);
+      end
+      wait_idle();
+      for (int cube = 0; cube < 4; cube++) begin
+        send_updates(voxel_of(4, 20, 20, 17 + 2 * cube), 0, 2, 1'b1, voxel_of(4, 20, 21, 16 + 2 * cube), 0, 2);
+      end
+      wait_idle();
+      query_list(keys);
+      prunes_before = prunes;
+      uniform_before = gathered_uniform;
+      crowd(12, 9);
+      for (int cube = 0; cube < 4; cube++) begin
+        send_updates(voxel_of(4, 20, 20, 17 + 2 * cube), 0, 1, 1'b1, voxel_of(4, 20, 21, 16 + 2 * cube), 0, 1);
+      end
+      wait_idle();
+      query_list(keys);
+      if (prunes == prunes_before || gathered_uniform == uniform_before) begin
+        report_error("no prune on a gather that made the group uniform");
+      end
+      check_groups();
+    end
+
+    section("gathers meeting a split");
+    begin
+      int splits_before;
+      splits_before = gathered_splits;
+      crowd(12, 10);
+      for (int round = 0; round < 4; round++) begin
+        send_updates(voxel_of(6, 24 + 2 * round, 18, 18), 1, 0, 1'b1, voxel_of(6, 25 + 2 * round, 19, 18), 0, 2);
+      end
+      wait_idle();
+      query_all_known();
+      check_groups();
+      if (gathered_splits == splits_before) begin
+        report_error("no gather met a split");
+      end
+    end
 
     section("split and prune churn with frame ends");
     begin
@@ -762,6 +973,12 @@ module slice_tb;
     $display("bank accesses %0d %0d %0d %0d, root reads and writes %0d, shared reads %0d, merged updates %0d",
              bank_accesses[0], bank_accesses[1], bank_accesses[2], bank_accesses[3], bank_accesses[4], shares, merges);
     $display("checks %0d, errors %0d, prunes %0d, cycles %0d", checks, errors, prunes, cycle);
+    $display("gathers %0d, gathered splits %0d, gathered prune checks %0d (%0d uniform, %0d kept for the second child)",
+             gathers, gathered_splits, gathered_prune_checks, gathered_uniform, gathered_kept);
+    // Every gather corner must have been reached
+    if (gathers == 0 || gathered_splits == 0 || gathered_uniform == 0 || gathered_kept == 0) begin
+      report_error("a gather corner was not reached");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
