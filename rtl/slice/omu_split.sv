@@ -78,6 +78,7 @@ module omu_split
   logic [2:0]  write_octant;
   logic [15:0] special_entry;
   logic        done_here;
+  logic [5:0]  drops_sum;
 
   // Give the octant of a local voxel at a level
   function automatic logic [2:0] octant(input logic [14:0] voxel, input logic [2:0] level);
@@ -197,16 +198,18 @@ module omu_split
     end
   end
 
-  // Count dropped updates
+  // Count dropped updates, one for each window entry, so two for a gather
+  always_comb begin
+    drops_sum = {1'b0, drops} + (sibling_q ? 6'd2 : 6'd1);
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       map_full <= 1'b0;
       drops <= '0;
     end else if (drop) begin
       map_full <= 1'b1;
-      if (drops != 5'd31) begin
-        drops <= drops + 5'd1;
-      end
+      drops <= drops_sum[5] ? 5'd31 : drops_sum[4:0];
     end
   end
 

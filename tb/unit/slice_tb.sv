@@ -139,6 +139,7 @@ module slice_tb;
   int gathered_prune_checks;
   int gathered_uniform;
   int gathered_kept;
+  int gathered_drops;
 
   function automatic logic [14:0] leaf_group(logic [17:0] voxel);
     return {voxel[17:11], voxel[9:6], voxel[4:1]};
@@ -208,6 +209,13 @@ module slice_tb;
           report_error($sformatf("merge into claimed entry %0d", i));
         end
       end
+    end
+  end
+
+  // Count gathers dropped on a full map
+  always @(negedge clk) begin
+    if (rst_n && dut.u_split.drop && dut.u_split.sibling_q) begin
+      gathered_drops++;
     end
   end
 
@@ -950,6 +958,58 @@ module slice_tb;
     random_traffic(200, 2, 32, no_stable);
     wait_idle();
     query_all_known();
+
+    section("drop count of gathered updates");
+    // Fill a cleared map until its first drop, then drop sibling pairs: each dropped update
+    // counts once, also where two are dropped in one descent
+    send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
+    wait_idle();
+    while (!rsp_ready) idle_cycle();
+    fill_mode = 1'b1;
+    keys.delete();
+    begin
+      int i;
+      int drops_before;
+      i = 0;
+      while (!rsp_map_full) begin
+        for (int k = 0; k < 8; k++) begin
+          logic [17:0] voxel;
+          voxel = voxel_of(i % 8, 2 * ((i / 8) % 16), 2 * ((i / 128) % 16), 2 * ((i / 2048) % 16));
+          keys.push_back(int'(voxel));
+          send_update(voxel, 1, 0);
+          i++;
+        end
+        wait_idle();
+      end
+      drops_before = gathered_drops;
+      for (int pair = 0; pair < 10; pair++) begin
+        logic [17:0] first;
+        logic [17:0] second;
+        first = voxel_of(pair % 8, 2 * (pair / 8), 4, 10);
+        second = voxel_of(pair % 8, 2 * (pair / 8), 4, 11);
+        keys.push_back(int'(first));
+        keys.push_back(int'(second));
+        send_updates(first, 1, 0, 1'b1, second, 1, 0);
+      end
+      wait_idle();
+      foreach (keys[k]) begin
+        observed.delete(keys[k]);
+      end
+      fill_stored = 0;
+      fill_dropped = 0;
+      query_list(keys);
+      fill_mode = 1'b0;
+      expected_drops = fill_dropped;
+      $display("  %0d updates stored, %0d dropped, %0d gathers dropped", fill_stored, fill_dropped,
+               gathered_drops - drops_before);
+      if (fill_dropped > 30 || gathered_drops == drops_before) begin
+        report_error("the drop count run saturated or dropped no gather");
+      end
+      query_status();
+    end
+    send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
+    wait_idle();
+    while (!rsp_ready) idle_cycle();
 
     section("reset in mid-traffic");
     fork
