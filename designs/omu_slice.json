@@ -18,6 +18,7 @@
       "rtl/top/omu_ray_in.sv",
       "rtl/top/omu_ray_setup.sv",
       "rtl/top/omu_dda.sv",
+      "rtl/top/omu_slice_queue.sv",
       "rtl/top/omu_xbar.sv",
       "rtl/top/omu_qry.sv",
       "rtl/top/omu_rsp_merge.sv",

@@ -178,9 +178,10 @@ the value returned is the value before or after any of them.
 Status and idle
 ---------------
 
-``stat_idle`` is high when the ray path is empty, no request is in any
-link and every slice is idle (no window entry, no active context). Once
-every frame-end marker sent has retired, ``stat_idle`` can rise.
+``stat_idle`` is high when the ray path and the crossbar's update queues
+are empty, no request is in any link and every slice is idle (no window
+entry, no active context). Once every frame-end marker sent has retired,
+``stat_idle`` can rise.
 ``stat_map_full`` is set when any slice drops an update and is cleared
 only by reset or a map clear.
 
@@ -207,7 +208,8 @@ number of stages as the request link, so every slice leaves reset on the
 same cycle.
 
 A configuration whose origin differs from the one in force drains the
-unit, then clears the map as a reset does, keeping the new configuration.
+unit, the crossbar's update queues included, then clears the map as a
+reset does, keeping the new configuration.
 
 Request link (``req_``, top to slice)
 -------------------------------------
@@ -236,9 +238,11 @@ Kind      Lane     Payload
 
 Every update and marker takes one credit of the slice's coalescing window
 (24 entries); queries take none. A marker goes to every slice in the same
-cycle and only in a cycle with no update. From the crossbar output
-register to the slice's input queue takes exactly 4 cycles for every
-slice.
+cycle and only in a cycle with no update, once every update granted before
+it has left the crossbar's update queues. A query goes into lane 0 in the
+cycle it is admitted, beside at most one update in lane 1. From the
+crossbar output register to the slice's input queue takes exactly 4 cycles
+for every slice.
 
 Response link (``rsp_``, slice to top)
 --------------------------------------

@@ -60,6 +60,19 @@ though. Fed without limit it fills its window in 97% of cycles at either
 link latency (run r11), so its own descent sets its rate, not the credits,
 and 24 entries are kept.
 
+Each slice has an update queue of ``SLICE_QUEUE_DEPTH`` entries between
+the crossbar's lane select and its output register. The crossbar grants up
+to two updates a slice while that slice's queue has room, and the output
+register takes up to two from the queue's head as the slice's credits
+allow. A traverser whose slice is short of credits therefore keeps working
+until the queue is full, rather than stalling at once and leaving the
+other slices without work. An entry holds 24 bits (the lane's counts and
+local voxel), and the lane is rebuilt on the way out. An update leaves the
+output register one cycle later than without the queue. Queries bypass the
+queues: a query goes straight into lane 0 of its slice's output register
+(of every slice for a status query), and only one queued update can share
+that cycle in lane 1, so the query keeps its fixed latency.
+
 The request link takes exactly 4 cycles from the crossbar output register
 to the slice's input queue, and the response link exactly 4 cycles from
 the slice output register to the response merge. Both latencies are the
@@ -178,16 +191,17 @@ Frames and markers
 
 Configuration and frame-end packets are ordered markers. A marker waits in
 the ray path until the traversers have emitted every update of the rays
-ahead of it. It then goes down every request link in the same cycle, in a
-cycle with no update, and takes a credit and a window entry in every slice.
+ahead of it and every slice's update queue is empty. It then goes down
+every request link in the same cycle, in a cycle with no update, and takes
+a credit and a window entry in every slice.
 No update is merged across a marker, in the crossbar or in a window. A
 slice applies a configuration only when every entry ahead of it has
 completed.
 
-``stat_idle`` is high when the ray path is empty, no request is on any
-link, every slice has an empty window and no active context, and every
-frame-end marker sent has retired. Wait for ``stat_idle`` before you read
-the result of a frame.
+``stat_idle`` is high when the ray path and the update queues are empty,
+no request is on any link, every slice has an empty window and no active
+context, and every frame-end marker sent has retired. Wait for
+``stat_idle`` before you read the result of a frame.
 
 Per-frame update bounds
 -----------------------
@@ -221,10 +235,10 @@ cycle of reset until every slice is ready, and ``qry_rsp_valid`` is low
 meanwhile. No port accepts a transfer while the logic behind it is in
 reset. Wait for ``ray_ready`` rather than count cycles.
 
-A configuration with a new origin drains the unit and then clears the map
-as a reset does, keeping the new configuration. Old voxels then read as
-unknown, so a wall stored under the old origin cannot appear at a shifted
-place under the new one.
+A configuration with a new origin drains the unit, update queues included,
+and then clears the map as a reset does, keeping the new configuration.
+Old voxels then read as unknown, so a wall stored under the old origin
+cannot appear at a shifted place under the new one.
 
 Map capacity and map full
 -------------------------

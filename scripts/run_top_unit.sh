@@ -98,7 +98,7 @@ else
   failures=$((failures + 2))
 fi
 
-run_bench top_xbar top_xbar_tb "+cycles=20000" rtl/common/omu_pkg.sv rtl/top/omu_xbar.sv tb/unit/top_xbar_tb.sv
+run_bench top_xbar top_xbar_tb "+cycles=20000" rtl/common/omu_pkg.sv "${gate_files[@]}" rtl/top/omu_slice_queue.sv rtl/top/omu_xbar.sv tb/unit/top_xbar_tb.sv
 
 if [ ${#slice_files[@]} -eq 0 ]; then
   echo "run_top_unit: top_link: FAIL, no slice"

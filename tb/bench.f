@@ -22,6 +22,7 @@ rtl/top/omu_ray_in.sv
 rtl/top/omu_ray_setup.sv
 rtl/top/omu_reset_stage.sv
 rtl/top/omu_rsp_merge.sv
+rtl/top/omu_slice_queue.sv
 rtl/top/omu_status.sv
 rtl/top/omu_top.sv
 rtl/top/omu_xbar.sv

@@ -44,6 +44,11 @@ package omu_pkg;
   localparam int LINK_LATENCY = 4;
   localparam int SLICE_QUERY_LATENCY = 12;
   localparam int SLICE_CREDITS = 24;
+
+  // Update queue of each slice ahead of the crossbar output register. The queue keeps even and
+  // odd entries in two banks, so its depth must be even, and it is built for 8 to 32 entries.
+  localparam int SLICE_QUEUE_DEPTH = 16;
+  localparam int QUEUE_ENTRY_BITS = 24;
   localparam int RSP_BITS = 16;
 
   // configuration after reset (log-odds in 1/256)

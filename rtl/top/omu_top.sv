@@ -312,6 +312,7 @@ module omu_top
   omu_xbar u_xbar (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .update_valid    (update_valid),
     .update_cell     (update_cell),
     .update_hit      (update_hit),
