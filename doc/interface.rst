@@ -117,6 +117,37 @@ between the result of applying the frame's hits first and the result of
 applying its misses first, starting from the value after the previous
 frame. Where no clamp limit is reached within the frame, it is exact.
 
+Update queues
+-------------
+
+The crossbar holds a queue of updates for each slice between its lane
+select and its output register.
+
+=====================  ========  ==============================================
+Parameter              Range     Function
+=====================  ========  ==============================================
+SLICE_QUEUE_DEPTH      8 to 32   Updates held in each slice's queue (package
+                                 parameter)
+=====================  ========  ==============================================
+
+Up to two updates a cycle enter a slice's queue while it has room, and up
+to two a cycle leave it into that slice's lanes of the output register
+while the slice has credits. A traverser whose next update meets a full
+queue stalls, and the other slices' updates go on. The order of a frame's
+updates is free (see Updates and frames), so a queue adds latency only.
+
+A marker leaves the ray path only when the traversers are idle and every
+slice's queue is empty. It then goes down every request link in one cycle
+and takes a credit in every slice, and no update enters a queue until it
+has been sent. Every update therefore reaches its slice under the marker
+that was in force when its ray was accepted. The drain before a map clear
+and ``stat_idle`` also wait for every queue to be empty.
+
+Queries bypass the queues. An admitted query goes straight into lane 0 of
+its slice in the output register, and at most one queued update goes in
+lane 1 in that cycle, so the query latency stays fixed. A query that
+meets a waiting marker can wait until the marker has been sent.
+
 Map entries and groups
 ----------------------
 
@@ -178,9 +209,10 @@ the value returned is the value before or after any of them.
 Status and idle
 ---------------
 
-``stat_idle`` is high when the ray path is empty, no request is in any
-link and every slice is idle (no window entry, no active context). Once
-every frame-end marker sent has retired, ``stat_idle`` can rise.
+``stat_idle`` is high when the ray path and every update queue are empty,
+no request is in any link and every slice is idle (no window entry, no
+active context). Once every frame-end marker sent has retired,
+``stat_idle`` can rise.
 ``stat_map_full`` is set when any slice drops an update and is cleared
 only by reset or a map clear.
 
@@ -201,13 +233,14 @@ Reset
 While ``rst_n`` is low, and until every slice has written its free
 bitmap after reset, ``ray_ready`` and ``qry_req_ready`` are low and
 ``qry_rsp_valid`` is low. Reset clears the map to unknown, restores the
-default configuration, drops every packet, update and query in flight and
-clears the status. The reset reaches all eight slices through the same
-number of stages as the request link, so every slice leaves reset on the
-same cycle.
+default configuration, drops every packet, update and query in flight,
+empties the update queues and clears the status. The reset reaches all
+eight slices through the same number of stages as the request link, so
+every slice leaves reset on the same cycle.
 
 A configuration whose origin differs from the one in force drains the
-unit, then clears the map as a reset does, keeping the new configuration.
+unit, update queues included, then clears the map as a reset does, keeping
+the new configuration.
 
 Request link (``req_``, top to slice)
 -------------------------------------

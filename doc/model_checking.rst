@@ -30,14 +30,15 @@ lane, window entry, context or free group has one state only.
 Link model
 ----------
 
-The model holds the crossbar with its credit counter per slice, the query
-skid register and admission, the request stations with the staged reset,
-two slices with their input register, window and query pipeline, the
-response stations, and the response merge with its FIFO and the planner's
-``qry_rsp_ready``. A message that a state does not expect is an error: a
-lane at a slice that is not ready, an entry at a full window, a credit
-that would overflow the counter, a response with no query waiting, a
-status answer that arrives without the other slices' answers.
+The model holds the crossbar with its credit counter per slice, the update
+queue of each slice between the lane select and the crossbar output
+register, the query skid register and admission, the request stations with
+the staged reset, two slices with their input register, window and query
+pipeline, the response stations, and the response merge with its FIFO and
+the planner's ``qry_rsp_ready``. A message that a state does not expect is
+an error: a lane at a slice that is not ready, an entry at a full window,
+a credit that would overflow the counter, a response with no query
+waiting, a status answer that arrives without the other slices' answers.
 
 ================================  ======  ============
 Item                              Model   Design
@@ -45,6 +46,7 @@ Item                              Model   Design
 Slices                            2       8
 Request and response stations     1 each  3 each
 Window entries (credits)          2       24
+Update queue entries per slice    2       ``SLICE_QUEUE_DEPTH``
 Slice query latency (cycles)      3       12
 Response FIFO (query credits)     2       16
 Query tags kept                   2       request fields
@@ -56,19 +58,37 @@ It checks:
 
 * credits never go negative and never overflow, and no window overflows,
 * every update is applied under the marker that was in force when it was
-  sent (each entry carries the parity of the markers before it),
+  sent (each entry carries the parity of the markers before it, taken when
+  it enters its queue), so no marker overtakes a queued update,
 * responses reach the merge and the planner in issue order, and a status
   query's answers from every slice arrive in one cycle,
 * after a reset no lane reaches a slice that is not ready,
-* drain: after 12 cycles with no new request, a ready planner and full
+* the idle status, formed from the top's own terms (traversers idle, every
+  queue empty, every credit back, every slice ready), rises only when no
+  update or marker is left in a queue, a link or a window,
+* drain: after 14 cycles with no new request, a ready planner and full
   window drain, every update, marker and credit has drained and every
-  query is answered. A second start state holds ``qry_rsp_ready`` low
-  forever, and then updates and markers must still drain.
+  query is answered (13 cycles are too few once the queues hold updates).
+  A second start state holds ``qry_rsp_ready`` low forever, and then
+  updates and markers must still drain.
+
+Updates enter a queue up to two a cycle on the free space that its count
+showed at the start of the cycle, and leave up to two a cycle into the
+output register while the slice's credits allow. A query takes lane 0 of
+its slice and then at most one queued update goes in lane 1. No query is
+admitted while a marker waits. The model's marker stands for all three
+kinds. The drain before a map clear waits on the same terms as the idle
+status, so the idle check stands for it.
 
 It leaves out the lane payloads (voxel, counts, marker fields), the
 crossbar's merging of updates to one voxel in one cycle, the parity rule
-of ``omu_qry`` (a bank matter inside the slice), ``stat_idle``,
-``stat_map_full`` and every map value.
+of ``omu_qry`` (a bank matter inside the slice), the slices' ``rsp_idle``,
+``stat_map_full`` and every map value. With three requests between two
+resets, a query never arrives while a marker waits for a queue to empty,
+because that takes two update requests, the marker and the query. A run
+with four requests and a drain bound of 20 cycles found no error in
+1,240,906 states, but it took 330 s, past the limit, so it is not part of
+``make model``.
 
 Slice pipeline model
 --------------------
@@ -129,24 +149,28 @@ Both runs use 4 threads on the project machine (``make model``).
 ================  ==========  ===========  ========
 Model             States      Rules fired  Time (s)
 ================  ==========  ===========  ========
-link              154,175     23,588,775   39
+link              174,294     26,666,982   47
 slice_pipeline    1,799,558   35,932,848   103
 ================  ==========  ===========  ========
 
 Each fault switch gives its counterexample in ``make model-faults``. The
 verifier's threads can reach a different counterexample of the same fault
 first, so the cycle counts below are those of the traces described here,
-other runs give other counts, and two faults accept either of two errors.
+other runs give other counts, and two faults accept any of their listed
+errors.
 
 =================================  ===========================================  ======
 Switch                             Error                                        Cycles
 =================================  ===========================================  ======
 link ``FAULT_QUERY_CREDIT``        response FIFO overflow                       5
-link ``FAULT_MARKER_CREDIT``       credit counter went negative                 4
-link ``FAULT_MARKER_PASS``         update applied under the wrong marker        8
-link ``FAULT_MARKER_RETURN``       updates and markers never drain              14
-link ``FAULT_RESET_HOLD``          lane at a slice not ready, or credit         6
-                                   counter overflow
+link ``FAULT_MARKER_CREDIT``       credit counter went negative                 5
+link ``FAULT_MARKER_PASS``         update applied under the wrong marker        9
+link ``FAULT_MARKER_RETURN``       updates and markers never drain              17
+link ``FAULT_RESET_HOLD``          lane at a slice not ready, credit counter    10
+                                   overflow, or idle status with updates left
+link ``FAULT_QUEUE_MARKER``        update applied under the wrong marker        9
+link ``FAULT_QUEUE_IDLE``          idle status with updates left                3
+link ``FAULT_QUEUE_HOLD``          updates and markers never drain              17
 slice ``FAULT_PRUNE_WAITING``      voxel outside its frame bounds (lost hit)    21
 slice ``FAULT_NO_LOCK``            group not referenced once, or voxel          12
                                    outside its frame bounds
@@ -166,13 +190,24 @@ The traces, in short:
   applies the marker at its input, the update is still in the window, and
   it retires under the new configuration (design review R4).
 * ``FAULT_MARKER_RETURN``: a marker whose credit the window never returns
-  leaves each slice one credit short, and 12 cycles of full drain do not
+  leaves each slice one credit short, and 14 cycles of full drain do not
   restore the counters.
-* ``FAULT_RESET_HOLD``: a reset, then an update offered at once. The top
-  takes the pre-reset ``rsp_ready`` still in the response station as ready
-  and sends the update into the slice that the staged reset has just
-  reached. Another run finds two resets in a row, after which a stale
-  credit return overflows the restored counter.
+* ``FAULT_RESET_HOLD``: two resets, an update to each slice, and a third
+  reset while the updates are in the request station. The top takes the
+  pre-reset ``rsp_ready`` still in the response station as ready, and with
+  every credit restored and the queues empty it reports idle while both
+  updates sit in the windows ahead of the staged reset. Other runs find an
+  update sent into a slice that the staged reset has just reached, or a
+  stale credit return that overflows the restored counter.
+* ``FAULT_QUEUE_MARKER``: two updates to slice 0 wait in its queue when a
+  frame end arrives. The marker leaves at once, the two updates follow it
+  down the link, and the first retires under the next frame's marker
+  (design review R15).
+* ``FAULT_QUEUE_IDLE``: one update to slice 0 enters its queue while every
+  credit is back, and the idle status that leaves out the queues rises.
+* ``FAULT_QUEUE_HOLD``: an update to slice 0 and then a frame end. The
+  waiting marker holds the queue, whose update it waits for, so neither
+  moves and 14 cycles of full drain end with the update still queued.
 * ``FAULT_PRUNE_WAITING``: context 0 takes a miss of voxel 0 and context 1
   a miss of voxel 1. Context 0 splits root entry 0 and then the new level-1
   group, writes voxel 0, and takes a hit of voxel 0, which waits on the
@@ -226,6 +261,20 @@ testbench follow them, and each row names the bench run that covers it.
      - A marker is applied only at the head of the window with every
        context idle
      - config, origin
+   * - A marker overtakes updates that wait in the top's queues
+       (``FAULT_QUEUE_MARKER``, design review R15)
+     - A marker leaves only when the traversers are idle and every slice's
+       queue is empty, then goes down every link in one cycle
+     - markerqueue
+   * - The idle status and the drain before a map clear miss queued updates
+       (``FAULT_QUEUE_IDLE``)
+     - Both wait for every queue to be empty as well as for the credits
+     - markerqueue
+   * - A marker that holds the queues while it waits for them to empty
+       never leaves (``FAULT_QUEUE_HOLD``)
+     - Queued updates keep leaving while a marker waits, and no update
+       enters a queue until the marker is sent
+     - markerqueue
    * - The response FIFO overflows when the planner stalls
        (``FAULT_QUERY_CREDIT``, second-review case 3)
      - One FIFO of ``QUERY_CREDITS`` entries holds each admitted query's

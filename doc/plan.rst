@@ -49,6 +49,15 @@ one slice, and merges updates to the same voxel in the same cycle into hit
 and miss counts. Each update travels on one of the two 32-bit lanes of that
 slice's request link.
 
+Between its lane select and its output register the crossbar holds a queue
+of ``SLICE_QUEUE_DEPTH`` updates for each slice. Up to two updates a cycle
+enter a slice's queue while it has room, and up to two leave it while the
+slice has credits. A slice that has run out of credits therefore stalls
+the traversers only once its queue is full as well, and the other slices
+keep receiving updates meanwhile. Queries bypass the queues and keep their
+fixed latency. The depth's range and the rules that the queues keep are
+given in the chapter Interface, section Update queues.
+
 The crossbar keeps a credit count for each slice's coalescing window of 24
 entries. A credit comes back 14 cycles after its grant when its update
 waits in no queue: 3 cycles to the slice's pins, 4 through the slice's
@@ -178,16 +187,17 @@ Frames and markers
 
 Configuration and frame-end packets are ordered markers. A marker waits in
 the ray path until the traversers have emitted every update of the rays
-ahead of it. It then goes down every request link in the same cycle, in a
-cycle with no update, and takes a credit and a window entry in every slice.
+ahead of it and every slice's update queue is empty. It then goes down
+every request link in the same cycle, in a cycle with no update, and takes
+a credit and a window entry in every slice.
 No update is merged across a marker, in the crossbar or in a window. A
 slice applies a configuration only when every entry ahead of it has
 completed.
 
-``stat_idle`` is high when the ray path is empty, no request is on any
-link, every slice has an empty window and no active context, and every
-frame-end marker sent has retired. Wait for ``stat_idle`` before you read
-the result of a frame.
+``stat_idle`` is high when the ray path and every update queue are empty,
+no request is on any link, every slice has an empty window and no active
+context, and every frame-end marker sent has retired. Wait for
+``stat_idle`` before you read the result of a frame.
 
 Per-frame update bounds
 -----------------------
@@ -214,17 +224,18 @@ edge and sends it to every slice through as many stages as the request
 link, so all eight slices and the top leave reset on the same cycle.
 
 Reset clears the map to unknown, restores the default configuration, drops
-every packet, update and query in flight and clears the status. After
-reset, each slice writes its free bitmap (32 words) and only then raises
-``rsp_ready``. ``ray_ready`` and ``qry_req_ready`` are low from the first
-cycle of reset until every slice is ready, and ``qry_rsp_valid`` is low
-meanwhile. No port accepts a transfer while the logic behind it is in
-reset. Wait for ``ray_ready`` rather than count cycles.
+every packet, update and query in flight, empties the update queues and
+clears the status. After reset, each slice writes its free bitmap (32
+words) and only then raises ``rsp_ready``. ``ray_ready`` and
+``qry_req_ready`` are low from the first cycle of reset until every slice
+is ready, and ``qry_rsp_valid`` is low meanwhile. No port accepts a
+transfer while the logic behind it is in reset. Wait for ``ray_ready``
+rather than count cycles.
 
-A configuration with a new origin drains the unit and then clears the map
-as a reset does, keeping the new configuration. Old voxels then read as
-unknown, so a wall stored under the old origin cannot appear at a shifted
-place under the new one.
+A configuration with a new origin drains the unit, every update queue
+included, and then clears the map as a reset does, keeping the new
+configuration. Old voxels then read as unknown, so a wall stored under the
+old origin cannot appear at a shifted place under the new one.
 
 Map capacity and map full
 -------------------------
@@ -260,8 +271,8 @@ Unit                 Job
                      cycle
 ``omu_dda`` (4)      Walks one ray, one voxel update a cycle
 ``omu_xbar``         Steers up to four updates a cycle to the slices, at most
-                     two to one slice, merges updates to one voxel and keeps a
-                     credit count per slice
+                     two to one slice, merges updates to one voxel, queues
+                     each slice's updates and keeps a credit count per slice
 ``omu_link_stage``   Register station of a request or response link
 ``omu_qry``          Admits queries through a skid register, routes them,
                      answers status queries and keeps the response credits

@@ -3,12 +3,15 @@
 -- One rule firing is one clk cycle of the whole link. Every register takes
 -- the value of its predecessor at the same edge, so the fixed latency that
 -- keeps responses in issue order is part of the model. The traversers, the
--- planner and each slice's window drain rate are free inputs.
+-- planner and each slice's window drain rate are free inputs. Updates wait
+-- in a queue for each slice between the lane select and the crossbar
+-- output register, and queries bypass the queues.
 
 const
   SLICES : 2;
   LINK : 1;
   CREDITS : 2;
+  QUEUE_DEPTH : 2;
   QUERY_LATENCY : 3;
   QUERY_CREDITS : 2;
   TAGS : 2;
@@ -17,7 +20,7 @@ const
   BUDGET : 3;
 
   -- Cycles of full drain after which everything must have drained
-  DRAIN_CYCLES : 12;
+  DRAIN_CYCLES : 14;
 
   -- Discard response-link traffic for this many cycles after a top reset,
   -- because the staged reset and the response stations still carry
@@ -30,6 +33,9 @@ const
   FAULT_MARKER_PASS : 0;
   FAULT_MARKER_RETURN : 0;
   FAULT_RESET_HOLD : 0;
+  FAULT_QUEUE_MARKER : 0;
+  FAULT_QUEUE_IDLE : 0;
+  FAULT_QUEUE_HOLD : 0;
 
 type
   slice_t : 0..SLICES-1;
@@ -79,6 +85,11 @@ type
     output : response_t;
   end;
 
+  queue_t : record
+    epoch : array [0..QUEUE_DEPTH-1] of epoch_t;
+    used : 0..QUEUE_DEPTH;
+  end;
+
   fifo_entry_t : record
     target : target_t;
     tag : tag_t;
@@ -92,6 +103,7 @@ var
   ready_seen : array [slice_t] of boolean;
   credit : array [slice_t] of credit_t;
   pending : array [slice_t] of count_t;
+  queue : array [slice_t] of queue_t;
   marker_pending : boolean;
   top_epoch : epoch_t;
   skid : record
@@ -166,6 +178,10 @@ begin
     ready_seen[s] := false;
     credit[s] := CREDITS;
     pending[s] := 0;
+    for i := 0 to QUEUE_DEPTH-1 do
+      undefine queue[s].epoch[i];
+    end;
+    queue[s].used := 0;
   end;
   marker_pending := false;
   top_epoch := 0;
@@ -370,6 +386,26 @@ begin
   endif;
 end;
 
+-- Pop the head of a slice's queue
+procedure PopQueue(s : slice_t);
+begin
+  for i := 0 to QUEUE_DEPTH-2 do
+    if i + 1 < queue[s].used then
+      queue[s].epoch[i] := queue[s].epoch[i+1];
+    else
+      undefine queue[s].epoch[i];
+    endif;
+  end;
+  undefine queue[s].epoch[QUEUE_DEPTH-1];
+  queue[s].used := queue[s].used - 1;
+end;
+
+-- Every queue empty
+function QueuesEmpty() : boolean;
+begin
+  return forall s : slice_t do queue[s].used = 0 endforall;
+end;
+
 -- Load the crossbar output register
 procedure CrossbarIssue();
 var
@@ -383,13 +419,19 @@ begin
     return;
   endif;
 
-  -- Send a marker to every slice in a cycle of its own
-  if marker_pending then
+  -- Send a marker to every slice in a cycle of its own, once the queues are empty
+  if marker_pending & (QueuesEmpty() | FAULT_QUEUE_MARKER = 1 | FAULT_QUEUE_HOLD = 1) then
     if FAULT_MARKER_CREDIT = 1 then
       marker_ok := exists s : slice_t do credit[s] > 0 endexists;
     else
       marker_ok := forall s : slice_t do credit[s] > 0 endforall;
     endif;
+
+    -- The faulty top holds the queues while the marker waits for them
+    if !QueuesEmpty() & FAULT_QUEUE_MARKER = 0 then
+      marker_ok := false;
+    endif;
+
     if marker_ok then
       for s : slice_t do
         if credit[s] = 0 then
@@ -405,8 +447,8 @@ begin
     return;
   endif;
 
-  -- Admit the skid query against a response FIFO credit
-  if skid.valid & (fifo_used < QUERY_CREDITS | FAULT_QUERY_CREDIT = 1) then
+  -- Admit the skid query against a response FIFO credit, unless a marker waits
+  if skid.valid & !marker_pending & (fifo_used < QUERY_CREDITS | FAULT_QUERY_CREDIT = 1) then
     if fifo_used = QUERY_CREDITS then
       error "response FIFO overflow: a response has no place";
     endif;
@@ -425,16 +467,30 @@ begin
     undefine skid.target;
   endif;
 
-  -- Fill the free lanes with updates that hold a credit
+  -- Fill the free lanes from the queue heads that hold a credit
   for s : slice_t do
     lane := (crossbar.lanes[s][0].kind = NONE) ? 0 : 1;
-    while lane < 2 & pending[s] > 0 & credit[s] > 0 do
+    while lane < 2 & queue[s].used > 0 & credit[s] > 0 do
       crossbar.lanes[s][lane].kind := UPDATE;
-      crossbar.lanes[s][lane].epoch := top_epoch;
+      crossbar.lanes[s][lane].epoch := queue[s].epoch[0];
       credit[s] := credit[s] - 1;
-      pending[s] := pending[s] - 1;
+      PopQueue(s);
       lane := lane + 1;
     end;
+  end;
+end;
+
+-- Grant the lane select's updates on the queue space of the cycle's start
+procedure QueueEnter(s : slice_t; space : 0..QUEUE_DEPTH);
+var
+  granted : 0..QUEUE_DEPTH;
+begin
+  granted := 0;
+  while granted < space & pending[s] > 0 do
+    queue[s].epoch[queue[s].used] := top_epoch;
+    queue[s].used := queue[s].used + 1;
+    pending[s] := pending[s] - 1;
+    granted := granted + 1;
   end;
 end;
 
@@ -473,6 +529,7 @@ procedure Cycle(work : 0..4; ask : 0..3; planner_ready : boolean;
                 drain0 : count_t; drain1 : count_t; top_reset : boolean);
 var
   step : 0..LINK;
+  space : array [slice_t] of 0..QUEUE_DEPTH;
 begin
   -- Slices and their input register
   SliceCycle(0, drain0);
@@ -507,7 +564,15 @@ begin
     return;
   endif;
 
+  -- Note the queue space before this cycle's departures
+  for s : slice_t do
+    space[s] := QUEUE_DEPTH - queue[s].used;
+  end;
+
   CrossbarIssue();
+  for s : slice_t do
+    QueueEnter(s, space[s]);
+  end;
   Inputs(work, ask);
 end;
 
@@ -567,7 +632,18 @@ function UpdatesDrained() : boolean;
 begin
   return !marker_pending
        & (forall s : slice_t do
-            pending[s] = 0 & slice[s].used = 0 & credit[s] = CREDITS
+            pending[s] = 0 & queue[s].used = 0 & slice[s].used = 0
+            & credit[s] = CREDITS
+          endforall);
+end;
+
+-- Idle status from the top's own terms
+function StatusIdle() : boolean;
+begin
+  return !marker_pending & hold = 0
+       & (forall s : slice_t do
+            ready_seen[s] & pending[s] = 0 & credit[s] = CREDITS
+            & (queue[s].used = 0 | FAULT_QUEUE_IDLE = 1)
           endforall);
 end;
 
@@ -578,6 +654,9 @@ end;
 
 invariant "window within its credits"
   forall s : slice_t do slice[s].used <= CREDITS endforall;
+
+invariant "idle status only with every update applied"
+  StatusIdle() -> UpdatesDrained();
 
 -- A stuck credit, marker or response shows as a drain that never ends
 invariant "updates and markers drain, also while the planner stalls"

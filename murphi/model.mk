@@ -14,7 +14,10 @@ MODEL_FAULTS := \
   link:FAULT_MARKER_CREDIT:credit_counter_went_negative \
   link:FAULT_MARKER_PASS:update_applied_under_the_wrong_marker \
   link:FAULT_MARKER_RETURN:updates_and_markers_drain \
-  link:FAULT_RESET_HOLD:slice_that_is_not_ready+credit_counter_overflow \
+  link:FAULT_RESET_HOLD:slice_that_is_not_ready+credit_counter_overflow+idle_status_only_with_every_update_applied \
+  link:FAULT_QUEUE_MARKER:update_applied_under_the_wrong_marker \
+  link:FAULT_QUEUE_IDLE:idle_status_only_with_every_update_applied \
+  link:FAULT_QUEUE_HOLD:updates_and_markers_drain \
   slice_pipeline:FAULT_PRUNE_WAITING:within_its_frame_bounds \
   slice_pipeline:FAULT_NO_LOCK:referenced_exactly_once+within_its_frame_bounds \
   slice_pipeline:FAULT_MARKER_EARLY:outside_the_frame_bounds_at_a_marker
