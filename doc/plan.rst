@@ -71,7 +71,8 @@ local voxel), and the lane is rebuilt on the way out. An update leaves the
 output register one cycle later than without the queue. Queries bypass the
 queues: a query goes straight into lane 0 of its slice's output register
 (of every slice for a status query), and only one queued update can share
-that cycle in lane 1, so the query keeps its fixed latency.
+that cycle in lane 1, so the query keeps its fixed latency. The depth's range and the rules that the
+queues keep are given in the chapter Interface, section Update queues.
 
 The request link takes exactly 4 cycles from the crossbar output register
 to the slice's input queue, and the response link exactly 4 cycles from
@@ -198,7 +199,7 @@ No update is merged across a marker, in the crossbar or in a window. A
 slice applies a configuration only when every entry ahead of it has
 completed.
 
-``stat_idle`` is high when the ray path and the update queues are empty,
+``stat_idle`` is high when the ray path and every update queue are empty,
 no request is on any link, every slice has an empty window and no active
 context, and every frame-end marker sent has retired. Wait for
 ``stat_idle`` before you read the result of a frame.
@@ -228,17 +229,18 @@ edge and sends it to every slice through as many stages as the request
 link, so all eight slices and the top leave reset on the same cycle.
 
 Reset clears the map to unknown, restores the default configuration, drops
-every packet, update and query in flight and clears the status. After
-reset, each slice writes its free bitmap (32 words) and only then raises
-``rsp_ready``. ``ray_ready`` and ``qry_req_ready`` are low from the first
-cycle of reset until every slice is ready, and ``qry_rsp_valid`` is low
-meanwhile. No port accepts a transfer while the logic behind it is in
-reset. Wait for ``ray_ready`` rather than count cycles.
+every packet, update and query in flight, empties the update queues and
+clears the status. After reset, each slice writes its free bitmap (32
+words) and only then raises ``rsp_ready``. ``ray_ready`` and
+``qry_req_ready`` are low from the first cycle of reset until every slice
+is ready, and ``qry_rsp_valid`` is low meanwhile. No port accepts a
+transfer while the logic behind it is in reset. Wait for ``ray_ready``
+rather than count cycles.
 
-A configuration with a new origin drains the unit, update queues included,
-and then clears the map as a reset does, keeping the new configuration.
-Old voxels then read as unknown, so a wall stored under the old origin
-cannot appear at a shifted place under the new one.
+A configuration with a new origin drains the unit, every update queue
+included, and then clears the map as a reset does, keeping the new
+configuration. Old voxels then read as unknown, so a wall stored under the
+old origin cannot appear at a shifted place under the new one.
 
 Map capacity and map full
 -------------------------
@@ -274,8 +276,8 @@ Unit                 Job
                      cycle
 ``omu_dda`` (4)      Walks one ray, one voxel update a cycle
 ``omu_xbar``         Steers up to four updates a cycle to the slices, at most
-                     two to one slice, merges updates to one voxel and keeps a
-                     credit count per slice
+                     two to one slice, merges updates to one voxel, queues
+                     each slice's updates and keeps a credit count per slice
 ``omu_link_stage``   Register station of a request or response link
 ``omu_qry``          Admits queries through a skid register, routes them,
                      answers status queries and keeps the response credits
