@@ -7,14 +7,14 @@ set fast_corner 1
 
 # Outline
 # The width follows the four banks and their logic columns. The height is
-# the one number that the top's outline follows: 457 rows of 0.27 um, where
-# the 11,541 um2 of cells, taps and SRAMs of the routed slice of release 1.0
-# fill 52% of a core 179.98 um wide (11,541 / 0.52 / 179.98 = 123.31 um,
+# the one number that the top's outline follows: 506 rows of 0.27 um, where
+# the 12,778 um2 of cells, taps and SRAMs of the routed slice with the gather
+# fill 52% of a core 179.98 um wide (12,778 / 0.52 / 179.98 = 136.53 um,
 # rounded to whole rows), and 0.07 um over the last rail, so that its vias to
 # the straps fit inside the core (at 121.23 um they were dropped and the top
 # row dropped 2.7% on VDD).
 set die_width 180.0
-set die_height 123.46
+set die_height 136.69
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
