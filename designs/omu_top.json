@@ -19,9 +19,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
                  "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset",
-                 "+test=slices", "+test=prunerace", "+test=markerqueue", "+test=samevoxel",
-                 "+test=gatherprune", "+test=gathersplit", "+test=resetgather", "+test=clampboth",
-                 "+test=bankquery"]
+                 "+test=slices", "+test=prunerace", "+test=corners"]
   },
   "spec": "doc/interface.rst",
   "model": "model/omu_model.py",

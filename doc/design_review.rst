@@ -13,8 +13,9 @@ In the column "Covered by", passes means that the test exists and passed
 on the current design, fails means that it ran and missed, and planned
 means that it has not run yet. Runs of the top-level testbench are named
 by their run (workload, config, origin, mapfull, queries, splitprune,
-edges, backpressure, reset, slices, prunerace, markerqueue, samevoxel,
-gatherprune, gathersplit, resetgather, clampboth, bankquery). Run records
+edges, backpressure, reset, slices, prunerace, corners). The corners run
+holds seven parts, each from a reset (markerqueue, samevoxel, gatherprune,
+gathersplit, resetgather, clampboth, bankquery). Run records
 are named by their number in the run table.
 
 Review of the plan
@@ -387,6 +388,91 @@ Review of the first full pass
        top's spine runs got lanes of their own and the column buffers
        drive the slice pins (r16). 346.6 to 372.4 ps to the pins and
        184.0 ps inside (passes, r17).
+
+Review of the change for release 1.1
+------------------------------------
+
+Release 1.1 adds a queue of 16 updates for each slice in the top and a
+gather of two updates of one leaf group into one descent in the slice, for
+the throughput goal (r20, r22). The change was worked through for marker
+order, window races, prunes and splits, and timing, before its RTL was
+merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 28 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A frame ends while slice 2's queue holds 30 updates. The traversers
+       are idle, so the marker goes straight to every link and slice 2
+       applies the 30 updates in the next frame. A configuration marker
+       gives them the new increments, an origin change writes old-origin
+       updates into the cleared map, and ``stat_idle`` rises with updates
+       still queued.
+     - high
+     - A marker is sent only when the traversers are idle and every
+       slice's queue is empty, and then goes down every link in one cycle.
+       No update enters a queue while a marker waits. The drain before a
+       map clear and ``stat_idle`` wait for empty queues. Queries bypass
+       the queues.
+     - Link model with the queues, whose fault switches for a marker
+       passing a queued update, an idle status that ignores the queues and
+       a marker that blocks the queues each give their counterexample
+       (passes). Crossbar unit bench with a marker sent over a non-empty
+       queue as its failing input (passes). markerqueue part of the corners run
+       (passes).
+   * - R16
+     - Two misses of one voxel arrive on consecutive cycles and hold two
+       window entries. A gather led by a sibling's hit takes both for one
+       child slot and drops one. A hit merged into an entry in the cycle
+       that a gather takes it is lost, and a gather that looks past a
+       marker applies a next-frame update early.
+     - high
+     - A gather is formed in its dispatch cycle only from entries that one
+       dispatch could take then (the dispatch's epoch, unclaimed, not an
+       arriving lane's merge target), in one leaf group, with a voxel other
+       than the picked entry's, and both entries are claimed at one edge.
+       Each freed entry returns one credit.
+     - Slice pipeline model with the gather and its fault switches (see
+       the chapter Model checking). Slice unit bench with its gather
+       monitor, which fails on a sibling compare that ignores the voxel
+       and on a partner taken as an arriving lane's merge target (passes).
+       samevoxel part of the corners run (passes).
+   * - R17
+     - Seven children of a group sit at one value and child A one step
+       from it. A gather brings a miss for A and a hit for B. A prune check
+       that compares the other entries as read finds them equal to A's new
+       value and prunes, losing B's hit. A split likewise carries one new
+       leaf and loses the other gathered update.
+     - high
+     - The update stage forms the whole new word from both gathered
+       children. The prune check compares all eight new entries, and a
+       split writes both children into the new level-4 group.
+     - gatherprune and gathersplit parts of the corners run, which
+       fail when the prune check
+       compares one other entry only and when the lock table holds no lock
+       (passes). Slice unit bench, which fails on a prune check of the
+       first child alone (passes).
+   * - R18
+     - A leaf-group compare after the 24-entry dispatch pick lies in series
+       with paths that synthesis already leaves 73 ps short, and an added
+       stage moves the delta past a cached context's first leaf read. If
+       the update stage takes two cycles, the leaf and modify waits must
+       cover both, or slice mutant 92's lost write becomes real.
+     - medium
+     - The gather holds two children, as the measured stream calls for
+       (r20). The leaf-group compare runs at the window's input beside the
+       voxel compare, the partner is chosen a cycle ahead, and both deltas
+       leave the same scaling pipeline. The update stage keeps one cycle,
+       with a second adder beside the first.
+     - Placed and routed timing of the slice at the slow corner (see the
+       run table). bankquery part of the corners run, which fails with the leaf wait in the
+       update stage held low on any bank port (passes).
 
 Other checks
 ------------

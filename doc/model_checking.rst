@@ -265,16 +265,16 @@ testbench follow them, and each row names the bench run that covers it.
        (``FAULT_QUEUE_MARKER``, design review R15)
      - A marker leaves only when the traversers are idle and every slice's
        queue is empty, then goes down every link in one cycle
-     - markerqueue
+     - corners (markerqueue part)
    * - The idle status and the drain before a map clear miss queued updates
        (``FAULT_QUEUE_IDLE``)
      - Both wait for every queue to be empty as well as for the credits
-     - markerqueue
+     - corners (markerqueue part)
    * - A marker that holds the queues while it waits for them to empty
        never leaves (``FAULT_QUEUE_HOLD``)
      - Queued updates keep leaving while a marker waits, and no update
        enters a queue until the marker is sent
-     - markerqueue
+     - corners (markerqueue part)
    * - The response FIFO overflows when the planner stalls
        (``FAULT_QUERY_CREDIT``, second-review case 3)
      - One FIFO of ``QUERY_CREDITS`` entries holds each admitted query's

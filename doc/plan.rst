@@ -699,6 +699,10 @@ bankquery         a query of a bank one cycle after a leaf write on it, beside
                   a split's read of the same bank, in each bank
 ================  ==============================================================
 
+The runs from markerqueue to bankquery are the parts of one case,
+corners, which runs them one after another, each from a reset, because the
+sign-off bench takes at most twelve runs.
+
 A separate link bench measures each slice's request and response latency.
 Two Murphi models check the link messages and the slice pipeline cycle by
 cycle, as described in the chapter on model checking.

@@ -1346,16 +1346,20 @@ def slice_two_rows(count, z):
     return [(32 + row, z) for row in range(count)]
 
 
-def case_markerqueue():
-    case = CaseBuilder("markerqueue", [
-        "Bursts of rays whose cells all lie in slice 2, so that its updates back up in the top, each",
-        "followed at once by a marker: a frame end, a configuration with new increments and clamp",
-        "limits, and a configuration with a new origin. Rays after each marker update the same",
-        "voxels. Increments are small, so values stay away from the limits and a lost, doubled or",
-        "wrongly scaled update shows. Two sentinel voxels of slice 2 sit next to the limits; a hit",
-        "and a miss on either side of a marker give them a value that only the marker's order",
-        "gives. Each check waits for stat_idle, which must not rise while updates wait.",
-    ])
+def case_markerqueue(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("markerqueue", [
+            "Bursts of rays whose cells all lie in slice 2, so that its updates back up in the top, each",
+            "followed at once by a marker: a frame end, a configuration with new increments and clamp",
+            "limits, and a configuration with a new origin. Rays after each marker update the same",
+            "voxels. Increments are small, so values stay away from the limits and a lost, doubled or",
+            "wrongly scaled update shows. Two sentinel voxels of slice 2 sit next to the limits; a hit",
+            "and a miss on either side of a marker give them a value that only the marker's order",
+            "gives. Each check waits for stat_idle, which must not rise while updates wait.",
+        ])
+    else:
+        case.reset(4)
     rows = slice_two_rows(MARKER_FLOOD_ROWS, 2)
     upper = (5, 62, 20)
     lower = (9, 62, 20)
@@ -1424,22 +1428,27 @@ def case_markerqueue():
     check_exact(case, row_block(new_rows[1::2], 8) + [(3, 40, 2)] + sentinels)
     case.status()
     case.notes.append(f"updates into slice 2: {case.model.update_counts[2]} of {sum(case.model.update_counts)}")
-    case.end()
+    if own:
+        case.end()
     return case
 
 
-def case_samevoxel():
-    case = CaseBuilder("samevoxel", [
-        "Two updates of one voxel on consecutive cycles beside updates of its siblings in the same",
-        "2-cube of slice 0: two misses of the voxel from rays that each end with a hit in a sibling,",
-        "rays from outside the 2-cube through the voxel, two hits of the voxel between a sibling's",
-        "hit and miss, and the voxel's misses on both sides of a configuration with new increments,",
-        "the ray packets 1 to 4 cycles apart. Then a long ray that reaches the voxel after 1 to 3",
-        "steps and a short one that starts there a cycle later, so that two misses of the voxel meet,",
-        "with siblings' updates from the short ray and from a third ray 1 to 4 cycles later. Each",
-        "pattern runs on fresh 2-cubes, then again on the groups it built. Increments are small, so",
-        "a lost or doubled update shows.",
-    ])
+def case_samevoxel(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("samevoxel", [
+            "Two updates of one voxel on consecutive cycles beside updates of its siblings in the same",
+            "2-cube of slice 0: two misses of the voxel from rays that each end with a hit in a sibling,",
+            "rays from outside the 2-cube through the voxel, two hits of the voxel between a sibling's",
+            "hit and miss, and the voxel's misses on both sides of a configuration with new increments,",
+            "the ray packets 1 to 4 cycles apart. Then a long ray that reaches the voxel after 1 to 3",
+            "steps and a short one that starts there a cycle later, so that two misses of the voxel meet,",
+            "with siblings' updates from the short ray and from a third ray 1 to 4 cycles later. Each",
+            "pattern runs on fresh 2-cubes, then again on the groups it built. Increments are small, so",
+            "a lost or doubled update shows.",
+        ])
+    else:
+        case.reset(4)
     case.config(hit=37, miss=-23, clamp_max=4000, clamp_min=-4000)
     corners = slice_zero_corners(4 * len(SAME_VOXEL_SPACINGS))
 
@@ -1503,20 +1512,25 @@ def case_samevoxel():
                 corner = timed_corners[position * len(SAME_VOXEL_DISTANCES) + distance - 1]
                 pattern(corner, 4, spacing, distance)
                 close(corner, [(corner[0], corner[1] + distance, corner[2])])
-    case.end()
+    if own:
+        case.end()
     return case
 
 
-def case_gatherprune():
-    case = CaseBuilder("gatherprune", [
-        "2-cubes of slice 0 with seven voxels at one value and a voxel A one step away from it, then",
-        "a miss of A and an update of a sibling B, 1 to 4 cycles apart in either order or from one",
-        "ray. In the first form B's hit leaves the group uneven, so a prune decided on A's new value",
-        "alone would lose it. In the second B also starts one step away, and the two updates make",
-        "all eight equal, so the group prunes to their common value; a hit on a third voxel then",
-        "splits it again. Each form runs at a value away from the clamp limits (100) and at the",
-        "lower limit (-300). Increments are +50 and -50.",
-    ])
+def case_gatherprune(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("gatherprune", [
+            "2-cubes of slice 0 with seven voxels at one value and a voxel A one step away from it, then",
+            "a miss of A and an update of a sibling B, 1 to 4 cycles apart in either order or from one",
+            "ray. In the first form B's hit leaves the group uneven, so a prune decided on A's new value",
+            "alone would lose it. In the second B also starts one step away, and the two updates make",
+            "all eight equal, so the group prunes to their common value; a hit on a third voxel then",
+            "splits it again. Each form runs at a value away from the clamp limits (100) and at the",
+            "lower limit (-300). Increments are +50 and -50.",
+        ])
+    else:
+        case.reset(4)
     pair_forms = [(spacing, first) for spacing in GATHER_SPACINGS for first in ("A", "B")] + [(None, "A")]
     corners = slice_zero_corners(2 * 2 * len(pair_forms) * 2)[::2]
     index = 0
@@ -1581,18 +1595,23 @@ def case_gatherprune():
                     case.frame_end()
                     check_exact(case, cells)
     case.notes.append(f"{index} tries; slice 0 in the model's order: {case.model.trees[0].prunes} prunes")
-    case.end()
+    if own:
+        case.end()
     return case
 
 
-def case_gathersplit():
-    case = CaseBuilder("gathersplit", [
-        "Two to four updates of voxels of one 2-cube of slice 0, 1 to 7 cycles apart, that arrive",
-        "while the leaf that covers the 2-cube is split: a fresh subtree, a fresh 8-cube, 4-cube or",
-        "2-cube beside built groups, a pruned 2-cube and a pruned 4-cube holding an observed value.",
-        "In half the tries an update of another 2-cube under the same leaf starts the split first.",
-        "Each try checks the 2-cube and cells that must keep the coarse leaf's value.",
-    ])
+def case_gathersplit(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("gathersplit", [
+            "Two to four updates of voxels of one 2-cube of slice 0, 1 to 7 cycles apart, that arrive",
+            "while the leaf that covers the 2-cube is split: a fresh subtree, a fresh 8-cube, 4-cube or",
+            "2-cube beside built groups, a pruned 2-cube and a pruned 4-cube holding an observed value.",
+            "In half the tries an update of another 2-cube under the same leaf starts the split first.",
+            "Each try checks the 2-cube and cells that must keep the coarse leaf's value.",
+        ])
+    else:
+        case.reset(4)
     case.config(hit=60, miss=-35, clamp_max=3000, clamp_min=-3000)
     regions = ["subtree", "8-cube", "4-cube", "2-cube", "pruned 2-cube", "pruned 4-cube"]
     tries = 0
@@ -1657,17 +1676,22 @@ def case_gathersplit():
             tries += 1
     case.notes.append(f"{tries} tries; slice 0 in the model's order: {case.model.trees[0].splits} splits, "
                       f"{case.model.trees[0].prunes} prunes")
-    case.end()
+    if own:
+        case.end()
     return case
 
 
-def case_resetgather():
-    case = CaseBuilder("resetgather", [
-        "A burst of rays into one 2-cube of slice 0, a discarded packet 1 to 32 cycles after its last",
-        "ray, and right behind it a reset one or three cycles long. The bench offers a hit of a voxel",
-        "of the same 2-cube and a status query in the first cycle after reset, then queries the",
-        "other seven voxels, which must read unknown. A check after the frame closes each try.",
-    ])
+def case_resetgather(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("resetgather", [
+            "A burst of rays into one 2-cube of slice 0, a discarded packet 1 to 32 cycles after its last",
+            "ray, and right behind it a reset one or three cycles long. The bench offers a hit of a voxel",
+            "of the same 2-cube and a status query in the first cycle after reset, then queries the",
+            "other seven voxels, which must read unknown. A check after the frame closes each try.",
+        ])
+    else:
+        case.reset(4)
     corner = (20, 12, 6)
     cells = children(corner)
     for length in RESET_GATHER_LENGTHS:
@@ -1689,18 +1713,23 @@ def case_resetgather():
             case.check_now([cell for cell in cells if cell != cells[(delay + length) % 8]])
             case.frame_end()
             check_exact(case, cells)
-    case.end()
+    if own:
+        case.end()
     return case
 
 
-def case_clampboth():
-    case = CaseBuilder("clampboth", [
-        "2-cubes of slice 0 with four voxels near the upper clamp limit and four near the lower one,",
-        "then one frame of hits and misses to all eight, their ray packets 1 to 3 cycles apart. Two",
-        "hits clamp at the upper limit and two misses at the lower one, while other updates stay",
-        "short of a limit, alone or mixed. The next frame steps every voxel back from its limit.",
-        "Every check is exact, so a lost update or one clamped at the wrong limit shows.",
-    ])
+def case_clampboth(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("clampboth", [
+            "2-cubes of slice 0 with four voxels near the upper clamp limit and four near the lower one,",
+            "then one frame of hits and misses to all eight, their ray packets 1 to 3 cycles apart. Two",
+            "hits clamp at the upper limit and two misses at the lower one, while other updates stay",
+            "short of a limit, alone or mixed. The next frame steps every voxel back from its limit.",
+            "Every check is exact, so a lost update or one clamped at the wrong limit shows.",
+        ])
+    else:
+        case.reset(4)
     generator = random.Random(59)
     corners = slice_zero_corners(24)[::2]
     tries = 0
@@ -1750,20 +1779,25 @@ def case_clampboth():
                 hit(case, cell)
             case.frame_end()
             check_exact(case, children(corner))
-    case.end()
+    if own:
+        case.end()
     return case
 
 
-def case_bankquery():
-    case = CaseBuilder("bankquery", [
-        "Leaf writes of two voxels of one 2-cube of slice 0, from one ray, beside a split whose",
-        "parent read falls in the same bank, and a query of that bank released 1 to 17 cycles after",
-        "the leaf's ray, so that in some try it reads the bank one cycle after a leaf write. A first",
-        "hit builds a 4-cube's groups and zero to three hits take groups to move the banks. The",
-        "allocator takes groups from the banks in turn, and the leaf's 2-cube is built four groups",
-        "after the split's parent, so both lie in bank 0, 1, 2 or 3. The split's ray goes 7 or 8",
-        "cycles ahead of the leaf's. Each try starts from a reset and ends with a check.",
-    ])
+def case_bankquery(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("bankquery", [
+            "Leaf writes of two voxels of one 2-cube of slice 0, from one ray, beside a split whose",
+            "parent read falls in the same bank, and a query of that bank released 1 to 17 cycles after",
+            "the leaf's ray, so that in some try it reads the bank one cycle after a leaf write. A first",
+            "hit builds a 4-cube's groups and zero to three hits take groups to move the banks. The",
+            "allocator takes groups from the banks in turn, and the leaf's 2-cube is built four groups",
+            "after the split's parent, so both lie in bank 0, 1, 2 or 3. The split's ray goes 7 or 8",
+            "cycles ahead of the leaf's. Each try starts from a reset and ends with a check.",
+        ])
+    else:
+        case.reset(4)
     first = (1, 1, 1)
     shifts = [(3, 1, 3), (1, 2, 2), (2, 3, 3)]
     parent = (5, 1, 1)
@@ -1795,13 +1829,29 @@ def case_bankquery():
                 case.check_now([quiet])
                 case.frame_end()
                 check_exact(case, [leaf, sibling, split, first, parent, quiet, (2, 2, 0), (3, 3, 1), (4, 0, 2)])
+    if own:
+        case.end()
+    return case
+
+
+def case_corners():
+    case = CaseBuilder("corners", [
+        "The corners of the per-slice queues in the top and of the slice's gather, one part after",
+        "another, each from a reset: markers behind a flooded slice (markerqueue), two updates of",
+        "one voxel beside a sibling (samevoxel), a gather that meets a prune (gatherprune) or a",
+        "split (gathersplit), a reset during a gather (resetgather), one group on both sides of the",
+        "clamp limits (clampboth), and a query one cycle after a leaf write on its bank (bankquery).",
+        "The parts share one run, because the bench takes at most twelve runs.",
+    ])
+    for part in (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
+                 case_clampboth, case_bankquery):
+        part(case)
     case.end()
     return case
 
 
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
-         case_edges, case_backpressure, case_reset, case_slices, case_prunerace, case_markerqueue,
-         case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather, case_clampboth, case_bankquery]
+         case_edges, case_backpressure, case_reset, case_slices, case_prunerace, case_corners]
 
 
 def main():

@@ -26,13 +26,7 @@ runs=(
   "+test=reset"
   "+test=slices"
   "+test=prunerace"
-  "+test=markerqueue"
-  "+test=samevoxel"
-  "+test=gatherprune"
-  "+test=gathersplit"
-  "+test=resetgather"
-  "+test=clampboth"
-  "+test=bankquery"
+  "+test=corners"
 )
 if [ -f "$design" ]; then
   if ! listed=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design"); then
