@@ -51,6 +51,37 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+# Let the root buffer drive the tree's first level itself
+# The root buffer sits at the clk pin on the north edge and drives one
+# buffer at the centre of the sinks, 50 um south, which only repeats it.
+proc merge_root_repeater {block root_name} {
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} {
+    error "cts: no root buffer $root_name"
+  }
+  set root_net [[$root findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^clkbuf} [[lindex $loads 0] getName]]} {
+    puts "clock: $root_name drives [llength $loads] loads, kept as it is"
+    return
+  }
+  set repeater [lindex $loads 0]
+  set next_net [[$repeater findITerm Y] getNet]
+  [$repeater findITerm A] disconnect
+  [$repeater findITerm Y] disconnect
+  puts "clock: [$repeater getName] removed, $root_name drives [$next_net getName]"
+  odb::dbInst_destroy $repeater
+  [$root findITerm Y] disconnect
+  odb::dbNet_destroy $root_net
+  [$root findITerm Y] connect $next_net
+}
+merge_root_repeater $block clkbuf_0_clk
+
 # Give the root net above a clock net, through the tree's buffers
 proc clock_root_net {net} {
   while {1} {

@@ -13,7 +13,7 @@ STREAM_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 STREAM_EMPTY := fakeram.*
 
 .PHONY: cts-slice route-slice finish-slice views-final-slice
-.PHONY: global-top route-top eco-top finish-top views-final-top eco-slice
+.PHONY: global-top route-top eco-top finish-top views-final-top eco-slice clock-inside-slice
 
 cts-slice: $(SLICE_DIR)/5_cts.odb
 route-slice: $(SLICE_DIR)/6_route.odb
@@ -87,6 +87,11 @@ endef
 SLICE_CLOCK_FILES := $(SLICE_DIR)/omu_slice_slow_clock.txt $(SLICE_DIR)/omu_slice_fast_clock.txt
 $(SLICE_CLOCK_FILES): $(SLICE_DIR)/omu_slice_slow.lib
 	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
+
+# Clock latency inside the routed slice, as the flat clock check counts it
+clock-inside-slice: $(SLICE_DIR)/omu_slice_slow.lib
+	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/slice_clock.tcl,slice_clock,slice_clock)
+	@grep -E '^slice_clock: (inside|[0-9]+ sinks)' $(SLICE_DIR)/reports/slice_clock.rpt
 
 $(eval $(call level_route,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_SETTINGS),omu_slice,,))
 $(eval $(call level_route,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_SETTINGS),omu_top,$(SLICE_DIR)/omu_slice.lef,$(SLICE_DIR)/final.gds,$(SLICE_TOP_LIB) $(SLICE_TOP_FAST_LIB) $(SLICE_DIR)/omu_slice_typical.lib $(SLICE_CLOCK_FILES)))
