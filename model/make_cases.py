@@ -50,6 +50,9 @@ BANK_QUERY_SPACINGS = (7, 8)
 BANK_QUERY_OFFSETS = range(1, 18)
 BANK_QUERY_SETUP_PACE = 12
 BANK_QUERY_GAP = 40
+EVERY_SLICE_ROWS = 6
+EVERY_SLICE_REPEATS = 6
+EVERY_SLICE_PRUNES = ((20, 20, 20), (24, 10, 26), (10, 26, 14))
 
 
 def position(cell):
@@ -1834,17 +1837,63 @@ def case_bankquery(case=None):
     return case
 
 
+def case_everyslice(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("everyslice", [
+            "The same flood goes into each slice in turn, so that every slice's window fills and",
+            "merges arrivals into every entry: rows of 30 voxels, each row sent as several rays in a",
+            "row, with small increments so that every value stays exact. Each flood is timed to",
+            "stat_idle and must take the same cycles in every slice. Then 2-cubes of each slice take",
+            "one hit on every voxel and prune, and every voxel touched is read.",
+        ])
+    else:
+        case.reset(4)
+    case.config(hit=40, miss=-6, clamp_max=2000, clamp_min=-2000)
+    case.frame_end()
+
+    # flood each slice with repeated rows
+    for slice_index in range(omu.SLICES):
+        case.timer_start()
+        for row in range(EVERY_SLICE_ROWS):
+            start = moved((1, 3 + 4 * row, 5 + 3 * row), slice_index)
+            end = moved((30, 3 + 4 * row, 5 + 3 * row), slice_index)
+            for _ in range(EVERY_SLICE_REPEATS):
+                line(case, start, end)
+        case.frame_end()
+        case.timer_stop(0, slice_index)
+    case.check(interleave_by_slice(sorted(case.touched)))
+
+    # prune 2-cubes in every slice, one hit on each voxel
+    pruned = []
+    case.pace(PRUNE_SPACING)
+    for slice_index in range(omu.SLICES):
+        for corner in EVERY_SLICE_PRUNES:
+            for cell in children(moved(corner, slice_index)):
+                hit(case, cell)
+                pruned.append(cell)
+    case.pace(0)
+    case.frame_end()
+    check_exact(case, interleave_by_slice(pruned))
+    if own:
+        case.end()
+    if any(tree.prunes < len(EVERY_SLICE_PRUNES) for tree in case.model.trees):
+        raise RuntimeError("everyslice: a 2-cube did not prune in the model")
+    return case
+
+
 def case_corners():
     case = CaseBuilder("corners", [
         "The corners of the per-slice queues in the top and of the slice's gather, one part after",
         "another, each from a reset: markers behind a flooded slice (markerqueue), two updates of",
         "one voxel beside a sibling (samevoxel), a gather that meets a prune (gatherprune) or a",
         "split (gathersplit), a reset during a gather (resetgather), one group on both sides of the",
-        "clamp limits (clampboth), and a query one cycle after a leaf write on its bank (bankquery).",
+        "clamp limits (clampboth), a query one cycle after a leaf write on its bank (bankquery), and",
+        "the same flood and prunes in every slice (everyslice).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
     for part in (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
-                 case_clampboth, case_bankquery):
+                 case_clampboth, case_bankquery, case_everyslice):
         part(case)
     case.end()
     return case
