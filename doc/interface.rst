@@ -257,3 +257,37 @@ rsp_map_full   1     Sticky map-full flag
 A query lane that reaches the slice input register in cycle ``t`` is
 answered on ``rsp_valid`` at the slice's pins in cycle ``t + 12``. From
 the slice output register to the response merge takes exactly 4 cycles.
+
+Updates inside a slice
+----------------------
+
+A slice merges the updates of one voxel in its window into hit and miss
+counts, and it can gather two updates of one leaf group (the eight voxels
+of one level-4 group) into one descent and one leaf write. Neither changes
+what you see at the ports. Every update and marker still takes one credit,
+every freed window entry returns one, ``rsp_credit`` carries at most two a
+cycle and the rest follow in later cycles, and the map after a frame lies
+within the bounds given in Updates and frames.
+
+A gather keeps these rules:
+
+* It is formed in its dispatch cycle only from entries that a single
+  dispatch could take in that cycle, which are entries of the frame being
+  applied, not yet dispatched and not the merge target of an arriving
+  lane.
+* Its entries lie in one leaf group and hold different voxels, so it holds
+  at most one entry a voxel.
+* Its entries are claimed at one edge, and each returns one credit when it
+  is freed.
+* The leaf write forms the whole new word from every gathered child. The
+  group is pruned only when all eight new entries are equal leaves, and
+  the prune writes their common value.
+* A split writes every gathered child into its new level-4 group, which is
+  then checked for a prune like any leaf write.
+
+The order of the updates to one voxel is unchanged. Two entries of one
+voxel are never gathered, so they still pass the group lock one after the
+other, within their frame and never across a marker. The hold-back is
+unchanged too, because both children of a gather follow one path. A
+gather whose path meets a split or prune in flight waits for it as a
+single update does.

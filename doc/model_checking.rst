@@ -73,31 +73,60 @@ of ``omu_qry`` (a bank matter inside the slice), ``stat_idle``,
 Slice pipeline model
 --------------------
 
-The model holds the coalescing window, the descent contexts, the group
-lock table, two single-ported banks with the query slot first, the root
-group in flops, the free-group state (free, reserved, quarantined, in the
-tree), split with all-or-nothing reservation, prune under the rule of
-second-review case 1 and quarantine. Bank arbitration each cycle gives the
-query its slot, then writes, then reads, each class in context order, and
-each context takes one step a cycle (two cycles a level). A leaf read whose
-bank the query takes in its data cycle is dropped, and its context
-releases the lock and reads again. This stands for the design's rule that
-a leaf read overlapping the write-back before it is dropped when a query
-holds that write-back back, and it drops more reads than the design does.
+The model holds the coalescing window with its gather, the descent
+contexts, the group lock table, two single-ported banks with the query slot
+first, the root group in flops, the free-group state (free, reserved,
+quarantined, in the tree), split with all-or-nothing reservation, prune
+under the rule of second-review case 1 and quarantine. Bank arbitration each
+cycle gives the query its slot, then writes, then reads, each class in
+context order, and each context takes one step a cycle (two cycles a level).
+A leaf read whose bank the query takes in its data cycle is dropped, and its
+context releases the lock and reads again. This stands for the design's
+rule that a leaf read overlapping the write-back before it is dropped when a
+query holds that write-back back, and it drops more reads than the design
+does.
 
-=========================  ====================  ===================
-Item                       Model                 Design
-=========================  ====================  ===================
-Tree                       root and 2 levels     root and 4 levels
-Entries per group          2                     8
-Bank groups                3                     1,024
-Banks                      2                     4
-Descent contexts           2                     8 to 24
-Window entries             2                     24
-Voxels updated             3 (one root entry)    every voxel
-Log-odds                   -1 to +1, steps of 1  14 bits
-Requests in a run          4, one marker open    unbounded
-=========================  ====================  ===================
+The window is modelled with the tables that the gather reads. A request
+first waits one cycle in the arrival register, where it is compared with
+the window and takes the lowest entry of its voxel that can take a merge as
+its target. At the next edge it merges into that target if the target can
+still take it, and otherwise takes the lowest free entry. A new entry
+records, for every other update entry, whether the two share a leaf group
+with different voxels (the pair table). Every cycle each entry of the
+applied epoch chooses its partner for the next cycle, the lowest such
+entry of the same epoch. An entry joins the dispatch set one cycle after it
+is written or after the marker that opens its epoch, as the design's
+registered epoch check does, and it leaves the set while it is the merge
+target of the arrival register. The dispatch takes any entry of its set
+(the design's rotating start is one of these choices) and gathers the
+partner chosen a cycle earlier only if the partner is in the same set now.
+The context carries both children down the picked voxel's path, and its
+leaf write forms the whole new word: each child's result goes in its own
+entry, the picked child's first. The prune check compares every new entry,
+and a split builds the levels down to the leaf group, whose write is then
+checked for a prune like any other.
+
+=========================  =======================  ===================
+Item                       Model                    Design
+=========================  =======================  ===================
+Tree                       root and 2 levels        root and 4 levels
+Entries per group          2                        8
+Bank groups                3                        1,024
+Banks                      2                        4
+Descent contexts           2                        8 to 24
+Window entries             3                        24
+Children per gather        2                        2
+Voxels updated             3 (one root entry,       every voxel
+                           voxels 0 and 1 in one
+                           leaf group)
+Log-odds                   -1 to +1, steps of 1     14 bits
+Requests per cycle         1                        2 lanes
+Requests in a run          4, one marker open       unbounded
+=========================  =======================  ===================
+
+With two-entry groups a gather of voxels 0 and 1 replaces the whole word,
+so a prune after a gather depends only on the two gathered results, and a
+split whose new group comes out uniform is pruned at once.
 
 It checks:
 
@@ -107,19 +136,42 @@ It checks:
   lies between the frame's hits-first and misses-first results from the
   value at the frame's start, so no update is lost (design review R1 and
   second-review case 1),
+* every update exactly once: in every state, each frame's hits and misses
+  of each voxel are held by exactly one window entry or context, or have
+  been placed in a leaf write, so a gathered update is applied once and a
+  merge is never lost (design review R16), whatever the clamp limits hide,
+* a prune writes a value that every new entry of the pruned group holds
+  (design review R17),
 * order: no context applies an update after a later marker has been
   applied, and a marker waits for every context,
 * no lock is left held when the slice is idle, and a prune finds its
   parent unchanged under the two locks,
-* drain: after 48 cycles with no new request and no query the window is
-  empty and every context idle.
+* drain: after 48 cycles with no new request and no query the window and
+  the arrival register are empty and every context idle.
+
+A gather, a gather that meets a split and a prune after a gather are all
+reached. This was checked once by adding an invariant that forbids each of
+them, and the verifier found each in 18, 7 and 24 cycles.
 
 It leaves out the voxel and status queries' results (a query only takes a
 bank slot, at most every other cycle), the quarantine of groups that a
 query holds, the bitmap macro's own timing and its summary flops, the
 level-3 group cache of the slice, the window's product register and the
-delta's timing, reset, and map-full on a
-second subtree.
+deltas' timing, reset, and map-full on a second subtree. Of the window it
+leaves out the second lane, with the pairs and merges between two lanes of
+one cycle, the cycle in which a claimed entry is still valid (the model
+frees an entry at the edge that claims it), and the credit return: the top
+may send whenever the window has room for every request that holds a
+credit, and it sees a merge's credit in the cycle of the merge. The model
+reads both gathered entries' counts in the dispatch cycle, and it clears a
+freed entry's pairs. The design leaves them stale, which is safe only
+because a new entry's pairs are written at the edge that writes the entry,
+before its first partner choice and a cycle before it joins the dispatch
+set. The model does not check that order. Within 4
+requests the window never holds two entries of one voxel beside a sibling
+that waits with them, so the first case of design review R16 is reached
+only as a pair of two entries of one voxel (``FAULT_GATHER_VOXEL``). A
+gather of two children cannot take three entries.
 
 Results
 -------
@@ -130,13 +182,13 @@ Both runs use 4 threads on the project machine (``make model``).
 Model             States      Rules fired  Time (s)
 ================  ==========  ===========  ========
 link              154,175     23,588,775   39
-slice_pipeline    1,799,558   35,932,848   103
+slice_pipeline    5,399,403   19,293,549   191
 ================  ==========  ===========  ========
 
 Each fault switch gives its counterexample in ``make model-faults``. The
 verifier's threads can reach a different counterexample of the same fault
 first, so the cycle counts below are those of the traces described here,
-other runs give other counts, and two faults accept either of two errors.
+other runs give other counts, and four faults accept either of two errors.
 
 =================================  ===========================================  ======
 Switch                             Error                                        Cycles
@@ -147,10 +199,16 @@ link ``FAULT_MARKER_PASS``         update applied under the wrong marker        
 link ``FAULT_MARKER_RETURN``       updates and markers never drain              14
 link ``FAULT_RESET_HOLD``          lane at a slice not ready, or credit         6
                                    counter overflow
-slice ``FAULT_PRUNE_WAITING``      voxel outside its frame bounds (lost hit)    21
-slice ``FAULT_NO_LOCK``            group not referenced once, or voxel          12
+slice ``FAULT_PRUNE_WAITING``      voxel outside its frame bounds (lost hit),   27
+                                   or prune parent changed under the lock
+slice ``FAULT_NO_LOCK``            group not referenced once, or voxel          14
                                    outside its frame bounds
-slice ``FAULT_MARKER_EARLY``       voxel outside the bounds at a marker         3
+slice ``FAULT_MARKER_EARLY``       voxel outside the bounds at a marker         6
+slice ``FAULT_GATHER_VOXEL``       update not held or applied exactly once,     24
+                                   or voxel outside its frame bounds
+slice ``FAULT_GATHER_MERGE``       update not held or applied exactly once      5
+slice ``FAULT_PRUNE_AS_READ``      prune writes a value that not every new      25
+                                   entry holds
 =================================  ===========================================  ======
 
 The traces, in short:
@@ -174,21 +232,46 @@ The traces, in short:
   reached. Another run finds two resets in a row, after which a stale
   credit return overflows the restored counter.
 * ``FAULT_PRUNE_WAITING``: context 0 takes a miss of voxel 0 and context 1
-  a miss of voxel 1. Context 0 splits root entry 0 and then the new level-1
-  group, writes voxel 0, and takes a hit of voxel 0, which waits on the
-  lock of level-2 group 1. Context 1 writes voxel 1, finds group 1 uniform
-  and prunes it although context 0 holds its index. Context 0 then reads
-  the quarantined group, adds its hit and writes it back where nothing
-  points, so the hit is lost. This is second-review case 1.
-* ``FAULT_NO_LOCK``: two hits of voxel 1 go to two contexts. Without the
+  a hit of voxel 1. Context 0 splits root entry 0 and then the new level-1
+  group and writes voxel 0. It then takes a gather of a second miss of
+  voxel 0 and a miss of voxel 1, while context 1 waits on the lock of
+  level-2 group 1. Context 0 writes both, finds the group uniform and
+  prunes it although context 1 holds its index. Context 1 then reads the
+  quarantined group, adds its hit and writes it back where nothing points,
+  so the hit is lost. This is second-review case 1. Other runs find the
+  waiting context pruning the quarantined group again, when the prune's
+  re-read shows that the parent no longer points at it.
+* ``FAULT_NO_LOCK``: two hits of voxel 0 go to two contexts, the second
+  having arrived in the cycle that the first was dispatched. Without the
   lock table both read the leaf entry of the new level-1 group before
   either writes it, both split it, and the later pointer write orphans the
   first context's new group (design review R1). Another run finds two
   contexts writing back one group word, the later write undoing the
   earlier update.
-* ``FAULT_MARKER_EARLY``: a miss of voxel 0 is dispatched, a marker
-  follows at once and is applied while the context is still reading, so
-  the frame closes without its update.
+* ``FAULT_MARKER_EARLY``: a hit of voxel 0, a miss of voxel 1 and a second
+  hit of voxel 0, which merges, are followed by a marker. The gather of
+  voxels 0 and 1 is dispatched, and the marker is applied while its
+  context is still reading, so the frame closes without its updates.
+* ``FAULT_GATHER_VOXEL``: a pair may share a voxel. A miss and then a hit
+  of voxel 2 on consecutive cycles take two window entries, because the
+  hit is compared with the window while the miss is still in the arrival
+  register. The two are gathered, both results go to voxel 2's entry, the
+  picked child's wins, and the hit is lost. This is the first case of
+  design review R16. When the context retires with that write, the slice
+  is idle and the frame-bounds check can report the loss first.
+* ``FAULT_GATHER_MERGE``: the partner check ignores the arrival register's
+  target. A miss of voxel 1 and a hit of voxel 0 take two entries, and a
+  hit of voxel 1 merges into the first. A second hit of voxel 0 takes
+  voxel 0's entry as its merge target, and in the next cycle, while the hit
+  waits in the arrival register, the dispatch takes voxel 1's entry and
+  gathers voxel 0's. Both are read and freed at the
+  edge that writes the merge, so the hit is lost. This is the second case
+  of design review R16.
+* ``FAULT_PRUNE_AS_READ``: the prune check compares the picked child's new
+  value with the other entries as read. A hit makes voxel 0 +1, then a
+  miss of voxel 0 and a hit of voxel 1 are gathered. Voxel 1's new +1
+  equals voxel 0 as read, so the group is pruned to a value that voxel 0's
+  new entry (0) does not hold, and the miss is lost (design review R17).
 
 Findings and decisions
 ----------------------
@@ -263,3 +346,23 @@ testbench follow them, and each row names the bench run that covers it.
        bound of 24 cycles was too few; no deadlock and no lock left held
        was found
      - workload, splitprune
+   * - A gather that takes two entries of one voxel places one result
+       over the other (``FAULT_GATHER_VOXEL``, design review R16)
+     - A pair is two entries of one leaf group with different voxels, so a
+       gather holds at most one entry a voxel. Two entries of one voxel
+       stay apart and go to two descents, which the group lock orders
+     - samevoxel
+   * - A merge into an entry that a gather claims at the same edge is lost
+       (``FAULT_GATHER_MERGE``, design review R16)
+     - The partner chosen a cycle earlier is taken only if it is still in
+       the dispatch's own set: the applied epoch, unclaimed and not the
+       merge target of an arriving lane. Both entries are claimed at one
+       edge, and each returns a credit when it is freed
+     - samevoxel
+   * - A prune that compares the other entries as read loses a gathered
+       update (``FAULT_PRUNE_AS_READ``, design review R17)
+     - The leaf write forms the whole new word from every gathered child,
+       the prune check compares every new entry, and a prune writes their
+       common value. A split's new leaf group holds every gathered child
+       and is checked for a prune like any leaf write
+     - gatherprune, gathersplit

@@ -15,9 +15,12 @@ MODEL_FAULTS := \
   link:FAULT_MARKER_PASS:update_applied_under_the_wrong_marker \
   link:FAULT_MARKER_RETURN:updates_and_markers_drain \
   link:FAULT_RESET_HOLD:slice_that_is_not_ready+credit_counter_overflow \
-  slice_pipeline:FAULT_PRUNE_WAITING:within_its_frame_bounds \
+  slice_pipeline:FAULT_PRUNE_WAITING:within_its_frame_bounds+parent_changed_under_the_lock \
   slice_pipeline:FAULT_NO_LOCK:referenced_exactly_once+within_its_frame_bounds \
-  slice_pipeline:FAULT_MARKER_EARLY:outside_the_frame_bounds_at_a_marker
+  slice_pipeline:FAULT_MARKER_EARLY:outside_the_frame_bounds_at_a_marker \
+  slice_pipeline:FAULT_GATHER_VOXEL:held_or_applied_exactly_once+within_its_frame_bounds \
+  slice_pipeline:FAULT_GATHER_MERGE:held_or_applied_exactly_once \
+  slice_pipeline:FAULT_PRUNE_AS_READ:not_every_new_entry_holds
 
 .PHONY: model model-faults model-tool
 

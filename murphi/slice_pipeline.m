@@ -2,13 +2,15 @@
 
 -- One rule firing is one clk cycle of one slice. The tree is cut to a root
 -- in flops and two bank levels of two-entry groups (eight voxels), and
--- updates go to voxels 0, 1 and 2, which share root entry 0.
+-- updates go to voxels 0, 1 and 2, which share root entry 0. Voxels 0 and 1
+-- share a leaf group, so a dispatch can gather them.
 
 const
   CONTEXTS : 2;
   GROUPS : 3;
   ROOT : GROUPS;
-  WINDOW : 2;
+  WINDOW : 3;
+  NONE : WINDOW;
   BUDGET : 4;
   MAX_COUNT : 3;
   DRAIN_CYCLES : 48;
@@ -17,6 +19,9 @@ const
   FAULT_PRUNE_WAITING : 0;
   FAULT_NO_LOCK : 0;
   FAULT_MARKER_EARLY : 0;
+  FAULT_GATHER_VOXEL : 0;
+  FAULT_GATHER_MERGE : 0;
+  FAULT_PRUNE_AS_READ : 0;
 
 type
   context_t : 0..CONTEXTS-1;
@@ -38,6 +43,9 @@ type
   word_t : array [0..1] of entry_t;
   use_t : enum { FREE, QUARANTINE, RESERVED, LIVE };
 
+  slot_t : 0..WINDOW-1;
+  choice_t : 0..WINDOW;
+
   window_kind_t : enum { EMPTY, UPDATE, MARKER };
   window_entry_t : record
     kind : window_kind_t;
@@ -45,6 +53,14 @@ type
     hits : count_t;
     misses : count_t;
     epoch : epoch_t;
+    pending : boolean;
+  end;
+
+  arrival_t : record
+    kind : window_kind_t;
+    voxel : voxel_t;
+    hit : boolean;
+    target : choice_t;
   end;
 
   phase_t : enum { IDLE, READ, DATA, WRITE_LEAF, SPLIT_CHILD, SPLIT_POINTER,
@@ -62,6 +78,10 @@ type
     data : entry_t;
     fresh : group_t;
     reserved : 0..2;
+    gathered : boolean;
+    sibling : voxel_t;
+    sibling_hits : count_t;
+    sibling_misses : count_t;
   end;
 
 var
@@ -71,7 +91,10 @@ var
   holder : array [0..GROUPS-1] of owner_t;
   watchers : array [0..GROUPS-1] of array [context_t] of boolean;
   lock : array [group_t] of owner_t;
-  window : array [0..WINDOW-1] of window_entry_t;
+  window : array [slot_t] of window_entry_t;
+  pairs : array [slot_t] of array [slot_t] of boolean;
+  partner : array [slot_t] of choice_t;
+  arrival : arrival_t;
   context : array [context_t] of context_state_t;
   epoch : epoch_t;
   map_full : boolean;
@@ -83,6 +106,8 @@ var
   arrival_epoch : epoch_t;
   frame_hits : array [epoch_t] of array [voxel_t] of 0..BUDGET;
   frame_misses : array [epoch_t] of array [voxel_t] of 0..BUDGET;
+  applied_hits : array [epoch_t] of array [voxel_t] of 0..BUDGET;
+  applied_misses : array [epoch_t] of array [voxel_t] of 0..BUDGET;
   offers : 0..BUDGET;
   quiet : 0..DRAIN_CYCLES;
 
@@ -174,6 +199,19 @@ begin
   undefine e.value;
 end;
 
+-- Compare two leaves
+function SameLeaf(a : entry_t; b : entry_t) : boolean;
+begin
+  return !a.pointer & !b.pointer & a.observed = b.observed & a.value = b.value;
+end;
+
+-- Tally counts that a leaf write has placed
+procedure Count(e : epoch_t; v : voxel_t; h : count_t; m : count_t);
+begin
+  applied_hits[e][v] := applied_hits[e][v] + h;
+  applied_misses[e][v] := applied_misses[e][v] + m;
+end;
+
 -- Return a context to idle
 procedure Retire(c : context_t);
 begin
@@ -188,6 +226,10 @@ begin
   undefine context[c].data;
   undefine context[c].fresh;
   context[c].reserved := 0;
+  context[c].gathered := false;
+  undefine context[c].sibling;
+  undefine context[c].sibling_hits;
+  undefine context[c].sibling_misses;
   for g := 0 to GROUPS-1 do
     watchers[g][c] := false;
     if use[g] = RESERVED & holder[g] = c then
@@ -282,7 +324,11 @@ end;
 procedure WriteStep(c : context_t; var busy : array [0..1] of boolean);
 var
   i : 0..1;
+  j : 0..1;
   e : entry_t;
+  s : entry_t;
+  read : entry_t;
+  uniform : boolean;
   g : group_t;
   p : group_t;
   other : boolean;
@@ -298,20 +344,31 @@ begin
     endif;
     i := ChildIndex(context[c].voxel, context[c].level);
     e := Apply(context[c].data, context[c].hits, context[c].misses, true);
-    if g = ROOT then
-      root[i] := e;
-    else
-      bank[g][i] := e;
+
+    -- Update the gathered sibling from the word as read, which the lock has kept
+    if context[c].gathered then
+      j := ChildIndex(context[c].sibling, context[c].level);
+      s := Apply(bank[g][j], context[c].sibling_hits, context[c].sibling_misses, true);
+      read := bank[g][j];
     endif;
 
-    -- Examine the group just written for a prune
-    if g != ROOT & context[c].level = 2 then
-      if !bank[g][0].pointer & !bank[g][1].pointer then
-        if bank[g][0].observed = bank[g][1].observed & bank[g][0].value = bank[g][1].value then
-          context[c].phase := PRUNE_READ;
-          return;
-        endif;
-      endif;
+    -- Form the new word, the child's own entry first
+    bank[g][i] := e;
+    Count(context[c].epoch, context[c].voxel, context[c].hits, context[c].misses);
+    if context[c].gathered & j != i then
+      bank[g][j] := s;
+      Count(context[c].epoch, context[c].sibling, context[c].sibling_hits, context[c].sibling_misses);
+    endif;
+
+    -- Prune when every new entry is the same leaf
+    if FAULT_PRUNE_AS_READ = 1 & context[c].gathered & j != i then
+      uniform := SameLeaf(e, read);
+    else
+      uniform := SameLeaf(bank[g][0], bank[g][1]);
+    endif;
+    if uniform then
+      context[c].phase := PRUNE_READ;
+      return;
     endif;
     DropLock(c, g);
     Retire(c);
@@ -357,6 +414,9 @@ begin
                d != c & context[d].phase != IDLE & context[d].group = g
              endexists;
     if !other | FAULT_PRUNE_WAITING = 1 then
+      if !SameLeaf(bank[g][0], bank[g][1]) then
+        error "prune writes a value that not every new entry holds";
+      endif;
       i := ChildIndex(context[c].voxel, context[c].level - 1);
       if p = ROOT then
         root[i] := bank[g][0];
@@ -429,6 +489,10 @@ begin
       map_full := true;
       frame_hits[epoch][context[c].voxel] := frame_hits[epoch][context[c].voxel] - context[c].hits;
       frame_misses[epoch][context[c].voxel] := frame_misses[epoch][context[c].voxel] - context[c].misses;
+      if context[c].gathered then
+        frame_hits[epoch][context[c].sibling] := frame_hits[epoch][context[c].sibling] - context[c].sibling_hits;
+        frame_misses[epoch][context[c].sibling] := frame_misses[epoch][context[c].sibling] - context[c].sibling_misses;
+      endif;
       DropLock(c, g);
       Retire(c);
     endif;
@@ -465,116 +529,280 @@ begin
     start[v] := VoxelLeaf(v);
     frame_hits[epoch][v] := 0;
     frame_misses[epoch][v] := 0;
+    applied_hits[epoch][v] := 0;
+    applied_misses[epoch][v] := 0;
   end;
   epoch := 1 - epoch;
 end;
 
--- Take the head of the window into a context
-procedure Dispatch();
-var
-  free : owner_t;
+-- Voxels that a gather may pair: one leaf group, different voxels
+function Siblings(a : voxel_t; b : voxel_t) : boolean;
 begin
-  if window[0].kind = EMPTY then
-    return;
+  if FAULT_GATHER_VOXEL = 1 then
+    return a / 2 = b / 2;
   endif;
-  if window[0].kind = MARKER then
-    if FAULT_MARKER_EARLY = 0 & exists c : context_t do context[c].phase != IDLE endexists then
-      return;
-    endif;
-    ApplyMarker();
-  else
-    free := CONTEXTS;
-    for c : context_t do
-      if context[c].phase = IDLE & free = CONTEXTS then
-        free := c;
-      endif;
-    end;
-    if free = CONTEXTS then
-      return;
-    endif;
-    context[free].phase := READ;
-    context[free].voxel := window[0].voxel;
-    context[free].hits := window[0].hits;
-    context[free].misses := window[0].misses;
-    context[free].epoch := window[0].epoch;
-    context[free].level := 0;
-    context[free].group := ROOT;
-    undefine context[free].parent;
-  endif;
-  window[0] := window[1];
-  window[1].kind := EMPTY;
-  undefine window[1].voxel;
-  undefine window[1].hits;
-  undefine window[1].misses;
-  undefine window[1].epoch;
+  return a / 2 = b / 2 & a != b;
 end;
 
--- Take one request into the window, merging with the youngest update
-procedure Arrive(offer : 0..7);
-var
-  tail : 0..WINDOW;
-  v : voxel_t;
-  hit : boolean;
+-- Entry that an arriving update can merge into
+function Mergeable(i : slot_t) : boolean;
 begin
-  if offer = 0 | offers = BUDGET then
-    return;
-  endif;
-  tail := 0;
-  for i := 0 to WINDOW-1 do
-    if window[i].kind != EMPTY then
-      tail := i + 1;
-    endif;
+  return window[i].kind = UPDATE & window[i].epoch = arrival_epoch
+       & window[i].hits < MAX_COUNT & window[i].misses < MAX_COUNT;
+end;
+
+-- Entry of the applied epoch, not yet dispatched
+function Candidate(i : slot_t) : boolean;
+begin
+  return window[i].kind = UPDATE & window[i].epoch = epoch;
+end;
+
+-- Entry that a single dispatch could take now
+function Dispatchable(i : slot_t) : boolean;
+begin
+  return Candidate(i) & window[i].pending
+       & !(arrival.kind = UPDATE & arrival.target = i);
+end;
+
+-- Empty an entry and its pairs
+procedure Free(i : slot_t);
+begin
+  window[i].kind := EMPTY;
+  undefine window[i].voxel;
+  undefine window[i].hits;
+  undefine window[i].misses;
+  undefine window[i].epoch;
+  undefine window[i].pending;
+
+  -- Clear the pairs, which the design leaves stale until the next entry in this place writes
+  -- them at its own edge, a cycle before the entry can be dispatched
+  for k : slot_t do
+    pairs[i][k] := false;
+    pairs[k][i] := false;
   end;
-  -- Keep one marker in flight at a time so that epochs stay unambiguous
-  if offer = 7 then
-    if tail = WINDOW | arrival_epoch != epoch then
-      return;
-    endif;
-    window[tail].kind := MARKER;
-    window[tail].epoch := arrival_epoch;
-    arrival_epoch := 1 - arrival_epoch;
-    offers := offers + 1;
-    return;
-  endif;
-  v := (offer - 1) / 2;
-  hit := (offer % 2 = 1);
-  if tail > 0 then
-    if window[tail-1].kind = UPDATE & window[tail-1].voxel = v then
-      if hit & window[tail-1].hits < MAX_COUNT then
-        window[tail-1].hits := window[tail-1].hits + 1;
-        frame_hits[arrival_epoch][v] := frame_hits[arrival_epoch][v] + 1;
-        offers := offers + 1;
-        return;
-      elsif !hit & window[tail-1].misses < MAX_COUNT then
-        window[tail-1].misses := window[tail-1].misses + 1;
-        frame_misses[arrival_epoch][v] := frame_misses[arrival_epoch][v] + 1;
-        offers := offers + 1;
+end;
+
+-- Retire a marker, or take an entry and its partner into a context
+procedure Dispatch(pick : slot_t);
+var
+  free : owner_t;
+  p : choice_t;
+  sibling : boolean;
+begin
+  for i : slot_t do
+    if window[i].kind = MARKER & !exists k : slot_t do Candidate(k) endexists then
+      if FAULT_MARKER_EARLY = 0 & exists c : context_t do context[c].phase != IDLE endexists then
         return;
       endif;
+      ApplyMarker();
+      Free(i);
+      return;
     endif;
-  endif;
-  if tail = WINDOW then
+  end;
+  if !Dispatchable(pick) then
     return;
   endif;
-  window[tail].kind := UPDATE;
-  window[tail].voxel := v;
-  window[tail].hits := hit ? 1 : 0;
-  window[tail].misses := hit ? 0 : 1;
-  window[tail].epoch := arrival_epoch;
+  free := CONTEXTS;
+  for c : context_t do
+    if context[c].phase = IDLE & free = CONTEXTS then
+      free := c;
+    endif;
+  end;
+  if free = CONTEXTS then
+    return;
+  endif;
+
+  -- Check the partner chosen a cycle ago against this cycle's dispatch set
+  p := partner[pick];
+  sibling := false;
+  if p != NONE then
+    if FAULT_GATHER_MERGE = 1 then
+      sibling := Candidate(p) & window[p].pending;
+    else
+      sibling := Dispatchable(p);
+    endif;
+  endif;
+
+  context[free].phase := READ;
+  context[free].voxel := window[pick].voxel;
+  context[free].hits := window[pick].hits;
+  context[free].misses := window[pick].misses;
+  context[free].epoch := window[pick].epoch;
+  context[free].level := 0;
+  context[free].group := ROOT;
+  undefine context[free].parent;
+  Free(pick);
+  if sibling then
+    context[free].gathered := true;
+    context[free].sibling := window[p].voxel;
+    context[free].sibling_hits := window[p].hits;
+    context[free].sibling_misses := window[p].misses;
+    Free(p);
+  endif;
+end;
+
+-- Charge a request to its frame
+procedure Charge(v : voxel_t; hit : boolean);
+begin
   if hit then
     frame_hits[arrival_epoch][v] := frame_hits[arrival_epoch][v] + 1;
   else
     frame_misses[arrival_epoch][v] := frame_misses[arrival_epoch][v] + 1;
   endif;
+end;
+
+-- Write the arrival register into the window: a merge into its target, a new entry or a marker
+procedure Allocate(merge : boolean; slot : choice_t);
+var
+  t : choice_t;
+begin
+  if arrival.kind = EMPTY then
+    return;
+  endif;
+  if merge then
+    t := arrival.target;
+    -- A merge into an entry freed at this edge is written nowhere
+    Charge(arrival.voxel, arrival.hit);
+    if window[t].kind = UPDATE then
+      if arrival.hit then
+        window[t].hits := window[t].hits + 1;
+      else
+        window[t].misses := window[t].misses + 1;
+      endif;
+    endif;
+  elsif slot = NONE then
+    error "request reached a full window";
+  elsif arrival.kind = MARKER then
+    window[slot].kind := MARKER;
+    window[slot].epoch := arrival_epoch;
+    arrival_epoch := 1 - arrival_epoch;
+  else
+    Charge(arrival.voxel, arrival.hit);
+    window[slot].kind := UPDATE;
+    window[slot].voxel := arrival.voxel;
+    window[slot].hits := arrival.hit ? 1 : 0;
+    window[slot].misses := arrival.hit ? 0 : 1;
+    window[slot].epoch := arrival_epoch;
+    window[slot].pending := false;
+
+    -- Record the pairs found at arrival
+    for k : slot_t do
+      if k != slot & window[k].kind = UPDATE then
+        pairs[slot][k] := Siblings(window[k].voxel, arrival.voxel);
+        pairs[k][slot] := pairs[slot][k];
+      endif;
+    end;
+  endif;
+  arrival.kind := EMPTY;
+  undefine arrival.voxel;
+  undefine arrival.hit;
+  undefine arrival.target;
+end;
+
+-- Take one request into the arrival register, with its merge target
+procedure Arrive(offer : 0..7; target : choice_t);
+begin
+  if offer = 0 then
+    return;
+  endif;
   offers := offers + 1;
+  if offer = 7 then
+    arrival.kind := MARKER;
+    return;
+  endif;
+  arrival.kind := UPDATE;
+  arrival.voxel := (offer - 1) / 2;
+  arrival.hit := (offer % 2 = 1);
+  arrival.target := target;
+end;
+
+-- Request that the top can send now
+function Offered(offer : 0..7) : boolean;
+var
+  used : 0..WINDOW+1;
+begin
+  if offer = 0 then
+    return true;
+  endif;
+  -- Count the arrival register unless it merges at this edge, whose credit the top sees at once
+  used := 0;
+  if arrival.kind = MARKER then
+    used := 1;
+  elsif arrival.kind = UPDATE then
+    used := 1;
+    if arrival.target != NONE then
+      if Mergeable(arrival.target) then
+        used := 0;
+      endif;
+    endif;
+  endif;
+  for i : slot_t do
+    if window[i].kind != EMPTY then
+      used := used + 1;
+    endif;
+  end;
+  if offers = BUDGET | used = WINDOW then
+    return false;
+  endif;
+
+  -- Keep one marker in flight at a time so that epochs stay unambiguous
+  if offer = 7 then
+    return arrival.kind != MARKER & arrival_epoch = epoch;
+  endif;
+  return true;
+end;
+
+-- Dispatch choice: any entry of the dispatch set, or entry 0 when the set is empty
+function Picked(pick : slot_t) : boolean;
+begin
+  return Dispatchable(pick)
+       | pick = 0 & !exists k : slot_t do Dispatchable(k) endexists;
 end;
 
 -- Advance the slice by one cycle
-procedure Cycle(offer : 0..7; query_bank : 0..2);
+procedure Cycle(offer : 0..7; query_bank : 0..2; pick : slot_t);
 var
   busy : array [0..1] of boolean;
   reading : array [context_t] of boolean;
+  merge : boolean;
+  slot : choice_t;
+  target : choice_t;
+  chosen : array [slot_t] of choice_t;
+  candidates : array [slot_t] of boolean;
 begin
+  -- Decide the window's writes from the state at the start of the cycle
+  merge := arrival.kind = UPDATE & arrival.target != NONE;
+  if merge then
+    merge := Mergeable(arrival.target);
+  endif;
+  slot := NONE;
+  for i : slot_t do
+    if window[i].kind = EMPTY & slot = NONE then
+      slot := i;
+    endif;
+  end;
+  target := NONE;
+  if offer != 0 & offer != 7 then
+    for i : slot_t do
+      if target = NONE & Mergeable(i) & window[i].voxel = (offer - 1) / 2 then
+        target := i;
+      endif;
+    end;
+  endif;
+
+  -- Choose each entry's partner for the next cycle among this cycle's candidates
+  for i : slot_t do
+    chosen[i] := NONE;
+    candidates[i] := Candidate(i);
+    if Candidate(i) then
+      for k : slot_t do
+        if chosen[i] = NONE & pairs[i][k] & Candidate(k) then
+          chosen[i] := k;
+        endif;
+      end;
+    endif;
+  end;
+
   -- Let each context take one step a cycle
   for c : context_t do
     reading[c] := context[c].phase = READ | context[c].phase = DATA
@@ -601,16 +829,25 @@ begin
   end;
   ReleaseQuarantine();
 
-  Dispatch();
-  Arrive(offer);
+  Dispatch(pick);
+  Allocate(merge, slot);
+  Arrive(offer, target);
+
+  -- Register the partners and the epoch check
+  for i : slot_t do
+    if window[i].kind = UPDATE then
+      window[i].pending := candidates[i];
+    endif;
+    partner[i] := (window[i].kind = UPDATE & candidates[i]) ? chosen[i] : NONE;
+  end;
 end;
 
-ruleset offer : 0..7; query_bank : 0..2 do
+ruleset offer : 0..7; query_bank : 0..2; pick : slot_t do
   rule "cycle"
-    query_bank = 0 | !last_query
+    (query_bank = 0 | !last_query) & Offered(offer) & Picked(pick)
   ==>
   begin
-    Cycle(offer, query_bank);
+    Cycle(offer, query_bank, pick);
 
     -- Count cycles with no new request and no query
     if offer = 0 & query_bank = 0 then
@@ -639,13 +876,14 @@ begin
   for g : group_t do
     lock[g] := CONTEXTS;
   end;
-  for i := 0 to WINDOW-1 do
-    window[i].kind := EMPTY;
-    undefine window[i].voxel;
-    undefine window[i].hits;
-    undefine window[i].misses;
-    undefine window[i].epoch;
+  for i : slot_t do
+    Free(i);
+    partner[i] := NONE;
   end;
+  arrival.kind := EMPTY;
+  undefine arrival.voxel;
+  undefine arrival.hit;
+  undefine arrival.target;
   for c : context_t do
     undefine context[c];
     Retire(c);
@@ -659,6 +897,8 @@ begin
     for e : epoch_t do
       frame_hits[e][v] := 0;
       frame_misses[e][v] := 0;
+      applied_hits[e][v] := 0;
+      applied_misses[e][v] := 0;
     end;
   end;
   arrival_epoch := 0;
@@ -691,8 +931,63 @@ end;
 
 function Idle() : boolean;
 begin
-  return window[0].kind = EMPTY
+  return arrival.kind = EMPTY
+       & forall i : slot_t do window[i].kind = EMPTY endforall
        & forall c : context_t do context[c].phase = IDLE endforall;
+end;
+
+-- Context whose leaf write is still ahead
+function Holding(c : context_t) : boolean;
+begin
+  return context[c].phase != IDLE & context[c].phase != PRUNE_READ
+       & context[c].phase != PRUNE_DATA & context[c].phase != PRUNE_WRITE;
+end;
+
+-- Counts of a voxel and frame still in the window or a context
+function HeldHits(v : voxel_t; e : epoch_t) : 0..BUDGET*2;
+var
+  n : 0..BUDGET*2;
+begin
+  n := 0;
+  for i : slot_t do
+    if window[i].kind = UPDATE & window[i].voxel = v & window[i].epoch = e then
+      n := n + window[i].hits;
+    endif;
+  end;
+  for c : context_t do
+    if Holding(c) & context[c].epoch = e then
+      if context[c].voxel = v then
+        n := n + context[c].hits;
+      endif;
+      if context[c].gathered & context[c].sibling = v then
+        n := n + context[c].sibling_hits;
+      endif;
+    endif;
+  end;
+  return n;
+end;
+
+function HeldMisses(v : voxel_t; e : epoch_t) : 0..BUDGET*2;
+var
+  n : 0..BUDGET*2;
+begin
+  n := 0;
+  for i : slot_t do
+    if window[i].kind = UPDATE & window[i].voxel = v & window[i].epoch = e then
+      n := n + window[i].misses;
+    endif;
+  end;
+  for c : context_t do
+    if Holding(c) & context[c].epoch = e then
+      if context[c].voxel = v then
+        n := n + context[c].misses;
+      endif;
+      if context[c].gathered & context[c].sibling = v then
+        n := n + context[c].sibling_misses;
+      endif;
+    endif;
+  end;
+  return n;
 end;
 
 invariant "every group free or referenced exactly once"
@@ -708,3 +1003,11 @@ invariant "no lock held when idle"
 
 invariant "the slice drains"
   quiet = DRAIN_CYCLES -> Idle();
+
+invariant "every update held or applied exactly once"
+  forall e : epoch_t do
+    forall v : voxel_t do
+      frame_hits[e][v] = HeldHits(v, e) + applied_hits[e][v]
+      & frame_misses[e][v] = HeldMisses(v, e) + applied_misses[e][v]
+    endforall
+  endforall;
