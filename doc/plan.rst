@@ -276,8 +276,11 @@ Unit                 Job
                      cycle
 ``omu_dda`` (4)      Walks one ray, one voxel update a cycle
 ``omu_xbar``         Steers up to four updates a cycle to the slices, at most
-                     two to one slice, merges updates to one voxel, queues
-                     each slice's updates and keeps a credit count per slice
+                     two to one slice, merges updates to one voxel and keeps
+                     a credit count per slice
+``omu_slice_queue``  Queue of ``SLICE_QUEUE_DEPTH`` updates for one slice
+                     (8), between the crossbar's lane select and its output
+                     register
 ``omu_link_stage``   Register station of a request or response link
 ``omu_qry``          Admits queries through a skid register, routes them,
                      answers status queries and keeps the response credits
@@ -294,13 +297,16 @@ Unit               Job
 ``omu_slice_in``   Registers the request link, returns credits and takes
                    queries aside
 ``omu_coalesce``   Input queue and 24-entry coalescing window, merging updates
-                   to one voxel and keeping markers in order
+                   to one voxel, keeping markers in order and gathering two
+                   entries of one leaf group into one dispatch
 ``omu_hazard``     Group lock table, holding each group from read to
                    write-back
-``omu_descent``    The descent contexts, each with its voxel, counts, level
-                   and path of group indices
+``omu_descent``    The descent contexts, each with its voxel, delta, level,
+                   path of group indices and a gathered sibling's octant
+                   and delta
 ``omu_bank_arb``   Per-bank choice each cycle of query, write or context read
-``omu_update``     Saturating update, split decision and prune check
+``omu_update``     Saturating update of both gathered children, split
+                   decision and prune check over the eight new entries
 ``omu_alloc``      Free-group allocator over the bitmap, spreading new groups
                    over the four banks
 ``omu_slice_out``  Registers the response link
@@ -370,16 +376,22 @@ sensor's slice carries the first cells of every ray and can receive about
 sensor, so the workload run also prints each slice's update count and bank
 use.
 
-The design does not meet the target yet. The workload run gives 1,598
-updates per kcycle at 8 contexts (run r11). The top alone, on slices that
-return every credit at once, carries 3,031. Slice 2, the sensor's slice,
-takes about 23% of the updates, and the traversers take their rays in
-phases in which it takes far more. When its window is full, every
-traverser whose next update goes to it stalls, and the other slices
-starve. The slice's own ceiling, measured by feeding it its workload
-stream without limit, therefore bounds the unit, and the unit reaches
-about twice that ceiling. Run r11 records both ceilings and the cycles
-that one update spends in the top and the slice.
+Release 1.0 gave 1,598 updates per kcycle (run r11). The top alone, on
+slices that return every credit at once, carries 3,031. Slice 2, the
+sensor's slice, takes about 23% of the updates, and the traversers take
+their rays in phases in which it takes far more. When its window was full,
+every traverser whose next update went to it stalled, and the other slices
+starved, so the unit reached about twice the slice's own ceiling of 749
+updates per kcycle. Run r20 found that 2,000 needs a slice ceiling of about
+950 and a slice that takes more than one window entry in some cycles, and
+that queues in the top alone would need about 280 updates a slice.
+
+Release 1.1 therefore gathers, in each dispatch, the picked window entry
+and one more entry of the same leaf group (the eight voxels of a 2-cube)
+into one descent and one leaf read-modify-write, and adds a queue of 16
+updates a slice in the top. The workload run gives 2,230 updates per
+kcycle (run r22). The window's rules for a gather are in the chapter
+Interface, section Updates inside a slice.
 
 Size
 ----
@@ -395,7 +407,9 @@ unit                 191,000           252,217              8 x slice + top
 ===================  ================  ===================  =================================
 
 The synthesized counts come from the first synthesis at the slow corner,
-before scan flops and layout. The slice is 7,037 cells over its estimate
+before scan flops and layout. Release 1.1 synthesizes to 41,388 cells a
+slice, where the gather's window took 4,900 more, and 28,969 in the top,
+where the eight queues took 8,400 more (run r22). The slice is 7,037 cells over its estimate
 at the smallest accepted setting. Its largest register groups are the
 coalescing window (about 2,000 flops), the root groups (1,024) and the
 contexts, and none of them is cut to reach the estimate. Sign-off's size
