@@ -52,7 +52,7 @@ BANK_QUERY_SETUP_PACE = 12
 BANK_QUERY_GAP = 40
 EVERY_SLICE_ROWS = 6
 EVERY_SLICE_REPEATS = 6
-EVERY_SLICE_PRUNES = ((20, 20, 20), (24, 10, 26), (10, 26, 14))
+EVERY_SLICE_PRUNES = ((20, 20, 20), (24, 10, 26), (10, 26, 14), (16, 4, 10))
 
 
 def position(cell):
@@ -1845,7 +1845,8 @@ def case_everyslice(case=None):
             "merges arrivals into every entry: rows of 30 voxels, each row sent as several rays in a",
             "row, with small increments so that every value stays exact. Each flood is timed to",
             "stat_idle and must take the same cycles in every slice. Then 2-cubes of each slice take",
-            "one hit on every voxel and prune, and every voxel touched is read.",
+            "one hit on every voxel and prune, the last hit behind zero to three hits elsewhere, so",
+            "that the prune falls to different contexts, and every voxel touched is read.",
         ])
     else:
         case.reset(4)
@@ -1864,14 +1865,25 @@ def case_everyslice(case=None):
         case.timer_stop(0, slice_index)
     case.check(interleave_by_slice(sorted(case.touched)))
 
-    # prune 2-cubes in every slice, one hit on each voxel
+    # Prune 2-cubes in every slice, one hit on each voxel. Zero to three hits elsewhere in the
+    # slice go just ahead of a 2-cube's last hit, so that the prune's context is not always the
+    # first idle one.
     pruned = []
-    case.pace(PRUNE_SPACING)
     for slice_index in range(omu.SLICES):
-        for corner in EVERY_SLICE_PRUNES:
-            for cell in children(moved(corner, slice_index)):
+        for index, corner in enumerate(EVERY_SLICE_PRUNES):
+            cells = children(moved(corner, slice_index))
+            case.pace(PRUNE_SPACING)
+            for cell in cells[:-1]:
                 hit(case, cell)
                 pruned.append(cell)
+            case.pace(0)
+            for decoy in range(index):
+                cell = moved((2 + 4 * decoy, 28, 4 + 8 * index), slice_index)
+                hit(case, cell)
+                pruned.append(cell)
+            hit(case, cells[-1])
+            pruned.append(cells[-1])
+            case.pace(PRUNE_SPACING)
     case.pace(0)
     case.frame_end()
     check_exact(case, interleave_by_slice(pruned))
