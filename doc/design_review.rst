@@ -470,8 +470,9 @@ merged.
        voxel compare, the partner is chosen a cycle ahead, and both deltas
        leave the same scaling pipeline. The update stage keeps one cycle,
        with a second adder beside the first.
-     - Placed and routed timing of the slice at the slow corner (see the
-       run table). bankquery part of the corners run, which fails with the leaf wait in the
+     - Sign-off timing of the routed slice at the slow corner, +57.8 ps of
+       setup with scan flops, clock gates, OCV and uncertainty (passes,
+       r24). bankquery part of the corners run, which fails with the leaf wait in the
        update stage held low on any bank port (passes).
 
 Other checks

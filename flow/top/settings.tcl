@@ -179,7 +179,9 @@ set eco_setup_margin 15
 # hold in hand.
 set eco_hold_margin 30
 
-# Slew target of the ECO's buffering, ps, 5% under the Liberty's 320 ps
-set eco_slew_limit 304
+# Slew target of the ECO's buffering, ps, 10% under the Liberty's 320 ps
+# At 304 ps, sign-off's extraction read 327.3 ps on a scan enable branch to
+# a far station that the ECO had left under its target (run r24).
+set eco_slew_limit 288
 # Longest wire between the ECO's slew buffers, um
 set eco_slew_span 100.0
