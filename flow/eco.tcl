@@ -106,8 +106,12 @@ if {$stage eq "6_2_eco"} {
 # that meet their limits, so only the nets that break one get a buffer. The
 # target lies 5% under the Liberty's 320 ps, for the gap between this
 # extraction and sign-off's.
+# Free scan_en for the check, since its case analysis leaves the scan enable
+# tree's nets constant and unchecked, where sign-off read 327 ps on one (r24)
 set_max_transition $eco_slew_limit [current_design]
+unset_case_analysis [get_ports scan_en]
 with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set_case_analysis 0 [get_ports scan_en]
 set slew_nets [dict create]
 foreach line [split $slew_text "\n"] {
   if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
