@@ -1,29 +1,38 @@
 Release
 =======
 
-This chapter describes release 1.0 of Aquamarine-OMU, the views that chip
+This chapter describes the releases of Aquamarine-OMU, the views that chip
 integration receives, and how you rebuild them from the repository.
 
 Version
 -------
 
-=================  =============================================================
-Item               Release 1.0
-=================  =============================================================
-Design             ``omu_top`` with eight instances of ``omu_slice``, ASAP7,
-                   850 MHz at the slow corner (SS, 0.63 V, 100 C)
-Layout commit      53f1311, built from a clean checkout by ``make signoff``
-                   (run r17)
-Sign-off           r17: SIGNOFF PASS for ``omu_slice``, SIGNOFF OPEN for
-                   ``omu_top`` with the throughput goal open
-=================  =============================================================
+=================  ==============================================  ==============================================
+Item               Release 1.1                                     Release 1.0
+=================  ==============================================  ==============================================
+Design             ``omu_top`` with eight instances of             the same
+                   ``omu_slice``, ASAP7, 850 MHz at the slow
+                   corner (SS, 0.63 V, 100 C)
+RTL                commit df57c06's ``rtl/``, with the slice's      commit 4d26ebb's ``rtl/``
+                   gather and the top's update queues
+Outline            slice 180 x 136.69 um, die 828 x 293.07 um      slice 180 x 121.3 um, die 828 x 262.29 um
+Layout commit      see Sign-off runs below                         53f1311, built from a clean checkout by
+                                                                   ``make signoff`` (run r17)
+Throughput         2,230 voxel updates per kcycle                  1,598 voxel updates per kcycle
+=================  ==============================================  ==============================================
 
-The layout, the hand-off views and every measured figure in the chapters
-Integration, Bus plan and Port budgets must come from that one commit. The
-figures in those chapters come from the layout of commit 53f1311 and run
-r17. Release 1.0 is not signed off at the top, because the throughput goal
-stays open, and the open items are listed in the README and in
-``signoff/pending``.
+Release 1.1 meets the throughput goal. Its slice's gather and the top's
+queues grew the slice from 32,849 to 41,388 cells at synthesis, and at the
+specification's 52% utilization its outline and the die are over the
+die-area goals that were set for release 1.0's outline. Both goals stand
+in ``signoff/pending`` with the new outline, so release 1.1 is not signed
+off until the goals move to that outline. Release 1.0 stays rebuildable
+from commit 53f1311.
+
+Sign-off runs
+-------------
+
+RELEASE_RUNS_TABLE
 
 Hand-off views
 --------------

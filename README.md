@@ -49,7 +49,7 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 
 ## RTL freeze
 
-The RTL is frozen at commit 4d26ebb, the last commit that changed `rtl/`, which every run from r14 on reads. It moved from cfef3c0 for the throughput goal, whose failing figure and measured ceilings are in `runs/r11_throughput_ceilings.rst`. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit df57c06, the last commit that changed `rtl/`, which every run from r24 on reads. It moved from 4d26ebb (release 1.0) for the throughput goal, which release 1.0 missed at 1,598 updates per kcycle: the measured ceilings of `runs/r20_release11_ceilings.rst` called for a gather of two updates of one leaf group in the slice, and queues for each slice in the top (`runs/r22_gather_and_queues.rst`). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Release
 
