@@ -48,4 +48,10 @@ r20    5ceab8d  both   RTL ceilings     \-        \-        \-      \-        \-
 r21    7ee1c69  slice  detailed route   +56.8     0         +13.7   0         0     11,590 (52%)   r21_outline_52
 r21    7ee1c69  top    detailed route   +101.6    0         +26.5   0         0     \-             r21_outline_52
 r21    7ee1c69  both   project checks   +56.8     0         +13.7   \-        \-    \-             r21_outline_52
+r22    df57c06  slice  synthesis        -89.4     -7.1      \-      \-        \-    11,462         r22_gather_and_queues
+r22    df57c06  top    synthesis        +13.7     0         \-      \-        \-    4,716          r22_gather_and_queues
+r23    b47304c  slice  detailed route   +43.1     0         +13.0   0         0     12,797 (52%)   r23_slice_clock_gather
+r24    a27f023  slice  sign-off         +57.8     0         +12.9   0         0     12,778 (52%)   r24_release11_signoff
+r24    a27f023  top    sign-off         +90.9     0         +16.3   0         0     \-             r24_release11_signoff
+r24    a27f023  both   project checks   +43.1     0         +13.0   \-        \-    \-             r24_release11_signoff
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
