@@ -8,19 +8,21 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-The design is not signed off. Both levels are built at full size from a clean checkout by one `make signoff` run (r17, layout of commit 53f1311, release 1.0). The slice's sign-off ends in SIGNOFF PASS. The top's ends in SIGNOFF OPEN: every check passes except the throughput goal, which stands in `signoff/pending`. The project's own checks pass, 7 of 7. Whole runs of both levels on the same layout with the bench's new runs (r19, commits cf8a17c and ab86701) give the same verdicts.
+The design is not signed off. Release 1.1 adds a gather of two updates of one leaf group in each slice and a queue of updates for each slice in the top, and meets the throughput goal at 2,230 voxel updates per kcycle against 2,000. Both levels are built at full size from a clean checkout by one `make signoff` run (r24, layout of commit a27f023). The slice's sign-off ends in SIGNOFF OPEN on its die-area goal alone. The top's ends in SIGNOFF FAIL on its mutant check and one scan-enable slew, with its die-area goal open. The project's own checks pass, 7 of 7. The slew is fixed by the ECO of commit 8613610, and the release runs on that layout are in r25 (see Release).
 
-Open item, with its figure and cause in `signoff/pending`:
+Open items, with their figures and causes in `signoff/pending`:
 
-* Throughput. The sustained workload gives 1,598 voxel updates per kcycle at 8 descent contexts, against the specification's 2,000. This was the third attempt. The busiest slice (slice 2, 23% of the updates) absorbs at most 744 a kcycle when fed without limit, where 2,000 needs about 950, because its window is full 97% of the time and a third of the updates handed to a context meet another active context on the same leaf group (r11).
-* Die area. The flow now builds the slice at 52% utilization, 180 x 123.46 um, where its routed cells, taps and SRAMs fill 52.19% (r21), and the top follows by script at 828 x 266.61 um. Both are over the specification's die-area goals of 21,900 and 217,500 um2, which were set for the outline of release 1.0, and both goals stand in `signoff/pending` with the new outline. The figures in the targets table below are still those of release 1.0.
+* Die area. At the specification's 52% utilization the slice with the gather needs 180 x 136.69 um (24,604 um2, 52.04% in r24), and the top follows by script at 828 x 293.07 um (242,662 um2). Both are over the die-area goals of 21,900 and 217,500 um2, which were set for release 1.0's outline, and both goals stand in `signoff/pending` with the new outline. The goals move to that outline once the specification's lock is updated, after which one more whole run closes the item.
+* Top mutants. The bench catches 25 of 30 drawn mutants (83.3%, against 85%), and 16 of 20 in control logic (80%, against 70%). Two survivors change only cycles, one is a ready bit that every slice raises in the same cycle, one is a traverser's step flag and one a prune engine's context bit in slice 1, for which the new everyslice part of the corners run did not find a catching case (r24).
 
 Weaknesses that pass but are thin or estimated:
 
-* The top's spine is routed at minimum width, and its delay to the slice pins moved by up to 15 ps between routings of the same design (r16). The pins keep 27.6 ps in hand under 400 ps in release 1.0, and 18.3 ps on the outline of r21.
+* The slice's clock tree reaches its latest register at 193.1 ps against the plan's 200 ps, and the slice pins at up to 373.6 ps against 400 ps (r24). The spine's delay moved by up to 15 ps between routings of one design (r16).
+* Synthesis leaves the slice 47 to 89 ps short on paths that placement repairs. The routed slice keeps +57.8 ps of setup (r24).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
-* Six of the top's mutants survive. Each was read against the RTL and the bench and cannot reach a port (r19). A seventh, a race between a prune and a descent, now fails the prunerace run (r19). Three of the slice's mutants survive (r19). The idle context's voxel reload cannot reach a port. The share compare of `share_hit_q` changes only a slice's cycles and is caught by no bench run yet. Bank 0's leaf wait in the update stage loses a leaf's write when a query follows a cycle later. The bankquery run now fails on a copy of the RTL with that wait held at 0 in any one bank, but the sign-off's mutant check has not run with it yet, so both stand as misses of the bench until it does.
-* A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). `make signoff` runs the slice first, so the whole runs are not affected.
+* The slice's five surviving mutants (93.3%, passing) have no catching case: a bit of the partner's miss terms, an intake condition in the contexts, the allocator's bank choice and two write conditions of the gather's pair table (r24). Slice mutant 92 of release 1.0, bank 0's leaf wait, is now caught by the bankquery part of the corners run on a faulty copy; the sign-off draws other mutants since the RTL changed.
+* The seven new bench runs share one case, corners, because the sign-off bench takes at most twelve runs. Their faults were seen to fail each part as a case of its own, not the joined case.
+* A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). Whole runs are not affected.
 
 ## Targets
 
@@ -28,24 +30,25 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns), one domain | slice +40.7 ps setup and +13.3 ps hold; top +117.9 ps setup and +14.9 ps hold, at sign-off over every mode and corner | r17 53f1311 |
-| Flat timing of both levels | no negative slack | setup +33.0 ps and hold +13.4 ps at worst, over every mode and corner | r17 53f1311 |
+| Clock | 850 MHz (1.176 ns), one domain | slice +57.8 ps setup and +12.9 ps hold; top +90.9 ps setup and +16.3 ps hold, at sign-off over every mode and corner | r24 a27f023 |
+| Flat timing of both levels | no negative slack | setup +43.1 ps and hold +13.0 ps at worst, over every mode and corner | r24 a27f023 |
 | Clock uncertainty | 35 ps setup, 8 ps hold | applied in the constraints of both modes | |
-| Insertion delay, flat over both levels | at most 600 ps | 556.4 ps | r17 53f1311 |
-| Clock skew, flat | at most 100 ps | 53.6 ps | r17 53f1311 |
-| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 346.6 to 372.4 ps to the pins, 184.0 ps inside | r17 53f1311 |
-| Ray input delay | 470 ps | met at the top's sign-off | r17 53f1311 |
-| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r17 53f1311 |
-| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r17 53f1311 |
-| Slice utilization | 52% | 52.89%, within the check's one point | r17 53f1311 |
-| Die area goals | slice at most 21,900 um2, die at most 217,500 um2 | 21,834 um2 (180 x 121.3 um) and 217,176 um2 (828 x 262.29 um) | r17 53f1311 |
-| Channels between partitions | at most 12 um | 11.82 um widest | r17 53f1311 |
-| SLVT share of cells | at most 35% | 3.98% slice, 2.59% top, 3.85% in all | r17 53f1311 |
-| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.45% on VDD and 0.39% on VSS; top 1.43% on VDD and 1.22% on VSS fed at the bump array, 1.88% and 1.61% over both levels | r17 53f1311 |
-| Size | about 30,000 cells a slice, 15,000 in the top | 32,849 a slice and 20,584 in the top at synthesis | r17 |
-| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 1,598 per kcycle in the workload run, fails | r17 |
-| Mutants caught | 85% of all, 70% in control logic | slice 93.3% and 95%; top 86.7% and 90% with the prunerace run | r19 |
-| Coverage | 90% of lines and branches | slice 98.7% and 97.1%; top 99.1% and 98.1% | r17 |
+| Insertion delay, flat over both levels | at most 600 ps | 566.7 ps | r24 a27f023 |
+| Clock skew, flat | at most 100 ps | 77.4 ps | r24 a27f023 |
+| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 355.3 to 373.6 ps to the pins, 193.1 ps inside | r24 a27f023 |
+| Ray input delay | 470 ps | met at the top's sign-off | r24 a27f023 |
+| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r24 a27f023 |
+| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r24 a27f023 |
+| Slice utilization | 52% | 52.04% | r24 a27f023 |
+| Die area goals | slice at most 21,900 um2, die at most 217,500 um2 | 24,604 um2 (180 x 136.69 um) and 242,662 um2 (828 x 293.07 um), open | r24 a27f023 |
+| Channels between partitions | at most 12 um | 11.82 um widest | r24 a27f023 |
+| SLVT share of cells | at most 35% | 2.90% slice, 4.30% top, 3.05% in all | r24 a27f023 |
+| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.205% on the worst rail, fed at the bump array; 1.613% over both levels | r24 a27f023 |
+| Slew | 320 ps | top one pin at 327.3 ps, fails (r24); met after the ECO fix (r25) | r24 a27f023, r25 |
+| Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,388 a slice and 28,969 in the top at synthesis | r24 |
+| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r24 |
+| Mutants caught | 85% of all, 70% in control logic | slice 93.3% and 85%; top 83.3% (fails, pending) and 80% | r24 |
+| Coverage | 90% of lines and branches | slice 98.8% and 97.3%; top 99.3% and 98.4% | r24 |
 
 ## RTL freeze
 
