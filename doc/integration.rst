@@ -8,15 +8,14 @@ It has one clock, one synchronous reset, 16 scan chains and two supplies.
 This chapter tells you what the block expects from the chip around it and
 what was measured on its layout.
 
-The figures in this chapter come from the layout of commit 53f1311,
-release 1.0, which the whole sign-off runs and the project checks of r17
-read. The slice is signed off. The top's sign-off passes every check but
-the throughput goal, which the chapter Release lists with the other open
-items. The measured tables below are written by scripts from that run, as
-the chapter Release describes. The outline, the pin spans and the bump
-feed points follow the flow's settings instead, which now build the slice
-at 180 x 123.46 um and the block at 828 x 266.61 um (r21), where release
-1.0 had 180 x 121.3 and 828 x 262.29 um.
+The figures in this chapter come from the layout of commit a27f023,
+release 1.1, which the whole sign-off runs and the project checks of r24
+read, at 180 x 136.69 um a slice and 828 x 293.07 um for the block.
+Release 1.1 is not signed off: both die-area goals and the top's mutant
+check stand open, as the chapter Release lists. The measured tables below
+are written by scripts from that run, as the chapter Release describes.
+The release layout of commit 8613610 differs from it only in the top's
+slew buffers on the scan enable tree (r25).
 
 Hand-off views
 --------------
@@ -171,7 +170,7 @@ The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and
 0.75% to the inside of a slice.
 
-The whole sign-off runs of r17 measured these drops, the top's with the
+The whole sign-off runs of r24 measured these drops, the top's with the
 slices' currents and the feed points above, and the slice's with the
 specification's SRAM power of 2.0 mW a bank and 0.4 mW for the bitmap on
 top of the SRAM views' own power. The SRAMs have only a typical view, so
