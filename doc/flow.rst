@@ -89,6 +89,11 @@ resized or moved cell, and routes those nets again in detail. The
 hold margin covers the few ps by which flat timing reads hold inside a
 slice worse than the slice alone.
 
+Each ECO also buffers the nets whose slew breaks a target 5% under the
+Liberty's limit. Its slew check frees ``scan_en``, because the case
+analysis that holds it low leaves the scan enable trees constant, and
+their slews unchecked, where sign-off reads them in both modes.
+
 GDS
 ---
 
