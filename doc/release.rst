@@ -16,7 +16,7 @@ Design             ``omu_top`` with eight instances of             the same
 RTL                commit df57c06's ``rtl/``, with the slice's      commit 4d26ebb's ``rtl/``
                    gather and the top's update queues
 Outline            slice 180 x 136.69 um, die 828 x 293.07 um      slice 180 x 121.3 um, die 828 x 262.29 um
-Layout commit      see Sign-off runs below                         53f1311, built from a clean checkout by
+Layout commit      8613610 (runs r24 and r25)                      53f1311, built from a clean checkout by
                                                                    ``make signoff`` (run r17)
 Throughput         2,230 voxel updates per kcycle                  1,598 voxel updates per kcycle
 =================  ==============================================  ==============================================
@@ -32,7 +32,20 @@ from commit 53f1311.
 Sign-off runs
 -------------
 
-RELEASE_RUNS_TABLE
+=========  ==========  =====================================================================
+Run        Commit      Result
+=========  ==========  =====================================================================
+r24        a27f023     clean ``make signoff``: slice SIGNOFF OPEN (die-area goal), top
+                       SIGNOFF FAIL (mutants 83.3%, one scan-enable slew at 327.3 ps),
+                       project checks 7 of 7, throughput 2,230 per kcycle
+r25        8613610     release layout with the slew fixed: slice ``--release`` SIGNOFF FAIL
+                       on the die-area goal alone, top electrical and slack pass, hand-off
+                       views built and read back; the top's release run was not made
+=========  ==========  =====================================================================
+
+The top's release run would fail on its open die-area goal and mutant
+check in any case. The figures in the chapters Integration, Bus plan and
+Port budgets come from r24.
 
 Hand-off views
 --------------
@@ -122,6 +135,12 @@ Release steps
    that layout.
 5. Run ``signoff run --release`` on each level, and record both verdicts.
 6. Hand over ``build/handoff/`` with its manifest.
+
+For release 1.1, ``make handoff`` ran in 56 s on a clean checkout of
+commit a4348e3, whose layout is that of commit 8613610. Every read-back
+passed, and the manifest names commit a4348e3, not dirty, with the
+slice's release report judging that layout and no report for the top
+(r25).
 
 For release 1.0, ``make handoff`` ran in 66 s on the clean checkout that
 r17 built, once it stood at commit ab86701, whose changes after 53f1311

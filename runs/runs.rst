@@ -54,4 +54,6 @@ r23    b47304c  slice  detailed route   +43.1     0         +13.0   0         0 
 r24    a27f023  slice  sign-off         +57.8     0         +12.9   0         0     12,778 (52%)   r24_release11_signoff
 r24    a27f023  top    sign-off         +90.9     0         +16.3   0         0     \-             r24_release11_signoff
 r24    a27f023  both   project checks   +43.1     0         +13.0   \-        \-    \-             r24_release11_signoff
+r25    8613610  slice  release bars     +57.8     0         +12.9   0         0     12,778 (52%)   r25_release11
+r25    8613610  top    slack only       +87.1     0         +15.8   \-        \-    \-             r25_release11
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -56,7 +56,7 @@ The RTL is frozen at commit df57c06, the last commit that changed `rtl/`, which 
 
 ## Release
 
-Release 1.0 is the layout of commit 53f1311, built and judged by run r17. With the release bars (`signoff run --release`) the slice gives SIGNOFF PASS and the top SIGNOFF FAIL, on the open throughput goal alone (r18). `doc/release.rst` lists the hand-off views that `make handoff` builds from it and how to rebuild them. The earlier layout of commit 1be2d95 (r14, r15) is superseded.
+Release 1.1 is the layout of commit 8613610: the RTL of df57c06 with the slice at 180 x 136.69 um and the die at 828 x 293.07 um. The clean `make signoff` of commit a27f023 (r24) gives the figures above; commit 8613610 then fixes the one slew miss in the top's ECO. With the release bars the slice gives SIGNOFF FAIL on its open die-area goal alone, and `make handoff` builds and reads back all 22 views (r25). The top's release run was not made (r25). `doc/release.rst` lists the views and how to rebuild them. Release 1.0 stays the layout of commit 53f1311 (r17, r18).
 
 ## Tools
 
