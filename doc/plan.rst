@@ -711,9 +711,11 @@ clampboth         voxels of one 2-cube updated in one frame across both clamp
                   limits, with every value exact
 bankquery         a query of a bank one cycle after a leaf write on it, beside
                   a split's read of the same bank, in each bank
+everyslice        the same flood and prunes in every slice, the floods timed to
+                  idle and compared between slices
 ================  ==============================================================
 
-The runs from markerqueue to bankquery are the parts of one case,
+The runs from markerqueue to everyslice are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
 sign-off bench takes at most twelve runs.
 
