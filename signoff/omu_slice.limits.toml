@@ -22,9 +22,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
-# outline at 52% utilization, from the routed slice at RTL freeze:
-# about 11,350 um2 of cells, taps and SRAMs need a core of 21,825 um2,
-# or 180 x 121.23 um (449 rows); one more row is allowed
+# outline at 52% utilization, from the routed slice of release 1.1
+# (the gather, RTL of df57c06): its cells, taps and SRAMs fill 52.04%
+# of 180 x 136.69 um (506 rows), 24,604 um2; one more row is allowed
 [[goal]]
 figure = "die_area_um2"
-max = 21900
+max = 24660

@@ -60,8 +60,9 @@ figure = "bench_descent_contexts"
 min = 8
 max = 24
 
-# die at 52% slice utilization: 828 um wide, two slice rows of 121.23 um,
-# a 12 um channel and the edge margins give 828 x 262.29 um (about 3.2:1)
+# die at 52% slice utilization: 828 um wide, two slice rows of 136.69 um,
+# a 12 um channel and the edge margins give 828 x 293.07 um (about 2.8:1),
+# 242,662 um2; one more row in each slice row is allowed
 [[goal]]
 figure = "die_area_um2"
-max = 217500
+max = 243110
