@@ -40,7 +40,7 @@ Checkpoint   Script               Work
                                   before any detailed routing
 6_route      route.tcl            detailed routing, antenna check, extraction
 6_2_eco      eco.tcl              timing ECO on the routed database
-6_3_slew     eco.tcl              second slew round on the routed wires
+6_3_slew     eco.tcl              slew rounds on the routed and extracted wires
 final        finish.tcl           fill, final database, netlist and GDS stream
 ===========  ===================  ==================================================
 
@@ -89,10 +89,22 @@ resized or moved cell, and routes those nets again in detail. The
 hold margin covers the few ps by which flat timing reads hold inside a
 slice worse than the slice alone.
 
-Each ECO also buffers the nets whose slew breaks a target 5% under the
-Liberty's limit. Its slew check frees ``scan_en``, because the case
-analysis that holds it low leaves the scan enable trees constant, and
-their slews unchecked, where sign-off reads them in both modes.
+Each ECO stage also buffers the nets whose slew breaks the ECO's target,
+304 ps at the slice and 288 ps at the top, under the Liberty's 320 ps for
+the gap between the flow's extraction and sign-off's. The check frees
+``scan_en``, because the case analysis that holds it low leaves the scan
+enable trees constant, and their slews unchecked, where sign-off reads
+them in both modes. A net gets a chain of buffers at most 100 um apart
+between its driver and the loads over the target, and its other loads
+stay on the driver.
+
+Every round of buffering is routed, extracted and timed before the next
+one, and the slew of each net that it routed again is checked once more.
+The first stage makes one round after hold repair. The second stage
+makes up to three rounds on the first stage's routed wires, and stops
+the flow with an error, naming the nets, if any net is still over the
+target after its last round. The log lists each round's buffers, the
+nets it routed again and those still over.
 
 GDS
 ---

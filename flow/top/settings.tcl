@@ -185,3 +185,5 @@ set eco_hold_margin 30
 set eco_slew_limit 288
 # Longest wire between the ECO's slew buffers, um
 set eco_slew_span 100.0
+# Slew buffering rounds of the second ECO stage, each routed and extracted
+set eco_slew_rounds 3
