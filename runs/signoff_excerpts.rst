@@ -81,7 +81,7 @@ omu_top, r24 (layout of a27f023)
    PASS  ir           2 of 2 items passed, 998 s
    PASS  routing      6 of 6 items passed, 1115 s
    FAIL  mutants      1 of 2 items passed, 2816 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/omu/r24/build/signoff/omu_top/mutants/mutant
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
    PASS  drc          3 of 3 items passed, 3264 s
    OPEN  levels       0 of 1 items passed, 0 s
            fail omu_slice: build/signoff/omu_slice/report.json says OPEN [open: listed at the block's level]
