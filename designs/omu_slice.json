@@ -32,7 +32,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": ["+test=workload", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
                  "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset",
-                 "+test=slices", "+test=corners"]
+                 "+test=slices", "+test=corners", "+test=partners"]
   },
   "spec": "doc/interface.rst",
   "model": "model/omu_model.py",

@@ -53,6 +53,12 @@ BANK_QUERY_GAP = 40
 EVERY_SLICE_ROWS = 6
 EVERY_SLICE_REPEATS = 6
 EVERY_SLICE_PRUNES = ((20, 20, 20), (24, 10, 26), (10, 26, 14), (16, 4, 10))
+HOLD_SPLITS = 8
+PARTNER_RAYS = (16, 17, 18)
+PARTNER_PACE = 3
+ORIGIN_STREAM = 16
+ORIGIN_POSITIONS = range(3)
+ORIGIN_PACE = 2
 
 
 def position(cell):
@@ -1911,8 +1917,105 @@ def case_corners():
     return case
 
 
+def hold_window(case, count):
+    """Hits in fresh 16-cubes of slice 0, then a frame end
+
+    Each hit splits its subtree down to the voxel, so the slice's contexts stay busy for a while
+    and every update of the next frame waits in the window behind the frame end, where updates
+    of one voxel merge.
+    """
+    for index in range(count):
+        corner = sixteen_cube(1 + index // 8, index % 8)
+        hit(case, (corner[0] + 5, corner[1] + 6, corner[2] + 7))
+    case.frame_end()
+
+
+def case_partnercount(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("partnercount", [
+            "Two voxels of one built 2-cube of slice 0 take 16 to 18 misses each from rays that cross",
+            "both, while the frame before holds the slice's contexts with splits, so the misses merge",
+            "in the window and the dispatch gathers one voxel as the other's partner. In one try the",
+            "partner's entry holds exactly 16 misses, the count whose scaled terms are 0, 0 and 16",
+            "times the increment. Increments are small, so every value is exact.",
+        ])
+    corners = slice_zero_corners(len(PARTNER_RAYS))
+    for corner, rays in zip(corners, PARTNER_RAYS):
+        case.reset(4)
+        case.config(hit=40, miss=-6, clamp_max=2000, clamp_min=-2000)
+        cells = children(corner)
+
+        # build the 2-cube's groups
+        hit(case, cells[7])
+        case.frame_end()
+        check_exact(case, cells)
+
+        # miss both voxels behind the held frame
+        hold_window(case, HOLD_SPLITS)
+        case.pace(PARTNER_PACE)
+        for _ in range(rays):
+            case.ray_cells(centre(cells[0]), (corner[0] + 2.5, corner[1] + 0.5, corner[2] + 0.5), max_range=True)
+        case.pace(0)
+        case.frame_end()
+        check_exact(case, cells)
+    if own:
+        case.end()
+    return case
+
+
+def case_pairorigin(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("pairorigin", [
+            "A stream of hits on voxels of 17 different 2-cubes of slice 0 waits in the window behind a",
+            "frame that holds the contexts with splits, so the entries fill from the bottom of the",
+            "window. One voxel of the stream, placed first to third, lies in the 2-cube of map cell",
+            "(0, 0, 0), whose leaf group an idle request lane (payload zero) names. No two voxels of",
+            "the stream share a leaf group, so none may be gathered with another. Every value is",
+            "exact.",
+        ])
+    corners = slice_zero_corners(ORIGIN_STREAM + 1)[1:]
+    others = [(corner[0] + 1, corner[1], corner[2]) for corner in corners]
+    origin_sibling = (1, 0, 0)
+    for position in ORIGIN_POSITIONS:
+        case.reset(4)
+        case.config(hit=40, miss=-6, clamp_max=2000, clamp_min=-2000)
+        hold_window(case, HOLD_SPLITS)
+        stream = others[:position] + [origin_sibling] + others[position:]
+        case.pace(ORIGIN_PACE)
+        for cell in stream:
+            hit(case, cell)
+        case.pace(0)
+        case.frame_end()
+        check_exact(case, stream + [cell for cell in children((0, 0, 0)) if cell != origin_sibling])
+    if own:
+        case.end()
+    return case
+
+
+def case_partners():
+    case = CaseBuilder("partners", [
+        "The window's gather partners, one part after another, each try from a reset: a partner",
+        "entry with 16 merged misses (partnercount), and a stream that fills the window from the",
+        "bottom with one voxel beside map cell (0, 0, 0) (pairorigin).",
+        "The parts share one run, because the bench takes at most twelve runs.",
+    ])
+    for part in PARTNER_PARTS:
+        part(case)
+    case.end()
+    return case
+
+
+PARTNER_PARTS = (case_partnercount, case_pairorigin)
+
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
-         case_edges, case_backpressure, case_reset, case_slices, case_prunerace, case_corners]
+         case_edges, case_backpressure, case_reset, case_slices, case_prunerace, case_corners,
+         case_partners]
+
+# parts of the joined cases, written alone only when --only names them
+PARTS = [case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
+         case_clampboth, case_bankquery, case_everyslice] + list(PARTNER_PARTS)
 
 
 def main():
@@ -1922,7 +2025,8 @@ def main():
     parser.add_argument("--verify", action="store_true",
                         help="replay the files already in the output directory instead of writing them")
     arguments = parser.parse_args()
-    names = [build.__name__[len("case_"):] for build in CASES]
+    builds = CASES + [part for part in PARTS if arguments.only and part.__name__[len("case_"):] in arguments.only]
+    names = [build.__name__[len("case_"):] for build in builds]
     names = [name for name in names if not arguments.only or name in arguments.only]
 
     # replay existing files through a fresh model
@@ -1938,7 +2042,7 @@ def main():
         return 1 if failures else 0
 
     os.makedirs(arguments.out, exist_ok=True)
-    for build in CASES:
+    for build in builds:
         name = build.__name__[len("case_"):]
         if name not in names:
             continue
