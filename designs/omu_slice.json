@@ -30,7 +30,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_slice_0",
-    "plusargs": ["+test=workload", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
+    "plusargs": ["+test=workload +updates_floor=2000", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
                  "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset",
                  "+test=slices", "+test=corners", "+test=partners"]
   },
