@@ -59,6 +59,10 @@ PARTNER_PACE = 3
 ORIGIN_STREAM = 16
 ORIGIN_POSITIONS = range(3)
 ORIGIN_PACE = 2
+REUSE_HOLDS = (3, 4, 5)
+REUSE_STREAM = 23
+REUSE_FLOOD = 20
+REUSE_PACE = 2
 
 
 def position(cell):
@@ -1994,11 +1998,54 @@ def case_pairorigin(case=None):
     return case
 
 
+def case_pairreuse(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("pairreuse", [
+            "A window entry that the younger lane takes while an older entry still notes the entry's",
+            "last voxel as its partner. A frame of 3 to 5 splits holds the contexts, and a stream of",
+            "23 hits fills the window from the bottom, with two voxels of one 2-cube (S' and S) as its",
+            "13th and 14th. The next frame's first hit, on a third voxel of that 2-cube (Q), enters the",
+            "entry that the first dispatch frees (entry 3 to 5) while S still waits in entry 14.",
+            "Dispatching S' gathers S and frees two entries at once, so two updates can arrive",
+            "together; with 4 splits the younger lane then takes entry 14 while Q sits in entry 4.",
+            "Q must not be gathered with that update. Every value is exact.",
+        ])
+    corners = slice_zero_corners(1 + REUSE_STREAM + REUSE_FLOOD)
+    for holds in REUSE_HOLDS:
+        case.reset(4)
+        case.config(hit=40, miss=-6, clamp_max=2000, clamp_min=-2000)
+        hold_window(case, holds)
+
+        # fill the window, S' and S last but nine
+        stream = list(corners[1:1 + REUSE_STREAM])
+        partner = stream[13]
+        stream[12] = (partner[0], partner[1] + 1, partner[2])
+        case.pace(REUSE_PACE)
+        for cell in stream:
+            hit(case, cell)
+        case.pace(0)
+        case.frame_end()
+
+        # send Q, then updates of other 2-cubes
+        first = (partner[0] + 1, partner[1], partner[2])
+        flood = [(corner[0], corner[1] + 1, corner[2] + 1) for corner in corners[1 + REUSE_STREAM:]]
+        for cell in [first] + flood:
+            hit(case, cell)
+        case.frame_end()
+        quiet = [(partner[0] + 1, partner[1] + 1, partner[2])] + [(cell[0] + 1, cell[1], cell[2]) for cell in flood]
+        check_exact(case, stream + [first] + flood + quiet)
+    if own:
+        case.end()
+    return case
+
+
 def case_partners():
     case = CaseBuilder("partners", [
         "The window's gather partners, one part after another, each try from a reset: a partner",
-        "entry with 16 merged misses (partnercount), and a stream that fills the window from the",
-        "bottom with one voxel beside map cell (0, 0, 0) (pairorigin).",
+        "entry with 16 merged misses (partnercount), a stream that fills the window from the bottom",
+        "with one voxel beside map cell (0, 0, 0) (pairorigin), and an entry that the younger lane",
+        "takes while an older entry still notes its last voxel as a partner (pairreuse).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
     for part in PARTNER_PARTS:
@@ -2007,7 +2054,7 @@ def case_partners():
     return case
 
 
-PARTNER_PARTS = (case_partnercount, case_pairorigin)
+PARTNER_PARTS = (case_partnercount, case_pairorigin, case_pairreuse)
 
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
          case_edges, case_backpressure, case_reset, case_slices, case_prunerace, case_corners,
