@@ -713,11 +713,20 @@ bankquery         a query of a bank one cycle after a leaf write on it, beside
                   a split's read of the same bank, in each bank
 everyslice        the same flood and prunes in every slice, the floods timed to
                   idle and compared between slices
+partnercount      a gathered partner entry that holds exactly 16 merged misses,
+                  behind a frame that keeps the contexts busy
+pairorigin        a stream that fills the window from the bottom, with one voxel
+                  in the 2-cube that an idle request lane names
+pairreuse         a window entry that the younger lane takes while an older
+                  entry still notes the entry's last voxel as its partner
 ================  ==============================================================
 
 The runs from markerqueue to everyslice are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
-sign-off bench takes at most twelve runs.
+sign-off bench takes at most twelve runs. Partnercount, pairorigin and
+pairreuse are the parts of the case partners, the twelfth run of the
+slice's run list alone. That list also holds the workload run to the
+sustained rate of the chapter Interface, section Sustained update rate.
 
 A separate link bench measures each slice's request and response latency.
 Two Murphi models check the link messages and the slice pipeline cycle by
