@@ -2017,10 +2017,10 @@ def case_pairreuse(case=None):
         case.config(hit=40, miss=-6, clamp_max=2000, clamp_min=-2000)
         hold_window(case, holds)
 
-        # fill the window, S' and S last but nine
+        # fill the window, S' and S as 13th and 14th
         stream = list(corners[1:1 + REUSE_STREAM])
-        partner = stream[13]
-        stream[12] = (partner[0], partner[1] + 1, partner[2])
+        held = stream[13]
+        stream[12] = (held[0], held[1] + 1, held[2])
         case.pace(REUSE_PACE)
         for cell in stream:
             hit(case, cell)
@@ -2028,13 +2028,13 @@ def case_pairreuse(case=None):
         case.frame_end()
 
         # send Q, then updates of other 2-cubes
-        first = (partner[0] + 1, partner[1], partner[2])
+        newcomer = (held[0] + 1, held[1], held[2])
         flood = [(corner[0], corner[1] + 1, corner[2] + 1) for corner in corners[1 + REUSE_STREAM:]]
-        for cell in [first] + flood:
+        for cell in [newcomer] + flood:
             hit(case, cell)
         case.frame_end()
-        quiet = [(partner[0] + 1, partner[1] + 1, partner[2])] + [(cell[0] + 1, cell[1], cell[2]) for cell in flood]
-        check_exact(case, stream + [first] + flood + quiet)
+        quiet = [(held[0] + 1, held[1] + 1, held[2])] + [(cell[0] + 1, cell[1], cell[2]) for cell in flood]
+        check_exact(case, stream + [newcomer] + flood + quiet)
     if own:
         case.end()
     return case
