@@ -53,6 +53,8 @@ BANK_QUERY_GAP = 40
 EVERY_SLICE_ROWS = 6
 EVERY_SLICE_REPEATS = 6
 EVERY_SLICE_PRUNES = ((20, 20, 20), (24, 10, 26), (10, 26, 14), (16, 4, 10))
+CONVERGE_BURSTS = ((54, 3, (0, 0, 0)), (82, 4, (16, 0, 0)))
+CONVERGE_SPAN = 12
 
 
 def position(cell):
@@ -1894,18 +1896,77 @@ def case_everyslice(case=None):
     return case
 
 
+def converge_bursts(seed, count):
+    """Bursts of hits and short rays that end on two to five voxels of a 12-cube"""
+    generator = random.Random(seed)
+    bursts = []
+    for _ in range(count):
+        ends = [tuple(generator.randrange(2, CONVERGE_SPAN - 2) for _ in range(3))
+                for _ in range(generator.randrange(2, 6))]
+        packets = []
+        for _ in range(generator.randrange(12, 40)):
+            if generator.random() < 0.5:
+                packets.append((generator.choice(ends),))
+            else:
+                end = generator.choice(ends)
+                start = tuple(min(CONVERGE_SPAN - 1, max(0, end[axis] + generator.randrange(-6, 7)))
+                              for axis in range(3))
+                packets.append((start, end))
+        bursts.append(packets)
+    return bursts
+
+
+def case_converge(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("converge", [
+            "Bursts of hits and short rays that end on two to five voxels of a 12-cube, so that the",
+            "window merges arrivals on both lanes and frees entries while the same voxels arrive",
+            "again. Each burst goes into every slice in turn, timed to stat_idle, and must take the",
+            "same cycles in every slice. Two seeds build two 12-cubes of each slice, every value",
+            "stays exact, and every voxel touched is read at the end.",
+        ])
+    else:
+        case.reset(4)
+    case.config(hit=5, miss=-3, clamp_max=2000, clamp_min=-2000)
+    case.frame_end()
+
+    # Time each burst in every slice. Timer groups count from 1, because the everyslice part's
+    # flood holds group 0 in the joined case.
+    group = 1
+    for seed, count, corner in CONVERGE_BURSTS:
+        for packets in converge_bursts(seed, count):
+            for slice_index in range(omu.SLICES):
+                case.timer_start()
+                for packet in packets:
+                    cells = [moved(tuple(corner[axis] + cell[axis] for axis in range(3)), slice_index)
+                             for cell in packet]
+                    if len(cells) == 1:
+                        hit(case, cells[0])
+                    else:
+                        line(case, cells[0], cells[1])
+                case.frame_end()
+                case.timer_stop(group, slice_index)
+            group += 1
+    check_exact(case, interleave_by_slice(sorted(case.touched)))
+    if own:
+        case.end()
+    return case
+
+
 def case_corners():
     case = CaseBuilder("corners", [
         "The corners of the per-slice queues in the top and of the slice's gather, one part after",
         "another, each from a reset: markers behind a flooded slice (markerqueue), two updates of",
         "one voxel beside a sibling (samevoxel), a gather that meets a prune (gatherprune) or a",
         "split (gathersplit), a reset during a gather (resetgather), one group on both sides of the",
-        "clamp limits (clampboth), a query one cycle after a leaf write on its bank (bankquery), and",
-        "the same flood and prunes in every slice (everyslice).",
+        "clamp limits (clampboth), a query one cycle after a leaf write on its bank (bankquery), the",
+        "same flood and prunes in every slice (everyslice), and bursts that converge on a few voxels,",
+        "timed in every slice (converge).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
     for part in (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
-                 case_clampboth, case_bankquery, case_everyslice):
+                 case_clampboth, case_bankquery, case_everyslice, case_converge):
         part(case)
     case.end()
     return case
