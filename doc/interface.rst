@@ -304,6 +304,26 @@ every freed window entry returns one, ``rsp_credit`` carries at most two a
 cycle and the rest follow in later cycles, and the map after a frame lies
 within the bounds given in Updates and frames.
 
+Merging and gathering change only the cycles that a slice takes, and those
+cycles depend only on the slice's own traffic and state. The eight slices
+are one design behind request and response links of equal latency, and a
+marker reaches all of them in one cycle. Traffic moved by whole subvolumes
+from one slice into another (32 cells on each axis where the slice
+indices differ) therefore takes exactly as many cycles in either slice,
+when these hold:
+
+* The unit is idle when the traffic starts.
+* Both slices have taken the same traffic, moved the same way, since the
+  last reset or map clear.
+* The first packet is offered on the same phase of four cycles after the
+  reset release, which puts the crossbar's arbitration in the same state.
+
+``stat_idle`` then stays low for the same number of cycles in both, from
+the cycle the first packet is accepted, with no margin. A merge that is
+missed, or taken where it should not be, changes that count in one slice
+alone, so the bench's timed bursts hold every slice to the count of the
+first.
+
 A gather keeps these rules:
 
 * It is formed in its dispatch cycle only from entries that a single

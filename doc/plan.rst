@@ -713,9 +713,12 @@ bankquery         a query of a bank one cycle after a leaf write on it, beside
                   a split's read of the same bank, in each bank
 everyslice        the same flood and prunes in every slice, the floods timed to
                   idle and compared between slices
+converge          bursts that end on a few voxels of a 12-cube, so that both
+                  lanes merge into the window as its entries free, timed to
+                  idle in every slice and compared between slices
 ================  ==============================================================
 
-The runs from markerqueue to everyslice are the parts of one case,
+The runs from markerqueue to converge are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
 sign-off bench takes at most twelve runs.
 
