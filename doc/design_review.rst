@@ -487,6 +487,9 @@ link bench (link latency script)    4 cycles each way for every slice (passes)
 reset run                           reset mid-traffic and a transfer in the first
                                     cycle after it (passes)
 edges run                           the exact traversal at the map's faces (passes)
+converge part of the corners run    the same cycles in every slice for bursts that
+                                    merge on both lanes; fails when slice 3's lane-1
+                                    merge compare takes a freed entry (passes)
 IR split check                      the 1.75% and 0.75% split of the drop; VSS
                                     missed at the top (r09, r10), passes on the
                                     rebuilt grid (r14)
