@@ -51,6 +51,8 @@ same traffic moved by whole subvolumes, started from an idle unit on the
 same phase after reset, keeps ``stat_idle`` low for the same number of
 cycles in every slice, with no margin.
 
+For the part on its own, ``case_converge()`` of ``model/make_cases.py``
+wrote a case into a scratch folder, which the bench read with ``+cases``.
 On the faulty copy and on the drawn mutant the part fails on its own and
 inside corners with the same line:
 
@@ -119,7 +121,9 @@ the design description. On the drawn mutants, the mutant bench passed
 every run with each of them as well (see the results below).
 
 Mutant 7 would need a ray that steps and has no z magnitude but a z
-difference below zero, which the ray setup cannot form. Mutant 14 would
+difference below zero, which the ray setup cannot form. Rays that step in
+z, in either sign or at a tie, have the flag set already, so a directed
+set of them was not written. Mutant 14 would
 matter only if one slice could be reset or cleared on its own, which the
 design does not allow.
 
@@ -144,7 +148,9 @@ The sign-off's design and bench checks pass on this branch:
    PASS  bench        15 of 15 items passed, 70 s
            note: the runs took 70 s in all; over 40 s makes gatesim and mutants slow
 
-With mutant 2 caught, the whole draw should give 26 of 30, the bar. This
+The slice's design and bench checks, whose runs include corners, pass as
+well (``PASS  bench``, runs 63 s in all, with the same note). With mutant
+2 caught, the whole draw should give 26 of 30, the bar. This
 was not measured: the whole mutants check was not run here, and the
 control draw was not looked at.
 
