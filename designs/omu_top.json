@@ -17,7 +17,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
+    "plusargs": ["+test=workload +updates_floor=2000", "+test=config", "+test=origin", "+test=mapfull", "+test=queries",
                  "+test=splitprune", "+test=edges", "+test=backpressure", "+test=reset",
                  "+test=slices", "+test=prunerace", "+test=corners"]
   },

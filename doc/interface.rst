@@ -354,10 +354,10 @@ With its 8 descent contexts the unit must absorb at least 2,000 voxel
 updates per kcycle on the testbench's workload of depth frames, as the
 section Throughput of the Aquamarine-OMU specification derives from
 ``1000 + 125 x min(C, 16)``. The workload run counts the reference model's
-updates in its window and divides by the window's cycles. The slice's run
-list holds that run to the figure itself (``+updates_floor=2000``), with
-no margin added, because 2,000 is the target and not a measured count.
+updates in its window and divides by the window's cycles. The run lists
+of both levels hold that run to the figure itself (``+updates_floor=2000``),
+with no margin added, because 2,000 is the target and not a measured count.
 Release 1.1 measures 2,230 per kcycle (run r24), 11.5% above the floor, so
-a change inside a slice that costs more than about a tenth of the rate
-fails the run. The rate is stated for this workload only, so no other
+a change in the top or in a slice that costs more than about a tenth of
+the rate fails the run. The rate is stated for this workload only, so no other
 run carries an absolute cycle bound.

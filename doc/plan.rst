@@ -728,8 +728,9 @@ The runs from markerqueue to converge are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
 sign-off bench takes at most twelve runs. Partnercount, pairorigin and
 pairreuse are the parts of the case partners, the twelfth run of the
-slice's run list alone. That list also holds the workload run to the
-sustained rate of the chapter Interface, section Sustained update rate.
+slice's run list alone. The run lists of both levels hold the workload
+run to the sustained rate of the chapter Interface, section Sustained
+update rate.
 
 A separate link bench measures each slice's request and response latency.
 Two Murphi models check the link messages and the slice pipeline cycle by
