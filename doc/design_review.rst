@@ -475,6 +475,83 @@ merged.
        r24). bankquery part of the corners run, which fails with the leaf wait in the
        update stage held low on any bank port (passes).
 
+Mutant survivors of release 1.1
+-------------------------------
+
+Each mutant that survived the sign-off's mutant check of r24 was given a
+better test or shown to change no port in any reachable state (runs r26
+and r27). A survivor of the second kind is an equivalent mutant of the
+RTL as it stands, found by reading the RTL and by monitors over every
+bench run, not by a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Mutant
+     - Fault
+     - Finding
+     - Covered by
+   * - top 2
+     - Slice 3's lane-1 merge compare takes window entry 3 as mergeable in
+       any state.
+     - A lane-1 arrival of entry 3's last voxel loses its merge, or in a
+       rarer case merges into another voxel's new update.
+     - converge part of the corners run, timed in every slice (fails on
+       the fault, passes on the design)
+   * - top 7
+     - Traverser 3's registered z step flag stuck at 1.
+     - A ray with no z step has a z magnitude of 0, so its x-z and y-z
+       differences never fall below zero, and z can win only for a ray
+       that takes no step. No port can see it.
+     - zsteps part of the corners run, rays stepping in z in every sign
+       and at the ties between axes, exact values (passes)
+   * - top 9
+     - Slice 4, port 2: bit 0 of the returned read's context held at 0 in
+       the share compare.
+     - The compare of context 1 alone changes, and only when context 1's
+       own read returns, when context 1 is in its data state and does not
+       request. No port can see it.
+     - monitor over every run, 745 such reads, none with context 1
+       requesting (r26)
+   * - top 14
+     - Slice 3's ready flag in its first response station stuck at 1.
+     - The flag is the slice's status after reset and map clear, not a
+       handshake, so response back-pressure never reaches it. Reset and
+       map clear reach all eight slices in the same cycle, and the top
+       only ANDs the eight flags, so they are always equal. No port can
+       see it unless one slice could be reset or cleared alone, which the
+       design does not allow.
+     - monitor over every run, the eight flags low together for 16,069
+       cycles and never apart (r26)
+   * - top 18
+     - Slice 1's prune engine: context index bit 0 cleared in reset and
+       clear cycles.
+     - The engine goes idle in those cycles and the next accept reloads the
+       register before any reader uses it. No port can see it.
+     - monitor over every run, 24 prunes in slice 1, 11 on odd contexts,
+       7 of them with the even partner active; 4 in the corners run (r26)
+   * - slice 1
+     - A bit of the partner's second miss term held at 1.
+     - Matters only for a gathered partner with exactly 16 merged misses.
+     - partnercount part of the partners run (fails on the fault)
+   * - slice 22
+     - Context 0 loads the dispatched voxel in every idle cycle.
+     - Every reader of the voxel register picks a busy context. No port
+       can see it.
+     - copies with the fault in slice 0 and in every slice pass all runs,
+       with every slice's outputs equal cycle by cycle (r26)
+   * - slice 103
+     - The allocator's bank pointer advances twice after each refill.
+     - Groups come from banks 0 and 2 alone, which changes only the rate.
+     - workload run held to the specification's 2,000 updates per kcycle
+       (1,946 on the fault)
+   * - slice 106, 110
+     - Two write conditions of the gather's pair table.
+     - A wrong or stale pair bit gathers two entries of different 2-cubes.
+     - pairorigin and pairreuse parts of the partners run (fail on the
+       faults)
+
 Other checks
 ------------
 

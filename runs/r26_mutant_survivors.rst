@@ -1,5 +1,5 @@
-Surviving mutants of release 1.1's top
-======================================
+Surviving mutants of release 1.1
+================================
 
 The top's mutant check of r24 caught 25 of the 30 mutants in its whole
 draw, one short of the bar of 26. The draw does not move while the RTL is
@@ -12,8 +12,8 @@ bench's stimulus. Three tools were used on them:
   top-level bench with a file list of its own.
 * Monitors bound into every slice, every traverser and the top, which
   count the cycles in which each fault could act, over all twelve runs.
-* The mutant bench that r24's check built, run from this branch's root
-  so that it reads this branch's cases, with ``+signoff_mutant=N``.
+* The mutant bench that r24's check built, run from the checkout's root
+  so that it reads the new cases, with ``+signoff_mutant=N``.
 
 One survivor changes the cycles a slice takes and, in a rarer case, the
 map. A new part of the corners run, ``converge``, now catches it. The
@@ -131,7 +131,7 @@ Results
 -------
 
 =================================================  ===================  ===================
-Run                                                Before (r24 cases)   After (this branch)
+Run                                                Before (r24 cases)   After (f4254f4)     
 =================================================  ===================  ===================
 corners on the design, wall time                   17.2 s, 138 us       20.8 s, 167 us
 all twelve runs on the design (run_bench.sh)       not run              64.4 s, 12 passed
@@ -140,7 +140,7 @@ mutant 2 on the mutant bench, the other 11 runs    pass                 pass
 mutants 7, 9, 14 and 18 on the mutant bench        pass                 pass every run
 =================================================  ===================  ===================
 
-The sign-off's design and bench checks pass on this branch:
+The sign-off's design and bench checks pass at commit f4254f4:
 
 ::
 
@@ -163,3 +163,223 @@ caught by the relative check, whose figure is exact. Mutant 9 changes no
 cycle at all, so no bound could catch it. The arguments for mutants 7, 9,
 14 and 18 rest on reading the RTL and on the monitors, not on a proof.
 The hand-written copies and the monitors are not kept.
+
+The slice's survivors of release 1.1
+------------------------------------
+
+The slice's mutant check of r24 passed with 28 of 30 mutants caught in
+the whole draw and 17 of 20 in the control draw. Its five survivors were
+read in the RTL and in the mutated netlist that the check builds
+(``mutants/mutated.v``), and each was written by hand into a copy of the
+RTL and simulated with all twelve runs of the slice's list, the new one
+included. The drawn mutants were run on the prebuilt mutant bench of r24
+from the worktree's root.
+
+The mutated netlist replaces the module ``omu_slice``, so the drawn
+mutant sits in all eight slices, not in ``u_slice_0`` alone. The bursts
+of the ``slices`` run show it. With mutant 103 every burst of group 0
+takes 2,200 cycles and with mutant 106 every burst takes 2,156, against
+2,161 without a mutant, and the run passes both times:
+
+::
+
+   timing: group 0, burst 0 kept stat_idle low for 2200 cycles
+   timing: group 0, burst 7 kept stat_idle low for 2200 cycles, as burst 0 did
+
+The timed bursts compare slices with each other, so they cannot see a
+drawn mutant that changes only cycles. This also explains why mutant 29 of
+r19 survived the ``slices`` run while a hand-made copy in slice 0 failed
+it. Copies with a fault in slice 0 alone were therefore run beside copies
+with the fault in every slice.
+
+=======  ==================================================  =====================  ===========================
+Mutant   Fault                                               Test                   Result
+=======  ==================================================  =====================  ===========================
+1        bit 15 of the partner's second miss term held at    partnercount           caught
+         1 in one carry term
+22       context 0 loads the dispatched voxel in every       none                   equivalent, stays
+         idle cycle
+103      the allocator's bank pointer advances again in      workload held to the   caught
+         the cycle after each refill                         specification's rate
+106      the pair bit of entries 1 and 13 written from the   pairorigin             caught
+         younger lane whenever lane 1 does not write 13
+110      the pair bit of entries 4 and 14 never written      pairreuse              caught
+         when the younger lane takes entry 14
+=======  ==================================================  =====================  ===========================
+
+The three parts are joined, as ``corners`` joins its parts, into the case
+``partners``, the twelfth run of ``designs/omu_slice.json`` (commits
+61f57f1, 09df885 and ba52701, lists in 993c852). The workload run of the
+slice's list now carries ``+updates_floor=2000`` (commit 4288db7).
+
+Mutant 1, the partner's miss terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault holds bit 15 of the second radix-4 term at 1 in the ``b & c``
+carry of the partner's miss count. With a negative miss increment of
+less than 2,048 in magnitude, every term that is not zero has bit 15 set,
+so the fault only matters when the first two terms are zero and the third
+is not: a count of exactly 16 misses. The carry word then gains 2^16, the
+partner's delta turns positive and its leaf clamps at the upper limit. No
+run merged exactly 16 misses into a gathered partner.
+
+``partnercount`` builds a 2-cube, holds the contexts with a frame of eight
+splits, and sends 16, 17 and 18 rays that each miss two voxels of the
+2-cube. A window trace of the faulty copy showed the partner's entry at
+15, 16 and 17 misses, since the first ray's two updates take entries of
+their own.
+
+::
+
+   partnercount alone:  BENCH FAIL: voxel x 5 y 0 z 0 reads 1994, expected -102 to -102 (check entry 26) (cycle 826, command 69, test partnercount)
+   partners:            FAIL  test=partners           0.231 s  BENCH FAIL: voxel x 5 y 0 z 0 reads 1994, expected -102 to -102 (check entry 26) (cycle 826, command 69, test partners)
+   drawn mutant 1:      BENCH FAIL: voxel x 5 y 0 z 0 reads 1994, expected -102 to -102 (check entry 26) (cycle 826, command 69, test partners)
+
+Mutant 106, a pair bit written from an idle lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist inverts the select of one multiplexer, the one that writes
+the pair bit of entries 1 and 13 (``pair_q[34]``). The bit is then loaded
+in every cycle in which the younger lane does not write entry 13, with
+"entry 1 is a sibling of the younger lane's voxel". An idle lane carries
+payload zero, which names voxel (0, 0, 0) of subtree 0, so an entry 1 that
+holds another voxel of that 2-cube is paired with whatever entry 13
+holds, and the dispatch gathers the two. The partner's update then lands
+in the wrong 2-cube. The fault also changes cycles: a copy in slice 0
+alone fails the ``slices`` run (2,156 against 2,161 cycles), which the
+drawn mutant passes because all slices change alike.
+
+``pairorigin`` holds the contexts, then streams 17 hits on different
+2-cubes into the window, with map cell (1, 0, 0) first, second or third.
+
+::
+
+   pairorigin alone:    BENCH FAIL: voxel x 1 y 0 z 0 reads 0000, expected an observed leaf (check entry 1) (cycle 424, command 32, test pairorigin)
+   partners:            FAIL  test=partners           0.387 s  BENCH FAIL: voxel x 1 y 0 z 0 reads 0000, expected an observed leaf (check entry 49) (cycle 1720, command 137, test partners)
+   drawn mutant 106:    BENCH FAIL: voxel x 1 y 0 z 0 reads 0000, expected an observed leaf (check entry 49) (cycle 1720, command 137, test partners)
+
+Mutant 110, a stale pair bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist holds low the select that writes the pair bit of entries 4
+and 14 (``pair_q[95]``) when the younger lane takes entry 14. The bit keeps
+the value written when entry 4 was last taken. It is wrong only when entry
+4 was taken while entry 14 held a sibling that then left without it, and
+the younger lane takes entry 14 next, which needs entries 15 to 23 full
+and two updates in one cycle. Sixty random floods of sibling updates into
+slice 0 passed on the drawn mutant, and a trace of six of them on the
+faulty copy showed the younger lane take entry 14 31 times, never with the
+bit set.
+
+``pairreuse`` reaches it: a frame of splits holds the contexts, a stream
+of 23 hits fills the window with two voxels of one 2-cube (S' and S) in
+entries 13 and 14, and the next frame's first hit, a third voxel of that
+2-cube (Q), takes entry 4 when the first dispatch frees it. The dispatch of
+S' gathers S and frees two entries at once, the top sends two updates in
+one cycle, and the younger lane takes entry 14. The case was tuned with a
+window trace. Of its three tries (3, 4 and 5 splits) only the one with 4
+splits reaches that state, so it is sensitive to any change of the
+window's timing.
+
+::
+
+   pairreuse alone:     BENCH FAIL: voxel x 4 y 17 z 1 reads 0000, expected an observed leaf (check entry 99) (cycle 1992, command 111, test pairreuse)
+   partners:            FAIL  test=partners           1.230 s  BENCH FAIL: voxel x 4 y 17 z 1 reads 0000, expected an observed leaf (check entry 219) (cycle 5088, command 312, test partners)
+   drawn mutant 110:    BENCH FAIL: voxel x 4 y 17 z 1 reads 0000, expected an observed leaf (check entry 219) (cycle 5088, command 312, test partners)
+
+Mutant 103, the allocator's bank choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check names the fault after ``if (free_request)``, but the netlist's
+multiplexer is the match of the idle state in the logic of
+``next_bank_q``. The idle arm then acts in every state, so in the read
+cycle after each refill the bank pointer advances a second time, and
+refills take groups from banks 0 and 2 alone. No value changes, only the
+bank conflicts. A first copy that never advanced the pointer gave 1,400
+updates per kcycle and was not the drawn fault; the copy that advances it
+twice gives the drawn mutant's 1,946 exactly.
+
+The specification states a rate for the workload alone: 2,000 updates per
+kcycle at 8 contexts. The slice's workload run is now held to that figure
+(``+updates_floor=2000``), which release 1.1 meets at 2,230, 11.5% above.
+The rate, its source and its margin are in the chapter Interface, section
+Sustained update rate.
+
+::
+
+   copy, all slices:    FAIL  test=workload,updates_floor=2000    6.373 s  BENCH FAIL: throughput 1946 updates per kcycle is below the floor of 2000 (cycle 33549, command 972, test workload)
+   drawn mutant 103:    BENCH FAIL: throughput 1946 updates per kcycle is below the floor of 2000 (cycle 33549, command 972, test workload)
+   copy, slice 0:       FAIL  test=slices             0.744 s  BENCH FAIL: timing: group 0, burst 1 kept stat_idle low for 2161 cycles, burst 0 of the same traffic in another slice for 2200 (cycle 4420, command 38, test slices)
+
+With the fault in slice 0 alone the workload gives 2,221 and passes, but
+the existing ``slices`` and ``corners`` runs fail on their timed bursts.
+The floor is a plusarg of an existing run and not a part of ``partners``,
+which passes on both copies of this fault.
+
+Mutant 22, an equivalent survivor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist's fault is the load condition of ``voxel_q`` of context 0
+alone, the same fault as mutant 20 of r19 on one context. Context 0
+loads the dispatched voxel in every idle cycle, and loads the same voxel
+as before when the dispatch takes it. Every reader of ``voxel_q`` indexes
+a busy context: the level-3 cache fill and the ports' octants take the
+context of a returning descent read, which waits in its data state; the
+bank arbiter takes requesting contexts; the split and prune engines take
+contexts in their split and prune request states. A context turns idle
+only after its last read has returned. The one index that can name an
+idle context is the shared read's context, which is 0 when no context
+waits, and then ``share_valid`` is low and the shared entry is not taken.
+
+Copies with the fault in slice 0 and in all eight slices passed all twelve
+runs. A signature of every slice's output ports in every cycle (valid,
+data, credits, ready, idle and map full) was the same as on the real RTL
+in all eight slices and all twelve runs. The mutant is equivalent and
+stays a survivor, since sign-off's proof did not replace it.
+
+Results at the slice
+--------------------
+
+=================  ==================  =====================================
+Draw               r24                 with partners and the floor
+=================  ==================  =====================================
+all                28 of 30, 93.3%     29 of 30, 96.7% (estimate)
+control            17 of 20, 85%       20 of 20, 100% (estimate)
+=================  ==================  =====================================
+
+The new figures are estimates: the five survivors were run alone on the
+prebuilt bench of r24, and the whole mutant check was not run. The RTL is
+unchanged, so the draw is the same, and no run was made weaker, so the 25
+mutants that were caught stay caught.
+
+With no mutant (``+signoff_mutant=150``) all twelve runs pass on the
+prebuilt bench. ``signoff run signoff/omu_slice.toml --only design,bench``
+passes:
+
+::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 68 s
+           note: the runs took 54 s in all; over 40 s makes gatesim and mutants slow
+
+The 54 s was measured with other builds running. Alone, with sign-off's
+build of the bench, the twelve runs took 46.1 s, of which ``partners``
+took 1.0 s (6,560 cycles) and ``corners`` 16.7 s. The eleven runs of r24
+took 39.9 s in its sign-off, and 45.1 s on this machine now, so the list
+was already at the 40 s mark and the new run adds about 2%.
+
+Not done at the slice
+---------------------
+
+- The whole mutant check was not run, nor coverage, gatesim or the rest of
+  sign-off.
+- The top's run list does not hold ``partners``. It took the workload's
+  floor later, in commit 71d96f3.
+- ``pairorigin`` and ``pairreuse`` aim at the two pair bits that the draw
+  named. The same faults on other pairs of entries need other placements,
+  which were not searched, and ``pairreuse`` reaches its state in one try
+  only.
+- ``partnercount`` covers the count of 16 misses for the partner. The same
+  kind of fault in other bits of the partner's terms was not analysed.
+- The faulty copies, traces and searches were made in the build folder and
+  are not kept in the project.
