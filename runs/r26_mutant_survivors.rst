@@ -131,7 +131,7 @@ Results
 -------
 
 =================================================  ===================  ===================
-Run                                                Before (r24 cases)   After (f4254f4)     
+Run                                                Before (r24 cases)   After (f4254f4)
 =================================================  ===================  ===================
 corners on the design, wall time                   17.2 s, 138 us       20.8 s, 167 us
 all twelve runs on the design (run_bench.sh)       not run              64.4 s, 12 passed
