@@ -6,6 +6,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -65,6 +66,10 @@ REUSE_FLOOD = 20
 REUSE_PACE = 2
 CONVERGE_BURSTS = ((54, 3, (0, 0, 0)), (82, 4, (16, 0, 0)))
 CONVERGE_SPAN = 12
+ZSTEP_ROUNDS = ((0, True), (1, True), (2, True), (3, True), (3, False))
+ZSTEP_CHUNK_CYCLES = 220
+ZSTEP_SLOT = 8
+ZSTEP_BLOCKERS = (((0, 0, 0), (126, 126, 0)), ((0, 0, 32), (126, 126, 32)), ((126, 0, 16), (0, 126, 16)))
 
 
 def position(cell):
@@ -1964,6 +1969,185 @@ def case_converge(case=None):
     return case
 
 
+def signed_ray(start, delta, signs):
+    """Ray from start (cell coordinates inside a slot) along delta with the given signs"""
+    return start, tuple(start[axis] + signs[axis] * delta[axis] for axis in range(3))
+
+
+def crossing_ties(start, end):
+    """Axis pairs whose crossings fall at the same point of a ray, from exact crossing times"""
+    times = {}
+    for axis in range(3):
+        delta = end[axis] - start[axis]
+        if delta > 0:
+            boundaries = range(start[axis] // omu.CELL_UNITS + 1, end[axis] // omu.CELL_UNITS + 1)
+            crossings = [Fraction(boundary * omu.CELL_UNITS - start[axis], delta) for boundary in boundaries]
+        elif delta < 0:
+            boundaries = range(end[axis] // omu.CELL_UNITS + 1, start[axis] // omu.CELL_UNITS + 1)
+            crossings = [Fraction(start[axis] - boundary * omu.CELL_UNITS, -delta) for boundary in boundaries]
+        else:
+            crossings = []
+        for time in crossings:
+            times.setdefault(time, []).append("xyz"[axis])
+    return {"".join(axes) for axes in times.values() if len(axes) > 1}
+
+
+def zstep_rays():
+    """The directed rays of the zsteps part as (kind, start, end, max_range), in cell coordinates"""
+    rays = []
+    signs = [(sx, sy, sz) for sz in (1, -1) for sy in (1, -1) for sx in (1, -1)]
+
+    # z with every sign of x and y, no ties
+    odd = (3.609375, 3.390625, 3.546875)
+    for sz in (1, -1):
+        for sy in (1, 0, -1):
+            for sx in (1, 0, -1):
+                rays.append(("z step", *signed_ray(odd, (2.25, 1.6875, 2.8125), (sx, sy, sz)), False))
+
+    # ties from voxel centres: z with x, z with y, all three
+    middle = (3.5, 3.5, 3.5)
+    for sx, sy, sz in signs[::2]:
+        rays.append(("tie xz", *signed_ray(middle, (2, 0, 2), (sx, 0, sz)), False))
+        rays.append(("tie yz", *signed_ray(middle, (0, 2, 2), (0, sx, sz)), False))
+    for sx, sy, sz in signs[1::3]:
+        rays.append(("tie xz", *signed_ray(middle, (2, 1.3125, 2), (sx, sy, sz)), False))
+    for sign in signs:
+        rays.append(("tie xyz", *signed_ray(middle, (2, 2, 2), sign), False))
+
+    # ties from a voxel corner, where a falling axis crosses at once
+    corner = (3.0, 3.0, 3.0)
+    for sign in signs:
+        rays.append(("corner tie xyz", *signed_ray(corner, (2, 2, 2), sign), False))
+    for sx, sy, sz in signs[::2]:
+        rays.append(("corner tie xz", *signed_ray(corner, (2, 0, 2), (sx, 0, sz)), False))
+
+    # ties at unequal slopes, z crossing a quarter voxel from the start
+    for sx, sy, sz in signs[::2]:
+        start = (3.5, 3.5, 3.75 if sz > 0 else 3.25)
+        rays.append(("slope tie xz", *signed_ray(start, (2, 0, 1), (sx, 0, sz)), False))
+        rays.append(("slope tie yz", *signed_ray(start, (0, 2, 1), (0, sx, sz)), False))
+    for sz in (1, -1):
+        start = (3.5, 3.5, 3.75 if sz > 0 else 3.25)
+        rays.append(("slope tie xyz", *signed_ray(start, (2, 2, 1), (1, -1, sz)), False))
+
+    # x-y plane, on a z boundary, at the centre and just below the next boundary
+    plane = [(sx, sy, 0) for sy in (1, -1) for sx in (1, -1)]
+    for sign in plane:
+        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.0), (2.25, 1.6875, 0), sign), False))
+        rays.append(("plane tie", *signed_ray(middle, (2, 2, 0), sign), False))
+        rays.append(("plane tie", *signed_ray(corner, (2, 2, 0), sign), False))
+    for sign in plane[::3]:
+        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.5), (2.25, 1.6875, 0), sign), False))
+        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.99609375), (2.25, 1.6875, 0), sign), False))
+
+    # along one axis, z also from a boundary
+    for axis in range(3):
+        for sign in (1, -1):
+            delta = [0, 0, 0]
+            delta[axis] = sign * 3
+            rays.append(("axis", *signed_ray(middle, (3, 3, 3), tuple(delta[index] // 3 for index in range(3))), False))
+    rays.append(("axis", (3.5, 3.5, 3.0), (3.5, 3.5, 1.0), False))
+    rays.append(("axis", (3.5, 3.5, 3.0), (3.5, 3.5, 5.0), False))
+
+    # one or two voxels, zero length and inside one voxel
+    rays.append(("short", middle, middle, False))
+    rays.append(("short", (3.25, 3.5, 3.125), (3.75, 3.5, 3.875), False))
+    rays.append(("short", (3.75, 3.5, 3.875), (3.25, 3.5, 3.125), False))
+    rays.append(("short", (3.5, 3.5, 3.875), (3.5, 3.5, 4.125), False))
+    rays.append(("short", (3.5, 3.5, 3.125), (3.5, 3.5, 2.875), False))
+    rays.append(("short tie", (3.75, 3.5, 3.75), (4.25, 3.5, 4.25), False))
+    rays.append(("short", middle, (3.5, 3.5, 4.5), True))
+    rays.append(("short tie", middle, (2.5, 3.5, 2.5), True))
+    return rays
+
+
+def zstep_slot(index):
+    """Low corner of slot index, an 8-cube above z = 64, the slots taken from each slice in turn"""
+    local = index // omu.SLICES
+    return slice_cell(index % omu.SLICES, (ZSTEP_SLOT * (local % 4), ZSTEP_SLOT * (local // 4), 64 + ZSTEP_SLOT))
+
+
+def z_neighbours(cells):
+    """The cells and their neighbours in z, where a wrong z step lands first"""
+    around = set(cells)
+    for x, y, z in cells:
+        around.update((x, y, z + sign) for sign in (1, -1) if omu.in_map((x, y, z + sign)))
+    return sorted(around)
+
+
+def case_zsteps(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("zsteps", [
+            "Short directed rays that step in z with every sign of x and y, at ties of z with x, with y",
+            "and with both (diagonals from voxel centres and corners, and unequal slopes), in the x-y",
+            "plane from a z boundary, along each axis, and of one or two voxels or none. The set runs",
+            "once through each traverser: long rays sent two cycles apart fill the pending and active",
+            "ray of every lower traverser, so the short rays go to the one chosen. Every voxel touched",
+            "and its face neighbours are read, and every value is exact.",
+        ])
+    else:
+        case.reset(4)
+    case.config(hit=5, miss=-3, clamp_max=2000, clamp_min=-2000)
+    case.frame_end()
+
+    # place each ray in a slot of its own and cut the set into chunks
+    rays = []
+    for index, (kind, start, end, max_range) in enumerate(zstep_rays()):
+        slot = zstep_slot(index)
+        start = tuple(slot[axis] + start[axis] for axis in range(3))
+        end = tuple(slot[axis] + end[axis] for axis in range(3))
+        cells = omu.traverse(position(start), position(end))
+        ties = crossing_ties(position(start), position(end))
+        if ("tie" in kind) != bool(ties):
+            raise RuntimeError(f"zsteps: {kind} ray from {start} has ties {ties}")
+        if any(cell[axis] // ZSTEP_SLOT != slot[axis] // ZSTEP_SLOT for cell in cells for axis in range(3)):
+            raise RuntimeError(f"zsteps: {kind} ray from {start} leaves its slot")
+        rays.append((start, end, max_range, len(cells) - 1))
+    chunks = [[]]
+    for ray in rays:
+        if sum(steps + 2 for *_, steps in chunks[-1]) + ray[3] + 2 > ZSTEP_CHUNK_CYCLES:
+            chunks.append([])
+        chunks[-1].append(ray)
+
+    # Build the long rays' groups first, so that their splits do not hold up the short rays'
+    # updates in the rounds and keep them in the traverser past the next one's arrival
+    for first, last in ZSTEP_BLOCKERS:
+        line(case, first, last)
+    case.frame_end()
+    check_exact(case, [last for _, last in ZSTEP_BLOCKERS])
+
+    # Send long rays two cycles apart, so that each lower traverser walks one and holds a hit
+    # behind it, and the chunk's rays go to the traverser of the round. The long rays of
+    # different traversers lie in different slices at any time, so none waits long on another.
+    # A spaced round sends each ray after the one before has ended, so it finds the traverser
+    # idle. The last round sends them back to back, so each one waits in the pending register.
+    for traverser, spaced in ZSTEP_ROUNDS:
+        for chunk in chunks:
+            case.pace(2)
+            for first, last in ZSTEP_BLOCKERS[:traverser]:
+                line(case, first, last)
+                hit(case, last)
+            previous = 0
+            for start, end, max_range, steps in chunk:
+                case.pace(max(2, previous + 2) if spaced else 0)
+                case.ray_cells(start, end, max_range)
+                previous = steps
+            case.pace(0)
+            case.frame_end()
+            check_exact(case, [ZSTEP_BLOCKERS[0][1]])
+
+    # read every voxel touched and the voxels a wrong z step would reach
+    test_cells = [cell for cell in case.touched if cell[2] >= 64]
+    blocker_cells = [cell for cell in case.touched if cell[2] < 64]
+    check_exact(case, interleave_by_slice(z_neighbours(test_cells) + sorted(blocker_cells)))
+    case.notes.append(f"zsteps: {len(rays)} rays in {len(chunks)} chunks, "
+                      f"{sum(steps for *_, steps in rays)} steps each round")
+    if own:
+        case.end()
+    return case
+
+
 def case_corners():
     case = CaseBuilder("corners", [
         "The corners of the per-slice queues in the top and of the slice's gather, one part after",
@@ -1972,11 +2156,12 @@ def case_corners():
         "split (gathersplit), a reset during a gather (resetgather), one group on both sides of the",
         "clamp limits (clampboth), a query one cycle after a leaf write on its bank (bankquery), the",
         "same flood and prunes in every slice (everyslice), and bursts that converge on a few voxels,",
-        "timed in every slice (converge).",
+        "timed in every slice (converge), and short rays that step in z at every sign and tie, run",
+        "through each traverser in turn (zsteps).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
     for part in (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
-                 case_clampboth, case_bankquery, case_everyslice, case_converge):
+                 case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps):
         part(case)
     case.end()
     return case
@@ -2123,7 +2308,7 @@ CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, ca
 
 # parts of the joined cases, written alone only when --only names them
 PARTS = [case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
-         case_clampboth, case_bankquery, case_everyslice, case_converge] + list(PARTNER_PARTS)
+         case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps] + list(PARTNER_PARTS)
 
 
 def main():
