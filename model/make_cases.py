@@ -1995,6 +1995,7 @@ def crossing_ties(start, end):
 def zstep_rays():
     """The directed rays of the zsteps part as (kind, start, end, max_range), in cell coordinates"""
     rays = []
+    pairs = [(first, second) for second in (1, -1) for first in (1, -1)]
     signs = [(sx, sy, sz) for sz in (1, -1) for sy in (1, -1) for sx in (1, -1)]
 
     # z with every sign of x and y, no ties
@@ -2006,11 +2007,11 @@ def zstep_rays():
 
     # ties from voxel centres: z with x, z with y, all three
     middle = (3.5, 3.5, 3.5)
-    for sx, sy, sz in signs[::2]:
-        rays.append(("tie xz", *signed_ray(middle, (2, 0, 2), (sx, 0, sz)), False))
-        rays.append(("tie yz", *signed_ray(middle, (0, 2, 2), (0, sx, sz)), False))
-    for sx, sy, sz in signs[1::3]:
-        rays.append(("tie xz", *signed_ray(middle, (2, 1.3125, 2), (sx, sy, sz)), False))
+    for first, sz in pairs:
+        rays.append(("tie xz", *signed_ray(middle, (2, 0, 2), (first, 0, sz)), False))
+        rays.append(("tie yz", *signed_ray(middle, (0, 2, 2), (0, first, sz)), False))
+    for sx, sz in pairs[::3]:
+        rays.append(("tie xz", *signed_ray(middle, (2, 1.3125, 2), (sx, -sx, sz)), False))
     for sign in signs:
         rays.append(("tie xyz", *signed_ray(middle, (2, 2, 2), sign), False))
 
@@ -2018,34 +2019,33 @@ def zstep_rays():
     corner = (3.0, 3.0, 3.0)
     for sign in signs:
         rays.append(("corner tie xyz", *signed_ray(corner, (2, 2, 2), sign), False))
-    for sx, sy, sz in signs[::2]:
+    for sx, sz in pairs:
         rays.append(("corner tie xz", *signed_ray(corner, (2, 0, 2), (sx, 0, sz)), False))
 
     # ties at unequal slopes, z crossing a quarter voxel from the start
-    for sx, sy, sz in signs[::2]:
+    for first, sz in pairs:
         start = (3.5, 3.5, 3.75 if sz > 0 else 3.25)
-        rays.append(("slope tie xz", *signed_ray(start, (2, 0, 1), (sx, 0, sz)), False))
-        rays.append(("slope tie yz", *signed_ray(start, (0, 2, 1), (0, sx, sz)), False))
-    for sz in (1, -1):
+        rays.append(("slope tie xz", *signed_ray(start, (2, 0, 1), (first, 0, sz)), False))
+        rays.append(("slope tie yz", *signed_ray(start, (0, 2, 1), (0, first, sz)), False))
+    for first, sz in pairs:
         start = (3.5, 3.5, 3.75 if sz > 0 else 3.25)
-        rays.append(("slope tie xyz", *signed_ray(start, (2, 2, 1), (1, -1, sz)), False))
+        rays.append(("slope tie xyz", *signed_ray(start, (2, 2, 1), (first, -first, sz)), False))
 
     # x-y plane, on a z boundary, at the centre and just below the next boundary
-    plane = [(sx, sy, 0) for sy in (1, -1) for sx in (1, -1)]
-    for sign in plane:
-        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.0), (2.25, 1.6875, 0), sign), False))
-        rays.append(("plane tie", *signed_ray(middle, (2, 2, 0), sign), False))
-        rays.append(("plane tie", *signed_ray(corner, (2, 2, 0), sign), False))
-    for sign in plane[::3]:
-        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.5), (2.25, 1.6875, 0), sign), False))
-        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.99609375), (2.25, 1.6875, 0), sign), False))
+    for sx, sy in pairs:
+        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.0), (2.25, 1.6875, 0), (sx, sy, 0)), False))
+        rays.append(("plane tie", *signed_ray(middle, (2, 2, 0), (sx, sy, 0)), False))
+        rays.append(("plane tie", *signed_ray(corner, (2, 2, 0), (sx, sy, 0)), False))
+    for sx, sy in pairs[::3]:
+        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.5), (2.25, 1.6875, 0), (sx, sy, 0)), False))
+        rays.append(("plane", *signed_ray((3.609375, 3.390625, 3.99609375), (2.25, 1.6875, 0), (sx, sy, 0)), False))
 
     # along one axis, z also from a boundary
     for axis in range(3):
         for sign in (1, -1):
-            delta = [0, 0, 0]
-            delta[axis] = sign * 3
-            rays.append(("axis", *signed_ray(middle, (3, 3, 3), tuple(delta[index] // 3 for index in range(3))), False))
+            along = [0, 0, 0]
+            along[axis] = sign
+            rays.append(("axis", *signed_ray(middle, (3, 3, 3), along), False))
     rays.append(("axis", (3.5, 3.5, 3.0), (3.5, 3.5, 1.0), False))
     rays.append(("axis", (3.5, 3.5, 3.0), (3.5, 3.5, 5.0), False))
 
