@@ -716,6 +716,9 @@ everyslice        the same flood and prunes in every slice, the floods timed to
 converge          bursts that end on a few voxels of a 12-cube, so that both
                   lanes merge into the window as its entries free, timed to
                   idle in every slice and compared between slices
+zsteps            short rays that step in z with every sign and at every tie
+                  of z with x and y, with x-y plane, axis and one-voxel rays,
+                  steered through each traverser in turn
 partnercount      a gathered partner entry that holds exactly 16 merged misses,
                   behind a frame that keeps the contexts busy
 pairorigin        a stream that fills the window from the bottom, with one voxel
@@ -724,7 +727,7 @@ pairreuse         a window entry that the younger lane takes while an older
                   entry still notes the entry's last voxel as its partner
 ================  ==============================================================
 
-The runs from markerqueue to converge are the parts of one case,
+The runs from markerqueue to zsteps are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
 sign-off bench takes at most twelve runs. Partnercount, pairorigin and
 pairreuse are the parts of the case partners, the twelfth run of the

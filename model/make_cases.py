@@ -2082,9 +2082,10 @@ def case_zsteps(case=None):
             "Short directed rays that step in z with every sign of x and y, at ties of z with x, with y",
             "and with both (diagonals from voxel centres and corners, and unequal slopes), in the x-y",
             "plane from a z boundary, along each axis, and of one or two voxels or none. The set runs",
-            "once through each traverser: long rays sent two cycles apart fill the pending and active",
-            "ray of every lower traverser, so the short rays go to the one chosen. Every voxel touched",
-            "and its face neighbours are read, and every value is exact.",
+            "through each traverser in turn and once more through traverser 3 back to back. Long rays",
+            "sent two cycles apart fill the active and pending ray of every lower traverser, so the",
+            "short rays go to the one chosen. Every voxel touched and its neighbours in z are read,",
+            "and every value is exact.",
         ])
     else:
         case.reset(4)

@@ -122,10 +122,41 @@ every run with each of them as well (see the results below).
 
 Mutant 7 would need a ray that steps and has no z magnitude but a z
 difference below zero, which the ray setup cannot form. Rays that step in
-z, in either sign or at a tie, have the flag set already, so a directed
-set of them was not written. Mutant 14 would
-matter only if one slice could be reset or cleared on its own, which the
-design does not allow.
+z, in either sign or at a tie, have the flag set already.
+
+A directed part of the corners run, ``zsteps``, now checks the z step of
+every traverser. Its 92 short rays step in z with every sign of x and y,
+tie z with x, y or both (from voxel centres, from voxel corners and at
+unequal slopes), lie in the x-y plane (eight of them on a z boundary),
+run along one axis, or span one voxel or none. Long rays fill the lower
+traversers, so the set goes through traversers 0 to 3 in turn and through
+traverser 3 a second time back to back. Every voxel touched and its
+neighbours in z are read exactly. A scratch monitor bound into the four
+traversers saw each of the 92 rays start in the planned traverser, five
+times in all (0, 1, 2, 3, 3). Over the part, unit 3 took 134 upward and
+140 downward z steps, and 142 steps with the x-z difference at 0 and 166
+with the y-z difference at 0. No unit took a step without z while its
+x-z or y-z difference was below zero.
+
+On a faulty copy of the RTL, with traverser 3's registered z flag held at
+0, its z step reversed, or its x-z tie given to z, the part fails alone.
+In corners the converge part already fails on all three, so each fault
+was held off until cycle 140,000, after converge's last ray. Corners then
+fails in zsteps with the same voxel as the part alone:
+
+::
+
+   BENCH FAIL: voxel x 1 y 36 z 76 reads 7ffa, expected unobserved 0000 (check entry 21) (cycle 6148, command 1042, test zsteps)
+   BENCH FAIL: voxel x 1 y 36 z 76 reads 7ffa, expected unobserved 0000 (check entry 11274) (cycle 148077, command 9908, test corners)
+
+The drawn mutant 7 passes zsteps alone and corners on the mutant bench,
+as does the bench with no mutant (``+signoff_mutant=150``), so it still
+survives and rests on the argument above. The part adds 9,194 cycles to
+corners (141,960 to 151,107), and corners took 24.5 s against 23.0 s
+without it, in back-to-back runs on a shared machine.
+
+Mutant 14 would matter only if one slice could be reset or cleared on its
+own, which the design does not allow.
 
 Results
 -------
