@@ -185,6 +185,29 @@ well (``PASS  bench``, runs 63 s in all, with the same note). With mutant
 was not measured: the whole mutants check was not run here, and the
 control draw was not looked at.
 
+The top's mutant check
+----------------------
+
+The sign-off's mutant check of the top alone, on commit de0d733 (the
+converge part in corners, the workload held to 2,000 updates per kcycle,
+before the zsteps part), caught 26 of 30:
+
+::
+
+   signoff run -j 8 signoff/omu_top.toml --only mutants
+   FAIL  mutants      2 of 3 items passed, 1156 s
+           fail pending/*: nothing fails under the pending row omu_top:mutants: remove the row
+           note: survivor 7 (all): rtl/top/omu_dda.sv:244: u_dda_3.step_on[2] stuck at 1 (Yosys's $dff, pin Q, bit 2 of 3)
+           note: survivor 9 (all): rtl/slice/omu_hazard.sv:57: u_slice_4.g_port[2].u_update.data_context[0] stuck at 0 ...
+           note: survivor 14 (all): rtl/top/omu_link_stage.sv:38: g_link[3].u_first.response_ready_out stuck at 1
+           note: survivor 18 (all): rtl/slice/omu_prune.sv:93: u_slice_1.u_prune.context_q[0] stuck at 0 ...
+
+Both bars pass, and the one failing item is the pending row itself, which
+sign-off asks to remove once nothing fails under it. The row was taken
+out of ``signoff/pending``, and the whole run r27 measures the check
+again. The control draw keeps four survivors (mutants 92, 94, 95 and 98,
+16 of 20 against the bar of 14), which were not analysed here.
+
 What was not done
 -----------------
 
