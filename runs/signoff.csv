@@ -21,16 +21,16 @@ omu_top,bench_descent_contexts,8
 omu_top,bench_updates_per_kcycle,2230
 omu_top,bench_window_end_ns,29875
 omu_top,bench_window_start_ns,7364
-omu_top,cell_area_um2,6942.24
+omu_top,cell_area_um2,6943.52
 omu_top,core_area_um2,234002
 omu_top,die_area_um2,242662
 omu_top,excepted_endpoints,0
 omu_top,exceptions,2
-omu_top,hold_slack_ns,0.01631
+omu_top,hold_slack_ns,0.015753
 omu_top,period_ns,1.176
-omu_top,power_mw,243.409
-omu_top,setup_slack_ns,0.090928
+omu_top,power_mw,243.41
+omu_top,setup_slack_ns,0.120252
 omu_top,synth_cells,28969
 omu_top,throughput_margin_per_kcycle,230
 omu_top,timed_endpoints,40128
-omu_top,wire_length_um,659776
+omu_top,wire_length_um,660060
