@@ -472,15 +472,17 @@ merged.
        with a second adder beside the first.
      - Sign-off timing of the routed slice at the slow corner, +57.8 ps of
        setup with scan flops, clock gates, OCV and uncertainty (passes,
-       r24). bankquery part of the corners run, which fails with the leaf wait in the
+       r24, and the same on the same slice in r27). bankquery part of the corners run, which fails with the leaf wait in the
        update stage held low on any bank port (passes).
 
 Mutant survivors of release 1.1
 -------------------------------
 
 Each mutant that survived the sign-off's mutant check of r24 was given a
-better test or shown to change no port in any reachable state (runs r26
-and r27). A survivor of the second kind is an equivalent mutant of the
+better test or shown to change no port in any reachable state (run r26).
+In the whole sign-off runs of r27 the top's check caught 26 of 30 (86.7%)
+and the slice's 29 of 30 (96.7%). The survivors left are top 7, 9, 14 and
+18 and slice 22, the five shown below to change no port. A survivor of the second kind is an equivalent mutant of the
 RTL as it stands, found by reading the RTL and by monitors over every
 bench run, not by a proof.
 

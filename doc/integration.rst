@@ -8,14 +8,12 @@ It has one clock, one synchronous reset, 16 scan chains and two supplies.
 This chapter tells you what the block expects from the chip around it and
 what was measured on its layout.
 
-The figures in this chapter come from the layout of commit a27f023,
-release 1.1, which the whole sign-off runs and the project checks of r24
-read, at 180 x 136.69 um a slice and 828 x 293.07 um for the block.
-Release 1.1 is not signed off: both die-area goals and the top's mutant
-check stand open, as the chapter Release lists. The measured tables below
-are written by scripts from that run, as the chapter Release describes.
-The release layout of commit 8613610 differs from it only in the top's
-slew buffers on the scan enable tree (r25).
+The figures in this chapter come from the layout of commit fcfc453,
+release 1.1, which the whole sign-off runs and the project checks of r27
+read, at 180 x 136.69 um a slice and 828 x 293.07 um for the block. Both
+levels are signed off on that layout (SIGNOFF PASS), and the release runs
+and the hand-off views of r27 were made on it, as the chapter Release
+lists. The measured tables below are written by scripts from that run.
 
 Hand-off views
 --------------
@@ -170,7 +168,7 @@ The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and
 0.75% to the inside of a slice.
 
-The whole sign-off runs of r24 measured these drops, the top's with the
+The whole sign-off runs of r27 measured these drops, the top's with the
 slices' currents and the feed points above, and the slice's with the
 specification's SRAM power of 2.0 mW a bank and 0.4 mW for the bitmap on
 top of the SRAM views' own power. The SRAMs have only a typical view, so

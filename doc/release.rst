@@ -16,18 +16,18 @@ Design             ``omu_top`` with eight instances of             the same
 RTL                commit df57c06's ``rtl/``, with the slice's      commit 4d26ebb's ``rtl/``
                    gather and the top's update queues
 Outline            slice 180 x 136.69 um, die 828 x 293.07 um      slice 180 x 121.3 um, die 828 x 262.29 um
-Layout commit      8613610 (runs r24 and r25)                      53f1311, built from a clean checkout by
-                                                                   ``make signoff`` (run r17)
+Layout commit      fcfc453, built from a clean checkout by         53f1311, built from a clean checkout by
+                   ``make signoff`` (run r27)                      ``make signoff`` (run r17)
+Sign-off           SIGNOFF PASS at both levels (r27)               SIGNOFF PASS at the slice (r17)
 Throughput         2,230 voxel updates per kcycle                  1,598 voxel updates per kcycle
 =================  ==============================================  ==============================================
 
 Release 1.1 meets the throughput goal. Its slice's gather and the top's
 queues grew the slice from 32,849 to 41,388 cells at synthesis, and at the
-specification's 52% utilization its outline and the die are over the
-die-area goals that were set for release 1.0's outline. Both goals stand
-in ``signoff/pending`` with the new outline, so release 1.1 is not signed
-off until the goals move to that outline. Release 1.0 stays rebuildable
-from commit 53f1311.
+specification's 52% utilization the slice's outline and the die grew with
+it. The specification's die-area goals were moved to that outline, and
+both levels of release 1.1 give SIGNOFF PASS in one clean ``make signoff``
+(r27). Release 1.0 stays rebuildable from commit 53f1311.
 
 Sign-off runs
 -------------
@@ -41,11 +41,16 @@ r24        a27f023     clean ``make signoff``: slice SIGNOFF OPEN (die-area goal
 r25        8613610     release layout with the slew fixed: slice ``--release`` SIGNOFF FAIL
                        on the die-area goal alone, top electrical and slack pass, hand-off
                        views built and read back; the top's release run was not made
+r27        fcfc453     clean ``make signoff``: slice and top SIGNOFF PASS, project checks
+                       7 of 7, throughput 2,230 per kcycle, top mutants 86.7%
+r27        4fa19f5     ``--release`` runs: top SIGNOFF PASS (30 checks), slice SIGNOFF
+                       PASS (29 checks), record checks pass; ``make handoff``: 22
+                       views, every read-back passes, manifest not dirty
 =========  ==========  =====================================================================
 
-The top's release run would fail on its open die-area goal and mutant
-check in any case. The figures in the chapters Integration, Bus plan and
-Port budgets come from r24.
+Commit 4fa19f5 adds only the figures that the first r27 run recorded, so
+its release runs and hand-off read the same build. The figures in the
+chapters Integration, Bus plan and Port budgets come from r27.
 
 Hand-off views
 --------------

@@ -57,4 +57,7 @@ r24    a27f023  both   project checks   +43.1     0         +13.0   \-        \-
 r25    8613610  slice  release bars     +57.8     0         +12.9   0         0     12,778 (52%)   r25_release11
 r25    8613610  top    slack only       +87.1     0         +15.8   \-        \-    \-             r25_release11
 r26    4e5d0b0  top    RTL bench        \-        \-        \-      \-        \-    \-             r26_mutant_survivors
+r27    fcfc453  slice  sign-off         +57.8     0         +12.9   0         0     12,778 (52%)   r27_release11_signed_off
+r27    fcfc453  top    sign-off         +120.3    0         +15.8   0         0     \-             r27_release11_signed_off
+r27    fcfc453  both   project checks   +43.1     0         +13.0   \-        \-    \-             r27_release11_signed_off
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -8,20 +8,16 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-The design is not signed off. Release 1.1 adds a gather of two updates of one leaf group in each slice and a queue of updates for each slice in the top, and meets the throughput goal at 2,230 voxel updates per kcycle against 2,000. Both levels are built at full size from a clean checkout by one `make signoff` run (r24, layout of commit a27f023). The slice's sign-off ends in SIGNOFF OPEN on its die-area goal alone. The top's ends in SIGNOFF FAIL on its mutant check and one scan-enable slew, with its die-area goal open. The project's own checks pass, 7 of 7. The slew is fixed by the ECO of commit 8613610, and the release runs on that layout are in r25 (see Release).
+Both levels are signed off. Release 1.1 adds a gather of two updates of one leaf group in each slice and a queue of updates for each slice in the top, and meets the throughput goal at 2,230 voxel updates per kcycle against 2,000. One `make signoff` from a clean checkout of commit fcfc453 rebuilt both levels from synthesis to GDS, and the sign-off command gave SIGNOFF PASS for `omu_slice` (28 checks) and for `omu_top` (29 checks, the levels check reading the slice's PASS), in run r27. The project's own checks pass, 7 of 7. The release runs of both levels (`signoff run --release`) on the same layout, at commit 4fa19f5, which adds only the recorded figures, give SIGNOFF PASS for the top and SIGNOFF PASS for the slice, and `make handoff` builds and reads back all 22 views (r27). `signoff/pending` is empty.
 
-Open items, with their figures and causes in `signoff/pending`:
+Nothing is open. Weaknesses that pass but are thin or estimated:
 
-* Die area. At the specification's 52% utilization the slice with the gather needs 180 x 136.69 um (24,604 um2, 52.04% in r24), and the top follows by script at 828 x 293.07 um (242,662 um2). Both are over the die-area goals of 21,900 and 217,500 um2, which were set for release 1.0's outline, and both goals stand in `signoff/pending` with the new outline. The goals move to that outline once the specification's lock is updated, after which one more whole run closes the item.
-* Top mutants. The bench catches 25 of 30 drawn mutants (83.3%, against 85%), and 16 of 20 in control logic (80%, against 70%). Two survivors change only cycles, one is a ready bit that every slice raises in the same cycle, one is a traverser's step flag and one a prune engine's context bit in slice 1, for which the new everyslice part of the corners run did not find a catching case (r24).
-
-Weaknesses that pass but are thin or estimated:
-
-* The slice's clock tree reaches its latest register at 193.1 ps against the plan's 200 ps, and the slice pins at up to 373.6 ps against 400 ps (r24). The spine's delay moved by up to 15 ps between routings of one design (r16).
-* Synthesis leaves the slice 47 to 89 ps short on paths that placement repairs. The routed slice keeps +57.8 ps of setup (r24).
+* The slice's clock tree reaches its latest register at 193.1 ps against the plan's 200 ps, and the slice pins at up to 372.5 ps against 400 ps (r27). The spine's delay moved by up to 15 ps between routings of one design (r16).
+* Synthesis leaves the slice 47 to 89 ps short on paths that placement repairs. The routed slice keeps +57.8 ps of setup (r27).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
-* The slice's five surviving mutants (93.3%, passing) have no catching case: a bit of the partner's miss terms, an intake condition in the contexts, the allocator's bank choice and two write conditions of the gather's pair table (r24). Slice mutant 92 of release 1.0, bank 0's leaf wait, is now caught by the bankquery part of the corners run on a faulty copy; the sign-off draws other mutants since the RTL changed.
-* The seven new bench runs share one case, corners, because the sign-off bench takes at most twelve runs. Their faults were seen to fail each part as a case of its own, not the joined case.
+* Five mutants survive the checks, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof (r26): in the top a traverser's z step flag, a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1, and in the slice an intake condition of context 0. The top's control draw keeps four survivors that were not analysed (16 of 20, bar 14).
+* The pairreuse part of the partners run reaches the pair table's stale bit in one of its three tries only, so a change of the window's timing can lose it (r26).
+* The bench's twelve runs take about 57 s in all, over the 40 s that sign-off asks for, which makes gatesim and mutants slow.
 * A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). Whole runs are not affected.
 
 ## Targets
@@ -30,25 +26,25 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns), one domain | slice +57.8 ps setup and +12.9 ps hold; top +90.9 ps setup and +16.3 ps hold, at sign-off over every mode and corner | r24 a27f023 |
-| Flat timing of both levels | no negative slack | setup +43.1 ps and hold +13.0 ps at worst, over every mode and corner | r24 a27f023 |
+| Clock | 850 MHz (1.176 ns), one domain | slice +57.8 ps setup and +12.9 ps hold; top +120.3 ps setup and +15.8 ps hold, at sign-off over every mode and corner | r27 fcfc453 |
+| Flat timing of both levels | no negative slack | setup +43.1 ps and hold +13.0 ps at worst, over every mode and corner | r27 fcfc453 |
 | Clock uncertainty | 35 ps setup, 8 ps hold | applied in the constraints of both modes | |
-| Insertion delay, flat over both levels | at most 600 ps | 566.7 ps | r24 a27f023 |
-| Clock skew, flat | at most 100 ps | 77.4 ps | r24 a27f023 |
-| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 355.3 to 373.6 ps to the pins, 193.1 ps inside | r24 a27f023 |
-| Ray input delay | 470 ps | met at the top's sign-off | r24 a27f023 |
-| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r24 a27f023 |
-| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r24 a27f023 |
-| Slice utilization | 52% | 52.04% | r24 a27f023 |
-| Die area goals | slice at most 21,900 um2, die at most 217,500 um2 | 24,604 um2 (180 x 136.69 um) and 242,662 um2 (828 x 293.07 um), open | r24 a27f023 |
-| Channels between partitions | at most 12 um | 11.82 um widest | r24 a27f023 |
-| SLVT share of cells | at most 35% | 2.90% slice, 4.30% top, 3.05% in all | r24 a27f023 |
-| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.205% on the worst rail, fed at the bump array; 1.613% over both levels | r24 a27f023 |
-| Slew | 320 ps | top one pin at 327.3 ps, fails (r24); met after the ECO fix (r25) | r24 a27f023, r25 |
-| Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,388 a slice and 28,969 in the top at synthesis | r24 |
-| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r24 |
-| Mutants caught | 85% of all, 70% in control logic | slice 93.3% and 85%; top 83.3% (fails, pending) and 80% | r24 |
-| Coverage | 90% of lines and branches | slice 98.8% and 97.3%; top 99.3% and 98.4% | r24 |
+| Insertion delay, flat over both levels | at most 600 ps | 565.6 ps | r27 fcfc453 |
+| Clock skew, flat | at most 100 ps | 76.9 ps | r27 fcfc453 |
+| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 354.6 to 372.5 ps to the pins, 193.1 ps inside | r27 fcfc453 |
+| Ray input delay | 470 ps | met at the top's sign-off | r27 fcfc453 |
+| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r27 fcfc453 |
+| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r27 fcfc453 |
+| Slice utilization | 52% | 52.04% | r27 fcfc453 |
+| Die area goals | slice at most 24,660 um2, die at most 243,110 um2 | 24,604 um2 (180 x 136.69 um) and 242,662 um2 (828 x 293.07 um), pass | r27 fcfc453 |
+| Channels between partitions | at most 12 um | 11.82 um widest | r27 fcfc453 |
+| SLVT share of cells | at most 35% | 2.90% slice, 4.29% top, 3.05% in all | r27 fcfc453 |
+| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.205% on the worst rail, fed at the bump array; 1.613% over both levels | r27 fcfc453 |
+| Slew | 320 ps | slice 231.5 ps, top 298.2 ps at worst | r27 fcfc453 |
+| Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,388 a slice and 28,969 in the top at synthesis | r27 fcfc453 |
+| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r27 fcfc453 |
+| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100%; top 86.7% and 80% | r27 fcfc453 |
+| Coverage | 90% of lines and branches | slice 99.0% and 98.1%; top 99.3% and 98.5% | r27 fcfc453 |
 
 ## RTL freeze
 
@@ -56,7 +52,7 @@ The RTL is frozen at commit df57c06, the last commit that changed `rtl/`, which 
 
 ## Release
 
-Release 1.1 is the layout of commit 8613610: the RTL of df57c06 with the slice at 180 x 136.69 um and the die at 828 x 293.07 um. The clean `make signoff` of commit a27f023 (r24) gives the figures above; commit 8613610 then fixes the one slew miss in the top's ECO. With the release bars the slice gives SIGNOFF FAIL on its open die-area goal alone, and `make handoff` builds and reads back all 22 views (r25). The top's release run was not made (r25). `doc/release.rst` lists the views and how to rebuild them. Release 1.0 stays the layout of commit 53f1311 (r17, r18).
+Release 1.1 is the layout of commit fcfc453: the RTL of df57c06 with the slice at 180 x 136.69 um and the die at 828 x 293.07 um, signed off at both levels by the clean `make signoff` of r27. Its release runs at commit 4fa19f5, which adds only the figures that r27 recorded, give SIGNOFF PASS for the top (30 checks) and SIGNOFF PASS for the slice (29 checks), and `make handoff` from that commit writes all 22 views, reads each one back and finds both sign-off reports judging this layout (r27). `doc/release.rst` lists the views and how to rebuild them. Release 1.0 stays the layout of commit 53f1311 (r17, r18).
 
 ## Tools
 
