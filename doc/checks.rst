@@ -34,6 +34,9 @@ Target                       Measures                                        Lim
                              for each rail
 ``checks-link-latency``      Request and response latency of every slice     4 cycles each way
                              in the link bench
+``checks-spares``            Mix and status of every spare module, distance  25 um, one module in
+                             from each cell to a module's centre, and the    each station region
+                             module of each station region, in both levels
 ===========================  ==============================================  ====================
 
 Flat timing
@@ -73,6 +76,35 @@ of each level and adds the two drops of each supply net. It fails when
 either report is missing or was written by a run that left out the ``ir``
 check.
 
+Spare modules
+-------------
+
+``checks-spares`` reads the routed DEF of each level with the kit's LEF
+sizes (and the slice's abstract for the top). It runs both levels, each
+with a log of its own, even when the slice fails. A spare cell is named ``spare_<level>_<module>_<kind><index>``,
+and a module is complete when it holds its 26 cells (four each of
+``SDFHx1``, ``NAND2x1``, ``NOR2x1`` and ``INVx1``, two each of ``AOI22x1``,
+``OAI22x1`` and ``BUFx2``, one ``XOR2x1``, one ``XNOR2x1``, one
+``TIELOx1`` and one ``TIEHIx1``, all RVT), each ``FIXED`` in the DEF. A
+module's centre is the centre of its cells' bounding box, and a cell's
+distance is taken from its own centre.
+
+Taps, fillers, decaps and the spare cells themselves are not measured.
+In the slice every other standard cell must lie within 25 um of a
+module's centre. In the top the rule holds for the cells whose centre
+lies in the ``top_logic`` region. Each of the 16 station regions (the
+first station of a slice, and the parts of its second station taken
+together) must hold exactly one module wholly inside its boxes, named
+``st<slice>f`` or ``st<slice>s``. The farthest member of each station's
+groups from that module is reported and not held to a limit, since a
+second station spans well over 100 um of the channel. The cells in the
+channels, outside the logic column and the stations (clock trunk and
+repair buffers), are counted with their worst distance and are not held
+to the rule either.
+
+Note that the DEF writer gives ``FIXED`` for the database's ``FIRM``
+status as well, so the check cannot tell the two apart.
+
 Failing inputs
 --------------
 
@@ -80,7 +112,9 @@ Failing inputs
 when the check fails with the expected miss. The inputs stand in
 ``tests/cases/checks``. The flat cases run on the routed views with an SDC
 or a parasitics file that is wrong on purpose, so they need both levels
-routed.
+routed. The spare case writes its copy of the routed top's DEF with
+``tests/cases/checks/cut_spare_module.py`` when it runs, and removes it
+afterwards.
 
 =============================  ======================================================
 Case                           Bad input
@@ -95,4 +129,6 @@ Case                           Bad input
 ``ir-split-over``              a top drop of 2.2% beside a slice drop of 0.4%
 ``ir-split-not-run``           a top report without the ``ir`` check
 ``link-latency-short``         a link bench run that expects 3 cycles
+``spares-station-cut``         the routed top with the module of slice 3's second
+                               station taken out
 =============================  ======================================================

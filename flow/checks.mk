@@ -18,6 +18,9 @@ SLVT_LIMIT_PCT := 35
 IR_DROP_LIMIT_PCT := 2.5
 LINK_LATENCY_CYCLES := 4
 
+# Farthest held cell from a spare module's centre
+SPARE_REACH_UM := 25
+
 # Routed views of both levels
 CHECK_SLICE_NETLIST ?= build/omu_slice/final.v
 CHECK_SLICE_DEF ?= build/omu_slice/final.def
@@ -31,7 +34,7 @@ CHECK_TOP_REPORT ?= build/signoff/omu_top/report.json
 
 FLAT_TIMING_RUNS := func-slow func-fast shift-slow shift-fast
 CHECK_STEPS := checks-flat-timing checks-flat-clock checks-utilization checks-channels checks-thresholds \
-  checks-ir-split checks-link-latency
+  checks-ir-split checks-link-latency checks-spares
 
 .PHONY: checks checks-selftest $(CHECK_STEPS)
 
@@ -97,6 +100,22 @@ checks-ir-split:
 checks-link-latency:
 	$(call keep_log,link_latency,scripts/link_latency.sh --expect $(LINK_LATENCY_CYCLES))
 
+# Spare modules of both levels, their mix and their spread, each level run
+checks-spares:
+	@failed=""; \
+	for level in slice top; do \
+	  $(MAKE) --no-print-directory checks-spares-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spares: failed in$$failed"; exit 1; fi
+
+checks-spares-slice:
+	$(call keep_log,spares_slice,$(PYTHON) scripts/spare_distance.py slice $(CHECK_SLICE_DEF) \
+	  --platform $(CHECKS_KIT_DIR) --reach $(SPARE_REACH_UM))
+
+checks-spares-top:
+	$(call keep_log,spares_top,$(PYTHON) scripts/spare_distance.py top $(CHECK_TOP_DEF) \
+	  --platform $(CHECKS_KIT_DIR) --lef $(CHECK_SLICE_LEF) --reach $(SPARE_REACH_UM))
+
 # Every check runs, and the last line counts them
 checks:
 	@passed=0; failed=0; failed_steps=""; \
@@ -117,7 +136,8 @@ checks:
 # Bad inputs: each case must fail and print its miss
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_CASES := flat-timing-uncertainty flat-timing-missing-spef flat-timing-wrong-spef flat-clock-slice-load \
-  utilization-crowded channels-wide thresholds-fast-cells ir-split-over ir-split-not-run link-latency-short
+  utilization-crowded channels-wide thresholds-fast-cells ir-split-over ir-split-not-run link-latency-short \
+  spares-station-cut
 
 selftest_flat-timing-uncertainty := $(call flat_session,scripts/flat_timing.tcl,func,slow,\
   $(CHECK_CASES)/flat_uncertainty.sdc,$(CHECK_TOP_NETLIST),$(call CHECK_TOP_SPEF,slow),$(call CHECK_SLICE_SPEF,slow),\
@@ -159,6 +179,13 @@ expect_ir-split-not-run := FAIL, .* has no ir check
 
 selftest_link-latency-short := scripts/link_latency.sh --expect $$(( $(LINK_LATENCY_CYCLES) - 1 ))
 expect_link-latency-short := FAIL, slices off 3 cycles
+
+# The copy of the routed top is written at each run and removed after it, since it is as large as the top's DEF.
+SPARES_CUT_DEF := $(SELFTEST_DIR)/top_spares_cut.def
+selftest_spares-station-cut := $(PYTHON) $(CHECK_CASES)/cut_spare_module.py $(CHECK_TOP_DEF) $(SPARES_CUT_DEF) \
+  --module spare_top_st3s && $(PYTHON) scripts/spare_distance.py top $(SPARES_CUT_DEF) --platform $(CHECKS_KIT_DIR) \
+  --lef $(CHECK_SLICE_LEF) --reach $(SPARE_REACH_UM); status=$$?; rm -f $(SPARES_CUT_DEF); exit $$status
+expect_spares-station-cut := MISS  station_3_second holds one module wholly inside it, st3s (found none)
 
 # Run each bad case, which passes only when the check fails on it with the expected miss
 checks-selftest:
