@@ -560,6 +560,89 @@ tracks). The pin spans are set as offsets from the clock pin, so they move
 with it when the outline grows. The densest group, ``ray_data``, puts 128
 pins in 100 um.
 
+Spare modules
+~~~~~~~~~~~~~
+
+From release 1.2 both levels keep spare modules in their base layers, so
+that a late fix of the logic can be made in the metal and via layers
+alone. The change that such a fix will carry is not known, so the modules
+are generic, and they are sized and spread by rule. Every module holds the
+same 26 cells:
+
+=====  =======================  =====  ========
+Kind   Cell                     Count  Inputs
+=====  =======================  =====  ========
+flop   ``SDFHx1_ASAP7_75t_R``   4      tie-low
+nand   ``NAND2x1_ASAP7_75t_R``  4      tie-low
+inv    ``INVx1_ASAP7_75t_R``    4      tie-low
+aoi    ``AOI22x1_ASAP7_75t_R``  2      tie-low
+xor    ``XOR2x1_ASAP7_75t_R``   1      tie-low
+xnor   ``XNOR2x1_ASAP7_75t_R``  1      tie-low
+buf    ``BUFx2_ASAP7_75t_R``    2      tie-low
+nor    ``NOR2x1_ASAP7_75t_R``   4      tie-high
+oai    ``OAI22x1_ASAP7_75t_R``  2      tie-high
+tielo  ``TIELOx1_ASAP7_75t_R``  1      none
+tiehi  ``TIEHIx1_ASAP7_75t_R``  1      none
+=====  =======================  =====  ========
+
+The cells are RVT at the x1 drive, as most of the logic of both levels
+is, so a spare gate has the delay that synthesis assumed for the gate it
+stands in for. The flop is the scan flop that scan insertion puts in, so
+that a flop used by a fix can be stitched into a chain in metal. A module
+takes 12.96 um of one row, or two rows of about 6.5 um in a link
+station's region, and 3.50 um2. Its cells are named
+``spare_LEVEL_MODULE_KIND``, with an index for kinds of more than one
+cell (``spare_slice_m07_nand2``, ``spare_top_st3f_tielo``).
+
+Every standard cell of a level must lie within 25 um of a module's
+centre. The flow cuts each standard-cell area into equal parts, as few as
+keep every part's half diagonal within 24 um, and centres a module in each
+part, so a part of width ``w`` and height ``h`` takes::
+
+  columns = ceil(w / (24 x sqrt 2))
+  rows    = ceil(h / sqrt(48^2 - (w / columns)^2))
+
+The remaining 1 um covers the snap of a module to rows and sites. Tap
+cells are stepped over, and a module that meets a macro's halo moves to
+the nearest place clear of it.
+
+===================  ===============  =========  =====  ==========
+Level and area       Size (um)        Modules    Cells  Area (um2)
+===================  ===============  =========  =====  ==========
+slice north band     180 x 49.6       6 x 2      312    42.0
+slice logic columns  2 x 50.6 x 87.0  2 x 2 x 3  312    42.0
+slice in all                          24         624    84.0
+top logic column     52 x 285.3       2 x 8      416    56.0
+top link stations    16 regions       16         416    56.0
+top in all                            32         832    112.0
+===================  ===============  =========  =====  ==========
+
+In the slice the banks are left out, since no standard cell stands over
+them. In the top the rule holds over the logic column. The link stations
+in the central channel get one module each, in the region of each first
+station and in the part of each second station over its middle, because
+a fix of a link stage must be made alike on all eight links to keep
+their equal latency of four cycles (review finding R22). A first station
+spans about 65 um and a second about 132 um, so a station's cells can
+lie up to about 66 um from its module. The clock and repair buffers in
+the other channels are outside the rule. The spare-distance check
+measures every cell and every station region on the routed layout.
+
+Inputs go to the module's tie-low and tie-high cells, and outputs stay
+open. A spare flop's clock pin is tied low too, so it is outside the clock
+tree and the scan chains, and insertion delay, skew and chain lengths
+keep their sinks. The gates and ties carry dont_touch, so that repair
+keeps them. The flops do not, because a dont_touch flop stops the tree
+builder (review finding R21).
+
+The places are reserved by placement blockages before global placement,
+so the link stations are placed around their modules. The cells are put
+in after scan stitching and the incremental placement that follows it,
+and are fixed after the first detailed placement. The stitcher skips
+spare names, so no tied flop joins a chain (R23). The flow records every
+spare cell's place when it fixes them, and the final stage stops if one
+is missing, moved or no longer tied.
+
 Clock tree
 ----------
 

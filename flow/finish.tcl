@@ -14,9 +14,11 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 
-# Join the fillers to the supplies and check the rows
+# Join the fillers to the supplies and check the rows and the spare modules
 global_connect
 check_placement -verbose
+source $flow_dir/spares.tcl
+check_spares $results_dir/reports/spares.txt
 
 # Write the final database, its DEF and the netlist without fillers
 save_stage final

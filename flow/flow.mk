@@ -50,13 +50,16 @@ floorplan-check-slice: $(SLICE_DIR)/4_place.odb
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(PYTHON) scripts/floorplan_check.py top $(TOP_DIR)/4_place.def $(TOP_SETTINGS) --lef $(SLICE_TOP_LEF)
 
-# Draw the routed layout of each level, off screen
-# The pictures are copied to doc/layout.png and doc/layout_slice.png, which the README shows.
+# Draw the routed layout of each level, off screen, and its spare modules
+# The pictures are copied to doc/layout.png and doc/layout_slice.png, which the README shows,
+# and the spare modules are marked on doc/layout_spares.png and doc/layout_slice_spares.png.
 picture-slice: $(SLICE_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(SLICE_DIR) FLOW_PICTURE_STAGE=final FLOW_PICTURE_RESOLUTION=0.15 \
 	  $(OPENROAD) -threads 4 -no_splash -exit flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
 	cp $(SLICE_DIR)/final.png doc/layout_slice.png
 	@echo "picture: $(SLICE_DIR)/final.png, copied to doc/layout_slice.png"
+	$(PYTHON_EXE) flow/spare_picture.py --gds $(SLICE_DIR)/final.gds --modules $(SLICE_DIR)/reports/spares_modules.txt \
+	  --out doc/layout_slice_spares.png
 
 picture-top: $(TOP_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(TOP_DIR) FLOW_PICTURE_STAGE=final FLOW_PICTURE_RESOLUTION=0.6 \
@@ -64,6 +67,8 @@ picture-top: $(TOP_DIR)/final.gds
 	  > $(TOP_DIR)/logs/picture.log 2>&1
 	cp $(TOP_DIR)/final.png doc/layout.png
 	@echo "picture: $(TOP_DIR)/final.png, copied to doc/layout.png"
+	$(PYTHON_EXE) flow/spare_picture.py --gds $(TOP_DIR)/final.gds --modules $(TOP_DIR)/reports/spares_modules.txt \
+	  --out doc/layout_spares.png
 
 # Content stamps: a stage's .stamp changes only when the content of its inputs does
 # Write the stamp of a stage from the sums of its inputs
@@ -107,7 +112,7 @@ $(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/3_scan.stamp
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/scan.tcl,3_scan,scan)
 
 $(SLICE_DIR)/4_place.stamp: $(SLICE_DIR)/3_scan.odb flow-stamp-force
-	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/3_scan.odb)
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) $(SLICE_DIR)/3_scan.odb)
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.stamp
 	$(call flow_run,slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),flow/place.tcl,4_place,place)
 
@@ -140,7 +145,7 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/scan.tcl,3_scan,scan)
 
 $(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_scan.odb flow-stamp-force
-	$(call flow_stamp,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb $(SLICE_TOP_LIB) $(SLICE_TOP_FAST_LIB))
+	$(call flow_stamp,flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/3_scan.odb $(SLICE_TOP_LIB) $(SLICE_TOP_FAST_LIB))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 	$(call flow_run,top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),flow/place.tcl,4_place,place)
 

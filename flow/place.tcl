@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 load_stage 3_scan
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -17,6 +18,9 @@ if {$level eq "top"} {
 # Buffer every port but the clock, so that no port meets logic directly
 buffer_ports
 
+# Reserve the places of the spare modules
+reserve_spares
+
 # Place for wire length to order the scan chains
 global_placement -density $place_density
 if {$level eq "slice"} {
@@ -28,12 +32,16 @@ if {$level eq "slice"} {
 # Place again with timing and routing demand in view
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Put the spare modules in at their reserved places
+insert_spares
+
 # Repair slew, capacitance and fanout, including the scan enable tree
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize, then fix the spare modules where they stand
 detailed_placement
+fix_spares $results_dir/reports/spares.txt
 
 # Repair setup, then hold with a margin, where the level asks for it
 # Hold is repaired against ideal clocks here, so the margin stands in for
@@ -57,6 +65,7 @@ if {[info exists place_setup_margin]} {
   detailed_placement
 }
 check_placement -verbose
+check_spares $results_dir/reports/spares.txt
 
 save_stage 4_place
 

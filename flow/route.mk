@@ -63,7 +63,7 @@ $(2)/6_3_slew.odb: $(2)/6_3_slew.stamp
 
 # Fill, the final database, DEF and netlist, then the GDS
 $(2)/final.stamp: $(2)/6_3_slew.odb flow/stream_gds.py $(8) flow-stamp-force
-	$$(call flow_stamp,flow/finish.tcl flow/stream_gds.py $$(FLOW_COMMON) $(5) $(4) $(2)/6_3_slew.odb $(8))
+	$$(call flow_stamp,flow/finish.tcl flow/spares.tcl flow/stream_gds.py $$(FLOW_COMMON) $(5) $(4) $(2)/6_3_slew.odb $(8))
 $(2)/final.gds: $(2)/final.stamp
 	$$(call flow_run,$(1),$(2),$(3),$(4),flow/finish.tcl,final,final)
 	@echo "flow: $(2) stream"

@@ -80,9 +80,10 @@ proc stitch_scan_chains {chains head_instance report_file} {
   set block [ord::get_db_block]
 
   # Collect the scan flops and their places
+  # Spare flops stay out of the chains: their clocks are tied.
   set flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lassign [centre_of $inst] x y
       lappend flops [list [$inst getName] $x $y]
     }

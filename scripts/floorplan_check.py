@@ -302,7 +302,7 @@ def check_top_logic(check, settings, design, components, boxes, slices, sizes, l
     outside = []
     stations = defaultdict(list)
     for name, component in components.items():
-        if not component[0].startswith("SDFH"):
+        if not component[0].startswith("SDFH") or name.startswith("spare_"):
             continue
         box = box_of(component, sizes)
         match = station.match(name)

@@ -19,7 +19,7 @@ LOGIC_REGION = "top_logic"
 SLICE_COUNT = 8
 SHOWN_MISSES = 10
 SKIPPED_SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "STYLES", "PINS", "PINPROPERTIES", "BLOCKAGES",
-                    "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS")
+                    "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS")
 
 # Cells of one module, by kind: master and count
 # The two tie cells are single and their names carry no index.
@@ -37,6 +37,23 @@ MODULE_MIX = [
     ("tiehi", "TIEHIx1", None),
 ]
 FLAVOUR = "_ASAP7_75t_R"
+
+# Input pins of each kind and the tie cell that holds them
+# The flops' clock pins are tied low too, so that no spare flop joins the
+# clock tree before a fix takes it.
+KIND_INPUTS = {
+    "flop": (("CLK", "D", "SE", "SI"), "lo"),
+    "nand": (("A", "B"), "lo"),
+    "inv": (("A",), "lo"),
+    "aoi": (("A1", "A2", "B1", "B2"), "lo"),
+    "xor": (("A", "B"), "lo"),
+    "xnor": (("A", "B"), "lo"),
+    "buf": (("A",), "lo"),
+    "nor": (("A", "B"), "hi"),
+    "oai": (("A1", "A2", "B1", "B2"), "hi"),
+}
+TIE_OUTPUTS = {"tielo": ("L", "lo"), "tiehi": ("H", "hi")}
+TIE_NET = re.compile(r"^spare_(slice|top)_([A-Za-z0-9]+)_tie(lo|hi)_net$")
 MODULE_CELLS = {}
 for kind, master, count in MODULE_MIX:
     for index in range(count) if count else [None]:
@@ -73,7 +90,7 @@ def read_boxes(words, path, number):
 
 def read_def(path):
     """Read units, regions, components and groups of a DEF, and skip the rest."""
-    design = {"dbu": None, "regions": {}, "components": {}, "groups": {}}
+    design = {"dbu": None, "regions": {}, "components": {}, "groups": {}, "pins": {}}
     counter = [0]
     sections = set()
     with open(need_file(path)) as handle:
@@ -138,6 +155,21 @@ def read_def(path):
                             index += 1
                     design["groups"][parts[1]] = (members, region)
 
+            # Read which net each spare cell's pins are on
+            elif words[0] == "NETS":
+                sections.add("NETS")
+                for entry, number in def_entries(handle, path, counter):
+                    if "spare_" not in entry:
+                        continue
+                    parts = entry.split()
+                    if parts[0] != "-":
+                        raise CheckError("%s line %d: unread net: %s" % (path, number, entry[:120]))
+                    index = 2
+                    while index + 3 < len(parts) and parts[index] == "(" and parts[index + 3] == ")":
+                        if SPARE.match(parts[index + 1]):
+                            design["pins"][(parts[index + 1], parts[index + 2])] = parts[1]
+                        index += 4
+
             # Skip every other section to its end
             elif words[0] in SKIPPED_SECTIONS:
                 end = "END " + words[0]
@@ -149,9 +181,27 @@ def read_def(path):
                     raise CheckError("%s: %s has no END line" % (path, words[0]))
             elif words[0] == "END" and words[1:2] == ["DESIGN"]:
                 sections.add("END DESIGN")
-    if design["dbu"] is None or "COMPONENTS" not in sections or "END DESIGN" not in sections:
-        raise CheckError("%s: no units, no COMPONENTS section or no END DESIGN" % path)
+    if design["dbu"] is None or "COMPONENTS" not in sections or "NETS" not in sections or "END DESIGN" not in sections:
+        raise CheckError("%s: no units, no COMPONENTS or NETS section or no END DESIGN" % path)
     return design
+
+
+def untied_pins(pins, level, module, cells):
+    """List a module's input and tie pins that are not on its own tie net of the right polarity."""
+    untied = []
+    for kind in cells:
+        base = kind.rstrip("0123456789")
+        if base in KIND_INPUTS:
+            names, tie = KIND_INPUTS[base]
+        elif base in TIE_OUTPUTS:
+            names, tie = (TIE_OUTPUTS[base][0],), TIE_OUTPUTS[base][1]
+        else:
+            continue
+        cell = "spare_%s_%s_%s" % (level, module, kind)
+        for pin in names:
+            if pins.get((cell, pin)) != "spare_%s_%s_tie%s_net" % (level, module, tie):
+                untied.append("%s/%s" % (kind, pin))
+    return untied
 
 
 def cell_box(component, sizes, dbu):
@@ -302,6 +352,9 @@ def run(args, check, name):
             problems.append("wrong master of " + " ".join(wrong))
         if fixed < len(cells):
             problems.append("%d not FIXED" % (len(cells) - fixed))
+        untied = untied_pins(design["pins"], args.level, module, cells)
+        if untied:
+            problems.append("%d pins not on the module's tie nets (%s)" % (len(untied), " ".join(untied[:4])))
         if problems:
             incomplete.append(module)
         modules[module] = boxes
@@ -312,7 +365,7 @@ def run(args, check, name):
     print("FIGURE spare_cells_%s %d" % (args.level, spare_cells))
     print("FIGURE spare_area_um2_%s %.3f" % (args.level, spare_area))
     check.expect(bool(modules), "%d spare modules, %d spare cells, %.3f um2" % (len(modules), spare_cells, spare_area))
-    check.expect(not incomplete, "%d of %d modules hold their %d cells, each of its kind's master and FIXED%s" % (
+    check.expect(not incomplete, "%d of %d modules hold their %d cells, each of its kind's master, FIXED and tied%s" % (
         len(modules) - len(incomplete), len(modules), len(MODULE_CELLS), listed(incomplete, "incomplete")))
 
     # Take each standard cell's centre, physical and spare cells left out

@@ -122,3 +122,10 @@ set eco_slew_limit 304
 set eco_slew_span 100.0
 # Slew buffering rounds of the second ECO stage, each routed and extracted
 set eco_slew_rounds 3
+
+# Spare modules
+# Every standard cell lies within 25 um of a module's centre. The grid is
+# laid out for 24 um, so that snapping a module to rows and sites, or moving
+# it off a macro's halo, keeps the rule.
+set spare_distance 25.0
+set spare_design_distance 24.0
