@@ -85,8 +85,10 @@ with a log of its own, even when the slice fails. A spare cell is named ``spare_
 and a module is complete when it holds its 26 cells (four each of
 ``SDFHx1``, ``NAND2x1``, ``NOR2x1`` and ``INVx1``, two each of ``AOI22x1``,
 ``OAI22x1`` and ``BUFx2``, one ``XOR2x1``, one ``XNOR2x1``, one
-``TIELOx1`` and one ``TIEHIx1``, all RVT), each ``FIXED`` in the DEF. A
-module's centre is the centre of its cells' bounding box, and a cell's
+``TIELOx1`` and one ``TIEHIx1``, all RVT), each ``FIXED`` in the DEF,
+with every input on the module's own tie net (the NOR2 and OAI22 inputs
+on the tie-high net, all others, the flops' clock pins too, on the
+tie-low net). A module's centre is the centre of its cells' bounding box, and a cell's
 distance is taken from its own centre.
 
 Taps, fillers, decaps and the spare cells themselves are not measured.
@@ -104,6 +106,12 @@ to the rule either.
 
 Note that the DEF writer gives ``FIXED`` for the database's ``FIRM``
 status as well, so the check cannot tell the two apart.
+
+The tie rule stands in for the sign-off's constrained check on the spare
+flops, which reports each tied clock pin as a register without a clock
+(listed in ``signoff/pending``). It failed on the first spare layout of
+release 1.2, whose flops' clock pins had been left open (96 pins in the
+slice), and passes since they are tied.
 
 Failing inputs
 --------------

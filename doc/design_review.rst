@@ -554,6 +554,87 @@ bench run, not by a proof.
      - pairorigin and pairreuse parts of the partners run (fail on the
        faults)
 
+Review of the change for release 1.2
+------------------------------------
+
+Release 1.2 puts spare modules into the base layers of both levels and adds
+the stage that a fix made in metal and via layers only will use. The plan
+for it was worked through for the start of a fix, the routing of a patch,
+the clock and scan structure and the crowded channel, before the flow was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 28 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The base database is rebuilt whenever ``rtl/`` moves, since every
+       stage's stamp follows it. A fix edited into ``rtl/`` resynthesizes
+       and rebuilds every stage, the patch's cut nets and clock leaves
+       (generated names) need not exist in the new base, and the frozen
+       check judges against the wrong start.
+     - high
+     - From release 1.2 the base design's RTL and scripts stay as they
+       are, so that make rebuilds the base bit for bit, and the base's GDS
+       checksums are recorded. A fix is a script on that database, with
+       any RTL or test change as a patch in ``eco/`` applied to a copy,
+       under a sign-off configuration of its own.
+     - ``make base-check``, which compares both levels' GDS with the
+       recorded checksums, on the build of a clean checkout (r29)
+   * - R20
+     - A metal-only stage cannot add hold or slew buffers, yet the router
+       also moves neighbours and clock trunks, so a function-neutral patch
+       could take the slice's inside clock past 200 ps (6.9 ps left in
+       release 1.1) or a hold slack of about 13 ps below zero, with nothing
+       left to repair it.
+     - high
+     - The stage routes the touched nets with every other net held as
+       special wiring and splices the result back. The clock split and flat
+       timing checks run on the result.
+     - The trial ECO's run record: rerouted nets, clock split and flat
+       setup and hold against the base (r28)
+   * - R21
+     - Spare gates set dont_touch cannot be rewired, since the tool
+       refuses to change a dont_touch instance's connections, as it stops
+       the tree builder on a dont_touch flop.
+     - medium
+     - Spares are held by their FIXED status, with dont_touch on the gates
+       and ties only. The ECO stage clears dont_touch on the patch's cells
+       before it edits them.
+     - The trial ECO, which rewires a gate and a flop of a module in each
+       level (r28)
+   * - R22
+     - The channel is crowded (about 9.8 um inside its halos). With spares
+       placed only where room is left, one station region without a module
+       blocks any fix of a link stage, which must be made alike on all
+       eight links to keep their equal latency of four cycles.
+     - medium
+     - One module is reserved in each of the 16 station regions before the
+       stations are placed, and counted in the top's total.
+     - Spare-distance check, which lists every station region's module and
+       its farthest member (passes, r29)
+   * - R23
+     - Modules inserted before scan stitching are taken into the chains by
+       the stitcher, which takes every scan flop, and break shift with their
+       tied clocks. Modules inserted between stitching and the incremental
+       placement leave their grid places.
+     - low
+     - Places are reserved before global placement, modules are inserted
+       after stitching and the incremental placement, fixed after the first
+       detailed placement, and the stitcher skips spare names.
+     - Scan shift checks of both levels on the new base, with the chain
+       lengths of release 1.1 (r29)
+
+The sign-off's constrained check reports every spare flop's tied clock pin
+as a register without a clock. That is listed as a fault of the command in
+``signoff/pending``, and the spare-distance check, which holds every spare
+input on its module's tie net, stands in for it.
+
 Other checks
 ------------
 

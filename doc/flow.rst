@@ -30,8 +30,10 @@ Checkpoint   Script               Work
                                   taps
 2_pdn        pdn.tcl              supply grid
 3_scan       scan.tcl             scan flop swap
-4_place      place.tcl            port buffers, placement, scan chains stitched by
-                                  location, design repair, setup and hold repair
+4_place      place.tcl            port buffers, spare places reserved, placement,
+                                  scan chains stitched by location, spare modules
+                                  put in and fixed, design repair, setup and hold
+                                  repair
 5_cts        cts.tcl (slice),     clock gates made SLVT like the tree's buffers,
              top/clock_tree.tcl   clock tree, SRAM clock leaves, repair behind the
                                   tree; the top's spine and branches are scripted,
@@ -41,7 +43,8 @@ Checkpoint   Script               Work
 6_route      route.tcl            detailed routing, antenna check, extraction
 6_2_eco      eco.tcl              timing ECO on the routed database
 6_3_slew     eco.tcl              slew rounds on the routed and extracted wires
-final        finish.tcl           fill, final database, netlist and GDS stream
+final        finish.tcl           fill, spare count, final database, netlist and
+                                  GDS stream
 ===========  ===================  ==================================================
 
 ``make route-slice`` stops after detailed routing, and ``make
@@ -52,6 +55,30 @@ layout into ``doc/layout.png``.
 Each stage stops on a fault that a later stage can't mend: an open
 supply pin, overflow after global routing, a router violation or an
 antenna violation after detailed routing.
+
+Spare modules
+-------------
+
+The placement stage puts the spare modules of the plan's chapter
+Floorplan into both levels (``flow/spares.tcl``). It plans the modules on
+the grid that keeps every standard cell within 24 um of a module's centre,
+one module in each link station's region at the top, and reserves each
+module's box with a placement blockage before global placement. After the
+chains are stitched and the incremental placement has run, the blockages
+go, and the modules' cells are put into the reserved places with every
+input, the flops' clock pins too, on the module's tie cells. The first
+detailed placement legalizes them, and the stage then fixes them and
+writes their places to ``reports/spares.txt``, with each module's box in
+``reports/spares_modules.txt``. The gates and ties carry dont_touch, so
+that repair keeps them, and the flops do not, because the tree builder
+stops on a dont_touch flop.
+
+The placement stage and the final stage both read ``reports/spares.txt``
+and stop if a spare cell is missing, has moved, is no longer fixed, or
+has an input off its tie nets. ``make checks-spares`` measures the routed
+layout against the 25 um rule. ``make picture-slice`` and ``make
+picture-top`` mark the modules on ``doc/layout_slice_spares.png`` and
+``doc/layout_spares.png``.
 
 Timing modes in the flow
 ------------------------
