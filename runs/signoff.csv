@@ -4,33 +4,33 @@ omu_slice,bench_descent_contexts,8
 omu_slice,bench_updates_per_kcycle,2230
 omu_slice,bench_window_end_ns,29875
 omu_slice,bench_window_start_ns,7364
-omu_slice,cell_area_um2,7022.62
+omu_slice,cell_area_um2,7110.49
 omu_slice,core_area_um2,24589.1
 omu_slice,die_area_um2,24604.2
 omu_slice,excepted_endpoints,0
 omu_slice,exceptions,2
-omu_slice,hold_slack_ns,0.012922
+omu_slice,hold_slack_ns,0.011624
 omu_slice,period_ns,1.176
-omu_slice,power_mw,29.4975
-omu_slice,setup_slack_ns,0.057809
+omu_slice,power_mw,29.5227
+omu_slice,setup_slack_ns,0.069252
 omu_slice,synth_cells,41388
 omu_slice,timed_endpoints,33439
-omu_slice,wire_length_um,426893
+omu_slice,wire_length_um,434565
 omu_top,bench_cycles,19142
 omu_top,bench_descent_contexts,8
 omu_top,bench_updates_per_kcycle,2230
 omu_top,bench_window_end_ns,29875
 omu_top,bench_window_start_ns,7364
-omu_top,cell_area_um2,6943.52
+omu_top,cell_area_um2,6901.11
 omu_top,core_area_um2,234002
 omu_top,die_area_um2,242662
 omu_top,excepted_endpoints,0
 omu_top,exceptions,2
-omu_top,hold_slack_ns,0.015753
+omu_top,hold_slack_ns,0.014497
 omu_top,period_ns,1.176
-omu_top,power_mw,243.41
-omu_top,setup_slack_ns,0.120252
+omu_top,power_mw,243.597
+omu_top,setup_slack_ns,0.046055
 omu_top,synth_cells,28969
 omu_top,throughput_margin_per_kcycle,230
 omu_top,timed_endpoints,40128
-omu_top,wire_length_um,660060
+omu_top,wire_length_um,659256
