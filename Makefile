@@ -98,6 +98,14 @@ bench:
 # project checks of the targets that sign-off does not measure
 -include flow/checks.mk
 
+# Base of the metal-only fixes
+# A fix starts from the base database of release 1.2, which make rebuilds
+# bit for bit; eco/base.sha256 holds its GDS checksums (r29).
+.PHONY: base-check
+base-check: build/omu_slice/final.gds build/omu_top/final.gds
+	@sha256sum --check eco/base.sha256 && echo "base-check: both levels equal the recorded base" || \
+	  { echo "base-check: the build differs from the recorded base"; exit 1; }
+
 # hand-off views for chip integration
 -include flow/handoff.mk
 

@@ -107,11 +107,9 @@ to the rule either.
 Note that the DEF writer gives ``FIXED`` for the database's ``FIRM``
 status as well, so the check cannot tell the two apart.
 
-The tie rule stands in for the sign-off's constrained check on the spare
-flops, which reports each tied clock pin as a register without a clock
-(listed in ``signoff/pending``). It failed on the first spare layout of
-release 1.2, whose flops' clock pins had been left open (96 pins in the
-slice), and passes since they are tied.
+The tie rule failed on the first spare layout of release 1.2, whose
+flops' clock pins had been left open (96 pins in the slice), and passes
+since they are tied (r29).
 
 Failing inputs
 --------------

@@ -585,7 +585,7 @@ changed.
        any RTL or test change as a patch in ``eco/`` applied to a copy,
        under a sign-off configuration of its own.
      - ``make base-check``, which compares both levels' GDS with the
-       recorded checksums, on the build of a clean checkout (r29)
+       recorded checksums, on the build of a clean checkout (passes, r29)
    * - R20
      - A metal-only stage cannot add hold or slew buffers, yet the router
        also moves neighbours and clock trunks, so a function-neutral patch
@@ -597,7 +597,7 @@ changed.
        special wiring and splices the result back. The clock split and flat
        timing checks run on the result.
      - The trial ECO's run record: rerouted nets, clock split and flat
-       setup and hold against the base (r28)
+       setup and hold against the base (not yet run on the base of r29)
    * - R21
      - Spare gates set dont_touch cannot be rewired, since the tool
        refuses to change a dont_touch instance's connections, as it stops
@@ -607,7 +607,7 @@ changed.
        and ties only. The ECO stage clears dont_touch on the patch's cells
        before it edits them.
      - The trial ECO, which rewires a gate and a flop of a module in each
-       level (r28)
+       level (not yet run on the base of r29)
    * - R22
      - The channel is crowded (about 9.8 um inside its halos). With spares
        placed only where room is left, one station region without a module
@@ -628,12 +628,7 @@ changed.
        after stitching and the incremental placement, fixed after the first
        detailed placement, and the stitcher skips spare names.
      - Scan shift checks of both levels on the new base, with the chain
-       lengths of release 1.1 (r29)
-
-The sign-off's constrained check reports every spare flop's tied clock pin
-as a register without a clock. That is listed as a fault of the command in
-``signoff/pending``, and the spare-distance check, which holds every spare
-input on its module's tie net, stands in for it.
+       lengths of release 1.1 (passes, r29)
 
 Other checks
 ------------

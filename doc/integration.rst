@@ -180,6 +180,47 @@ The drop and power analyses assume 2.0 mW in each of the 32 banks
 (256 x 128) and 0.4 mW in each of the 8 bitmaps (32 x 46), 67.2 mW in all,
 because the SRAMs have no power view.
 
+Spare modules and fixes
+-----------------------
+
+From release 1.2 both levels hold spare modules in their base layers, so
+that a late fix of the logic can be made in the metal and via layers
+alone, without a new placement. A module holds four scan flops
+(``SDFHx1``), four NAND2, four NOR2 and four inverters, two AOI22, two
+OAI22, one XOR2, one XNOR2 and two buffers, all RVT at the x1 drive, with
+a tie-low and a tie-high cell that hold every input. Outputs are open,
+and a spare flop's clock pin is tied low, so the spares are outside the
+clock tree and the scan chains.
+
+=======  ===================================================  =======  ===========
+Level    Where                                                Modules  Area (um2)
+=======  ===================================================  =======  ===========
+slice    north band and both logic columns, every cell        24       84.0
+         within 25 um of a module's centre
+top      logic column, every cell within 25 um of a module's  16       56.0
+         centre
+top      one in each of the 16 link station regions of the    16       56.0
+         central channel
+=======  ===================================================  =======  ===========
+
+The cells are named ``spare_LEVEL_MODULE_KIND`` with an index, for example
+``spare_slice_m07_nand2`` or ``spare_top_st3s_flop0`` (the module of slice
+3's second link station). Each slice instance holds its own 24 modules,
+under the instance's name. A fix of a link stage must be made alike on all
+eight links to keep their equal latency of four cycles, and every station
+has its module for that.
+
+A fix is made on the base database of the release, which make rebuilds
+bit for bit from the release's commit (the GDS checksums are in
+``eco/base.sha256``, and ``make base-check`` compares them). The fix will
+be a patch script in ``eco/NAME/``, with any RTL or testbench change as a
+patch file beside it, applied by a metal-only ECO stage that cuts and joins
+nets on the spares only and routes the touched nets with every other wire
+held. That stage and its sign-off configuration are not yet part of this
+repository. For your integration, a metal-only fix changes the GDS, the
+netlist, the parasitics and the timing views, and keeps the outline and
+the pins of the LEF.
+
 Estimates
 ---------
 

@@ -60,4 +60,7 @@ r26    4e5d0b0  top    RTL bench        \-        \-        \-      \-        \-
 r27    fcfc453  slice  sign-off         +57.8     0         +12.9   0         0     12,778 (52%)   r27_release11_signed_off
 r27    fcfc453  top    sign-off         +120.3    0         +15.8   0         0     \-             r27_release11_signed_off
 r27    fcfc453  both   project checks   +43.1     0         +13.0   \-        \-    \-             r27_release11_signed_off
+r29    1f0fe2d  slice  sign-off         +69.3     0         +11.6   0         0     spares 84      r29_release12_spares
+r29    1f0fe2d  top    sign-off         +46.1     0         +14.5   0         0     spares 112     r29_release12_spares
+r29    1f0fe2d  both   project checks   +51.1     0         +13.0   \-        \-    \-             r29_release12_spares
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -8,11 +8,13 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-Both levels are signed off. Release 1.1 adds a gather of two updates of one leaf group in each slice and a queue of updates for each slice in the top, and meets the throughput goal at 2,230 voxel updates per kcycle against 2,000. One `make signoff` from a clean checkout of commit fcfc453 rebuilt both levels from synthesis to GDS, and the sign-off command gave SIGNOFF PASS for `omu_slice` (28 checks) and for `omu_top` (29 checks, the levels check reading the slice's PASS), in run r27. The project's own checks pass, 7 of 7. The release runs of both levels (`signoff run --release`) on the same layout, at commit 4fa19f5, which adds only the recorded figures, give SIGNOFF PASS for the top and SIGNOFF PASS for the slice, and `make handoff` builds and reads back all 22 views (r27). `signoff/pending` is empty.
+Release 1.2 puts spare modules into the base layers of both levels (24 in the slice, 32 in the top, one in each of the 16 link station regions), with the RTL of df57c06 and the outline of release 1.1. One `make signoff` from a clean checkout of commit 1f0fe2d rebuilt both levels and gave SIGNOFF PASS for `omu_slice` (28 checks) and for `omu_top` (29 checks), with the project's checks 8 of 8, in run r29 (`runs/r29_release12_spares.rst`). A second build of the same commit gave the same GDS at both levels, whose checksums `eco/base.sha256` records (`make base-check`). The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
 
-Nothing is open. Weaknesses that pass but are thin or estimated:
+Open for release 1.2: the release runs (`signoff run --release`) of the top on this layout and `make handoff` from its commit were not run yet, and the slice's release run was started but its result is not recorded here. The metal-only ECO stage and its trial on this base are not yet in the repository. The top's setup slack fell from +120.3 to +46.1 ps against release 1.1, and its cause was not found (r29). Release 1.1 (r27) stays signed off at commit fcfc453.
 
-* The slice's clock tree reaches its latest register at 193.1 ps against the plan's 200 ps, and the slice pins at up to 372.5 ps against 400 ps (r27). The spine's delay moved by up to 15 ps between routings of one design (r16).
+Weaknesses that pass but are thin or estimated:
+
+* The slice's clock tree reaches its latest register at 194.9 ps against the plan's 200 ps, and the slice pins at up to 383.3 ps against 400 ps (r29). The spine's delay moved by up to 15 ps between routings of one design (r16).
 * Synthesis leaves the slice 47 to 89 ps short on paths that placement repairs. The routed slice keeps +57.8 ps of setup (r27).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
 * Five mutants survive the checks, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof (r26): in the top a traverser's z step flag, a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1, and in the slice an intake condition of context 0. The top's control draw keeps four survivors that were not analysed (16 of 20, bar 14).
@@ -26,24 +28,25 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns), one domain | slice +57.8 ps setup and +12.9 ps hold; top +120.3 ps setup and +15.8 ps hold, at sign-off over every mode and corner | r27 fcfc453 |
-| Flat timing of both levels | no negative slack | setup +43.1 ps and hold +13.0 ps at worst, over every mode and corner | r27 fcfc453 |
+| Clock | 850 MHz (1.176 ns), one domain | slice +69.3 ps setup and +11.6 ps hold; top +46.1 ps setup and +14.5 ps hold, at sign-off over every mode and corner | r29 1f0fe2d |
+| Flat timing of both levels | no negative slack | setup +51.1 ps and hold +13.0 ps at worst, over every mode and corner | r29 1f0fe2d |
 | Clock uncertainty | 35 ps setup, 8 ps hold | applied in the constraints of both modes | |
-| Insertion delay, flat over both levels | at most 600 ps | 565.6 ps | r27 fcfc453 |
-| Clock skew, flat | at most 100 ps | 76.9 ps | r27 fcfc453 |
-| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 354.6 to 372.5 ps to the pins, 193.1 ps inside | r27 fcfc453 |
+| Insertion delay, flat over both levels | at most 600 ps | 578.5 ps | r29 1f0fe2d |
+| Clock skew, flat | at most 100 ps | 69.5 ps | r29 1f0fe2d |
+| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 362.3 to 383.3 ps to the pins, 194.9 ps inside | r29 1f0fe2d |
 | Ray input delay | 470 ps | met at the top's sign-off | r27 fcfc453 |
 | Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r27 fcfc453 |
 | Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r27 fcfc453 |
-| Slice utilization | 52% | 52.04% | r27 fcfc453 |
+| Slice utilization | 52% | 52.40% with the spares, 52.06% without | r29 1f0fe2d |
 | Die area goals | slice at most 24,660 um2, die at most 243,110 um2 | 24,604 um2 (180 x 136.69 um) and 242,662 um2 (828 x 293.07 um), pass | r27 fcfc453 |
 | Channels between partitions | at most 12 um | 11.82 um widest | r27 fcfc453 |
 | SLVT share of cells | at most 35% | 2.90% slice, 4.29% top, 3.05% in all | r27 fcfc453 |
-| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.205% on the worst rail, fed at the bump array; 1.613% over both levels | r27 fcfc453 |
+| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.205% on the worst rail, fed at the bump array (r29); 1.613% over both levels (r27) | r29 1f0fe2d, r27 fcfc453 |
 | Slew | 320 ps | slice 231.5 ps, top 298.2 ps at worst | r27 fcfc453 |
 | Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,388 a slice and 28,969 in the top at synthesis | r27 fcfc453 |
-| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r27 fcfc453 |
-| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100%; top 86.7% and 80% | r27 fcfc453 |
+| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r29 1f0fe2d |
+| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100%; top 86.7% and 80% | r29 1f0fe2d |
+| Spare modules | every standard cell within 25 um of a module (top: logic column), one in each station region | slice 24 modules, worst 20.08 um; top 32, worst 22.11 um, 16 of 16 stations | r29 1f0fe2d |
 | Coverage | 90% of lines and branches | slice 99.0% and 98.1%; top 99.3% and 98.5% | r27 fcfc453 |
 
 ## RTL freeze
