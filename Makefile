@@ -42,7 +42,8 @@ all: views-final-slice views-final-top picture-top
 help:
 	@echo "targets: all synth-slice synth-top model bench place-slice place-top route-slice route-top equiv early"
 	@echo "         mutants-slice mutants-top scan-shift-slice scan-shift-top scan-shift-slice-placed"
-	@echo "         scan-shift-top-placed reset-xprop checks ci signoff"
+	@echo "         scan-shift-top-placed reset-xprop checks ci signoff base-check"
+	@echo "         eco-metal-slice eco-metal-top eco-metal-checks (ECO=NAME, a patch in eco/NAME/)"
 
 # check that every tool is installed
 tools-check:
@@ -108,6 +109,9 @@ base-check: build/omu_slice/final.gds build/omu_top/final.gds
 
 # hand-off views for chip integration
 -include flow/handoff.mk
+
+# metal-only ECOs on a base database
+-include flow/eco_metal.mk
 
 # Start the flow from the netlists above
 build/omu_slice/1_floorplan.stamp: $(SLICE_NETLIST)

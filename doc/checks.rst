@@ -116,9 +116,10 @@ Failing inputs
 
 ``make checks-selftest`` runs each check on a bad input and passes only
 when the check fails with the expected miss. The inputs stand in
-``tests/cases/checks``. The flat cases run on the routed views with an SDC
-or a parasitics file that is wrong on purpose, so they need both levels
-routed. The spare case writes its copy of the routed top's DEF with
+``tests/cases/checks``, and the ECO case's in ``tests/cases/eco``. The
+flat cases run on the routed views with an SDC or a parasitics file that
+is wrong on purpose, so they need both levels routed. The spare case
+writes its copy of the routed top's DEF with
 ``tests/cases/checks/cut_spare_module.py`` when it runs, and removes it
 afterwards.
 
@@ -137,4 +138,7 @@ Case                           Bad input
 ``link-latency-short``         a link bench run that expects 3 cycles
 ``spares-station-cut``         the routed top with the module of slice 3's second
                                station taken out
+``eco-held-net-moved``         the ECO stage's comparison of held nets, given a
+                               result in which a held net's wire moved by 36 nm
+                               (``tests/cases/eco``)
 =============================  ======================================================

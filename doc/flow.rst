@@ -133,6 +133,81 @@ the flow with an error, naming the nets, if any net is still over the
 target after its last round. The log lists each round's buffers, the
 nets it routed again and those still over.
 
+Metal-only fixes
+----------------
+
+From release 1.2 a late fix of the logic is made on the base database of
+the release, in the metal and via layers only, with the spare modules'
+cells. The base's RTL and layout scripts stay as they are, so that
+``make`` rebuilds the base bit for bit; ``eco/base.sha256`` holds both
+levels' GDS checksums, and ``make base-check`` compares a build with them.
+A fix is a patch in ``eco/NAME/``: ``omu_slice.tcl`` or ``omu_top.tcl``
+(or both) for the layout, and any RTL or test change as a patch file
+beside them, applied to a copy and never to ``rtl/``.
+
+A patch script calls four procedures of ``flow/eco_metal.tcl``, each on
+cell and net names of the base:
+
+=============================================  ==============================================
+Procedure                                      Change
+=============================================  ==============================================
+``cut_pin CELL PIN``                           takes a pin off its net
+``join_pin CELL PIN NET``                      moves a pin onto a net, new if the name is
+                                               new; a driver may only join an undriven net
+``join_clock FLOP NET``                        joins a flop's clock pin to a leaf net of the
+                                               clock tree, one that clocks registers already
+``join_chain FLOP PREVIOUS NEXT ENABLE NET``   puts a spare flop into a scan chain between
+                                               two neighbours, its scan enable on the named
+                                               net, and its output on a new net
+=============================================  ==============================================
+
+Each procedure clears dont_touch on the cells that it edits, since the
+database refuses to change a dont_touch cell's connections.
+
+``make eco-metal-slice ECO=NAME`` and ``make eco-metal-top ECO=NAME`` run
+the stage in ``build/omu_slice/eco/NAME/`` and ``build/omu_top/eco/NAME/``:
+
+1. ``patched``: checks the base against ``eco/base.sha256`` (a scratch
+   base needs ``ECO_BASE_CHECK=no``), applies the patch to the base's
+   final database, and stops if any cell was added, removed, resized or
+   moved. It takes up the wires of every touched net, removes nets left
+   without pins, writes the scan chain list with any new flop in place,
+   and writes ``patched.v``, the netlist that the patch gives.
+2. ``routed``: a scratch session reads the patched DEF and turns every
+   other net into special wiring with the same shapes, which the router
+   keeps as obstacles, because it moves neighbours and clock trunks of
+   the nets that it routes whatever their status. It routes the touched
+   nets globally and in detail, and stops on any violation.
+3. ``final``: ``flow/eco_splice.py`` puts the touched nets' new wiring
+   into the patched DEF. The final session reads it, sets dont_touch
+   again, stops if a filler would be needed or an antenna is broken, and
+   writes the database, DEF and netlist. ``eco_splice.py compare`` then
+   shows that every other net's pins and wiring, and every cell, pin,
+   region and supply wire, equal the base's, and lists the rerouted nets
+   in ``reports/eco_nets.rpt``. The GDS is streamed as in the base.
+4. The hand-off views: SPEF and timing model of each corner, in a session
+   of its own, and the abstract and SDC, as for the base.
+
+A fix of both levels routes the slice first, and the top reads the
+slice's result with ``ECO_SLICE=build/omu_slice/eco/NAME``. ``make
+eco-metal-checks ECO=NAME`` runs the flat timing and clock split checks
+on the levels that the patch changes, with the base of the other.
+
+The result is signed off by ``signoff/omu_slice_eco.toml`` and
+``signoff/omu_top_eco.toml`` with ``-D patch=NAME``. They hold the
+base's limits, checks and settings, judge the ECO's DEF and GDS, prove
+equivalence against ``patched.v``, and add a frozen check that starts at
+the base's final DEF and keeps its ports, pins, pin order, outline and
+base layers, so that only routing layers and vias may differ. A fix that
+changes the function also needs the RTL patch applied to the copy that
+its design description reads; the trial (r31) changes no function and
+reads the base's RTL.
+
+The trial patches in ``eco/trial/`` route one net through two spare
+inverters and clock a spare flop at a leaf net, loaded from a register's
+output, in each level, and in the slice put that flop into a scan chain.
+Their layouts are not released.
+
 GDS
 ---
 

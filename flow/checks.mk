@@ -137,7 +137,7 @@ checks:
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_CASES := flat-timing-uncertainty flat-timing-missing-spef flat-timing-wrong-spef flat-clock-slice-load \
   utilization-crowded channels-wide thresholds-fast-cells ir-split-over ir-split-not-run link-latency-short \
-  spares-station-cut
+  spares-station-cut eco-held-net-moved
 
 selftest_flat-timing-uncertainty := $(call flat_session,scripts/flat_timing.tcl,func,slow,\
   $(CHECK_CASES)/flat_uncertainty.sdc,$(CHECK_TOP_NETLIST),$(call CHECK_TOP_SPEF,slow),$(call CHECK_SLICE_SPEF,slow),\
@@ -186,6 +186,12 @@ selftest_spares-station-cut := $(PYTHON) $(CHECK_CASES)/cut_spare_module.py $(CH
   --module spare_top_st3s && $(PYTHON) scripts/spare_distance.py top $(SPARES_CUT_DEF) --platform $(CHECKS_KIT_DIR) \
   --lef $(CHECK_SLICE_LEF) --reach $(SPARE_REACH_UM); status=$$?; rm -f $(SPARES_CUT_DEF); exit $$status
 expect_spares-station-cut := MISS  station_3_second holds one module wholly inside it, st3s (found none)
+
+# The ECO stage's comparison of held nets, given a result whose held net has another wire
+selftest_eco-held-net-moved := $(PYTHON) flow/eco_splice.py compare --base tests/cases/eco/base.def \
+  --result tests/cases/eco/held_net_moved.def --nets tests/cases/eco/rerouted_nets.txt \
+  --report $(SELFTEST_DIR)/eco_held_net_moved.rpt
+expect_eco-held-net-moved := FAULT held net held has other wiring
 
 # Run each bad case, which passes only when the check fails on it with the expected miss
 checks-selftest:
