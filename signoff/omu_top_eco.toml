@@ -12,11 +12,12 @@ synth = "build/omu_top/eco/$patch/patched.v"
 def = "build/omu_top/eco/$patch/final.def"
 gds = "build/omu_top/eco/$patch/final.gds"
 
-# base database, of which only the routing layers may change
+# base database, whose cells and places stay, with the layers above the
+# signal routing (M2 to M7), which carry only the supply grid, held whole
 [frozen]
 start = "build/omu_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
