@@ -8,26 +8,31 @@ Version
 -------
 
 =================  ==============================================  ==============================================
-Item               Release 1.1                                     Release 1.0
+Item               Release 1.2                                     Release 1.1
 =================  ==============================================  ==============================================
 Design             ``omu_top`` with eight instances of             the same
                    ``omu_slice``, ASAP7, 850 MHz at the slow
                    corner (SS, 0.63 V, 100 C)
-RTL                commit df57c06's ``rtl/``, with the slice's      commit 4d26ebb's ``rtl/``
-                   gather and the top's update queues
-Outline            slice 180 x 136.69 um, die 828 x 293.07 um      slice 180 x 121.3 um, die 828 x 262.29 um
-Layout commit      fcfc453, built from a clean checkout by         53f1311, built from a clean checkout by
-                   ``make signoff`` (run r27)                      ``make signoff`` (run r17)
-Sign-off           SIGNOFF PASS at both levels (r27)               SIGNOFF PASS at the slice (r17)
-Throughput         2,230 voxel updates per kcycle                  1,598 voxel updates per kcycle
+RTL                commit df57c06's ``rtl/``                       the same
+Outline            slice 180 x 136.69 um, die 828 x 293.07 um      the same
+Spare modules      24 in the slice, 32 in the top (one in each     none
+                   of the 16 link station regions), 26 cells each
+Layout commit      1f0fe2d, built from a clean checkout by         fcfc453, built from a clean checkout by
+                   ``make signoff`` (r29), and again at 40210a7,   ``make signoff`` (run r27)
+                   bit for bit (r30)
+Sign-off           SIGNOFF PASS at both levels, with the release   SIGNOFF PASS at both levels (r27)
+                   bars (r30)
+Throughput         2,230 voxel updates per kcycle                  2,230 voxel updates per kcycle
 =================  ==============================================  ==============================================
 
-Release 1.1 meets the throughput goal. Its slice's gather and the top's
-queues grew the slice from 32,849 to 41,388 cells at synthesis, and at the
-specification's 52% utilization the slice's outline and the die grew with
-it. The specification's die-area goals were moved to that outline, and
-both levels of release 1.1 give SIGNOFF PASS in one clean ``make signoff``
-(r27). Release 1.0 stays rebuildable from commit 53f1311.
+Release 1.2 keeps the RTL, the outline and the function of release 1.1,
+and adds spare modules to the base layers of both levels, so that a late
+fix can be made in the metal and via layers alone (chapter Layout flow,
+Metal-only fixes). Its base layers are rebuilt bit for bit from the
+release's commit, and ``eco/base.sha256`` holds both levels' GDS
+checksums. Release 1.1 stays rebuildable from commit fcfc453, and release
+1.0 (RTL of 4d26ebb, slice 180 x 121.3 um, die 828 x 262.29 um, 1,598
+updates per kcycle) from commit 53f1311.
 
 Sign-off runs
 -------------
@@ -46,11 +51,20 @@ r27        fcfc453     clean ``make signoff``: slice and top SIGNOFF PASS, proje
 r27        4fa19f5     ``--release`` runs: top SIGNOFF PASS (30 checks), slice SIGNOFF
                        PASS (29 checks), record checks pass; ``make handoff``: 22
                        views, every read-back passes, manifest not dirty
+r29        1f0fe2d     release 1.2, clean ``make signoff`` with ``--record``: slice and top
+                       SIGNOFF PASS, project checks 8 of 8, scan chains of release 1.1
+r30        40210a7     release 1.2, clean ``make signoff`` with ``--release`` on another
+                       machine, the same GDS at both levels: slice SIGNOFF PASS (29
+                       checks), top SIGNOFF PASS (30 checks), record checks pass, project
+                       checks 8 of 8; ``make handoff``: 22 views, every read-back passes,
+                       manifest not dirty
 =========  ==========  =====================================================================
 
 Commit 4fa19f5 adds only the figures that the first r27 run recorded, so
-its release runs and hand-off read the same build. The figures in the
-chapters Integration, Bus plan and Port budgets come from r27.
+its release runs and hand-off read the same build. Commit 40210a7 adds to
+1f0fe2d only the figures that r29 recorded, the base checksums, pictures
+and documents, so r30's release runs judged r29's layout. The figures in
+the chapters Integration, Bus plan and Port budgets come from r30.
 
 Hand-off views
 --------------
@@ -140,6 +154,11 @@ Release steps
    that layout.
 5. Run ``signoff run --release`` on each level, and record both verdicts.
 6. Hand over ``build/handoff/`` with its manifest.
+
+For release 1.2, ``make handoff`` ran on the clean checkout of commit
+40210a7 that r30 built, after its release runs. Every read-back passed,
+and the manifest names commit 40210a7, not dirty, with both levels'
+release reports at PASS judging that layout (r30).
 
 For release 1.1, ``make handoff`` ran in 56 s on a clean checkout of
 commit a4348e3, whose layout is that of commit 8613610. Every read-back

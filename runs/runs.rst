@@ -63,4 +63,7 @@ r27    fcfc453  both   project checks   +43.1     0         +13.0   \-        \-
 r29    1f0fe2d  slice  sign-off         +69.3     0         +11.6   0         0     spares 84      r29_release12_spares
 r29    1f0fe2d  top    sign-off         +46.1     0         +14.5   0         0     spares 112     r29_release12_spares
 r29    1f0fe2d  both   project checks   +51.1     0         +13.0   \-        \-    \-             r29_release12_spares
+r30    40210a7  slice  release bars     +69.3     0         +11.6   0         0     as r29         r30_release12_signed_off
+r30    40210a7  top    release bars     +46.1     0         +14.5   0         0     as r29         r30_release12_signed_off
+r30    40210a7  both   project checks   +51.1     0         +13.0   \-        \-    \-             r30_release12_signed_off
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
