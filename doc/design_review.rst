@@ -585,7 +585,9 @@ changed.
        any RTL or test change as a patch in ``eco/`` applied to a copy,
        under a sign-off configuration of its own.
      - ``make base-check``, which compares both levels' GDS with the
-       recorded checksums, on the build of a clean checkout (passes, r29)
+       recorded checksums, on the build of a clean checkout (passes, r29,
+       and on another machine in r30); the ECO stage runs the same
+       comparison before it applies a patch
    * - R20
      - A metal-only stage cannot add hold or slew buffers, yet the router
        also moves neighbours and clock trunks, so a function-neutral patch
@@ -596,8 +598,10 @@ changed.
      - The stage routes the touched nets with every other net held as
        special wiring and splices the result back. The clock split and flat
        timing checks run on the result.
-     - The trial ECO's run record: rerouted nets, clock split and flat
-       setup and hold against the base (not yet run on the base of r29)
+     - The trial ECO of both levels (r31): the comparison with the base
+       shows every held net's wiring unchanged (49,536 slice and 47,512
+       top nets), and flat setup and hold, insertion delay, skew and the
+       clock split equal the base's to 0.1 ps
    * - R21
      - Spare gates set dont_touch cannot be rewired, since the tool
        refuses to change a dont_touch instance's connections, as it stops
@@ -606,8 +610,10 @@ changed.
      - Spares are held by their FIXED status, with dont_touch on the gates
        and ties only. The ECO stage clears dont_touch on the patch's cells
        before it edits them.
-     - The trial ECO, which rewires a gate and a flop of a module in each
-       level (not yet run on the base of r29)
+     - The trial ECO (r31), which rewires two inverters and a flop of a
+       module in each level, clearing dont_touch on the four spare cells
+       that it edits; the frozen check counts no cell added, removed,
+       resized or moved
    * - R22
      - The channel is crowded (about 9.8 um inside its halos). With spares
        placed only where room is left, one station region without a module

@@ -8,12 +8,13 @@ It has one clock, one synchronous reset, 16 scan chains and two supplies.
 This chapter tells you what the block expects from the chip around it and
 what was measured on its layout.
 
-The figures in this chapter come from the layout of commit fcfc453,
-release 1.1, which the whole sign-off runs and the project checks of r27
-read, at 180 x 136.69 um a slice and 828 x 293.07 um for the block. Both
-levels are signed off on that layout (SIGNOFF PASS), and the release runs
-and the hand-off views of r27 were made on it, as the chapter Release
-lists. The measured tables below are written by scripts from that run.
+The figures in this chapter come from the layout of release 1.2, built
+by commit 1f0fe2d (r29) and again, bit for bit, by commit 40210a7, whose
+whole sign-off runs with the release bars and project checks of r30 read
+it, at 180 x 136.69 um a slice and 828 x 293.07 um for the block. Both
+levels are signed off on that layout (SIGNOFF PASS), and the hand-off
+views of r30 were made on it, as the chapter Release lists. The measured
+tables below are written by scripts from that run.
 
 Hand-off views
 --------------
@@ -168,7 +169,7 @@ The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and
 0.75% to the inside of a slice.
 
-The whole sign-off runs of r27 measured these drops, the top's with the
+The whole sign-off runs of r30 measured these drops, the top's with the
 slices' currents and the feed points above, and the slice's with the
 specification's SRAM power of 2.0 mW a bank and 0.4 mW for the bitmap on
 top of the SRAM views' own power. The SRAMs have only a typical view, so
@@ -212,14 +213,24 @@ has its module for that.
 
 A fix is made on the base database of the release, which make rebuilds
 bit for bit from the release's commit (the GDS checksums are in
-``eco/base.sha256``, and ``make base-check`` compares them). The fix will
-be a patch script in ``eco/NAME/``, with any RTL or testbench change as a
-patch file beside it, applied by a metal-only ECO stage that cuts and joins
-nets on the spares only and routes the touched nets with every other wire
-held. That stage and its sign-off configuration are not yet part of this
-repository. For your integration, a metal-only fix changes the GDS, the
-netlist, the parasitics and the timing views, and keeps the outline and
-the pins of the LEF.
+``eco/base.sha256``, and ``make base-check`` compares them). The fix is a
+patch script in ``eco/NAME/``, with any RTL or testbench change as a
+patch file beside it, applied by the metal-only ECO stage (``make
+eco-metal-slice`` and ``make eco-metal-top`` with ``ECO=NAME``). The stage
+cuts and joins pins, joins a spare flop's clock pin to a leaf net of the
+clock tree and its scan pins into a chain, routes only the touched nets
+with every other wire held, and shows by comparison with the base that
+no cell, supply wire or other net changed. The chapter Layout flow
+describes the steps. A trial on both levels of release 1.2, which leaves
+the function as it is, rerouted 8 nets in the slice and 6 in the top and
+left flat timing and the clock split as they were (r31).
+
+For your integration, a metal-only fix changes the GDS, the netlist, the
+parasitics and the timing views, and keeps the outline, the placement and
+the pins of the LEF. A fix of the slice changes all eight instances
+alike. A fix that reroutes a clock leaf can move that leaf's registers by
+a few ps; the stage's flat timing and clock split checks show the moved
+figures before a fix is handed over.
 
 Estimates
 ---------

@@ -66,4 +66,7 @@ r29    1f0fe2d  both   project checks   +51.1     0         +13.0   \-        \-
 r30    40210a7  slice  release bars     +69.3     0         +11.6   0         0     as r29         r30_release12_signed_off
 r30    40210a7  top    release bars     +46.1     0         +14.5   0         0     as r29         r30_release12_signed_off
 r30    40210a7  both   project checks   +51.1     0         +13.0   \-        \-    \-             r30_release12_signed_off
+r31    bd3b38b  slice  ECO trial        +69.3     0         +11.6   0         0     \-             r31_eco_trial
+r31    bd3b38b  top    ECO trial        +46.8     0         +14.5   0         0     \-             r31_eco_trial
+r31    bd3b38b  both   ECO flat checks  +51.1     0         +13.0   \-        \-    \-             r31_eco_trial
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
