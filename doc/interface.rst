@@ -88,15 +88,17 @@ and end in map positions and ``d = e - o``. A ray with ``|d_a| >= 65536``
   ``o_a mod 256`` for a negative step (mod gives 0 to 255).
 * ``M_a`` is the product of ``|d_b|`` over the other two axes ``b`` with
   ``d_b != 0`` (1 if there is none).
-* ``T_a = dist_a * M_a`` and ``D_a = 256 * M_a``. An axis with ``step_a = 0``
-  never steps.
+* ``T_a = dist_a * M_a`` and ``D_a = 256 * M_a``.
+* ``K_a = |floor(e_a / 256) - floor(o_a / 256)|`` is the number of steps
+  that the axis takes.
 
 The walk starts at cell ``c = floor(o / 256)`` and makes
-``N = sum_a |floor(e_a / 256) - floor(o_a / 256)|`` steps. Each step takes
-the axis with the smallest ``T_a`` among the axes that step, with ties
-going to x, then y, then z, moves ``c_a`` by ``step_a`` and adds ``D_a`` to
-``T_a``. The cells visited are the start cell and the cell after each step,
-``N + 1`` cells in all; the last one is the end cell.
+``N = K_x + K_y + K_z`` steps. Each step takes, among the axes that still
+have steps left, the one with the smallest ``T_a``, with ties going to x,
+then y, then z. It moves ``c_a`` by ``step_a`` and adds ``D_a`` to ``T_a``.
+The cells visited are the start cell and the cell after each step,
+``N + 1`` cells in all. The last one, the end cell, is always
+``floor(e / 256)``.
 
 Every visited cell inside the map gets one miss, except the end cell,
 which gets one hit, or nothing when the max range bit is set. Cells
