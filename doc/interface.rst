@@ -6,6 +6,8 @@ Aquamarine-OMU has one clock, ``clk``, and one synchronous reset, ``rst_n``
 ``clk``. A transfer on a valid/ready port happens in a cycle where both
 valid and ready are high. Every output is driven by a register, and
 ``ray_ready`` and ``qry_req_ready`` depend on no input of the same cycle.
+Input bits that the tables below mark unused are ignored, so any value
+may be sent in them.
 
 Top-level ports (``omu_top``)
 -----------------------------
@@ -51,14 +53,14 @@ Ray packets
 =====  ===========  ================================================================
 Kind   Packet       Fields
 =====  ===========  ================================================================
-0      ray          [125] max range, [124:120] zero, [119:100] origin x,
+0      ray          [125] max range, [124:120] unused, [119:100] origin x,
                     [99:80] origin y, [79:60] origin z, [59:40] end x,
                     [39:20] end y, [19:0] end z (world positions)
 1      config       [125:112] hit increment, [111:98] miss increment,
                     [97:84] clamp maximum, [83:70] clamp minimum (signed 14-bit
                     log-odds in 1/256), [69:58] origin x, [57:46] origin y,
-                    [45:34] origin z (signed 12-bit voxels), [33:0] zero
-2      frame end    no fields
+                    [45:34] origin z (signed 12-bit voxels), [33:0] unused
+2      frame end    no fields, [125:0] unused
 3      reserved     accepted and discarded
 =====  ===========  ================================================================
 
@@ -183,9 +185,10 @@ Queries
 ================  =========================================================
 qry_req_data      Field
 ================  =========================================================
-[63]              zero
+[63]              unused
 [62]              status query
 [61:48]           tag, returned in the response
+[47:21]           unused
 [20:14]           map cell z
 [13:7]            map cell y
 [6:0]             map cell x
@@ -194,7 +197,8 @@ qry_req_data      Field
 =================  ========================================================
 qry_rsp_data       Field
 =================  ========================================================
-[63:62]            request bits [63:62]
+[63]               zero
+[62]               status query, as in the request
 [61:48]            tag
 [47:32]            voxel query: the leaf entry that covers the voxel
 [20:0]             voxel query: the request's map cell
@@ -203,10 +207,29 @@ qry_rsp_data       Field
                    (saturating at 31)
 =================  ========================================================
 
-Other bits of the response are zero. Responses return in the order of their requests. A
-query reads the voxel's entry at a fixed latency and is never held back by
-updates, so its order against in-flight updates to the same voxel is free:
-the value returned is the value before or after any of them.
+Other bits of the response are zero.
+
+A query is admitted to its slice, or to every slice for a status query,
+when the last query of the same cycle parity to that slice was admitted at
+least 16 cycles before, a response entry is free and no marker waits to be
+sent. A query admitted in the cycle after its acceptance has its response
+on ``qry_rsp_valid`` 22 cycles after the acceptance, unless an earlier
+response is still waiting to be taken. Responses return in the order of
+their requests. ``qry_rsp_valid`` and ``qry_rsp_data`` stay unchanged until
+the response is taken (``qry_rsp_valid`` and ``qry_rsp_ready`` both high).
+
+The unit has 16 response entries, and a query holds one from its admission
+until its response is taken. With ``qry_rsp_ready`` held low, the port
+therefore takes at most 18 queries (16 admitted and two held at the port)
+and then keeps ``qry_req_ready`` low.
+
+The ray and query ports are not ordered against each other. A query reads
+the voxel's entry at a fixed latency and is never held back by updates, so
+the value it returns may or may not include any update accepted before
+its response. Its order against a pending map clear is free too, so after a
+configuration with a new origin a query can return the old map until the
+clear is applied. Wait for ``stat_idle`` after an origin change before you
+query.
 
 Status and idle
 ---------------
@@ -214,7 +237,9 @@ Status and idle
 ``stat_idle`` is high when the ray path and every update queue are empty,
 no request is in any link and every slice is idle (no window entry, no
 active context). Once every frame-end marker sent has retired,
-``stat_idle`` can rise.
+``stat_idle`` can rise. It is low from the second cycle after any packet
+is accepted, so in the first cycle after the acceptance it still shows the
+state before the packet.
 ``stat_map_full`` is set when any slice drops an update and is cleared
 only by reset or a map clear.
 
@@ -225,20 +250,27 @@ idle                   ``stat_idle``              not sticky
 map full (any slice)   ``stat_map_full``          reset or map clear
 slice ``k`` map full   status response [6k+5]     reset or map clear
 slice ``k`` drops      status response            reset or map clear
-                       [6k+4:6k], saturating
+                       [6k+4:6k], one for each
+                       dropped window entry (two
+                       for a gather), saturating
                        at 31
 =====================  =========================  ==============================
 
 Reset
 -----
 
-While ``rst_n`` is low, and until every slice has written its free
-bitmap after reset, ``ray_ready`` and ``qry_req_ready`` are low and
-``qry_rsp_valid`` is low. Reset clears the map to unknown, restores the
-default configuration, drops every packet, update and query in flight,
-empties the update queues and clears the status. The reset reaches all
-eight slices through the same number of stages as the request link, so
-every slice leaves reset on the same cycle.
+``ray_ready``, ``qry_req_ready`` and ``qry_rsp_valid`` are registers, and
+they fall at the first clock edge that samples ``rst_n`` low. They can
+therefore still be high in the first cycle in which ``rst_n`` is low, and
+a packet or query offered in that cycle is dropped with everything else in
+flight. They stay
+low until every slice has written its free bitmap after reset. Reset
+clears the map to unknown, restores the default configuration, drops every
+packet, update and query in flight, empties the update queues and clears
+the status. The reset reaches all eight slices through the same number of
+stages as the request link, so every slice leaves reset on the same cycle.
+A slice registers its ``rst_n`` and then ``rsp_ready``, so ``rsp_ready``
+falls two cycles after the slice's ``rst_n``.
 
 A configuration whose origin differs from the one in force drains the
 unit, update queues included, then clears the map as a reset does, keeping
@@ -270,12 +302,15 @@ Kind      Lane     Payload
 ========  =======  ==========================================================
 
 Every update and marker takes one credit of the slice's coalescing window
-(24 entries); queries take none. A marker goes to every slice in the same
-cycle and only in a cycle with no update, once every update granted before
-it has left the crossbar's update queues. A query goes into lane 0 in the
-cycle it is admitted, beside at most one update in lane 1. From the
-crossbar output register to the slice's input queue takes exactly 4 cycles
-for every slice.
+(24 entries), and queries take none. A marker goes to every slice in the
+same cycle and only in a cycle with no update, once every update granted
+before it has left the crossbar's update queues. A frame-end marker
+carries the configuration in force in its increment and limit fields, and
+the slice ignores them. The top sends a query only in lane 0, beside at
+most one update in lane 1, and two queries of one cycle parity reach a
+slice at least 16 cycles apart, by the top's admission rule (see Queries).
+From the crossbar output register to the slice's input queue takes exactly
+4 cycles for every slice.
 
 Response link (``rsp_``, slice to top)
 --------------------------------------
@@ -291,9 +326,15 @@ rsp_idle       1     No window entry and no active context
 rsp_map_full   1     Sticky map-full flag
 =============  ====  ==================================================
 
-A query lane that reaches the slice input register in cycle ``t`` is
-answered on ``rsp_valid`` at the slice's pins in cycle ``t + 12``. From
-the slice output register to the response merge takes exactly 4 cycles.
+A query lane at the slice's pins in cycle ``t`` is held by the slice's
+input register in cycle ``t + 1`` and answered on ``rsp_valid`` in cycle
+``t + 13``. From the slice output register to the response merge takes
+exactly 4 cycles.
+
+``rsp_idle`` is low from the second cycle after an update or marker lane
+is at the slice's pins. ``rsp_ready`` is also low for 32 cycles while a
+map clear rewrites the bitmap, and the slice still takes lanes
+within its credits meanwhile.
 
 Updates inside a slice
 ----------------------
@@ -316,7 +357,7 @@ when these hold:
 
 * The unit is idle when the traffic starts.
 * Both slices have taken the same traffic, moved the same way, since the
-  last reset or map clear.
+  last reset. A map clear sent to both slices is part of that traffic.
 * The first packet is offered on the same phase of four cycles after the
   reset release, which puts the crossbar's arbitration in the same state.
 

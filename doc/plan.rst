@@ -160,8 +160,8 @@ query port. The response carries the request's tag and the leaf entry
 that covers the voxel, so an unobserved voxel reads 0x0000. A status query
 returns each slice's map-full flag and drop count instead.
 
-A query lane that reaches a slice's input register is answered at the
-slice's pins exactly 12 cycles later, for voxel and status queries alike,
+A query lane at a slice's pins in cycle ``t`` is answered at the slice's
+pins in cycle ``t + 13``, for voxel and status queries alike,
 and responses return in the order of their requests. Queries take the
 first bank slot in the slice and are never held back by updates, so the
 value returned for a voxel with updates in flight is the value before or
@@ -231,11 +231,13 @@ link, so all eight slices and the top leave reset on the same cycle.
 Reset clears the map to unknown, restores the default configuration, drops
 every packet, update and query in flight, empties the update queues and
 clears the status. After reset, each slice writes its free bitmap (32
-words) and only then raises ``rsp_ready``. ``ray_ready`` and
-``qry_req_ready`` are low from the first cycle of reset until every slice
-is ready, and ``qry_rsp_valid`` is low meanwhile. No port accepts a
-transfer while the logic behind it is in reset. Wait for ``ray_ready``
-rather than count cycles.
+words) and only then raises ``rsp_ready``. ``ray_ready``,
+``qry_req_ready`` and ``qry_rsp_valid`` fall at the first clock edge that
+samples ``rst_n`` low and stay low until every slice is ready. The logic
+behind each port enters reset at that edge, and no port accepts a transfer
+while it is in reset. A packet or query offered in the first cycle of
+reset, while the ready outputs are still high, is dropped with everything
+else in flight. Wait for ``ray_ready`` rather than count cycles.
 
 A configuration with a new origin drains the unit, every update queue
 included, and then clears the map as a reset does, keeping the new
@@ -250,10 +252,12 @@ voxel updated in an untouched 16-voxel cube needs four new groups, one for each
 level below the root, so a slice can hold about 1,024 / 4 = 256 such
 isolated voxels, and many more where updates share their upper groups.
 
-A split that cannot reserve every group it needs allocates none. The
-update is dropped, the slice's sticky map-full flag is set and its drop
-count rises (it saturates at 31). ``stat_map_full`` is high while any
-slice's flag is set. Only reset or a map clear clears the flags and counts.
+A split that cannot reserve every group it needs allocates none. Its
+window entry is dropped, two entries for a gather, and an entry can hold
+several merged updates of one voxel. The slice's sticky map-full flag is
+set, and its drop count rises by one for each dropped entry (it saturates
+at 31). ``stat_map_full`` is high while any slice's flag is set. Only reset
+or a map clear clears the flags and counts.
 A status query returns each slice's flag and drop count.
 
 The sustained workload must stay below about 900 groups in any slice, by
@@ -279,7 +283,7 @@ Unit                 Job
                      two to one slice, merges updates to one voxel and keeps
                      a credit count per slice
 ``omu_slice_queue``  Queue of ``SLICE_QUEUE_DEPTH`` updates for one slice
-                     (8), between the crossbar's lane select and its output
+                     (16), between the crossbar's lane select and its output
                      register
 ``omu_link_stage``   Register station of a request or response link
 ``omu_qry``          Admits queries through a skid register, routes them,
