@@ -366,10 +366,40 @@ reaches. With its 8 descent contexts the design's target is 2.0 updates a
 cycle, 2,000 per kcycle.
 
 The workload run measures it on frames of depth rays from a moving sensor
-in a synthetic room. The window starts at the first ray of the second
-frame and ends when ``stat_idle`` rises after the last frame. The count is
-the reference model's number of updates emitted by the traversers in that
-window, so updates that coalescing merges still count. The run prints ``FIGURE
+in a synthetic room, which the reference model's case generator writes
+(``model/make_cases.py``, case workload). Positions are in voxels of the
+map, and the configuration is the one after reset.
+
+================  ============================================================
+Workload          Value
+================  ============================================================
+frames            8, each closed by a frame-end packet
+rays per frame    120, a grid of 12 columns by 10 rows over the field of
+                  view, one ray at the centre of each grid cell
+field of view     60 degrees wide and 45 degrees high, pitch 0
+sensor            starts at (63.3, 63.6, 31.6), next to the corner where the
+                  eight slices meet, with a yaw of -2.0 degrees (looking
+                  along +x), and moves by (0.2, 0.12, 0.08) and turns by
+                  +0.5 degrees each frame
+ray length        to the first surface of the room or a box, plus 0.3
+max range         a ray whose surface lies beyond 52 voxels ends at 52 voxels
+                  with the max range bit set
+room              the inside of the box from (4, 16, 4) to (108, 112, 60)
+boxes             six solid boxes, from (84, 70, 4) to (92, 78, 20),
+                  (96, 44, 4) to (102, 54, 30), (78, 40, 4) to (83, 46, 16),
+                  (98, 76, 40) to (104, 86, 52), (76, 66, 4) to (79, 70, 36)
+                  and (72, 52, 4) to (77, 58, 22)
+direction jitter  uniform within +-0.004 rad, drawn for the azimuth and then
+                  the elevation of each ray, row by row, from Python's
+                  ``random.Random(11)``
+end points        rounded to 1/256 voxel
+stream            packets offered in every cycle, no query during the frames
+================  ============================================================
+
+The window starts at the first ray of the second frame and ends when
+``stat_idle`` rises after the last frame. The count is the reference
+model's number of updates emitted by the traversers in that window, so
+updates that coalescing merges still count. The run prints ``FIGURE
 updates_per_kcycle N`` (1,000 times the count over the window's cycles)
 and ``FIGURE descent_contexts N``, and sign-off holds the first to at least
 ``1000 + 125 x min(C, 16)``.
