@@ -52,7 +52,8 @@ launching register is clocked as the section Clock asks.
 Outline and pins
 ----------------
 
-The block is 828 x 266.61 um, and each slice 180 x 123.46 um. Its abstract closes every routing layer from M1
+The block's and the slice's outlines are those of the specification's
+section Floorplan. The block's abstract closes every routing layer from M1
 to M9 over the whole outline, so you route nothing across it. Inside, the
 slices route on M1 to M5, and the top owns M6 and M7 over the slices. The
 slice's abstract closes only M1 to M5, and the read-back of the hand-off
@@ -114,9 +115,9 @@ your chip times the ports as sign-off did.
 
 The specification caps the insertion delay at 600 ps and the skew at
 100 ps over both levels, and the flat figures meet it. The plan splits the
-cap into 400 ps to the slice clock pins and 200 ps inside a slice. The top
-reaches the pins at 346.6 to 372.4 ps, and the slices' trees take 183.3 to
-184.0 ps to their latest sink, so both parts keep within their shares.
+cap into 400 ps to the slice clock pins and 200 ps inside a slice, and the
+table's figures from ``clk`` to the slice clock pins and inside each slice
+keep within these shares.
 
 Reset
 -----
@@ -128,10 +129,11 @@ to every slice through as many stages as the request link, so all eight
 slices and the top leave reset on the same cycle.
 
 Reset clears the map to unknown, restores the default configuration, drops
-everything in flight and clears the status. During reset, and after it
-until every slice has rewritten its free bitmap, ``ray_ready`` and
-``qry_req_ready`` are low and ``qry_rsp_valid`` is low. Wait for the ready
-outputs to rise rather than counting cycles.
+everything in flight and clears the status. ``ray_ready``,
+``qry_req_ready`` and ``qry_rsp_valid`` fall at the first clock edge that
+samples ``rst_n`` low, as the chapter Interface, section Reset, describes,
+and stay low until every slice has rewritten its free bitmap. Wait for the
+ready outputs to rise rather than counting cycles.
 
 Scan
 ----
@@ -159,10 +161,10 @@ block's supply pins.
 The block expects your bump array over it, one bump per rail every 50 um
 along each M9 strap, with the VSS bumps 25 um from the VDD ones, and feed
 points every 4 um along the strap under each 16 um bump pad. The M8
-straps of each rail run under its own bump rows. On the 266.61 um height
-that gives each VDD strap six bump rows, the outer two cut by the core's
-edges, and each VSS strap five. ``make bump-sources`` writes these points
-from the routed top into the top's sign-off configuration, and the top's
+straps of each rail run under its own bump rows. Over the core's height
+that gives each strap six bump rows of its rail, and the core's edges cut
+the southernmost VDD row and the northernmost VSS row. ``make
+bump-sources`` writes these points from the routed top into the top's sign-off configuration, and the top's
 sign-off first checks that they match the layout. Sign-off feeds the grid at exactly these points.
 
 The static drop is limited to 2.5% of 0.63 V per rail, and the levels'

@@ -474,7 +474,7 @@ level and flat across both.
 Floorplan
 ---------
 
-The die is a rectangle of about 3.2 to 1, with the top's logic at the
+The die is a rectangle of about 2.8 to 1, with the top's logic at the
 west end and the slices in two rows of four east of it. All top pins are
 on the west edge, where the depth front-end and the fabric bridge abut.
 
@@ -549,13 +549,13 @@ allocator, bitmap and the link pins. The bitmap stands 6 um above the
 banks, since a gap of one 3 um halo left the router shorts between its
 south-west corner and the pin edge of the bank below.
 
-The die's arithmetic is given with the table above, and the die is 3.1
-to 1. The top's own logic synthesized to 20,584 cells and 3,132 um2. As
-placed, its cells, port buffers and taps take 3,120 um2, 23.2% of its
-52 x 258.9 = 13,464 um2 column (r21), well under the placement density of
-60%. The rest is left for the wide ray and query buses at the west edge,
-for hold buffers and for later logic. The floorplan check prints the
-column's placed utilization and fails above the placement density.
+The die's arithmetic is given with the table above. The top's own logic
+synthesized to 20,584 cells and 3,132 um2. As placed, its cells, port
+buffers and taps take 3,120 um2, 23.2% of its 52 x 258.9 = 13,464 um2
+column (r21), well under the placement density of 60%. The rest is left
+for the wide ray and query buses at the west edge, for hold buffers and
+for later logic. The floorplan check prints the column's placed
+utilization and fails above the placement density.
 
 Slice inside
 ~~~~~~~~~~~~
