@@ -18,8 +18,9 @@ set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Hold scan_en high, because this mode times the shift through every chain
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that setup and hold from it into every scan enable, clock gate
+# test enable and SRAM chip enable are timed against its 2.0 ns budget. The shift through
+# every chain is timed as well, and so are the func paths, at this mode's period.
 
 # port drivers and loads
 # Views for the top are written without drivers, or every arc would carry the driver's delay.

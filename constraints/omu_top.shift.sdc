@@ -13,8 +13,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan_en high, because this mode times the shift through every chain
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that setup and hold from it into every scan enable, clock gate
+# test enable and SRAM chip enable are timed against its 2.0 ns budget. The shift through
+# every chain is timed as well, and so are the func paths, at this mode's period.
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -45,9 +45,18 @@ Flat timing
 Each flat session links the top's routed netlist over the slice's routed
 netlist, reads the slice's extracted parasitics under each of the eight
 instances and the top's own, and applies the top's SDC of the mode with
-propagated clocks. One corner is loaded in a session. The session stops if
-a reading step warns, if a slice is not linked to its netlist, or if any
-driver with a load lacks parasitics.
+propagated clocks. The top's SDC derates every cell by 5%. The session adds
+the 10% derate of each slice's SDC to the 40 SRAMs, because their only
+timing view is typical, and stops if it does not find exactly 40. One corner
+is loaded in a session. The session stops if a reading step warns, if a
+slice is not linked to its netlist, or if any driver with a load lacks
+parasitics.
+
+In ``shift`` mode, ``scan_en`` is free and enters at its 2.0 ns budget. The
+session times it from the port into every scan enable, clock gate test
+enable and SRAM chip enable, and reports the worst setup and hold slack of
+those paths and the settle time, which runs from the port to the latest
+arrival among the 5,000 worst setup paths.
 
 The report gives the worst setup and hold slack and the total negative
 slack of the paths that end in each slice, in the top's own logic and at
@@ -121,7 +130,7 @@ flat cases run on the routed views with an SDC or a parasitics file that
 is wrong on purpose, so they need both levels routed. The spare case
 writes its copy of the routed top's DEF with
 ``tests/cases/checks/cut_spare_module.py`` when it runs, and removes it
-afterwards.
+afterwards, as the SRAM case does with its copy of the slice netlist.
 
 =============================  ======================================================
 Case                           Bad input
@@ -129,6 +138,9 @@ Case                           Bad input
 ``flat-timing-uncertainty``    400 ps of setup and 150 ps of hold uncertainty
 ``flat-timing-missing-spef``   a slice parasitics file that does not exist
 ``flat-timing-wrong-spef``     the slice's parasitics given as the top's
+``flat-timing-no-srams``       the routed slice netlist with each SRAM replaced by an
+                               empty module that drives its outputs low, written by
+                               ``tests/cases/checks/drop_srams.py``
 ``flat-clock-slice-load``      300 fF more on the clock pin of a far slice
 ``utilization-crowded``        a small core filled to 78%
 ``channels-wide``              the east column moved 8 um further east

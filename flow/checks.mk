@@ -135,7 +135,8 @@ checks:
 
 # Bad inputs: each case must fail and print its miss
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
-SELFTEST_CASES := flat-timing-uncertainty flat-timing-missing-spef flat-timing-wrong-spef flat-clock-slice-load \
+SELFTEST_CASES := flat-timing-uncertainty flat-timing-missing-spef flat-timing-wrong-spef flat-timing-no-srams \
+  flat-clock-slice-load \
   utilization-crowded channels-wide thresholds-fast-cells ir-split-over ir-split-not-run link-latency-short \
   spares-station-cut eco-held-net-moved
 
@@ -151,6 +152,16 @@ expect_flat-timing-missing-spef := FAIL, cannot read $(CHECK_CASES)/missing.spef
 selftest_flat-timing-wrong-spef := $(call flat_session,scripts/flat_timing.tcl,func,slow,constraints/omu_top.func.sdc,\
   $(CHECK_TOP_NETLIST),$(call CHECK_SLICE_SPEF,slow),$(call CHECK_SLICE_SPEF,slow),$(SELFTEST_DIR)/flat_timing.rpt)
 expect_flat-timing-wrong-spef := FAIL, read_spef gave
+
+# The slice netlist with empty modules for its SRAMs, which would leave their derate out
+SRAMLESS_SLICE_NETLIST := $(SELFTEST_DIR)/slice_without_srams.v
+selftest_flat-timing-no-srams := $(PYTHON) $(CHECK_CASES)/drop_srams.py $(CHECK_SLICE_NETLIST) $(SRAMLESS_SLICE_NETLIST) \
+  --liberty $(CHECKS_KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(CHECKS_KIT_DIR)/lib/NLDM/fakeram_32x46.lib \
+  && $(subst FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST),FLAT_SLICE_NETLIST=$(SRAMLESS_SLICE_NETLIST),\
+  $(call flat_session,scripts/flat_timing.tcl,func,slow,constraints/omu_top.func.sdc,$(CHECK_TOP_NETLIST),\
+  $(call CHECK_TOP_SPEF,slow),$(call CHECK_SLICE_SPEF,slow),$(SELFTEST_DIR)/flat_timing.rpt)); \
+  status=$$?; rm -f $(SRAMLESS_SLICE_NETLIST); exit $$status
+expect_flat-timing-no-srams := FAIL, found 0 SRAM instances to derate, expected 40
 
 selftest_flat-clock-slice-load := $(call flat_session,scripts/flat_clock.tcl,func,slow,\
   $(CHECK_CASES)/flat_slice_clock_load.sdc,$(CHECK_TOP_NETLIST),$(call CHECK_TOP_SPEF,slow),\

@@ -91,12 +91,19 @@ foreach slice $slices {
   }
 }
 
+# Find the SRAMs, five in each slice, which take their own derate below
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
+set sram_count [expr {5 * [llength $slices]}]
+if {[llength $sram_cells] != $sram_count} {
+  fail "found [llength $sram_cells] SRAM instances to derate, expected $sram_count"
+}
+
 # Allow empty boxes only for cells without logic, which have no Liberty view
 set references {}
 set leaf_count 0
 foreach cell [get_cells -hierarchical *] {
-  dict set references [get_property $cell ref_name] 1
   if {![get_property $cell is_hierarchical]} {
+    dict set references [get_property $cell ref_name] 1
     incr leaf_count
   }
 }
@@ -126,6 +133,12 @@ unset -nocomplain ::env(SDC_SCAN_ENABLE_FREE)
 unset -nocomplain ::env(SDC_NO_PORT_DRIVERS)
 read_step [list read_sdc $sdc]
 set_propagated_clock [all_clocks]
+
+# Derate the SRAMs by 10%, as each slice's SDC does, because their only timing view is typical
+# The top's SDC holds no such line, since the top alone reads the slices as timing views.
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+puts "$check_name: SRAM derate of 10% on [llength $sram_cells] instances"
 
 # Read the top's parasitics again, because loads set by the SDC after a SPEF
 # are timed wrongly until it is read again

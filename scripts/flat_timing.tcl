@@ -132,6 +132,56 @@ foreach slice $slices {
   append crossing "$row |\n"
 }
 puts -nonewline $crossing
+# Time scan_en from its port to the pins it reaches, in shift mode, where it is free
+# Its settle time runs from the port to the latest arrival at the ends of its worst paths,
+# which are the scan enables, clock gate test enables and SRAM chip enables.
+proc pin_arrival {pin delay} {
+  set rise [get_property $pin arrival_${delay}_rise]
+  set fall [get_property $pin arrival_${delay}_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    fail "arrival at [get_full_name $pin] is unreadable ($rise, $fall)"
+  }
+  return [expr {$delay eq "max" ? max($rise, $fall) : min($rise, $fall)}]
+}
+
+if {$mode eq "shift"} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable] != 1} {
+    fail "no scan_en port"
+  }
+  foreach {side delay} {setup max hold min} {
+    set ends [find_timing_paths -from $scan_enable -path_delay $delay -group_path_count 5000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      puts "$check_name: MISS, no $side path starts at scan_en"
+      incr misses
+      continue
+    }
+    set start [pin_arrival $scan_enable $delay]
+    set scan_worst($side) ""
+    set scan_settle($side) ""
+    foreach path_end $ends {
+      set slack [get_property $path_end slack]
+      set delay_ps [expr {[pin_arrival [get_property $path_end endpoint] $delay] - $start}]
+      if {$scan_worst($side) eq "" || $slack < $scan_worst($side)} {
+        set scan_worst($side) $slack
+      }
+      if {$scan_settle($side) eq "" || ($delay eq "max" && $delay_ps > $scan_settle($side))
+          || ($delay eq "min" && $delay_ps < $scan_settle($side))} {
+        set scan_settle($side) $delay_ps
+      }
+    }
+    puts [format "$check_name: scan_en %s, %d paths, worst slack %.1f ps, %s delay from the port %.1f ps" \
+      $side [llength $ends] $scan_worst($side) [expr {$delay eq "max" ? "longest" : "shortest"}] $scan_settle($side)]
+    if {$scan_worst($side) < 0} {
+      puts [format "$check_name: MISS, %s slack %.1f ps from scan_en" $side $scan_worst($side)]
+      incr misses
+    }
+  }
+  if {[info exists scan_settle(setup)]} {
+    puts [format "FIGURE flat_shift_%s_scan_en_settle_ps %.1f" $corner $scan_settle(setup)]
+  }
+}
+
 puts [format "FIGURE flat_%s_%s_setup_wns_ps %.1f" $mode $corner $all_worst(setup)]
 puts [format "FIGURE flat_%s_%s_setup_tns_ps %.1f" $mode $corner $all_total(setup)]
 puts [format "FIGURE flat_%s_%s_hold_wns_ps %.1f" $mode $corner $all_worst(hold)]
