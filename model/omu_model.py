@@ -141,19 +141,20 @@ def traverse(start, end):
         crossing[axis] = distance * product
         increment[axis] = CELL_UNITS * product
 
-    # walk
+    # walk, each axis only while it has crossings left
     cell = [start[axis] // CELL_UNITS for axis in range(3)]
-    steps = sum(abs(end[axis] // CELL_UNITS - cell[axis]) for axis in range(3))
+    left = [abs(end[axis] // CELL_UNITS - cell[axis]) for axis in range(3)]
     cells = [tuple(cell)]
-    for _ in range(steps):
+    for _ in range(sum(left)):
         chosen = None
         for axis in range(3):
-            if step[axis] == 0:
+            if left[axis] == 0:
                 continue
             if chosen is None or crossing[axis] < crossing[chosen]:
                 chosen = axis
         cell[chosen] += step[chosen]
         crossing[chosen] += increment[chosen]
+        left[chosen] -= 1
         cells.append(tuple(cell))
     return cells
 
@@ -487,7 +488,7 @@ SELFTEST_RAYS = [
         "negative axis ending on a boundary, tie at the end point",
         (1472, 1216, 1792), (1024, 1600, 2048), False,
         [((5, 4, 7), False), ((5, 5, 7), False), ((4, 5, 7), False), ((4, 6, 7), False),
-         ((3, 6, 7), True)],
+         ((4, 6, 8), True)],
     ),
     (
         "start outside the map",
@@ -539,10 +540,6 @@ def geometric_cells(start, end):
             for boundary in range(end[axis] // CELL_UNITS + 1, start[axis] // CELL_UNITS + 1):
                 events.append((Fraction(start[axis] - boundary * CELL_UNITS, -delta), axis, -1))
     events.sort()
-
-    # a negative axis that ends on a boundary crosses it again at t = 1, where the walk may take it
-    if any(end[axis] < start[axis] and end[axis] % CELL_UNITS == 0 for axis in range(3)):
-        return None, False
     cell = [start[axis] // CELL_UNITS for axis in range(3)]
     cells = [tuple(cell)]
     for _, axis, direction in events:

@@ -14,6 +14,7 @@ package top_walk_pkg;
     longint crossing[3];
     longint increment[3];
     longint position_cell[3];
+    longint left[3];
     longint count;
     longint product;
     longint distance;
@@ -54,18 +55,20 @@ package top_walk_pkg;
     for (int a = 0; a < 3; a++) begin
       longint span;
       span = (end_position[a] >>> 8) - position_cell[a];
-      count = count + ((span < 0) ? -span : span);
+      left[a] = (span < 0) ? -span : span;
+      count = count + left[a];
     end
     for (longint n = 0; n <= count; n++) begin
       if (n > 0) begin
         chosen = -1;
         for (int a = 0; a < 3; a++) begin
-          if (step[a] != 0 && (chosen < 0 || crossing[a] < crossing[chosen])) begin
+          if (left[a] != 0 && (chosen < 0 || crossing[a] < crossing[chosen])) begin
             chosen = a;
           end
         end
         position_cell[chosen] = position_cell[chosen] + step[chosen];
         crossing[chosen] = crossing[chosen] + increment[chosen];
+        left[chosen] = left[chosen] - 1;
       end
       in_map = 1'b1;
       for (int a = 0; a < 3; a++) begin
