@@ -20,7 +20,9 @@ module omu_dda
   input  logic signed [9:0]   load_cell_z,
   input  logic [2:0]          load_step_on,
   input  logic [2:0]          load_step_down,
-  input  logic [9:0]          load_steps,
+  input  logic [8:0]          load_count_x,
+  input  logic [8:0]          load_count_y,
+  input  logic [8:0]          load_count_z,
   input  logic                load_max_range,
   output logic                pending_free,
   output logic                idle,
@@ -45,7 +47,9 @@ module omu_dda
   logic signed [9:0]   pending_cell_z;
   logic [2:0]          pending_step_on;
   logic [2:0]          pending_step_down;
-  logic [9:0]          pending_steps;
+  logic [8:0]          pending_count_x;
+  logic [8:0]          pending_count_y;
+  logic [8:0]          pending_count_z;
   logic                pending_max_range;
 
   // active ray
@@ -61,7 +65,9 @@ module omu_dda
   logic signed [9:0]   cell_z;
   logic [2:0]          step_on;
   logic [2:0]          step_down;
-  logic [9:0]          remaining;
+  logic [8:0]          count_x;
+  logic [8:0]          count_y;
+  logic [8:0]          count_z;
   logic                max_range;
   logic                entered;
 
@@ -86,10 +92,14 @@ module omu_dda
   logic finish_after_step;
   logic [2:0] start_axis;
   logic [2:0] next_axis;
+  logic [2:0] final_crossing;
+  logic [2:0] step_on_next;
+  logic one_step_left;
 
   // stepping axis, one copy for each group of state to keep each select's fan-out small; a
   // difference has one copy for its upper part and one for its lower part
   logic [2:0]       axis_for_cell;
+  logic [2:0]       axis_for_count;
   logic [1:0][1:0]  axis_for_xy;
   logic [1:0][1:0]  axis_for_xz;
   logic [1:0][1:0]  axis_for_yz;
@@ -110,7 +120,7 @@ module omu_dda
 
   // classify the current cell
   assign in_map = (cell_x[9:7] == 3'd0) && (cell_y[9:7] == 3'd0) && (cell_z[9:7] == 3'd0);
-  assign last = (remaining == 10'd0);
+  assign last = (step_on == 3'b000);
   assign emit = active && in_map && !(last && max_range);
   assign finish = active && (last || (entered && !in_map));
   assign advance = !emit || update_grant;
@@ -118,8 +128,9 @@ module omu_dda
   assign start = pending_valid && (!active || done);
   assign step = active && !finish && advance;
 
-  // Choose the axis with the smallest crossing, ties to x then y. The choice is made when the
-  // differences are loaded and kept in registers, so the loop's wide selects start at a register.
+  // Choose the axis with the smallest crossing, ties to x then y, among the axes with crossings
+  // left. The choice is made when the differences are loaded and kept in registers, so the loop's
+  // wide selects start at a register.
   function automatic logic [2:0] first_axis(input logic [2:0] on, input logic below_xy, input logic below_xz, input logic below_yz);
     logic [2:0] axis;
     axis[0] = on[0] && (!on[1] || !below_xy) && (!on[2] || !below_xz);
@@ -187,9 +198,18 @@ module omu_dda
   assign cell_y_next = axis_for_cell[1] ? (step_down[1] ? cell_y - 10'sd1 : cell_y + 10'sd1) : cell_y;
   assign cell_z_next = axis_for_cell[2] ? (step_down[2] ? cell_z - 10'sd1 : cell_z + 10'sd1) : cell_z;
 
+  // An axis leaves the choice with the step that takes its last crossing. Its flag is cleared from
+  // its own count and the stepping axis, both registers, so the loop gains no more than the AND
+  // at the choice's input.
+  assign final_crossing = {count_z == 9'd1, count_y == 9'd1, count_x == 9'd1};
+  assign step_on_next = step_on & ~(axis_for_count & final_crossing);
+  assign one_step_left = ((step_on == 3'b001) && final_crossing[0])
+                      || ((step_on == 3'b010) && final_crossing[1])
+                      || ((step_on == 3'b100) && final_crossing[2]);
+
   // choose the first axis of a new ray and the axis after each step
   assign start_axis = first_axis(pending_step_on, pending_diff_xy[17], pending_diff_xz[17], pending_diff_yz[17]);
-  assign next_axis = first_axis(step_on, below_zero(diff_xy_next), below_zero(diff_xz_next), below_zero(diff_yz_next));
+  assign next_axis = first_axis(step_on_next, below_zero(diff_xy_next), below_zero(diff_xz_next), below_zero(diff_yz_next));
 
   // pending ray register
   always_ff @(posedge clk) begin
@@ -220,7 +240,9 @@ module omu_dda
     pending_cell_z <= load_cell_z;
     pending_step_on <= load_step_on;
     pending_step_down <= load_step_down;
-    pending_steps <= load_steps;
+    pending_count_x <= load_count_x;
+    pending_count_y <= load_count_y;
+    pending_count_z <= load_count_z;
     pending_max_range <= load_max_range;
   end
 
@@ -245,7 +267,6 @@ module omu_dda
     magnitude_x <= pending_magnitude_x;
     magnitude_y <= pending_magnitude_y;
     magnitude_z <= pending_magnitude_z;
-    step_on <= pending_step_on;
     step_down <= pending_step_down;
     max_range <= pending_max_range;
   end
@@ -272,7 +293,7 @@ module omu_dda
   assign in_map_after_step = in_map_after(cell_x, axis_for_cell[0], step_down[0])
                           && in_map_after(cell_y, axis_for_cell[1], step_down[1])
                           && in_map_after(cell_z, axis_for_cell[2], step_down[2]);
-  assign finish_after_step = (remaining == 10'd1) || ((entered || in_map) && !in_map_after_step);
+  assign finish_after_step = one_step_left || ((entered || in_map) && !in_map_after_step);
 
   // A clocked walk starts a ray exactly when none is active or the active one finishes. That
   // select is kept in four equal registers, one for each group of walk registers, so no wide fan-out
@@ -280,7 +301,7 @@ module omu_dda
   // select for an advancing walk is worked out first, so the crossbar's grant picks it last.
   always_comb begin
     if (pending_valid && (!active || finish)) begin
-      load_select_advanced = (pending_steps == 10'd0);
+      load_select_advanced = (pending_step_on == 3'b000);
     end else if (active && !finish) begin
       load_select_advanced = finish_after_step;
     end else begin
@@ -311,11 +332,9 @@ module omu_dda
   always_ff @(posedge walk_clk) begin
     if (load_select[1]) begin
       diff_yz <= {pending_diff_yz[17:12], 1'b0, pending_diff_yz[11:6], 1'b0, pending_diff_yz[5:0]};
-      remaining <= pending_steps;
       entered <= 1'b0;
     end else begin
       diff_yz <= diff_yz_next;
-      remaining <= remaining - 10'd1;
       entered <= entered || in_map;
     end
   end
@@ -335,14 +354,24 @@ module omu_dda
   always_ff @(posedge walk_clk) begin
     if (load_select[3]) begin
       axis_for_cell <= start_axis;
+      axis_for_count <= start_axis;
       axis_for_xy <= {2{start_axis[1], start_axis[0]}};
       axis_for_xz <= {2{start_axis[2], start_axis[0]}};
       axis_for_yz <= {2{start_axis[2], start_axis[1]}};
+      step_on <= pending_step_on;
+      count_x <= pending_count_x;
+      count_y <= pending_count_y;
+      count_z <= pending_count_z;
     end else begin
       axis_for_cell <= next_axis;
+      axis_for_count <= next_axis;
       axis_for_xy <= {2{next_axis[1], next_axis[0]}};
       axis_for_xz <= {2{next_axis[2], next_axis[0]}};
       axis_for_yz <= {2{next_axis[2], next_axis[1]}};
+      step_on <= step_on_next;
+      count_x <= count_x - 9'(axis_for_count[0]);
+      count_y <= count_y - 9'(axis_for_count[1]);
+      count_z <= count_z - 9'(axis_for_count[2]);
     end
   end
 

@@ -35,7 +35,9 @@ module omu_ray_setup
   output logic signed [9:0]      out_cell_z,
   output logic [2:0]             out_step_on,
   output logic [2:0]             out_step_down,
-  output logic [9:0]             out_steps,
+  output logic [8:0]             out_count_x,
+  output logic [8:0]             out_count_y,
+  output logic [8:0]             out_count_z,
   output logic                   out_max_range,
   output logic                   empty
 );
@@ -125,7 +127,9 @@ module omu_ray_setup
   logic [15:0]        magnitude_z_3;
   logic [2:0]         step_on_3;
   logic [2:0]         step_down_3;
-  logic [9:0]         steps_3;
+  logic [8:0]         count_x_3;
+  logic [8:0]         count_y_3;
+  logic [8:0]         count_z_3;
   logic signed [9:0]  cell_x_3;
   logic signed [9:0]  cell_y_3;
   logic signed [9:0]  cell_z_3;
@@ -149,7 +153,9 @@ module omu_ray_setup
   logic [15:0]        magnitude_z_4;
   logic [2:0]         step_on_4;
   logic [2:0]         step_down_4;
-  logic [9:0]         steps_4;
+  logic [8:0]         count_x_4;
+  logic [8:0]         count_y_4;
+  logic [8:0]         count_z_4;
   logic signed [9:0]  cell_x_4;
   logic signed [9:0]  cell_y_4;
   logic signed [9:0]  cell_z_4;
@@ -167,7 +173,9 @@ module omu_ray_setup
   logic [15:0]        magnitude_z_5;
   logic [2:0]         step_on_5;
   logic [2:0]         step_down_5;
-  logic [9:0]         steps_5;
+  logic [8:0]         count_x_5;
+  logic [8:0]         count_y_5;
+  logic [8:0]         count_z_5;
   logic signed [9:0]  cell_x_5;
   logic signed [9:0]  cell_y_5;
   logic signed [9:0]  cell_z_5;
@@ -284,7 +292,7 @@ module omu_ray_setup
     magnitude_x_2 <= absolute_x[15:0];
     magnitude_y_2 <= absolute_y[15:0];
     magnitude_z_2 <= absolute_z[15:0];
-    step_on_2 <= {absolute_z != 21'd0, absolute_y != 21'd0, absolute_x != 21'd0};
+    step_on_2 <= {end_cell_z_1 != start_cell_z, end_cell_y_1 != start_cell_y, end_cell_x_1 != start_cell_x};
     step_down_2 <= {delta_z_1[20], delta_y_1[20], delta_x_1[20]};
     distance_x_2 <= delta_x_1[20] ? {1'b0, start_x_1[7:0]} : 9'd256 - {1'b0, start_x_1[7:0]};
     distance_y_2 <= delta_y_1[20] ? {1'b0, start_y_1[7:0]} : 9'd256 - {1'b0, start_y_1[7:0]};
@@ -360,7 +368,9 @@ module omu_ray_setup
     magnitude_z_3 <= magnitude_z_2;
     step_on_3 <= step_on_2;
     step_down_3 <= step_down_2;
-    steps_3 <= 10'(count_x_2) + 10'(count_y_2) + 10'(count_z_2);
+    count_x_3 <= count_x_2;
+    count_y_3 <= count_y_2;
+    count_z_3 <= count_z_2;
     cell_x_3 <= cell_x_2;
     cell_y_3 <= cell_y_2;
     cell_z_3 <= cell_z_2;
@@ -394,7 +404,9 @@ module omu_ray_setup
     magnitude_z_4 <= magnitude_z_3;
     step_on_4 <= step_on_3;
     step_down_4 <= step_down_3;
-    steps_4 <= steps_3;
+    count_x_4 <= count_x_3;
+    count_y_4 <= count_y_3;
+    count_z_4 <= count_z_3;
     cell_x_4 <= cell_x_3;
     cell_y_4 <= cell_y_3;
     cell_z_4 <= cell_z_3;
@@ -423,7 +435,9 @@ module omu_ray_setup
     magnitude_z_5 <= magnitude_z_4;
     step_on_5 <= step_on_4;
     step_down_5 <= step_down_4;
-    steps_5 <= steps_4;
+    count_x_5 <= count_x_4;
+    count_y_5 <= count_y_4;
+    count_z_5 <= count_z_4;
     cell_x_5 <= cell_x_4;
     cell_y_5 <= cell_y_4;
     cell_z_5 <= cell_z_4;
@@ -447,7 +461,9 @@ module omu_ray_setup
   assign out_cell_z = cell_z_5;
   assign out_step_on = step_on_5;
   assign out_step_down = step_down_5;
-  assign out_steps = steps_5;
+  assign out_count_x = count_x_5;
+  assign out_count_y = count_y_5;
+  assign out_count_z = count_z_5;
   assign out_max_range = max_range_5;
   assign empty = !(valid_1 || valid_2 || valid_3 || valid_4 || valid_5);
 

@@ -69,7 +69,9 @@ module omu_top
   logic signed [9:0]      setup_cell_z;
   logic [2:0]             setup_step_on;
   logic [2:0]             setup_step_down;
-  logic [9:0]             setup_steps;
+  logic [8:0]             setup_count_x;
+  logic [8:0]             setup_count_y;
+  logic [8:0]             setup_count_z;
   logic                   setup_max_range;
   logic                   setup_empty;
   logic                   traversers_idle;
@@ -198,7 +200,9 @@ module omu_top
     .out_cell_z      (setup_cell_z),
     .out_step_on     (setup_step_on),
     .out_step_down   (setup_step_down),
-    .out_steps       (setup_steps),
+    .out_count_x     (setup_count_x),
+    .out_count_y     (setup_count_y),
+    .out_count_z     (setup_count_z),
     .out_max_range   (setup_max_range),
     .empty           (setup_empty)
   );
@@ -219,7 +223,9 @@ module omu_top
     .load_cell_z     (setup_cell_z),
     .load_step_on    (setup_step_on),
     .load_step_down  (setup_step_down),
-    .load_steps      (setup_steps),
+    .load_count_x    (setup_count_x),
+    .load_count_y    (setup_count_y),
+    .load_count_z    (setup_count_z),
     .load_max_range  (setup_max_range),
     .pending_free    (traverser_free[0]),
     .idle            (traverser_idle[0]),
@@ -245,7 +251,9 @@ module omu_top
     .load_cell_z     (setup_cell_z),
     .load_step_on    (setup_step_on),
     .load_step_down  (setup_step_down),
-    .load_steps      (setup_steps),
+    .load_count_x    (setup_count_x),
+    .load_count_y    (setup_count_y),
+    .load_count_z    (setup_count_z),
     .load_max_range  (setup_max_range),
     .pending_free    (traverser_free[1]),
     .idle            (traverser_idle[1]),
@@ -271,7 +279,9 @@ module omu_top
     .load_cell_z     (setup_cell_z),
     .load_step_on    (setup_step_on),
     .load_step_down  (setup_step_down),
-    .load_steps      (setup_steps),
+    .load_count_x    (setup_count_x),
+    .load_count_y    (setup_count_y),
+    .load_count_z    (setup_count_z),
     .load_max_range  (setup_max_range),
     .pending_free    (traverser_free[2]),
     .idle            (traverser_idle[2]),
@@ -297,7 +307,9 @@ module omu_top
     .load_cell_z     (setup_cell_z),
     .load_step_on    (setup_step_on),
     .load_step_down  (setup_step_down),
-    .load_steps      (setup_steps),
+    .load_count_x    (setup_count_x),
+    .load_count_y    (setup_count_y),
+    .load_count_z    (setup_count_z),
     .load_max_range  (setup_max_range),
     .pending_free    (traverser_free[3]),
     .idle            (traverser_idle[3]),

@@ -31,7 +31,9 @@ module top_dda_tb;
   logic signed [9:0]      cell_z;
   logic [2:0]             step_on;
   logic [2:0]             step_down;
-  logic [9:0]             steps;
+  logic [8:0]             count_x;
+  logic [8:0]             count_y;
+  logic [8:0]             count_z;
   logic                   max_range;
   logic                   setup_empty;
 
@@ -101,7 +103,9 @@ module top_dda_tb;
     .out_cell_z      (cell_z),
     .out_step_on     (step_on),
     .out_step_down   (step_down),
-    .out_steps       (steps),
+    .out_count_x     (count_x),
+    .out_count_y     (count_y),
+    .out_count_z     (count_z),
     .out_max_range   (max_range),
     .empty           (setup_empty)
   );
@@ -123,7 +127,9 @@ module top_dda_tb;
       .load_cell_z     (cell_z),
       .load_step_on    (step_on),
       .load_step_down  (step_down),
-      .load_steps      (steps),
+      .load_count_x    (count_x),
+      .load_count_y    (count_y),
+      .load_count_z    (count_z),
       .load_max_range  (max_range),
       .pending_free    (traverser_free[k]),
       .idle            (traverser_idle[k]),
