@@ -196,6 +196,12 @@ puts $report ""
 puts -nonewline $report $table
 puts $report ""
 puts -nonewline $report $crossing
+if {[info exists scan_settle(setup)] && [info exists scan_settle(hold)]} {
+  puts $report ""
+  puts $report "| signal | setup WNS (ps) | longest delay (ps) | hold WNS (ps) | shortest delay (ps) |"
+  puts $report [format "| scan_en | %.1f | %.1f | %.1f | %.1f |" \
+    $scan_worst(setup) $scan_settle(setup) $scan_worst(hold) $scan_settle(hold)]
+}
 close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins} -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins} -digits 1 >> $report_file

@@ -75,6 +75,12 @@ def read_flat_timing(folder):
                     entry["crossing_setup"] = min(values[0], values[2])
                     entry["crossing_hold"] = min(values[1], values[3])
                 figures[(mode, corner, part)] = entry
+            if mode == "shift":
+                scan = table_rows(text, "signal", path)
+                if "scan_en" not in scan or len(scan["scan_en"]) != 4:
+                    raise FigureError("%s has no scan_en row" % path)
+                values = [number(value, "%s scan_en" % path) for value in scan["scan_en"]]
+                figures[(mode, corner, "scan_en")] = dict(zip(["setup", "longest", "hold", "shortest"], values))
     return figures
 
 
@@ -303,6 +309,16 @@ def main():
                      "%.2f us" % (total * 0.01)])
     lines += grid_table(["Chains", "Flops in each slice", "Flops in the top", "Flops in all", "Shift at 100 MHz"],
                         rows)
+    lines.append("")
+    lines += ["``scan_en`` in shift mode, from its port with the 2.0 ns budget, over both levels, from %s. The "
+              "delays run from the port to the scan enables, clock gate test enables and SRAM chip enables:"
+              % args.checks_run, ""]
+    rows = []
+    for corner in CORNERS:
+        scan = timing[("shift", corner, "scan_en")]
+        rows.append([corner, "%.1f ps" % scan["longest"], signed(scan["setup"]), "%.1f ps" % scan["shortest"],
+                     signed(scan["hold"])])
+    lines += grid_table(["Corner", "Settle time", "Setup slack (ps)", "Shortest delay", "Hold slack (ps)"], rows)
     lines.append("")
 
     # Static drop of each level and rail, added
