@@ -109,12 +109,14 @@ the channel.
 
 The scan ports are not stationed. A slice's ``scan_in`` comes straight
 from the neighbouring slice's last scan flop, one column pitch (192 um)
-away in a row, and ``scan_en`` is held constant by case analysis in both
-modes. Where a scan hop is timed in func mode, it fits the same 0.30 ns,
-with 60 ps of clock-to-output, an estimated 75 ps over 192 um of buffered
-wire, and the skew and OCV above, about 265 ps in all. Shift mode uses 2.0
-ns on every slice port, as at the top, which leaves a scan hop most of the
-10 ns cycle.
+away in a row. Where a scan hop is timed in func mode, it fits the same
+0.30 ns, with 60 ps of clock-to-output, an estimated 75 ps over 192 um of
+buffered wire, and the skew and OCV above, about 265 ps in all. Shift mode
+uses 2.0 ns on every slice port, as at the top, which leaves a scan hop
+most of the 10 ns cycle. ``scan_en`` is held low by case analysis in func
+mode. In shift mode it is left free and timed from its 2.0 ns budget into
+every scan enable, clock gate test enable and SRAM chip enable, at each
+level and flat.
 
 One budget in every position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -114,7 +114,7 @@ At the west end of the central channel all eight links pass, 8 x (65 + 22)
 = 696 wires. The 12 um channel has 12 / 0.048 = 250 M4 tracks and
 12 / 0.064 = 187 M6 tracks that run along it, fewer than the wires, so
 the links also use the M6 tracks over the slices, which the top owns.
-Each slice row offers 123.46 / 0.064 = 1,929 of them, less about a tenth for
+Each slice row offers 136.69 / 0.064 = 2,135 of them, less about a tenth for
 the top's M6 straps. The slice's abstract closes only M1 to M5, which the
 read-back of the hand-off views checks, so these tracks stay the top's.
 

@@ -164,8 +164,9 @@ points every 4 um along the strap under each 16 um bump pad. The M8
 straps of each rail run under its own bump rows. Over the core's height
 that gives each strap six bump rows of its rail, and the core's edges cut
 the southernmost VDD row and the northernmost VSS row. ``make
-bump-sources`` writes these points from the routed top into the top's sign-off configuration, and the top's
-sign-off first checks that they match the layout. Sign-off feeds the grid at exactly these points.
+bump-sources`` writes these points from the routed top into the top's
+sign-off configuration, and the top's sign-off first checks that they
+match the layout. Sign-off feeds the grid at exactly these points.
 
 The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and

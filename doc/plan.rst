@@ -515,36 +515,23 @@ Sizes
 
 The slice's area comes from its measured cells and macros at 52%
 utilization. The four banks take 4 x 16.72 x 84.0 = 5,618 um2 and the
-bitmap 6.08 x 11.2 = 68 um2, 5,686 um2 in all. At 8 descent contexts the
-placed slice holds about 10,600 um2 of cells, taps and macros, with scan
-flops and the repair done at placement (10,576 um2 at the placement of
-this outline). Timing repair after the clock tree, the tree itself and
-hold buffers add a further 5 to 8%::
-
-  routed area = 10,600 x 1.05 to 1.08   = 11,100 to 11,400 um2
-  core at 52% = 11,100 to 11,400 / 0.52 = 21,400 to 22,000 um2
-
-The routed slice of release 1.0 held 11,541 um2 of cells, taps and
-macros (r17), which need a core of 22,194 um2 at 52%. The core is 179.98
-um wide (3,333 sites), so that is 123.31 um of height, or 457 rows of 0.27
-um, and the outline is 180 x 123.46 = 22,223 um2, where the 0.07 um over
-the last row keeps the vias of its supply rail inside the core. The routed
-slice at this outline holds 11,590 um2, 52.19% (r21). The height in
-``flow/slice/settings.tcl`` is the one number that the top's outline
+bitmap 6.08 x 11.2 = 68 um2, 5,686 um2 in all. The routed slice of
+release 1.1 held 12,804 um2 of cells, taps and macros (r27). The core is
+179.98 um wide (3,333 sites), and 506 rows of 0.27 um hold that area at
+52.04%. The outline is 180 x 136.69 = 24,604 um2, where the 0.07 um over
+the last row keeps the vias of its supply rail inside the core. With the
+spare modules the routed slice fills 52.40% of the core (r30). The height
+in ``flow/slice/settings.tcl`` is the one number that the top's outline
 follows, so a change of the slice's area moves the whole top by script.
-
-The first outline, 168 x 116 um, had been sized from the estimate of
-22,000 cells and placed at 60% with 16 contexts. The second, 180 x 124 um,
-held the routed slice at 50.9%, and the third, 180 x 121.3 um, at 51.9%
-at RTL freeze and 52.89% in release 1.0. Utilization is measured on the
-routed slice as cells, taps and macros over the core.
+Utilization is measured on the routed slice as cells, taps and macros over
+the core.
 
 The width follows the banks. Four banks take 4 x 16.72 = 66.9 um of the
 180 um. They stand in two pairs whose pin edges face each other, banks 0
 and 1 in the west half and banks 2 and 3 in the east half, and each pair
 shares the logic column between them. That leaves 113.1 um for two
 columns of about 56.5 um, 28 um per bank. The height is the bank's 84 um
-plus a north band of 39.46 um for the descent core, contexts, lock table,
+plus a north band of 52.69 um for the descent core, contexts, lock table,
 allocator, bitmap and the link pins. The bitmap stands 6 um above the
 banks, since a gap of one 3 um halo left the router shorts between its
 south-west corner and the pin edge of the bank below.
@@ -701,7 +688,7 @@ as follows:
 Segment                        Budget       Path
 =============================  ===========  ===============================
 ``clk`` to a slice clock pin   400 ps       about 740 um of spine and tree
-slice clock pin to a sink      200 ps       up to 90 + 123 = 213 um inside
+slice clock pin to a sink      200 ps       up to 90 + 137 = 227 um inside
 total                          600 ps       the flat cap
 =============================  ===========  ===============================
 
@@ -748,7 +735,7 @@ The slice grid has M1 and M2 rails and M5 straps, which are the slice's
 supply pins and cross the banks' M4 supply stripes. The top's grid has M6
 and M7 straps that join the slices' M5 straps, and an M8 and M9 mesh. The
 top is fed from the SoC's bump array, one bump per rail every 50 um (about
-16 x 5 = 80 bumps per rail over the die), with feed points along the M9
+17 x 6 = 102 bumps per rail over the die), with feed points along the M9
 straps under each 16 um bump pad.
 
 The static drop is at most 2.5% per rail, 15.8 mV of 0.63 V. The levels'
