@@ -30,7 +30,8 @@ Traversal
 ~~~~~~~~~
 
 The ray setup subtracts the map origin, clips the ray to the map and
-computes the step signs and crossing parameters of a 3D DDA. It drops a
+computes the step signs, crossing parameters and step counts of a 3D
+DDA. It drops a
 ray whose bounding box misses the map, and a traverser stops a ray once it
 has left the map. Four traversers walk rays in parallel, each emitting
 one voxel update a cycle. Every visited cell inside the map gets a miss,
@@ -276,8 +277,8 @@ Unit                 Job
 ``omu_ray_in``       Registers the ray stream, decodes the packet kind and
                      holds markers until earlier rays are traversed
 ``omu_ray_setup``    Subtracts the origin, clips the ray to the map and computes
-                     the DDA's step signs and crossing parameters, one ray a
-                     cycle
+                     the DDA's step signs, crossing parameters and the step
+                     count of each axis, one ray a cycle
 ``omu_dda`` (4)      Walks one ray, one voxel update a cycle
 ``omu_xbar``         Steers up to four updates a cycle to the slices, at most
                      two to one slice, merges updates to one voxel and keeps
