@@ -43,6 +43,7 @@ module omu_slice
   logic signed [13:0] miss_increment_q;
   logic signed [13:0] clamp_max_q;
   logic signed [13:0] clamp_min_q;
+  logic        clamp_inverted_q;
   logic signed [15:0] hit_triple_q;
   logic signed [15:0] miss_triple_q;
   logic        marker_apply;
@@ -234,6 +235,7 @@ module omu_slice
       miss_increment_q <= DEFAULT_MISS;
       clamp_max_q <= DEFAULT_CLAMP_MAX;
       clamp_min_q <= DEFAULT_CLAMP_MIN;
+      clamp_inverted_q <= DEFAULT_CLAMP_MIN > DEFAULT_CLAMP_MAX;
       hit_triple_q <= 16'sd3 * 16'(DEFAULT_HIT);
       miss_triple_q <= 16'sd3 * 16'(DEFAULT_MISS);
     end else if (marker_apply && (marker_apply_kind == MARKER_CONFIG || marker_apply_kind == MARKER_CONFIG_CLEAR)) begin
@@ -241,6 +243,7 @@ module omu_slice
       miss_increment_q <= marker_apply_config[41:28];
       clamp_max_q <= marker_apply_config[27:14];
       clamp_min_q <= marker_apply_config[13:0];
+      clamp_inverted_q <= signed'(marker_apply_config[13:0]) > signed'(marker_apply_config[27:14]);
       hit_triple_q <= 16'sd3 * 16'(signed'(marker_apply_config[55:42]));
       miss_triple_q <= 16'sd3 * 16'(signed'(marker_apply_config[41:28]));
     end
@@ -530,6 +533,7 @@ module omu_slice
       .share_entry        (share_entry[p]),
       .clamp_max          (clamp_max_q),
       .clamp_min          (clamp_min_q),
+      .clamp_inverted     (clamp_inverted_q),
       .prune_blocked      (prune_blocked),
       .split_entry        (split_entry),
       .prune_entry        (prune_entry),

@@ -44,6 +44,7 @@ module omu_update
   // update stage
   input  logic signed [13:0] clamp_max,
   input  logic signed [13:0] clamp_min,
+  input  logic        clamp_inverted,
   input  logic        prune_blocked,
   input  logic [15:0] split_entry,
   input  logic [15:0] prune_entry,
@@ -241,10 +242,12 @@ module omu_update
     max_wide = {{7{clamp_max[13]}}, clamp_max};
     min_wide = {{7{clamp_min[13]}}, clamp_min};
     sum = value + delta_wide;
+    // Clamp as min(max(sum, clamp_min), clamp_max). A minimum above the maximum leaves no sum
+    // between them, and a sum below the minimum then also gives the maximum.
     if (sum > max_wide) begin
       clamped = clamp_max;
     end else if (sum < min_wide) begin
-      clamped = clamp_min;
+      clamped = clamp_inverted ? clamp_max : clamp_min;
     end else begin
       clamped = sum[13:0];
     end
@@ -256,7 +259,7 @@ module omu_update
     if (sibling_sum > max_wide) begin
       sibling_clamped = clamp_max;
     end else if (sibling_sum < min_wide) begin
-      sibling_clamped = clamp_min;
+      sibling_clamped = clamp_inverted ? clamp_max : clamp_min;
     end else begin
       sibling_clamped = sibling_sum[13:0];
     end
