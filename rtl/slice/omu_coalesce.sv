@@ -21,6 +21,7 @@ module omu_coalesce
   input  logic signed [13:0] miss_increment,
   input  logic signed [15:0] hit_triple,
   input  logic signed [15:0] miss_triple,
+  input  logic        merge_exact,
   input  logic        dispatch_enable,
   input  logic        context_free,
   input  logic        descent_busy,
@@ -140,6 +141,14 @@ module omu_coalesce
   logic [17:0] product_voxel_q;
   logic [4:0] product_hits_q;
   logic [4:0] product_misses_q;
+  logic product_more_q;
+  logic handover;
+  logic unit_hit;
+  logic unit_miss;
+  logic [4:0] remaining_hits;
+  logic [4:0] remaining_misses;
+  logic [4:0] term_hits;
+  logic [4:0] term_misses;
   logic scaled_valid_q;
   logic [19:0] partial_sum_q;
   logic [19:0] partial_carry_q;
@@ -202,6 +211,11 @@ module omu_coalesce
 
   function automatic logic [2:0] leaf_octant(input logic [17:0] voxel);
     leaf_octant = {voxel[10], voxel[5], voxel[0]};
+  endfunction
+
+  // Tell whether counts hold more than one update
+  function automatic logic several(input logic [4:0] hits, input logic [4:0] misses);
+    several = (|hits[4:1]) | (|misses[4:1]) | (hits[0] & misses[0]);
   endfunction
 
   // Tell whether two voxels share a leaf group but differ
@@ -431,9 +445,10 @@ module omu_coalesce
                    & ~(arrival_target_q[0] & {ENTRIES{arrival_update_q[0]}})
                    & ~(arrival_target_q[1] & {ENTRIES{arrival_update_q[1]}});
     // Hold the next update in the product register until a context is idle, and refill the
-    // register in the cycle it hands its update over
+    // register in the cycle it hands its last update over
     intake = product_valid_q & context_free;
-    dispatch_go = dispatch_enable & (~product_valid_q | intake) & (|dispatchable);
+    handover = intake & ~product_more_q;
+    dispatch_go = dispatch_enable & (~product_valid_q | handover) & (|dispatchable);
     if (|(dispatchable & upper)) begin
       dispatch_index = first_set(dispatchable & upper);
       dispatch_pick = lowest_one(dispatchable & upper);
@@ -447,14 +462,15 @@ module omu_coalesce
     end
   end
 
-  // Gather the picked entry's chosen partner when a single dispatch could take it now
+  // Gather the picked entry's chosen partner when a single dispatch could take it now. While
+  // merged deltas are not exact, the partner waits for a dispatch of its own.
   always_comb begin
     logic [ENTRIES-1:0] sibling_select;
     sibling_index = '0;
     sibling_found = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       sibling_index = sibling_index | (partner_index_q[i] & {INDEX_BITS{dispatch_pick[i]}});
-      sibling_found = sibling_found | (partner_found_q[i] & dispatch_pick[i]);
+      sibling_found = sibling_found | (partner_found_q[i] & merge_exact & dispatch_pick[i]);
     end
     for (int i = 0; i < ENTRIES; i++) begin
       sibling_select[i] = sibling_index == INDEX_BITS'(i);
@@ -581,7 +597,7 @@ module omu_coalesce
     end else begin
       read_valid_q <= dispatch_go;
       sibling_read_q <= sibling_go;
-      product_valid_q <= dispatch_go | (product_valid_q & ~intake);
+      product_valid_q <= dispatch_go | (product_valid_q & ~handover);
       scaled_valid_q <= intake;
       delta_valid <= scaled_valid_q;
     end
@@ -616,9 +632,20 @@ module omu_coalesce
     carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // Hand over one update at a time while merged deltas are not exact: a hit while hits remain,
+  // then the misses
   always_comb begin
-    hit_terms = terms(product_hits_q, hit_increment, hit_triple);
-    miss_terms = terms(product_misses_q, miss_increment, miss_triple);
+    unit_hit = |product_hits_q;
+    unit_miss = ~unit_hit & (|product_misses_q);
+    remaining_hits = product_hits_q - 5'(unit_hit);
+    remaining_misses = product_misses_q - 5'(unit_miss);
+    term_hits = merge_exact ? product_hits_q : 5'(unit_hit);
+    term_misses = merge_exact ? product_misses_q : 5'(unit_miss);
+  end
+
+  always_comb begin
+    hit_terms = terms(term_hits, hit_increment, hit_triple);
+    miss_terms = terms(term_misses, miss_increment, miss_triple);
     hit_saved = carry_save(hit_terms[0], hit_terms[1], hit_terms[2]);
     miss_saved = carry_save(miss_terms[0], miss_terms[1], miss_terms[2]);
     first_saved = carry_save(hit_saved[0], hit_saved[1], miss_saved[0]);
@@ -635,10 +662,15 @@ module omu_coalesce
     read_index_q <= marker_go ? marker_index : dispatch_index;
     // Load the register whenever it holds nothing it still has to hand over; the enable then
     // starts at registers rather than at the dispatch choice
-    if (!product_valid_q || intake) begin
+    if (!product_valid_q || handover) begin
       product_voxel_q <= dispatch_payload[27:10];
       product_hits_q <= dispatch_payload[9:5];
       product_misses_q <= dispatch_payload[4:0];
+      product_more_q <= ~merge_exact & several(dispatch_payload[9:5], dispatch_payload[4:0]);
+    end else if (intake) begin
+      product_hits_q <= remaining_hits;
+      product_misses_q <= remaining_misses;
+      product_more_q <= several(remaining_hits, remaining_misses);
     end
     partial_sum_q <= all_saved[0];
     partial_carry_q <= all_saved[1];

@@ -44,6 +44,13 @@ module omu_slice
   logic signed [13:0] clamp_max_q;
   logic signed [13:0] clamp_min_q;
   logic        clamp_inverted_q;
+  logic signed [13:0] hull_low_q;
+  logic signed [13:0] hull_high_q;
+  logic        merge_exact_q;
+  logic signed [13:0] config_max;
+  logic signed [13:0] config_min;
+  logic signed [13:0] base_low;
+  logic signed [13:0] base_high;
   logic signed [15:0] hit_triple_q;
   logic signed [15:0] miss_triple_q;
   logic        marker_apply;
@@ -249,6 +256,37 @@ module omu_slice
     end
   end
 
+  // Keep the range of values that the map can hold: 0 for an unknown leaf, and the limits of
+  // every configuration since the last reset or clear. A value written under a minimum above the
+  // maximum is the maximum. One clamp of a merged delta equals applying its updates one by one
+  // only while that range lies inside the limits, or while every update gives the maximum.
+  always_comb begin
+    config_max = marker_apply_config[27:14];
+    config_min = marker_apply_config[13:0];
+    base_low = map_clear ? 14'sd0 : hull_low_q;
+    base_high = map_clear ? 14'sd0 : hull_high_q;
+  end
+
+  // Update the range with the limits, in the same cycle, so that the first dispatch after a
+  // marker sees it. A marker applies only with the window empty and every context idle, so no
+  // dispatched entry sees the flag change.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      // The default limits hold 0
+      hull_low_q <= DEFAULT_CLAMP_MIN;
+      hull_high_q <= DEFAULT_CLAMP_MAX;
+      merge_exact_q <= 1'b1;
+    end else if (marker_apply && (marker_apply_kind == MARKER_CONFIG || marker_apply_kind == MARKER_CONFIG_CLEAR)) begin
+      if (config_min > config_max) begin
+        hull_low_q <= (config_max < base_low) ? config_max : base_low;
+      end else begin
+        hull_low_q <= (config_min < base_low) ? config_min : base_low;
+      end
+      hull_high_q <= (config_max > base_high) ? config_max : base_high;
+      merge_exact_q <= (config_min > config_max) | ((base_low >= config_min) & (base_high <= config_max));
+    end
+  end
+
   omu_coalesce #(
     .CONTEXTS (CONTEXTS)
   ) u_coalesce (
@@ -266,6 +304,7 @@ module omu_slice
     .miss_increment      (miss_increment_q),
     .hit_triple          (hit_triple_q),
     .miss_triple         (miss_triple_q),
+    .merge_exact         (merge_exact_q),
     .dispatch_enable     (allocator_ready),
     .context_free        (context_free),
     .descent_busy        (descent_busy),
