@@ -347,6 +347,18 @@ every freed window entry returns one, ``rsp_credit`` carries at most two a
 cycle and the rest follow in later cycles, and the map after a frame lies
 within the bounds given in Updates and frames.
 
+One clamp of merged counts equals applying the updates one by one only
+while the old value lies within the clamp limits in force. A value can lie
+outside them when a configuration's limits leave out a value written since
+the last reset or map clear, or leave out 0, the value of an unknown voxel.
+From such a configuration on, each slice hands its window's updates to the
+descent one at a time, the hits of an entry before its misses, and gathers
+none, so each update is clamped on its own and the slice's update rate
+falls. Merged counts are applied with one clamp again after a map clear, or
+after a configuration whose limits hold every value that the map can hold.
+A configuration whose clamp minimum lies above its clamp maximum keeps them
+merged, since every update then gives the clamp maximum.
+
 Merging and gathering change only the cycles that a slice takes, and those
 cycles depend only on the slice's own traffic and state. The eight slices
 are one design behind request and response links of equal latency, and a
@@ -402,5 +414,5 @@ of both levels hold that run to the figure itself (``+updates_floor=2000``),
 with no margin added, because 2,000 is the target and not a measured count.
 Release 1.1 measures 2,230 per kcycle (run r24), 11.5% above the floor, so
 a change in the top or in a slice that costs more than about a tenth of
-the rate fails the run. The rate is stated for this workload only, so no other
-run carries an absolute cycle bound.
+the rate fails the run. The rate is stated for this workload only, under
+the default limits, so no other run carries an absolute cycle bound.

@@ -95,7 +95,14 @@ four banks, so all 1,024 bank words can be allocated.
 An update enters the coalescing window, where updates to the same voxel
 are merged into hit and miss counts. The window dispatches one update a
 cycle into its product register, which holds it until a descent context is
-idle and hands it over in that cycle. The context starts at once with the
+idle and hands it over in that cycle. While a value outside the clamp
+limits in force can be in the map (chapter Interface, section Updates
+inside a slice), the product register hands its counts over one update at
+a time, a hit while hits remain and then the misses, each to a context of
+its own, and no entry is gathered. The slice keeps the range of values
+that the map can hold (0 and the limits of every configuration since the
+last reset or clear) beside the configuration registers for that
+decision. The context starts at once with the
 voxel. Its delta (each count times its increment, summed) follows two
 cycles later, in time for the context's first leaf read when it starts at
 a cached level-3 group. A cache of 64 level-3 group indices, one for each
@@ -302,8 +309,10 @@ Unit               Job
 ``omu_slice_in``   Registers the request link, returns credits and takes
                    queries aside
 ``omu_coalesce``   Input queue and 24-entry coalescing window, merging updates
-                   to one voxel, keeping markers in order and gathering two
-                   entries of one leaf group into one dispatch
+                   to one voxel, keeping markers in order, gathering two
+                   entries of one leaf group into one dispatch, and handing
+                   merged counts over one update at a time while a value
+                   outside the clamp limits can be in the map
 ``omu_hazard``     Group lock table, holding each group from read to
                    write-back
 ``omu_descent``    The descent contexts, each with its voxel, delta, level,
