@@ -140,6 +140,7 @@ module slice_tb;
   int gathered_uniform;
   int gathered_kept;
   int gathered_drops;
+  logic [17:0] gathered_voxels [2];
 
   function automatic logic [14:0] leaf_group(logic [17:0] voxel);
     return {voxel[17:11], voxel[9:6], voxel[4:1]};
@@ -160,6 +161,8 @@ module slice_tb;
       first = dut.u_coalesce.entry_payload_q[pick][27:10];
       second = dut.u_coalesce.entry_payload_q[partner][27:10];
       gathers++;
+      gathered_voxels[0] = first;
+      gathered_voxels[1] = second;
       if (partner == pick || leaf_group(first) != leaf_group(second) || leaf_octant(first) == leaf_octant(second)) begin
         report_error($sformatf("gather of entries %0d (%05h) and %0d (%05h) outside one leaf group or on one voxel",
                                pick, first, partner, second));
@@ -249,12 +252,14 @@ module slice_tb;
     end
   endfunction
 
+  // Clamp as the specification writes it, min(max(v, clamp_min), clamp_max), which gives the
+  // clamp maximum when the limits cross
   function automatic int clamp(int value);
-    if (value > clamp_max) begin
-      return clamp_max;
-    end
     if (value < clamp_min) begin
-      return clamp_min;
+      value = clamp_min;
+    end
+    if (value > clamp_max) begin
+      value = clamp_max;
     end
     return value;
   endfunction
@@ -578,6 +583,16 @@ module slice_tb;
 
   task automatic section(string name);
     $display("[%0d] %s", cycle, name);
+  endtask
+
+  // Say whether the last gather held both voxels; the slice may also apply them one by one
+  task automatic show_gathered(logic [17:0] first, logic [17:0] second, int gathers_before);
+    if (gathers != gathers_before && ((gathered_voxels[0] == first && gathered_voxels[1] == second)
+                                      || (gathered_voxels[0] == second && gathered_voxels[1] == first))) begin
+      $display("  voxels %05h and %05h gathered into one descent", first, second);
+    end else begin
+      $display("  voxels %05h and %05h applied in separate descents", first, second);
+    end
   endtask
 
   // Random updates inside one subtree region, with queries of stable voxels beside them
@@ -907,6 +922,77 @@ module slice_tb;
     wait_idle();
     query_list('{int'(voxel_of(0, 5, 5, 5)), int'(voxel_of(0, 5, 5, 6))});
     query_all_known();
+
+    section("updates of values outside the clamp limits");
+    begin
+      logic [17:0] single;
+      logic [17:0] pair [2];
+      logic [17:0] unknown;
+      logic [17:0] mixed;
+      logic [17:0] raised [2];
+      logic [17:0] crossed;
+      int gathers_before;
+      single = voxel_of(0, 10, 10, 10);
+      pair[0] = voxel_of(0, 12, 10, 10);
+      pair[1] = voxel_of(0, 12, 10, 11);
+      unknown = voxel_of(0, 14, 10, 10);
+      mixed = voxel_of(0, 16, 10, 10);
+      raised[0] = voxel_of(0, 18, 10, 10);
+      raised[1] = voxel_of(0, 18, 11, 10);
+      crossed = voxel_of(0, 20, 10, 10);
+      send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
+      wait_idle();
+      while (!rsp_ready) idle_cycle();
+      wait_idle();
+
+      // Bring three voxels to +896, then narrow the clamp maximum to +500
+      send_update(single, 4, 0);
+      send_update(single, 1, 0);
+      send_update(pair[0], 4, 0);
+      send_update(pair[0], 1, 0);
+      send_update(pair[1], 4, 0);
+      send_update(pair[1], 1, 0);
+      wait_idle();
+      query_list('{int'(single), int'(pair[0]), int'(pair[1])});
+      send_marker(1, 218, -102, 500, -512);
+      $display("  one lane of 4 misses on +896 under clamp maximum +500, expecting 194");
+      send_update(single, 0, 4);
+      wait_idle();
+      query_list('{int'(single)});
+      $display("  4 misses each on two voxels of one leaf group at +896, in one cycle, expecting 194");
+      gathers_before = gathers;
+      crowd(12, 11);
+      send_updates(pair[0], 0, 4, 1'b1, pair[1], 0, 4);
+      wait_idle();
+      query_list('{int'(pair[0]), int'(pair[1])});
+      show_gathered(pair[0], pair[1], gathers_before);
+
+      // Raise the clamp minimum above 0, so that an unknown voxel lies below it
+      send_marker(1, 10, -5, 8191, 100);
+      $display("  one lane of 3 hits on an unknown voxel under clamp minimum +100, expecting 120");
+      send_update(unknown, 3, 0);
+      $display("  one lane of 3 hits and a miss on an unknown voxel, expecting 115 to 130");
+      send_update(mixed, 3, 1);
+      wait_idle();
+      query_list('{int'(unknown), int'(mixed)});
+      $display("  the same two lanes on two unknown voxels of one leaf group, in one cycle");
+      gathers_before = gathers;
+      crowd(12, 12);
+      send_updates(raised[0], 3, 0, 1'b1, raised[1], 3, 1);
+      wait_idle();
+      query_list('{int'(raised[0]), int'(raised[1])});
+      show_gathered(raised[0], raised[1], gathers_before);
+
+      // Cross the limits: every update gives the clamp maximum
+      send_marker(1, 37, -21, -100, 100);
+      $display("  a hit, then a miss in the next frame, with clamp minimum +100 over clamp maximum -100, expecting -100");
+      send_update(crossed, 1, 0);
+      wait_idle();
+      query_list('{int'(crossed)});
+      send_update(crossed, 0, 1);
+      wait_idle();
+      query_list('{int'(crossed)});
+    end
 
     section("map clear");
     send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
