@@ -833,6 +833,13 @@ converge          bursts that end on a few voxels of a 12-cube, so that both
 zsteps            short rays that step in z with every sign and at every tie
                   of z with x and y, with x-y plane, axis and one-voxel rays,
                   steered through each traverser in turn
+narrowing         several updates of one kind in one frame on a voxel that lies
+                  outside the clamp limits, after a configuration narrows them
+                  or for an unknown voxel under a clamp minimum above 0
+inverted          a clamp minimum above the clamp maximum, where every update
+                  gives the clamp maximum
+endcell           rays that end on a cell boundary of an axis that steps down,
+                  where that axis's crossing ties with another axis's last one
 partnercount      a gathered partner entry that holds exactly 16 merged misses,
                   behind a frame that keeps the contexts busy
 pairorigin        a stream that fills the window from the bottom, with one voxel
@@ -841,7 +848,7 @@ pairreuse         a window entry that the younger lane takes while an older
                   entry still notes the entry's last voxel as its partner
 ================  ==============================================================
 
-The runs from markerqueue to zsteps are the parts of one case,
+The runs from markerqueue to endcell are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
 sign-off bench takes at most twelve runs. Partnercount, pairorigin and
 pairreuse are the parts of the case partners, the twelfth run of the

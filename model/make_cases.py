@@ -70,6 +70,21 @@ ZSTEP_ROUNDS = ((0, True), (1, True), (2, True), (3, True), (3, False))
 ZSTEP_CHUNK_CYCLES = 220
 ZSTEP_SLOT = 8
 ZSTEP_BLOCKERS = (((0, 0, 0), (126, 126, 0)), ((0, 0, 32), (126, 126, 32)), ((126, 0, 16), (0, 126, 16)))
+NARROWING_START = (2176, 10368, 12416)
+NARROWING_END = (2176, 10368, 12928)
+NARROWING_VOXEL = (8, 40, 50)
+NARROWING_SIBLING = (8, 40, 51)
+NARROWING_UNKNOWN = (12, 20, 6)
+NARROWING_HOLDS = 4
+INVERTED_VOXELS = ((20, 12, 6), (24, 12, 6), (28, 12, 6))
+
+# Rays of the endcell part, with the cells that the tie rule gives, worked by hand. The step
+# count is 1, on the axis that steps up, so the walk is the start cell and the end point's cell.
+ENDCELL_RAYS = (
+    ((2860, 2560, 2688), (2816, 2816, 2688), [(11, 10, 10), (11, 11, 10)]),
+    ((2860, 3712, 2560), (2816, 3712, 2816), [(11, 14, 10), (11, 14, 11)]),
+    ((4736, 2860, 2560), (4736, 2816, 2816), [(18, 11, 10), (18, 11, 11)]),
+)
 
 
 def position(cell):
@@ -155,13 +170,14 @@ class CaseBuilder:
         """Send a ray given in cell coordinates (voxels, fractions allowed)"""
         return self.ray(position(start), position(end), max_range)
 
-    def config(self, **fields):
+    def config(self, crossed=False, **fields):
+        """Send a configuration; crossed allows a clamp minimum above the clamp maximum"""
         config = self.model.config.copy()
         for key, value in fields.items():
             setattr(config, key, tuple(value) if key == "origin" else value)
 
-        # keep the clamp limits in order
-        if config.clamp_min > config.clamp_max:
+        # keep the clamp limits in order unless the case crosses them on purpose
+        if config.clamp_min > config.clamp_max and not crossed:
             raise RuntimeError(f"{self.name}: configuration {config} has crossed clamp limits")
         self.send(omu.encode_config(config))
 
@@ -2149,6 +2165,129 @@ def case_zsteps(case=None):
     return case
 
 
+def face_neighbours(cells):
+    """The cells and their neighbours across each face, inside the map"""
+    around = set(cells)
+    for cell in cells:
+        for axis in range(3):
+            for offset in (-1, 1):
+                neighbour = list(cell)
+                neighbour[axis] += offset
+                if omu.in_map(neighbour):
+                    around.add(tuple(neighbour))
+    return sorted(around)
+
+
+def case_narrowing(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("narrowing", [
+            "Voxels that hold values outside the clamp limits in force, then take several updates of",
+            "one kind in one frame. Five frames of hits bring map cell (8, 40, 50) to +896, a",
+            "configuration with the same origin narrows the clamp maximum to +500, and one frame of",
+            "eight max-range rays along +z misses it eight times: every order gives -214. A second",
+            "try holds its z neighbour at +896 as well, so both voxels of one leaf group are missed",
+            "together. Last, under a clamp minimum of +100, eight hits of +10 that wait in the window",
+            "behind a frame of splits take an unknown voxel of slice 0 to 170. Each try on",
+            "(8, 40, 50) starts from a reset, and every value is exact.",
+        ])
+    for sibling in (False, True):
+        if sibling or not own:
+            case.reset(4)
+        case.pace(0)
+
+        # bring the voxel to the clamp maximum
+        for _ in range(5):
+            case.ray(NARROWING_START, NARROWING_END)
+            if sibling:
+                hit(case, NARROWING_SIBLING)
+            case.frame_end()
+        column = [(NARROWING_VOXEL[0], NARROWING_VOXEL[1], z) for z in range(46, 54)]
+        check_exact(case, column)
+
+        # narrow the limits, then miss the voxel from rays that start 0 to 3 cells below it
+        case.config(hit=218, miss=-102, clamp_max=500, clamp_min=-512)
+        x, y, z = NARROWING_END
+        for below in (0, 1, 2, 3, 0, 1, 2, 3):
+            case.ray((x, y, z - 256 * below), (x, y, z + 512), max_range=True)
+        case.frame_end()
+        check_exact(case, column)
+
+    # raise the clamp minimum above 0, then hit an unknown voxel behind a held frame
+    case.config(hit=10, miss=-5, clamp_max=8191, clamp_min=100)
+    hold_window(case, NARROWING_HOLDS)
+    for _ in range(8):
+        hit(case, NARROWING_UNKNOWN)
+    case.frame_end()
+    check_exact(case, face_neighbours([NARROWING_UNKNOWN]))
+    case.notes.append("narrowing: (8, 40, 50) reads "
+                      f"{case.model.voxel(NARROWING_VOXEL)[1]}, {NARROWING_UNKNOWN} reads "
+                      f"{case.model.voxel(NARROWING_UNKNOWN)[1]}")
+    if own:
+        case.end()
+    return case
+
+
+def case_inverted(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("inverted", [
+            "A configuration whose clamp minimum (+100) lies above its clamp maximum (-100), with",
+            "hit +37 and miss -21, so that every update gives the clamp maximum. One voxel takes a",
+            "hit in one frame and a miss in the next, one that three misses took to -306 before the",
+            "configuration takes a hit, and one unknown voxel takes a hit and a miss in one frame.",
+            "Every value is exact.",
+        ])
+    else:
+        case.reset(4)
+    case.pace(0)
+    first, low, both = INVERTED_VOXELS
+    for _ in range(3):
+        miss(case, low)
+    case.frame_end()
+    case.config(hit=37, miss=-21, clamp_max=-100, clamp_min=100, crossed=True)
+    hit(case, first)
+    case.frame_end()
+    check_exact(case, face_neighbours([first, low]))
+    miss(case, first)
+    hit(case, low)
+    hit(case, both)
+    miss(case, both)
+    case.frame_end()
+    check_exact(case, face_neighbours(INVERTED_VOXELS))
+    if own:
+        case.end()
+    return case
+
+
+def case_endcell(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("endcell", [
+            "Rays whose end point lies exactly on a cell boundary of an axis that steps down, where",
+            "that axis's crossing at the end point ties with the last crossing of a later axis. The",
+            "walk takes only the crossings that the step count holds, so it ends in the end point's",
+            "cell: one ray for each pair of axes (x and y, x and z, y and z), the first from map",
+            "position (2860, 2560, 2688) to (2816, 2816, 2688). The cells visited and their face",
+            "neighbours are read, and every value is exact.",
+        ])
+    else:
+        case.reset(4)
+    case.pace(0)
+    cells = []
+    for start, end, walk in ENDCELL_RAYS:
+        if omu.traverse(start, end) != walk:
+            raise RuntimeError(f"endcell: the model walks {omu.traverse(start, end)} from {start}, "
+                               f"the tie rule gives {walk}")
+        case.ray(start, end)
+        cells += walk
+    case.frame_end()
+    check_exact(case, interleave_by_slice(face_neighbours(cells)))
+    if own:
+        case.end()
+    return case
+
+
 def case_corners():
     case = CaseBuilder("corners", [
         "The corners of the per-slice queues in the top and of the slice's gather, one part after",
@@ -2157,12 +2296,13 @@ def case_corners():
         "split (gathersplit), a reset during a gather (resetgather), one group on both sides of the",
         "clamp limits (clampboth), a query one cycle after a leaf write on its bank (bankquery), the",
         "same flood and prunes in every slice (everyslice), and bursts that converge on a few voxels,",
-        "timed in every slice (converge), and short rays that step in z at every sign and tie, run",
-        "through each traverser in turn (zsteps).",
+        "timed in every slice (converge), short rays that step in z at every sign and tie, run",
+        "through each traverser in turn (zsteps), updates of voxels that lie outside the clamp limits",
+        "(narrowing), a clamp minimum above the clamp maximum (inverted), and rays that end on a",
+        "cell boundary of an axis that steps down (endcell).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
-    for part in (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
-                 case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps):
+    for part in CORNER_PARTS:
         part(case)
     case.end()
     return case
@@ -2301,6 +2441,9 @@ def case_partners():
     return case
 
 
+CORNER_PARTS = (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
+                case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps, case_narrowing,
+                case_inverted, case_endcell)
 PARTNER_PARTS = (case_partnercount, case_pairorigin, case_pairreuse)
 
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
@@ -2308,8 +2451,7 @@ CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, ca
          case_partners]
 
 # parts of the joined cases, written alone only when --only names them
-PARTS = [case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
-         case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps] + list(PARTNER_PARTS)
+PARTS = list(CORNER_PARTS) + list(PARTNER_PARTS)
 
 
 def main():
