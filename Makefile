@@ -42,7 +42,7 @@ all: views-final-slice views-final-top picture-top
 help:
 	@echo "targets: all synth-slice synth-top model bench place-slice place-top route-slice route-top equiv early"
 	@echo "         mutants-slice mutants-top scan-shift-slice scan-shift-top scan-shift-slice-placed"
-	@echo "         scan-shift-top-placed reset-xprop checks ci signoff base-check"
+	@echo "         scan-shift-top-placed reset-xprop unit-slice unit-top checks ci signoff base-check"
 	@echo "         eco-metal-slice eco-metal-top eco-metal-checks (ECO=NAME, a patch in eco/NAME/)"
 
 # check that every tool is installed
@@ -205,8 +205,16 @@ early-top: place-top
 
 early: early-slice early-top
 
+# unit benches of the slice (lanes driven straight into one slice) and of the top's traversers and paths
+.PHONY: unit-slice unit-top
+unit-slice:
+	scripts/run_slice_unit.sh
+
+unit-top:
+	scripts/run_top_unit.sh
+
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := tools-check lock design-slice design-top mutants-slice mutants-top reset-xprop \
+CI_STEPS := tools-check lock design-slice design-top unit-slice unit-top mutants-slice mutants-top reset-xprop \
   synth-slice synth-top equiv-top-synth place-slice equiv-slice scan-shift-slice-placed early-slice \
   floorplan-check-slice place-top floorplan-check-top scan-shift-top-placed early-top
 
