@@ -87,9 +87,14 @@ Ports                                            func           shift
 ``qry_rsp_ready``
 ``qry_req_ready``, ``qry_rsp_valid``,            640 ps out     2.0 ns out
 ``qry_rsp_data``
-``scan_en``, ``scan_in``                         470 ps in      2.0 ns in
+``scan_in``                                      470 ps in      2.0 ns in
 ``scan_out``                                     470 ps out     2.0 ns out
+``scan_en``                                      held low       2.0 ns in
 ===============================================  =============  ===================
+
+``scan_en`` is static in func mode. In shift mode it is timed from its
+2.0 ns budget into every scan enable, clock gate test enable and SRAM chip
+enable, and the section Scan gives the time that it takes to settle there.
 
 The chapter Port budgets derives what these leave inside the block and the
 budgets of the slice's own ports.
@@ -141,6 +146,9 @@ Scan
 Every flop is a scan flop, and clock gates pass the clock while
 ``scan_en`` is high. Hold ``scan_en`` low in func mode and high through the
 whole shift, and shift at 10 ns (100 MHz). Capture is timed as func mode.
+Drive ``scan_en`` within its 2.0 ns budget. It then reaches every scan
+enable, clock gate and SRAM chip enable within the settle time in the
+table below, well inside the 10 ns shift cycle.
 
 Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of ``u_slice_0``,
 ``u_slice_1`` and so on to ``u_slice_7``, then through the top's own segment
