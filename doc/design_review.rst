@@ -636,6 +636,87 @@ changed.
      - Scan shift checks of both levels on the new base, with the chain
        lengths of release 1.1 (passes, r29)
 
+Review of the change for release 1.3
+------------------------------------
+
+Release 1.3 mends three faults of the function and restores two timing
+checks that were weaker than the documents said. Each fault has a part of
+the corners run that fails on release 1.2 and passes on release 1.3 (r32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 28 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The update stage adds the whole merged delta of a window entry to
+       the old value and clamps once, which equals applying the updates
+       one by one only while the old value lies inside the limits in
+       force. After a configuration that narrows the limits, or for an
+       unknown voxel whose 0 lies outside them, eight misses that take
+       +896 to -214 one by one read -112.
+     - high
+     - The slice keeps the range of values that the map can hold (0 and
+       the limits of every configuration since the last reset or clear).
+       While that range does not lie inside the limits, the product
+       register hands each entry's updates to the descent one at a time
+       and no entry is gathered, so each update is clamped on its own.
+     - narrowing part of the corners run (release 1.2 reads -112, 110 for
+       eight hits on an unknown voxel under a minimum of +100); the slice
+       bench's lanes with values outside the limits (release 1.2 reads
+       488 and 100 where 194 and 120 are right)
+   * - R25
+     - The traverser lets an axis whose crossings are used up take a tie.
+       An axis that steps down and ends exactly on a cell boundary then
+       takes the last step, so the hit lands in a cell that the ray never
+       enters and the end point's cell gets nothing.
+     - high
+     - Each axis counts its own crossings and leaves the choice when they
+       are used up, in the traverser and in the reference model.
+     - endcell part of the corners run and the edges run, with the ray
+       from (2860, 2560, 2688) to (2816, 2816, 2688) and ties between x
+       and z and between y and z; the traverser bench against the model
+   * - R26
+     - Both adders of the update stage test the clamp maximum first, so a
+       clamp minimum above the clamp maximum gives the minimum after a
+       miss, where the formula gives the maximum for every update.
+     - medium
+     - A registered flag of crossed limits turns the minimum's case into
+       the maximum, which is min(max(sum, minimum), maximum), without a
+       gate in series with the sum.
+     - inverted part of the corners run (release 1.2 reads +100 where
+       -100 is right); the slice bench's crossed limits
+   * - R27
+     - The flat timing sessions read only the top's SDC, whose derate of
+       5% covers every cell, so the SRAMs' own 10% derate of the slices'
+       SDCs was missing from every flat path through a bank or a bitmap,
+       up to 11 ps optimistic.
+     - medium
+     - Each flat session derates the 40 SRAMs by 10% and stops unless it
+       finds exactly 40.
+     - flat timing in both modes at both corners (r32); the failing input
+       ``flat-timing-no-srams`` of the project checks' self-test
+   * - R28
+     - Both modes held ``scan_en`` by case analysis, so no path from it
+       into a scan enable, clock gate test enable or SRAM chip enable was
+       timed at any level.
+     - medium
+     - The shift mode leaves ``scan_en`` free at its 2.0 ns budget at both
+       levels and in flat timing, and the flat session reports its slack
+       and settle time.
+     - sign-off timing of both levels in shift mode and flat shift-mode
+       timing (r32), which give the settle time in the integration notes
+
+The z step flag of a traverser, whose stuck-at-1 mutant survived in
+release 1.1 (top 7 below), is live state now that each axis leaves the
+choice on its own. A copy of the RTL with that flag stuck at 1 in all four
+traversers fails the edges and corners runs. The mutant draw of release
+1.3 holds no mutant of it.
+
 Other checks
 ------------
 
