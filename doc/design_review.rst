@@ -13,9 +13,12 @@ In the column "Covered by", passes means that the test exists and passed
 on the current design, fails means that it ran and missed, and planned
 means that it has not run yet. Runs of the top-level testbench are named
 by their run (workload, config, origin, mapfull, queries, splitprune,
-edges, backpressure, reset, slices, prunerace, corners). The corners run
-holds seven parts, each from a reset (markerqueue, samevoxel, gatherprune,
-gathersplit, resetgather, clampboth, bankquery). Run records
+edges, backpressure, reset, slices, prunerace, corners, and partners,
+which the slice's run list holds in place of prunerace). The corners run
+holds thirteen parts, each from a reset (markerqueue, samevoxel,
+gatherprune, gathersplit, resetgather, clampboth, bankquery, everyslice,
+converge, zsteps, narrowing, inverted, endcell), and the partners run
+three (partnercount, pairorigin, pairreuse). Run records
 are named by their number in the run table.
 
 Review of the plan
