@@ -42,7 +42,7 @@ all: views-final-slice views-final-top picture-top
 help:
 	@echo "targets: all synth-slice synth-top model bench place-slice place-top route-slice route-top equiv early"
 	@echo "         mutants-slice mutants-top scan-shift-slice scan-shift-top scan-shift-slice-placed"
-	@echo "         scan-shift-top-placed reset-xprop unit-slice unit-top checks ci signoff base-check"
+	@echo "         scan-shift-top-placed reset-xprop unit-slice unit-top checks ci signoff base-check base-record"
 	@echo "         eco-metal-slice eco-metal-top eco-metal-checks (ECO=NAME, a patch in eco/NAME/)"
 
 # check that every tool is installed
@@ -100,12 +100,16 @@ bench:
 -include flow/checks.mk
 
 # Base of the metal-only fixes
-# A fix starts from the base database of release 1.2, which make rebuilds
-# bit for bit; eco/base.sha256 holds its GDS checksums (r29).
-.PHONY: base-check
+# A fix starts from the base database of release 1.3, which make rebuilds
+# bit for bit; eco/base.sha256 holds its GDS checksums (r32), as make
+# base-record writes them from a signed-off build.
+.PHONY: base-check base-record
 base-check: build/omu_slice/final.gds build/omu_top/final.gds
 	@sha256sum --check eco/base.sha256 && echo "base-check: both levels equal the recorded base" || \
 	  { echo "base-check: the build differs from the recorded base"; exit 1; }
+
+base-record: build/omu_slice/final.gds build/omu_top/final.gds
+	sha256sum build/omu_slice/final.gds build/omu_top/final.gds > eco/base.sha256
 
 # hand-off views for chip integration
 -include flow/handoff.mk

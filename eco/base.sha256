@@ -1,2 +1,2 @@
-aec7b8cf5f26b83f7bf9a6c74b081e93e0fce7384ecf58b78e43905dd1c98276  build/omu_slice/final.gds
-e1f5775456132f1f9e9e448739529e83af9038071dcecc3bcf6ff257a3227c88  build/omu_top/final.gds
+268598c915e8ca66db3d2f17a2c99f6f3b974b45fcfc1d446d4469c8abf39d98  build/omu_slice/final.gds
+60991c7a4a7434ea365c42b6d57527e52ef05653682641f167830ebf8aeac40a  build/omu_top/final.gds
