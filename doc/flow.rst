@@ -136,8 +136,8 @@ nets it routed again and those still over.
 Metal-only fixes
 ----------------
 
-From release 1.2 a late fix of the logic is made on the base database of
-the release, in the metal and via layers only, with the spare modules'
+A late fix of the logic is made on the base database of the release, in
+the metal and via layers only, with the spare modules'
 cells. The base's RTL and layout scripts stay as they are, so that
 ``make`` rebuilds the base bit for bit; ``eco/base.sha256`` holds both
 levels' GDS checksums, and ``make base-check`` compares a build with them.

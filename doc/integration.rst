@@ -8,13 +8,12 @@ It has one clock, one synchronous reset, 16 scan chains and two supplies.
 This chapter tells you what the block expects from the chip around it and
 what was measured on its layout.
 
-The figures in this chapter come from the layout of release 1.2, built
-by commit 1f0fe2d (r29) and again, bit for bit, by commit 40210a7, whose
-whole sign-off runs with the release bars and project checks of r30 read
-it, at 180 x 136.69 um a slice and 828 x 293.07 um for the block. Both
-levels are signed off on that layout (SIGNOFF PASS), and the hand-off
-views of r30 were made on it, as the chapter Release lists. The measured
-tables below are written by scripts from that run.
+The figures in this chapter come from the layout of release 1.3, built
+by the clean ``make signoff`` of commit ba4928c (r32), at 180 x 136.69 um
+a slice and 828 x 293.07 um for the block. Both levels are signed off on
+that layout (SIGNOFF PASS), and the hand-off views of release 1.3 were
+made on it, as the chapter Release lists. The measured tables below are
+written by scripts from that run.
 
 Hand-off views
 --------------
@@ -180,7 +179,7 @@ The static drop is limited to 2.5% of 0.63 V per rail, and the levels'
 drops add, so 1.75% is given to the top, measured to the slice pins, and
 0.75% to the inside of a slice.
 
-The whole sign-off runs of r30 measured these drops, the top's with the
+The whole sign-off runs of r32 measured these drops, the top's with the
 slices' currents and the feed points above, and the slice's with the
 specification's SRAM power of 2.0 mW a bank and 0.4 mW for the bitmap on
 top of the SRAM views' own power. The SRAMs have only a typical view, so
@@ -234,7 +233,9 @@ with every other wire held, and shows by comparison with the base that
 no cell, supply wire or other net changed. The chapter Layout flow
 describes the steps. A trial on both levels of release 1.2, which leaves
 the function as it is, rerouted 8 nets in the slice and 6 in the top and
-left flat timing and the clock split as they were (r31).
+left flat timing and the clock split as they were (r31). Its patches in
+``eco/trial/`` name cells and nets of release 1.2's base, so they run at
+commit 1de3c5a, whose ``eco/base.sha256`` holds that base.
 
 For your integration, a metal-only fix changes the GDS, the netlist, the
 parasitics and the timing views, and keeps the outline, the placement and

@@ -412,7 +412,7 @@ section Throughput of the Aquamarine-OMU specification derives from
 updates in its window and divides by the window's cycles. The run lists
 of both levels hold that run to the figure itself (``+updates_floor=2000``),
 with no margin added, because 2,000 is the target and not a measured count.
-Release 1.1 measures 2,230 per kcycle (run r24), 11.5% above the floor, so
+Release 1.3 measures 2,230 per kcycle (run r32), 11.5% above the floor, so
 a change in the top or in a slice that costs more than about a tenth of
 the rate fails the run. The rate is stated for this workload only, under
 the default limits, so no other run carries an absolute cycle bound.

@@ -530,7 +530,7 @@ release 1.1 held 12,804 um2 of cells, taps and macros (r27). The core is
 179.98 um wide (3,333 sites), and 506 rows of 0.27 um hold that area at
 52.04%. The outline is 180 x 136.69 = 24,604 um2, where the 0.07 um over
 the last row keeps the vias of its supply rail inside the core. With the
-spare modules the routed slice fills 52.40% of the core (r30). The height
+spare modules the routed slice fills 52.36% of the core (r32). The height
 in ``flow/slice/settings.tcl`` is the one number that the top's outline
 follows, so a change of the slice's area moves the whole top by script.
 Utilization is measured on the routed slice as cells, taps and macros over
