@@ -69,4 +69,7 @@ r30    40210a7  both   project checks   +51.1     0         +13.0   \-        \-
 r31    bd3b38b  slice  ECO trial        +69.3     0         +11.6   0         0     \-             r31_eco_trial
 r31    bd3b38b  top    ECO trial        +46.8     0         +14.5   0         0     \-             r31_eco_trial
 r31    bd3b38b  both   ECO flat checks  +51.1     0         +13.0   \-        \-    \-             r31_eco_trial
+r32    ba4928c  slice  sign-off         +64.2     0         +13.1   0         0     12,874 (52%)   r32_release13
+r32    ba4928c  top    sign-off         +81.6     0         +23.1   0         0     \-             r32_release13
+r32    ba4928c  both   project checks   +54.7     0         +13.4   \-        \-    \-             r32_release13
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
