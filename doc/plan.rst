@@ -477,9 +477,12 @@ shift    10 ns       1            scan shift (100 MHz)
 
 Both modes use 35 ps of setup and 8 ps of hold uncertainty and 5% OCV,
 early and late, on cells and nets. The banks and bitmaps have only a
-typical view and carry a 10% derate. Setup and hold are checked in both
-modes at the slow and the fast corner with extracted parasitics, on each
-level and flat across both.
+typical view and carry a 10% derate, at each level and flat. Setup and
+hold are checked in both modes at the slow and the fast corner with
+extracted parasitics, on each level and flat across both. The func mode
+holds ``scan_en`` low. The shift mode leaves it free and times it from its
+2.0 ns budget into every scan enable, clock gate test enable and SRAM chip
+enable.
 
 Floorplan
 ---------
