@@ -77,6 +77,8 @@ NARROWING_SIBLING = (8, 40, 51)
 NARROWING_UNKNOWN = (12, 20, 6)
 NARROWING_HOLDS = 4
 INVERTED_VOXELS = ((20, 12, 6), (24, 12, 6), (28, 12, 6))
+FOUR_SLICE_FIRST = (2, 3, 4)
+FOUR_SLICE_LAST = (20, 9, 10)
 
 # Rays of the endcell part, with the cells that the tie rule gives, worked by hand. The step
 # count is 1, on the axis that steps up, so the walk is the start cell and the end point's cell.
@@ -2288,6 +2290,41 @@ def case_endcell(case=None):
     return case
 
 
+def case_fourslices(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("fourslices", [
+            "Four traversers walk at once, each in a slice of its own, in eight rounds that turn the",
+            "slices over the traversers, so every traverser but the last walks in every slice while",
+            "each higher one walks in another. Long rays sent two cycles apart fill the active and",
+            "pending ray of each traverser in turn. A slice that one traverser alone updates gets one",
+            "update a cycle, and no second update may enter its queue. An entry of zero names local",
+            "voxel 0 of subtree 0 with no hit and no miss, so voxel 0 of every slice, which no ray",
+            "touches, is read unknown. Every value is exact.",
+        ])
+    else:
+        case.reset(4)
+    corners = [slice_cell(slice_index, (0, 0, 0)) for slice_index in range(omu.SLICES)]
+    ends = []
+    for round_index in range(omu.SLICES):
+        case.pace(2)
+        for traverser in range(4):
+            corner = corners[(round_index + traverser) % omu.SLICES]
+            first = tuple(corner[axis] + FOUR_SLICE_FIRST[axis] for axis in range(3))
+            last = tuple(corner[axis] + FOUR_SLICE_LAST[axis] for axis in range(3))
+            line(case, first, last)
+            hit(case, last)
+            ends.append(last)
+        case.pace(0)
+        case.frame_end()
+    if any(corner in case.touched for corner in corners):
+        raise RuntimeError("fourslices: a ray touches voxel 0 of a slice")
+    check_exact(case, corners + sorted(set(ends)))
+    if own:
+        case.end()
+    return case
+
+
 def case_corners():
     case = CaseBuilder("corners", [
         "The corners of the per-slice queues in the top and of the slice's gather, one part after",
@@ -2298,8 +2335,9 @@ def case_corners():
         "same flood and prunes in every slice (everyslice), and bursts that converge on a few voxels,",
         "timed in every slice (converge), short rays that step in z at every sign and tie, run",
         "through each traverser in turn (zsteps), updates of voxels that lie outside the clamp limits",
-        "(narrowing), a clamp minimum above the clamp maximum (inverted), and rays that end on a",
-        "cell boundary of an axis that steps down (endcell).",
+        "(narrowing), a clamp minimum above the clamp maximum (inverted), rays that end on a cell",
+        "boundary of an axis that steps down (endcell), and four traversers that walk in four",
+        "slices at once (fourslices).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
     for part in CORNER_PARTS:
@@ -2443,7 +2481,7 @@ def case_partners():
 
 CORNER_PARTS = (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
                 case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps, case_narrowing,
-                case_inverted, case_endcell)
+                case_inverted, case_endcell, case_fourslices)
 PARTNER_PARTS = (case_partnercount, case_pairorigin, case_pairreuse)
 
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
