@@ -64,6 +64,10 @@ REUSE_HOLDS = (3, 4, 5)
 REUSE_STREAM = 23
 REUSE_FLOOD = 20
 REUSE_PACE = 2
+PAIR_HIGH_SLICE = 1
+PAIR_HIGH_HOLDS = 7
+PAIR_HIGH_HELD = 18
+PAIR_HIGH_LEADERS = (15, 16)
 CONVERGE_BURSTS = ((54, 3, (0, 0, 0)), (82, 4, (16, 0, 0)))
 CONVERGE_SPAN = 12
 ZSTEP_ROUNDS = ((0, True), (1, True), (2, True), (3, True), (3, False))
@@ -2336,8 +2340,8 @@ def case_corners():
         "timed in every slice (converge), short rays that step in z at every sign and tie, run",
         "through each traverser in turn (zsteps), updates of voxels that lie outside the clamp limits",
         "(narrowing), a clamp minimum above the clamp maximum (inverted), rays that end on a cell",
-        "boundary of an axis that steps down (endcell), and four traversers that walk in four",
-        "slices at once (fourslices).",
+        "boundary of an axis that steps down (endcell), four traversers that walk in four slices",
+        "at once (fourslices), and the reuse of a window entry high in slice 1's window (pairhigh).",
         "The parts share one run, because the bench takes at most twelve runs.",
     ])
     for part in CORNER_PARTS:
@@ -2346,15 +2350,15 @@ def case_corners():
     return case
 
 
-def hold_window(case, count):
-    """Hits in fresh 16-cubes of slice 0, then a frame end
+def hold_window(case, count, slice_index=0):
+    """Hits in fresh 16-cubes of a slice, slice 0 unless named, then a frame end
 
     Each hit splits its subtree down to the voxel, so the slice's contexts stay busy for a while
     and every update of the next frame waits in the window behind the frame end, where updates
     of one voxel merge.
     """
     for index in range(count):
-        corner = sixteen_cube(1 + index // 8, index % 8)
+        corner = moved(sixteen_cube(1 + index // 8, index % 8), slice_index)
         hit(case, (corner[0] + 5, corner[1] + 6, corner[2] + 7))
     case.frame_end()
 
@@ -2465,6 +2469,47 @@ def case_pairreuse(case=None):
     return case
 
 
+def case_pairhigh(case=None):
+    own = case is None
+    if own:
+        case = CaseBuilder("pairhigh", [
+            "The window reuse of pairreuse placed high in the window of slice 1. A frame of 7 splits",
+            "holds the contexts, and a stream of 23 hits fills the window, with a voxel S in entry 19",
+            "and a voxel S' of its 2-cube in entry 16 or 17. The next frame's first hit, on a third",
+            "voxel of that 2-cube (Q), takes entry 7, which the first dispatch frees while S waits.",
+            "Dispatching S' gathers S and frees two entries at once, the top sends two updates",
+            "together, and the younger lane takes entry 19 while Q waits in entry 7. Q must not be",
+            "gathered with that update. Every value is exact.",
+        ])
+    corners = [moved(corner, PAIR_HIGH_SLICE) for corner in slice_zero_corners(1 + REUSE_STREAM + REUSE_FLOOD)]
+    for leader in PAIR_HIGH_LEADERS:
+        case.reset(4)
+        case.config(hit=40, miss=-6, clamp_max=2000, clamp_min=-2000)
+        hold_window(case, PAIR_HIGH_HOLDS, PAIR_HIGH_SLICE)
+
+        # fill the window, S' and S at the planned places
+        stream = list(corners[1:1 + REUSE_STREAM])
+        held = stream[PAIR_HIGH_HELD]
+        stream[leader] = (held[0], held[1] + 1, held[2])
+        case.pace(REUSE_PACE)
+        for cell in stream:
+            hit(case, cell)
+        case.pace(0)
+        case.frame_end()
+
+        # send Q, then updates of other 2-cubes
+        newcomer = (held[0] + 1, held[1], held[2])
+        flood = [(corner[0], corner[1] + 1, corner[2] + 1) for corner in corners[1 + REUSE_STREAM:]]
+        for cell in [newcomer] + flood:
+            hit(case, cell)
+        case.frame_end()
+        quiet = [(held[0] + 1, held[1] + 1, held[2])] + [(cell[0] + 1, cell[1], cell[2]) for cell in flood]
+        check_exact(case, stream + [newcomer] + flood + quiet)
+    if own:
+        case.end()
+    return case
+
+
 def case_partners():
     case = CaseBuilder("partners", [
         "The window's gather partners, one part after another, each try from a reset: a partner",
@@ -2481,7 +2526,7 @@ def case_partners():
 
 CORNER_PARTS = (case_markerqueue, case_samevoxel, case_gatherprune, case_gathersplit, case_resetgather,
                 case_clampboth, case_bankquery, case_everyslice, case_converge, case_zsteps, case_narrowing,
-                case_inverted, case_endcell, case_fourslices)
+                case_inverted, case_endcell, case_fourslices, case_pairhigh)
 PARTNER_PARTS = (case_partnercount, case_pairorigin, case_pairreuse)
 
 CASES = [case_workload, case_config, case_origin, case_mapfull, case_queries, case_splitprune,
