@@ -82,7 +82,7 @@ NARROWING_UNKNOWN = (12, 20, 6)
 NARROWING_HOLDS = 4
 INVERTED_VOXELS = ((20, 12, 6), (24, 12, 6), (28, 12, 6))
 FOUR_SLICE_FIRST = (2, 3, 4)
-FOUR_SLICE_LAST = (20, 9, 10)
+FOUR_SLICE_LAST = (12, 6, 6)
 
 # Rays of the endcell part, with the cells that the tie rule gives, worked by hand. The step
 # count is 1, on the axis that steps up, so the walk is the start cell and the end point's cell.
@@ -2298,13 +2298,13 @@ def case_fourslices(case=None):
     own = case is None
     if own:
         case = CaseBuilder("fourslices", [
-            "Four traversers walk at once, each in a slice of its own, in eight rounds that turn the",
-            "slices over the traversers, so every traverser but the last walks in every slice while",
-            "each higher one walks in another. Long rays sent two cycles apart fill the active and",
-            "pending ray of each traverser in turn. A slice that one traverser alone updates gets one",
-            "update a cycle, and no second update may enter its queue. An entry of zero names local",
-            "voxel 0 of subtree 0 with no hit and no miss, so voxel 0 of every slice, which no ray",
-            "touches, is read unknown. Every value is exact.",
+            "Four traversers walk at once, each in a slice of its own. Each of eight rounds sends one",
+            "16-voxel ray into every slice, two cycles apart, so the traversers take two rays each and",
+            "walk in four different slices at a time, and the rounds turn the slices over the rays. A",
+            "slice that one traverser alone updates gets one update a cycle, and no second update may",
+            "enter its queue. An entry of zero names local voxel 0 of subtree 0 with no hit and no",
+            "miss, so voxel 0 of every slice, which no ray touches, is read unknown. Every value is",
+            "exact.",
         ])
     else:
         case.reset(4)
@@ -2312,12 +2312,11 @@ def case_fourslices(case=None):
     ends = []
     for round_index in range(omu.SLICES):
         case.pace(2)
-        for traverser in range(4):
-            corner = corners[(round_index + traverser) % omu.SLICES]
+        for ray_index in range(omu.SLICES):
+            corner = corners[(round_index + ray_index) % omu.SLICES]
             first = tuple(corner[axis] + FOUR_SLICE_FIRST[axis] for axis in range(3))
             last = tuple(corner[axis] + FOUR_SLICE_LAST[axis] for axis in range(3))
             line(case, first, last)
-            hit(case, last)
             ends.append(last)
         case.pace(0)
         case.frame_end()
