@@ -15,10 +15,10 @@ means that it has not run yet. Runs of the top-level testbench are named
 by their run (workload, config, origin, mapfull, queries, splitprune,
 edges, backpressure, reset, slices, prunerace, corners, and partners,
 which the slice's run list holds in place of prunerace). The corners run
-holds thirteen parts, each from a reset (markerqueue, samevoxel,
+holds fifteen parts, each from a reset (markerqueue, samevoxel,
 gatherprune, gathersplit, resetgather, clampboth, bankquery, everyslice,
-converge, zsteps, narrowing, inverted, endcell), and the partners run
-three (partnercount, pairorigin, pairreuse). Run records
+converge, zsteps, narrowing, inverted, endcell, fourslices, pairhigh),
+and the partners run three (partnercount, pairorigin, pairreuse). Run records
 are named by their number in the run table.
 
 Review of the plan
@@ -556,6 +556,54 @@ bench run, not by a proof.
      - A wrong or stale pair bit gathers two entries of different 2-cubes.
      - pairorigin and pairreuse parts of the partners run (fail on the
        faults)
+
+Mutant survivors of release 1.3's control draw
+----------------------------------------------
+
+The top's control draw in the sign-off of r32 kept four survivors, which
+were read and run in r33. Two change a port and are caught by new parts
+of the corners run. The other two change no port in any reachable state,
+found by reading the RTL and by monitors over every bench run, not by a
+proof, so they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Mutant
+     - Fault
+     - Finding
+     - Covered by
+   * - top 92
+     - Slice 1: the younger lane's pair write of window entries 7 and 19
+       never taken when it writes entry 19.
+     - A stale pair bit gathers the update that reuses entry 19 into the
+       2-cube of a newer voxel in entry 7, and the update is lost.
+     - pairhigh part of the corners run (fails on the fault)
+   * - top 94
+     - Slice 4: a context loads its uniform flag from a leaf-write result
+       in any state, not only in its update state.
+     - A context's result arrives only while it waits in its update state,
+       because the update stage takes a descent read on the same terms
+       that move the context there. The flag is read only in the write
+       state, entered with the flag just loaded. No port can see it.
+     - monitor over every run, 94,857 results, none outside the update
+       state (r33)
+   * - top 95
+     - Slice 3, root port: a prune never loads the write buffer.
+     - A prune rewrites a level-3 group in a bank, and its read group has
+       bit 10 at zero, so the root port never grants a prune read. No port
+       can see it.
+     - monitor over every run, 1,278 prunes on the bank ports, none on a
+       root port (r33)
+   * - top 98
+     - The crossbar's second-update term of slice 7 takes traverser 1 as
+       being in slice 7.
+     - While traverser 0 updates slice 7 and traverser 1 another slice,
+       slice 7's queue takes an entry of zero, which marks its local voxel
+       0 observed.
+     - fourslices part of the corners run (fails on the fault and on the
+       same fault for other slices and traversers)
 
 Review of the change for release 1.2
 ------------------------------------

@@ -843,6 +843,10 @@ inverted          a clamp minimum above the clamp maximum, where every update
                   gives the clamp maximum
 endcell           rays that end on a cell boundary of an axis that steps down,
                   where that axis's crossing ties with another axis's last one
+fourslices        four traversers that walk at once in four different slices,
+                  then voxel 0 of every slice read unknown
+pairhigh          the window reuse of pairreuse high in the window of slice 1,
+                  entries 7 and 19
 partnercount      a gathered partner entry that holds exactly 16 merged misses,
                   behind a frame that keeps the contexts busy
 pairorigin        a stream that fills the window from the bottom, with one voxel
@@ -851,7 +855,7 @@ pairreuse         a window entry that the younger lane takes while an older
                   entry still notes the entry's last voxel as its partner
 ================  ==============================================================
 
-The runs from markerqueue to endcell are the parts of one case,
+The runs from markerqueue to pairhigh are the parts of one case,
 corners, which runs them one after another, each from a reset, because the
 sign-off bench takes at most twelve runs. Partnercount, pairorigin and
 pairreuse are the parts of the case partners, the twelfth run of the

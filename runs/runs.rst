@@ -72,4 +72,5 @@ r31    bd3b38b  both   ECO flat checks  +51.1     0         +13.0   \-        \-
 r32    ba4928c  slice  sign-off         +64.2     0         +13.1   0         0     12,874 (52%)   r32_release13
 r32    ba4928c  top    sign-off         +81.6     0         +23.1   0         0     \-             r32_release13
 r32    ba4928c  both   project checks   +54.7     0         +13.4   \-        \-    \-             r32_release13
+r33    2f066fa  top    RTL bench        \-        \-        \-      \-        \-    \-             r33_control_survivors
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================
