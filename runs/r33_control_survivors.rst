@@ -40,7 +40,9 @@ queue has room for two. No leader of slice 7 has exactly one leader ahead,
 so the entry is zero: local voxel 0 of subtree 0, map cell (32, 32, 32),
 with no hit and no miss. The slice applies it, clamps the leaf and sets
 its observed flag, so the voxel reads ``4000`` where it must read
-unknown. The runs met the condition, but none read that voxel afterwards.
+unknown. The mutant passed every run of r32, so none of them read that
+voxel as unknown after the fault acted. How often the runs met the
+condition was not counted.
 
 The part ``fourslices`` sends eight rounds of one 16-voxel ray into
 every slice, two cycles apart. Each traverser takes two rays of a round,
