@@ -151,10 +151,17 @@ no mutant (150) on the mutant bench, corners   passes               passes
 copies with faults 94 and 95, all twelve runs  pass                 pass
 =============================================  ===================  ===================
 
-Fourslices adds 566 cycles and pairhigh 2,339. With both caught, the
-control draw should give 18 of 20 (90%) and the whole draw is unchanged,
-since neither mutant is in it. This is an estimate: the whole mutant
-check was not run.
+Fourslices adds 566 cycles and pairhigh 2,339. The top's coverage and
+mutant checks (``make mutants-top``) at c956bb8, whose bench and RTL are
+those of 2f066fa, give 18 of 20 (90%) for the control draw, with 94 and 95
+left, and 27 of 30 (90%) for the whole draw, unchanged, since neither
+mutant is in it; coverage stays at 99.3% of lines and 98.4% of branches.
+
+::
+
+   PASS  coverage     3 of 3 items passed, 105 s
+   PASS  mutants      2 of 2 items passed, 1233 s
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 The design, bench and lock checks of both levels pass at 2f066fa:
 
@@ -174,7 +181,8 @@ passed, 0 failed; ``make unit-top``: PASS, ten runs).
 Not done
 --------
 
-- The whole mutant check, coverage and the rest of sign-off were not run.
+- The rest of sign-off was not run on these commits, which change only the
+  corners case, its generator and documents.
 - Mutants 94 and 95 stay survivors, since sign-off's proof did not close
   them. Their findings rest on the RTL and the monitors, not on a proof.
 - Fourslices covers the second-update term by the trace of one run. A
