@@ -8,31 +8,31 @@ Version
 -------
 
 =================  ==============================================  ==============================================
-Item               Release 1.2                                     Release 1.1
+Item               Release 1.3                                     Release 1.2
 =================  ==============================================  ==============================================
 Design             ``omu_top`` with eight instances of             the same
                    ``omu_slice``, ASAP7, 850 MHz at the slow
                    corner (SS, 0.63 V, 100 C)
-RTL                commit df57c06's ``rtl/``                       the same
+RTL                commit c90cb40's ``rtl/``                       commit df57c06's ``rtl/``
 Outline            slice 180 x 136.69 um, die 828 x 293.07 um      the same
-Spare modules      24 in the slice, 32 in the top (one in each     none
+Spare modules      24 in the slice, 32 in the top (one in each     the same
                    of the 16 link station regions), 26 cells each
-Layout commit      1f0fe2d, built from a clean checkout by         fcfc453, built from a clean checkout by
-                   ``make signoff`` (r29), and again at 40210a7,   ``make signoff`` (run r27)
-                   bit for bit (r30)
-Sign-off           SIGNOFF PASS at both levels, with the release   SIGNOFF PASS at both levels (r27)
-                   bars (r30)
+Layout commit      ba4928c, built from a clean checkout by         1f0fe2d, built from a clean checkout by
+                   ``make signoff`` (r32)                          ``make signoff`` (r29), and again at 40210a7,
+                                                                   bit for bit (r30)
+Sign-off           SIGNOFF PASS at both levels (r32), and with     SIGNOFF PASS at both levels, with the release
+                   the release bars at 0ceb4c4 (r34)               bars (r30)
 Throughput         2,230 voxel updates per kcycle                  2,230 voxel updates per kcycle
 =================  ==============================================  ==============================================
 
-Release 1.2 keeps the RTL, the outline and the function of release 1.1,
-and adds spare modules to the base layers of both levels, so that a late
-fix can be made in the metal and via layers alone (chapter Layout flow,
-Metal-only fixes). Its base layers are rebuilt bit for bit from the
-release's commit, and ``eco/base.sha256`` holds both levels' GDS
-checksums. Release 1.1 stays rebuildable from commit fcfc453, and release
-1.0 (RTL of 4d26ebb, slice 180 x 121.3 um, die 828 x 262.29 um, 1,598
-updates per kcycle) from commit 53f1311.
+Release 1.3 mends three faults of release 1.2 in the RTL: merged updates
+of a value outside the clamp limits, the walk's last cell and the clamp
+order with crossed limits. It keeps the outline and the spare modules, and
+its flat timing carries the SRAMs' derate and its shift mode times
+``scan_en``. The layout is new, and ``eco/base.sha256`` holds its GDS
+checksums. Release 1.2 stays rebuildable from commit 40210a7, release 1.1
+from commit fcfc453, and release 1.0 (RTL of 4d26ebb, slice 180 x 121.3
+um, die 828 x 262.29 um, 1,598 updates per kcycle) from commit 53f1311.
 
 Sign-off runs
 -------------
@@ -58,13 +58,23 @@ r30        40210a7     release 1.2, clean ``make signoff`` with ``--release`` on
                        checks), top SIGNOFF PASS (30 checks), record checks pass, project
                        checks 8 of 8; ``make handoff``: 22 views, every read-back passes,
                        manifest not dirty
+r32        ba4928c     release 1.3, clean ``make signoff`` with ``--record``: slice SIGNOFF
+                       PASS (28 checks), top SIGNOFF PASS (29 checks), project checks 8 of
+                       8, self-test 13 of 13
+r34        0ceb4c4     release 1.3, ``make signoff`` with ``--release`` in r32's checkout:
+                       slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks),
+                       record checks pass, project checks 8 of 8; ``make handoff``: 22
+                       views, every read-back passes, manifest not dirty
 =========  ==========  =====================================================================
 
 Commit 4fa19f5 adds only the figures that the first r27 run recorded, so
 its release runs and hand-off read the same build. Commit 40210a7 adds to
 1f0fe2d only the figures that r29 recorded, the base checksums, pictures
-and documents, so r30's release runs judged r29's layout. The figures in
-the chapters Integration, Bus plan and Port budgets come from r30.
+and documents, so r30's release runs judged r29's layout. Commit 0ceb4c4
+adds to ba4928c only the figures that r32 recorded, the base checksums,
+pictures and documents, so r34's release runs judged r32's layout. The
+figures in the chapters Integration, Bus plan and Port budgets come from
+r32.
 
 Hand-off views
 --------------
@@ -154,6 +164,11 @@ Release steps
    that layout.
 5. Run ``signoff run --release`` on each level, and record both verdicts.
 6. Hand over ``build/handoff/`` with its manifest.
+
+For release 1.3, ``make handoff`` ran in 58 s in the checkout that r32
+built, at commit 0ceb4c4, after its release runs. Every read-back passed,
+and the manifest names commit 0ceb4c4, not dirty, with both levels'
+release reports at PASS judging that layout (r34).
 
 For release 1.2, ``make handoff`` ran on the clean checkout of commit
 40210a7 that r30 built, after its release runs. Every read-back passed,

@@ -73,4 +73,7 @@ r32    ba4928c  slice  sign-off         +64.2     0         +13.1   0         0 
 r32    ba4928c  top    sign-off         +81.6     0         +23.1   0         0     \-             r32_release13
 r32    ba4928c  both   project checks   +54.7     0         +13.4   \-        \-    \-             r32_release13
 r33    2f066fa  top    RTL bench        \-        \-        \-      \-        \-    \-             r33_control_survivors
+r34    0ceb4c4  slice  release bars     +64.2     0         +13.1   0         0     as r32         r34_release13_signed_off
+r34    0ceb4c4  top    release bars     +81.6     0         +23.1   0         0     as r32         r34_release13_signed_off
+r34    0ceb4c4  both   project checks   +54.7     0         +13.4   \-        \-    \-             r34_release13_signed_off
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

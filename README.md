@@ -8,23 +8,26 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-Release 1.2 is signed off at both levels. It puts spare modules into the base layers of both levels (24 in the slice, 32 in the top, one in each of the 16 link station regions), with the RTL of df57c06 and the outline of release 1.1, and adds a metal-only ECO stage for a later fix. One `make signoff` from a clean checkout of commit 1f0fe2d gave SIGNOFF PASS at both levels and recorded the figures (r29, `runs/r29_release12_spares.rst`). One `make signoff SIGNOFF_OPTIONS="-j 8 --release"` from a clean checkout of commit 40210a7, on another machine, rebuilt the same GDS at both levels, gave SIGNOFF PASS with the release bars for `omu_slice` (29 checks) and `omu_top` (30 checks), the project's checks 8 of 8, and `make handoff` from that commit read every view back (r30, `runs/r30_release12_signed_off.rst`). `eco/base.sha256` holds both levels' GDS checksums, and `make base-check` compares a build with them. The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
+Release 1.3 is signed off at both levels. It mends three faults of release 1.2: merged updates of a value outside the clamp limits, a ray's hit put in a cell that the ray never enters, and the clamp order when the clamp minimum lies above the clamp maximum. It also restores two timing checks that were weaker than the documents said: flat timing now carries the SRAMs' 10% derate, and the shift mode times `scan_en` from its 2.0 ns budget at both levels and flat. The design was laid out once from the new RTL, with the outline and spare modules of release 1.2. One `make signoff SIGNOFF_OPTIONS="-j 8 --record"` from a clean checkout of commit ba4928c gave SIGNOFF PASS for `omu_slice` (28 checks) and `omu_top` (29 checks), the project's checks 8 of 8 and their self-test 13 of 13, and recorded the figures (r32, `runs/r32_release13.rst`). In the same checkout at commit 0ceb4c4, whose layout inputs are those of ba4928c, `make signoff SIGNOFF_OPTIONS="-j 8 --release"` gave SIGNOFF PASS with the release bars for `omu_slice` (29 checks) and `omu_top` (30 checks), and `make handoff` wrote all 22 views and read each one back (r34, `runs/r34_release13_signed_off.rst`). `eco/base.sha256` holds both levels' GDS checksums of release 1.3 (`make base-record` writes them), and `make base-check` compares a build with them. The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
 
-The metal-only ECO stage (`make eco-metal-slice`, `make eco-metal-top`, `doc/flow.rst`) was tried on scratch copies of both bases with a patch that leaves the function as it is (r31, `runs/r31_eco_trial.rst`): both levels' ECO sign-off configurations gave SIGNOFF PASS with the frozen check, and flat timing and the clock split equal the base's. The trial's layouts are not released. Release 1.1 (r27) stays rebuildable from commit fcfc453.
+Each fault has a part of the corners run (narrowing, inverted, endcell) that fails on release 1.2's RTL and passes on release 1.3, and the slice bench, which CI now runs, checks lanes with values outside the limits and crossed limits at one slice. The slice applies merged counts with one clamp only while every value that the map can hold lies inside the limits in force; otherwise it hands its updates to the descent one at a time (`doc/interface.rst`, Updates inside a slice).
 
-Nothing of release 1.2 is open: `signoff/pending` holds no row, and every check of both levels' release runs passes.
+The metal-only ECO stage (`make eco-metal-slice`, `make eco-metal-top`, `doc/flow.rst`) was tried on scratch copies of release 1.2's bases with a patch that leaves the function as it is (r31, `runs/r31_eco_trial.rst`). The trial's patches in `eco/trial/` name cells of release 1.2's base and run at commit 1de3c5a, whose `eco/base.sha256` holds that base; release 1.3 needs no ECO. Release 1.2 stays rebuildable from commit 40210a7 and release 1.1 from commit fcfc453.
 
-Weaknesses that pass but are thin or estimated:
+Nothing of release 1.3 is open: `signoff/pending` holds no row, and every check of both levels' runs passes.
 
-* The top's setup slack fell from +120.3 ps (r27) to +46.1 ps: hold buffers on the query port's `qry_rsp_ready` input, shared with late-clocked hold endpoints, slow its setup path to an early-clocked register, and now exceed what hold needs (r30). The layout was not changed for it.
-* The slice's clock tree reaches its latest register at 194.9 ps against the plan's 200 ps, and the slice pins at up to 383.6 ps against 400 ps (r30). The spine's delay moved by up to 15 ps between routings of one design (r16).
-* Synthesis leaves the slice 47 to 89 ps short on paths that placement repairs. The routed slice keeps +69.3 ps of setup (r30).
+Weaknesses that pass but are thin, estimated or unchecked:
+
+* The clock margins are thinner than in release 1.2: the slice pins are reached at up to 393.7 ps against the plan's 400 ps, the slice's tree takes 197.0 ps against 200 ps, the insertion delay is 590.8 ps against 600 ps and the skew 86.9 ps against 100 ps (r32). The cause, beyond the new placement of both levels, was not traced. The spine's delay moved by up to 15 ps between routings of one design (r16).
+* Synthesis leaves the slice 96 ps short on window paths that placement repairs. The routed slice keeps +64.2 ps of setup (r32).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
-* Five mutants survive the checks, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof (r26): in the top a traverser's z step flag, a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1, and in the slice an intake condition of context 0. The top's control draw keeps four survivors that were not analysed (16 of 20, bar 14).
-* The pairreuse part of the partners run reaches the pair table's stale bit in one of its three tries only, so a change of the window's timing can lose it (r26).
-* The bench's twelve runs take about 52 s in all, over the 40 s that sign-off asks for, which makes gatesim and mutants slow (r30).
+* Six mutants survive, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof: of the whole draws, in the top a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1 (r26, the same faults in r32), and in the slice a context's voxel load in idle cycles; of the top's control draw, a context's uniform flag and a root port's prune write (r33). The control draw's other two survivors of r32 are caught by the fourslices and pairhigh parts of the corners run, which came after the release runs and passed the bench, coverage and mutant checks but not a whole sign-off (r33).
+* The rate of the one-at-a-time hand-over after a configuration that narrows the clamp limits was not measured.
+* The slice bench sends lanes with no hit and no miss, which the link never carries, and no check covers such a lane under narrowed limits.
+* The pairreuse part of the partners run reaches the pair table's stale bit in one of its three tries only, and the pairhigh part of the corners run only at entries 7 and 19 of slice 1, so a change of the window's timing can lose them (r26, r33).
+* The bench's twelve runs take about 54 s in all at the top, over the 40 s that sign-off asks for, which makes gatesim and mutants slow (r32).
 * A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). Whole runs are not affected.
-* The ECO stage's trial joined a spare flop into a slice scan chain; in the top, every chain link near the chosen module runs through a hold cell, which a metal-only fix cannot add, so the top's trial flop stays out of the chains (r31).
+* No ECO trial was run on release 1.3's base. In release 1.2's top every chain link near the trial's module ran through a hold cell, which a metal-only fix cannot add, so the top's trial flop stayed out of the chains (r31).
 
 ## Targets
 
@@ -32,35 +35,36 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns), one domain | slice +69.3 ps setup and +11.6 ps hold; top +46.1 ps setup and +14.5 ps hold, at sign-off over every mode and corner | r30 40210a7 |
-| Flat timing of both levels | no negative slack | setup +51.1 ps and hold +13.0 ps at worst, over every mode and corner | r30 40210a7 |
+| Clock | 850 MHz (1.176 ns), one domain | slice +64.2 ps setup and +13.1 ps hold; top +81.6 ps setup and +23.1 ps hold, at sign-off over every mode and corner | r32 ba4928c |
+| Flat timing of both levels | no negative slack | setup +54.7 ps and hold +13.4 ps at worst, over every mode and corner, with the SRAMs' 10% derate | r32 ba4928c |
+| `scan_en` in shift mode | 2.0 ns budget, 10 ns period | settles 1,922.7 ps after the port at the slow corner; setup +5,895.4 ps, hold +121.2 ps at worst, flat | r32 ba4928c |
 | Clock uncertainty | 35 ps setup, 8 ps hold | applied in the constraints of both modes | |
-| Insertion delay, flat over both levels | at most 600 ps | 578.5 ps | r30 40210a7 |
-| Clock skew, flat | at most 100 ps | 69.5 ps | r30 40210a7 |
-| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 362.3 to 383.6 ps to the pins, 194.9 ps inside | r30 40210a7 |
-| Ray input delay | 470 ps | met at the top's sign-off | r30 40210a7 |
-| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r30 40210a7 |
-| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r30 40210a7 |
-| Slice utilization | 52% | 52.40% with the spares, 52.06% without | r29 1f0fe2d, r30 40210a7 |
-| Die area goals | slice at most 24,660 um2, die at most 243,110 um2 | 24,604 um2 (180 x 136.69 um) and 242,662 um2 (828 x 293.07 um), pass | r30 40210a7 |
-| Channels between partitions | at most 12 um | 11.82 um widest | r30 40210a7 |
-| SLVT share of cells | at most 35% | 4.31% slice, 2.10% top, 4.08% in all | r30 40210a7 |
-| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.205% on the worst rail, fed at the bump array; 1.614% over both levels | r30 40210a7 |
-| Slew | 320 ps | slice 276.9 ps, top 277.1 ps at worst | r30 40210a7 |
-| Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,388 a slice and 28,969 in the top at synthesis | r30 40210a7 |
-| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r30 40210a7 |
-| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100%; top 86.7% and 80% | r30 40210a7 |
-| Spare modules | every standard cell within 25 um of a module (top: logic column), one in each station region | slice 24 modules, worst 20.08 um; top 32, worst 22.11 um, 16 of 16 stations | r29 1f0fe2d, r30 40210a7 |
-| Metal-only ECO trial | a function-neutral patch of both levels, signed off with a frozen check | SIGNOFF PASS at both levels; frozen: no cell added, removed, resized or moved, 8 slice and 6 top nets rerouted; flat timing and clock split as the base's; top setup +46.8 ps | r31 bd3b38b |
-| Coverage | 90% of lines and branches | slice 99.0% and 98.1%; top 99.3% and 98.5% | r30 40210a7 |
+| Insertion delay, flat over both levels | at most 600 ps | 590.8 ps | r32 ba4928c |
+| Clock skew, flat | at most 100 ps | 86.9 ps | r32 ba4928c |
+| Plan's clock split | 400 ps to a slice pin, 200 ps inside | 369.2 to 393.7 ps to the pins, 197.0 ps inside | r32 ba4928c |
+| Ray input delay | 470 ps | met at the top's sign-off | r32 ba4928c |
+| Query input and output delay | 590 ps in, 640 ps out | met at the top's sign-off | r32 ba4928c |
+| Bus latency, each way, every slice | 4 cycles | 4 cycles in the link bench, every slice | r32 ba4928c |
+| Slice utilization | 52% | 52.36% with the spares | r32 ba4928c |
+| Die area goals | slice at most 24,660 um2, die at most 243,110 um2 | 24,604 um2 (180 x 136.69 um) and 242,662 um2 (828 x 293.07 um), pass | r32 ba4928c |
+| Channels between partitions | at most 12 um | 11.82 um widest | r32 ba4928c |
+| SLVT share of cells | at most 35% | 2.84% slice, 3.42% top, 2.90% in all | r32 ba4928c |
+| Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.204% on the worst rail, fed at the bump array; 1.612% over both levels | r32 ba4928c |
+| Slew | 320 ps | slice 218.6 ps, top 282.5 ps at worst | r32 ba4928c |
+| Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,584 a slice and 29,477 in the top at synthesis | r32 ba4928c |
+| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r32 ba4928c |
+| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100% (r32); top 90.0% and 90.0% with the corners parts of r33 (80% in r32) | r32 ba4928c, r33 c956bb8 |
+| Spare modules | every standard cell within 25 um of a module (top: logic column), one in each station region | slice 24 modules, worst 20.00 um; top 32, worst 22.00 um, 16 of 16 stations | r32 ba4928c |
+| Metal-only ECO trial | a function-neutral patch of both levels, signed off with a frozen check | on release 1.2's base: SIGNOFF PASS at both levels; frozen: no cell added, removed, resized or moved, 8 slice and 6 top nets rerouted; flat timing and clock split as the base's | r31 bd3b38b |
+| Coverage | 90% of lines and branches | slice 99.0% and 98.0%; top 99.3% and 98.4% | r32 ba4928c |
 
 ## RTL freeze
 
-The RTL is frozen at commit df57c06, the last commit that changed `rtl/`, which every run from r24 on reads. It moved from 4d26ebb (release 1.0) for the throughput goal, which release 1.0 missed at 1,598 updates per kcycle: the measured ceilings of `runs/r20_release11_ceilings.rst` called for a gather of two updates of one leaf group in the slice, and queues for each slice in the top (`runs/r22_gather_and_queues.rst`). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL of release 1.3 is that of commit c90cb40, the last commit that changed `rtl/`. It moved from df57c06 (releases 1.1 and 1.2) to mend the three faults that the new parts of the corners run show on release 1.2 (r32): the traverser counts each axis's crossings, the update stage clamps the maximum last, and the slice hands merged updates over one at a time while a value outside the clamp limits can be in the map. df57c06 moved from 4d26ebb (release 1.0) for the throughput goal, which release 1.0 missed at 1,598 updates per kcycle (`runs/r20_release11_ceilings.rst`, `runs/r22_gather_and_queues.rst`). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Release
 
-Release 1.2 is the layout of commit 1f0fe2d, rebuilt bit for bit by commit 40210a7: the RTL of df57c06 with the outline of release 1.1 and the spare modules, signed off at both levels by the clean `make signoff` of r29 and, with the release bars, by the clean `make signoff` of r30 at 40210a7, from which `make handoff` writes all 22 views and reads each one back. `doc/release.rst` lists the views and how to rebuild them. Release 1.1 stays the layout of commit fcfc453 (r27), and release 1.0 that of commit 53f1311 (r17, r18).
+Release 1.3 is the layout of commit ba4928c: the RTL of c90cb40 with the outline and spare modules of release 1.2, signed off at both levels by the clean `make signoff` of r32. The release runs of r34 at 0ceb4c4 gave SIGNOFF PASS with the release bars, and `make handoff` from that commit writes all 22 views and reads each one back. `doc/release.rst` lists the views and how to rebuild them. Release 1.2 stays the layout of commit 1f0fe2d, rebuilt bit for bit by 40210a7 (r29, r30), release 1.1 that of commit fcfc453 (r27), and release 1.0 that of commit 53f1311 (r17, r18).
 
 ## Tools
 
