@@ -177,7 +177,10 @@ It leaves out the voxel and status queries' results (a query only takes a
 bank slot, at most every other cycle), the quarantine of groups that a
 query holds, the bitmap macro's own timing and its summary flops, the
 level-3 group cache of the slice, the window's product register and the
-deltas' timing, reset, and map-full on a second subtree. Of the window it
+deltas' timing, reset, and map-full on a second subtree. Its clamp limits
+are fixed at -1 and +1 with increments of one, so no value ever lies
+outside them, and the one-at-a-time hand-over that the slice uses while
+one can is left out too. Of the window it
 leaves out the second lane, with the pairs and merges between two lanes of
 one cycle, the cycle in which a claimed entry is still valid (the model
 frees an entry at the edge that claims it), and the credit return: the top
