@@ -348,16 +348,23 @@ cycle and the rest follow in later cycles, and the map after a frame lies
 within the bounds given in Updates and frames.
 
 One clamp of merged counts equals applying the updates one by one only
-while the old value lies within the clamp limits in force. A value can lie
-outside them when a configuration's limits leave out a value written since
-the last reset or map clear, or leave out 0, the value of an unknown voxel.
-From such a configuration on, each slice hands its window's updates to the
-descent one at a time, the hits of an entry before its misses, and gathers
-none, so each update is clamped on its own and the slice's update rate
-falls. Merged counts are applied with one clamp again after a map clear, or
-after a configuration whose limits hold every value that the map can hold.
-A configuration whose clamp minimum lies above its clamp maximum keeps them
-merged, since every update then gives the clamp maximum.
+while the old value lies within the clamp limits in force. A slice counts
+0, the value of an unknown voxel, and every value within the limits of
+each configuration since the last reset or map clear, the default limits
+included after a reset, as values that the map can hold, whether or not
+any update was applied under those limits; a configuration whose clamp
+minimum lies above its clamp maximum adds its clamp maximum alone. From a
+configuration whose limits leave out any of these values on, each slice
+hands its window's updates to the descent one at a time, the hits of an
+entry before its misses, and gathers none, so each update is clamped on
+its own and the slice's update rate falls. A first configuration after a
+reset whose limits leave out part of the default limits therefore starts
+this, though nothing has been written. Merged counts are applied with one
+clamp again from a configuration whose limits hold every value that the
+map can hold. A configuration with a new origin clears the map, so it
+keeps them merged when its limits hold 0. A configuration whose clamp
+minimum lies above its clamp maximum keeps them merged, since every update
+then gives the clamp maximum.
 
 Merging and gathering change only the cycles that a slice takes, and those
 cycles depend only on the slice's own traffic and state. The eight slices
