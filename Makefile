@@ -44,6 +44,7 @@ help:
 	@echo "         mutants-slice mutants-top scan-shift-slice scan-shift-top scan-shift-slice-placed"
 	@echo "         scan-shift-top-placed reset-xprop unit-slice unit-top checks ci signoff base-check base-record"
 	@echo "         eco-metal-slice eco-metal-top eco-metal-checks (ECO=NAME, a patch in eco/NAME/)"
+	@echo "         handover-rate"
 
 # check that every tool is installed
 tools-check:
@@ -92,6 +93,11 @@ synth-top: $(TOP_NETLIST)
 # testbench runs on the RTL
 bench:
 	scripts/run_bench.sh
+
+# Rate of the one-at-a-time hand-over against merged updates, outside the listed runs
+.PHONY: handover-rate
+handover-rate:
+	scripts/handover_rate.sh
 
 # floorplan, scan, placement and later stages
 -include flow/flow.mk
