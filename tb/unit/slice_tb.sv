@@ -69,6 +69,11 @@ module slice_tb;
   int fill_stored;
   int fill_dropped;
 
+  // Voxels that lanes with no hit and no miss name; their reads are printed, not checked
+  logic [15:0] recorded [int];
+  logic [15:0] recorded_before [int];
+  bit recorded_read [int];
+
   // Expected responses; a lane driven after the edge that follows negedge N is on the
   // pins in cycle N + 1, in the input register in cycle N + 2 and answered in cycle N + 14
   int expect_cycle [$];
@@ -313,6 +318,11 @@ module slice_tb;
   function automatic void check_entry(int key, logic [15:0] entry);
     int value;
     checks++;
+    if (recorded.exists(key)) begin
+      recorded[key] = entry;
+      recorded_read[key] = 1'b1;
+      return;
+    end
     if (fill_mode) begin
       if (entry == 16'h0000) begin
         fill_dropped++;
@@ -390,6 +400,27 @@ module slice_tb;
     send_updates(voxel, hits, misses, 1'b0, '0, 0, 0);
   endtask
 
+  // Send one or two lanes where a lane may carry no hit and no miss, which the request link
+  // never does; such a lane, and any lane of a recorded voxel, leaves the bench's map as it is
+  task automatic send_lanes(logic [17:0] voxel0, int hits0, int misses0, bit two,
+                            logic [17:0] voxel1, int hits1, int misses1);
+    wait_credits(two ? 2 : 1);
+    req_lane0 = {LANE_UPDATE, 6'd0, 3'(misses0), 3'(hits0), voxel0};
+    req_lane1 = two ? {LANE_UPDATE, 6'd0, 3'(misses1), 3'(hits1), voxel1} : 32'd0;
+    credits = credits - (two ? 2 : 1);
+    if (hits0 + misses0 != 0 && !recorded.exists(int'(voxel0))) begin
+      pending_hits[int'(voxel0)] += hits0;
+      pending_misses[int'(voxel0)] += misses0;
+    end
+    if (two && hits1 + misses1 != 0 && !recorded.exists(int'(voxel1))) begin
+      pending_hits[int'(voxel1)] += hits1;
+      pending_misses[int'(voxel1)] += misses1;
+    end
+    step();
+    req_lane0 = '0;
+    req_lane1 = '0;
+  endtask
+
   // Send a marker; a configuration takes effect for later updates
   task automatic send_marker(int kind, int hit, int miss, int maximum, int minimum);
     wait_credits(1);
@@ -443,6 +474,77 @@ module slice_tb;
     fold();
     if (rsp_map_full && !fill_mode && expected_drops == 0) begin
       report_error("map-full flag set unexpectedly");
+    end
+  endtask
+
+  // Wait as wait_idle does, but stop the bench when the slice stays busy or keeps credits
+  task automatic wait_idle_within(int limit, string what);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 4 && waited <= limit) begin
+      idle_cycle();
+      waited++;
+      if (rsp_idle && credits == SLICE_CREDITS) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (quiet < 4) begin
+      report_error($sformatf("%s: not idle %0d cycles after the last lane (idle %0d, %0d of %0d credits back)",
+                             what, limit, rsp_idle, credits, SLICE_CREDITS));
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      $display("  %s: idle with every credit back %0d cycles after the last lane", what, waited - 4);
+      fold();
+    end
+  endtask
+
+  // Name a leaf entry as a user reads it
+  function automatic string entry_text(logic [15:0] entry);
+    if (entry[15]) begin
+      return $sformatf("pointer 0x%04h", entry);
+    end
+    if (!entry[14]) begin
+      return $sformatf("unknown %0d", int'($signed(entry[13:0])));
+    end
+    return $sformatf("observed %0d", int'($signed(entry[13:0])));
+  endfunction
+
+  // Take a voxel out of the bench's map and read it from now on without a check
+  function automatic void record_voxel(logic [17:0] voxel);
+    int key;
+    key = int'(voxel);
+    recorded_before[key] = 16'h0000;
+    if (observed.exists(key)) begin
+      recorded_before[key] = {2'b01, 14'(lower[key])};
+    end
+    recorded[key] = 16'h0000;
+    observed.delete(key);
+    lower.delete(key);
+    upper.delete(key);
+  endfunction
+
+  // Read every recorded voxel and print what it holds against what it held before its lanes
+  task automatic show_recorded(string when);
+    int keys [$];
+    foreach (recorded[key]) begin
+      keys.push_back(key);
+      recorded_read[key] = 1'b0;
+    end
+    query_list(keys);
+    foreach (recorded[key]) begin
+      if (!recorded_read[key]) begin
+        report_error($sformatf("recorded voxel %05h was not read", key));
+      end else if (recorded[key] == recorded_before[key]) begin
+        $display("  %s: voxel %05h reads %s, unchanged", when, key, entry_text(recorded[key]));
+      end else begin
+        $display("  %s: voxel %05h reads %s, changed from %s", when, key, entry_text(recorded[key]),
+                 entry_text(recorded_before[key]));
+      end
     end
   endtask
 
@@ -992,6 +1094,92 @@ module slice_tb;
       send_update(crossed, 0, 1);
       wait_idle();
       query_list('{int'(crossed)});
+    end
+
+    section("lanes with no hit and no miss under narrowed clamp limits");
+    // The request link never carries such a lane, and the documents give no value for its
+    // voxel. Each lane must return its credit and leave every other voxel as the real updates
+    // give it one by one, so the slice must keep handing those over one at a time. The voxels
+    // that such lanes name are read and printed, with no expected value.
+    begin
+      logic [17:0] high [2];
+      logic [17:0] both;
+      logic [17:0] beside;
+      logic [17:0] saturated;
+      logic [17:0] middle;
+      logic [17:0] fresh;
+      logic [17:0] sibling;
+      logic [17:0] shared;
+      logic [17:0] empty [4];
+      high[0] = voxel_of(3, 4, 4, 4);
+      high[1] = voxel_of(3, 4, 4, 5);
+      both = voxel_of(3, 12, 4, 4);
+      beside = voxel_of(3, 4, 5, 4);
+      saturated = voxel_of(3, 10, 4, 4);
+      middle = voxel_of(3, 6, 4, 4);
+      fresh = voxel_of(3, 8, 4, 4);
+      sibling = voxel_of(3, 4, 5, 5);
+      shared = voxel_of(3, 14, 4, 4);
+      send_marker(2, int'(DEFAULT_HIT), int'(DEFAULT_MISS), int'(DEFAULT_CLAMP_MAX), int'(DEFAULT_CLAMP_MIN));
+      wait_idle();
+      while (!rsp_ready) idle_cycle();
+      wait_idle();
+
+      // Bring five voxels to +896 and one to +218 under the default limits
+      foreach (high[i]) begin
+        send_update(high[i], 4, 0);
+        send_update(high[i], 1, 0);
+      end
+      send_update(beside, 4, 0);
+      send_update(beside, 1, 0);
+      send_update(saturated, 4, 0);
+      send_update(saturated, 1, 0);
+      send_update(shared, 4, 0);
+      send_update(shared, 1, 0);
+      send_update(middle, 1, 0);
+      wait_idle();
+      query_all_known();
+      record_voxel(beside);
+      record_voxel(saturated);
+      record_voxel(middle);
+      record_voxel(fresh);
+      record_voxel(sibling);
+      record_voxel(shared);
+
+      // Narrow the clamp maximum to +500, so that the slice hands updates over one at a time
+      send_marker(1, 218, -102, 500, -512);
+      $display("  4 misses on +896 beside a lane with no count in its leaf group, expecting 194");
+      $display("  a hit and a miss on an unknown voxel beside a lane with no count, expecting 116");
+      $display("  4 misses on +896 and a lane with no count of the same voxel one cycle later, 194 if it changes nothing");
+      $display("  then 40 lanes with no count, then 2 misses on +896, expecting 398");
+      crowd(12, 13);
+      send_lanes(high[0], 0, 4, 1'b1, beside, 0, 0);
+      send_lanes(sibling, 0, 0, 1'b1, both, 1, 1);
+      send_lanes(shared, 0, 4, 1'b0, '0, 0, 0);
+      send_lanes(shared, 0, 0, 1'b0, '0, 0, 0);
+      send_lanes(middle, 0, 0, 1'b0, '0, 0, 0);
+      empty = '{beside, middle, fresh, sibling};
+      for (int i = 0; i < 20; i++) begin
+        send_lanes(empty[i % 4], 0, 0, 1'b1, empty[(i + 1) % 4], 0, 0);
+      end
+      send_lanes(high[1], 0, 2, 1'b0, '0, 0, 0);
+      send_marker(0, 0, 0, 0, 0);
+      wait_idle_within(4000, "lanes with no count beside updates");
+      query_all_known();
+      show_recorded("beside updates");
+
+      // Send a frame of such lanes alone
+      for (int i = 0; i < 30; i++) begin
+        send_lanes(empty[i % 4], 0, 0, 1'b1, saturated, 0, 0);
+      end
+      send_marker(0, 0, 0, 0, 0);
+      wait_idle_within(4000, "lanes with no count alone");
+      query_all_known();
+      show_recorded("alone");
+      check_groups();
+      recorded.delete();
+      recorded_before.delete();
+      recorded_read.delete();
     end
 
     section("map clear");
