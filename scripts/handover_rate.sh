@@ -66,6 +66,7 @@ for index in "${!entries[@]}"; do
   if [ "${line%% *}" != "PASS" ]; then
     echo "handover_rate: FAIL, $run did not pass"
     failed=1
+    continue
   fi
   if [ -z "$rate" ] || [ -z "$cycles" ]; then
     echo "handover_rate: FAIL, $run printed no updates_per_kcycle or cycles figure"
