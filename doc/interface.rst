@@ -421,5 +421,15 @@ of both levels hold that run to the figure itself (``+updates_floor=2000``),
 with no margin added, because 2,000 is the target and not a measured count.
 Release 1.3 measures 2,230 per kcycle (run r32), 11.5% above the floor, so
 a change in the top or in a slice that costs more than about a tenth of
-the rate fails the run. The rate is stated for this workload only, under
-the default limits, so no other run carries an absolute cycle bound.
+the rate fails the run. The figure depends on when the frames start: one
+more packet ahead of the same frames gives 2,174 to 2,201 per kcycle, so
+the margin can be as small as 8.7% (run r36). The rate is stated for this
+workload only, under the default limits, so no other run carries an
+absolute cycle bound.
+
+While the slices hand updates over one at a time (section Updates inside a
+slice), the rate falls. The same frames behind a configuration with a
+clamp maximum of +700 give 1,614 updates per kcycle, 72% of the listed
+run, and behind configurations that keep the updates merged (clamp
+maximum +896 or +1,000) 2,174 and 2,176 (run r36). ``make handover-rate``
+runs these cases. No run holds them to a bound.

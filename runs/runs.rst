@@ -76,4 +76,5 @@ r33    2f066fa  top    RTL bench        \-        \-        \-      \-        \-
 r34    0ceb4c4  slice  release bars     +64.2     0         +13.1   0         0     as r32         r34_release13_signed_off
 r34    0ceb4c4  top    release bars     +81.6     0         +23.1   0         0     as r32         r34_release13_signed_off
 r34    0ceb4c4  both   project checks   +54.7     0         +13.4   \-        \-    \-             r34_release13_signed_off
+r36    9d8c96e  top    RTL bench        \-        \-        \-      \-        \-    \-             r36_handover_rate
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -22,8 +22,9 @@ Weaknesses that pass but are thin, estimated or unchecked:
 * Synthesis leaves the slice 96 ps short on window paths that placement repairs. The routed slice keeps +64.2 ps of setup (r32).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
 * Six mutants survive, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof: of the whole draws, in the top a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1 (r26, the same faults in r32), and in the slice a context's voxel load in idle cycles; of the top's control draw, a context's uniform flag and a root port's prune write (r33). The control draw's other two survivors of r32 are caught by the fourslices and pairhigh parts of the corners run, which came after the release runs and passed the bench, coverage and mutant checks but not a whole sign-off (r33).
-* The rate of the one-at-a-time hand-over after a configuration that narrows the clamp limits was not measured.
-* The slice bench sends lanes with no hit and no miss, which the link never carries, and no check covers such a lane under narrowed limits.
+* After a configuration that narrows the clamp limits, the one-at-a-time hand-over gives 1,614 updates per kcycle on the workload's frames, 72% of the listed run, and no run holds that rate to a bound (r36, `make handover-rate`).
+* The workload run's margin over the throughput floor depends on when its frames start: one more packet ahead of them gives 2,174 to 2,201 per kcycle, 8.7% to 10% above the floor rather than 11.5% (r36).
+* The slice bench sends lanes with no hit and no miss, which the link never carries. Under narrowed limits it checks that their credits come back and that the real updates beside them read as applied one by one, and it prints, without a check, what such a lane does to its own voxel, which the documents leave undefined (r36). Under the default limits the bench holds such a lane to marking its voxel observed.
 * The pairreuse part of the partners run reaches the pair table's stale bit in one of its three tries only, and the pairhigh part of the corners run only at entries 7 and 19 of slice 1, so a change of the window's timing can lose them (r26, r33).
 * The bench's twelve runs take about 54 s in all at the top, over the 40 s that sign-off asks for, which makes gatesim and mutants slow (r32).
 * A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). Whole runs are not affected.
@@ -52,7 +53,7 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 | Static IR drop per rail | 2.5%, split 1.75% top and 0.75% slice | slice 0.454% and top 1.204% on the worst rail, fed at the bump array; 1.612% over both levels | r32 ba4928c |
 | Slew | 320 ps | slice 218.6 ps, top 282.5 ps at worst | r32 ba4928c |
 | Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,584 a slice and 29,477 in the top at synthesis | r32 ba4928c |
-| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes | r32 ba4928c |
+| Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes; 2,174 with the frames one packet later | r32 ba4928c, r36 9d8c96e |
 | Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100% (r32); top 90.0% and 90.0% with the corners parts of r33 (80% in r32) | r32 ba4928c, r33 c956bb8 |
 | Spare modules | every standard cell within 25 um of a module (top: logic column), one in each station region | slice 24 modules, worst 20.00 um; top 32, worst 22.00 um, 16 of 16 stations | r32 ba4928c |
 | Metal-only ECO trial | a function-neutral patch of both levels, signed off with a frozen check | on release 1.2's base: SIGNOFF PASS at both levels; frozen: no cell added, removed, resized or moved, 8 slice and 6 top nets rerouted; flat timing and clock split as the base's | r31 bd3b38b |
