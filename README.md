@@ -18,7 +18,7 @@ Nothing of release 1.3 is open: `signoff/pending` holds no row, and every check 
 
 Weaknesses that pass but are thin, estimated or unchecked:
 
-* The clock margins are thinner than in release 1.2: the slice pins are reached at up to 393.7 ps against the plan's 400 ps, the slice's tree takes 197.0 ps against 200 ps, the insertion delay is 590.8 ps against 600 ps and the skew 86.9 ps against 100 ps (r32). The cause, beyond the new placement of both levels, was not traced. The spine's delay moved by up to 15 ps between routings of one design (r16).
+* The clock margins are thinner than in release 1.2: the slice pins are reached at up to 393.7 ps against the plan's 400 ps, the slice's tree takes 197.0 ps against 200 ps, the insertion delay is 590.8 ps against 600 ps and the skew 86.9 ps against 100 ps (r32). Run r37 traces them: the latest slice pin is 10.1 ps later, and on the way to slice 0, 9.9 of its 11.3 ps are the spine's wires, which the router jogged onto M7 more often beside the top's new placement (the variation of up to 15 ps between routings that r16 found); the slice's rebuilt tree is 2.1 ps later at its latest sink; and a link station register is clocked 5.2 ps earlier, which widens the skew. No layout change was made for them.
 * Synthesis leaves the slice 96 ps short on window paths that placement repairs. The routed slice keeps +64.2 ps of setup (r32).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
 * Six mutants survive, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof: of the whole draws, in the top a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1 (r26, the same faults in r32), and in the slice a context's voxel load in idle cycles; of the top's control draw, a context's uniform flag and a root port's prune write (r33). The control draw's other two survivors of r32 are caught by the fourslices and pairhigh parts of the corners run, which came after the release runs and passed the bench, coverage and mutant checks but not a whole sign-off (r33).
