@@ -78,9 +78,12 @@ and with one credit held back ("not idle 4000 cycles after the last lane
 should on a copy that held handoverrate to a floor of 1,700, and on one
 that read no figure.
 
-``make unit-slice`` passed 5 of 5 and ``make bench`` 12 of 12. The bench's
-default floor is now the specification's 2,000 updates per kcycle, the
-figure that both run lists already pass.
+``make unit-slice`` passed 5 of 5 and ``make bench`` 12 of 12. A change of
+the top-level testbench's default floor from 1,582 to the specification's
+2,000 updates per kcycle failed sign-off's lock check, since that
+testbench is the specification's own file, and was taken back. The
+default serves only a run without ``+updates_floor``, and both run lists
+pass ``+updates_floor=2000``.
 
 Open
 ----
