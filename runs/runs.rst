@@ -76,6 +76,9 @@ r33    2f066fa  top    RTL bench        \-        \-        \-      \-        \-
 r34    0ceb4c4  slice  release bars     +64.2     0         +13.1   0         0     as r32         r34_release13_signed_off
 r34    0ceb4c4  top    release bars     +81.6     0         +23.1   0         0     as r32         r34_release13_signed_off
 r34    0ceb4c4  both   project checks   +54.7     0         +13.4   \-        \-    \-             r34_release13_signed_off
+r35    9cc62a1  slice  sign-off         +64.2     0         +13.1   0         0     12,874 (52%)   r35_release13_new_machine
+r35    9cc62a1  top    sign-off         +81.6     0         +23.1   0         0     \-             r35_release13_new_machine
+r35    9cc62a1  both   project checks   +54.7     0         +13.4   \-        \-    \-             r35_release13_new_machine
 r36    9d8c96e  top    RTL bench        \-        \-        \-      \-        \-    \-             r36_handover_rate
 r37    9cc62a1  both   clock trace      \-        \-        \-      \-        \-    \-             r37_clock_margins
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

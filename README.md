@@ -8,7 +8,7 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-Release 1.3 is signed off at both levels. It mends three faults of release 1.2: merged updates of a value outside the clamp limits, a ray's hit put in a cell that the ray never enters, and the clamp order when the clamp minimum lies above the clamp maximum. It also restores two timing checks that were weaker than the documents said: flat timing now carries the SRAMs' 10% derate, and the shift mode times `scan_en` from its 2.0 ns budget at both levels and flat. The design was laid out once from the new RTL, with the outline and spare modules of release 1.2. One `make signoff SIGNOFF_OPTIONS="-j 8 --record"` from a clean checkout of commit ba4928c gave SIGNOFF PASS for `omu_slice` (28 checks) and `omu_top` (29 checks), the project's checks 8 of 8 and their self-test 13 of 13, and recorded the figures (r32, `runs/r32_release13.rst`). In the same checkout at commit 0ceb4c4, whose layout inputs are those of ba4928c, `make signoff SIGNOFF_OPTIONS="-j 8 --release"` gave SIGNOFF PASS with the release bars for `omu_slice` (29 checks) and `omu_top` (30 checks), and `make handoff` wrote all 22 views and read each one back (r34, `runs/r34_release13_signed_off.rst`). `eco/base.sha256` holds both levels' GDS checksums of release 1.3 (`make base-record` writes them), and `make base-check` compares a build with them. The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
+Release 1.3 is signed off at both levels. It mends three faults of release 1.2: merged updates of a value outside the clamp limits, a ray's hit put in a cell that the ray never enters, and the clamp order when the clamp minimum lies above the clamp maximum. It also restores two timing checks that were weaker than the documents said: flat timing now carries the SRAMs' 10% derate, and the shift mode times `scan_en` from its 2.0 ns budget at both levels and flat. The design was laid out once from the new RTL, with the outline and spare modules of release 1.2. One `make signoff SIGNOFF_OPTIONS="-j 8 --record"` from a clean checkout of commit ba4928c gave SIGNOFF PASS for `omu_slice` (28 checks) and `omu_top` (29 checks), the project's checks 8 of 8 and their self-test 13 of 13, and recorded the figures (r32, `runs/r32_release13.rst`). In the same checkout at commit 0ceb4c4, whose layout inputs are those of ba4928c, `make signoff SIGNOFF_OPTIONS="-j 8 --release"` gave SIGNOFF PASS with the release bars for `omu_slice` (29 checks) and `omu_top` (30 checks), and `make handoff` wrote all 22 views and read each one back (r34, `runs/r34_release13_signed_off.rst`). From an empty build on another machine, `make signoff SIGNOFF_OPTIONS="-j 8 --record"` at commit 9cc62a1 rebuilt both levels to the same GDS, bit for bit, and gave SIGNOFF PASS at both levels with r32's figures (r35, `runs/r35_release13_new_machine.rst`). `eco/base.sha256` holds both levels' GDS checksums of release 1.3 (`make base-record` writes them), and `make base-check` compares a build with them. The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
 
 Each fault has a part of the corners run (narrowing, inverted, endcell) that fails on release 1.2's RTL and passes on release 1.3, and the slice bench, which CI now runs, checks lanes with values outside the limits and crossed limits at one slice. The slice applies merged counts with one clamp only while every value that the map can hold lies inside the limits in force; otherwise it hands its updates to the descent one at a time (`doc/interface.rst`, Updates inside a slice).
 
