@@ -200,13 +200,14 @@ equivalence against ``patched.v``, and add a frozen check that starts at
 the base's final DEF and keeps its ports, pins, pin order, outline and
 base layers, so that only routing layers and vias may differ. A fix that
 changes the function also needs the RTL patch applied to the copy that
-its design description reads; the trial (r31) changes no function and
+its design description reads; the trial (r38) changes no function and
 reads the base's RTL.
 
 The trial patches in ``eco/trial/`` route one net through two spare
 inverters and clock a spare flop at a leaf net, loaded from a register's
-output, in each level, and in the slice put that flop into a scan chain.
-Their layouts are not released.
+output, in each level, and put that flop into a scan chain behind that
+register. They name cells of release 1.3's base (r38). Their layouts are
+not released.
 
 GDS
 ---

@@ -231,11 +231,11 @@ cuts and joins pins, joins a spare flop's clock pin to a leaf net of the
 clock tree and its scan pins into a chain, routes only the touched nets
 with every other wire held, and shows by comparison with the base that
 no cell, supply wire or other net changed. The chapter Layout flow
-describes the steps. A trial on both levels of release 1.2, which leaves
-the function as it is, rerouted 8 nets in the slice and 6 in the top and
-left flat timing and the clock split as they were (r31). Its patches in
-``eco/trial/`` name cells and nets of release 1.2's base, so they run at
-commit 1de3c5a, whose ``eco/base.sha256`` holds that base.
+describes the steps. A trial on both levels of release 1.3, which leaves
+the function as it is and puts a spare flop into a scan chain at each
+level, rerouted 8 nets in each level and left flat timing and the clock
+split as they were (r38). Its patches are in ``eco/trial/``. The trial
+on release 1.2 (r31) runs at commit 1de3c5a.
 
 For your integration, a metal-only fix changes the GDS, the netlist, the
 parasitics and the timing views, and keeps the outline, the placement and

@@ -21,7 +21,9 @@ Layout commit      ba4928c, built from a clean checkout by         1f0fe2d, buil
                    ``make signoff`` (r32)                          ``make signoff`` (r29), and again at 40210a7,
                                                                    bit for bit (r30)
 Sign-off           SIGNOFF PASS at both levels (r32), and with     SIGNOFF PASS at both levels, with the release
-                   the release bars at 0ceb4c4 (r34)               bars (r30)
+                   the release bars at 0ceb4c4 (r34); again from   bars (r30)
+                   an empty build at 9cc62a1 (r35) and with the
+                   release bars at 8ffbca5 (r39), the same GDS
 Throughput         2,230 voxel updates per kcycle                  2,230 voxel updates per kcycle
 =================  ==============================================  ==============================================
 
@@ -63,6 +65,13 @@ r32        ba4928c     release 1.3, clean ``make signoff`` with ``--record``: sl
                        8, self-test 13 of 13
 r34        0ceb4c4     release 1.3, ``make signoff`` with ``--release`` in r32's checkout:
                        slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks),
+                       record checks pass, project checks 8 of 8; ``make handoff``: 22
+                       views, every read-back passes, manifest not dirty
+r35        9cc62a1     release 1.3, clean ``make signoff`` with ``--record`` on another
+                       machine, the same GDS and figures: slice SIGNOFF PASS (28 checks),
+                       top SIGNOFF PASS (29 checks), project checks 8 of 8
+r39        8ffbca5     release 1.3, clean ``make signoff`` with ``--release``, the same
+                       GDS: slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks),
                        record checks pass, project checks 8 of 8; ``make handoff``: 22
                        views, every read-back passes, manifest not dirty
 =========  ==========  =====================================================================
@@ -168,7 +177,10 @@ Release steps
 For release 1.3, ``make handoff`` ran in 58 s in the checkout that r32
 built, at commit 0ceb4c4, after its release runs. Every read-back passed,
 and the manifest names commit 0ceb4c4, not dirty, with both levels'
-release reports at PASS judging that layout (r34).
+release reports at PASS judging that layout (r34). On a clean checkout
+of commit 8ffbca5, built from an empty folder to the same GDS, it ran
+again in 65 s after the release runs of r39, with the same result, the
+manifest naming commit 8ffbca5.
 
 For release 1.2, ``make handoff`` ran on the clean checkout of commit
 40210a7 that r30 built, after its release runs. Every read-back passed,

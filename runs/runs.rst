@@ -81,4 +81,10 @@ r35    9cc62a1  top    sign-off         +81.6     0         +23.1   0         0 
 r35    9cc62a1  both   project checks   +54.7     0         +13.4   \-        \-    \-             r35_release13_new_machine
 r36    9d8c96e  top    RTL bench        \-        \-        \-      \-        \-    \-             r36_handover_rate
 r37    9cc62a1  both   clock trace      \-        \-        \-      \-        \-    \-             r37_clock_margins
+r38    8ffbca5  slice  ECO trial        +64.2     0         +13.1   0         0     \-             r38_eco_trial_release13
+r38    8ffbca5  top    ECO trial        +80.4     0         +22.4   0         0     \-             r38_eco_trial_release13
+r38    8ffbca5  both   ECO flat checks  +54.7     0         +13.4   \-        \-    \-             r38_eco_trial_release13
+r39    8ffbca5  slice  release bars     +64.2     0         +13.1   0         0     as r32         r39_release13_bars_empty_build
+r39    8ffbca5  top    release bars     +81.6     0         +23.1   0         0     as r32         r39_release13_bars_empty_build
+r39    8ffbca5  both   project checks   +54.7     0         +13.4   \-        \-    \-             r39_release13_bars_empty_build
 =====  =======  =====  ===============  ========  ========  ======  ========  ====  =============  ==============================

@@ -21,18 +21,18 @@ omu_slice_eco,bench_descent_contexts,8
 omu_slice_eco,bench_updates_per_kcycle,2230
 omu_slice_eco,bench_window_end_ns,29875
 omu_slice_eco,bench_window_start_ns,7364
-omu_slice_eco,cell_area_um2,7110.49
+omu_slice_eco,cell_area_um2,7100.02
 omu_slice_eco,core_area_um2,24589.1
 omu_slice_eco,die_area_um2,24604.2
 omu_slice_eco,excepted_endpoints,0
-omu_slice_eco,exceptions,2
-omu_slice_eco,hold_slack_ns,0.011624
+omu_slice_eco,exceptions,1
+omu_slice_eco,hold_slack_ns,0.013143
 omu_slice_eco,period_ns,1.176
-omu_slice_eco,power_mw,29.524
-omu_slice_eco,setup_slack_ns,0.069252
-omu_slice_eco,synth_cells,48968
-omu_slice_eco,timed_endpoints,33443
-omu_slice_eco,wire_length_um,434587
+omu_slice_eco,power_mw,29.4818
+omu_slice_eco,setup_slack_ns,0.064179
+omu_slice_eco,synth_cells,48277
+omu_slice_eco,timed_endpoints,41674
+omu_slice_eco,wire_length_um,408050
 omu_top,bench_cycles,19142
 omu_top,bench_descent_contexts,8
 omu_top,bench_updates_per_kcycle,2230
@@ -56,16 +56,16 @@ omu_top_eco,bench_descent_contexts,8
 omu_top_eco,bench_updates_per_kcycle,2230
 omu_top_eco,bench_window_end_ns,29875
 omu_top_eco,bench_window_start_ns,7364
-omu_top_eco,cell_area_um2,6901.11
+omu_top_eco,cell_area_um2,7114.28
 omu_top_eco,core_area_um2,234002
 omu_top_eco,die_area_um2,242662
 omu_top_eco,excepted_endpoints,0
-omu_top_eco,exceptions,2
-omu_top_eco,hold_slack_ns,0.014497
+omu_top_eco,exceptions,1
+omu_top_eco,hold_slack_ns,0.02244
 omu_top_eco,period_ns,1.176
-omu_top_eco,power_mw,243.598
-omu_top_eco,setup_slack_ns,0.046766
-omu_top_eco,synth_cells,46540
+omu_top_eco,power_mw,243.387
+omu_top_eco,setup_slack_ns,0.08036
+omu_top_eco,synth_cells,48012
 omu_top_eco,throughput_margin_per_kcycle,230
-omu_top_eco,timed_endpoints,40130
-omu_top_eco,wire_length_um,659280
+omu_top_eco,timed_endpoints,50927
+omu_top_eco,wire_length_um,658900

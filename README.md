@@ -8,11 +8,11 @@ The routed slice, drawn by `make picture-slice`, is in [doc/layout_slice.png](do
 
 ## Status
 
-Release 1.3 is signed off at both levels. It mends three faults of release 1.2: merged updates of a value outside the clamp limits, a ray's hit put in a cell that the ray never enters, and the clamp order when the clamp minimum lies above the clamp maximum. It also restores two timing checks that were weaker than the documents said: flat timing now carries the SRAMs' 10% derate, and the shift mode times `scan_en` from its 2.0 ns budget at both levels and flat. The design was laid out once from the new RTL, with the outline and spare modules of release 1.2. One `make signoff SIGNOFF_OPTIONS="-j 8 --record"` from a clean checkout of commit ba4928c gave SIGNOFF PASS for `omu_slice` (28 checks) and `omu_top` (29 checks), the project's checks 8 of 8 and their self-test 13 of 13, and recorded the figures (r32, `runs/r32_release13.rst`). In the same checkout at commit 0ceb4c4, whose layout inputs are those of ba4928c, `make signoff SIGNOFF_OPTIONS="-j 8 --release"` gave SIGNOFF PASS with the release bars for `omu_slice` (29 checks) and `omu_top` (30 checks), and `make handoff` wrote all 22 views and read each one back (r34, `runs/r34_release13_signed_off.rst`). From an empty build on another machine, `make signoff SIGNOFF_OPTIONS="-j 8 --record"` at commit 9cc62a1 rebuilt both levels to the same GDS, bit for bit, and gave SIGNOFF PASS at both levels with r32's figures (r35, `runs/r35_release13_new_machine.rst`). `eco/base.sha256` holds both levels' GDS checksums of release 1.3 (`make base-record` writes them), and `make base-check` compares a build with them. The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
+Release 1.3 is signed off at both levels. It mends three faults of release 1.2: merged updates of a value outside the clamp limits, a ray's hit put in a cell that the ray never enters, and the clamp order when the clamp minimum lies above the clamp maximum. It also restores two timing checks that were weaker than the documents said: flat timing now carries the SRAMs' 10% derate, and the shift mode times `scan_en` from its 2.0 ns budget at both levels and flat. The design was laid out once from the new RTL, with the outline and spare modules of release 1.2. One `make signoff SIGNOFF_OPTIONS="-j 8 --record"` from a clean checkout of commit ba4928c gave SIGNOFF PASS for `omu_slice` (28 checks) and `omu_top` (29 checks), the project's checks 8 of 8 and their self-test 13 of 13, and recorded the figures (r32, `runs/r32_release13.rst`). In the same checkout at commit 0ceb4c4, whose layout inputs are those of ba4928c, `make signoff SIGNOFF_OPTIONS="-j 8 --release"` gave SIGNOFF PASS with the release bars for `omu_slice` (29 checks) and `omu_top` (30 checks), and `make handoff` wrote all 22 views and read each one back (r34, `runs/r34_release13_signed_off.rst`). From an empty build on another machine, `make signoff SIGNOFF_OPTIONS="-j 8 --record"` at commit 9cc62a1 rebuilt both levels to the same GDS, bit for bit, and gave SIGNOFF PASS at both levels with r32's figures (r35, `runs/r35_release13_new_machine.rst`). From an empty build at commit 8ffbca5, which adds the bench changes of r36, `make signoff SIGNOFF_OPTIONS="-j 8 --release"` again gave the same GDS and SIGNOFF PASS with the release bars at both levels (29 and 30 checks, record checks passing), and `make handoff` wrote and read back all 22 views, its manifest naming 8ffbca5, not dirty (r39, `runs/r39_release13_bars_empty_build.rst`). `eco/base.sha256` holds both levels' GDS checksums of release 1.3 (`make base-record` writes them), and `make base-check` compares a build with them. The spare modules are marked in [doc/layout_spares.png](doc/layout_spares.png) and [doc/layout_slice_spares.png](doc/layout_slice_spares.png).
 
 Each fault has a part of the corners run (narrowing, inverted, endcell) that fails on release 1.2's RTL and passes on release 1.3, and the slice bench, which CI now runs, checks lanes with values outside the limits and crossed limits at one slice. The slice applies merged counts with one clamp only while every value that the map can hold lies inside the limits in force; otherwise it hands its updates to the descent one at a time (`doc/interface.rst`, Updates inside a slice).
 
-The metal-only ECO stage (`make eco-metal-slice`, `make eco-metal-top`, `doc/flow.rst`) was tried on scratch copies of release 1.2's bases with a patch that leaves the function as it is (r31, `runs/r31_eco_trial.rst`). The trial's patches in `eco/trial/` name cells of release 1.2's base and run at commit 1de3c5a, whose `eco/base.sha256` holds that base; release 1.3 needs no ECO. Release 1.2 stays rebuildable from commit 40210a7 and release 1.1 from commit fcfc453.
+The metal-only ECO stage (`make eco-metal-slice`, `make eco-metal-top`, `doc/flow.rst`) was tried on a copy of release 1.3's base with patches that leave the function as it is and put a spare flop into a scan chain at each level (r38, `runs/r38_eco_trial_release13.rst`). Both results gave SIGNOFF PASS with the frozen check (no cell added, removed, resized or moved, 8 nets rerouted at each level), and flat timing, the clock split and the scan shift passed as on the base. The trial's patches in `eco/trial/` name cells of release 1.3's base; release 1.3 needs no ECO. Release 1.2's trial (r31) runs at commit 1de3c5a. Release 1.2 stays rebuildable from commit 40210a7 and release 1.1 from commit fcfc453.
 
 Nothing of release 1.3 is open: `signoff/pending` holds no row, and every check of both levels' runs passes.
 
@@ -21,14 +21,14 @@ Weaknesses that pass but are thin, estimated or unchecked:
 * The clock margins are thinner than in release 1.2: the slice pins are reached at up to 393.7 ps against the plan's 400 ps, the slice's tree takes 197.0 ps against 200 ps, the insertion delay is 590.8 ps against 600 ps and the skew 86.9 ps against 100 ps (r32). Run r37 traces them: the latest slice pin is 10.1 ps later, and on the way to slice 0, 9.9 of its 11.3 ps are the spine's wires, which the router jogged onto M7 more often beside the top's new placement (the variation of up to 15 ps between routings that r16 found); the slice's rebuilt tree is 2.1 ps later at its latest sink; and a link station register is clocked 5.2 ps earlier, which widens the skew. No layout change was made for them.
 * Synthesis leaves the slice 96 ps short on window paths that placement repairs. The routed slice keeps +64.2 ps of setup (r32).
 * The SRAMs have typical views only, so their paths, power and drop are estimates.
-* Six mutants survive, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof: of the whole draws, in the top a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1 (r26, the same faults in r32), and in the slice a context's voxel load in idle cycles; of the top's control draw, a context's uniform flag and a root port's prune write (r33). The control draw's other two survivors of r32 are caught by the fourslices and pairhigh parts of the corners run, which came after the release runs and passed the bench, coverage and mutant checks but not a whole sign-off (r33).
+* Six mutants survive, all shown to change no port by reading the RTL and by monitors over every bench run, not by a proof: of the whole draws, in the top a share compare in slice 4, slice 3's ready flag in its first response station and a prune engine's context bit in slice 1 (r26, the same faults in r32), and in the slice a context's voxel load in idle cycles; of the top's control draw, a context's uniform flag and a root port's prune write (r33). The control draw's other two survivors of r32 are caught by the fourslices and pairhigh parts of the corners run, which came after r34's release runs (r33); r39's whole sign-off with the release bars ran with them and gave the same mutant figures.
 * After a configuration that narrows the clamp limits, the one-at-a-time hand-over gives 1,614 updates per kcycle on the workload's frames, 72% of the listed run, and no run holds that rate to a bound (r36, `make handover-rate`).
 * The workload run's margin over the throughput floor depends on when its frames start: one more packet ahead of them gives 2,174 to 2,201 per kcycle, 8.7% to 10% above the floor rather than 11.5% (r36).
 * The slice bench sends lanes with no hit and no miss, which the link never carries. Under narrowed limits it checks that their credits come back and that the real updates beside them read as applied one by one, and it prints, without a check, what such a lane does to its own voxel, which the documents leave undefined (r36). Under the default limits the bench holds such a lane to marking its voxel observed.
 * The pairreuse part of the partners run reaches the pair table's stale bit in one of its three tries only, and the pairhigh part of the corners run only at entries 7 and 19 of slice 1, so a change of the window's timing can lose them (r26, r33).
 * The bench's twelve runs take about 54 s in all at the top, over the 40 s that sign-off asks for, which makes gatesim and mutants slow (r32).
 * A top run of the drop check alone, with no passing whole slice run in the build folder, counts the slices at 0 mW without a note (r16). Whole runs are not affected.
-* No ECO trial was run on release 1.3's base. In release 1.2's top every chain link near the trial's module ran through a hold cell, which a metal-only fix cannot add, so the top's trial flop stayed out of the chains (r31).
+* The ECO trial's scan insertion depends on a chain link that runs straight from one flop to the next near the spare module. Near release 1.3's module m14 several do; in release 1.2 none did, since each ran through a hold cell, which a metal-only fix cannot add (r31, r38).
 
 ## Targets
 
@@ -54,9 +54,9 @@ Figures name their run in `runs/` and the commit of the layout that gave them. T
 | Slew | 320 ps | slice 218.6 ps, top 282.5 ps at worst | r32 ba4928c |
 | Size | about 44,000 cells a slice, 30,000 in the top (sign-off's planned counts) | 41,584 a slice and 29,477 in the top at synthesis | r32 ba4928c |
 | Throughput at 8 descent contexts | 2.0 voxel updates per cycle (2,000 per kcycle) | 2,230 per kcycle in the workload run, passes; 2,174 with the frames one packet later | r32 ba4928c, r36 9d8c96e |
-| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100% (r32); top 90.0% and 90.0% with the corners parts of r33 (80% in r32) | r32 ba4928c, r33 c956bb8 |
+| Mutants caught | 85% of all, 70% in control logic | slice 96.7% and 100%; top 90.0% and 90.0% with the corners parts of r33 (80% in r32) | r39 8ffbca5, r33 c956bb8 |
 | Spare modules | every standard cell within 25 um of a module (top: logic column), one in each station region | slice 24 modules, worst 20.00 um; top 32, worst 22.00 um, 16 of 16 stations | r32 ba4928c |
-| Metal-only ECO trial | a function-neutral patch of both levels, signed off with a frozen check | on release 1.2's base: SIGNOFF PASS at both levels; frozen: no cell added, removed, resized or moved, 8 slice and 6 top nets rerouted; flat timing and clock split as the base's | r31 bd3b38b |
+| Metal-only ECO trial | a function-neutral patch of both levels, signed off with a frozen check | on release 1.3's base: SIGNOFF PASS at both levels (slice +64.2/+13.1 ps, top +80.4/+22.4 ps); frozen: no cell added, removed, resized or moved, 8 nets rerouted at each level; flat timing and clock split as the base's; a spare flop in a scan chain at each level | r38 8ffbca5 |
 | Coverage | 90% of lines and branches | slice 99.0% and 98.0%; top 99.3% and 98.4% | r32 ba4928c |
 
 ## RTL freeze
