@@ -65,7 +65,7 @@ The RTL of release 1.3 is that of commit c90cb40, the last commit that changed `
 
 ## Release
 
-Release 1.3 is the layout of commit ba4928c: the RTL of c90cb40 with the outline and spare modules of release 1.2, signed off at both levels by the clean `make signoff` of r32. The release runs of r34 at 0ceb4c4 gave SIGNOFF PASS with the release bars, and `make handoff` from that commit writes all 22 views and reads each one back. `doc/release.rst` lists the views and how to rebuild them. Release 1.2 stays the layout of commit 1f0fe2d, rebuilt bit for bit by 40210a7 (r29, r30), release 1.1 that of commit fcfc453 (r27), and release 1.0 that of commit 53f1311 (r17, r18).
+Release 1.3 is the layout of commit ba4928c: the RTL of c90cb40 with the outline and spare modules of release 1.2, signed off at both levels by the clean `make signoff` of r32. The release runs of r34 at 0ceb4c4 gave SIGNOFF PASS with the release bars, and `make handoff` from that commit writes all 22 views and reads each one back. From an empty build, commit 8ffbca5 rebuilds the same GDS and passes the release bars and the hand-off too (r39). `doc/release.rst` lists the views and how to rebuild them. Release 1.2 stays the layout of commit 1f0fe2d, rebuilt bit for bit by 40210a7 (r29, r30), release 1.1 that of commit fcfc453 (r27), and release 1.0 that of commit 53f1311 (r17, r18).
 
 ## Tools
 
@@ -84,6 +84,8 @@ Run these from the repository's root.
 | `make handoff` | builds the hand-off views of both levels, reads each one back and writes a manifest (`doc/release.rst`) |
 | `make checks` | runs the project's checks of the targets between the levels on the routed views (`doc/checks.rst`) |
 | `make ci` | runs the checks that `.ci/run` runs on every landing |
+| `make bench`, `make unit-slice`, `make unit-top` | runs the top-level testbench's twelve runs, and the slice and top unit benches |
+| `make handover-rate` | measures the update rate of the one-at-a-time hand-over on the workload's frames, beside the listed workload run (r36) |
 | `make model` | runs the Murphi models of the link and the slice pipeline, outside CI |
 
 Built files go to `build/`, which is never committed.
