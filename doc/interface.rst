@@ -359,12 +359,12 @@ hands its window's updates to the descent one at a time, the hits of an
 entry before its misses, and gathers none, so each update is clamped on
 its own and the slice's update rate falls. A first configuration after a
 reset that keeps the origin and leaves out part of the default limits
-therefore starts this, though nothing has been written. Merged counts are applied with one
-clamp again from a configuration whose limits hold every value that the
-map can hold. A configuration with a new origin clears the map, so it
-keeps them merged when its limits hold 0. A configuration whose clamp
-minimum lies above its clamp maximum keeps them merged, since every update
-then gives the clamp maximum.
+therefore starts this, though nothing has been written. Merged counts are
+applied with one clamp again from a configuration whose limits hold every
+value that the map can hold. A configuration with a new origin clears the
+map, so it keeps them merged when its limits hold 0. A configuration whose
+clamp minimum lies above its clamp maximum keeps them merged, since every
+update then gives the clamp maximum.
 
 Merging and gathering change only the cycles that a slice takes, and those
 cycles depend only on the slice's own traffic and state. The eight slices
