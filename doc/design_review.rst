@@ -719,7 +719,9 @@ the corners run that fails on release 1.2 and passes on release 1.3 (r32).
      - narrowing part of the corners run (release 1.2 reads -112, 110 for
        eight hits on an unknown voxel under a minimum of +100); the slice
        bench's lanes with values outside the limits (release 1.2 reads
-       488 and 100 where 194 and 120 are right)
+       488 and 100 where 194 and 120 are right); the rate that the
+       one-at-a-time hand-over gives, 1,614 updates per kcycle on the
+       workload's frames, by ``make handover-rate`` (r36)
    * - R25
      - The traverser lets an axis whose crossings are used up take a tie.
        An axis that steps down and ends exactly on a cell boundary then
